@@ -1,0 +1,271 @@
+Moshiro-VXU specification
+=========================
+
+Moshiro-VXU is the vector execution unit of a radiation-tolerant DSP. It runs
+every vector operation twice and commits only what both runs agree on. Each
+operation covers 32 elements, eight in each of four 32-bit lanes. The first
+pass computes every element in its home lane and parks the result in a
+result buffer protected by SEC-DED. The second pass moves each element to the
+next lane, so a strike in one lane spoils different elements in the two
+passes, and the compare stage checks each second result against the parked
+first one before the register file is written. A mismatch reissues the
+operation from the failing element, up to a programmed retry limit. Without
+mismatches one operation commits every 16 cycles of the 137 MHz core clock.
+
+The ports, operation encoding, completion status, registers, resets and
+error injection are in the interface note (``doc/interface.rst``). This note
+covers the design behind them. The replay rules were checked with the
+models described in ``doc/replay_model.rst``.
+
+Units
+-----
+
+==================  =========================================================
+Module              Contents
+==================  =========================================================
+``vxu``             top level, parameter ``LANES`` (4); core reset
+                    synchronizer; the fifteen memories
+``vxu_seq``         operation queue, decode, issue, slot control pipeline,
+                    commit, mismatch and reissue, tags, completion queue,
+                    store drain scheduling, error injector, events
+``vxu_lane``        one per lane: ECC decode of both operands, rotator
+                    receive, adder and logic, shifter, multiplier,
+                    accumulate, Q15 rounding and saturation, encoder,
+                    result buffer decode, compare
+``vxu_lsu``         load beat queue and double encoding, store beat queue
+``vxu_csr``         AHB-Lite slave, configuration, counters, interrupt, and
+                    every crossing between ``hclk`` and ``clk``
+``vxu_sram``        one two-port macro with its BIST inputs tied off
+``vxu_clock_gate``  clock gate with test enable
+``vxu_sync``        two-stage synchronizer
+==================  =========================================================
+
+Memories
+--------
+
+All fifteen memories are RM_IHPSG13_2P_256x32_c2_bm_bist two-port macros of
+256 words of 32 bits. The slow-corner clock-to-output is 5.32 ns of the
+7.299 ns period, so every macro output is registered next to its pins with
+no logic in front.
+
+================  =====  ===================================  =========================
+Macro             Count  Port A                               Port B
+================  =====  ===================================  =========================
+``rf_a[L]``       LANES  operand a read                       commit write
+``rf_b[L]``       LANES  operand b read                       commit write
+``rfc_a``         1      check bits of operand a read         commit write
+``rfc_b``         1      check bits of operand b read         commit write
+``rb[L]``         LANES  first-pass and load beat write,      compare and store
+                         load operand read                    drain read
+``rbc``           1      as ``rb``                            as ``rb``
+================  =====  ===================================  =========================
+
+The register file address is ``{vreg, slot}`` in every lane, and the result
+buffer address is ``{tag, slot}``. Each check-bit macro holds seven check
+bits per lane, lane ``L`` at bits ``7L+6`` to ``7L``; bits 31 to 28 are
+written as zero. A commit writes both register file copies and both
+check-bit macros, with the bit mask selecting the committing lanes. Macro
+enables are held low while ``scan_en`` is high, and ``A_DLY`` and ``B_DLY``
+are tied to 1 as the macro's datasheet asks.
+
+SEC-DED code
+------------
+
+Stored words use a Hsiao (39,32) code. Check bit ``i`` is the XOR of the data
+bits whose column has bit ``i`` set. The columns of data bits 0 to 31 are,
+in hexadecimal::
+
+    0d 0e 13 15 16 19 1a 1c 23 25 26 29 2a 2c 31 32
+    34 38 43 45 46 49 4a 4c 51 52 54 58 61 62 64 68
+
+and check bit ``i`` has the column ``1 << i``. Every data column has weight
+three and the rows hold 13 or 14 ones. The syndrome is the stored check
+XOR the recomputed check. A zero syndrome is clean. A syndrome equal to a
+column is a single error in that bit and is corrected, in the data or in the
+check bits. Any other syndrome is uncorrectable. Corrected words are counted,
+not written back.
+
+Pipeline
+--------
+
+Times are clock edges. ``t`` is the edge at which the register file latches
+a slot's read address.
+
+=====  ============  ==============================================================
+Stage  Cycle         Work
+=====  ============  ==============================================================
+IS     t-1 to t      issue register drives the register file read addresses; a
+                     load's first pass writes its beat into the result buffer at
+                     ``t``, and its second pass reads it back as operand a
+RD     t to t+1      macro access; raw 39-bit words registered at the pins
+EC     t+1 to t+2    both operands corrected and registered
+RT     t+2 to t+3    second pass takes the operands of lane ``L-1``
+X1     t+3 to t+4    adder, logic, shifter; multiplier to two rows; result
+                     buffer compare read latched at ``t+4``
+X2     t+4 to t+5    multiplier final add, rounding, accumulate, saturation,
+                     result select
+WB     t+5 to t+6    second-pass result returns to its home lane and is
+                     encoded; first pass writes the result buffer at ``t+6``;
+                     result buffer word corrected
+CM     t+6 to t+7    39-bit compare; commit to the register file at ``t+7``
+=====  ============  ==============================================================
+
+The sequencer issues one slot per cycle: slots 0 to 7 of the first pass,
+slots 0 to 7 of the second pass, then the next operation with no gap. With
+the first read of an operation at ``T0``, slot ``k`` reads at ``T0+k`` and
+``T0+8+k`` and commits at ``T0+15+k``. The next operation reads slot ``k``
+at ``T0+16+k``, so dependent operations need neither a bypass nor a bubble.
+The second-pass read to committed write takes 7 cycles, one inside the
+architecture's bound of 8.
+
+Result buffer port A carries first-pass writes at ``T0+6`` to ``T0+13``, and
+a load's beat writes at ``T0`` to ``T0+7`` and operand reads at ``T0+8`` to
+``T0+15``. Each operation's port A accesses therefore fall inside its own 16
+issue cycles, so any mix of operations makes at most one access per cycle.
+Port B carries compare reads at ``T0+12`` to ``T0+19``, and store drain reads
+in every cycle without a compare read.
+
+Operations in the lane
+~~~~~~~~~~~~~~~~~~~~~~
+
+``vmov``, ``vld`` and ``vst`` pass operand a through. ``vmulq`` multiplies
+``a[15:0]`` by ``b[15:0]`` with a zero accumulator; ``vmac`` multiplies
+``b[15:0]`` by the scalar with ``a`` as accumulator. Both round and saturate
+as the interface note defines. The shifter is logarithmic, five mux stages
+of 16, 8, 4, 2 and 1 bit positions, as *Barrel shifters: combinational
+circuits* describes; left shifts and rotates share it with right shifts.
+The multiplier uses radix-4 Booth partial products and a carry-save tree
+down to two rows in X1, and the final carry-propagate add in X2.
+
+Compare and commit
+~~~~~~~~~~~~~~~~~~
+
+Elements are numbered slot first, element ``e = LANES * slot + lane``. In CM
+each lane compares all 39 bits of its second-pass code word with the
+corrected result buffer code word. Comparing the check bits as well catches
+a strike in the second-pass encoder, which would otherwise commit wrong
+check bits that later reads "correct" into wrong data. An element passes if
+it is masked, or if the words are equal, the result buffer word was
+correctable and no operand of the element was uncorrectable. In a slot,
+lane ``L`` commits only if lanes 0 to ``L`` all pass and it is not masked,
+so nothing after the first failing element is written. A store commits a
+slot only if all lanes pass, because its unit is the 128-bit beat.
+
+Mismatch and reissue
+~~~~~~~~~~~~~~~~~~~~
+
+The lanes' compare results reach the sequencer in CM. On a mismatch of the
+slot read at ``t``, the sequencer holds the issue register at ``t+7``, in
+the cycle in which the compare resolves, and registers a squash. The squash
+blocks every write of the seven younger slots in flight (read at ``t+1`` to
+``t+7``) and clears them at ``t+8``. The first-pass write of the slot read at
+``t+1``, at edge ``t+7``, is not blocked; it belongs to the next operation or
+to a slot of the failing one, and is written again before it is read. No
+slot is read at ``t+8`` and the reissue's first read is at ``t+9``.
+
+The reissue runs both passes over all eight slots, so the two passes of a
+slot are always 8 cycles apart and every port schedule above still holds.
+Elements before the failing element are masked: they neither compare nor
+commit. Slots wholly before the failing slot also skip their first-pass
+result buffer write. A store's committed beats that wait to drain are
+therefore never rewritten, and port A never writes a word that port B reads
+in the same cycle. A store reissues its whole failing slot.
+
+Each operation counts its reissues. A mismatch with fewer than
+``RETRY_LIMIT`` reissues made reissues the operation; otherwise the
+operation completes with RETRY_LIMIT and nothing from the failing element on
+is committed. An uncorrectable result buffer word counts as a mismatch. An
+uncorrectable register file operand in the second pass ends the operation
+at once with RF_UNCORRECTABLE; the elements before it in its slot commit by
+the rule above. Uncorrectable words in the first pass are only counted,
+since they make the passes differ anyway. Operations squashed behind a
+failing one are issued again when it has finished, with their tags.
+
+Queues and tags
+~~~~~~~~~~~~~~~
+
+The operation queue holds two operations: the one issuing and the next. An
+entry is freed when its operation has committed its last slot or failed.
+Tags count accepted operations modulo 32 and stay with an operation through
+squash and reissue. The completion queue holds four operations in program
+order from their first issue until their completion is taken on ``cpl_*``,
+and an operation issues only if it has room. Only four tags are ever live,
+so a tag is never reused while store beats in it wait to drain. Illegal
+operations take a completion entry and complete without issuing.
+
+Loads
+~~~~~
+
+The load/store unit takes beats into a two-entry queue, so ``ld_ready``
+comes from a register. Two separate encoders in each lane encode the queue
+head; only when all code words agree is the beat moved into the
+encoded-beat register, otherwise it is encoded again in the next cycle. A
+strike in one encoder therefore never reaches the result buffer unnoticed.
+A load's first-pass slot ``k`` issues only when the encoded-beat register
+holds a beat; otherwise issue stalls for the cycle. The beat is written to
+the result buffer at ``{tag, k}`` at the slot's read edge. The sequencer
+keeps a beat-present mask for each load. A beat is taken from the port
+exactly once, and a squash never cancels its write. A restarted or reissued
+load issues its first-pass slots again, but a slot whose beat is present
+takes and writes nothing. In the second pass the load reads its beat back
+through port A as operand a, moves it through the rotator, and compares it
+with the stored word through port B like any operation. An uncorrectable
+operand read from the result buffer counts as a mismatch.
+
+Stores
+~~~~~~
+
+A store's first pass moves ``va`` into the result buffer like any operation.
+Its second pass compares and commits each beat into the drain instead of
+the register file. The drain reads committed beats in program order through
+port B in cycles without a compare read, into the load/store unit's
+three-beat store queue. A read is made only if the queue has room for it
+and for the reads still in flight, and its data arrive two edges later,
+corrected by the lanes' result buffer decoders. A store completes when its
+last committed beat has been taken on ``st_*``. A beat found uncorrectable
+in the drain is sent all the same, and the store completes with
+STORE_UNCORRECTABLE. A store that failed before committing all eight beats
+completes once its committed beats are sent, and the drain sends no beat of
+a later store until that completion has been taken, so the receiver can
+tell where the next store begins.
+
+Error injection and events
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The injector sits in the sequencer, which follows every slot through the
+pipeline. It matches the armed target, pass, lane and slot against valid,
+unmasked slots that are not squashed, and drives the flip mask into the
+chosen lane in the cycle of that stage. The sequencer sends one-cycle event
+pulses to the configuration unit for mismatches, reissues, failures,
+completions, corrected and uncorrectable words and applied injections.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (137 MHz) drives the sequencer, the lanes, the load/store unit, the
+core half of the configuration unit and all macros. ``hclk`` (50 MHz,
+asynchronous) drives the AHB slave, the configuration registers and ``irq``.
+
+Configuration crosses into ``clk`` by a four-phase request and acknowledge
+handshake with held data. The send register has no reset and is loaded only
+when a transfer starts, and the resets clear only the request, the
+acknowledge and the core's configuration-valid flag. A reset inside a
+handshake therefore never tears the held data: the receiving side either
+takes the whole word or none of it. Core register reads and interrupt
+events cross back into ``hclk`` the same way. A transfer starts whenever
+either domain leaves reset, and ``op_ready`` stays low until the core holds
+a configuration.
+
+``rst_n`` is synchronized to ``clk`` by a two-stage synchronizer, so it is
+asserted at once and released on a clock edge. ``hresetn`` follows the AMBA
+rule, released synchronously to ``hclk``, and is timed as an ``hclk`` input.
+The minimum reset length of 100 ns is five ``hclk`` periods: the crossing
+synchronizers take two destination edges, and the longest handshake that a
+reset must clear is two synchronizer delays on each side, under 100 ns at
+these clocks.
+
+Pipeline stage registers in the lanes are clock-gated on their valid bits
+through ``vxu_clock_gate``. In ``shift`` mode ``scan_en`` and ``test_mode``
+are high and both clocks run at 25 MHz. Scan chains stay within one clock
+domain, seven on ``clk`` and one on ``hclk``, and no chain ends on the first
+stage of a synchronizer.
