@@ -1,0 +1,258 @@
+Replay model
+============
+
+The replay rules of the sequencer (issue, squash, reissue, the load beat mask,
+the store drain, tag reuse and completion) are checked in two Murphi models
+before the sequencer RTL is written. Both are in ``model/murphi`` and run with
+``make model``, which translates each model with rumur, compiles the verifier
+with ``cc -O2 -mcx16`` and runs it on four threads under a five minute limit.
+A run fails on any error the verifier reports, on an unreached cover and on the
+time limit. Build outputs go to ``build/murphi``.
+
+Both models check the same properties:
+
+- ownership: one access per ``rb`` port per cycle, no read and write of one
+  ``rb`` word on the two ports in one cycle, one pass 1 write per slot and
+  attempt, no write over a held load beat or a committed store beat
+- data: every compare reads the word written in the same attempt (or the load
+  beat), every element commits exactly once and in element order, squashed and
+  masked slots never commit, every load beat is taken exactly once and in
+  order, every committed store beat leaves the store port exactly once and in
+  order, and the receiver's beat count agrees with every failed store's
+  completion
+- order: completions in program order, a store completes after its last beat
+- progress: see the notes on each model
+
+Result buffer words are abstract. A word is ``empty``, ``fresh`` (written by
+pass 1 of the current attempt), ``stale`` (written by an earlier attempt),
+``beat`` (a load beat) or ``held`` (a committed store beat waiting for the
+drain). Faults are nondeterministic compare outcomes, so no data value is
+carried. A compare that reads a word other than ``fresh`` (or ``beat``) is an
+error, because it would fail on every retry.
+
+Pipeline model
+--------------
+
+``vxu_pipeline.m`` advances the whole unit by one clock edge per rule. Its
+tables are the completion queue (kind, issue position, attempt, start element,
+committed prefix, drain read and sent counts), the seven in-flight slots with
+their read edges, the ``rb`` word states per tag and slot (the beat-present
+mask is the set of ``beat`` words), the two drain reads in flight, the 3-beat
+store output queue and the receiver's beat count. Each edge chooses
+``ld_valid``, ``st_ready``, ``cpl_ready``, the kind of a new instruction and
+the compare outcome of the slot in CM (match, mismatch from lane L, or an
+uncorrectable second-pass register file operand in lane L).
+
+At edge e a slot read at edge t acts at e - t = 0 (register file read, load
+beat write or load operand read on port A), 4 (compare read on port B),
+6 (pass 1 write on port A) and 7 (compare and commit). The drain reads port B
+at any edge without a compare read. An operand read also checks that no older
+instruction can still commit the same slot at or after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - model
+     - reason
+   * - lanes
+     - 2
+     - lane L commits only when lanes 0 to L match, so two lanes show both a
+       failing lane before a matching one and the reverse
+   * - slots
+     - 8
+     - the 8-read pass distance meets the 6 and 7 cycle result and commit
+       offsets, so the timing cannot shrink
+   * - completion queue and tags
+     - 2
+     - at most two instructions are in flight at any edge, and every
+       collision is between two of them, a draining store and the next
+       instruction, or two stores
+   * - retry limit
+     - 1
+     - one retry and one exhausted limit
+   * - store output queue
+     - 3
+     - as specified
+
+With tags counted modulo the queue size a tag is reused as soon as the queue
+allows, which is the tightest case of the 32 tags. The same model at three
+entries explored 45.4 million states in 15 minutes without an error and did
+not finish, so the run is kept at two.
+
+Progress is checked without a liveness search, which took longer than the
+whole exploration. Every edge on which every offered port is ready, no fault
+is injected and no completion is accepted must either take a new queue entry
+or strictly lower a ranking of the outstanding work (weighted issue positions,
+in-flight ages, unread and unsent store beats, the read gap). Because faults
+are bounded by the retry limit per instruction, this gives a completion within
+a bounded number of ready edges from every reachable state. rumur's own
+deadlock check stays on as well.
+
+Message model
+-------------
+
+``vxu_messages.m`` has no clock. The sequencer, the lanes, the load/store unit
+and the ports are state machines that exchange messages through FIFO channels
+of depth 2, and any step may wait for any time. A message that a unit does not
+expect in its present state is an error.
+
+=================  ========================  ===================================
+message            from, to                  expected when
+=================  ========================  ===================================
+issue              sequencer, lanes          in slot order, or pass 1 slot 0
+                                             after the previous instruction's
+                                             last slot, a squash or a reissue
+squash, reissue    sequencer, lanes          after the lanes reported a failed
+                                             compare of that tag
+result             lanes, sequencer          for the next uncommitted slot of a
+                                             live instruction
+take               sequencer, load port      beat not yet written
+beat-taken         load/store, sequencer     beat requested and not reported
+commit, finish     sequencer, store drain    commit only of a committed beat
+beat-drained       load/store, sequencer     next beat of a live store
+completion         sequencer, port           head finished, store beats sent
+release            sequencer, store drain    fewer releases waiting than end
+                                             markers can be on their way
+=================  ========================  ===================================
+
+The lanes drop every issue that arrives between a failed compare and the
+sequencer's squash or reissue, which stands for the squash of the younger
+slots in flight. Beat requests are sent at issue, so squashed loads still take
+their beats. Sizes are 2 slots, 1 lane, 2 tags, retry limit 1, channels and
+lane pipeline of depth 2 and an output queue of 2. The lane prefix rule is left
+to the pipeline model. Progress is a rumur liveness property: from every state
+a state with an empty queue or an offered completion is reachable.
+
+Decisions
+---------
+
+We had to decide the following where the rules leave a choice.
+
+- An uncorrectable register file operand of the second pass acts at the
+  compare of its slot, with the mismatch timing (issue held at t+7, younger
+  slots squashed, no read at t+8) but without a retry. Elements before it in
+  the slot commit, so the instruction needs no second squash point. An
+  uncorrectable first-pass operand only makes the passes differ, which the
+  mismatch outcome already covers.
+- Actions of squashed slots at the squash edge t+7 still happen, because their
+  enables are registered before the compare resolves: the pass 1 write of the
+  slot read at t+1, the compare read of the slot read at t+3 and a load beat
+  taken at t+7. The models show them harmless, and the drain treats that
+  compare read as a port B user.
+- A wholly masked slot makes no ``rb`` access in either pass, so port B stays
+  free for the drain.
+- A store mismatch in any lane fails the whole beat, so a store's start
+  element is always the first element of a slot.
+- A load's pass 2 issues only after all its beats are written (first message
+  model counterexample). In the RTL this follows from the issue stall on
+  beat k.
+- The store port waits for a failed store's completion by order, not by tag.
+  The drain pairs accepted failed store completions with their end markers
+  oldest first.
+- The completion-accepted signal reaches the store drain on its own path and
+  never behind committed beats.
+- A reissue that started at t+8 instead of t+9 passes every property of the
+  pipeline model. The gap at t+8 is kept for the issue register timing only.
+- The tag reuse rule is checked as an assertion and never has to stall the
+  issue, since a store completes only after its last beat and stays in the
+  completion queue until then.
+
+Not modelled: data values and the lane rotation (faults are nondeterministic),
+the drain-time uncorrectable beat and its status bit, the AHB side, error
+counters, resets, the two-entry operation queue and three lanes.
+
+Counterexamples
+---------------
+
+The message model found three faults in its first versions. Each led to the
+rule named in the last column, and the model now passes with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trace
+     - rule
+   * - A load requests beats 0 and 1 and beat 0 is written. Pass 2 slot 0
+       issues and mismatches, the reissue mismatches again and the load ends
+       with a failure, releasing its words. The load port then writes beat 1
+       into the released tag.
+     - pass 2 of a load waits for all its beats
+   * - A store fails in slot 0 with no beat committed and its completion is
+       accepted. The drain takes the release before the store's end marker,
+       and a new instruction takes the same tag, so a release kept per tag
+       would free the wrong store.
+     - the store port gate pairs releases with end markers in order
+   * - Three stores fail in slot 0 in a row and their completions are
+       accepted before the drain has taken their end markers, so three
+       releases wait at once, more than there are tags.
+     - the gate counts up to channel depth plus output queue releases
+
+To see every check fail once, we removed one rule at a time in copies of the
+final models. Each copy fails as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule removed
+     - model
+     - first error
+   * - a restarted load takes only missing beats
+     - pipeline
+     - load beat taken twice or out of order
+   * - load beats are written at the read edge, not at t+6
+     - pipeline
+     - two accesses on result buffer port A
+   * - a reissue runs both full passes (instead: slots k to 7 only)
+     - pipeline
+     - two accesses on result buffer port A
+   * - lane L commits only when lanes 0 to L match
+     - pipeline
+     - element committed out of order or twice
+   * - slots wholly before the failing slot skip their pass 1 write
+     - pipeline
+     - pass 1 write over a committed store beat
+   * - later stores wait for a failed store's completion
+     - pipeline
+     - store beat sent before an older failed store completed
+   * - the drain uses port B only without a compare read
+     - pipeline
+     - two accesses on result buffer port B
+   * - a store completes once its beats are sent (instead: once the output
+       queue is empty)
+     - pipeline
+     - no progress with every port ready
+   * - the release has its own path to the drain
+     - messages
+     - deadlock, two end markers fill the output queue and the release waits
+       behind a finish message
+   * - the beat mask is set at request (instead: on beat-taken)
+     - messages
+     - beat requested twice
+   * - the lanes drop issues until the squash or reissue
+     - messages
+     - compare read of a word not written in this attempt
+   * - a store completes after its last beat drained
+     - messages
+     - store completed before its last beat
+
+None of the stated replay rules failed in the final models, so none was
+changed. Each row above and the three counterexamples are cases for the
+testbench.
+
+Final runs
+----------
+
+Four threads, ``cc -O2 -mcx16``, both models through ``make model``.
+
+===============  ==========  ===========  ===========  ======
+model            state bits  states       rules fired  time
+===============  ==========  ===========  ===========  ======
+vxu_messages     372         4,986,535    21,732,474   52 s
+vxu_pipeline     227         9,350,626    28,871,328   138 s
+===============  ==========  ===========  ===========  ======
+
+Every cover in both models is reached, among them a load restarted while
+holding beats, a store reissued while committed beats wait for the drain, a
+later store beat held behind a failed store, a failed store with no beat, the
+retry limit reached inside a slot and a full completion queue.

@@ -1,0 +1,25 @@
+BUILD ?= ../../build/murphi
+THREADS ?= 4
+RUMURFLAGS = --threads $(THREADS) --pack-state off
+MODELFLAGS = -O2 -mcx16
+MODELS = vxu_messages vxu_pipeline
+
+.PHONY: all $(MODELS)
+.SECONDARY:
+
+all: $(MODELS)
+
+# A run fails on any error the verifier reports and on the five minute limit.
+$(MODELS): %: $(BUILD)/%
+	timeout 300 $(BUILD)/$@ > $(BUILD)/$@.log 2>&1 || { grep -v "thread [0-9]*: " $(BUILD)/$@.log | tail -n 80; echo "$@: FAILED, see $(BUILD)/$@.log"; exit 1; }
+	grep -q "No error found" $(BUILD)/$@.log
+	grep -E "cover|states, " $(BUILD)/$@.log
+
+$(BUILD)/%: $(BUILD)/%.c
+	cc $(MODELFLAGS) -o $@ $< -lpthread
+
+$(BUILD)/%.c: %.m | $(BUILD)
+	rumur $(RUMURFLAGS) --output $@ $<
+
+$(BUILD):
+	mkdir -p $@
