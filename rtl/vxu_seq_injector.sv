@@ -1,0 +1,133 @@
+// Error injector: matches the armed event against the slots in flight and drives the bit flips.
+module vxu_seq_injector #(
+  parameter int LANES = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // CONFIGURATION
+  input  logic                inj_armed,
+  input  logic                inj_repeat,
+  input  logic [2:0]          inj_target,
+  input  logic                inj_pass,
+  input  logic [1:0]          inj_lane,
+  input  logic [2:0]          inj_slot,
+  input  logic [31:0]         inj_data,
+  input  logic [6:0]          inj_check,
+  output logic                inj_fired,
+
+  // SLOTS IN FLIGHT
+  input  logic                squash,
+  input  logic                x2_valid,
+  input  logic                x2_pass,
+  input  logic [2:0]          x2_slot,
+  input  logic [LANES-1:0]    x2_masked,
+  input  logic                wb_valid,
+  input  logic                wb_pass,
+  input  logic                wb_store,
+  input  logic [2:0]          wb_slot,
+  input  logic [LANES-1:0]    wb_masked,
+  input  logic [LANES-1:0]    commit,
+  input  logic                beat_take,
+  input  logic [2:0]          beat_slot,
+  input  logic                drain_read,
+  input  logic [2:0]          drain_slot,
+  output logic                encoder_inject,
+  input  logic                encoder_fired,
+
+  // FLIP MASKS
+  output logic [LANES*32-1:0] flip_result,
+  output logic [LANES*39-1:0] flip_rb_write,
+  output logic [LANES*39-1:0] flip_rf_write,
+  output logic [LANES*39-1:0] flip_rb_read,
+  output logic [LANES*32-1:0] flip_beat_data,
+  output logic [LANES*7-1:0]  flip_beat_check
+);
+
+  localparam logic [2:0] TARGET_RESULT = 3'd0;
+  localparam logic [2:0] TARGET_RF_WRITE = 3'd1;
+  localparam logic [2:0] TARGET_RB_WRITE = 3'd2;
+  localparam logic [2:0] TARGET_STORE_READ = 3'd3;
+  localparam logic [2:0] TARGET_LOAD_ENCODER = 3'd4;
+
+  logic             enable;
+  logic [38:0]      word;
+  logic [LANES-1:0] lane_select;
+  logic [LANES-1:0] element_masked;
+  logic [LANES-1:0] result_match;
+  logic [LANES-1:0] rf_match;
+  logic [LANES-1:0] rf_apply;
+  logic [LANES-1:0] rb_match;
+  logic [LANES-1:0] rb_apply;
+  logic [LANES-1:0] beat_apply;
+  logic [LANES-1:0] read_match;
+  logic [LANES-1:0] read_apply;
+  logic             fire;
+
+  // A one-shot injection stays blocked until the configuration unit has seen inj_fired and disarmed.
+  assign enable = inj_armed & ~(inj_fired & ~inj_repeat);
+  assign word = {inj_check, inj_data};
+
+  // In the second pass lane L computes the element of lane L-1.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_select[lane] = inj_lane == 2'(lane);
+      element_masked[lane] = x2_pass ? x2_masked[(lane + LANES - 1) % LANES] : x2_masked[lane];
+    end
+  end
+
+  // LANE RESULT IN X2
+  assign result_match = {LANES{enable & (inj_target == TARGET_RESULT) & x2_valid & ~squash
+                               & (x2_pass == inj_pass) & (x2_slot == inj_slot)}}
+                        & lane_select & ~element_masked;
+
+  // WRITES AND STORE READS, MATCHED ONE STAGE AHEAD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rf_match <= '0;
+      rb_match <= '0;
+      read_match <= '0;
+    end else begin
+      rf_match <= {LANES{enable & (inj_target == TARGET_RF_WRITE) & wb_valid & wb_pass & ~wb_store
+                         & (wb_slot == inj_slot)}} & lane_select & ~wb_masked;
+      rb_match <= {LANES{enable & (inj_target == TARGET_RB_WRITE) & x2_valid & ~x2_pass
+                         & (x2_slot == inj_slot)}} & lane_select & ~x2_masked;
+      read_match <= {LANES{enable & (inj_target == TARGET_STORE_READ) & drain_read
+                           & (drain_slot == inj_slot)}} & lane_select;
+    end
+  end
+
+  assign rf_apply = rf_match & {LANES{enable}};
+  assign rb_apply = rb_match & {LANES{enable}};
+  assign read_apply = read_match & {LANES{enable}};
+  assign beat_apply = {LANES{enable & (inj_target == TARGET_RB_WRITE) & beat_take & (beat_slot == inj_slot)}}
+                      & lane_select;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      flip_result[32*lane +: 32] = inj_data & {32{result_match[lane]}};
+      flip_rf_write[39*lane +: 39] = word & {39{rf_apply[lane]}};
+      flip_rb_write[39*lane +: 39] = word & {39{rb_apply[lane]}};
+      flip_rb_read[39*lane +: 39] = word & {39{read_apply[lane]}};
+      flip_beat_data[32*lane +: 32] = inj_data & {32{beat_apply[lane]}};
+      flip_beat_check[7*lane +: 7] = inj_check & {7{beat_apply[lane]}};
+    end
+  end
+
+  // LOAD BEAT ENCODER
+  assign encoder_inject = enable & (inj_target == TARGET_LOAD_ENCODER);
+
+  // APPLIED INJECTIONS
+  // Register file and result buffer targets count only words that are really written.
+  assign fire = (|result_match) | (|(rf_apply & commit)) | ((|rb_apply) & ~squash) | (|beat_apply)
+                | (|read_apply) | encoder_fired;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inj_fired <= 1'b0;
+    end else begin
+      inj_fired <= fire;
+    end
+  end
+
+endmodule
