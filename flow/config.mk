@@ -1,0 +1,75 @@
+export DESIGN_NAME = vxu
+export DESIGN_NICKNAME = vxu
+export PLATFORM = ihp-sg13g2
+
+export VXU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export VXU_FLOW_DIR = $(VXU_ROOT)/flow
+
+# SOURCES
+export VERILOG_FILES ?= $(sort $(wildcard $(VXU_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = LANES 4
+export SDC_FILE = $(VXU_ROOT)/constraints/vxu_flow.sdc
+export VXU_FLOW_SDC = $(SDC_FILE)
+export VXU_MODE_SDC = $(VXU_ROOT)/constraints/vxu_func.sdc $(VXU_ROOT)/constraints/vxu_shift.sdc
+
+# SRAM VIEWS
+# The two-port SRAMs are not part of the flow's platform, so their views come straight from the PDK.
+PDK_ROOT ?= /opt/pdk
+export VXU_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+VXU_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(VXU_SRAM_DIR)/lef/$(VXU_SRAM).lef
+export ADDITIONAL_GDS = $(VXU_SRAM_DIR)/gds/$(VXU_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(VXU_SRAM_DIR)/lib/$(VXU_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(VXU_SRAM_DIR)/lib/$(VXU_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(VXU_SRAM_DIR)/lib/$(VXU_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# CORNERS
+# Every stage repairs against both corners, and synthesis maps at the slow one.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# The speed script keeps the lanes' prefix adders; the area script turned the X2 adder into a ripple
+# chain (placed WNS -1.66 ns against -0.52 ns with this one). ABC's buffers are removed before floorplanning.
+export ABC_AREA = 0
+export REMOVE_ABC_BUFFERS = 1
+# Flat synthesis merged the lanes' equal control registers into one flop that drove all four lanes across the die.
+# Keeping the hierarchy keeps one copy in each lane.
+export SYNTH_HIERARCHICAL = 1
+
+# FLOORPLAN
+export DIE_AREA = $(shell tclsh $(VXU_FLOW_DIR)/outline.tcl die)
+export CORE_AREA = $(shell tclsh $(VXU_FLOW_DIR)/outline.tcl core)
+export MAKE_TRACKS = $(VXU_FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(VXU_FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PRE_FLOORPLAN_TCL = $(VXU_FLOW_DIR)/check_constraints.tcl
+export POST_FLOORPLAN_TCL = $(VXU_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(VXU_FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(VXU_FLOW_DIR)/check_macros.tcl
+export PDN_TCL = $(VXU_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(VXU_FLOW_DIR)/check_supply.tcl
+
+# PLACEMENT
+# Timing-driven global placement stays off once the scan flops are swapped in.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(VXU_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(VXU_FLOW_DIR)/post_place.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VXU_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
