@@ -310,7 +310,7 @@ reset values of CTRL and the INJ registers to the core, which uses them from
 then on.
 
 The minimum length of each reset, alone or with the other, is 100 ns (five
-``hclk`` periods, fourteen ``clk`` periods). Both clocks must run during a
+``hclk`` periods, 13.7 ``clk`` periods). Both clocks must run during a
 reset. This covers the two-stage synchronizers on both sides of every
 crossing and the longest handshake that a reset must clear.
 

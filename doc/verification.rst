@@ -1,0 +1,151 @@
+Verification
+============
+
+The top-level testbench drives ``vxu`` at four lanes through its ports only
+and checks it against a reference model written from the interface note and
+the specification. It uses no DPI, writes no files and does not look inside
+the design. Every run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the
+first check that failed.
+
+Structure
+---------
+
+=======================  =====================================================
+File                     Contents
+=======================  =====================================================
+``model/vxu_model.sv``   package ``vxu_model_pkg``: encoding, Q15 arithmetic,
+                         completion status, and the class ``vxu_model`` with
+                         the 32 vector registers, the injector, the counters,
+                         LAST_ERROR and the interrupt events
+``tb/vxu_tb_if.sv``      interface with every port signal
+``tb/vxu_bench_pkg.sv``  package ``vxu_bench_pkg``: port engine, AHB-Lite
+                         master, checks and the runs
+``tb/vxu_tb.sv``         top ``vxu_tb``: the interface, ``dut`` and the start
+=======================  =====================================================
+
+The bench logic sits in class methods because Verilator inlines every module
+task at each call, which made the whole bench one coroutine that took too
+long to compile. As methods the bench builds in about 20 s.
+
+The model executes each operation when the port accepts it, in program order,
+and predicts its full completion status, its store beats and its effect on
+every counter. It tracks for each register file word whether its value is
+known and how many bits of its code word were inverted. Single errors are
+corrected and double errors are uncorrectable, so the bench needs no copy of
+the Hsiao matrix. A case that the documents leave open (for example a result
+injection into the first pass of a load) is refused by the model, and the run
+fails as a bench error instead of guessing.
+
+Port engine
+-----------
+
+The engine samples outputs and sets inputs on the falling edge of ``clk``.
+``vxu_tb`` copies the inputs to the ports a quarter period later, and it
+generates both clocks itself. Written from the class through the interface,
+clocks and inputs did not wake the logic behind them in Verilator: registers
+behind clock gates took values already updated by the same edge, and the
+decode of ``op_data`` kept a stale value. The engine checks on every cycle:
+
+- each completion against the model, all 32 bits, in order, and that none
+  arrives without a pending operation
+- each store beat against the model, in order, lane by lane, the beat count
+  of each store against its completion, and that no beat of a later store
+  is sent before the completion of a store that ended early
+- each load completes with exactly eight beats taken from the port
+- ``cpl_valid`` with ``cpl_status`` and ``st_valid`` with ``st_data`` stay
+  stable until taken
+- ``op_ready``, ``ld_ready``, ``cpl_valid`` and ``st_valid`` are low while
+  ``rst_n`` is low, and ``op_ready`` is low while the core holds ENABLE 0
+- a watchdog fails the run after 4000 cycles without a transfer while work
+  is pending, and each AHB transfer after 400 wait states
+
+The bench offers ``op_data`` and ``ld_data`` with random contents while
+valid is low and never withdraws valid. Load beats are offered before their
+load is accepted, except in the reset runs, where a core reset would lose
+beats already taken into the load queue.
+
+The AHB master checks the two-cycle ERROR response, zero wait states for
+every register outside the core, ``ahb_hreadyout`` high, ``ahb_hresp`` low
+and ``irq`` low while ``hresetn`` is low. Counters and LAST_ERROR are read
+and compared at quiet points. IRQ_STATUS is polled until it matches the
+model, and a bit the model does not expect fails at once.
+
+Runs
+----
+
+Each run starts with both resets, loads all 32 registers, clears the counters
+and IRQ_STATUS, and ends by storing all 32 registers and comparing every
+counter, LAST_ERROR and IRQ_STATUS. Runs are chosen by ``+test=NAME`` and
+``+seed=N``. ``+verbose`` prints each accepted operation and AHB transfer.
+
+==============  ============================================================  =================
+Run             Covers                                                        Review finding
+==============  ============================================================  =================
+workload        600 random operations of every class, half of them reading    2
+                the previous destination, every port ready, loads back to
+                back with arithmetic. Prints ``FIGURE cycles_per_op`` from
+                the first to the last completion and fails above 16.
+                Illegal encodings (codes 14 and 15, reserved bits) follow.
+backpressure    random stalls on every port, ``st_ready`` held low for 1200   6
+                cycles under traffic, ``cpl_ready`` held low for 600,
+                ``ld_valid`` mostly low, ENABLE cleared under traffic
+mismatch        one-shot result faults in slots 0 and 7, every lane, both     1, 3, 4
+                passes; pass 1 of slots 6 and 7 commits after one retry;
+                in-place ``vadd v1, v1, v2`` with a fault in lane 2 of slot
+                3, one-shot and repeated; RETRY_LIMIT at limits 0, 3 and 15
+                with the committed prefix checked; faults before a load and
+                inside a load; a load failing in pass 2 slot 0 while its
+                beats arrive slowly; a store reissuing its slot
+ecc             single and double errors through targets 1 to 4:              6, 13
+                corrected reads counted, RF_UNCORRECTABLE in arithmetic and
+                in a store, a double error in a load beat that exhausts the
+                retries, a double error in a store beat read while
+                ``st_ready`` is low after the source was overwritten
+                (STORE_UNCORRECTABLE), both load beat encoders disagreeing
+store_fail      a store failing after five beats while ``cpl_ready`` is low,  14, 15
+                two and three failing stores in a row, failures in slot 0
+                with tags reused at once, an early end while ``st_ready``
+                is low
+reset_core      ``rst_n`` alone at 100 ns: three times from random traffic,   7, 8, 10
+                in every clock cycle of a configuration transfer and of a
+                counter read, a core register read during the reset
+                (ERROR), an operation and an AHB access in the first cycle
+                after it, ENABLE kept by the configuration sent after it
+reset_fabric    ``hresetn`` alone at 100 ns in the same places, per ``hclk``  7, 8
+                cycle; the core keeps running, CTRL returns to its reset
+                value, a repeated injection is disarmed, a counter read
+                after an abandoned one returns its own register
+reset_both      both resets together in the same places                       7, 8, 10
+ahb             reset values, read and write masks, read-only and unused      10
+                offsets, illegal sizes, IDLE, BUSY and unselected transfers,
+                pipelined read after write, an INCR4 burst, CFG_BUSY right
+                after a CTRL write, the last of two quick writes winning,
+                ENABLE, interrupts with W1C, CLEAR
+==============  ============================================================  =================
+
+Readings
+--------
+
+Where the documents leave a choice, the bench takes the reading below.
+
+- A failing store reports as ``element`` the first element of its failing
+  slot, for RETRY_LIMIT and RF_UNCORRECTABLE alike, and ``beats`` is that
+  slot.
+- An uncorrectable register file operand in the second pass may or may not
+  count one mismatch; the bench accepts either.
+- A register file word is read, and counted, in both passes of every
+  operation that uses it. A single error in a store source or a load beat
+  counts twice in RB_CORRECTED or RF_CORRECTED (compare and drain, operand
+  and compare), a first-pass result once.
+- LAST_ERROR.tag is the number of operations accepted since the core reset,
+  modulo 32, illegal ones included.
+- The reset length is exactly 100 ns. ``hresetn`` is released 0.5 to 2.4 ns
+  after an ``hclk`` edge; with both resets it is released at the first such
+  point after 100 ns.
+- A core register read that a core reset cuts may end with ERROR or with the
+  value before the reset; the first read after the reset may end with ERROR
+  or read zero.
+
+Not covered: counter saturation at 0xFFFF, an IRQ_STATUS event in the cycle
+of its clear, CLEAR racing a counter event, three lanes, and the scan ports,
+which are held at zero.
