@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner
+(slow_1p08V_125C) in mode ``func`` with placement parasitics, after the
+flow's timing repair on the detailed placement. Hold, overflow and DRC are
+empty until the design is routed.
+
+===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
+Run                          Commit      Stage      WNS (ns)   TNS (ns)  Hold  Overflow  DRC    Cells        Cell area (um2)
+===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
+placement-area-script        26181db     placement  -1.66      -223.8    -     -         -      37,503       570,787
+placement-speed-script       1f40407     placement  -0.52      -3.52     -     -         -      38,308       625,273
+===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
+
+Records
+-------
+
+- ``placement-trial.rst``: the first two placements of the full design, the
+  synthesis script change between them and the paths that remain.
