@@ -269,3 +269,50 @@ through ``vxu_clock_gate``. In ``shift`` mode ``scan_en`` and ``test_mode``
 are high and both clocks run at 25 MHz. Scan chains stay within one clock
 domain, seven on ``clk`` and one on ``hclk``, and no chain ends on the first
 stage of a synchronizer.
+
+Floorplan
+---------
+
+The outline is an L: three quarters of a 3:2 rectangle, whose north-east
+quarter belongs to the scalar core and holds no rows, cells or wires. The
+first outline comes from the plan's estimate of 1.444 mm2 of macros and
+about 0.55 mm2 of cells at 52% utilization, a core of 3.84 mm2, so a die of
+2772 x 1848 um with arms 1386 um wide and 924 um tall. The core keeps a
+17.5 um margin to the die edge. ``flow/outline.tcl`` derives every edge from
+the die width, and the outline is fixed at RTL freeze from the synthesized
+area.
+
+Macros stand in four columns, three in the south arm and one in the west
+arm. Each is 702.83 x 136.97 um with its pins on the bottom edge, placed R0
+(pins down) or MX (pins up) so that every pin edge faces a logic channel and
+rows without pins sit back to back. The load/store strip along the west
+edge is 150 um wide and the fabric column along the east edge 440 um, and
+the two gaps between the columns share what is left of the core width
+(18.6 um each).
+
+The south arm holds four macro rows: ``rf_b`` (MX), ``rf_a`` (R0) and ``rb``
+(MX) of lanes 0, 2 and 3 in columns 1 to 3, and a fourth row with ``rfc_a``
+in column 1 and ``rfc_b`` in column 3, both R0. The slot of column 2 in the
+fourth row stays empty for the sequencer and the completion logic under the
+notch. The channels share the height left by the four rows in the plan's
+proportions of 70:210:96, giving S 64 um (pin and route strip), M1 188 um
+(lanes 0, 2 and 3) and M2 86 um (result buffer decode, compare and commit).
+The west arm stacks ``rbc`` (MX) on ``rfc_a``, then lane 1's ``rb`` (R0),
+``rf_b`` (MX) and ``rf_a`` (R0), with N2 131 um and N3 247 um in the
+proportions 130:245.
+
+Ports follow the plan's edge table: ``op_*`` and ``clk`` on the notch's west
+edge near the inner corner, ``cpl_*`` on the notch's south edge, ``ld_*`` and
+``st_*`` on the lower half of the west edge, the AHB ports, ``irq``, ``hclk``
+and ``hresetn`` on the east half of the south edge, and ``rst_n``, the scan
+ports and ``test_mode`` on the upper half of the west edge. The load/store
+unit's port registers sit at the south-west corner, within reach of the west
+edge now and of the west half of the south edge after the ECO.
+
+The power grid has Metal1 rails, Metal5 straps over every macro row that
+cross the macros' Metal4 supply pins (``VDDARRAY`` joins ``VDD``), and
+TopMetal1 straps across the die, which are the block's supply pins. Over
+column 1 the TopMetal1 straps leave tracks free for the rotator hops from
+lane 0 to lane 1 and from lane 1 to lane 2. The chip's TopMetal2 straps are
+taken every 200 um, and the IR analysis feeds the grid only where they
+cross the TopMetal1 straps.
