@@ -64,9 +64,12 @@ The register file address is ``{vreg, slot}`` in every lane, and the result
 buffer address is ``{tag, slot}``. Each check-bit macro holds seven check
 bits per lane, lane ``L`` at bits ``7L+6`` to ``7L``; bits 31 to 28 are
 written as zero. A commit writes both register file copies and both
-check-bit macros, with the bit mask selecting the committing lanes. Macro
-enables are held low while ``scan_en`` is high, and ``A_DLY`` and ``B_DLY``
-are tied to 1 as the macro's datasheet asks.
+check-bit macros, with the bit mask selecting the committing lanes. These
+commit enables and masks come from the compare. Every other macro control
+is driven from a register loaded one cycle ahead, with one copy in each
+lane beside its macros and one for the check-bit macros. Macro enables are
+held low while ``scan_en`` is high, and ``A_DLY`` and ``B_DLY`` are tied to
+1 as the macro's datasheet asks.
 
 SEC-DED code
 ------------
@@ -219,15 +222,18 @@ A store's first pass moves ``va`` into the result buffer like any operation.
 Its second pass compares and commits each beat into the drain instead of
 the register file. The drain reads committed beats in program order through
 port B in cycles without a compare read, into the load/store unit's
-three-beat store queue. A read is made only if the queue has room for it
-and for the reads still in flight, and its data arrive two edges later,
-corrected by the lanes' result buffer decoders. A store completes when its
-last committed beat has been taken on ``st_*``. A beat found uncorrectable
-in the drain is sent all the same, and the store completes with
-STORE_UNCORRECTABLE. A store that failed before committing all eight beats
-completes once its committed beats are sent, and the drain sends no beat of
-a later store until that completion has been taken, so the receiver can
-tell where the next store begins.
+six-beat store queue. A read is decided one cycle before it is made, and
+only if the queue has room for it and for the reads still in flight. Its
+data arrive two edges after the read, corrected by the lanes' result buffer
+decoders. Each read holds a place for the five cycles from its decision
+until its beat leaves the port, so six places let the drain read in every
+free cycle, and back-to-back stores keep the rate of one operation every 16
+cycles. A store completes when its last committed beat has been taken on
+``st_*``. A beat found uncorrectable in the drain is sent all the same, and
+the store completes with STORE_UNCORRECTABLE. A store that failed before
+committing all eight beats completes once its committed beats are sent, and
+the drain sends no beat of a later store until that completion has been
+taken, so the receiver can tell where the next store begins.
 
 Error injection and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -85,14 +85,13 @@ module vxu #(
   logic [15:0]         is_scalar;
   logic                is_load_operand;
   logic                squash;
-  logic [LANES-1:0]    rb_b_valid;
   logic [LANES*32-1:0] flip_result;
   logic [LANES*39-1:0] flip_rb_write;
   logic [LANES*39-1:0] flip_rf_write;
   logic [LANES*39-1:0] flip_rb_read;
+  logic [LANES*32-1:0] flip_beat_data;
 
   // LANE OUTPUTS
-  logic [LANES*32-1:0] rb_write_data;
   logic [LANES*7-1:0]  rb_write_check;
   logic [LANES*32-1:0] rf_write_data;
   logic [LANES*7-1:0]  rf_write_check;
@@ -112,26 +111,47 @@ module vxu #(
   logic [LANES*32-1:0] return_data;
   logic [LANES-1:0]    return_uncorrectable;
 
+  // MACRO CONTROLS FOR THE NEXT CYCLE
+  logic                rf_a_read_next;
+  logic                rf_b_read_next;
+  logic [7:0]          rf_a_address_next;
+  logic [7:0]          rf_b_address_next;
+  logic [7:0]          rf_write_address_next;
+  logic [LANES-1:0]    rb_a_enable_next;
+  logic                rb_a_write_next;
+  logic                rb_a_select_next;
+  logic [7:0]          rb_a_address_next;
+  logic [LANES-1:0]    rb_b_enable_next;
+  logic [7:0]          rb_b_address_next;
+
   // MACRO PORTS
-  logic                rf_a_read;
-  logic                rf_b_read;
-  logic [7:0]          rf_a_address;
-  logic [7:0]          rf_b_address;
+  logic [LANES-1:0]    rf_a_read;
+  logic [LANES-1:0]    rf_b_read;
+  logic [LANES*8-1:0]  rf_a_address;
+  logic [LANES*8-1:0]  rf_b_address;
   logic [LANES-1:0]    rf_write;
+  logic [LANES*8-1:0]  rf_write_address;
+  logic                rfc_a_read;
+  logic                rfc_b_read;
+  logic [7:0]          rfc_a_address;
+  logic [7:0]          rfc_b_address;
   logic                rfc_write;
   logic [31:0]         rfc_write_mask;
   logic [31:0]         rfc_write_data;
-  logic [7:0]          rf_write_address;
+  logic [7:0]          rfc_write_address;
   logic [LANES-1:0]    rb_a_enable;
-  logic                rb_a_write;
-  logic [7:0]          rb_a_address;
+  logic [LANES-1:0]    rb_a_write;
+  logic [LANES*8-1:0]  rb_a_address;
   logic [LANES*32-1:0] rb_a_write_data;
+  logic [LANES-1:0]    rb_b_enable;
+  logic [LANES*8-1:0]  rb_b_address;
   logic                rbc_a_enable;
+  logic                rbc_a_write;
+  logic [7:0]          rbc_a_address;
   logic [31:0]         rbc_a_write_data;
   logic [31:0]         rbc_a_write_mask;
-  logic [LANES-1:0]    rb_b_enable;
   logic                rbc_b_enable;
-  logic [7:0]          rb_b_address;
+  logic [7:0]          rbc_b_address;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]         rfc_a_read_data;     // bits 31..28 hold no lane
   logic [31:0]         rfc_b_read_data;
@@ -152,11 +172,12 @@ module vxu #(
   logic [LANES*32-1:0] beat_data;
   logic [LANES*7-1:0]  beat_check;
   logic [2:0]          beat_slot;
+  logic                beat_valid_next;
   logic                beat_take;
   logic                encoder_inject;
   logic                encoder_fired;
   logic                drain_push;
-  logic [1:0]          store_count;
+  logic [2:0]          store_count;
   logic                store_sent;
   logic                store_sent_uncorrectable;
 
@@ -259,12 +280,11 @@ module vxu #(
     .is_scalar                     (is_scalar),
     .is_load_operand               (is_load_operand),
     .squash                        (squash),
-    .rb_b_valid                    (rb_b_valid),
     .flip_result                   (flip_result),
     .flip_rb_write                 (flip_rb_write),
     .flip_rf_write                 (flip_rf_write),
     .flip_rb_read                  (flip_rb_read),
-    .rb_write_data                 (rb_write_data),
+    .flip_beat_data                (flip_beat_data),
     .rb_write_check                (rb_write_check),
     .compare_match                 (compare_match),
     .compare_operand_uncorrectable (compare_operand_uncorrectable),
@@ -274,28 +294,36 @@ module vxu #(
     .ec_b_uncorrectable            (ec_b_uncorrectable),
     .rb_corrected                  (rb_corrected),
     .rb_uncorrectable              (rb_uncorrectable),
-    .rf_a_read                     (rf_a_read),
-    .rf_b_read                     (rf_b_read),
-    .rf_a_address                  (rf_a_address),
-    .rf_b_address                  (rf_b_address),
+    .rf_a_read_next                (rf_a_read_next),
+    .rf_b_read_next                (rf_b_read_next),
+    .rf_a_address_next             (rf_a_address_next),
+    .rf_b_address_next             (rf_b_address_next),
+    .rf_write_address_next         (rf_write_address_next),
+    .rb_a_enable_next              (rb_a_enable_next),
+    .rb_a_write_next               (rb_a_write_next),
+    .rb_a_select_next              (rb_a_select_next),
+    .rb_a_address_next             (rb_a_address_next),
+    .rb_b_enable_next              (rb_b_enable_next),
+    .rb_b_address_next             (rb_b_address_next),
     .rf_write                      (rf_write),
+    .rfc_a_read                    (rfc_a_read),
+    .rfc_b_read                    (rfc_b_read),
+    .rfc_a_address                 (rfc_a_address),
+    .rfc_b_address                 (rfc_b_address),
     .rfc_write                     (rfc_write),
     .rfc_write_mask                (rfc_write_mask),
-    .rf_write_address              (rf_write_address),
-    .rb_a_enable                   (rb_a_enable),
-    .rb_a_write                    (rb_a_write),
-    .rb_a_address                  (rb_a_address),
-    .rb_a_write_data               (rb_a_write_data),
+    .rfc_write_address             (rfc_write_address),
     .rbc_a_enable                  (rbc_a_enable),
+    .rbc_a_write                   (rbc_a_write),
+    .rbc_a_address                 (rbc_a_address),
     .rbc_a_write_data              (rbc_a_write_data),
     .rbc_a_write_mask              (rbc_a_write_mask),
-    .rb_b_enable                   (rb_b_enable),
     .rbc_b_enable                  (rbc_b_enable),
-    .rb_b_address                  (rb_b_address),
+    .rbc_b_address                 (rbc_b_address),
     .beat_valid                    (beat_valid),
-    .beat_data                     (beat_data),
     .beat_check                    (beat_check),
     .beat_slot                     (beat_slot),
+    .beat_valid_next               (beat_valid_next),
     .beat_take                     (beat_take),
     .encoder_inject                (encoder_inject),
     .encoder_fired                 (encoder_fired),
@@ -318,6 +346,7 @@ module vxu #(
     .beat_data                (beat_data),
     .beat_check               (beat_check),
     .beat_slot                (beat_slot),
+    .beat_valid_next          (beat_valid_next),
     .beat_take                (beat_take),
     .encoder_inject           (encoder_inject),
     .inj_lane                 (inj_lane),
@@ -343,15 +372,15 @@ module vxu #(
     vxu_sram u_rf_a (
       .clk          (clk),
       .scan_en      (scan_en),
-      .a_enable     (rf_a_read),
+      .a_enable     (rf_a_read[lane]),
       .a_write      (1'b0),
-      .a_address    (rf_a_address),
+      .a_address    (rf_a_address[8*lane +: 8]),
       .a_write_data (32'd0),
       .a_bit_mask   (32'd0),
       .a_read_data  (rf_a_read_data[32*lane +: 32]),
       .b_enable     (rf_write[lane]),
       .b_write      (1'b1),
-      .b_address    (rf_write_address),
+      .b_address    (rf_write_address[8*lane +: 8]),
       .b_write_data (rf_write_data[32*lane +: 32]),
       .b_bit_mask   ('1),
       .b_read_data  (rf_a_write_port[32*lane +: 32])
@@ -360,15 +389,15 @@ module vxu #(
     vxu_sram u_rf_b (
       .clk          (clk),
       .scan_en      (scan_en),
-      .a_enable     (rf_b_read),
+      .a_enable     (rf_b_read[lane]),
       .a_write      (1'b0),
-      .a_address    (rf_b_address),
+      .a_address    (rf_b_address[8*lane +: 8]),
       .a_write_data (32'd0),
       .a_bit_mask   (32'd0),
       .a_read_data  (rf_b_read_data[32*lane +: 32]),
       .b_enable     (rf_write[lane]),
       .b_write      (1'b1),
-      .b_address    (rf_write_address),
+      .b_address    (rf_write_address[8*lane +: 8]),
       .b_write_data (rf_write_data[32*lane +: 32]),
       .b_bit_mask   ('1),
       .b_read_data  (rf_b_write_port[32*lane +: 32])
@@ -378,14 +407,14 @@ module vxu #(
       .clk          (clk),
       .scan_en      (scan_en),
       .a_enable     (rb_a_enable[lane]),
-      .a_write      (rb_a_write),
-      .a_address    (rb_a_address),
+      .a_write      (rb_a_write[lane]),
+      .a_address    (rb_a_address[8*lane +: 8]),
       .a_write_data (rb_a_write_data[32*lane +: 32]),
       .a_bit_mask   ('1),
       .a_read_data  (rb_a_read_data[32*lane +: 32]),
       .b_enable     (rb_b_enable[lane]),
       .b_write      (1'b0),
-      .b_address    (rb_b_address),
+      .b_address    (rb_b_address[8*lane +: 8]),
       .b_write_data (32'd0),
       .b_bit_mask   (32'd0),
       .b_read_data  (rb_b_read_data[32*lane +: 32])
@@ -411,7 +440,29 @@ module vxu #(
       .rb_a_check                    (rbc_a_read_data[7*lane +: 7]),
       .rb_b_data                     (rb_b_read_data[32*lane +: 32]),
       .rb_b_check                    (rbc_b_read_data[7*lane +: 7]),
-      .rb_b_valid                    (rb_b_valid[lane]),
+      .rf_a_read_next                (rf_a_read_next),
+      .rf_b_read_next                (rf_b_read_next),
+      .rf_a_address_next             (rf_a_address_next),
+      .rf_b_address_next             (rf_b_address_next),
+      .rf_write_address_next         (rf_write_address_next),
+      .rb_a_enable_next              (rb_a_enable_next[lane]),
+      .rb_a_write_next               (rb_a_write_next),
+      .rb_a_select_next              (rb_a_select_next),
+      .rb_a_address_next             (rb_a_address_next),
+      .rb_b_enable_next              (rb_b_enable_next[lane]),
+      .rb_b_address_next             (rb_b_address_next),
+      .beat_data                     (beat_data[32*lane +: 32]),
+      .rf_a_read                     (rf_a_read[lane]),
+      .rf_b_read                     (rf_b_read[lane]),
+      .rf_a_address                  (rf_a_address[8*lane +: 8]),
+      .rf_b_address                  (rf_b_address[8*lane +: 8]),
+      .rf_write_address              (rf_write_address[8*lane +: 8]),
+      .rb_a_enable                   (rb_a_enable[lane]),
+      .rb_a_write                    (rb_a_write[lane]),
+      .rb_a_address                  (rb_a_address[8*lane +: 8]),
+      .rb_a_write_data               (rb_a_write_data[32*lane +: 32]),
+      .rb_b_enable                   (rb_b_enable[lane]),
+      .rb_b_address                  (rb_b_address[8*lane +: 8]),
       .rotate_a                      (rotate_a[32*lane +: 32]),
       .rotate_b                      (rotate_b[32*lane +: 32]),
       .rotate_uncorrectable          (rotate_uncorrectable[lane]),
@@ -426,7 +477,7 @@ module vxu #(
       .flip_rb_write                 (flip_rb_write[39*lane +: 39]),
       .flip_rf_write                 (flip_rf_write[39*lane +: 39]),
       .flip_rb_read                  (flip_rb_read[39*lane +: 39]),
-      .rb_write_data                 (rb_write_data[32*lane +: 32]),
+      .flip_beat_data                (flip_beat_data[32*lane +: 32]),
       .rb_write_check                (rb_write_check[7*lane +: 7]),
       .rf_write_data                 (rf_write_data[32*lane +: 32]),
       .rf_write_check                (rf_write_check[7*lane +: 7]),
@@ -452,15 +503,15 @@ module vxu #(
   vxu_sram u_rfc_a (
     .clk          (clk),
     .scan_en      (scan_en),
-    .a_enable     (rf_a_read),
+    .a_enable     (rfc_a_read),
     .a_write      (1'b0),
-    .a_address    (rf_a_address),
+    .a_address    (rfc_a_address),
     .a_write_data (32'd0),
     .a_bit_mask   (32'd0),
     .a_read_data  (rfc_a_read_data),
     .b_enable     (rfc_write),
     .b_write      (1'b1),
-    .b_address    (rf_write_address),
+    .b_address    (rfc_write_address),
     .b_write_data (rfc_write_data),
     .b_bit_mask   (rfc_write_mask),
     .b_read_data  (rfc_a_write_port)
@@ -469,15 +520,15 @@ module vxu #(
   vxu_sram u_rfc_b (
     .clk          (clk),
     .scan_en      (scan_en),
-    .a_enable     (rf_b_read),
+    .a_enable     (rfc_b_read),
     .a_write      (1'b0),
-    .a_address    (rf_b_address),
+    .a_address    (rfc_b_address),
     .a_write_data (32'd0),
     .a_bit_mask   (32'd0),
     .a_read_data  (rfc_b_read_data),
     .b_enable     (rfc_write),
     .b_write      (1'b1),
-    .b_address    (rf_write_address),
+    .b_address    (rfc_write_address),
     .b_write_data (rfc_write_data),
     .b_bit_mask   (rfc_write_mask),
     .b_read_data  (rfc_b_write_port)
@@ -487,14 +538,14 @@ module vxu #(
     .clk          (clk),
     .scan_en      (scan_en),
     .a_enable     (rbc_a_enable),
-    .a_write      (rb_a_write),
-    .a_address    (rb_a_address),
+    .a_write      (rbc_a_write),
+    .a_address    (rbc_a_address),
     .a_write_data (rbc_a_write_data),
     .a_bit_mask   (rbc_a_write_mask),
     .a_read_data  (rbc_a_read_data),
     .b_enable     (rbc_b_enable),
     .b_write      (1'b0),
-    .b_address    (rb_b_address),
+    .b_address    (rbc_b_address),
     .b_write_data (32'd0),
     .b_bit_mask   (32'd0),
     .b_read_data  (rbc_b_read_data)

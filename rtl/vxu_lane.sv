@@ -26,7 +26,33 @@ module vxu_lane #(parameter int LANE = 0) (
   input  logic [6:0]  rb_a_check,
   input  logic [31:0] rb_b_data,
   input  logic [6:0]  rb_b_check,
-  input  logic        rb_b_valid,
+  input  logic [31:0] beat_data,
+
+  // macro controls for the next cycle
+  input  logic        rf_a_read_next,
+  input  logic        rf_b_read_next,
+  input  logic [7:0]  rf_a_address_next,
+  input  logic [7:0]  rf_b_address_next,
+  input  logic [7:0]  rf_write_address_next,
+  input  logic        rb_a_enable_next,
+  input  logic        rb_a_write_next,
+  input  logic        rb_a_select_next,    // pass-1 result, else the load beat
+  input  logic [7:0]  rb_a_address_next,
+  input  logic        rb_b_enable_next,
+  input  logic [7:0]  rb_b_address_next,
+
+  // macro controls
+  output logic        rf_a_read,
+  output logic        rf_b_read,
+  output logic [7:0]  rf_a_address,
+  output logic [7:0]  rf_b_address,
+  output logic [7:0]  rf_write_address,
+  output logic        rb_a_enable,
+  output logic        rb_a_write,
+  output logic [7:0]  rb_a_address,
+  output logic [31:0] rb_a_write_data,
+  output logic        rb_b_enable,
+  output logic [7:0]  rb_b_address,
 
   // rotator
   output logic [31:0] rotate_a,
@@ -47,9 +73,9 @@ module vxu_lane #(parameter int LANE = 0) (
   input  logic [38:0] flip_rb_write,
   input  logic [38:0] flip_rf_write,
   input  logic [38:0] flip_rb_read,
+  input  logic [31:0] flip_beat_data,
 
   // writes
-  output logic [31:0] rb_write_data,
   output logic [6:0]  rb_write_check,
   output logic [31:0] rf_write_data,
   output logic [6:0]  rf_write_check,
@@ -86,6 +112,39 @@ module vxu_lane #(parameter int LANE = 0) (
   localparam logic [3:0] OP_MAC = 4'd11;
 
   // Register names carry the stage that reads them.
+
+  // MACRO CONTROL REGISTERS
+  // Every control pin of the lane's macros apart from the commit enable comes from these registers,
+  // which the sequencer loads one cycle ahead. Each lane holds its own copy beside its macros.
+  logic rb_a_select;
+  logic rb_b_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rf_a_read <= 1'b0;
+      rf_b_read <= 1'b0;
+      rb_a_enable <= 1'b0;
+      rb_a_write <= 1'b0;
+      rb_b_enable <= 1'b0;
+      rb_b_valid <= 1'b0;
+    end else begin
+      rf_a_read <= rf_a_read_next;
+      rf_b_read <= rf_b_read_next;
+      rb_a_enable <= rb_a_enable_next;
+      rb_a_write <= rb_a_write_next;
+      rb_b_enable <= rb_b_enable_next;
+      rb_b_valid <= rb_b_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rf_a_address <= rf_a_address_next;
+    rf_b_address <= rf_b_address_next;
+    rf_write_address <= rf_write_address_next;
+    rb_a_select <= rb_a_select_next;
+    rb_a_address <= rb_a_address_next;
+    rb_b_address <= rb_b_address_next;
+  end
 
   // VALID BITS
   logic rd_valid;
@@ -177,6 +236,10 @@ module vxu_lane #(parameter int LANE = 0) (
   logic [31:0] operand_b;
   logic [6:0]  unused_operand_a_check;
   logic [6:0]  unused_operand_b_check;
+  logic        operand_a_corrected;
+  logic        operand_a_uncorrectable;
+  logic        operand_b_corrected;
+  logic        operand_b_uncorrectable;
   logic        ec_shift;
   logic        ec_uses_b;
   logic [31:0] packed_b;
@@ -188,8 +251,8 @@ module vxu_lane #(parameter int LANE = 0) (
     .check           (operand_a_word[38:32]),
     .corrected_data  (operand_a),
     .corrected_check (unused_operand_a_check),
-    .corrected       (ec_a_corrected),
-    .uncorrectable   (ec_a_uncorrectable)
+    .corrected       (operand_a_corrected),
+    .uncorrectable   (operand_a_uncorrectable)
   );
 
   vxu_secded_decode u_decode_b (
@@ -197,8 +260,8 @@ module vxu_lane #(parameter int LANE = 0) (
     .check           (ec_rf_b_word[38:32]),
     .corrected_data  (operand_b),
     .corrected_check (unused_operand_b_check),
-    .corrected       (ec_b_corrected),
-    .uncorrectable   (ec_b_uncorrectable)
+    .corrected       (operand_b_corrected),
+    .uncorrectable   (operand_b_uncorrectable)
   );
 
   // An uncorrectable b counts only where the operation reads b.
@@ -226,6 +289,10 @@ module vxu_lane #(parameter int LANE = 0) (
   logic [31:0] rt_a;
   logic [31:0] rt_b;
   logic        rt_uncorrectable;
+  logic        rt_a_corrected;
+  logic        rt_a_uncorrectable;
+  logic        rt_b_corrected;
+  logic        rt_b_uncorrectable;
 
   vxu_clock_gate u_rt_gate (
     .clk       (clk),
@@ -240,8 +307,19 @@ module vxu_lane #(parameter int LANE = 0) (
     rt_op <= ec_op;
     rt_a <= operand_a;
     rt_b <= packed_b;
-    rt_uncorrectable <= ec_a_uncorrectable | (ec_uses_b & ec_b_uncorrectable);
+    rt_uncorrectable <= operand_a_uncorrectable | (ec_uses_b & operand_b_uncorrectable);
+    rt_a_corrected <= operand_a_corrected;
+    rt_a_uncorrectable <= operand_a_uncorrectable;
+    rt_b_corrected <= operand_b_corrected;
+    rt_b_uncorrectable <= operand_b_uncorrectable;
   end
+
+  // The sequencer takes the decoder flags from these registers, one cycle after EC,
+  // so no path runs from a decoder across the die.
+  assign ec_a_corrected = rt_a_corrected;
+  assign ec_a_uncorrectable = rt_a_uncorrectable;
+  assign ec_b_corrected = rt_b_corrected;
+  assign ec_b_uncorrectable = rt_b_uncorrectable;
 
   assign rotate_a = rt_a;
   assign rotate_b = rt_b;
@@ -249,7 +327,6 @@ module vxu_lane #(parameter int LANE = 0) (
 
   // RT: ROTATOR RECEIVE
   logic        x1_clock;
-  logic        x1_pass;
   logic [3:0]  x1_op;
   logic [31:0] x1_a;
   logic [31:0] x1_b;
@@ -264,7 +341,6 @@ module vxu_lane #(parameter int LANE = 0) (
   );
 
   always_ff @(posedge x1_clock) begin
-    x1_pass <= rt_pass;
     x1_op <= rt_op;
     x1_a <= rt_pass ? rotate_in_a : rt_a;
     x1_b <= rt_pass ? rotate_in_b : rt_b;
@@ -324,7 +400,6 @@ module vxu_lane #(parameter int LANE = 0) (
 
   // X1 REGISTERS
   logic        x2_clock;
-  logic        x2_pass;
   logic        x2_multiply;
   logic        x2_carry_in;
   logic [32:0] x2_row_x;
@@ -341,7 +416,6 @@ module vxu_lane #(parameter int LANE = 0) (
   );
 
   always_ff @(posedge x2_clock) begin
-    x2_pass <= x1_pass;
     x2_multiply <= (x1_op == OP_MULQ) | (x1_op == OP_MAC);
     x2_carry_in <= x1_op == OP_SUB;
     x2_row_x <= row_x;
@@ -366,7 +440,6 @@ module vxu_lane #(parameter int LANE = 0) (
 
   // X2 REGISTER
   logic        wb_clock;
-  logic        wb_pass;
   logic [31:0] wb_result;
   logic        wb_uncorrectable;
 
@@ -379,7 +452,6 @@ module vxu_lane #(parameter int LANE = 0) (
   );
 
   always_ff @(posedge wb_clock) begin
-    wb_pass <= x2_pass;
     wb_result <= (x2_multiply ? q15_result : add_result) ^ flip_result;
     wb_uncorrectable <= x2_uncorrectable;
   end
@@ -387,22 +459,28 @@ module vxu_lane #(parameter int LANE = 0) (
   assign return_data = wb_result;
   assign return_uncorrectable = wb_uncorrectable;
 
-  // WB: RETURN AND ENCODE
-  logic [31:0] encode_data;
-  logic [6:0]  encode_check;
+  // WB: ENCODE
+  // The first-pass encoder takes the lane's own result for the result buffer, and the second-pass
+  // encoder takes the returned result for the compare, so the return wire never reaches the
+  // result buffer pins.
+  logic [6:0]  first_check;
+  logic [6:0]  second_check;
 
-  assign encode_data = wb_pass ? return_in_data : wb_result;
-
-  vxu_secded_encode u_encode (
-    .data  (encode_data),
-    .check (encode_check)
+  vxu_secded_encode u_first_encode (
+    .data  (wb_result),
+    .check (first_check)
   );
 
-  assign rb_write_data = encode_data ^ flip_rb_write[31:0];
-  assign rb_write_check = encode_check ^ flip_rb_write[38:32];
+  vxu_secded_encode u_second_encode (
+    .data  (return_in_data),
+    .check (second_check)
+  );
+
+  assign rb_a_write_data = rb_a_select ? wb_result ^ flip_rb_write[31:0] : beat_data ^ flip_beat_data;
+  assign rb_write_check = first_check ^ flip_rb_write[38:32];
 
   // WB REGISTERS
-  // Only the second pass is compared, so the returned flag is taken in both passes.
+  // Only the second pass is compared, so the returned word and flag are taken in both passes.
   logic        cm_clock;
   logic [38:0] cm_code;
   logic        cm_operand_uncorrectable;
@@ -416,7 +494,7 @@ module vxu_lane #(parameter int LANE = 0) (
   );
 
   always_ff @(posedge cm_clock) begin
-    cm_code <= {encode_check, encode_data};
+    cm_code <= {second_check, return_in_data};
     cm_operand_uncorrectable <= return_in_uncorrectable;
   end
 

@@ -17,6 +17,7 @@ module vxu_lsu #(
   output logic [LANES*32-1:0] beat_data,
   output logic [LANES*7-1:0]  beat_check,
   output logic [2:0]          beat_slot,
+  output logic                beat_valid_next,
   input  logic                beat_take,
 
   // ENCODER INJECTION
@@ -30,7 +31,7 @@ module vxu_lsu #(
   input  logic                drain_push,
   input  logic [LANES*32-1:0] drain_data,
   input  logic [LANES-1:0]    drain_uncorrectable,
-  output logic [1:0]          store_count,
+  output logic [2:0]          store_count,
   output logic                store_sent,
   output logic                store_sent_uncorrectable,
 
@@ -63,15 +64,19 @@ module vxu_lsu #(
   logic                beat_clk;
 
   // STORE QUEUE
-  logic [1:0]          store_count_next;
+  localparam int STORE_SLOTS = 5;        // beats held behind the output register
   logic                store_pop;
-  logic [1:0]          store_position;
-  logic [2:0]          store_enable;
-  logic [2:0]          store_clk;
-  logic [LANES*32:0]   store_first;      // uncorrectable flag above the data
-  logic [LANES*32:0]   store_second;
-  logic [LANES*32:0]   store_third;
+  logic                store_load;
+  logic [2:0]          store_held;       // beats in the slots
+  logic [2:0]          store_write_pointer;
+  logic [2:0]          store_read_pointer;
+  logic [STORE_SLOTS-1:0] store_slot_enable;
+  logic [STORE_SLOTS-1:0] store_slot_clk;
+  logic [LANES*32:0]   store_slot [STORE_SLOTS];  // uncorrectable flag above the data
   logic [LANES*32:0]   store_word;
+  logic [LANES*32:0]   store_next;
+  logic [LANES*32:0]   store_output;
+  logic                store_output_clk;
 
   // LOAD QUEUE
   // The head is a register of its own, so the encoders start from flip-flops.
@@ -127,6 +132,9 @@ module vxu_lsu #(
       .check (check_one[7*lane +: 7])
     );
 
+    // Flattening would let synthesis merge the two encoders into one, so the second keeps its
+    // own hierarchy.
+    (* keep_hierarchy *)
     vxu_secded_encode u_two (
       .data  (load_head[32*lane +: 32]),
       .check (check_two[7*lane +: 7])
@@ -144,9 +152,12 @@ module vxu_lsu #(
       beat_valid <= 1'b0;
     end else begin
       encode_slot <= encode_slot + 3'(load_move);
-      beat_valid <= load_move | (beat_valid & ~beat_take);
+      beat_valid <= beat_valid_next;
     end
   end
+
+  // The sequencer registers the result buffer controls of the beat write from this.
+  assign beat_valid_next = load_move | (beat_valid & ~beat_take);
 
   vxu_clock_gate u_beat_gate (
     .clk       (clk),
@@ -163,71 +174,72 @@ module vxu_lsu #(
   end
 
   // STORE QUEUE
-  // Entry 0 drives the store port; a pushed beat goes to the first entry left free by the pop.
+  // Beats are written into fixed slots and never move. The output register is loaded from the
+  // oldest slot, or from the pushed beat when the slots are empty, so st_ready only enables the
+  // output register and steps the read pointer and the counts.
   assign store_pop = st_valid & st_ready;
-  assign store_count_next = store_count + 2'(drain_push) - 2'(store_pop);
-  assign store_position = store_count - 2'(store_pop);
   assign store_word = {|drain_uncorrectable, drain_data};
-
-  always_comb begin
-    for (int index = 0; index < 3; index++) begin
-      store_enable[index] = (store_pop & (2'(index + 1) < store_count))
-                            | (drain_push & (store_position == 2'(index)));
-    end
-  end
+  assign store_next = (store_held != 3'd0) ? store_slot[store_read_pointer] : store_word;
+  assign store_load = (~st_valid | st_ready) & ((store_held != 3'd0) | drain_push);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_count <= 2'd0;
+      store_count <= 3'd0;
+      store_held <= 3'd0;
+      store_write_pointer <= 3'd0;
+      store_read_pointer <= 3'd0;
       st_valid <= 1'b0;
     end else begin
-      store_count <= store_count_next;
-      st_valid <= store_count_next != 2'd0;
+      store_count <= store_count + 3'(drain_push) - 3'(store_pop);
+      store_held <= store_held + 3'(drain_push) - 3'(store_load);
+      if (drain_push) begin
+        store_write_pointer <= (store_write_pointer == 3'(STORE_SLOTS - 1)) ? 3'd0 : store_write_pointer + 3'd1;
+      end
+      if (store_load) begin
+        store_read_pointer <= (store_read_pointer == 3'(STORE_SLOTS - 1)) ? 3'd0 : store_read_pointer + 3'd1;
+      end
+      st_valid <= store_load | (st_valid & ~st_ready);
     end
   end
 
-  vxu_clock_gate u_store_first_gate (
-    .clk       (clk),
-    .enable    (store_enable[0]),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .gated_clk (store_clk[0])
-  );
+  for (genvar index = 0; index < STORE_SLOTS; index++) begin : g_store_slot
+    logic [LANES*32:0] beat;
 
-  vxu_clock_gate u_store_second_gate (
-    .clk       (clk),
-    .enable    (store_enable[1]),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .gated_clk (store_clk[1])
-  );
+    assign store_slot_enable[index] = drain_push & (store_write_pointer == 3'(index));
 
-  vxu_clock_gate u_store_third_gate (
-    .clk       (clk),
-    .enable    (store_enable[2]),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .gated_clk (store_clk[2])
-  );
+    vxu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (store_slot_enable[index]),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .gated_clk (store_slot_clk[index])
+    );
 
-  always_ff @(posedge store_clk[0]) begin
-    store_first <= (drain_push && store_position == 2'd0) ? store_word : store_second;
+    always_ff @(posedge store_slot_clk[index]) begin
+      beat <= store_word;
+    end
+
+    assign store_slot[index] = beat;
   end
 
-  always_ff @(posedge store_clk[1]) begin
-    store_second <= (drain_push && store_position == 2'd1) ? store_word : store_third;
-  end
+  vxu_clock_gate u_store_output_gate (
+    .clk       (clk),
+    .enable    (store_load),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .gated_clk (store_output_clk)
+  );
 
-  always_ff @(posedge store_clk[2]) begin
-    store_third <= store_word;
+  always_ff @(posedge store_output_clk) begin
+    store_output <= store_next;
   end
 
   assign store_sent = store_pop;
-  assign store_sent_uncorrectable = store_first[LANES*32];
+  assign store_sent_uncorrectable = store_output[LANES*32];
 
   always_comb begin
     st_data = '0;
-    st_data[LANES*32-1:0] = store_first[LANES*32-1:0];
+    st_data[LANES*32-1:0] = store_output[LANES*32-1:0];
   end
 
   // CHECKS
@@ -236,8 +248,10 @@ module vxu_lsu #(
     end else begin
       assert (!(beat_take && !beat_valid))
         else $error("load beat taken from an empty beat register");
-      assert (!(drain_push && store_count == 2'd3 && !store_pop))
+      assert (!(drain_push && store_count == 3'(STORE_SLOTS + 1) && !store_pop))
         else $error("store beat pushed into a full queue");
+      assert (!(drain_push && store_held == 3'(STORE_SLOTS) && !store_load))
+        else $error("store beat pushed into full slots");
     end
   end
 

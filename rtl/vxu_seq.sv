@@ -47,12 +47,11 @@ module vxu_seq #(
   output logic [15:0]         is_scalar,
   output logic                is_load_operand,
   output logic                squash,
-  output logic [LANES-1:0]    rb_b_valid,
   output logic [LANES*32-1:0] flip_result,
   output logic [LANES*39-1:0] flip_rb_write,
   output logic [LANES*39-1:0] flip_rf_write,
   output logic [LANES*39-1:0] flip_rb_read,
-  input  logic [LANES*32-1:0] rb_write_data,
+  output logic [LANES*32-1:0] flip_beat_data,
   input  logic [LANES*7-1:0]  rb_write_check,
   input  logic [LANES-1:0]    compare_match,
   input  logic [LANES-1:0]    compare_operand_uncorrectable,
@@ -63,38 +62,47 @@ module vxu_seq #(
   input  logic [LANES-1:0]    rb_corrected,
   input  logic [LANES-1:0]    rb_uncorrectable,
 
-  // REGISTER FILE MACROS
-  output logic                rf_a_read,
-  output logic                rf_b_read,
-  output logic [7:0]          rf_a_address,
-  output logic [7:0]          rf_b_address,
+  // LANE MACRO CONTROLS FOR THE NEXT CYCLE
+  // Each lane registers these beside its macros.
+  output logic                rf_a_read_next,
+  output logic                rf_b_read_next,
+  output logic [7:0]          rf_a_address_next,
+  output logic [7:0]          rf_b_address_next,
+  output logic [7:0]          rf_write_address_next,
+  output logic [LANES-1:0]    rb_a_enable_next,
+  output logic                rb_a_write_next,
+  output logic                rb_a_select_next,
+  output logic [7:0]          rb_a_address_next,
+  output logic [LANES-1:0]    rb_b_enable_next,
+  output logic [7:0]          rb_b_address_next,
   output logic [LANES-1:0]    rf_write,
+
+  // CHECK BIT MACROS
+  output logic                rfc_a_read,
+  output logic                rfc_b_read,
+  output logic [7:0]          rfc_a_address,
+  output logic [7:0]          rfc_b_address,
   output logic                rfc_write,
   output logic [31:0]         rfc_write_mask,
-  output logic [7:0]          rf_write_address,
-
-  // RESULT BUFFER MACROS
-  output logic [LANES-1:0]    rb_a_enable,
-  output logic                rb_a_write,
-  output logic [7:0]          rb_a_address,
-  output logic [LANES*32-1:0] rb_a_write_data,
+  output logic [7:0]          rfc_write_address,
   output logic                rbc_a_enable,
+  output logic                rbc_a_write,
+  output logic [7:0]          rbc_a_address,
   output logic [31:0]         rbc_a_write_data,
   output logic [31:0]         rbc_a_write_mask,
-  output logic [LANES-1:0]    rb_b_enable,
   output logic                rbc_b_enable,
-  output logic [7:0]          rb_b_address,
+  output logic [7:0]          rbc_b_address,
 
   // LOAD/STORE UNIT
   input  logic                beat_valid,
-  input  logic [LANES*32-1:0] beat_data,
   input  logic [LANES*7-1:0]  beat_check,
   input  logic [2:0]          beat_slot,
+  input  logic                beat_valid_next,
   output logic                beat_take,
   output logic                encoder_inject,
   input  logic                encoder_fired,
   output logic                drain_push,
-  input  logic [1:0]          store_count,
+  input  logic [2:0]          store_count,
   input  logic                store_sent,
   input  logic                store_sent_uncorrectable
 );
@@ -168,12 +176,18 @@ module vxu_seq #(
   logic [4:0]       issue_va;
   logic [4:0]       issue_vb;
   stage_t           issue;
+  logic             issue_valid_next;
+  logic             issue_take_next;
+  logic [4:0]       issue_va_next;
+  logic [4:0]       issue_vb_next;
+  stage_t           issue_next;
 
   // SLOT PIPELINE, RD TO CM
   logic [7:1]       stage_valid;
   stage_t [7:1]     stage;
-  flags_t [7:3]     flags;
+  flags_t [7:4]     flags;
   flags_t           ec_flags;
+  logic             operand_rb_counted;
   logic             operand_rb_corrected;
   logic             operand_rb_uncorrectable;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -181,7 +195,6 @@ module vxu_seq #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic             cm_retry_allowed;
   logic [LANES-1:0] cm_masked;
-  logic [LANES-1:0] wb_masked;
 
   // COMPARE AND COMMIT
   logic             cm_active;
@@ -216,9 +229,20 @@ module vxu_seq #(
   logic             drain_read;
   logic [4:0]       drain_tag;
   logic [2:0]       drain_slot;
-  logic [LANES*32-1:0] beat_flip_data;
   logic [LANES*7-1:0]  beat_flip_check;
   logic [LANES-1:0] drain_lanes;
+  logic             drain_access;
+  logic [2:0]       drain_access_slot;
+
+  // MACRO CONTROLS FOR THE NEXT CYCLE
+  logic             operand_read_next;
+  logic             beat_write_next;
+  logic             wb_write_next;
+  logic             compare_slot_next;
+  logic             compare_read_next;
+  logic             rfc_write_next;
+  logic             rbc_a_select;
+  logic [LANES-1:0] rbc_a_lane_mask;
 
   // DECODE
   assign accept = op_valid & op_ready;
@@ -342,29 +366,43 @@ module vxu_seq #(
   end
 
   // ISSUE REGISTER (IS)
+  // The next state is spelled out, because the macro controls of IS are registered from it.
+  assign issue_valid_next = ~failure & (issue_free ? issue_load : issue_valid);
+
+  always_comb begin
+    issue_next = issue;
+    issue_take_next = issue_take;
+    issue_va_next = issue_va;
+    issue_vb_next = issue_vb;
+    if (issue_free) begin
+      issue_next.pass = candidate_pass;
+      issue_next.slot = candidate_slot;
+      issue_next.tag = entry_tag[candidate];
+      issue_next.vd = entry_vd[candidate];
+      issue_next.load = entry_load[candidate];
+      issue_next.store = entry_store[candidate];
+      issue_next.use_b = entry_use_b[candidate];
+      issue_next.masked = candidate_masked;
+      issue_take_next = entry_load[candidate] & ~candidate_pass & ~entry_present[candidate][candidate_slot];
+      issue_va_next = entry_va[candidate];
+      issue_vb_next = entry_vb[candidate];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-    end else if (failure) begin
-      issue_valid <= 1'b0;
-    end else if (issue_free) begin
-      issue_valid <= issue_load;
+    end else begin
+      issue_valid <= issue_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    issue <= issue_next;
+    issue_take <= issue_take_next;
+    issue_va <= issue_va_next;
+    issue_vb <= issue_vb_next;
     if (issue_free) begin
-      issue.pass <= candidate_pass;
-      issue.slot <= candidate_slot;
-      issue.tag <= entry_tag[candidate];
-      issue.vd <= entry_vd[candidate];
-      issue.load <= entry_load[candidate];
-      issue.store <= entry_store[candidate];
-      issue.use_b <= entry_use_b[candidate];
-      issue.masked <= candidate_masked;
-      issue_take <= entry_load[candidate] & ~candidate_pass & ~entry_present[candidate][candidate_slot];
-      issue_va <= entry_va[candidate];
-      issue_vb <= entry_vb[candidate];
       is_op <= entry_opcode[candidate];
       is_imm <= entry_imm[candidate];
       is_scalar <= entry_scalar[candidate];
@@ -375,11 +413,6 @@ module vxu_seq #(
   assign is_valid = issue_valid & ~(issue.load & ~issue.pass);
   assign is_pass = issue.pass;
   assign is_load_operand = issue.load;
-
-  assign rf_a_read = issue_valid & ~issue.load;
-  assign rf_b_read = issue_valid & issue.use_b;
-  assign rf_a_address = {issue_va, issue.slot};
-  assign rf_b_address = {issue_vb, issue.slot};
 
   assign beat_take = issue_fire & issue_take;
   assign operand_read = issue_valid & issue.load & issue.pass;
@@ -403,17 +436,27 @@ module vxu_seq #(
     end
   end
 
-  // DECODER FLAGS OF THE OPERANDS (EC)
-  // Register file flags travel with the slot and count at CM, so reads of squashed slots are not
-  // counted. A load operand counts at EC, apart from its compare read, which counts at CM.
-  assign ec_flags.rf_corrected = ~stage[2].load & (|(ec_a_corrected | (ec_b_corrected & {LANES{stage[2].use_b}})));
-  assign ec_flags.rf_uncorrectable = ~stage[2].load & (|(ec_a_uncorrectable | (ec_b_uncorrectable & {LANES{stage[2].use_b}})));
-  assign operand_rb_corrected = stage_valid[2] & stage[2].load & ~squash & (|ec_a_corrected);
-  assign operand_rb_uncorrectable = stage_valid[2] & stage[2].load & ~squash & (|ec_a_uncorrectable);
+  // DECODER FLAGS OF THE OPERANDS
+  // The lanes register their EC decoder flags, so the flags arrive here in RT. Register file flags
+  // travel with the slot and count at CM, so reads of squashed slots are not counted. A load
+  // operand is qualified in EC and counts one cycle later, apart from its compare read, which
+  // counts at CM.
+  assign ec_flags.rf_corrected = ~stage[3].load & (|(ec_a_corrected | (ec_b_corrected & {LANES{stage[3].use_b}})));
+  assign ec_flags.rf_uncorrectable = ~stage[3].load & (|(ec_a_uncorrectable | (ec_b_uncorrectable & {LANES{stage[3].use_b}})));
+  assign operand_rb_corrected = operand_rb_counted & (|ec_a_corrected);
+  assign operand_rb_uncorrectable = operand_rb_counted & (|ec_a_uncorrectable);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_rb_counted <= 1'b0;
+    end else begin
+      operand_rb_counted <= stage_valid[2] & stage[2].load & ~squash;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    flags[3] <= ec_flags;
-    for (int index = 4; index <= 7; index++) begin
+    flags[4] <= ec_flags;
+    for (int index = 5; index <= 7; index++) begin
       flags[index] <= flags[index-1];
     end
     cm_retry_allowed <= entry_retries[stage[6].tag[0]] < cfg_retry_limit;
@@ -481,9 +524,9 @@ module vxu_seq #(
   end
 
   // REGISTER FILE WRITE AT t+7
+  // The lane enables and the check bit masks stay on the compare path, every other control is
+  // registered.
   assign rf_write = commit;
-  assign rfc_write = cm_active & ~cm.store;
-  assign rf_write_address = {cm.vd, cm.slot};
 
   always_comb begin
     rfc_write_mask = '1;
@@ -494,55 +537,73 @@ module vxu_seq #(
 
   // RESULT BUFFER PORT A
   // First-pass results write at WB; a load's beat writes and operand reads use IS of its own slots.
-  assign wb_masked = stage[6].masked;
   assign wb_write = stage_valid[6] & ~stage[6].pass & ~squash & ~(&stage[6].masked);
-
-  always_comb begin
-    rbc_a_write_data = '0;
-    rbc_a_write_mask = '1;
-    if (wb_write) begin
-      rb_a_enable = ~stage[6].masked;
-      rb_a_write = 1'b1;
-      rb_a_address = {stage[6].tag, stage[6].slot};
-      rb_a_write_data = rb_write_data;
-      for (int lane = 0; lane < LANES; lane++) begin
-        rbc_a_write_data[7*lane +: 7] = rb_write_check[7*lane +: 7];
-        rbc_a_write_mask[7*lane +: 7] = {7{~wb_masked[lane]}};
-      end
-    end else begin
-      rb_a_enable = {LANES{beat_take | operand_read}};
-      rb_a_write = beat_take;
-      rb_a_address = {issue.tag, issue.slot};
-      rb_a_write_data = beat_data ^ beat_flip_data;
-      for (int lane = 0; lane < LANES; lane++) begin
-        rbc_a_write_data[7*lane +: 7] = beat_check[7*lane +: 7] ^ beat_flip_check[7*lane +: 7];
-      end
-    end
-  end
-
-  assign rbc_a_enable = wb_write | beat_take | operand_read;
 
   // RESULT BUFFER PORT B
   // Compare reads are latched at t+4; the store drain takes the free cycles.
   assign compare_read = stage_valid[4] & stage[4].pass & ~squash & ~(&stage[4].masked);
 
-  always_comb begin
-    if (compare_read) begin
-      rb_b_enable = ~stage[4].masked;
-      rb_b_address = {stage[4].tag, stage[4].slot};
+  // MACRO CONTROLS, ONE CYCLE AHEAD
+  // Each control is computed from the slot one stage before its access. A failure in CM squashes
+  // the next cycle, so it clears the enables here. The drain is told of every slot that may compare,
+  // squashed or not, to keep the compare path out of the drain.
+  assign rf_a_read_next = issue_valid_next & ~issue_next.load;
+  assign rf_b_read_next = issue_valid_next & issue_next.use_b;
+  assign rf_a_address_next = {issue_va_next, issue_next.slot};
+  assign rf_b_address_next = {issue_vb_next, issue_next.slot};
+  assign rf_write_address_next = {stage[6].vd, stage[6].slot};
+  assign operand_read_next = issue_valid_next & issue_next.load & issue_next.pass;
+  assign beat_write_next = issue_valid_next & issue_take_next & beat_valid_next;
+  assign wb_write_next = stage_valid[5] & ~stage[5].pass & ~squash & ~failure & ~(&stage[5].masked);
+  assign compare_slot_next = stage_valid[3] & stage[3].pass & ~(&stage[3].masked);
+  assign compare_read_next = compare_slot_next & ~squash & ~failure;
+  assign rfc_write_next = stage_valid[6] & stage[6].pass & ~stage[6].store & ~squash & ~failure;
+  assign rb_a_enable_next = wb_write_next ? ~stage[5].masked : {LANES{beat_write_next | operand_read_next}};
+  assign rb_a_write_next = wb_write_next | beat_write_next;
+  assign rb_a_select_next = wb_write_next;
+  assign rb_a_address_next = wb_write_next ? {stage[5].tag, stage[5].slot} : {issue_next.tag, issue_next.slot};
+  assign rb_b_enable_next = compare_read_next ? ~stage[3].masked : {LANES{drain_read}};
+  assign rb_b_address_next = compare_read_next ? {stage[3].tag, stage[3].slot} : {drain_tag, drain_slot};
+
+  // CHECK BIT MACRO CONTROLS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rfc_a_read <= 1'b0;
+      rfc_b_read <= 1'b0;
+      rfc_write <= 1'b0;
+      rbc_a_enable <= 1'b0;
+      rbc_a_write <= 1'b0;
+      rbc_b_enable <= 1'b0;
+      drain_access <= 1'b0;
     end else begin
-      rb_b_enable = {LANES{drain_read}};
-      rb_b_address = {drain_tag, drain_slot};
+      rfc_a_read <= rf_a_read_next;
+      rfc_b_read <= rf_b_read_next;
+      rfc_write <= rfc_write_next;
+      rbc_a_enable <= wb_write_next | beat_write_next | operand_read_next;
+      rbc_a_write <= rb_a_write_next;
+      rbc_b_enable <= compare_read_next | drain_read;
+      drain_access <= drain_read;
     end
   end
 
-  assign rbc_b_enable = compare_read | drain_read;
+  always_ff @(posedge clk) begin
+    rfc_a_address <= rf_a_address_next;
+    rfc_b_address <= rf_b_address_next;
+    rfc_write_address <= rf_write_address_next;
+    rbc_a_address <= rb_a_address_next;
+    rbc_a_select <= rb_a_select_next;
+    rbc_a_lane_mask <= wb_write_next ? ~stage[5].masked : '1;
+    rbc_b_address <= rb_b_address_next;
+    drain_access_slot <= drain_slot;
+  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rb_b_valid <= '0;
-    end else begin
-      rb_b_valid <= rb_b_enable;
+  always_comb begin
+    rbc_a_write_data = '0;
+    rbc_a_write_mask = '1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rbc_a_write_data[7*lane +: 7] = rbc_a_select ? rb_write_check[7*lane +: 7]
+                                                   : beat_check[7*lane +: 7] ^ beat_flip_check[7*lane +: 7];
+      rbc_a_write_mask[7*lane +: 7] = {7{rbc_a_lane_mask[lane]}};
     end
   end
 
@@ -588,7 +649,7 @@ module vxu_seq #(
     .result_retries           (result_retries),
     .beat_commit              (beat_commit),
     .beat_commit_index        (beat_commit_index),
-    .compare_read             (compare_read),
+    .compare_read             (compare_slot_next),
     .drain_read               (drain_read),
     .drain_tag                (drain_tag),
     .drain_slot               (drain_slot),
@@ -609,40 +670,44 @@ module vxu_seq #(
 
   // ERROR INJECTION
   vxu_seq_injector #(.LANES(LANES)) u_injector (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .inj_armed       (inj_armed),
-    .inj_repeat      (inj_repeat),
-    .inj_target      (inj_target),
-    .inj_pass        (inj_pass),
-    .inj_lane        (inj_lane),
-    .inj_slot        (inj_slot),
-    .inj_data        (inj_data),
-    .inj_check       (inj_check),
-    .inj_fired       (inj_fired),
-    .squash          (squash),
-    .x2_valid        (stage_valid[5]),
-    .x2_pass         (stage[5].pass),
-    .x2_slot         (stage[5].slot),
-    .x2_masked       (stage[5].masked),
-    .wb_valid        (stage_valid[6]),
-    .wb_pass         (stage[6].pass),
-    .wb_store        (stage[6].store),
-    .wb_slot         (stage[6].slot),
-    .wb_masked       (stage[6].masked),
-    .commit          (commit),
-    .beat_take       (beat_take),
-    .beat_slot       (issue.slot),
-    .drain_read      (drain_read),
-    .drain_slot      (drain_slot),
-    .encoder_inject  (encoder_inject),
-    .encoder_fired   (encoder_fired),
-    .flip_result     (flip_result),
-    .flip_rb_write   (flip_rb_write),
-    .flip_rf_write   (flip_rf_write),
-    .flip_rb_read    (flip_rb_read),
-    .flip_beat_data  (beat_flip_data),
-    .flip_beat_check (beat_flip_check)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .inj_armed         (inj_armed),
+    .inj_repeat        (inj_repeat),
+    .inj_target        (inj_target),
+    .inj_pass          (inj_pass),
+    .inj_lane          (inj_lane),
+    .inj_slot          (inj_slot),
+    .inj_data          (inj_data),
+    .inj_check         (inj_check),
+    .inj_fired         (inj_fired),
+    .squash            (squash),
+    .x1_valid          (stage_valid[4]),
+    .x1_pass           (stage[4].pass),
+    .x1_slot           (stage[4].slot),
+    .x1_masked         (stage[4].masked),
+    .x2_valid          (stage_valid[5]),
+    .x2_pass           (stage[5].pass),
+    .x2_slot           (stage[5].slot),
+    .x2_masked         (stage[5].masked),
+    .wb_valid          (stage_valid[6]),
+    .wb_pass           (stage[6].pass),
+    .wb_store          (stage[6].store),
+    .wb_slot           (stage[6].slot),
+    .wb_masked         (stage[6].masked),
+    .beat_write_next   (beat_write_next),
+    .beat_slot_next    (issue_next.slot),
+    .drain_access      (drain_access),
+    .drain_access_slot (drain_access_slot),
+    .encoder_inject    (encoder_inject),
+    .encoder_fired     (encoder_fired),
+    .commit            (commit),
+    .flip_result       (flip_result),
+    .flip_rb_write     (flip_rb_write),
+    .flip_rf_write     (flip_rf_write),
+    .flip_rb_read      (flip_rb_read),
+    .flip_beat_data    (flip_beat_data),
+    .flip_beat_check   (beat_flip_check)
   );
 
   // CHECKS
@@ -651,10 +716,16 @@ module vxu_seq #(
     end else begin
       assert (!(wb_write && (beat_take || operand_read)))
         else $error("two accesses on result buffer port A");
-      assert (!(compare_read && drain_read))
+      assert (!(compare_read && drain_access))
         else $error("two accesses on result buffer port B");
-      assert (!(rb_a_write && (|(rb_a_enable & rb_b_enable)) && rb_a_address == rb_b_address))
+      assert (!(rbc_a_write && rbc_a_enable && rbc_b_enable && rbc_a_address == rbc_b_address))
         else $error("write and read of one result buffer word in one cycle");
+      assert (rbc_a_enable == (wb_write | beat_take | operand_read) && rbc_a_select == wb_write)
+        else $error("registered result buffer port A control differs from its slot");
+      assert (rbc_b_enable == (compare_read | drain_access))
+        else $error("registered result buffer port B control differs from its slot");
+      assert (rfc_a_read == (issue_valid & ~issue.load) && rfc_write == (cm_active & ~cm.store))
+        else $error("registered register file control differs from its slot");
       assert (!(beat_take && (entry_present[issue.tag[0]][issue.slot] || beat_slot != issue.slot)))
         else $error("load beat taken twice or out of order");
       assert (!(squash && ((|rf_write) || store_commit || wb_write)))

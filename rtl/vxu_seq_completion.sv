@@ -22,13 +22,13 @@ module vxu_seq_completion #(
   input  logic        beat_commit,
   input  logic [1:0]  beat_commit_index,
 
-  // STORE DRAIN
+  // STORE DRAIN, DECIDED ONE CYCLE AHEAD OF THE READ
   input  logic        compare_read,
   output logic        drain_read,
   output logic [4:0]  drain_tag,
   output logic [2:0]  drain_slot,
   output logic        drain_push,
-  input  logic [1:0]  store_count,
+  input  logic [2:0]  store_count,
   input  logic        store_sent,
   input  logic        store_sent_uncorrectable,
 
@@ -47,6 +47,7 @@ module vxu_seq_completion #(
   localparam logic [2:0] CODE_OK = 3'd0;
   localparam logic [2:0] CODE_STORE_UNCORRECTABLE = 3'd3;
   localparam logic [2:0] CODE_ILLEGAL = 3'd4;
+  localparam logic [3:0] STORE_DEPTH = 4'd6;
 
   logic [4:0] head;                      // tag of the oldest entry
   logic [2:0] count;
@@ -75,6 +76,7 @@ module vxu_seq_completion #(
   logic       sent_found;
   logic [1:0] sent_index;
   logic [2:0] in_flight;                 // drain reads not yet in the store queue
+  logic       flight_0;
   logic       flight_1;
   logic       flight_2;
   logic       credit;
@@ -118,19 +120,23 @@ module vxu_seq_completion #(
   end
 
   // A read is made only if the store queue has room for it and for the reads still in flight.
-  assign in_flight = 3'(drain_push) + 3'(flight_1) + 3'(flight_2);
-  assign credit = (3'(store_count) + in_flight) < 3'd3;
+  // The read is decided here and made in the next cycle from the registered macro controls, and
+  // its beat reaches the queue four cycles after the decision.
+  assign in_flight = 3'(drain_push) + 3'(flight_0) + 3'(flight_1) + 3'(flight_2);
+  assign credit = (4'(store_count) + 4'(in_flight)) < STORE_DEPTH;
   assign drain_read = drain_found & ~compare_read & credit;
   assign drain_tag = drain_pointer;
   assign drain_slot = entry_read[drain_index][2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      flight_0 <= 1'b0;
       flight_1 <= 1'b0;
       flight_2 <= 1'b0;
       drain_push <= 1'b0;
     end else begin
-      flight_1 <= drain_read;
+      flight_0 <= drain_read;
+      flight_1 <= flight_0;
       flight_2 <= flight_1;
       drain_push <= flight_2;
     end

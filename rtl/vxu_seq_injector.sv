@@ -16,8 +16,12 @@ module vxu_seq_injector #(
   input  logic [6:0]          inj_check,
   output logic                inj_fired,
 
-  // SLOTS IN FLIGHT
+  // SLOTS IN FLIGHT, ONE STAGE BEFORE THE FLIP
   input  logic                squash,
+  input  logic                x1_valid,
+  input  logic                x1_pass,
+  input  logic [2:0]          x1_slot,
+  input  logic [LANES-1:0]    x1_masked,
   input  logic                x2_valid,
   input  logic                x2_pass,
   input  logic [2:0]          x2_slot,
@@ -27,13 +31,15 @@ module vxu_seq_injector #(
   input  logic                wb_store,
   input  logic [2:0]          wb_slot,
   input  logic [LANES-1:0]    wb_masked,
-  input  logic [LANES-1:0]    commit,
-  input  logic                beat_take,
-  input  logic [2:0]          beat_slot,
-  input  logic                drain_read,
-  input  logic [2:0]          drain_slot,
+  input  logic                beat_write_next,
+  input  logic [2:0]          beat_slot_next,
+  input  logic                drain_access,
+  input  logic [2:0]          drain_access_slot,
   output logic                encoder_inject,
   input  logic                encoder_fired,
+
+  // COMMIT IN THE FLIP CYCLE
+  input  logic [LANES-1:0]    commit,
 
   // FLIP MASKS
   output logic [LANES*32-1:0] flip_result,
@@ -51,61 +57,76 @@ module vxu_seq_injector #(
   localparam logic [2:0] TARGET_LOAD_ENCODER = 3'd4;
 
   logic             enable;
+  logic             pending;
+  logic             early_enable;
   logic [38:0]      word;
   logic [LANES-1:0] lane_select;
   logic [LANES-1:0] element_masked;
   logic [LANES-1:0] result_match;
   logic [LANES-1:0] rf_match;
-  logic [LANES-1:0] rf_apply;
   logic [LANES-1:0] rb_match;
+  logic [LANES-1:0] beat_match;
+  logic [LANES-1:0] read_match;
+  logic [LANES-1:0] result_apply;
+  logic [LANES-1:0] rf_apply;
   logic [LANES-1:0] rb_apply;
   logic [LANES-1:0] beat_apply;
-  logic [LANES-1:0] read_match;
   logic [LANES-1:0] read_apply;
   logic             fire;
 
   // A one-shot injection stays blocked until the configuration unit has seen inj_fired and disarmed.
+  // Matches are registered one cycle ahead of their flip, so a match waiting in the apply registers
+  // blocks the next one too; two events of one target are never in consecutive cycles.
   assign enable = inj_armed & ~(inj_fired & ~inj_repeat);
+  assign pending = (|result_apply) | (|rf_apply) | (|rb_apply) | (|beat_apply) | (|read_apply);
+  assign early_enable = enable & ~(pending & ~inj_repeat);
   assign word = {inj_check, inj_data};
 
   // In the second pass lane L computes the element of lane L-1.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_select[lane] = inj_lane == 2'(lane);
-      element_masked[lane] = x2_pass ? x2_masked[(lane + LANES - 1) % LANES] : x2_masked[lane];
+      element_masked[lane] = x1_pass ? x1_masked[(lane + LANES - 1) % LANES] : x1_masked[lane];
     end
   end
 
-  // LANE RESULT IN X2
-  assign result_match = {LANES{enable & (inj_target == TARGET_RESULT) & x2_valid & ~squash
-                               & (x2_pass == inj_pass) & (x2_slot == inj_slot)}}
+  // MATCHES FOR THE NEXT CYCLE
+  // A lane result flips in X2, register file writes in CM, result buffer writes in WB or at the
+  // beat's read edge, and store reads at the pin registers.
+  assign result_match = {LANES{early_enable & (inj_target == TARGET_RESULT) & x1_valid & ~squash
+                               & (x1_pass == inj_pass) & (x1_slot == inj_slot)}}
                         & lane_select & ~element_masked;
+  assign rf_match = {LANES{early_enable & (inj_target == TARGET_RF_WRITE) & wb_valid & wb_pass & ~wb_store
+                           & (wb_slot == inj_slot)}} & lane_select & ~wb_masked;
+  assign rb_match = {LANES{early_enable & (inj_target == TARGET_RB_WRITE) & x2_valid & ~x2_pass
+                           & (x2_slot == inj_slot)}} & lane_select & ~x2_masked;
+  assign beat_match = {LANES{early_enable & (inj_target == TARGET_RB_WRITE) & beat_write_next
+                             & (beat_slot_next == inj_slot)}} & lane_select;
+  assign read_match = {LANES{early_enable & (inj_target == TARGET_STORE_READ) & drain_access
+                             & (drain_access_slot == inj_slot)}} & lane_select;
 
-  // WRITES AND STORE READS, MATCHED ONE STAGE AHEAD
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rf_match <= '0;
-      rb_match <= '0;
-      read_match <= '0;
+      result_apply <= '0;
+      rf_apply <= '0;
+      rb_apply <= '0;
+      beat_apply <= '0;
+      read_apply <= '0;
     end else begin
-      rf_match <= {LANES{enable & (inj_target == TARGET_RF_WRITE) & wb_valid & wb_pass & ~wb_store
-                         & (wb_slot == inj_slot)}} & lane_select & ~wb_masked;
-      rb_match <= {LANES{enable & (inj_target == TARGET_RB_WRITE) & x2_valid & ~x2_pass
-                         & (x2_slot == inj_slot)}} & lane_select & ~x2_masked;
-      read_match <= {LANES{enable & (inj_target == TARGET_STORE_READ) & drain_read
-                           & (drain_slot == inj_slot)}} & lane_select;
+      result_apply <= result_match;
+      rf_apply <= rf_match;
+      rb_apply <= rb_match;
+      beat_apply <= beat_match;
+      read_apply <= read_match;
     end
   end
 
-  assign rf_apply = rf_match & {LANES{enable}};
-  assign rb_apply = rb_match & {LANES{enable}};
-  assign read_apply = read_match & {LANES{enable}};
-  assign beat_apply = {LANES{enable & (inj_target == TARGET_RB_WRITE) & beat_take & (beat_slot == inj_slot)}}
-                      & lane_select;
-
+  // FLIP MASKS
+  // Each mask is the configured word gated by one apply register, so neither inj_fired nor the
+  // match logic reaches the lanes.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      flip_result[32*lane +: 32] = inj_data & {32{result_match[lane]}};
+      flip_result[32*lane +: 32] = inj_data & {32{result_apply[lane]}};
       flip_rf_write[39*lane +: 39] = word & {39{rf_apply[lane]}};
       flip_rb_write[39*lane +: 39] = word & {39{rb_apply[lane]}};
       flip_rb_read[39*lane +: 39] = word & {39{read_apply[lane]}};
@@ -119,8 +140,8 @@ module vxu_seq_injector #(
 
   // APPLIED INJECTIONS
   // Register file and result buffer targets count only words that are really written.
-  assign fire = (|result_match) | (|(rf_apply & commit)) | ((|rb_apply) & ~squash) | (|beat_apply)
-                | (|read_apply) | encoder_fired;
+  assign fire = (|result_apply & ~squash) | (|(rf_apply & commit)) | ((|rb_apply) & ~squash)
+                | (|beat_apply) | (|read_apply) | encoder_fired;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

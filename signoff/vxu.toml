@@ -24,7 +24,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through u_reset_sync"
+reason = "the core reset is asserted asynchronously and released through the synchronizer u_core_reset"
 
 [[crossing]]
 scheme = "other"
