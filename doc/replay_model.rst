@@ -73,7 +73,8 @@ instruction can still commit the same slot at or after that edge.
      - one retry and one exhausted limit
    * - store output queue
      - 3
-     - as specified
+     - the first specified depth; the RTL now holds six beats and decides a
+       drain read one cycle ahead, which the model does not yet follow
 
 With tags counted modulo the queue size a tag is reused as soon as the queue
 allows, which is the tightest case of the 32 tags. The same model at three

@@ -32,7 +32,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
 # The speed script keeps the lanes' prefix adders; the area script turned the X2 adder into a ripple
-# chain (placed WNS -1.66 ns against -0.52 ns with this one). ABC's buffers are removed before floorplanning.
+# chain of about sixty gates. ABC's buffers are removed before floorplanning.
 export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 # Flat synthesis merged the lanes' equal control registers into one flop that drove all four lanes across the die.

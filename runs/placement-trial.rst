@@ -5,8 +5,9 @@ The first placements of the full four-lane design on the L floorplan, with
 scan flops, clock gates, 5% derates and 0.2 ns setup uncertainty. Both runs
 used the flow through ``place_repair_timing`` on eight threads and were
 read with ``scripts/report_placement.tcl``. The RTL is that of 26181db in
-both; the flow files are those of 1f40407, the first run with
-``ABC_AREA = 1``.
+both. The first run used an earlier state of the flow files with flat
+synthesis and ``ABC_AREA = 1``; the second used those of 1f40407, with
+``SYNTH_HIERARCHICAL = 1`` and ``ABC_AREA = 0``.
 
 Area script
 -----------
@@ -26,11 +27,15 @@ The X2 path of every lane was a chain of about sixty ``sg13g2_nand2_2`` gates:
 ABC's area script had rebuilt the 33-bit prefix adder of the multiplier's
 final add as a ripple adder.
 
-Speed script
-------------
+Hierarchical synthesis and the speed script
+-------------------------------------------
 
-``ABC_AREA = 0`` keeps the prefix structure and gives fewer cells (28,202
-with 15 macros, 2,654 buffers and 52 ties; 4,249 flops and 42 clock gates).
+Flat synthesis also merged the lanes' equal control registers, so one
+register drove all four lanes across the die. ``SYNTH_HIERARCHICAL = 1``
+keeps one copy in each lane, and ``ABC_AREA = 0`` keeps the prefix
+structure. Together they give fewer cells (28,202 with 15 macros, 2,654
+buffers and 52 ties; 4,249 flops and 42 clock gates). Which of the two
+changes gave how much of the gain was not measured.
 
 ==========  =========  =========
 Stage       Before     After

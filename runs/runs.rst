@@ -9,8 +9,8 @@ empty until the design is routed.
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 Run                          Commit      Stage      WNS (ns)   TNS (ns)  Hold  Overflow  DRC    Cells        Cell area (um2)
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
-placement-area-script        26181db     placement  -1.66      -223.8    -     -         -      37,503       570,787
-placement-speed-script       1f40407     placement  -0.52      -3.52     -     -         -      38,308       625,273
+placement-flat-area          26181db     placement  -1.66      -223.8    -     -         -      37,503       570,787
+placement-hier-speed         1f40407     placement  -0.52      -3.52     -     -         -      38,308       625,273
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 
 Records

@@ -18,12 +18,12 @@ the design has not yet been routed and no full `signoff` run has been made.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C | placed WNS -0.52 ns, TNS -3.52 ns (trial bound -0.37 ns) | run placement-speed-script, `scripts/report_placement.tcl` |
-| fabric clock | 50 MHz, asynchronous | placed, met (worst hclk slack 6.5 ns) | run placement-speed-script |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C | placed WNS -0.52 ns, TNS -3.52 ns (trial bound -0.37 ns) | run placement-hier-speed, `scripts/report_placement.tcl` |
+| fabric clock | 50 MHz, asynchronous | placed, met (worst hclk slack 6.5 ns) | run placement-hier-speed |
 | throughput | one operation per 16 cycles | 16 cycles per operation | `signoff --only design,bench`, run workload, commit f9d8aca |
 | testbench | every run passes | 9 of 9 runs pass | commit f9d8aca |
 | mutants | 26 of 30 and 14 of 20 caught | passed, 5 survivors listed below | `signoff --only mutants`, commit f9d8aca |
-| size | about 31,000 cells, `LANES` 4 or 3 | 28,202 cells at synthesis with 15 macros, 2,654 buffers and 52 ties; `LANES` = 4 | run placement-speed-script |
+| size | about 31,000 cells, `LANES` 4 or 3 | 28,202 cells at synthesis with 15 macros, 2,654 buffers and 52 ties; `LANES` = 4 | run placement-hier-speed |
 | starting utilization | 52% | 56.4% over the L core after placement and repair | `scripts/check_floorplan.tcl` |
 | clock insertion and skew | 3.0 ns and 0.6 ns | not built yet | - |
 | static IR drop | 3% per rail | not run yet | - |
@@ -48,9 +48,9 @@ Open:
 - placed timing: worst slack -0.52 ns against the trial bound of -0.37 ns;
   the failing stages are EC, WB, X1 and the sequencer's event registers
   (`runs/placement-trial.rst`)
-- back-to-back stores are limited by the three-beat store queue: eight
-  stores in a row took 186 cycles in a smoke run, although the workload
-  mix meets 16 cycles per operation
+- the pipeline model still has the first three-beat store queue; the RTL
+  now has six beats, with which sixteen stores in a row completed 16
+  cycles apart in a smoke run
 - five mutants survive the bench: `vxu_lsu.sv` lines 122 and 135 (load
   encoder injection), `vxu_seq.sv` lines 498 and 527 (masked slots) and
   `vxu_seq_completion.sv` line 198 (retry count on allocation)
