@@ -1,5 +1,6 @@
 BUILD ?= build
 NUM_CORES ?= 8
+FLOORPLAN = $(BUILD)/flow/results/ihp-sg13g2/vxu/base/2_floorplan.odb
 PLACED = $(BUILD)/flow/results/ihp-sg13g2/vxu/base/3_6_place_repair_timing.odb
 
 .PHONY: all bench mutants model place-repair report-placement early check-floorplan ci clean
@@ -31,7 +32,7 @@ early: place-repair
 	signoff run signoff/vxu.toml --early $(PLACED) -j $(NUM_CORES)
 
 check-floorplan: place-repair
-	VXU_PLACED_DB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
+	VXU_PLACED_DB=$(PLACED) VXU_START_DB=$(FLOORPLAN) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # CONTINUOUS INTEGRATION
 ci: mutants report-placement early check-floorplan

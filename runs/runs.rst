@@ -11,6 +11,7 @@ Run                          Commit      Stage      WNS (ns)   TNS (ns)  Hold  O
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 placement-flat-area          26181db     placement  -1.66      -223.8    -     -         -      37,503       570,787
 placement-hier-speed         1f40407     placement  -0.52      -3.52     -     -         -      38,308       625,273
+placement-registered-ctrl    7c17f65     placement  -0.59      -8.67     -     -         -      39,421       667,696
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 
 Records
@@ -18,3 +19,5 @@ Records
 
 - ``placement-trial.rst``: the first two placements of the full design, the
   synthesis script change between them and the paths that remain.
+- ``registered-controls.rst``: the RTL timing changes of 7c17f65 and why
+  the worst slack did not improve.

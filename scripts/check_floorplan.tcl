@@ -50,10 +50,19 @@ foreach {x y} $expected {
 report outline $outline_ok "die polygon [lmap corner $corners {lmap value $corner {um $value}}]"
 
 # UTILIZATION
-# Cells and macros over the core L; the starting utilization is 52%.
+# Cells and macros over the core L; the starting utilization is 52%. It is taken from the floorplan
+# database (VXU_START_DB) where one is given, since placement repair adds buffers after the start.
+set start_block $block
+set start_name [file tail $design]
+if {[info exists ::env(VXU_START_DB)]} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(VXU_START_DB)
+  set start_block [[$start_db getChip] getBlock]
+  set start_name [file tail $::env(VXU_START_DB)]
+}
 set cell_area 0.0
 set macro_area 0.0
-foreach inst [$block getInsts] {
+foreach inst [$start_block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
@@ -69,8 +78,8 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target 52.0
 set tolerance 5.0
 report utilization [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.1f%% of the %.0f um2 core L (cells %.0f um2, macros %.0f um2; target %.0f%% within %.0f points)" \
-    $utilization $core_area $cell_area $macro_area $target $tolerance]
+  [format "%.1f%% of the %.0f um2 core L in %s (cells %.0f um2, macros %.0f um2; target %.0f%% within %.0f points)" \
+    $utilization $core_area $start_name $cell_area $macro_area $target $tolerance]
 
 # KEEP-OUT QUARTER
 # Nothing may have area inside the north-east quarter: no cell, row, wire, via or pin.

@@ -10,21 +10,25 @@ quarter belongs to the scalar core.
 
 ![placed layout](doc/layout.png)
 
+The picture shows the placed design of run placement-hier-speed (commit
+1f40407): macros in red, standard cells in blue, the north-east quarter
+kept out.
+
 ## Targets and results
 
-Figures are from commit 1f40407 (the RTL of 26181db) unless a row says
-otherwise; the run names refer to `runs/runs.rst`. Nothing is signed off:
+Figures are from commit 7c17f65 unless a row says otherwise; the run names
+refer to `runs/runs.rst`. Nothing is signed off:
 the design has not yet been routed and no full `signoff` run has been made.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C | placed WNS -0.52 ns, TNS -3.52 ns (trial bound -0.37 ns) | run placement-hier-speed, `scripts/report_placement.tcl` |
-| fabric clock | 50 MHz, asynchronous | placed, met (worst hclk slack 6.5 ns) | run placement-hier-speed |
-| throughput | one operation per 16 cycles | 16 cycles per operation | `signoff --only design,bench`, run workload, commit f9d8aca |
-| testbench | every run passes | 9 of 9 runs pass | commit f9d8aca |
-| mutants | 26 of 30 and 14 of 20 caught | passed, 5 survivors listed below | `signoff --only mutants`, commit f9d8aca |
-| size | about 31,000 cells, `LANES` 4 or 3 | 28,202 cells at synthesis with 15 macros, 2,654 buffers and 52 ties; `LANES` = 4 | run placement-hier-speed |
-| starting utilization | 52% | 56.4% over the L core after placement and repair | `scripts/check_floorplan.tcl` |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C | placed WNS -0.59 ns, TNS -8.67 ns (trial bound -0.37 ns) | run placement-registered-ctrl, `scripts/report_placement.tcl` |
+| fabric clock | 50 MHz, asynchronous | placed, met (worst hclk slack 6.5 ns) | run placement-hier-speed, commit 1f40407 |
+| throughput | one operation per 16 cycles | 16 cycles per operation | `signoff --only design,bench`, run workload, commit 7c17f65 |
+| testbench | every run passes | 9 of 9 runs pass | commit 7c17f65 |
+| mutants | 26 of 30 and 14 of 20 caught | passed, 5 survivors listed below | `signoff --only mutants`, commit 7c17f65 |
+| size | about 31,000 cells, `LANES` 4 or 3 | 28,715 cells at synthesis with the 15 macros, buffers included; 39,421 after placement and repair; `LANES` = 4 | run placement-registered-ctrl |
+| starting utilization | 52% | 56.2% over the L core on the floorplan database (trial outline of 2772 x 1848 um) | `scripts/check_floorplan.tcl` |
 | clock insertion and skew | 3.0 ns and 0.6 ns | not built yet | - |
 | static IR drop | 3% per rail | not run yet | - |
 | load/store budget after the ECO | 4.0 ns | not started | - |
@@ -45,15 +49,20 @@ Closed so far:
 
 Open:
 
-- placed timing: worst slack -0.52 ns against the trial bound of -0.37 ns;
-  the failing stages are EC, WB, X1 and the sequencer's event registers
-  (`runs/placement-trial.rst`)
+- placed timing: worst slack -0.59 ns against the trial bound of -0.37 ns;
+  the injection word reaches the result buffer inputs across the die and
+  the load-operand select sits in front of the EC decoder
+  (`runs/registered-controls.rst`)
+- the outline is still the plan's estimate; at 56.2% starting utilization
+  it grows at RTL freeze to give 52%
 - the pipeline model still has the first three-beat store queue; the RTL
   now has six beats, with which sixteen stores in a row completed 16
   cycles apart in a smoke run
-- five mutants survive the bench: `vxu_lsu.sv` lines 122 and 135 (load
-  encoder injection), `vxu_seq.sv` lines 498 and 527 (masked slots) and
-  `vxu_seq_completion.sv` line 198 (retry count on allocation)
+- five mutants survive the bench (commit 7c17f65): `vxu_lsu.sv` lines 127
+  and 143 (load encoder injection), `vxu_seq.sv` line 556 (beat write
+  enable), `vxu_secded_decode.sv` line 35 (one syndrome bit of lane 1's
+  result buffer decoder) and `vxu_seq_completion.sv` line 204 (retry count
+  on allocation); each needs a better test
 - clock tree, routing, GDS, the full sign-off run, the ECO and hand-off;
   the project's own scan flush simulation and four-state simulation
 - the bench needs its clocks and inputs driven from the bench module:
