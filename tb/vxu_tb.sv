@@ -75,8 +75,7 @@ module vxu_tb;
     end
   end
 
-  always @(negedge bus.clk) begin
-    #((bus.clk_period_ps / 4) * 1ps);
+  task automatic copy_core_inputs();
     op_valid = bus.op_valid;
     op_data = bus.op_data;
     cpl_ready = bus.cpl_ready;
@@ -86,38 +85,32 @@ module vxu_tb;
     scan_en = bus.scan_en;
     test_mode = bus.test_mode;
     scan_in = bus.scan_in;
+  endtask
+
+  task automatic copy_fabric_inputs();
+    ahb_hsel = bus.ahb_hsel;
+    ahb_haddr = bus.ahb_haddr;
+    ahb_htrans = bus.ahb_htrans;
+    ahb_hwrite = bus.ahb_hwrite;
+    ahb_hsize = bus.ahb_hsize;
+    ahb_hburst = bus.ahb_hburst;
+    ahb_hprot = bus.ahb_hprot;
+    ahb_hwdata = bus.ahb_hwdata;
+  endtask
+
+  always @(negedge bus.clk) begin
+    #((bus.clk_period_ps / 4) * 1ps);
+    copy_core_inputs();
   end
 
   always @(negedge bus.hclk) begin
     #((HCLK_HALF_NS / 2.0) * 1ns);
-    ahb_hsel = bus.ahb_hsel;
-    ahb_haddr = bus.ahb_haddr;
-    ahb_htrans = bus.ahb_htrans;
-    ahb_hwrite = bus.ahb_hwrite;
-    ahb_hsize = bus.ahb_hsize;
-    ahb_hburst = bus.ahb_hburst;
-    ahb_hprot = bus.ahb_hprot;
-    ahb_hwdata = bus.ahb_hwdata;
+    copy_fabric_inputs();
   end
 
   initial begin
-    op_valid = bus.op_valid;
-    op_data = bus.op_data;
-    cpl_ready = bus.cpl_ready;
-    ld_valid = bus.ld_valid;
-    ld_data = bus.ld_data;
-    st_ready = bus.st_ready;
-    scan_en = bus.scan_en;
-    test_mode = bus.test_mode;
-    scan_in = bus.scan_in;
-    ahb_hsel = bus.ahb_hsel;
-    ahb_haddr = bus.ahb_haddr;
-    ahb_htrans = bus.ahb_htrans;
-    ahb_hwrite = bus.ahb_hwrite;
-    ahb_hsize = bus.ahb_hsize;
-    ahb_hburst = bus.ahb_hburst;
-    ahb_hprot = bus.ahb_hprot;
-    ahb_hwdata = bus.ahb_hwdata;
+    copy_core_inputs();
+    copy_fabric_inputs();
   end
 
   initial begin
