@@ -81,7 +81,10 @@ report (`scripts/report_placement.tcl`, written to
 `build/flow/placement.rpt`), `signoff run --early` on the placed database,
 and the floorplan and scan check (`scripts/check_floorplan.tcl`). The flow
 stops on a constraint that matches nothing, an unconstrained endpoint, an
-illegal macro placement or an unconnected supply. Other targets:
+illegal macro placement or an unconnected supply. A run of `.ci/run` from a
+clean clone of commit a9af0f0, with an empty HOME and eight threads, took
+19 minutes and passed; the placement report it wrote matched run
+placement-registered-ctrl to the picosecond. Other targets:
 
 | target | what it does |
 |---|---|
