@@ -7,6 +7,7 @@
     "rtl/vxu_secded_encode.sv",
     "rtl/vxu_secded_decode.sv",
     "rtl/vxu_shifter.sv",
+    "rtl/vxu_booth_encode.sv",
     "rtl/vxu_booth_tree.sv",
     "rtl/vxu_q15.sv",
     "rtl/vxu_lane.sv",
@@ -64,7 +65,9 @@
       "+test=reset_core +seed=6",
       "+test=reset_fabric +seed=7",
       "+test=reset_both +seed=8",
-      "+test=ahb +seed=9"
+      "+test=ahb +seed=9",
+      "+test=ecc_sweep +seed=10",
+      "+test=inject_order +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

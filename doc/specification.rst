@@ -240,10 +240,21 @@ Error injection and events
 
 The injector sits in the sequencer, which follows every slot through the
 pipeline. It matches the armed target, pass, lane and slot against valid,
-unmasked slots that are not squashed, and drives the flip mask into the
-chosen lane in the cycle of that stage. The sequencer sends one-cycle event
-pulses to the configuration unit for mismatches, reissues, failures,
-completions, corrected and uncorrectable words and applied injections.
+unmasked slots that are not squashed, one cycle before the stage that the
+target names. Each lane registers these matches and keeps its own copy of
+the injection word, so the flip mask is formed beside the macro pins it
+reaches and no injection path crosses the die in the cycle of the flip.
+
+A load beat write is decided late in the cycle before it, from the
+encoders' agreement, so for load beats the lanes register only the armed
+target and match it in the write cycle against their registered port A
+controls. The encoder target is registered in the load/store unit and held
+off in the cycle after it acted, which keeps the injector off the
+agreement path.
+
+The sequencer sends one-cycle event pulses to the configuration unit for
+mismatches, reissues, failures, completions, corrected and uncorrectable
+words and applied injections.
 
 Clocks, resets and modes
 ------------------------

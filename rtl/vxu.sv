@@ -85,11 +85,10 @@ module vxu #(
   logic [15:0]         is_scalar;
   logic                is_load_operand;
   logic                squash;
-  logic [LANES*32-1:0] flip_result;
-  logic [LANES*39-1:0] flip_rb_write;
-  logic [LANES*39-1:0] flip_rf_write;
-  logic [LANES*39-1:0] flip_rb_read;
-  logic [LANES*32-1:0] flip_beat_data;
+  logic [LANES-1:0]    inj_result_next;
+  logic [LANES-1:0]    inj_rf_write_next;
+  logic [LANES-1:0]    inj_rb_write_next;
+  logic [LANES-1:0]    inj_rb_read_next;
 
   // LANE OUTPUTS
   logic [LANES*7-1:0]  rb_write_check;
@@ -176,6 +175,7 @@ module vxu #(
   logic                beat_take;
   logic                encoder_inject;
   logic                encoder_fired;
+  logic [LANES-1:0]    inj_beat_next;
   logic                drain_push;
   logic [2:0]          store_count;
   logic                store_sent;
@@ -258,7 +258,6 @@ module vxu #(
     .inj_pass                      (inj_pass),
     .inj_lane                      (inj_lane),
     .inj_slot                      (inj_slot),
-    .inj_data                      (inj_data),
     .inj_check                     (inj_check),
     .inj_fired                     (inj_fired),
     .ev_mismatch                   (ev_mismatch),
@@ -280,11 +279,10 @@ module vxu #(
     .is_scalar                     (is_scalar),
     .is_load_operand               (is_load_operand),
     .squash                        (squash),
-    .flip_result                   (flip_result),
-    .flip_rb_write                 (flip_rb_write),
-    .flip_rf_write                 (flip_rf_write),
-    .flip_rb_read                  (flip_rb_read),
-    .flip_beat_data                (flip_beat_data),
+    .inj_result_next               (inj_result_next),
+    .inj_rf_write_next             (inj_rf_write_next),
+    .inj_rb_write_next             (inj_rb_write_next),
+    .inj_rb_read_next              (inj_rb_read_next),
     .rb_write_check                (rb_write_check),
     .compare_match                 (compare_match),
     .compare_operand_uncorrectable (compare_operand_uncorrectable),
@@ -327,6 +325,7 @@ module vxu #(
     .beat_take                     (beat_take),
     .encoder_inject                (encoder_inject),
     .encoder_fired                 (encoder_fired),
+    .inj_beat_next                 (inj_beat_next),
     .drain_push                    (drain_push),
     .store_count                   (store_count),
     .store_sent                    (store_sent),
@@ -349,6 +348,7 @@ module vxu #(
     .beat_valid_next          (beat_valid_next),
     .beat_take                (beat_take),
     .encoder_inject           (encoder_inject),
+    .inj_repeat               (inj_repeat),
     .inj_lane                 (inj_lane),
     .inj_slot                 (inj_slot),
     .inj_check                (inj_check),
@@ -473,11 +473,14 @@ module vxu #(
       .return_uncorrectable          (return_uncorrectable[lane]),
       .return_in_data                (return_data[32*NEXT +: 32]),
       .return_in_uncorrectable       (return_uncorrectable[NEXT]),
-      .flip_result                   (flip_result[32*lane +: 32]),
-      .flip_rb_write                 (flip_rb_write[39*lane +: 39]),
-      .flip_rf_write                 (flip_rf_write[39*lane +: 39]),
-      .flip_rb_read                  (flip_rb_read[39*lane +: 39]),
-      .flip_beat_data                (flip_beat_data[32*lane +: 32]),
+      .inj_data                      (inj_data),
+      .inj_check                     (inj_check),
+      .inj_slot                      (inj_slot),
+      .inj_result_next               (inj_result_next[lane]),
+      .inj_rf_write_next             (inj_rf_write_next[lane]),
+      .inj_rb_write_next             (inj_rb_write_next[lane]),
+      .inj_rb_read_next              (inj_rb_read_next[lane]),
+      .inj_beat_next                 (inj_beat_next[lane]),
       .rb_write_check                (rb_write_check[7*lane +: 7]),
       .rf_write_data                 (rf_write_data[32*lane +: 32]),
       .rf_write_check                (rf_write_check[7*lane +: 7]),

@@ -1,7 +1,9 @@
 // Radix-4 Booth partial products of a signed 16x16 product, reduced to two rows.
 module vxu_booth_tree (
   input  logic [15:0] multiplicand,
-  input  logic [15:0] multiplier,
+  input  logic [7:0]  negate,       // Booth digits of the multiplier
+  input  logic [7:0]  times_one,
+  input  logic [7:0]  times_two,
   output logic [32:0] sum_row,    // sum_row + carry_row is the product modulo 2^33
   output logic [32:0] carry_row
 );
@@ -10,10 +12,6 @@ module vxu_booth_tree (
   // constant row takes the sum of 2^(16+2i) over the eight rows back off.
   localparam logic [32:0] SIGN_CONSTANT = 33'h1_aaab_0000;
 
-  logic [16:0] multiplier_bits;
-  logic [7:0]  negate;
-  logic [7:0]  times_one;
-  logic [7:0]  times_two;
   logic [16:0] selected [8];
   logic [16:0] partial [8];
   logic [32:0] rows [9];
@@ -23,16 +21,8 @@ module vxu_booth_tree (
     carries = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // BOOTH ENCODING
-  assign multiplier_bits = {multiplier, 1'b0};
-
+  // PARTIAL PRODUCTS
   for (genvar index = 0; index < 8; index++) begin : g_partial
-    logic [2:0] window;
-
-    assign window = multiplier_bits[2*index+2 : 2*index];
-    assign negate[index] = window[2];
-    assign times_one[index] = window[1] ^ window[0];
-    assign times_two[index] = (window == 3'b100) | (window == 3'b011);
     assign selected[index] = ({17{times_one[index]}} & {multiplicand[15], multiplicand}) | ({17{times_two[index]}} & {multiplicand, 1'b0});
     assign partial[index] = selected[index] ^ {17{negate[index]}};
   end

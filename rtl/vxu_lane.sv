@@ -69,11 +69,14 @@ module vxu_lane #(parameter int LANE = 0) (
   input  logic        return_in_uncorrectable,
 
   // injection
-  input  logic [31:0] flip_result,
-  input  logic [38:0] flip_rb_write,
-  input  logic [38:0] flip_rf_write,
-  input  logic [38:0] flip_rb_read,
-  input  logic [31:0] flip_beat_data,
+  input  logic [31:0] inj_data,
+  input  logic [6:0]  inj_check,
+  input  logic [2:0]  inj_slot,
+  input  logic        inj_result_next,
+  input  logic        inj_rf_write_next,
+  input  logic        inj_rb_write_next,
+  input  logic        inj_rb_read_next,
+  input  logic        inj_beat_next,
 
   // writes
   output logic [6:0]  rb_write_check,
@@ -176,6 +179,53 @@ module vxu_lane #(parameter int LANE = 0) (
     end
   end
 
+  // INJECTION
+  // The lane keeps its own copy of the injection word and registers the sequencer's matches, so
+  // each flip mask is gated beside the pins it reaches.
+  logic [38:0] inj_word;
+  logic        result_apply;
+  logic        rf_write_apply;
+  logic        rb_write_apply;
+  logic        rb_read_apply;
+  logic        beat_enable;
+  logic [2:0]  beat_slot;
+  logic        beat_apply;
+  logic [31:0] flip_result;
+  logic [38:0] flip_rb_write;
+  logic [38:0] flip_rf_write;
+  logic [38:0] flip_rb_read;
+  logic [31:0] flip_beat_data;
+
+  always_ff @(posedge clk) begin
+    inj_word <= {inj_check, inj_data};
+    beat_slot <= inj_slot;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_apply <= 1'b0;
+      rf_write_apply <= 1'b0;
+      rb_write_apply <= 1'b0;
+      rb_read_apply <= 1'b0;
+      beat_enable <= 1'b0;
+    end else begin
+      result_apply <= inj_result_next;
+      rf_write_apply <= inj_rf_write_next;
+      rb_write_apply <= inj_rb_write_next;
+      rb_read_apply <= inj_rb_read_next;
+      beat_enable <= inj_beat_next;
+    end
+  end
+
+  assign flip_result = inj_word[31:0] & {32{result_apply}};
+  assign flip_rb_write = inj_word & {39{rb_write_apply}};
+  assign flip_rf_write = inj_word & {39{rf_write_apply}};
+  assign flip_rb_read = inj_word & {39{rb_read_apply}};
+
+  // A load beat is matched in its write cycle from the registered port A controls.
+  assign beat_apply = beat_enable & rb_a_write & ~rb_a_select & (rb_a_address[2:0] == beat_slot);
+  assign flip_beat_data = inj_word[31:0] & {32{beat_apply}};
+
   // ISSUE TO RD
   logic        rd_clock;
   logic        rd_pass;
@@ -231,11 +281,19 @@ module vxu_lane #(parameter int LANE = 0) (
   end
 
   // EC: CORRECT OPERANDS
-  logic [38:0] operand_a_word;
+  // A load operand has its own decoder, so the select comes after the correction and the
+  // register file words reach their decoders without a mux.
+  logic [31:0] rf_operand_a;
+  logic [31:0] load_operand;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
-  logic [6:0]  unused_operand_a_check;
+  logic [6:0]  unused_rf_operand_a_check;
+  logic [6:0]  unused_load_operand_check;
   logic [6:0]  unused_operand_b_check;
+  logic        rf_operand_a_corrected;
+  logic        rf_operand_a_uncorrectable;
+  logic        load_operand_corrected;
+  logic        load_operand_uncorrectable;
   logic        operand_a_corrected;
   logic        operand_a_uncorrectable;
   logic        operand_b_corrected;
@@ -244,15 +302,22 @@ module vxu_lane #(parameter int LANE = 0) (
   logic        ec_uses_b;
   logic [31:0] packed_b;
 
-  assign operand_a_word = ec_load_operand ? ec_rb_a_word : ec_rf_a_word;
-
   vxu_secded_decode u_decode_a (
-    .data            (operand_a_word[31:0]),
-    .check           (operand_a_word[38:32]),
-    .corrected_data  (operand_a),
-    .corrected_check (unused_operand_a_check),
-    .corrected       (operand_a_corrected),
-    .uncorrectable   (operand_a_uncorrectable)
+    .data            (ec_rf_a_word[31:0]),
+    .check           (ec_rf_a_word[38:32]),
+    .corrected_data  (rf_operand_a),
+    .corrected_check (unused_rf_operand_a_check),
+    .corrected       (rf_operand_a_corrected),
+    .uncorrectable   (rf_operand_a_uncorrectable)
+  );
+
+  vxu_secded_decode u_decode_load (
+    .data            (ec_rb_a_word[31:0]),
+    .check           (ec_rb_a_word[38:32]),
+    .corrected_data  (load_operand),
+    .corrected_check (unused_load_operand_check),
+    .corrected       (load_operand_corrected),
+    .uncorrectable   (load_operand_uncorrectable)
   );
 
   vxu_secded_decode u_decode_b (
@@ -263,6 +328,10 @@ module vxu_lane #(parameter int LANE = 0) (
     .corrected       (operand_b_corrected),
     .uncorrectable   (operand_b_uncorrectable)
   );
+
+  assign operand_a = ec_load_operand ? load_operand : rf_operand_a;
+  assign operand_a_corrected = ec_load_operand ? load_operand_corrected : rf_operand_a_corrected;
+  assign operand_a_uncorrectable = ec_load_operand ? load_operand_uncorrectable : rf_operand_a_uncorrectable;
 
   // An uncorrectable b counts only where the operation reads b.
   assign ec_shift = (ec_op >= OP_SLL) & (ec_op <= OP_ROL);
@@ -326,11 +395,29 @@ module vxu_lane #(parameter int LANE = 0) (
   assign rotate_uncorrectable = rt_uncorrectable;
 
   // RT: ROTATOR RECEIVE
+  // The multiplier's Booth digits are formed here, where the transport stage has time to spare,
+  // to take them off the X1 path.
+  logic [15:0] rt_multiplier;
+  logic [7:0]  rt_negate;
+  logic [7:0]  rt_times_one;
+  logic [7:0]  rt_times_two;
   logic        x1_clock;
   logic [3:0]  x1_op;
   logic [31:0] x1_a;
   logic [31:0] x1_b;
+  logic [7:0]  x1_negate;
+  logic [7:0]  x1_times_one;
+  logic [7:0]  x1_times_two;
   logic        x1_uncorrectable;
+
+  assign rt_multiplier = rt_pass ? rotate_in_b[31:16] : rt_b[31:16];
+
+  vxu_booth_encode u_booth_encode (
+    .multiplier (rt_multiplier),
+    .negate     (rt_negate),
+    .times_one  (rt_times_one),
+    .times_two  (rt_times_two)
+  );
 
   vxu_clock_gate u_x1_gate (
     .clk       (clk),
@@ -344,6 +431,9 @@ module vxu_lane #(parameter int LANE = 0) (
     x1_op <= rt_op;
     x1_a <= rt_pass ? rotate_in_a : rt_a;
     x1_b <= rt_pass ? rotate_in_b : rt_b;
+    x1_negate <= rt_negate;
+    x1_times_one <= rt_times_one;
+    x1_times_two <= rt_times_two;
     x1_uncorrectable <= rt_pass ? rotate_in_uncorrectable : rt_uncorrectable;
   end
 
@@ -367,7 +457,9 @@ module vxu_lane #(parameter int LANE = 0) (
 
   vxu_booth_tree u_booth_tree (
     .multiplicand (x1_b[15:0]),
-    .multiplier   (x1_b[31:16]),
+    .negate       (x1_negate),
+    .times_one    (x1_times_one),
+    .times_two    (x1_times_two),
     .sum_row      (tree_sum),
     .carry_row    (tree_carry)
   );

@@ -20,8 +20,9 @@ module vxu_lsu #(
   output logic                beat_valid_next,
   input  logic                beat_take,
 
-  // ENCODER INJECTION
+  // INJECTION
   input  logic                encoder_inject,
+  input  logic                inj_repeat,
   input  logic [1:0]          inj_lane,
   input  logic [2:0]          inj_slot,
   input  logic [6:0]          inj_check,
@@ -58,6 +59,7 @@ module vxu_lsu #(
   logic [LANES*7-1:0]  check_two;
   logic [LANES*7-1:0]  check_flip;
   logic                encode_open;
+  logic                encoder_armed;
   logic                encode_hit;
   logic                agree;
   logic [2:0]          encode_slot;      // slot of the beat at the queue head
@@ -124,7 +126,7 @@ module vxu_lsu #(
   // Two separate encoders per lane must agree before a beat is written, so a strike in one of them
   // never reaches the result buffer; a disagreement encodes the same beat again next cycle.
   assign encode_open = ~beat_valid | beat_take;
-  assign encode_hit = encoder_inject & (load_count != 2'd0) & encode_open & (encode_slot == inj_slot);
+  assign encode_hit = encoder_armed & (load_count != 2'd0) & encode_open & (encode_slot == inj_slot);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_encoder
     vxu_secded_encode u_one (
@@ -146,11 +148,15 @@ module vxu_lsu #(
   assign agree = check_one == (check_two ^ check_flip);
   assign encoder_fired = encode_hit & (32'(inj_lane) < LANES);
 
+  // The encoder injection enable is registered here, off the agreement path. A one-shot
+  // injection is held off in the cycle after it fired, until the sequencer has disarmed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      encoder_armed <= 1'b0;
       encode_slot <= 3'd0;
       beat_valid <= 1'b0;
     end else begin
+      encoder_armed <= encoder_inject & ~(encoder_fired & ~inj_repeat);
       encode_slot <= encode_slot + 3'(load_move);
       beat_valid <= beat_valid_next;
     end

@@ -23,7 +23,6 @@ module vxu_seq #(
   input  logic                inj_pass,
   input  logic [1:0]          inj_lane,
   input  logic [2:0]          inj_slot,
-  input  logic [31:0]         inj_data,
   input  logic [6:0]          inj_check,
   output logic                inj_fired,
   output logic                ev_mismatch,
@@ -47,11 +46,11 @@ module vxu_seq #(
   output logic [15:0]         is_scalar,
   output logic                is_load_operand,
   output logic                squash,
-  output logic [LANES*32-1:0] flip_result,
-  output logic [LANES*39-1:0] flip_rb_write,
-  output logic [LANES*39-1:0] flip_rf_write,
-  output logic [LANES*39-1:0] flip_rb_read,
-  output logic [LANES*32-1:0] flip_beat_data,
+  output logic [LANES-1:0]    inj_result_next,
+  output logic [LANES-1:0]    inj_rf_write_next,
+  output logic [LANES-1:0]    inj_rb_write_next,
+  output logic [LANES-1:0]    inj_rb_read_next,
+  output logic [LANES-1:0]    inj_beat_next,
   input  logic [LANES*7-1:0]  rb_write_check,
   input  logic [LANES-1:0]    compare_match,
   input  logic [LANES-1:0]    compare_operand_uncorrectable,
@@ -229,13 +228,13 @@ module vxu_seq #(
   logic             drain_read;
   logic [4:0]       drain_tag;
   logic [2:0]       drain_slot;
-  logic [LANES*7-1:0]  beat_flip_check;
   logic [LANES-1:0] drain_lanes;
   logic             drain_access;
   logic [2:0]       drain_access_slot;
 
   // MACRO CONTROLS FOR THE NEXT CYCLE
   logic             operand_read_next;
+  logic [LANES*7-1:0] beat_flip_check;
   logic             beat_write_next;
   logic             wb_write_next;
   logic             compare_slot_next;
@@ -678,7 +677,6 @@ module vxu_seq #(
     .inj_pass          (inj_pass),
     .inj_lane          (inj_lane),
     .inj_slot          (inj_slot),
-    .inj_data          (inj_data),
     .inj_check         (inj_check),
     .inj_fired         (inj_fired),
     .squash            (squash),
@@ -695,18 +693,19 @@ module vxu_seq #(
     .wb_store          (stage[6].store),
     .wb_slot           (stage[6].slot),
     .wb_masked         (stage[6].masked),
-    .beat_write_next   (beat_write_next),
-    .beat_slot_next    (issue_next.slot),
     .drain_access      (drain_access),
     .drain_access_slot (drain_access_slot),
     .encoder_inject    (encoder_inject),
     .encoder_fired     (encoder_fired),
+    .port_a_write      (rbc_a_write),
+    .port_a_select     (rbc_a_select),
+    .port_a_slot       (rbc_a_address[2:0]),
     .commit            (commit),
-    .flip_result       (flip_result),
-    .flip_rb_write     (flip_rb_write),
-    .flip_rf_write     (flip_rf_write),
-    .flip_rb_read      (flip_rb_read),
-    .flip_beat_data    (flip_beat_data),
+    .result_next       (inj_result_next),
+    .rf_write_next     (inj_rf_write_next),
+    .rb_write_next     (inj_rb_write_next),
+    .rb_read_next      (inj_rb_read_next),
+    .beat_next         (inj_beat_next),
     .flip_beat_check   (beat_flip_check)
   );
 

@@ -12,7 +12,6 @@ module vxu_seq_injector #(
   input  logic                inj_pass,
   input  logic [1:0]          inj_lane,
   input  logic [2:0]          inj_slot,
-  input  logic [31:0]         inj_data,
   input  logic [6:0]          inj_check,
   output logic                inj_fired,
 
@@ -31,22 +30,23 @@ module vxu_seq_injector #(
   input  logic                wb_store,
   input  logic [2:0]          wb_slot,
   input  logic [LANES-1:0]    wb_masked,
-  input  logic                beat_write_next,
-  input  logic [2:0]          beat_slot_next,
   input  logic                drain_access,
   input  logic [2:0]          drain_access_slot,
   output logic                encoder_inject,
   input  logic                encoder_fired,
+  input  logic                port_a_write,   // registered result buffer port A controls
+  input  logic                port_a_select,
+  input  logic [2:0]          port_a_slot,
 
   // COMMIT IN THE FLIP CYCLE
   input  logic [LANES-1:0]    commit,
 
-  // FLIP MASKS
-  output logic [LANES*32-1:0] flip_result,
-  output logic [LANES*39-1:0] flip_rb_write,
-  output logic [LANES*39-1:0] flip_rf_write,
-  output logic [LANES*39-1:0] flip_rb_read,
-  output logic [LANES*32-1:0] flip_beat_data,
+  // MATCHES FOR THE LANES
+  output logic [LANES-1:0]    result_next,
+  output logic [LANES-1:0]    rf_write_next,
+  output logic [LANES-1:0]    rb_write_next,
+  output logic [LANES-1:0]    rb_read_next,
+  output logic [LANES-1:0]    beat_next,
   output logic [LANES*7-1:0]  flip_beat_check
 );
 
@@ -59,18 +59,18 @@ module vxu_seq_injector #(
   logic             enable;
   logic             pending;
   logic             early_enable;
-  logic [38:0]      word;
   logic [LANES-1:0] lane_select;
   logic [LANES-1:0] element_masked;
   logic [LANES-1:0] result_match;
   logic [LANES-1:0] rf_match;
   logic [LANES-1:0] rb_match;
-  logic [LANES-1:0] beat_match;
   logic [LANES-1:0] read_match;
   logic [LANES-1:0] result_apply;
   logic [LANES-1:0] rf_apply;
   logic [LANES-1:0] rb_apply;
-  logic [LANES-1:0] beat_apply;
+  logic             beat_enable;
+  logic [2:0]       beat_slot;
+  logic             beat_apply;
   logic [LANES-1:0] read_apply;
   logic             fire;
 
@@ -78,9 +78,8 @@ module vxu_seq_injector #(
   // Matches are registered one cycle ahead of their flip, so a match waiting in the apply registers
   // blocks the next one too; two events of one target are never in consecutive cycles.
   assign enable = inj_armed & ~(inj_fired & ~inj_repeat);
-  assign pending = (|result_apply) | (|rf_apply) | (|rb_apply) | (|beat_apply) | (|read_apply);
+  assign pending = (|result_apply) | (|rf_apply) | (|rb_apply) | beat_apply | (|read_apply);
   assign early_enable = enable & ~(pending & ~inj_repeat);
-  assign word = {inj_check, inj_data};
 
   // In the second pass lane L computes the element of lane L-1.
   always_comb begin
@@ -100,8 +99,6 @@ module vxu_seq_injector #(
                            & (wb_slot == inj_slot)}} & lane_select & ~wb_masked;
   assign rb_match = {LANES{early_enable & (inj_target == TARGET_RB_WRITE) & x2_valid & ~x2_pass
                            & (x2_slot == inj_slot)}} & lane_select & ~x2_masked;
-  assign beat_match = {LANES{early_enable & (inj_target == TARGET_RB_WRITE) & beat_write_next
-                             & (beat_slot_next == inj_slot)}} & lane_select;
   assign read_match = {LANES{early_enable & (inj_target == TARGET_STORE_READ) & drain_access
                              & (drain_access_slot == inj_slot)}} & lane_select;
 
@@ -110,38 +107,49 @@ module vxu_seq_injector #(
       result_apply <= '0;
       rf_apply <= '0;
       rb_apply <= '0;
-      beat_apply <= '0;
+      beat_enable <= 1'b0;
       read_apply <= '0;
     end else begin
       result_apply <= result_match;
       rf_apply <= rf_match;
       rb_apply <= rb_match;
-      beat_apply <= beat_match;
+      beat_enable <= early_enable & (inj_target == TARGET_RB_WRITE);
       read_apply <= read_match;
     end
   end
 
-  // FLIP MASKS
-  // Each mask is the configured word gated by one apply register, so neither inj_fired nor the
-  // match logic reaches the lanes.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      flip_result[32*lane +: 32] = inj_data & {32{result_apply[lane]}};
-      flip_rf_write[39*lane +: 39] = word & {39{rf_apply[lane]}};
-      flip_rb_write[39*lane +: 39] = word & {39{rb_apply[lane]}};
-      flip_rb_read[39*lane +: 39] = word & {39{read_apply[lane]}};
-      flip_beat_data[32*lane +: 32] = inj_data & {32{beat_apply[lane]}};
-      flip_beat_check[7*lane +: 7] = inj_check & {7{beat_apply[lane]}};
-    end
-  end
-
+  // Each lane registers the matches itself and gates its own copy of the injection word, so no
+  // flip mask crosses the die in the cycle of the flip.
+  assign result_next = result_match;
+  assign rf_write_next = rf_match;
+  assign rb_write_next = rb_match;
+  assign rb_read_next = read_match;
   // LOAD BEAT ENCODER
   assign encoder_inject = enable & (inj_target == TARGET_LOAD_ENCODER);
+
+  // LOAD BEAT
+  // A load beat write is known only late in the cycle before it, so the lanes register the armed
+  // target instead and match it in the write cycle against their registered port A controls.
+  // The sequencer's copy of those controls gives the same event here.
+  assign beat_next = {LANES{early_enable & (inj_target == TARGET_RB_WRITE)}} & lane_select;
+
+  always_ff @(posedge clk) begin
+    beat_slot <= inj_slot;
+  end
+
+  assign beat_apply = beat_enable & port_a_write & ~port_a_select & (port_a_slot == beat_slot)
+                      & (32'(inj_lane) < LANES);
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      flip_beat_check[7*lane +: 7] = inj_check & {7{beat_apply & lane_select[lane]}};
+    end
+  end
 
   // APPLIED INJECTIONS
   // Register file and result buffer targets count only words that are really written.
   assign fire = (|result_apply & ~squash) | (|(rf_apply & commit)) | ((|rb_apply) & ~squash)
-                | (|beat_apply) | (|read_apply) | encoder_fired;
+                | beat_apply | (|read_apply) | encoder_fired;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
