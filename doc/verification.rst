@@ -95,13 +95,30 @@ mismatch        one-shot result faults in slots 0 and 7, every lane, both     1,
                 3, one-shot and repeated; RETRY_LIMIT at limits 0, 3 and 15
                 with the committed prefix checked; faults before a load and
                 inside a load; a load failing in pass 2 slot 0 while its
-                beats arrive slowly; a store reissuing its slot
+                beats arrive slowly; a store reissuing its slot; the retry
+                count of a reissued store that waits for ``st_ready`` while
+                three operations take the other completion entries; an
+                illegal operation allocated behind a reissue, in each of
+                the four completion entries
 ecc             single and double errors through targets 1 to 4:              6, 13
                 corrected reads counted, RF_UNCORRECTABLE in arithmetic and
                 in a store, a double error in a load beat that exhausts the
                 retries, a double error in a store beat read while
                 ``st_ready`` is low after the source was overwritten
                 (STORE_UNCORRECTABLE), both load beat encoders disagreeing
+ecc_sweep       a single error in every data and check bit of every lane,
+                once in a register file word read as operands a and b and
+                once in a load beat (load operand and compare decoders);
+                double errors in every lane; a load beat injection armed
+                while the load waits for its beat; a load encoder injection
+                armed with no beat queued, which counts only once a load
+                arrives
+inject_order    result buffer injections in slots 0 and 1 armed ahead of an
+                arithmetic operation followed by a load whose beats are
+                queued at once, and one armed after a load's first beat was
+                encoded but before the load was accepted. Each acts on the
+                next write into the result buffer, and a beat is written
+                when its slot issues.
 store_fail      a store failing after five beats while ``cpl_ready`` is low,  14, 15
                 two and three failing stores in a row, failures in slot 0
                 with tags reused at once, an early end while ``st_ready``
@@ -122,6 +139,13 @@ ahb             reset values, read and write masks, read-only and unused      10
                 after a CTRL write, the last of two quick writes winning,
                 ENABLE, interrupts with W1C, CLEAR
 ==============  ============================================================  =================
+
+The run ``inject_order`` failed on a first version of the lane-local
+injection, which flipped a load beat as it was encoded, many cycles before
+its write. A beat encoded early took the injection meant for the first-pass
+write ahead of the load (RB_CORRECTED read 2, expected 1), and an injection
+armed after the beat was encoded missed it. Load beats are now matched in
+their write cycle, and the run passes.
 
 Readings
 --------

@@ -166,6 +166,7 @@ package vxu_bench_pkg;
     int cpl_stall_percent = 0;
     int st_stall_percent = 0;
     bit op_hold = 0;
+    bit ld_hold = 0;
     bit cpl_hold = 0;
     bit st_hold = 0;
     bit early_beats = 1;
@@ -308,7 +309,7 @@ package vxu_bench_pkg;
         end
       end
       if (!bus.ld_valid) begin
-        if (ld_queue.size() > 0 && !chance(ld_stall_percent)) begin
+        if (ld_queue.size() > 0 && !ld_hold && !chance(ld_stall_percent)) begin
           bus.ld_valid = 1;
           bus.ld_data = ld_queue[0].data;
         end else begin
@@ -1021,6 +1022,36 @@ package vxu_bench_pkg;
       push(OP_VST, 0, 28, 0);
       wait_quiet();
 
+      // retries kept in the completion queue
+      // With st_ready low the reissued store has finished but cannot report,
+      // and the three operations behind it fill the entries on both sides.
+      st_hold = 1;
+      arm_injection(0, TARGET_RESULT, 0, 1, 2, random_bits(1, 32), '0);
+      push(OP_VST, 0, 3, 0);
+      wait_cycles(150);
+      for (int i = 0; i < 3; i++) push(OP_VAND, 6 + i, 9, 10);
+      wait_cycles(150);
+      st_hold = 0;
+      wait_quiet();
+      check_counters("retries held in the completion queue");
+
+      // illegal operations behind a reissue
+      // Each is offered after the first attempt has failed, so that it takes its
+      // completion entry while the reissued operation holds a retry count.
+      for (int entry = 0; entry < 4; entry++) begin
+        while ((model.accepted + 1) % 4 != entry) begin
+          push(OP_VMOV, 9, 10, 0);
+          wait_quiet();
+        end
+        arm_injection(0, TARGET_RESULT, 0, 2, 0, random_bits(1, 32), '0);
+        push(OP_VOR, 3, 4, 5);
+        while (accepted_count != next_sequence) @(negedge bus.clk);
+        wait_cycles(24);
+        push_op(encode(4'(14 + entry % 2), 0, 0, 0, 0, 16'h0, 8'h0));
+        wait_quiet();
+      end
+      check_counters("illegal operations behind a reissue");
+
       dump_registers();
       check_quiet_end("mismatch");
     endtask
@@ -1125,6 +1156,110 @@ package vxu_bench_pkg;
 
       dump_registers();
       check_quiet_end("ecc");
+    endtask
+
+    // One injection per bit position and lane, so that every decoder corrects
+    // every single-error syndrome once.
+    task run_ecc_sweep();
+      logic [31:0] data;
+      logic [6:0] check;
+      early_beats = 1;
+      init_registers();
+      clear_events();
+
+      // single errors, every bit and lane
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int position = 0; position < 39; position++) begin
+          data = position < 32 ? 32'h1 << position : '0;
+          check = position < 32 ? '0 : 7'(1 << (position - 32));
+          arm_injection(0, TARGET_RF_WRITE, 0, lane, random_below(SLOTS), data, check);
+          push(OP_VMOV, 1, 2 + random_below(REGISTERS - 2), 0);
+          push(OP_VADD, 0, 1, 1);
+          push(OP_VST, 0, 0, 0);
+          wait_quiet();
+          arm_injection(0, TARGET_RB_WRITE, 0, lane, random_below(SLOTS), data, check);
+          push(OP_VLD, 1, 0, 0);
+          wait_quiet();
+        end
+        check_counters($sformatf("single errors in lane %0d", lane));
+      end
+
+      // double errors in every lane
+      set_retry_limit(1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        arm_injection(0, TARGET_RF_WRITE, 0, lane, random_below(SLOTS), random_bits(2, 32), '0);
+        push(OP_VMOV, 4, 5, 0);
+        wait_quiet();
+        push(OP_VADD, 6, 4, 7);
+        push(OP_VSUB, 6, 7, 4);
+        push(OP_VMOV, 4, 5, 0);
+        wait_quiet();
+        arm_injection(0, TARGET_RB_WRITE, 0, lane, random_below(SLOTS), random_bits(2, 32), '0);
+        push(OP_VLD, 8, 0, 0);
+        wait_quiet();
+      end
+      set_retry_limit(3);
+      check_counters("double errors in every lane");
+
+      // load beat injection waiting for its beat
+      ld_hold = 1;
+      arm_injection(0, TARGET_RB_WRITE, 0, 1, 0, random_bits(1, 32), '0);
+      push(OP_VLD, 12, 0, 0);
+      while (accepted_count != next_sequence) @(negedge bus.clk);
+      wait_cycles(40);
+      ld_hold = 0;
+      wait_quiet();
+      push(OP_VST, 0, 12, 0);
+      wait_quiet();
+      check_counters("result buffer injection on a load waiting for its beat");
+
+      // encoder injection with no beat queued
+      arm_injection(0, TARGET_LOAD_ENCODER, 0, 2, 0, '0, 7'(random_bits(1, 7)));
+      push(OP_VADD, 13, 14, 15);
+      push(OP_VST, 0, 13, 0);
+      wait_quiet();
+      wait_cycles(20);
+      check_counters("encoder injection armed without a load");
+      push(OP_VLD, 16, 0, 0);
+      push(OP_VST, 0, 16, 0);
+      wait_quiet();
+
+      dump_registers();
+      check_quiet_end("ecc_sweep");
+    endtask
+
+    // Result buffer injections whose load beat is taken and encoded well before
+    // the beat is written, which happens when its slot issues.
+    task run_inject_order();
+      early_beats = 1;
+      init_registers();
+      clear_events();
+
+      // first-pass write ahead of a load beat
+      for (int slot = 0; slot < 2; slot++) begin
+        arm_injection(0, TARGET_RB_WRITE, 0, 2, slot, random_bits(1, 32), '0);
+        push(OP_VOR, 17, 18, 19);
+        push(OP_VLD, 20, 0, 0);
+        push(OP_VST, 0, 20, 0);
+        wait_quiet();
+        check_counters($sformatf("result buffer injection in slot %0d ahead of a load", slot));
+      end
+
+      // armed after the beat was encoded
+      set_retry_limit(1);
+      set_control(shadow_ctrl & ~32'h1);
+      push(OP_VLD, 21, 0, 0);
+      wait_cycles(40);
+      arm_injection(0, TARGET_RB_WRITE, 0, 1, 0, random_bits(2, 32), '0);
+      set_control(shadow_ctrl | 32'h1);
+      wait_quiet();
+      push(OP_VST, 0, 21, 0);
+      wait_quiet();
+      set_retry_limit(3);
+      check_counters("result buffer injection armed with a beat encoded");
+
+      dump_registers();
+      check_quiet_end("inject_order");
     endtask
 
     task run_store_fail();
@@ -1574,6 +1709,8 @@ package vxu_bench_pkg;
         "backpressure": run_backpressure();
         "mismatch": run_mismatch();
         "ecc": run_ecc();
+        "ecc_sweep": run_ecc_sweep();
+        "inject_order": run_inject_order();
         "store_fail": run_store_fail();
         "reset_core": run_reset(RESET_CORE);
         "reset_fabric": run_reset(RESET_FABRIC);
