@@ -58,8 +58,10 @@ export POST_PDN_TCL = $(VXU_FLOW_DIR)/check_supply.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(VXU_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(VXU_FLOW_DIR)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(VXU_FLOW_DIR)/notch_clear.tcl
 export POST_DETAIL_PLACE_TCL = $(VXU_FLOW_DIR)/post_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(VXU_FLOW_DIR)/post_repair.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too.

@@ -13,6 +13,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $keepout {expr {round($value * $dbu)}}]
 }
 
+# The global placer can still drop a cell into the quarter, from where detailed placement cannot
+# reach a row, so the quarter is a placement blockage as well.
+odb::dbBlockage_create $block {*}[lmap value [list $vxu::notch_x $vxu::notch_y $vxu::die_width $vxu::die_height] {expr {round($value * $dbu)}}]
+
 # PINS
 # Each group is placed in its listed order at a fixed pitch, from the given point along one edge.
 # Vertical edges take Metal3 pins and horizontal edges Metal2 pins, each reaching 0.8 um into the die.

@@ -9,7 +9,10 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement
+source $::env(VXU_FLOW_DIR)/buffer_chains.tcl
+vxu::remove_rebuffer_chains
 check_placement
 
 # SUPPLIES OF LATE CELLS
 global_connect
+source $::env(VXU_FLOW_DIR)/check_supply.tcl

@@ -30,6 +30,7 @@ set stages {
   X2  {*return_data* *return_uncorrectable*}
   WB  {*cm_code* *cm_rb_code* *wb_* *u_macro/A_DIN* *u_macro/A_BM*}
   CM  {*u_macro/B_DIN* *u_macro/B_BM* *u_macro/B_WEN* *u_macro/B_MEN*}
+  INJ {*inj_word* *result_apply* *rf_write_apply* *rb_write_apply* *rb_read_apply*}
   seq {u_seq*}
   lsu {u_lsu*}
   csr {u_csr*}

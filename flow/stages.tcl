@@ -1,0 +1,156 @@
+# Content keys of the flow's stages, so that a stage reruns when what it reads changes, not its dates.
+# Usage: tclsh flow/stages.tcl prepare|record RESULTS_DIR STAGE
+#   prepare  removes the results of the first stage whose key changed and of every later stage, and
+#            dates the results before it again, so that make reruns exactly those
+#   record   stores the keys of every stage up to STAGE once make has built it
+package require sha256
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+
+# STAGES, THEIR RESULTS AND WHAT THEY READ
+# Each key also covers the key of the stage before it. FILE#SECTION is the part of the flow
+# configuration under that heading, and FILE# the part before the first heading.
+set stages {
+  synth {
+    results {1_*}
+    inputs {rtl/*.sv flow/config.mk# {flow/config.mk#SOURCES} {flow/config.mk#SRAM VIEWS} flow/config.mk#CORNERS
+            flow/config.mk#SYNTHESIS constraints/vxu_flow.sdc}
+  }
+  floorplan {
+    results {2_*}
+    inputs {flow/config.mk#FLOORPLAN flow/outline.tcl flow/check_constraints.tcl flow/constraints_session.tcl flow/floorplan.tcl
+             flow/macro_place.tcl flow/check_macros.tcl flow/pdn.tcl flow/check_supply.tcl flow/make_tracks.tcl
+             constraints/*.sdc}
+  }
+  place {
+    results {3_*}
+    inputs {flow/config.mk#PLACEMENT flow/notch_clear.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/post_repair.tcl flow/buffer_chains.tcl flow/fastroute.tcl}
+  }
+  cts {
+    results {4_*}
+    inputs {{flow/config.mk#CLOCK TREE} flow/post_cts.tcl flow/buffer_chains.tcl}
+  }
+  grt {
+    results {5_1_* route.guide}
+    inputs {{flow/config.mk#GLOBAL ROUTE} flow/fastroute.tcl flow/post_grt.tcl}
+  }
+  route {
+    results {5_2_* 5_3_* 5_route.*}
+    inputs {{flow/config.mk#DETAILED ROUTE} flow/post_route.tcl}
+  }
+  finish {
+    results {6_*}
+    inputs {flow/config.mk#FINISHING}
+  }
+}
+
+proc section {file heading} {
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set current ""
+  set text ""
+  foreach line $lines {
+    if {[regexp {^# ([A-Z][A-Z ]*)$} $line -> name]} {
+      set current $name
+    }
+    if {$current eq $heading} {
+      append text $line "\n"
+    }
+  }
+  return $text
+}
+
+proc stage_key {stage previous} {
+  global root stages
+  set text "$stage $previous\n"
+  foreach pattern [dict get $stages $stage inputs] {
+    if {[regexp {^([^#]*)#(.*)$} $pattern -> name heading]} {
+      set file [file join $root $name]
+      if {![file exists $file]} {
+        error "$name is missing"
+      }
+      append text "$pattern " [sha2::sha256 -hex [section $file $heading]] "\n"
+      continue
+    }
+    foreach file [lsort [glob -nocomplain -directory $root $pattern]] {
+      set stream [open $file rb]
+      append text [file tail $file] " " [sha2::sha256 -hex [read $stream]] "\n"
+      close $stream
+    }
+  }
+  return [sha2::sha256 -hex $text]
+}
+
+lassign $argv action results_dir target
+if {$action ni {prepare record} || ![dict exists $stages $target]} {
+  puts stderr "usage: tclsh flow/stages.tcl prepare|record RESULTS_DIR STAGE"
+  exit 2
+}
+set stamp_dir [file join $results_dir stage_keys]
+
+# KEYS OF EVERY STAGE
+set keys {}
+set previous ""
+foreach stage [dict keys $stages] {
+  set previous [stage_key $stage $previous]
+  dict set keys $stage $previous
+}
+
+if {$action eq "record"} {
+  file mkdir $stamp_dir
+  dict for {stage key} $keys {
+    set stream [open [file join $stamp_dir $stage] w]
+    puts $stream $key
+    close $stream
+    if {$stage eq $target} {
+      break
+    }
+  }
+  exit 0
+}
+
+# PREPARE
+# The first stage whose stored key differs is rebuilt with everything after it.
+set changed ""
+foreach stage [dict keys $stages] {
+  set stored ""
+  set stamp [file join $stamp_dir $stage]
+  if {[file exists $stamp]} {
+    set stream [open $stamp]
+    set stored [string trim [read $stream]]
+    close $stream
+  }
+  if {$changed eq "" && $stored ne [dict get $keys $stage]} {
+    set changed $stage
+  }
+  if {$changed ne ""} {
+    foreach pattern [dict get $stages $stage results] {
+      foreach file [glob -nocomplain -directory $results_dir $pattern] {
+        file delete -force $file
+      }
+    }
+    file delete -force $stamp
+  }
+}
+
+# Results of unchanged stages are dated again in their own order, after every source.
+set kept {}
+foreach stage [dict keys $stages] {
+  if {$stage eq $changed} {
+    break
+  }
+  foreach pattern [dict get $stages $stage results] {
+    foreach file [glob -nocomplain -directory $results_dir $pattern] {
+      lappend kept [list [exec stat -c %.9Y $file] $file]
+    }
+  }
+}
+foreach entry [lsort -real -index 0 $kept] {
+  exec touch -c [lindex $entry 1]
+}
+if {$changed eq ""} {
+  puts "VXU stages: every stage up to $target is current"
+} else {
+  puts "VXU stages: rebuilding from $changed"
+}
