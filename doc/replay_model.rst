@@ -2,14 +2,15 @@ Replay model
 ============
 
 The replay rules of the sequencer (issue, squash, reissue, the load beat mask,
-the store drain, tag reuse and completion) are checked in two Murphi models
-before the sequencer RTL is written. Both are in ``model/murphi`` and run with
-``make model``, which translates each model with rumur, compiles the verifier
-with ``cc -O2 -mcx16`` and runs it on four threads under a five minute limit.
-A run fails on any error the verifier reports, on an unreached cover and on the
-time limit. Build outputs go to ``build/murphi``.
+the store drain, tag reuse and completion) are checked in two Murphi models,
+and the store queue of the load/store unit in a third. All three are in
+``model/murphi`` and run with ``make model``, which translates each model with
+rumur, compiles the verifier with ``cc -O2 -mcx16`` and runs it on four threads
+by default (``THREADS``) under a five minute limit per model. A run fails on any error the
+verifier reports, on an unreached cover and on the time limit. Build outputs go
+to ``build/murphi``.
 
-Both models check the same properties:
+The two replay models check the same properties:
 
 - ownership: one access per ``rb`` port per cycle, no read and write of one
   ``rb`` word on the two ports in one cycle, one pass 1 write per slot and
@@ -37,17 +38,42 @@ Pipeline model
 tables are the completion queue (kind, issue position, attempt, start element,
 committed prefix, drain read and sent counts), the seven in-flight slots with
 their read edges, the ``rb`` word states per tag and slot (the beat-present
-mask is the set of ``beat`` words), the two drain reads in flight, the 3-beat
-store output queue and the receiver's beat count. Each edge chooses
-``ld_valid``, ``st_ready``, ``cpl_ready``, the kind of a new instruction and
-the compare outcome of the slot in CM (match, mismatch from lane L, or an
-uncorrectable second-pass register file operand in lane L).
+mask is the set of ``beat`` words), the drain pointer, the four drain reads
+between decision and store queue, the six-beat store queue, the completion
+register and the receiver's beat count. Each edge chooses ``ld_valid``,
+``st_ready``, ``cpl_ready``, the kind of a new instruction and the compare
+outcome of the slot in CM (match, mismatch from lane L, or an uncorrectable
+second-pass register file operand in lane L).
 
 At edge e a slot read at edge t acts at e - t = 0 (register file read, load
 beat write or load operand read on port A), 4 (compare read on port B),
-6 (pass 1 write on port A) and 7 (compare and commit). The drain reads port B
-at any edge without a compare read. An operand read also checks that no older
-instruction can still commit the same slot at or after that edge.
+6 (pass 1 write on port A) and 7 (compare and commit). An operand read also
+checks that no older instruction can still commit the same slot at or after
+that edge.
+
+The store drain follows the RTL edge by edge:
+
+- The completion queue registers each committed store beat and each result,
+  so it counts them one edge after CM.
+- At every edge the drain decides, from the registers before the edge, whether
+  the store at the drain pointer reads its next committed beat. It does so
+  when no slot can compare at the next edge and the store queue has room for
+  the beat and for every read still on its way.
+- The read is made on port B at the next edge, and the beat enters the store
+  queue three edges after the read. ``st_valid`` is asserted while the queue
+  holds a beat, and a pop takes its oldest beat.
+- The drain pointer steps over an entry that is not a store in one edge. It
+  leaves a store once its eight beats are read, and leaves a failed store only
+  when its completion is taken, so no beat of a later store is read before
+  then.
+- A sent beat is counted for the oldest store with beats read and not sent. A
+  store is ready to complete once its sent count equals its committed count,
+  and the completion is offered from a register one edge later.
+
+A full store queue never stalls issue directly. Committed beats then wait in
+the result buffer and the store keeps its completion entry, so issue stops only
+when the completion queue is full. A cover shows issue held in this way with
+the store queue full.
 
 .. list-table::
    :header-rows: 1
@@ -71,24 +97,32 @@ instruction can still commit the same slot at or after that edge.
    * - retry limit
      - 1
      - one retry and one exhausted limit
-   * - store output queue
-     - 3
-     - the first specified depth; the RTL now holds six beats and decides a
-       drain read one cycle ahead, which the model does not yet follow
+   * - store queue
+     - 6
+     - the RTL's depth, output register included. A drain read holds a place
+       for five edges, so a smaller queue would hold the drain off in cycles
+       where the RTL reads and change every later drain edge
+   * - drain reads in flight
+     - 4
+     - the RTL's registers from the decision to the store queue
 
 With tags counted modulo the queue size a tag is reused as soon as the queue
-allows, which is the tightest case of the 32 tags. The same model at three
-entries explored 45.4 million states in 15 minutes without an error and did
-not finish, so the run is kept at two.
+allows, which is the tightest case of the 32 tags. The earlier version of this
+model, with a three-beat store queue, explored 45.4 million states in 15
+minutes at three entries without finishing, so the run is kept at two.
+
+The store queue is held as an ordered list of beats. Its fixed slots, pointers
+and output register are checked on their own in the store queue model below.
 
 Progress is checked without a liveness search, which took longer than the
 whole exploration. Every edge on which every offered port is ready, no fault
-is injected and no completion is accepted must either take a new queue entry
-or strictly lower a ranking of the outstanding work (weighted issue positions,
-in-flight ages, unread and unsent store beats, the read gap). Because faults
-are bounded by the retry limit per instruction, this gives a completion within
-a bounded number of ready edges from every reachable state. rumur's own
-deadlock check stays on as well.
+is injected and no completion is offered must take a new queue entry, offer a
+completion or strictly lower a ranking of the outstanding work (weighted issue
+positions, in-flight ages, unread store beats, drain reads in flight, queued
+beats, the entries the drain pointer has still to pass, the registered
+completion inputs and the read gap). Because faults are bounded by the retry limit per
+instruction, this gives a completion within a bounded number of ready edges
+from every reachable state. rumur's own deadlock check stays on as well.
 
 Message model
 -------------
@@ -125,6 +159,26 @@ lane pipeline of depth 2 and an output queue of 2. The lane prefix rule is left
 to the pipeline model. Progress is a rumur liveness property: from every state
 a state with an empty queue or an offered completion is reachable.
 
+Store queue model
+-----------------
+
+``vxu_store_queue.m`` is the store queue of the load/store unit as the RTL
+builds it, driven by the drain's four registers and its room check. Beats are
+written into five fixed slots at the write pointer and never move. The output
+register is loaded from the slot at the read pointer, or from the pushed beat
+when the slots are empty, and ``st_ready`` only enables it and steps the read
+pointer and the counts. Each edge chooses whether the drain has a beat to read
+and ``st_ready``. Beats carry numbers modulo 16, more than the ten that can be
+on their way at once.
+
+The model checks that beats leave in the order they were decided, that no
+beat is pushed into a full queue or into full slots, that the count equals the
+held slots plus the output register and that no slot is read after it was
+unloaded. It also checks the rate: after an edge with ``st_ready`` high the
+room check never holds the drain, so with the port ready the drain reads a
+committed beat in every cycle in which port B is free. Covers reach a full queue, full slots behind a
+stalled output register and a wrapped write pointer with beats held.
+
 Decisions
 ---------
 
@@ -158,6 +212,10 @@ We had to decide the following where the rules leave a choice.
 - The tag reuse rule is checked as an assertion and never has to stall the
   issue, since a store completes only after its last beat and stays in the
   completion queue until then.
+- A slot squashed before its compare still holds the drain off port B in the
+  cycle it would have compared in, because the RTL decides the drain from the
+  slot pipeline one cycle ahead, before the squash clears it. This costs at
+  most two drain reads per squash, and the pipeline model follows it.
 
 Not modelled: data values and the lane rotation (faults are nondeterministic),
 the drain-time uncorrectable beat and its status bit, the AHB side, error
@@ -167,7 +225,8 @@ Counterexamples
 ---------------
 
 The message model found three faults in its first versions. Each led to the
-rule named in the last column, and the model now passes with it.
+rule named in the last column, and the model now passes with it. The pipeline
+model with the RTL's store drain and the store queue model found none.
 
 .. list-table::
    :header-rows: 1
@@ -213,16 +272,65 @@ final models. Each copy fails as listed.
    * - slots wholly before the failing slot skip their pass 1 write
      - pipeline
      - pass 1 write over a committed store beat
-   * - later stores wait for a failed store's completion
+   * - the drain pointer stays on a failed store until its completion is
+       taken (instead: until its committed beats are read)
      - pipeline
      - store beat sent before an older failed store completed
    * - the drain uses port B only without a compare read
      - pipeline
      - two accesses on result buffer port B
-   * - a store completes once its beats are sent (instead: once the output
-       queue is empty)
+   * - a store completes once its beats are sent (instead: once they are
+       read and the store queue is empty)
+     - pipeline
+     - offered completion still ready
+   * - a store completes once its beats are sent (instead: once they are read)
+     - pipeline
+     - failed store completion does not match the beats received
+   * - the drain pointer leaves a store only after its last result (instead:
+       once its committed beats are read)
      - pipeline
      - no progress with every port ready
+   * - a drain read needs room for the reads in flight (instead: room in the
+       store queue only)
+     - pipeline
+     - store beat pushed into a full queue
+   * - a sent beat counts for the oldest store with unsent beats (instead: the
+       youngest)
+     - pipeline
+     - store beat counted for another store
+   * - every instruction completes after its last result (instead: stores only)
+     - pipeline
+     - completion with a slot in flight
+   * - the drain pointer moves back when the head completes
+     - pipeline
+     - drain pointer within the completion queue
+   * - six places in the store queue (instead: five)
+     - store queue
+     - drain read held by the credit with the store port ready
+   * - the room check counts the beat being pushed (instead: only the three
+       read registers)
+     - store queue
+     - drain read held by the credit with the store port ready
+   * - room for six beats (instead: seven, with six slots)
+     - store queue
+     - store beat pushed into a full queue
+   * - five slots behind the output register (instead: four)
+     - store queue
+     - store beat pushed into full slots
+   * - an empty queue passes the pushed beat to the output register (instead:
+       the output register always loads from a slot)
+     - store queue
+     - read of undefined value in a slot
+   * - the read pointer steps on every output register load (instead: only on
+       loads from a slot)
+     - store queue
+     - read of undefined value in the output register
+   * - the pointers wrap after the fifth slot (instead: after the fourth)
+     - store queue
+     - store beat sent out of order
+   * - the count takes a push and a pop in one edge
+     - store queue
+     - store count covers the slots and the output register
    * - the release has its own path to the drain
      - messages
      - deadlock, two end markers fill the output queue and the release waits
@@ -244,16 +352,26 @@ testbench.
 Final runs
 ----------
 
-Four threads, ``cc -O2 -mcx16``, both models through ``make model``.
+Two threads (``THREADS=2``), ``cc -O2 -mcx16``, all three models through
+``make model``.
 
-===============  ==========  ===========  ===========  ======
-model            state bits  states       rules fired  time
-===============  ==========  ===========  ===========  ======
-vxu_messages     372         4,986,535    21,732,474   52 s
-vxu_pipeline     227         9,350,626    28,871,328   138 s
-===============  ==========  ===========  ===========  ======
+================  ==========  ===========  ===========  ======
+model             state bits  states       rules fired  time
+================  ==========  ===========  ===========  ======
+vxu_messages      372         4,986,535    21,732,474   52 s
+vxu_pipeline      265         8,448,972    26,366,182   201 s
+vxu_store_queue   76          11,520       46,080       0 s
+================  ==========  ===========  ===========  ======
 
-Every cover in both models is reached, among them a load restarted while
-holding beats, a store reissued while committed beats wait for the drain, a
-later store beat held behind a failed store, a failed store with no beat, the
-retry limit reached inside a slot and a full completion queue.
+The pipeline model has fewer states than the earlier version with the
+three-beat queue, although its queue is deeper. The RTL's drain allows fewer
+orders than the earlier one did, since a later store's beats stay in the
+result buffer while a failed store waits for its completion and no beat is
+read before the completion queue has counted its commit. Every cover in all three models is reached, among them
+a load restarted while holding beats, a store reissued while committed beats
+wait for the drain, a later store's beats held behind a failed store, a failed
+store with no beat, the retry limit reached inside a slot, a full completion
+queue, a full store queue, a drain read held by the room check, beats drained
+while their store still commits, beats of two stores in the store queue, issue
+held by a full completion queue while the store queue is full, a drain read
+held off by a squashed slot and a wrapped store queue pointer.

@@ -2,7 +2,7 @@ BUILD ?= ../../build/murphi
 THREADS ?= 4
 RUMURFLAGS = --threads $(THREADS) --pack-state off
 MODELFLAGS = -O2 -mcx16
-MODELS = vxu_messages vxu_pipeline
+MODELS = vxu_messages vxu_pipeline vxu_store_queue
 
 .PHONY: all $(MODELS)
 .SECONDARY:

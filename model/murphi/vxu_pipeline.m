@@ -5,7 +5,8 @@ const
   ELEMENTS: 16;                 -- LANES * SLOTS
   TAGS: 2;                      -- completion queue entries and tags, as two instructions overlap
   LIMIT: 1;                     -- retry limit
-  QUEUE: 3;                     -- store output queue
+  DEPTH: 6;                     -- store queue, output register included
+  FLIGHT: 4;                    -- drain reads decided and not yet in the store queue
   AGES: 7;                      -- slots kept between edges, read edges e-6..e
 
 type
@@ -52,14 +53,18 @@ var
   pipe: array [0..AGES-1] of stage_t;
   gap: boolean;
   rb: array [tag_t] of array [slot_t] of word_t;
-  flight: array [0..1] of beat_record_t;
-  queue: array [0..QUEUE-1] of beat_record_t;
-  queued: 0..QUEUE;
+  shadow: boolean;              -- squashed slot that still holds the drain off port B
+  beat_commit: boolean;         -- completion queue inputs, registered after CM
+  result_valid: boolean;
+  result_tag: tag_t;
+  drain_rank: 0..TAGS;          -- drain pointer, counted from the head
+  flight: array [0..FLIGHT-1] of beat_record_t;
+  queue: array [0..DEPTH-1] of beat_record_t;
+  queued: 0..DEPTH;
   receiver_beat: slot_t;        -- beats counted by the store receiver
+  cpl_valid: boolean;
   offer_beat: boolean;          -- derived from the state above after every edge
   offer_allocate: boolean;
-  offer_store: boolean;
-  offer_completion: boolean;
   offer_outcome: array [outcome_t] of boolean;
 
 -- QUERIES
@@ -102,77 +107,75 @@ begin
   return cq[t].start - base;
 end;
 
-function wants_beat(): boolean;
-var
-  c: 0..TAGS;
+function compares(d: 0..AGES-1): boolean;
 begin
-  if gap then
+  if isundefined(pipe[d].tag) then
     return false;
   end;
-  c := candidate();
-  if c = TAGS then
-    return false;
-  end;
-  return cq[c].kind = load & cq[c].position < SLOTS & rb[c][cq[c].position] != beat;
-end;
-
-function can_allocate(): boolean;
-begin
-  return !gap & candidate() = TAGS & count < TAGS;
+  return pipe[d].pass = 2 & first_lane(pipe[d].tag, pipe[d].slot) < LANES;
 end;
 
 function compare_read(): boolean;
 begin
-  if isundefined(pipe[3].tag) then
-    return false;
-  end;
-  return pipe[3].pass = 2 & first_lane(pipe[3].tag, pipe[3].slot) < LANES;
+  return compares(3);
 end;
 
-function store_blocked(t: tag_t): boolean;
+-- The completion queue learns of a commit or a result one edge after CM.
+function committed_beats(t: tag_t): beats_t;
 begin
-  -- beats of a store wait while an older failed store awaits its completion
-  for r := 0 to TAGS-1 do
-    if r < rank(t) then
-      if cq[(head + r) % TAGS].kind = store & cq[(head + r) % TAGS].committed < ELEMENTS then
-        return true;
-      end;
-    end;
+  if beat_commit & result_tag = t then
+    return cq[t].committed / LANES - 1;
   end;
-  return false;
+  return cq[t].committed / LANES;
 end;
 
-function st_valid(): boolean;
+function result_seen(t: tag_t): boolean;
 begin
-  if queued = 0 then
-    return false;
-  end;
-  return !store_blocked(queue[0].tag);
+  return cq[t].finished & !(result_valid & result_tag = t);
 end;
 
-function cpl_valid(): boolean;
-var
-  h: instruction_t;
+function head_ready(): boolean;
 begin
   if count = 0 then
     return false;
   end;
-  h := cq[head];
-  if !h.finished then
+  if !result_seen(head) then
     return false;
   end;
-  return h.kind != store | h.sent * LANES = h.committed;
+  return cq[head].kind != store | cq[head].sent = committed_beats(head);
 end;
 
-function drain_target(): 0..TAGS;
+function in_flight(): 0..FLIGHT;
+var
+  n: 0..FLIGHT;
+begin
+  n := 0;
+  for i := 0 to FLIGHT-1 do
+    if !isundefined(flight[i].tag) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function drain_tag(): 0..TAGS;
+begin
+  if drain_rank < count then
+    return (head + drain_rank) % TAGS;
+  end;
+  return TAGS;
+end;
+
+function sent_owner(): 0..TAGS;
 var
   t: tag_t;
 begin
+  -- the oldest store with beats read and not yet sent
   for r := 0 to TAGS-1 do
     if r < count then
       t := (head + r) % TAGS;
       if cq[t].kind = store then
-        if !(cq[t].finished & cq[t].read * LANES = cq[t].committed) then
+        if cq[t].sent != cq[t].read then
           return t;
         end;
       end;
@@ -187,19 +190,8 @@ var
   lane: 0..2*LANES;
   uncorrectable: boolean;
 begin
-  if o = 0 then
-    return true;
-  end;
-  if isundefined(pipe[AGES-1].tag) then
-    return false;
-  end;
-  if pipe[AGES-1].pass = 1 then
-    return false;
-  end;
+  -- called only for a slot in CM that compares
   first := first_lane(pipe[AGES-1].tag, pipe[AGES-1].slot);
-  if first = LANES then
-    return false;
-  end;
   uncorrectable := o > LANES;
   if uncorrectable then
     lane := o - LANES - 1;
@@ -305,32 +297,41 @@ begin
   end;
 end;
 
-function work(): 0..1023;
+function work(): 0..2047;
 var
-  w: 0..1023;
+  w: 0..2047;
   t: tag_t;
 begin
   -- ranking of the outstanding work, see the progress check in the edge rule
-  w := queued;
+  w := queued + count - drain_rank;
   if gap then
+    w := w + 1;
+  end;
+  if shadow then
+    w := w + 1;
+  end;
+  if beat_commit then
+    w := w + 1;
+  end;
+  if result_valid then
     w := w + 1;
   end;
   for d := 0 to AGES-1 do
     if !isundefined(pipe[d].tag) then
-      w := w + AGES - d;
+      w := w + 3 * (AGES - d);
     end;
   end;
-  for i := 0 to 1 do
+  for i := 0 to FLIGHT-1 do
     if !isundefined(flight[i].tag) then
-      w := w + 3 - i;
+      w := w + FLIGHT + 1 - i;
     end;
   end;
   for r := 0 to TAGS-1 do
     if r < count then
       t := (head + r) % TAGS;
-      w := w + 8 * (2*SLOTS - cq[t].position);
+      w := w + 24 * (2*SLOTS - cq[t].position);
       if cq[t].kind = store then
-        w := w + 4 * (SLOTS - cq[t].read);
+        w := w + 6 * (SLOTS - cq[t].read);
       end;
     end;
   end;
@@ -338,24 +339,28 @@ begin
 end;
 
 procedure derive();
+var
+  c: 0..TAGS;
+  compare: boolean;
 begin
-  offer_beat := wants_beat();
-  offer_allocate := can_allocate();
-  offer_store := st_valid();
-  offer_completion := cpl_valid();
-  for o: outcome_t do
-    offer_outcome[o] := outcome_allowed(o);
+  c := candidate();
+  offer_allocate := !gap & c = TAGS & count < TAGS;
+  offer_beat := !gap & c != TAGS & cq[c].kind = load & cq[c].position < SLOTS & rb[c][cq[c].position] != beat;
+  compare := compares(AGES-1);
+  offer_outcome[0] := true;
+  for o := 1 to 2*LANES do
+    offer_outcome[o] := compare & outcome_allowed(o);
   end;
 end;
 
 -- CLOCK EDGE
 ruleset ld: boolean; st: boolean; cpl: boolean; op: operation_t; outcome: outcome_t do
 rule "edge"
-  offer_outcome[outcome] &
-  (!st | offer_store) &
-  (!cpl | offer_completion) &
   ((op = 0) != offer_allocate) &
-  (!ld | op = 2 | offer_beat)
+  offer_outcome[outcome] &
+  (!ld | op = 2 | offer_beat) &
+  (!st | queued > 0) &
+  (!cpl | cpl_valid)
 ==>
 var
   issued: boolean;
@@ -368,10 +373,14 @@ var
   write_address: beat_record_t;
   read_b: boolean;
   read_address: beat_record_t;
-  drain: boolean;
-  drain_beat: beat_record_t;
+  decided: boolean;
+  decision: beat_record_t;
+  step: boolean;
+  pointer: 0..TAGS;
+  owner: 0..TAGS;
+  ready_head: boolean;
+  compare_behind: boolean;
   target: 0..TAGS;
-  in_flight: 0..2;
   s: stage_t;
   first: 0..LANES;
   fail_lane: 0..LANES;
@@ -379,16 +388,19 @@ var
   base: 0..ELEMENTS;
   squash: boolean;
   sent: beat_record_t;
-  arrived: beat_record_t;
   h: tag_t;
   ready: boolean;
   free_before: 0..TAGS;
-  work_before: 0..1023;
+  work_before: 0..2047;
 begin
   -- every port ready and no fault injected
-  ready := outcome = 0 & !offer_completion & (ld | !(offer_beat | op = 2)) & (st | !offer_store);
+  ready := outcome = 0 & !cpl_valid & (ld | !(offer_beat | op = 2)) & (st | queued = 0);
   free_before := TAGS - count;
-  work_before := work();
+  if ready then
+    work_before := work();
+  else
+    undefine work_before;
+  end;
   issued := false;
   take := false;
   squash := false;
@@ -396,13 +408,43 @@ begin
   port_b := 0;
   write_a := false;
   read_b := false;
-  drain := false;
+  decided := false;
   undefine issue;
   undefine write_address;
   undefine read_address;
-  undefine drain_beat;
+  undefine decision;
   undefine sent;
-  undefine arrived;
+
+  -- DRAIN DECISION
+  -- Decided from the registers before the edge and read at the next edge. A slot that
+  -- may compare at the next edge holds the drain off, even when it is being squashed.
+  step := cpl & drain_rank = 0;
+  pointer := drain_tag();
+  if pointer != TAGS then
+    t := pointer;
+    if cq[t].kind != store then
+      step := true;
+    else
+      if cq[t].read < committed_beats(t) & !compares(2) & !shadow & queued + in_flight() < DEPTH then
+        decided := true;
+        decision.tag := t;
+        decision.slot := cq[t].read;
+      end;
+      -- a failed store keeps the pointer until its completion is taken
+      if result_seen(t) & committed_beats(t) = SLOTS & cq[t].read = SLOTS then
+        step := true;
+      end;
+    end;
+  end;
+  owner := sent_owner();
+  ready_head := head_ready();
+  compare_behind := compares(1);
+  if decided then
+    cq[decision.tag].read := cq[decision.tag].read + 1;
+  end;
+  beat_commit := false;
+  result_valid := false;
+  undefine result_tag;
 
   -- ISSUE
   if gap then
@@ -498,26 +540,13 @@ begin
   end;
 
   -- DRAIN READ
-  in_flight := 0;
-  for i := 0 to 1 do
-    if !isundefined(flight[i].tag) then
-      in_flight := in_flight + 1;
-    end;
-  end;
-  target := drain_target();
-  if target != TAGS & !read_b & queued + in_flight < QUEUE then
-    t := target;
-    if cq[t].read * LANES < cq[t].committed then
-      assert rb[t][cq[t].read] = held "drain read of a word that is not a committed beat";
-      drain := true;
-      drain_beat.tag := t;
-      drain_beat.slot := cq[t].read;
-      port_b := port_b + 1;
-      read_b := true;
-      read_address := drain_beat;
-      rb[t][cq[t].read] := empty;
-      cq[t].read := cq[t].read + 1;
-    end;
+  if !isundefined(flight[0].tag) then
+    t := flight[0].tag;
+    assert rb[t][flight[0].slot] = held "drain read of a word that is not a committed beat";
+    port_b := port_b + 1;
+    read_b := true;
+    read_address := flight[0];
+    rb[t][flight[0].slot] := empty;
   end;
 
   -- PORT OWNERSHIP
@@ -548,6 +577,8 @@ begin
           assert cq[t].committed = base "store beat committed out of order";
           cq[t].committed := base + LANES;
           rb[t][s.slot] := held;
+          beat_commit := true;
+          result_tag := t;
         end;
       else
         for l: lane_t do
@@ -574,6 +605,8 @@ begin
           cq[t].failed := true;
           cq[t].position := 2*SLOTS;
           release_words(t);
+          result_valid := true;
+          result_tag := t;
         end;
         for r := 0 to TAGS-1 do
           if r > rank(t) & r < count then
@@ -586,6 +619,8 @@ begin
         assert cq[t].committed = ELEMENTS "instruction finished with elements missing";
         cq[t].finished := true;
         release_words(t);
+        result_valid := true;
+        result_tag := t;
       end;
     end;
   end;
@@ -595,25 +630,31 @@ begin
     sent := queue[0];
     t := sent.tag;
     check_store_beat(t, sent.slot);
+    assert owner = t "store beat counted for another store";
     cq[t].sent := cq[t].sent + 1;
     if receiver_beat = SLOTS - 1 then
       receiver_beat := 0;
     else
       receiver_beat := receiver_beat + 1;
     end;
-    for i := 0 to QUEUE-2 do
+    for i := 0 to DEPTH-2 do
       queue[i] := queue[i+1];
     end;
-    undefine queue[QUEUE-1];
+    undefine queue[DEPTH-1];
     queued := queued - 1;
   end;
-  if !isundefined(flight[1].tag) then
-    queue[queued] := flight[1];
+
+  -- STORE QUEUE
+  if !isundefined(flight[FLIGHT-1].tag) then
+    assert queued < DEPTH "store beat pushed into a full queue";
+    queue[queued] := flight[FLIGHT-1];
     queued := queued + 1;
   end;
-  flight[1] := flight[0];
-  if drain then
-    flight[0] := drain_beat;
+  for i := FLIGHT-1 to 1 by -1 do
+    flight[i] := flight[i-1];
+  end;
+  if decided then
+    flight[0] := decision;
   else
     undefine flight[0];
   end;
@@ -631,9 +672,24 @@ begin
       assert rb[t][k] != held "completion with a beat undrained";
       rb[t][k] := empty;
     end;
+    for d := 0 to AGES-2 do
+      if !isundefined(pipe[d].tag) then
+        assert pipe[d].tag != t "completion with a slot in flight";
+      end;
+    end;
     undefine cq[t];
     head := (head + 1) % TAGS;
     count := count - 1;
+    cpl_valid := false;
+  elsif !cpl_valid & ready_head then
+    cpl_valid := true;
+  end;
+
+  -- DRAIN POINTER
+  if step & !cpl then
+    drain_rank := drain_rank + 1;
+  elsif cpl & !step then
+    drain_rank := drain_rank - 1;
   end;
 
   -- PIPELINE ADVANCE
@@ -645,6 +701,7 @@ begin
   else
     undefine pipe[0];
   end;
+  shadow := squash & compare_behind;
   if squash then
     for d := 0 to AGES-1 do
       undefine pipe[d];
@@ -653,10 +710,10 @@ begin
   end;
 
   -- PROGRESS
-  -- An edge with every port ready and no fault must allocate an entry or
-  -- shrink the outstanding work, so completions cannot stop for good.
+  -- An edge with every port ready and no fault must allocate an entry, offer a
+  -- completion or shrink the outstanding work, so completions cannot stop for good.
   if ready then
-    assert TAGS - count < free_before | (TAGS - count = free_before & work() < work_before)
+    assert TAGS - count < free_before | cpl_valid | (TAGS - count = free_before & work() < work_before)
       "no progress with every port ready";
   end;
 
@@ -676,18 +733,25 @@ begin
       rb[t][s] := empty;
     end;
   end;
+  shadow := false;
+  beat_commit := false;
+  result_valid := false;
+  undefine result_tag;
+  drain_rank := 0;
   undefine flight;
   undefine queue;
   queued := 0;
   receiver_beat := 0;
+  cpl_valid := false;
   derive();
 end;
 
 -- PROPERTIES
-invariant "in-flight slots belong to live instructions"
-  forall d: 0..AGES-1 do
-    isundefined(pipe[d].tag) | live(pipe[d].tag)
-  end;
+invariant "drain pointer within the completion queue"
+  drain_rank <= count;
+
+invariant "offered completion still ready"
+  !cpl_valid | head_ready();
 
 -- SCENARIOS THAT MUST BE REACHED
 cover "load restarted while holding beats"
@@ -701,7 +765,10 @@ cover "store reissued with committed beats waiting"
   end;
 
 cover "later store beat held behind a failed store"
-  queued > 0 & store_blocked(queue[0].tag);
+  drain_tag() != TAGS & cq[drain_tag()].kind = store & cq[drain_tag()].failed &
+  exists t: tag_t do
+    live(t) & rank(t) > drain_rank & cq[t].kind = store & cq[t].committed > 0
+  end;
 
 cover "failed store with no beat"
   exists t: tag_t do
@@ -715,3 +782,22 @@ cover "retry limit reached inside a slot"
 
 cover "completion queue full"
   count = TAGS;
+
+cover "store queue full"
+  queued = DEPTH;
+
+cover "drain read held by the queue credit"
+  queued < DEPTH & queued + in_flight() = DEPTH & drain_tag() != TAGS & cq[drain_tag()].kind = store &
+  cq[drain_tag()].read < committed_beats(drain_tag());
+
+cover "store beats drained while the store still commits"
+  drain_tag() != TAGS & cq[drain_tag()].kind = store & !cq[drain_tag()].finished & !isundefined(flight[0].tag);
+
+cover "beats of two stores in the store queue"
+  queued > 1 & queue[0].tag != queue[queued-1].tag;
+
+cover "issue held by the completion queue while the store queue is full"
+  count = TAGS & candidate() = TAGS & queued = DEPTH;
+
+cover "drain held off by a squashed slot"
+  shadow & drain_tag() != TAGS & cq[drain_tag()].kind = store & cq[drain_tag()].read < committed_beats(drain_tag());
