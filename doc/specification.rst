@@ -292,12 +292,18 @@ Floorplan
 
 The outline is an L: three quarters of a 3:2 rectangle, whose north-east
 quarter belongs to the scalar core and holds no rows, cells or wires. The
-first outline comes from the plan's estimate of 1.444 mm2 of macros and
-about 0.55 mm2 of cells at 52% utilization, a core of 3.84 mm2, so a die of
-2772 x 1848 um with arms 1386 um wide and 924 um tall. The core keeps a
-17.5 um margin to the die edge. ``flow/outline.tcl`` derives every edge from
-the die width, and the outline is fixed at RTL freeze from the synthesized
-area.
+core keeps a 17.5 um margin to the die edge and to the notch, and
+``flow/outline.tcl`` derives every edge from the die width.
+
+The outline was fixed at RTL freeze from the frozen netlist. Synthesis
+gives 524,380 um2 of standard cells, which scan replacement and tie cells
+take to 637,043 um2 on the floorplan database, and the fifteen macros cover
+1,443,999 um2. At 52% starting utilization the core L must be 4.00 mm2.
+For a die of width W the core is W^2/2 - 58.3 W + 1225 um2 before the
+edges snap to the placement site, so W = 2892 um: a die of 2892 x 1928 um
+with arms 1446 um wide and 964 um tall, whose core L of 4,005,179 um2 starts
+at 51.96%. The trial outline of 2772 x 1848 um, from the plan's estimate,
+started at 56.7%.
 
 Macros stand in four columns, three in the south arm and one in the west
 arm. Each is 702.83 x 136.97 um with its pins on the bottom edge, placed R0
@@ -305,18 +311,18 @@ arm. Each is 702.83 x 136.97 um with its pins on the bottom edge, placed R0
 rows without pins sit back to back. The load/store strip along the west
 edge is 150 um wide and the fabric column along the east edge 440 um, and
 the two gaps between the columns share what is left of the core width
-(18.6 um each).
+(79.0 um each).
 
 The south arm holds four macro rows: ``rf_b`` (MX), ``rf_a`` (R0) and ``rb``
 (MX) of lanes 0, 2 and 3 in columns 1 to 3, and a fourth row with ``rfc_a``
 in column 1 and ``rfc_b`` in column 3, both R0. The slot of column 2 in the
 fourth row stays empty for the sequencer and the completion logic under the
 notch. The channels share the height left by the four rows in the plan's
-proportions of 70:210:96, giving S 64 um (pin and route strip), M1 188 um
-(lanes 0, 2 and 3) and M2 86 um (result buffer decode, compare and commit).
-The west arm stacks ``rbc`` (MX) on ``rfc_a``, then lane 1's ``rb`` (R0),
-``rf_b`` (MX) and ``rf_a`` (R0), with N2 131 um and N3 247 um in the
-proportions 130:245.
+proportions of 70:210:96, giving S 70.4 um (pin and route strip), M1
+211.2 um (lanes 0, 2 and 3) and M2 96.6 um (result buffer decode, compare
+and commit). The west arm stacks ``rbc`` (MX) on ``rfc_a``, then lane 1's
+``rb`` (R0), ``rf_b`` (MX) and ``rf_a`` (R0), with N2 144.2 um and N3
+271.8 um in the proportions 130:245.
 
 Ports follow the plan's edge table: ``op_*`` and ``clk`` on the notch's west
 edge near the inner corner, ``cpl_*`` on the notch's south edge, ``ld_*`` and

@@ -1,7 +1,8 @@
 namespace eval vxu {
   # OUTLINE
-  # Three quarters of a 3:2 rectangle, 3.84 mm2 at the starting utilization; the north-east quarter belongs to the scalar core.
-  variable die_width 2772.0
+  # Three quarters of a 3:2 rectangle whose core L starts placement at 52% utilization; the north-east
+  # quarter belongs to the scalar core.
+  variable die_width 2892.0
   variable die_height [expr {$die_width * 2.0 / 3.0}]
   variable notch_x [expr {$die_width / 2.0}]
   variable notch_y [expr {$die_height / 2.0}]

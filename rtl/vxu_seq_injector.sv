@@ -59,6 +59,7 @@ module vxu_seq_injector #(
   logic             enable;
   logic             pending;
   logic             early_enable;
+  logic             rb_enable;
   logic [LANES-1:0] lane_select;
   logic [LANES-1:0] element_masked;
   logic [LANES-1:0] result_match;
@@ -78,8 +79,11 @@ module vxu_seq_injector #(
   // Matches are registered one cycle ahead of their flip, so a match waiting in the apply registers
   // blocks the next one too; two events of one target are never in consecutive cycles.
   assign enable = inj_armed & ~(inj_fired & ~inj_repeat);
-  assign pending = (|result_apply) | (|rf_apply) | (|rb_apply) | beat_apply | (|read_apply);
+  assign pending = (|result_apply) | (|rf_apply) | (|rb_apply) | (|read_apply);
   assign early_enable = enable & ~(pending & ~inj_repeat);
+
+  // A load beat is flipped in its write cycle, so it blocks only its own target's next match.
+  assign rb_enable = early_enable & ~(beat_apply & ~inj_repeat);
 
   // In the second pass lane L computes the element of lane L-1.
   always_comb begin
@@ -97,7 +101,7 @@ module vxu_seq_injector #(
                         & lane_select & ~element_masked;
   assign rf_match = {LANES{early_enable & (inj_target == TARGET_RF_WRITE) & wb_valid & wb_pass & ~wb_store
                            & (wb_slot == inj_slot)}} & lane_select & ~wb_masked;
-  assign rb_match = {LANES{early_enable & (inj_target == TARGET_RB_WRITE) & x2_valid & ~x2_pass
+  assign rb_match = {LANES{rb_enable & (inj_target == TARGET_RB_WRITE) & x2_valid & ~x2_pass
                            & (x2_slot == inj_slot)}} & lane_select & ~x2_masked;
   assign read_match = {LANES{early_enable & (inj_target == TARGET_STORE_READ) & drain_access
                              & (drain_access_slot == inj_slot)}} & lane_select;
@@ -113,7 +117,7 @@ module vxu_seq_injector #(
       result_apply <= result_match;
       rf_apply <= rf_match;
       rb_apply <= rb_match;
-      beat_enable <= early_enable & (inj_target == TARGET_RB_WRITE);
+      beat_enable <= rb_enable & (inj_target == TARGET_RB_WRITE);
       read_apply <= read_match;
     end
   end
@@ -131,7 +135,7 @@ module vxu_seq_injector #(
   // A load beat write is known only late in the cycle before it, so the lanes register the armed
   // target instead and match it in the write cycle against their registered port A controls.
   // The sequencer's copy of those controls gives the same event here.
-  assign beat_next = {LANES{early_enable & (inj_target == TARGET_RB_WRITE)}} & lane_select;
+  assign beat_next = {LANES{rb_enable & (inj_target == TARGET_RB_WRITE)}} & lane_select;
 
   always_ff @(posedge clk) begin
     beat_slot <= inj_slot;

@@ -137,23 +137,19 @@ load_ff = 20
 # The chip's TopMetal2 straps, one per net every 200 um, feed the block's TopMetal1 straps where they cross.
 [power]
 sources.VDD = [
-  ["TopMetal1", 130.68, 100.0], ["TopMetal1", 130.68, 300.0], ["TopMetal1", 130.68, 500.0], ["TopMetal1", 130.68, 700.0], ["TopMetal1", 130.68, 900.0], ["TopMetal1", 130.68, 1100.0], ["TopMetal1", 130.68, 1300.0], ["TopMetal1", 130.68, 1500.0], ["TopMetal1", 130.68, 1700.0],
-  ["TopMetal1", 243.60, 100.0], ["TopMetal1", 243.60, 300.0], ["TopMetal1", 243.60, 500.0], ["TopMetal1", 243.60, 700.0], ["TopMetal1", 243.60, 900.0], ["TopMetal1", 243.60, 1100.0], ["TopMetal1", 243.60, 1300.0], ["TopMetal1", 243.60, 1500.0], ["TopMetal1", 243.60, 1700.0],
-  ["TopMetal1", 470.40, 100.0], ["TopMetal1", 470.40, 300.0], ["TopMetal1", 470.40, 500.0], ["TopMetal1", 470.40, 700.0], ["TopMetal1", 470.40, 900.0], ["TopMetal1", 470.40, 1100.0], ["TopMetal1", 470.40, 1300.0], ["TopMetal1", 470.40, 1500.0], ["TopMetal1", 470.40, 1700.0],
-  ["TopMetal1", 697.20, 100.0], ["TopMetal1", 697.20, 300.0], ["TopMetal1", 697.20, 500.0], ["TopMetal1", 697.20, 700.0], ["TopMetal1", 697.20, 900.0], ["TopMetal1", 697.20, 1100.0], ["TopMetal1", 697.20, 1300.0], ["TopMetal1", 697.20, 1500.0], ["TopMetal1", 697.20, 1700.0],
-  ["TopMetal1", 883.82, 500.0],
-  ["TopMetal1", 883.82, 100.0],
-  ["TopMetal1", 946.43, 100.0], ["TopMetal1", 946.43, 300.0], ["TopMetal1", 946.43, 500.0], ["TopMetal1", 946.43, 700.0], ["TopMetal1", 946.43, 900.0], ["TopMetal1", 946.43, 1100.0], ["TopMetal1", 946.43, 1300.0], ["TopMetal1", 946.43, 1500.0], ["TopMetal1", 946.43, 1700.0],
-  ["TopMetal1", 1022.03, 100.0], ["TopMetal1", 1022.03, 300.0], ["TopMetal1", 1022.03, 500.0], ["TopMetal1", 1022.03, 700.0], ["TopMetal1", 1022.03, 900.0], ["TopMetal1", 1022.03, 1100.0], ["TopMetal1", 1022.03, 1300.0], ["TopMetal1", 1022.03, 1500.0], ["TopMetal1", 1022.03, 1700.0],
-  ["TopMetal1", 1097.63, 100.0], ["TopMetal1", 1097.63, 300.0], ["TopMetal1", 1097.63, 500.0], ["TopMetal1", 1097.63, 700.0], ["TopMetal1", 1097.63, 900.0], ["TopMetal1", 1097.63, 1100.0], ["TopMetal1", 1097.63, 1300.0], ["TopMetal1", 1097.63, 1500.0], ["TopMetal1", 1097.63, 1700.0],
-  ["TopMetal1", 1173.23, 100.0], ["TopMetal1", 1173.23, 300.0], ["TopMetal1", 1173.23, 500.0], ["TopMetal1", 1173.23, 700.0], ["TopMetal1", 1173.23, 900.0], ["TopMetal1", 1173.23, 1100.0], ["TopMetal1", 1173.23, 1300.0], ["TopMetal1", 1173.23, 1500.0], ["TopMetal1", 1173.23, 1700.0],
-  ["TopMetal1", 1248.83, 100.0], ["TopMetal1", 1248.83, 300.0], ["TopMetal1", 1248.83, 500.0], ["TopMetal1", 1248.83, 700.0], ["TopMetal1", 1248.83, 900.0], ["TopMetal1", 1248.83, 1100.0], ["TopMetal1", 1248.83, 1300.0], ["TopMetal1", 1248.83, 1500.0], ["TopMetal1", 1248.83, 1700.0],
-  ["TopMetal1", 1324.43, 100.0], ["TopMetal1", 1324.43, 300.0], ["TopMetal1", 1324.43, 500.0], ["TopMetal1", 1324.43, 700.0], ["TopMetal1", 1324.43, 900.0], ["TopMetal1", 1324.43, 1100.0], ["TopMetal1", 1324.43, 1300.0], ["TopMetal1", 1324.43, 1500.0], ["TopMetal1", 1324.43, 1700.0],
-  ["TopMetal1", 1400.03, 100.0], ["TopMetal1", 1400.03, 300.0], ["TopMetal1", 1400.03, 500.0], ["TopMetal1", 1400.03, 700.0], ["TopMetal1", 1400.03, 900.0],
+  ["TopMetal1", 130.68, 100.0], ["TopMetal1", 130.68, 300.0], ["TopMetal1", 130.68, 500.0], ["TopMetal1", 130.68, 700.0], ["TopMetal1", 130.68, 900.0], ["TopMetal1", 130.68, 1100.0], ["TopMetal1", 130.68, 1300.0], ["TopMetal1", 130.68, 1500.0], ["TopMetal1", 130.68, 1700.0], ["TopMetal1", 130.68, 1900.0],
+  ["TopMetal1", 243.60, 100.0], ["TopMetal1", 243.60, 300.0], ["TopMetal1", 243.60, 500.0], ["TopMetal1", 243.60, 700.0], ["TopMetal1", 243.60, 900.0], ["TopMetal1", 243.60, 1100.0], ["TopMetal1", 243.60, 1300.0], ["TopMetal1", 243.60, 1500.0], ["TopMetal1", 243.60, 1700.0], ["TopMetal1", 243.60, 1900.0],
+  ["TopMetal1", 470.40, 100.0], ["TopMetal1", 470.40, 300.0], ["TopMetal1", 470.40, 500.0], ["TopMetal1", 470.40, 700.0], ["TopMetal1", 470.40, 900.0], ["TopMetal1", 470.40, 1100.0], ["TopMetal1", 470.40, 1300.0], ["TopMetal1", 470.40, 1500.0], ["TopMetal1", 470.40, 1700.0], ["TopMetal1", 470.40, 1900.0],
+  ["TopMetal1", 697.20, 100.0], ["TopMetal1", 697.20, 300.0], ["TopMetal1", 697.20, 500.0], ["TopMetal1", 697.20, 700.0], ["TopMetal1", 697.20, 900.0], ["TopMetal1", 697.20, 1100.0], ["TopMetal1", 697.20, 1300.0], ["TopMetal1", 697.20, 1500.0], ["TopMetal1", 697.20, 1700.0], ["TopMetal1", 697.20, 1900.0],
+  ["TopMetal1", 946.43, 100.0], ["TopMetal1", 946.43, 300.0], ["TopMetal1", 946.43, 500.0], ["TopMetal1", 946.43, 700.0], ["TopMetal1", 946.43, 900.0], ["TopMetal1", 946.43, 1100.0], ["TopMetal1", 946.43, 1300.0], ["TopMetal1", 946.43, 1500.0], ["TopMetal1", 946.43, 1700.0], ["TopMetal1", 946.43, 1900.0],
+  ["TopMetal1", 1022.03, 100.0], ["TopMetal1", 1022.03, 300.0], ["TopMetal1", 1022.03, 500.0], ["TopMetal1", 1022.03, 700.0], ["TopMetal1", 1022.03, 900.0], ["TopMetal1", 1022.03, 1100.0], ["TopMetal1", 1022.03, 1300.0], ["TopMetal1", 1022.03, 1500.0], ["TopMetal1", 1022.03, 1700.0], ["TopMetal1", 1022.03, 1900.0],
+  ["TopMetal1", 1097.63, 100.0], ["TopMetal1", 1097.63, 300.0], ["TopMetal1", 1097.63, 500.0], ["TopMetal1", 1097.63, 700.0], ["TopMetal1", 1097.63, 900.0], ["TopMetal1", 1097.63, 1100.0], ["TopMetal1", 1097.63, 1300.0], ["TopMetal1", 1097.63, 1500.0], ["TopMetal1", 1097.63, 1700.0], ["TopMetal1", 1097.63, 1900.0],
+  ["TopMetal1", 1173.23, 100.0], ["TopMetal1", 1173.23, 300.0], ["TopMetal1", 1173.23, 500.0], ["TopMetal1", 1173.23, 700.0], ["TopMetal1", 1173.23, 900.0], ["TopMetal1", 1173.23, 1100.0], ["TopMetal1", 1173.23, 1300.0], ["TopMetal1", 1173.23, 1500.0], ["TopMetal1", 1173.23, 1700.0], ["TopMetal1", 1173.23, 1900.0],
+  ["TopMetal1", 1248.83, 100.0], ["TopMetal1", 1248.83, 300.0], ["TopMetal1", 1248.83, 500.0], ["TopMetal1", 1248.83, 700.0], ["TopMetal1", 1248.83, 900.0], ["TopMetal1", 1248.83, 1100.0], ["TopMetal1", 1248.83, 1300.0], ["TopMetal1", 1248.83, 1500.0], ["TopMetal1", 1248.83, 1700.0], ["TopMetal1", 1248.83, 1900.0],
+  ["TopMetal1", 1324.43, 100.0], ["TopMetal1", 1324.43, 300.0], ["TopMetal1", 1324.43, 500.0], ["TopMetal1", 1324.43, 700.0], ["TopMetal1", 1324.43, 900.0], ["TopMetal1", 1324.43, 1100.0], ["TopMetal1", 1324.43, 1300.0], ["TopMetal1", 1324.43, 1500.0], ["TopMetal1", 1324.43, 1700.0], ["TopMetal1", 1324.43, 1900.0],
+  ["TopMetal1", 1400.03, 100.0], ["TopMetal1", 1400.03, 300.0], ["TopMetal1", 1400.03, 500.0], ["TopMetal1", 1400.03, 700.0], ["TopMetal1", 1400.03, 900.0], ["TopMetal1", 1400.03, 1100.0], ["TopMetal1", 1400.03, 1300.0], ["TopMetal1", 1400.03, 1500.0], ["TopMetal1", 1400.03, 1700.0], ["TopMetal1", 1400.03, 1900.0],
   ["TopMetal1", 1475.63, 100.0], ["TopMetal1", 1475.63, 300.0], ["TopMetal1", 1475.63, 500.0], ["TopMetal1", 1475.63, 700.0], ["TopMetal1", 1475.63, 900.0],
   ["TopMetal1", 1551.23, 100.0], ["TopMetal1", 1551.23, 300.0], ["TopMetal1", 1551.23, 500.0], ["TopMetal1", 1551.23, 700.0], ["TopMetal1", 1551.23, 900.0],
-  ["TopMetal1", 1604.30, 100.0],
-  ["TopMetal1", 1604.30, 500.0],
   ["TopMetal1", 1626.83, 100.0], ["TopMetal1", 1626.83, 300.0], ["TopMetal1", 1626.83, 500.0], ["TopMetal1", 1626.83, 700.0], ["TopMetal1", 1626.83, 900.0],
   ["TopMetal1", 1702.43, 100.0], ["TopMetal1", 1702.43, 300.0], ["TopMetal1", 1702.43, 500.0], ["TopMetal1", 1702.43, 700.0], ["TopMetal1", 1702.43, 900.0],
   ["TopMetal1", 1778.03, 100.0], ["TopMetal1", 1778.03, 300.0], ["TopMetal1", 1778.03, 500.0], ["TopMetal1", 1778.03, 700.0], ["TopMetal1", 1778.03, 900.0],
@@ -169,14 +165,14 @@ sources.VDD = [
   ["TopMetal1", 2534.03, 100.0], ["TopMetal1", 2534.03, 300.0], ["TopMetal1", 2534.03, 500.0], ["TopMetal1", 2534.03, 700.0], ["TopMetal1", 2534.03, 900.0],
   ["TopMetal1", 2609.63, 100.0], ["TopMetal1", 2609.63, 300.0], ["TopMetal1", 2609.63, 500.0], ["TopMetal1", 2609.63, 700.0], ["TopMetal1", 2609.63, 900.0],
   ["TopMetal1", 2685.23, 100.0], ["TopMetal1", 2685.23, 300.0], ["TopMetal1", 2685.23, 500.0], ["TopMetal1", 2685.23, 700.0], ["TopMetal1", 2685.23, 900.0],
+  ["TopMetal1", 2760.83, 100.0], ["TopMetal1", 2760.83, 300.0], ["TopMetal1", 2760.83, 500.0], ["TopMetal1", 2760.83, 700.0], ["TopMetal1", 2760.83, 900.0],
+  ["TopMetal1", 2836.43, 100.0], ["TopMetal1", 2836.43, 300.0], ["TopMetal1", 2836.43, 500.0], ["TopMetal1", 2836.43, 700.0], ["TopMetal1", 2836.43, 900.0],
 ]
 sources.VSS = [
   ["TopMetal1", 92.88, 200.0], ["TopMetal1", 92.88, 400.0], ["TopMetal1", 92.88, 600.0], ["TopMetal1", 92.88, 800.0], ["TopMetal1", 92.88, 1000.0], ["TopMetal1", 92.88, 1200.0], ["TopMetal1", 92.88, 1400.0], ["TopMetal1", 92.88, 1600.0], ["TopMetal1", 92.88, 1800.0],
   ["TopMetal1", 205.80, 200.0], ["TopMetal1", 205.80, 400.0], ["TopMetal1", 205.80, 600.0], ["TopMetal1", 205.80, 800.0], ["TopMetal1", 205.80, 1000.0], ["TopMetal1", 205.80, 1200.0], ["TopMetal1", 205.80, 1400.0], ["TopMetal1", 205.80, 1600.0], ["TopMetal1", 205.80, 1800.0],
   ["TopMetal1", 432.60, 200.0], ["TopMetal1", 432.60, 400.0], ["TopMetal1", 432.60, 600.0], ["TopMetal1", 432.60, 800.0], ["TopMetal1", 432.60, 1000.0], ["TopMetal1", 432.60, 1200.0], ["TopMetal1", 432.60, 1400.0], ["TopMetal1", 432.60, 1600.0], ["TopMetal1", 432.60, 1800.0],
   ["TopMetal1", 659.40, 200.0], ["TopMetal1", 659.40, 400.0], ["TopMetal1", 659.40, 600.0], ["TopMetal1", 659.40, 800.0], ["TopMetal1", 659.40, 1000.0], ["TopMetal1", 659.40, 1200.0], ["TopMetal1", 659.40, 1400.0], ["TopMetal1", 659.40, 1600.0], ["TopMetal1", 659.40, 1800.0],
-  ["TopMetal1", 879.26, 600.0],
-  ["TopMetal1", 879.26, 200.0],
   ["TopMetal1", 908.63, 200.0], ["TopMetal1", 908.63, 400.0], ["TopMetal1", 908.63, 600.0], ["TopMetal1", 908.63, 800.0], ["TopMetal1", 908.63, 1000.0], ["TopMetal1", 908.63, 1200.0], ["TopMetal1", 908.63, 1400.0], ["TopMetal1", 908.63, 1600.0], ["TopMetal1", 908.63, 1800.0],
   ["TopMetal1", 984.23, 200.0], ["TopMetal1", 984.23, 400.0], ["TopMetal1", 984.23, 600.0], ["TopMetal1", 984.23, 800.0], ["TopMetal1", 984.23, 1000.0], ["TopMetal1", 984.23, 1200.0], ["TopMetal1", 984.23, 1400.0], ["TopMetal1", 984.23, 1600.0], ["TopMetal1", 984.23, 1800.0],
   ["TopMetal1", 1059.83, 200.0], ["TopMetal1", 1059.83, 400.0], ["TopMetal1", 1059.83, 600.0], ["TopMetal1", 1059.83, 800.0], ["TopMetal1", 1059.83, 1000.0], ["TopMetal1", 1059.83, 1200.0], ["TopMetal1", 1059.83, 1400.0], ["TopMetal1", 1059.83, 1600.0], ["TopMetal1", 1059.83, 1800.0],
@@ -184,11 +180,9 @@ sources.VSS = [
   ["TopMetal1", 1211.03, 200.0], ["TopMetal1", 1211.03, 400.0], ["TopMetal1", 1211.03, 600.0], ["TopMetal1", 1211.03, 800.0], ["TopMetal1", 1211.03, 1000.0], ["TopMetal1", 1211.03, 1200.0], ["TopMetal1", 1211.03, 1400.0], ["TopMetal1", 1211.03, 1600.0], ["TopMetal1", 1211.03, 1800.0],
   ["TopMetal1", 1286.63, 200.0], ["TopMetal1", 1286.63, 400.0], ["TopMetal1", 1286.63, 600.0], ["TopMetal1", 1286.63, 800.0], ["TopMetal1", 1286.63, 1000.0], ["TopMetal1", 1286.63, 1200.0], ["TopMetal1", 1286.63, 1400.0], ["TopMetal1", 1286.63, 1600.0], ["TopMetal1", 1286.63, 1800.0],
   ["TopMetal1", 1362.23, 200.0], ["TopMetal1", 1362.23, 400.0], ["TopMetal1", 1362.23, 600.0], ["TopMetal1", 1362.23, 800.0], ["TopMetal1", 1362.23, 1000.0], ["TopMetal1", 1362.23, 1200.0], ["TopMetal1", 1362.23, 1400.0], ["TopMetal1", 1362.23, 1600.0], ["TopMetal1", 1362.23, 1800.0],
-  ["TopMetal1", 1437.83, 200.0], ["TopMetal1", 1437.83, 400.0], ["TopMetal1", 1437.83, 600.0], ["TopMetal1", 1437.83, 800.0],
+  ["TopMetal1", 1437.83, 200.0], ["TopMetal1", 1437.83, 400.0], ["TopMetal1", 1437.83, 600.0], ["TopMetal1", 1437.83, 800.0], ["TopMetal1", 1437.83, 1000.0], ["TopMetal1", 1437.83, 1200.0], ["TopMetal1", 1437.83, 1400.0], ["TopMetal1", 1437.83, 1600.0], ["TopMetal1", 1437.83, 1800.0],
   ["TopMetal1", 1513.43, 200.0], ["TopMetal1", 1513.43, 400.0], ["TopMetal1", 1513.43, 600.0], ["TopMetal1", 1513.43, 800.0],
   ["TopMetal1", 1589.03, 200.0], ["TopMetal1", 1589.03, 400.0], ["TopMetal1", 1589.03, 600.0], ["TopMetal1", 1589.03, 800.0],
-  ["TopMetal1", 1599.74, 200.0],
-  ["TopMetal1", 1599.74, 600.0],
   ["TopMetal1", 1664.63, 200.0], ["TopMetal1", 1664.63, 400.0], ["TopMetal1", 1664.63, 600.0], ["TopMetal1", 1664.63, 800.0],
   ["TopMetal1", 1740.23, 200.0], ["TopMetal1", 1740.23, 400.0], ["TopMetal1", 1740.23, 600.0], ["TopMetal1", 1740.23, 800.0],
   ["TopMetal1", 1815.83, 200.0], ["TopMetal1", 1815.83, 400.0], ["TopMetal1", 1815.83, 600.0], ["TopMetal1", 1815.83, 800.0],
@@ -204,4 +198,6 @@ sources.VSS = [
   ["TopMetal1", 2571.83, 200.0], ["TopMetal1", 2571.83, 400.0], ["TopMetal1", 2571.83, 600.0], ["TopMetal1", 2571.83, 800.0],
   ["TopMetal1", 2647.43, 200.0], ["TopMetal1", 2647.43, 400.0], ["TopMetal1", 2647.43, 600.0], ["TopMetal1", 2647.43, 800.0],
   ["TopMetal1", 2723.03, 200.0], ["TopMetal1", 2723.03, 400.0], ["TopMetal1", 2723.03, 600.0], ["TopMetal1", 2723.03, 800.0],
+  ["TopMetal1", 2798.63, 200.0], ["TopMetal1", 2798.63, 400.0], ["TopMetal1", 2798.63, 600.0], ["TopMetal1", 2798.63, 800.0],
+  ["TopMetal1", 2874.23, 200.0], ["TopMetal1", 2874.23, 400.0], ["TopMetal1", 2874.23, 600.0], ["TopMetal1", 2874.23, 800.0],
 ]
