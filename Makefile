@@ -10,7 +10,7 @@ FINAL = $(RESULTS)/6_final.odb
 all: ci
 
 include flow/flow.mk
--include scripts/checks.mk
+include scripts/checks.mk
 
 # FUNCTION
 bench:
@@ -60,8 +60,12 @@ signoff: finish
 	signoff run signoff/vxu.toml -j $(NUM_CORES)
 	$(MAKE) clock-report scan-flush four-state VXU_SCAN_DB=$(FINAL)
 
+# OWN CHECKS ON THE NETLISTS
+scan-flush scan-flush-cases: place-repair
+four-state four-state-cases: synth
+
 # CONTINUOUS INTEGRATION
-ci: mutants report-placement early check-floorplan
+ci: mutants report-placement early check-floorplan scan-flush scan-flush-cases four-state four-state-cases
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/murphi
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/murphi $(BUILD)/checks $(BUILD)/handoff

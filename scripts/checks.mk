@@ -1,0 +1,47 @@
+VXU_CHECKS_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+VXU_CASES_DIR := $(abspath $(VXU_CHECKS_MK_DIR)/../tests/cases)
+VXU_CHECKS = $(BUILD)/checks
+
+# INPUTS
+# The scan database is the placed design until a routed one is passed in.
+VXU_SCAN_DB ?= $(BUILD)/flow/results/ihp-sg13g2/vxu/base/3_6_place_repair_timing.odb
+VXU_NETLIST ?= $(BUILD)/flow/results/ihp-sg13g2/vxu/base/1_2_yosys.v
+
+.PHONY: scan-flush four-state scan-flush-cases four-state-cases
+
+# SCAN SHIFT
+scan-flush:
+	$(VXU_CHECKS_MK_DIR)/scan_flush.sh $(VXU_SCAN_DB) $(VXU_CHECKS)/scan_flush
+
+# FOUR-STATE RESET
+four-state:
+	$(VXU_CHECKS_MK_DIR)/four_state.sh $(VXU_NETLIST) $(VXU_CHECKS)/four_state
+
+# BAD INPUTS
+# Every case must make its check fail with the message that the case file expects.
+define vxu_cases
+	@mkdir -p $(VXU_CHECKS)/cases; \
+	failed=0; \
+	for case in $(3); do \
+	  name=$$(basename $$case .tcl); \
+	  log=$(VXU_CHECKS)/cases/$$name.log; \
+	  expected=$$(sed -n 's/^set expected {\(.*\)}$$/\1/p' $$case); \
+	  if [ -z "$$expected" ]; then \
+	    echo "CASE FAIL: $$name names no expected failure"; failed=1; \
+	  elif $(1) $(2) $(VXU_CHECKS)/cases/$$name $$case >$$log 2>&1; then \
+	    echo "CASE FAIL: $$name passed the check"; failed=1; \
+	  elif grep -q -e "$$expected" $$log; then \
+	    echo "CASE PASS: $$name failed with '$$expected'"; \
+	  else \
+	    echo "CASE FAIL: $$name failed without '$$expected' (see $$log)"; failed=1; \
+	  fi; \
+	done; \
+	[ -n "$(3)" ] || { echo "CASE FAIL: no cases found"; exit 1; }; \
+	exit $$failed
+endef
+
+scan-flush-cases:
+	$(call vxu_cases,$(VXU_CHECKS_MK_DIR)/scan_flush.sh,$(VXU_SCAN_DB),$(wildcard $(VXU_CASES_DIR)/scan_flush_*.tcl))
+
+four-state-cases:
+	$(call vxu_cases,$(VXU_CHECKS_MK_DIR)/four_state.sh,$(VXU_NETLIST),$(wildcard $(VXU_CASES_DIR)/four_state_*.tcl))
