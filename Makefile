@@ -5,7 +5,7 @@ FLOORPLAN = $(RESULTS)/2_floorplan.odb
 PLACED = $(RESULTS)/3_6_place_repair_timing.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: all bench mutants model place-repair report-placement early check-floorplan ci clock-report handoff signoff clean
+.PHONY: all bench mutants model model-cases place-repair report-placement early check-floorplan ci clock-report handoff signoff clean
 
 all: ci
 
@@ -22,6 +22,10 @@ mutants:
 # REPLAY MODELS
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
+
+# Each case removes one rule from a model, which must then report the error the case names.
+model-cases:
+	$(MAKE) -C model/murphi cases BUILD=$(abspath $(BUILD))/murphi
 
 # PLACED DESIGN
 # Placed timing is judged after the flow's timing repair on the detailed placement.

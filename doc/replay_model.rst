@@ -320,11 +320,11 @@ final models. Each copy fails as listed.
    * - an empty queue passes the pushed beat to the output register (instead:
        the output register always loads from a slot)
      - store queue
-     - read of undefined value in a slot
+     - read of undefined value in ``slot``
    * - the read pointer steps on every output register load (instead: only on
        loads from a slot)
      - store queue
-     - read of undefined value in the output register
+     - read of undefined value in ``output``
    * - the pointers wrap after the fifth slot (instead: after the fourth)
      - store queue
      - store beat sent out of order
@@ -346,8 +346,39 @@ final models. Each copy fails as listed.
      - store completed before its last beat
 
 None of the stated replay rules failed in the final models, so none was
-changed. Each row above and the three counterexamples are cases for the
-testbench.
+changed.
+
+Every row above and the three counterexamples are kept as edits in
+``tests/cases/murphi_rules.tcl`` and run with ``make -C model/murphi cases``.
+Each edit is applied to a copy of its model in ``build/murphi/cases``, and the
+copy is built by the model rules and run. A case passes only when the run
+stops with an error that contains the listed text. A run that ends without an
+error or reaches the 60 second limit (``CASE_SECONDS``) is a miss, and so is an
+edit whose search text is not found exactly once in the model. The table holds
+one stale edit that must be refused in this way. The whole set takes a little
+over two minutes on two threads.
+
+The counterexamples are brought back as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule removed
+     - edit
+     - first error
+   * - pass 2 of a load waits for all its beats
+     - the wait is dropped from the issue check
+     - load operand read of a missing beat
+   * - the store port gate pairs releases with end markers in order
+     - a release is merged with one of the same tag still waiting, as a
+       flag per tag would do
+     - release paired with the wrong failed store
+   * - the gate counts up to channel depth plus output queue releases
+     - the gate holds two releases, one per tag
+     - unexpected release at the store drain
+
+The first of them now stops at the lanes' operand check, before the load port
+can write into the released tag.
 
 Final runs
 ----------
