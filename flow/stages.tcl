@@ -134,20 +134,27 @@ foreach stage [dict keys $stages] {
   }
 }
 
-# Results of unchanged stages are dated again in their own order, after every source.
-set kept {}
+# Results of unchanged stages are dated again one millisecond apart, stage after stage and within a
+# stage in the order of the flow's steps, which their names follow; the placement repair, read
+# after the copy of the placed database, comes last. Dates of their own are not kept, because files
+# written in a row can share one.
+set start [clock milliseconds]
+set step 0
 foreach stage [dict keys $stages] {
   if {$stage eq $changed} {
     break
   }
+  set kept {}
   foreach pattern [dict get $stages $stage results] {
     foreach file [glob -nocomplain -directory $results_dir $pattern] {
-      lappend kept [list [exec stat -c %.9Y $file] $file]
+      lappend kept [list [string match *repair_timing* [file tail $file]] [file tail $file] $file]
     }
   }
-}
-foreach entry [lsort -real -index 0 $kept] {
-  exec touch -c [lindex $entry 1]
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $kept]] {
+    set when [expr {$start + $step}]
+    exec touch -c -d [format "@%d.%03d" [expr {$when / 1000}] [expr {$when % 1000}]] [lindex $entry 2]
+    incr step
+  }
 }
 if {$changed eq ""} {
   puts "VXU stages: every stage up to $target is current"
