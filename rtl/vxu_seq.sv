@@ -540,7 +540,7 @@ module vxu_seq #(
 
   // RESULT BUFFER PORT B
   // Compare reads are latched at t+4; the store drain takes the free cycles.
-  assign compare_read = stage_valid[4] & stage[4].pass & ~squash & ~(&stage[4].masked);
+  assign compare_read = stage_valid[4] & stage[4].pass & ~(&stage[4].masked);
 
   // MACRO CONTROLS, ONE CYCLE AHEAD
   // Each control is computed from the slot one stage before its access. A failure in CM squashes
@@ -555,7 +555,10 @@ module vxu_seq #(
   assign beat_write_next = issue_valid_next & issue_take_next & beat_valid_next;
   assign wb_write_next = stage_valid[5] & ~stage[5].pass & ~squash & ~failure & ~(&stage[5].masked);
   assign compare_slot_next = stage_valid[3] & stage[3].pass & ~(&stage[3].masked);
-  assign compare_read_next = compare_slot_next & ~squash & ~failure;
+  // A failing compare does not cancel the next compare read: the slot read is squashed in the
+  // next cycle, its result is never used, and the drain keeps off port B in that cycle anyway.
+  // This keeps the compare off the path to every lane's port B enable.
+  assign compare_read_next = compare_slot_next & ~squash;
   assign rfc_write_next = stage_valid[6] & stage[6].pass & ~stage[6].store & ~squash & ~failure;
   assign rb_a_enable_next = wb_write_next ? ~stage[5].masked : {LANES{beat_write_next | operand_read_next}};
   assign rb_a_write_next = wb_write_next | beat_write_next;
