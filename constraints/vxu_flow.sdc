@@ -36,6 +36,9 @@ set_input_delay {*}$core -max 2.6 [get_ports {scan_in[0] scan_in[1] scan_in[2] s
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en test_mode}]
 set_output_delay {*}$core -max 2.6 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Both are held in mode func and change only at the 40 ns shift period, which sign-off times in its
+# own modes, so the flow keeps their hold check and drops their setup check against the core clock.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # FABRIC CLOCK: AHB-LITE, INTERRUPT AND RESET
 # hresetn is asserted asynchronously but released on an hclk edge, so its release is timed as an hclk input.

@@ -64,12 +64,28 @@ proc vxu::serpentine {flops strip} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# A chain never ends on a synchronizer's first stage, whose output must feed only the second stage.
+# A chain ends on a flop with a functional reset that is not a synchronizer's first stage. The
+# first stage's output must feed only the second stage, and a flop with a reset gives scan_out a
+# known value from reset on in mode func.
 set first_stage_pattern {*stage1*}
-proc vxu::keep_first_stage_inside {chain pattern} {
+proc vxu::has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *tiehi* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc vxu::choose_chain_end {chain pattern} {
   set last [expr {[llength $chain] - 1}]
   for {set index $last} {$index > 0} {incr index -1} {
-    if {![string match $pattern [[lindex $chain $index] getName]]} {
+    set inst [lindex $chain $index]
+    if {![string match $pattern [$inst getName]] && [vxu::has_reset $inst]} {
       break
     }
   }
@@ -91,7 +107,7 @@ foreach {domain ports} {clk {0 1 2 3 4 5 6} hclk {7}} {
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
-    set order [vxu::keep_first_stage_inside [lrange $members $first $last] $first_stage_pattern]
+    set order [vxu::choose_chain_end [lrange $members $first $last] $first_stage_pattern]
     lappend chains [lindex $ports $chain] $order
   }
 }
