@@ -73,5 +73,10 @@ export POST_CTS_TCL = $(VXU_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
+# GLOBAL ROUTE
+# The first full pass routes with the overflow that the global router leaves at the channel mouths,
+# and leaves the last of it to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
