@@ -173,3 +173,42 @@ Where the documents leave a choice, the bench takes the reading below.
 Not covered: counter saturation at 0xFFFF, an IRQ_STATUS event in the cycle
 of its clear, CLEAR racing a counter event, three lanes, and the scan ports,
 which are held at zero.
+
+Checks of our own
+-----------------
+
+The sign-off command judges the bench, coverage, mutants and every netlist
+and layout check. The checks below cover what it does not measure. Each was
+seen to fail on the bad inputs kept in ``tests/cases``.
+
+======================  ======================================================  ==========================
+Check                   What it does                                            Bad inputs
+======================  ======================================================  ==========================
+``make scan-flush``     traces each chain from ``scan_in`` to ``scan_out`` in   ``scan_flush_*.tcl``
+                        the placed or routed database (one clock per chain,
+                        no fork, no plain flop, scan enable on every flop, no
+                        chain ending on a synchronizer's first stage), then
+                        shifts a marked pattern through all eight chains in
+                        Icarus with the kit's four-state models in mode
+                        ``shift`` and expects it back after exactly each
+                        chain's length
+``make four-state``     a gate-level Icarus run of the synthesized netlist      ``four_state_*.tcl``
+                        from reset of both domains through AHB reads and
+                        writes, an operation and load beats; no control
+                        output may be unknown from the end of reset
+``make clock-report``   insertion and skew of ``clk`` over every register and   the placed database,
+                        macro clock pin at the slow corner, against 3.0 ns      whose clock is not yet
+                        and 0.6 ns                                              buffered
+``make check-floorplan``  utilization over the L at the start of placement,     ``floorplan_bad.tcl``
+                        keep-out, pin sides, macro orientation and bands,
+                        chains and routing layers
+``make model-cases``    each of 30 edits removes one rule from a replay model,  ``murphi_rules.tcl``
+                        which must then report the error the case names
+======================  ======================================================  ==========================
+
+The four-state run uses the synthesized netlist because on the stitched one
+five chains end on data flops without reset, so ``scan_out`` is unknown in
+mode ``func`` until the first shift. The RTL itself does not compile in
+Icarus 13: unpacked array parameters (``vxu_secded_encode``,
+``vxu_secded_decode``) and the streaming operator (``vxu_shifter``) are not
+supported there.

@@ -23,6 +23,9 @@ puts $out [format "total negative setup slack: %.3f ns" [sta::total_negative_sla
 # WORST PATH BY STAGE
 # Endpoints are grouped by the register or macro pin that ends the stage.
 set stages {
+  IS  {*u_lane/rf_a_read* *u_lane/rf_b_read* *u_lane/rf_a_address* *u_lane/rf_b_address* *u_lane/rf_write_address*
+       *u_lane/rb_a_enable* *u_lane/rb_a_write* *u_lane/rb_a_select* *u_lane/rb_a_address* *u_lane/rb_b_enable*
+       *u_lane/rb_b_address*}
   RD  {*u_macro/*DOUT* *rf_a_word* *rf_b_word* *rb_a_word*}
   EC  {*rotate_a* *rotate_b* *rotate_uncorrectable*}
   RT  {*x1_*}
