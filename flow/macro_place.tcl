@@ -88,21 +88,3 @@ foreach inst [$block getInsts] {
   incr placed
 }
 puts "VXU macros placed: $placed"
-
-
-# ROUTING CORRIDORS
-# The gaps between the columns beside the macro rows carry every wire between channels M1 and M2,
-# and global routing overflowed there once the placer had filled them with logic. They are
-# soft blockages, which keep placed cells out and leave room for repair buffers.
-set corridors {}
-foreach gap {1 2} {
-  set x_low [expr {$column_x($gap) + $macro_width}]
-  set x_high $column_x([expr {$gap + 1}])
-  lappend corridors [list $x_low $row_y(1) $x_high [expr {$row_y(1) + $macro_height}]]
-  lappend corridors [list $x_low $row_y(2) $x_high [expr {$row_y(3) + $macro_height}]]
-}
-foreach corridor $corridors {
-  set blockage [odb::dbBlockage_create $block {*}[lmap value $corridor {expr {round($value * $dbu)}}]]
-  $blockage setSoft
-}
-puts "VXU corridors: [llength $corridors] soft blockages in the column gaps"
