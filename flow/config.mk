@@ -68,6 +68,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(VXU_FLOW_DIR)/post_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# The global router spent one round of 30 congestion iterations for each clock net whose double
+# spacing it gave up, so the tree is built without non-default rules.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VXU_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

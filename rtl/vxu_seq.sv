@@ -536,7 +536,8 @@ module vxu_seq #(
 
   // RESULT BUFFER PORT A
   // First-pass results write at WB; a load's beat writes and operand reads use IS of its own slots.
-  assign wb_write = stage_valid[6] & ~stage[6].pass & ~squash & ~(&stage[6].masked);
+  // The write of a slot that a failure squashes still takes place (see the port A controls).
+  assign wb_write = stage_valid[6] & ~stage[6].pass & ~(&stage[6].masked);
 
   // RESULT BUFFER PORT B
   // Compare reads are latched at t+4; the store drain takes the free cycles.
@@ -544,8 +545,8 @@ module vxu_seq #(
 
   // MACRO CONTROLS, ONE CYCLE AHEAD
   // Each control is computed from the slot one stage before its access. A failure in CM squashes
-  // the next cycle, so it clears the enables here. The drain is told of every slot that may compare,
-  // squashed or not, to keep the compare path out of the drain.
+  // the next cycle, so it clears the issue and commit enables here. The drain is told of every slot
+  // that may compare, squashed or not, to keep the compare path out of the drain.
   assign rf_a_read_next = issue_valid_next & ~issue_next.load;
   assign rf_b_read_next = issue_valid_next & issue_next.use_b;
   assign rf_a_address_next = {issue_va_next, issue_next.slot};
@@ -553,7 +554,10 @@ module vxu_seq #(
   assign rf_write_address_next = {stage[6].vd, stage[6].slot};
   assign operand_read_next = issue_valid_next & issue_next.load & issue_next.pass;
   assign beat_write_next = issue_valid_next & issue_take_next & beat_valid_next;
-  assign wb_write_next = stage_valid[5] & ~stage[5].pass & ~squash & ~failure & ~(&stage[5].masked);
+  // Nor does it cancel the next first-pass write. That slot belongs to a younger operation, which
+  // the failure restarts and whose first pass writes the word again before any read of it, and a
+  // younger operation holds no committed store beat.
+  assign wb_write_next = stage_valid[5] & ~stage[5].pass & ~squash & ~(&stage[5].masked);
   assign compare_slot_next = stage_valid[3] & stage[3].pass & ~(&stage[3].masked);
   // A failing compare does not cancel the next compare read: the slot read is squashed in the
   // next cycle, its result is never used, and the drain keeps off port B in that cycle anyway.
@@ -730,7 +734,7 @@ module vxu_seq #(
         else $error("registered register file control differs from its slot");
       assert (!(beat_take && (entry_present[issue.tag[0]][issue.slot] || beat_slot != issue.slot)))
         else $error("load beat taken twice or out of order");
-      assert (!(squash && ((|rf_write) || store_commit || wb_write)))
+      assert (!(squash && ((|rf_write) || store_commit)))
         else $error("squashed slot committed");
     end
   end
