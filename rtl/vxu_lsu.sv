@@ -60,6 +60,9 @@ module vxu_lsu #(
   logic [LANES*7-1:0]  check_flip;
   logic                encode_open;
   logic                encoder_armed;
+  logic [1:0]          armed_lane;       // copies of the injection fields, beside the encoders
+  logic [2:0]          armed_slot;
+  logic [6:0]          armed_check;
   logic                encode_hit;
   logic                agree;
   logic [2:0]          encode_slot;      // slot of the beat at the queue head
@@ -126,7 +129,7 @@ module vxu_lsu #(
   // Two separate encoders per lane must agree before a beat is written, so a strike in one of them
   // never reaches the result buffer; a disagreement encodes the same beat again next cycle.
   assign encode_open = ~beat_valid | beat_take;
-  assign encode_hit = encoder_armed & (load_count != 2'd0) & encode_open & (encode_slot == inj_slot);
+  assign encode_hit = encoder_armed & (load_count != 2'd0) & encode_open & (encode_slot == armed_slot);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_encoder
     vxu_secded_encode u_one (
@@ -142,14 +145,21 @@ module vxu_lsu #(
       .check (check_two[7*lane +: 7])
     );
 
-    assign check_flip[7*lane +: 7] = inj_check & {7{encode_hit & (inj_lane == 2'(lane))}};
+    assign check_flip[7*lane +: 7] = armed_check & {7{encode_hit & (armed_lane == 2'(lane))}};
   end
 
   assign agree = check_one == (check_two ^ check_flip);
-  assign encoder_fired = encode_hit & (32'(inj_lane) < LANES);
+  assign encoder_fired = encode_hit & (32'(armed_lane) < LANES);
 
-  // The encoder injection enable is registered here, off the agreement path. A one-shot
-  // injection is held off in the cycle after it fired, until the sequencer has disarmed.
+  // The encoder injection enable and fields are registered here, off the agreement path, since the
+  // configuration registers sit across the die. A one-shot injection is held off in the cycle
+  // after it fired, until the sequencer has disarmed.
+  always_ff @(posedge clk) begin
+    armed_lane <= inj_lane;
+    armed_slot <= inj_slot;
+    armed_check <= inj_check;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       encoder_armed <= 1'b0;
