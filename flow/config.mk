@@ -64,13 +64,14 @@ export POST_DETAIL_PLACE_TCL = $(VXU_FLOW_DIR)/post_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(VXU_FLOW_DIR)/post_repair.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-# The global router spent one round of 30 congestion iterations for each clock net whose double
-# spacing it gave up, so the tree is built without non-default rules.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none
+# The hook builds a trunk from the port to taps, clock gates and macros, adds their nets to
+# CTS_ARGS for the tree builder, and balances the branches once the trees are built.
+# CTS_ARGS replaces CTS_CLUSTER_SIZE and the rest. The kit's fanout limit of 8 binds the leaves,
+# and buffers 150 um apart keep it at the roots of the wide gated nets (200 gave a root 32 loads).
+# The tree has no non-default rules: the global router spent a round of 30 congestion iterations
+# each time it gave up the double spacing of a clock net.
+export PRE_CTS_TCL = $(VXU_FLOW_DIR)/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 150 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VXU_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
@@ -80,6 +81,9 @@ export SETUP_SLACK_MARGIN = 0.05
 # The first full pass routes with the overflow that the global router leaves at the channel mouths,
 # and leaves the last of it to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Repair at global routing spent over 15 minutes in one incremental reroute around that overflow,
+# so timing is repaired after the tree and, for the paths left, by ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -28,7 +28,7 @@ set stages {
   }
   cts {
     results {4_*}
-    inputs {{flow/config.mk#CLOCK TREE} flow/post_cts.tcl flow/buffer_chains.tcl}
+    inputs {{flow/config.mk#CLOCK TREE} flow/clock_trunk.tcl flow/post_cts.tcl flow/buffer_chains.tcl}
   }
   grt {
     results {5_1_* route.guide}

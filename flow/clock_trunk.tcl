@@ -1,0 +1,501 @@
+namespace eval vxu::trunk {}
+
+set vxu::trunk::block [ord::get_db_block]
+set vxu::trunk::dbu [$vxu::trunk::block getDbUnitsPerMicron]
+set vxu::trunk::core [$vxu::trunk::block getCoreArea]
+set vxu::trunk::buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set vxu::trunk::count 0
+
+# PLACEMENT HELPERS
+# Macros and hard blockages, the pin strips along the macro edges among them.
+set vxu::trunk::obstacles {}
+foreach inst [$vxu::trunk::block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend vxu::trunk::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# Blockages grow by the core margin, which keeps buffers off the rowless strip around the notch.
+set margin 17500
+foreach blockage [$vxu::trunk::block getBlockages] {
+  set box [$blockage getBBox]
+  lappend vxu::trunk::obstacles [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+
+proc vxu::trunk::is_open {x y} {
+  variable core
+  variable obstacles
+  # buffer outline with 6 um to spare
+  set x0 [expr {$x - 6000}]
+  set y0 [expr {$y - 6000}]
+  set x1 [expr {$x + 18000}]
+  set y1 [expr {$y + 10000}]
+  if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+    return 0
+  }
+  foreach obstacle $obstacles {
+    lassign $obstacle ox0 oy0 ox1 oy1
+    if {$x1 > $ox0 && $x0 < $ox1 && $y1 > $oy0 && $y0 < $oy1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nearest open point to x y, searched on rings 10 um apart.
+proc vxu::trunk::open_spot {x y} {
+  set x [expr {int($x)}]
+  set y [expr {int($y)}]
+  set step 10000
+  for {set ring 0} {$ring <= 100} {incr ring} {
+    set reach [expr {$ring * $step}]
+    for {set along -$reach} {$along <= $reach} {incr along $step} {
+      set rest [expr {$reach - abs($along)}]
+      foreach spot [list [list [expr {$x + $along}] [expr {$y + $rest}]] [list [expr {$x + $along}] [expr {$y - $rest}]]] {
+        if {[is_open {*}$spot]} {
+          return $spot
+        }
+      }
+    }
+  }
+  error "no room for a clock buffer near [expr {$x / 1000}] [expr {$y / 1000}] um"
+}
+
+proc vxu::trunk::place {master name x y} {
+  variable block
+  lassign [open_spot $x $y] x y
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc vxu::trunk::new_net {name} {
+  variable block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc vxu::trunk::drive {inst} {
+  set net [new_net [$inst getName]]
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+proc vxu::trunk::input_of {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+proc vxu::trunk::output_of {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  return $output
+}
+
+proc vxu::trunk::center {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc vxu::trunk::pin_spot {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc vxu::trunk::distance {a b} {
+  lassign [$a getLocation] x0 y0
+  lassign [$b getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# CLOCK GATES
+# Each gate is moved to the middle of its registers, as the tree builder would do, and its
+# clock pin is fed straight from the trunk.
+set clock_net [$vxu::trunk::block findNet clk]
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set points {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend points [vxu::trunk::pin_spot $load]
+    }
+  }
+  lassign [vxu::trunk::center $points] x y
+  $inst setLocation {*}[vxu::trunk::open_spot $x $y]
+  $iterm disconnect
+  lappend gates $inst
+}
+
+# TAPS
+# Registers and macro clock pins are grouped by tile, each kind on its own taps so that the
+# balancing below can delay them apart.
+set tile [expr {480 * $vxu::trunk::dbu}]
+set groups {}
+foreach iterm [$clock_net getITerms] {
+  lassign [vxu::trunk::pin_spot $iterm] x y
+  set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro" : "reg"}]
+  set column [expr {($x - [$vxu::trunk::core xMin]) / $tile}]
+  set row [expr {($y - [$vxu::trunk::core yMin]) / $tile}]
+  dict lappend groups "${kind}_${column}_$row" [list $iterm $x $y]
+}
+set taps {}
+dict for {key sinks} $groups {
+  set points {}
+  foreach sink $sinks {
+    lappend points [lrange $sink 1 2]
+  }
+  set tap [vxu::trunk::place $vxu::trunk::buffer clk_tap_$key {*}[vxu::trunk::center $points]]
+  set net [vxu::trunk::drive $tap]
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend taps $tap
+}
+
+# TRUNK
+# Endpoints are joined farthest first, each to the trunk buffer that gives it the shortest path
+# from the port. Long links get a repeater every 500 um. A buffer whose fanout would pass six
+# hands its last slot to a splitter beside it, and a splitter counts as 200 um of path.
+set vxu::trunk::spacing [expr {500 * $vxu::trunk::dbu}]
+set vxu::trunk::fanout 6
+set vxu::trunk::stage [expr {200 * $vxu::trunk::dbu}]
+
+set port [[lindex [[$vxu::trunk::block findBTerm clk] getBPins] 0] getBBox]
+set root [vxu::trunk::place $vxu::trunk::buffer clk_trunk_root [expr {[$port xMin] - 30000}] [$port yMin]]
+[$root findITerm A] connect $clock_net
+vxu::trunk::drive $root
+set vxu::trunk::root $root
+set vxu::trunk::nodes [list $root]
+set vxu::trunk::path($root) 0
+set vxu::trunk::loads($root) 0
+
+proc vxu::trunk::add_node {inst length} {
+  variable nodes
+  variable loads
+  variable path
+  lappend nodes $inst
+  set loads($inst) 0
+  set path($inst) $length
+}
+
+proc vxu::trunk::link {from to} {
+  variable spacing
+  variable buffer
+  variable count
+  variable stage
+  variable loads
+  variable path
+  lassign [$from getLocation] x0 y0
+  lassign [$to getLocation] x1 y1
+  set dx [expr {abs($x1 - $x0)}]
+  set length [expr {$dx + abs($y1 - $y0)}]
+  set repeaters [expr {int(ceil(double($length) / $spacing)) - 1}]
+  set net [[$from findITerm X] getNet]
+  incr loads($from)
+  set previous $from
+  for {set k 1} {$k <= $repeaters} {incr k} {
+    set along [expr {double($k) * $length / ($repeaters + 1)}]
+    if {$along <= $dx} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
+    }
+    set repeater [place $buffer clk_trunk_[incr count] $x $y]
+    [$repeater findITerm A] connect $net
+    set net [drive $repeater]
+    add_node $repeater [expr {$path($previous) + [distance $previous $repeater] + $stage}]
+    incr loads($repeater)
+    set previous $repeater
+  }
+  [input_of $to] connect $net
+}
+
+set endpoints {}
+foreach endpoint [concat $taps $gates] {
+  lappend endpoints [list $endpoint [vxu::trunk::distance $root $endpoint]]
+}
+foreach item [lsort -integer -decreasing -index 1 $endpoints] {
+  set endpoint [lindex $item 0]
+  set best ""
+  set best_path 1e18
+  set best_reach 1e18
+  foreach node $vxu::trunk::nodes {
+    if {$vxu::trunk::loads($node) >= $vxu::trunk::fanout} {
+      continue
+    }
+    set reach [vxu::trunk::distance $node $endpoint]
+    set length [expr {$vxu::trunk::path($node) + $reach}]
+    # Paths within 50 um count as equal, and the nearer node wins.
+    if {$length < $best_path - 50000 || ($length <= $best_path + 50000 && $reach < $best_reach)} {
+      set best $node
+      set best_path $length
+      set best_reach $reach
+    }
+  }
+  if {$vxu::trunk::loads($best) == $vxu::trunk::fanout - 1} {
+    lassign [$best getLocation] x y
+    set splitter [vxu::trunk::place $vxu::trunk::buffer clk_trunk_[incr vxu::trunk::count] $x [expr {$y + 3780}]]
+    [$splitter findITerm A] connect [[$best findITerm X] getNet]
+    vxu::trunk::drive $splitter
+    incr vxu::trunk::loads($best)
+    vxu::trunk::add_node $splitter [expr {$vxu::trunk::path($best) + $vxu::trunk::stage}]
+    set best $splitter
+  }
+  vxu::trunk::link $best $endpoint
+}
+puts "VXU clock trunk: [llength $taps] taps, [llength $gates] clock gates, [llength $vxu::trunk::nodes] trunk buffers"
+
+# TREE BELOW THE TAPS
+# The builder works only on the listed nets, so every gated net is listed as well, and the
+# fabric clock, whose tree it builds from the port as usual.
+set clock_nets {}
+foreach tap $taps {
+  lappend clock_nets [[[$tap findITerm X] getNet] getName]
+}
+foreach gate $gates {
+  lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+lappend clock_nets hclk
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "]]]
+
+# BRANCH BALANCING
+# The builder does not balance the gated branches against the taps when it is given a list of
+# nets, a second run in one session stops with CTS-0065, and the flow has no hook right after it,
+# so the balancing is attached to the return of clock_tree_synthesis. Every group of clock pins
+# on one buffer is brought up to the latest group's mean arrival with buffers, each placed at the
+# highest node of the tree that all pins below it can share.
+set vxu::trunk::pad [[ord::get_db] findMaster sg13g2_buf_4]
+set vxu::trunk::slow_pad [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+# Pad delays are taken on the high side, so that a pass stops short of the target.
+set vxu::trunk::pad_delay 0.17
+set vxu::trunk::slow_pad_delay 0.7
+
+proc vxu::trunk::is_node {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name] || $name eq "sg13g2_slgcp_1"}]
+}
+
+# Child buffers and gates of node, and the clock pins it drives.
+proc vxu::trunk::walk {node} {
+  variable kids
+  variable pins
+  set kids($node) {}
+  set pins($node) {}
+  set output [output_of $node]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {![[$inst getMaster] isBlock] && [is_node $inst] && $load eq [input_of $inst]} {
+      lappend kids($node) $inst
+      walk $inst
+    } else {
+      lappend pins($node) $load
+    }
+  }
+}
+
+proc vxu::trunk::mean_arrival {iterms} {
+  set early 1e9
+  set late -1e9
+  foreach iterm $iterms {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Delay that every pin group below node can still take.
+proc vxu::trunk::headroom {node target} {
+  variable kids
+  variable pins
+  variable room
+  set least 1e9
+  if {[llength $pins($node)]} {
+    set least [expr {$target - [mean_arrival $pins($node)]}]
+  }
+  foreach kid $kids($node) {
+    set least [expr {min($least, [headroom $kid $target])}]
+  }
+  set room($node) $least
+  return $least
+}
+
+proc vxu::trunk::latest {node} {
+  variable kids
+  variable pins
+  set latest -1e9
+  if {[llength $pins($node)]} {
+    set latest [mean_arrival $pins($node)]
+  }
+  foreach kid $kids($node) {
+    set latest [expr {max($latest, [latest $kid])}]
+  }
+  return $latest
+}
+
+proc vxu::trunk::earliest {node} {
+  variable kids
+  variable pins
+  set earliest 1e9
+  if {[llength $pins($node)]} {
+    set earliest [mean_arrival $pins($node)]
+  }
+  foreach kid $kids($node) {
+    set earliest [expr {min($earliest, [earliest $kid])}]
+  }
+  return $earliest
+}
+
+# Buffer that takes over the given loads from their net.
+proc vxu::trunk::split_loads {master loads} {
+  variable count
+  set net [[lindex $loads 0] getNet]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set inst [place $master clk_pad_[incr count] $x [expr {$y + 3780}]]
+  set output [new_net [$inst getName]]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+# Pads ahead of input for up to delay; returns the count and the delay given.
+proc vxu::trunk::pad_input {input delay} {
+  variable pad
+  variable slow_pad
+  variable pad_delay
+  variable slow_pad_delay
+  set added 0
+  set given 0.0
+  foreach master [list $slow_pad $pad] step [list $slow_pad_delay $pad_delay] {
+    while {$delay - $given >= $step} {
+      split_loads $master [list $input]
+      set given [expr {$given + $step}]
+      incr added
+    }
+  }
+  return [list $added $given]
+}
+
+proc vxu::trunk::legalize {} {
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $padding -right $padding
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+proc vxu::trunk::balance {} {
+  variable root
+  variable kids
+  variable pins
+  variable room
+  variable pad_delay
+  set_propagated_clock [all_clocks]
+  # The builder moves clock gates onto their registers, macros included, so the tree is
+  # legalised before its arrivals are taken.
+  legalize
+  set total 0
+  set passes 0
+  set legal 1
+  for {set pass 0} {$pass < 12} {incr pass} {
+    incr passes
+    array unset kids
+    array unset pins
+    array unset room
+    walk $root
+    # Legalisation can make the latest group later still, and the target follows it.
+    if {$pass == 0} {
+      set target [latest $root]
+    } elseif {$legal} {
+      set target [expr {max($target, [latest $root])}]
+    }
+    headroom $root $target
+    set added 0
+    set queue [list [list $root 0.0]]
+    while {[llength $queue]} {
+      set queue [lassign $queue item]
+      lassign $item node above
+      if {$room($node) > 1e8} {
+        continue
+      }
+      set given $above
+      if {$node ne $root} {
+        lassign [pad_input [input_of $node] [expr {$room($node) - $above}]] count delay
+        incr added $count
+        set given [expr {$above + $delay}]
+      }
+      foreach kid $kids($node) {
+        lappend queue [list $kid $given]
+      }
+      # Pins beside child buffers can only be delayed on a net of their own.
+      if {[llength $kids($node)] && [llength $pins($node)]} {
+        set extra [expr {$target - [mean_arrival $pins($node)] - $given}]
+        if {$extra >= $pad_delay} {
+          set first [split_loads $::vxu::trunk::pad $pins($node)]
+          incr added [expr {1 + [lindex [pad_input [input_of $first] [expr {$extra - $pad_delay}]] 0]}]
+        }
+      }
+    }
+    incr total $added
+    if {$added == 0 && $legal} {
+      break
+    }
+    # The pads stand on top of each other until legalised, which moves them and their
+    # neighbours, so the arrivals are taken again after each detailed placement.
+    if {$added == 0} {
+      legalize
+      set legal 1
+    } else {
+      estimate_parasitics -placement
+      set legal 0
+    }
+  }
+  puts [format "VXU clock balance: %d pads in %d passes, target %.3f ns, groups %.3f to %.3f ns" \
+          $total $passes $target [earliest $root] [latest $root]]
+  unset_propagated_clock [all_clocks]
+}
+
+proc vxu::trunk::after_tree {command code result operation} {
+  trace remove execution clock_tree_synthesis leave vxu::trunk::after_tree
+  if {$code == 0} {
+    vxu::trunk::balance
+  }
+}
+trace add execution clock_tree_synthesis leave vxu::trunk::after_tree
