@@ -84,6 +84,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Repair at global routing spent over 15 minutes in one incremental reroute around that overflow,
 # so timing is repaired after the tree and, for the paths left, by ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(VXU_FLOW_DIR)/pre_grt.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -12,7 +12,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 # configuration under that heading, and FILE# the part before the first heading.
 set stages {
   synth {
-    results {1_*}
+    results {clock_period.txt 1_*}
     inputs {rtl/*.sv flow/config.mk# {flow/config.mk#SOURCES} {flow/config.mk#SRAM VIEWS} flow/config.mk#CORNERS
             flow/config.mk#SYNTHESIS constraints/vxu_flow.sdc}
   }
@@ -32,7 +32,7 @@ set stages {
   }
   grt {
     results {5_1_* route.guide}
-    inputs {{flow/config.mk#GLOBAL ROUTE} flow/fastroute.tcl flow/post_grt.tcl}
+    inputs {{flow/config.mk#GLOBAL ROUTE} flow/fastroute.tcl flow/pre_grt.tcl}
   }
   route {
     results {5_2_* 5_3_* 5_route.*}
@@ -135,8 +135,8 @@ foreach stage [dict keys $stages] {
 }
 
 # Results of unchanged stages are dated again one millisecond apart, stage after stage and within a
-# stage in the order of the flow's steps, which their names follow; the placement repair, read
-# after the copy of the placed database, comes last. Dates of their own are not kept, because files
+# stage in the order of the flow's steps, which their names follow; the clock period that synthesis
+# reads comes first, and the placement repair, read after the copy of the placed database, last. Dates of their own are not kept, because files
 # written in a row can share one.
 set start [clock milliseconds]
 set step 0
@@ -147,7 +147,9 @@ foreach stage [dict keys $stages] {
   set kept {}
   foreach pattern [dict get $stages $stage results] {
     foreach file [glob -nocomplain -directory $results_dir $pattern] {
-      lappend kept [list [string match *repair_timing* [file tail $file]] [file tail $file] $file]
+      set name [file tail $file]
+      set rank [expr {$name eq "clock_period.txt" ? 0 : [string match *repair_timing* $name] ? 2 : 1}]
+      lappend kept [list $rank $name $file]
     }
   }
   foreach entry [lsort -integer -index 0 [lsort -index 1 $kept]] {
