@@ -3,8 +3,11 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C) in mode ``func`` with placement parasitics, after the
-flow's timing repair on the detailed placement. Hold, overflow and DRC are
-empty until the design is routed.
+flow's timing repair of that stage; TNS after the tree counts every
+violating path start, as the flow's repair reports it. Overflow is the
+global router's count of tiles over capacity at the end of its first route
+(the corridor run's figure is from its congestion report at iteration 20).
+Cells and area are from the placed database, without fill.
 
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 Run                          Commit      Stage      WNS (ns)   TNS (ns)  Hold  Overflow  DRC    Cells        Cell area (um2)
@@ -13,6 +16,12 @@ placement-flat-area          26181db     placement  -1.66      -223.8    -     -
 placement-hier-speed         1f40407     placement  -0.52      -3.52     -     -         -      38,308       625,273
 placement-registered-ctrl    7c17f65     placement  -0.59      -8.67     -     -         -      39,421       667,696
 placement-lane-injection     d199821     placement  -0.26      -4.10     -     -         -      39,230       685,219
+placement-outline-52         4ee4981     placement  -0.72      -12.5     -     -         -      39,321       687,264
+cts-stock                    4ee4981     cts        -0.85      -383      met   -         -      -            -
+grt-stock                    4ee4981     grt        -          -         -     238       -      -            -
+placement-corridors          8bb9176     placement  -0.32      -0.47     -     ~950      -      39,454       688,177
+cts-trunk                    40fc995     cts        -0.98      -435      met   -         -      -            -
+grt-trunk                    40fc995     grt        -          -         -     88        -      -            -
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 
 Records
@@ -24,3 +33,8 @@ Records
   the worst slack did not improve.
 - ``lane-injection.rst``: lane-local injection, the split load-operand
   decoder and Booth digits in RT, which met the trial bound.
+- ``outline-52.rst``: placement, clock tree and global routing on the 52%
+  outline, the soft blockages tried in the column gaps, and the RTL changes
+  that followed.
+- ``clock-trunk.rst``: the project's own clock trunk, which met the clock
+  limits.

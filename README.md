@@ -11,63 +11,82 @@ quarter belongs to the scalar core.
 ![placed layout](doc/layout.png)
 
 The picture shows the placed design of run placement-hier-speed (commit
-1f40407): macros in red, standard cells in blue, the north-east quarter
-kept out.
+1f40407) on the trial outline: macros in red, standard cells in blue, the
+north-east quarter kept out.
 
 ## Targets and results
 
-Figures are from commit 7c17f65 unless a row says otherwise; the run names
-refer to `runs/runs.rst`. Nothing is signed off:
-the design has not yet been routed and no full `signoff` run has been made.
+Run names refer to `runs/runs.rst`. Nothing is signed off: the design has been taken through
+the clock tree and global routing on the final outline, and the first
+routed database and full `signoff` run are under way. Figures are from the
+commit and run named in each row.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C | placed WNS -0.59 ns, TNS -8.67 ns (trial bound -0.37 ns) | run placement-registered-ctrl, `scripts/report_placement.tcl` |
-| fabric clock | 50 MHz, asynchronous | placed, met (worst hclk slack 6.5 ns) | run placement-hier-speed, commit 1f40407 |
-| throughput | one operation per 16 cycles | 16 cycles per operation | `signoff --only design,bench`, run workload, commit 7c17f65 |
-| testbench | every run passes | 9 of 9 runs pass | commit 7c17f65 |
-| mutants | 26 of 30 and 14 of 20 caught | passed, 5 survivors listed below | `signoff --only mutants`, commit 7c17f65 |
-| size | about 31,000 cells, `LANES` 4 or 3 | 28,715 cells at synthesis with the 15 macros, buffers included; 39,421 after placement and repair; `LANES` = 4 | run placement-registered-ctrl |
-| starting utilization | 52% | 56.2% over the L core on the floorplan database (trial outline of 2772 x 1848 um) | `scripts/check_floorplan.tcl` |
-| clock insertion and skew | 3.0 ns and 0.6 ns | not built yet | - |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | placed WNS -0.82 ns, TNS -1.02 ns; after the tree -0.98 ns | CI run of a clean clone of 40fc995 on four threads; run cts-trunk, 40fc995 |
+| trial placement bound | WNS within 5% of the period (-0.37 ns) on the full-size design | -0.26 ns, TNS -4.10 ns on the trial outline | run placement-lane-injection, d199821 |
+| fabric clock | 50 MHz, asynchronous | met at placement and after the tree (worst `hclk` path +4.9 ns) | run cts-trunk |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.206 ns and 0.365 ns (macro pins 1.854 to 2.180 ns), placement parasitics | run cts-trunk, `scripts/clock_report.tcl` |
+| throughput | one operation per 16 cycles | 16 cycles per operation | bench run workload, 40fc995 |
+| testbench | every run passes | 11 of 11 runs pass | `signoff --only bench`, 40fc995 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, 40fc995 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; one survivor, below | `signoff --only mutants`, 40fc995 |
+| size | about 31,000 cells, `LANES` 4 or 3 | 28,460 cells at synthesis with the 15 macros and 2,217 buffers, 528,685 um2 of cells; `LANES` = 4 | run cts-trunk, 40fc995 |
+| starting utilization | 52%, which fixes the outline | 52.0% over the 4,005,179 um2 core L of a 2892 x 1928 um die | CI run of 40fc995, `scripts/check_floorplan.tcl` |
+| scan | chains by location in each clock domain | 8 chains (714 to 715 flops on `clk`, 164 on `hclk`) traced and flushed in mode `shift` | CI run of 40fc995, `make scan-flush` |
+| reset | no control output unknown after reset | none in a four-state Icarus run of the synthesized netlist | CI run of 40fc995, `make four-state` |
+| global routing | no overflow | 88 tiles over capacity, 71 on Metal5 over the macro rows, kept for the detailed router | run grt-trunk, 40fc995 |
 | static IR drop | 3% per rail | not run yet | - |
 | load/store budget after the ECO | 4.0 ns | not started | - |
 
 ## Status
 
-Closed so far:
+The RTL is frozen at tag `rtl-freeze` (commit 4ee4981). Later RTL
+changes need a reason from a report, a review or a failing test, and each is
+listed in `runs/`.
 
-- specification (`doc/specification.rst`), interface (`doc/interface.rst`),
-  design review table (`doc/design_review.rst`), verification plan
-  (`doc/verification.rst`) and the replay model note (`doc/replay_model.rst`)
-- Murphi models of the replay rules, run by `make model`: 4,986,535 and
-  9,350,626 states, no error
-- the full RTL at four lanes, the testbench and its reference model; all
-  nine bench runs pass under `signoff`
+Closed:
+
+- specification, interface note, design review table, verification plan
+  and replay model note (`doc/`)
+- Murphi models of the replay rules (`make model`: 4,986,535, 8,448,972 and
+  11,520 states, no error) and 30 cases that each remove one rule
+  (`make model-cases`, all fail as required)
+- the full RTL at four lanes, the testbench with its reference model, 11
+  bench runs, coverage and mutants as in the table
 - the flow through placement on the L floorplan with scan, clock gates, the
-  power grid and pins by edge, and the floorplan and scan check
+  power grid and pins by edge, the floorplan and scan check, the scan flush
+  and the four-state simulation, all in CI
+- placed timing within the trial bound on the full-size design (run
+  placement-lane-injection)
+- the outline at 52% starting utilization, fixed at RTL freeze
+- the project's own clock trunk, within both clock limits at placement
+  parasitics
 
 Open:
 
-- placed timing: worst slack -0.59 ns against the trial bound of -0.37 ns;
-  the injection word reaches the result buffer inputs across the die and
-  the load-operand select sits in front of the EC decoder
-  (`runs/registered-controls.rst`)
-- the outline is still the plan's estimate; at 56.2% starting utilization
-  it grows at RTL freeze to give 52%
-- the pipeline model still has the first three-beat store queue; the RTL
-  now has six beats, with which sixteen stores in a row completed 16
-  cycles apart in a smoke run
-- five mutants survive the bench (commit 7c17f65): `vxu_lsu.sv` lines 127
-  and 143 (load encoder injection), `vxu_seq.sv` line 556 (beat write
-  enable), `vxu_secded_decode.sv` line 35 (one syndrome bit of lane 1's
-  result buffer decoder) and `vxu_seq_completion.sv` line 204 (retry count
-  on allocation); each needs a better test
-- clock tree, routing, GDS, the full sign-off run, the ECO and hand-off;
-  the project's own scan flush simulation and four-state simulation
-- the bench needs its clocks and inputs driven from the bench module:
-  written from a class through an interface, Verilator clocked registers
-  behind clock gates late and kept combinational decode stale
+- routing, antenna repair, fill, GDS and the first full `signoff run`;
+  every miss will stand in `signoff/pending`
+- setup after the tree: -0.98 ns (run cts-trunk). The worst path runs from
+  the sequencer's issue register through the load/store unit's beat
+  agreement back into the sequencer and on to lane 3's port A enable; its
+  last gate drives the wire to the lane unbuffered (`runs/clock-trunk.rst`)
+- global routing keeps 88 tiles of overflow, most on Metal5 over the macro
+  rows where the grid's straps take most of the tracks
+- lane 1's logic is placed outside channel N3 (under 4% density there)
+- scan chains on the current placement end on reset flops, but the
+  four-state run still reads the synthesized netlist
+- one mutant survives: `rtl/vxu_lsu.sv` line 145 (the lane of the load
+  encoder injection). The encoders' agreement is one AND over all lanes, so
+  flipping another lane's check bits gives the same disagreement, retry
+  and count; no port shows the difference
+- the bench drives clocks and inputs from the bench module: written from a
+  class through an interface, Verilator clocked registers behind clock
+  gates late and kept combinational decode stale
+- the clock trunk's balancing stops at its pass limit instead of
+  converging, and doubles the hold buffers of the stock tree
+- the ECO that moves the load and store ports, and the hand-off of both
+  revisions
 
 ## Use
 
@@ -75,28 +94,35 @@ The test command, as CI runs it:
 
     make ci
 
-It runs `signoff run signoff/vxu.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/vxu.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement and its timing repair, the placement
 report (`scripts/report_placement.tcl`, written to
 `build/flow/placement.rpt`), `signoff run --early` on the placed database,
-and the floorplan and scan check (`scripts/check_floorplan.tcl`). The flow
-stops on a constraint that matches nothing, an unconstrained endpoint, an
-illegal macro placement or an unconnected supply. A run of `.ci/run` from a
-clean clone of commit a9af0f0, with an empty HOME and eight threads, took
-19 minutes and passed; the placement report it wrote matched run
-placement-registered-ctrl to the picosecond. Other targets:
+the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
+and the four-state simulation with their bad inputs. The flow stops on a
+constraint that matches nothing, an unconstrained endpoint, an illegal macro
+placement or an unconnected supply. A run of `.ci/run`'s command from a clean
+clone of commit 40fc995, with an empty HOME and four threads, passed in 10
+minutes.
 
 | target | what it does |
 |---|---|
 | `make bench` | testbench runs on the RTL through `signoff` |
-| `make model` | the Murphi models of the replay rules (outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow by stage, under `build/flow` |
+| `make model`, `make model-cases` | the Murphi models of the replay rules, and the cases that remove one rule each (outside CI) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow by stage, under `build/flow` |
+| `make clock-report` | clock insertion and skew over every register and macro clock pin of the routed design |
+| `make handoff` | GDS, netlist, LEF, pin order, SPEF, Liberty by corner and the SDC by mode, under `build/handoff` |
+| `make signoff` | everything from this checkout to GDS, the full `signoff run`, and the project's own checks |
+
+A stage of the flow reruns when the content of what it reads changes, not
+its date (`flow/stages.tcl`), so a fresh checkout rebuilds every stage and an
+edit reruns the stages from the first one that reads the edited file.
 
 Required tools, as installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with the ihp-sg13g2
-platform, OpenROAD, Yosys with `read_slang`, Verilator, and the IHP SG13G2
-PDK with its SRAM views. `make model` also needs Debian's `rumur` and a C
-compiler.
+platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
+and the IHP SG13G2 PDK with its SRAM views. `make model` also needs Debian's
+`rumur` and a C compiler, and the stage keys need tcllib.
 
 ## Layout of the repository
 
@@ -106,7 +132,8 @@ compiler.
 | `tb/`, `model/` | testbench and its reference model; Murphi models in `model/murphi` |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, design review, verification plan, replay model |
 | `runs/` | table of runs and a record of each run that decided something |
+| `tests/cases/` | bad inputs that each of the project's checks must fail on |
