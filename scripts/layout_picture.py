@@ -1,5 +1,5 @@
 # Small layout picture for the README, drawn from a DEF with the kit's LEF views.
-# Usage: klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG
+# Usage: klayout -zz -r scripts/layout_picture.py -rd def_file=DEF -rd png_file=PNG
 
 import os
 

@@ -10,9 +10,11 @@ quarter belongs to the scalar core.
 
 ![placed layout](doc/layout.png)
 
-The picture shows the placed design of run placement-hier-speed (commit
-1f40407) on the trial outline: macros in red, standard cells in blue, the
-north-east quarter kept out.
+The picture shows the design after the clock tree, run cts-trunk (commit
+40fc995), on the 2892 x 1928 um outline: macros in red, standard cells in
+blue, the north-east quarter kept out. Lane 1's logic sits between channel
+N2 and the open core east of column 1, not in channel N3 under its own
+macros.
 
 ## Targets and results
 
