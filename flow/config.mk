@@ -85,6 +85,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # so timing is repaired after the tree and, for the paths left, by ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VXU_FLOW_DIR)/pre_grt.tcl
+# Antenna repair after global routing rerouted its diodes' nets through the same overflow for over
+# 15 minutes, so antennas are repaired after detailed routing only.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
