@@ -1,4 +1,6 @@
 include = "signoff/vxu.limits.toml"
+# A 5.6 mm2 die with 44,000 cells: every tool gets three times its usual time.
+patience = 3
 design = "design.json"
 
 [files]
