@@ -160,11 +160,16 @@ Mismatch and reissue
 The lanes' compare results reach the sequencer in CM. On a mismatch of the
 slot read at ``t``, the sequencer holds the issue register at ``t+7``, in
 the cycle in which the compare resolves, and registers a squash. The squash
-blocks every write of the seven younger slots in flight (read at ``t+1`` to
-``t+7``) and clears them at ``t+8``. The first-pass write of the slot read at
-``t+1``, at edge ``t+7``, is not blocked; it belongs to the next operation or
-to a slot of the failing one, and is written again before it is read. No
-slot is read at ``t+8`` and the reissue's first read is at ``t+9``.
+blocks every register file write and store commit of the seven younger
+slots in flight (read at ``t+1`` to ``t+7``) and clears them at ``t+8``. The
+first-pass writes of the slots read at ``t+1`` and ``t+2``, at edges ``t+7``
+and ``t+8``, are not blocked; they belong to the next operation or to a
+slot of the failing one, which is restarted and writes the word again before
+it is read, and a younger operation holds no committed store beat. The
+compare read decided in the cycle of the failure is not cancelled either;
+its slot is squashed and its result never used, and the drain does not use
+port B in that cycle. Neither port control therefore waits for the compare.
+No slot is read at ``t+8`` and the reissue's first read is at ``t+9``.
 
 The reissue runs both passes over all eight slots, so the two passes of a
 slot are always 8 cycles apart and every port schedule above still holds.
