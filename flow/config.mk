@@ -90,4 +90,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(VXU_FLOW_DIR)/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # FINISHING
+export PRE_FINAL_REPORT_TCL = $(VXU_FLOW_DIR)/pre_final.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

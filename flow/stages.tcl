@@ -40,7 +40,7 @@ set stages {
   }
   finish {
     results {6_*}
-    inputs {flow/config.mk#FINISHING}
+    inputs {flow/config.mk#FINISHING flow/pre_final.tcl}
   }
 }
 
