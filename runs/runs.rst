@@ -7,7 +7,10 @@ flow's timing repair of that stage; TNS after the tree counts every
 violating path start, as the flow's repair reports it. Overflow is the
 global router's count of tiles over capacity at the end of its first route
 (the corridor run's figure is from its congestion report at iteration 20).
-Cells and area are from the placed database, without fill.
+Cells and area are from the placed database, without fill. The routed
+rows read the flow's final report (route-first, its own extraction) and
+the full sign-off run (signoff-first, extracted at every corner); their
+hold column is the worst hold slack at slow, and DRC is the router's count.
 
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 Run                          Commit      Stage      WNS (ns)   TNS (ns)  Hold  Overflow  DRC    Cells        Cell area (um2)
@@ -22,6 +25,8 @@ grt-stock                    4ee4981     grt        -          -         -     2
 placement-corridors          8bb9176     placement  -0.32      -0.47     -     ~950      -      39,454       688,177
 cts-trunk                    40fc995     cts        -0.98      -435      met   -         -      -            -
 grt-trunk                    40fc995     grt        -          -         -     88        -      -            -
+route-first                  c0c4f9a     route      -6.04      -556      -0.8  88        0      44,373       799,399
+signoff-first                c0c4f9a     sign-off   -7.27      -869      -0.80 -         open   -            -
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 
 Records
@@ -38,3 +43,5 @@ Records
   that followed.
 - ``clock-trunk.rst``: the project's own clock trunk, which met the clock
   limits.
+- ``routed-first-pass.rst``: the first routed database and the first full
+  sign-off run on it.

@@ -18,17 +18,18 @@ macros.
 
 ## Targets and results
 
-Run names refer to `runs/runs.rst`. Nothing is signed off: the design has been taken through
-the clock tree and global routing on the final outline, and the first
-routed database and full `signoff` run are under way. Figures are from the
-commit and run named in each row.
+Run names refer to `runs/runs.rst`. Nothing is signed off. The design has
+been routed once on the final outline (commit c0c4f9a) and the full
+`signoff run` made on it; its misses stand in `signoff/pending`. Figures
+are from the commit and run named in each row.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | placed WNS -0.82 ns, TNS -1.02 ns; after the tree -0.98 ns | CI run of a clean clone of 40fc995 on four threads; run cts-trunk, 40fc995 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | routed: setup -7.27 ns (613 endpoints), hold -0.80 ns, not repaired after routing; placed -0.82 ns; after the tree -0.98 ns | full `signoff run`, c0c4f9a; CI run of a clean clone of 40fc995 on four threads; run cts-trunk |
+| hold | met at slow and fast | routed: -0.80 ns at slow, -0.64 ns at fast (382 endpoints) | full `signoff run`, c0c4f9a |
 | trial placement bound | WNS within 5% of the period (-0.37 ns) on the full-size design | -0.26 ns, TNS -4.10 ns on the trial outline | run placement-lane-injection, d199821 |
 | fabric clock | 50 MHz, asynchronous | met at placement and after the tree (worst `hclk` path +4.9 ns) | run cts-trunk |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.206 ns and 0.365 ns (macro pins 1.854 to 2.180 ns), placement parasitics | run cts-trunk, `scripts/clock_report.tcl` |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | routed, extracted: 3.298 ns and 1.601 ns; after the tree with placement parasitics: 2.206 ns and 0.365 ns (macro pins 1.854 to 2.180 ns) | `scripts/clock_report.tcl` on c0c4f9a's routed database; run cts-trunk |
 | throughput | one operation per 16 cycles | 16 cycles per operation | bench run workload, 40fc995 |
 | testbench | every run passes | 11 of 11 runs pass | `signoff --only bench`, 40fc995 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, 40fc995 |
@@ -38,7 +39,10 @@ commit and run named in each row.
 | scan | chains by location in each clock domain | 8 chains (714 to 715 flops on `clk`, 164 on `hclk`) traced and flushed in mode `shift` | CI run of 40fc995, `make scan-flush` |
 | reset | no control output unknown after reset | none in a four-state Icarus run of the synthesized netlist | CI run of 40fc995, `make four-state` |
 | global routing | no overflow | 88 tiles over capacity, 71 on Metal5 over the macro rows, kept for the detailed router | run grt-trunk, 40fc995 |
-| static IR drop | 3% per rail | not run yet | - |
+| detailed routing | clean | no router violation, no antenna violation, 4,413,017 um of wire | route stage of c0c4f9a; `signoff` routing passes |
+| slew, capacitance | Liberty's limits | 1,294 pins over the slew limit and 349 over the capacitance limit at slow | full `signoff run`, c0c4f9a |
+| static IR drop | 3% per rail | within the limit (`signoff` ir passes), fed only at the TopMetal2 crossings every 200 um | full `signoff run`, c0c4f9a |
+| LVS | clean | passes | full `signoff run`, c0c4f9a |
 | load/store budget after the ECO | 4.0 ns | not started | - |
 
 ## Status
@@ -64,11 +68,20 @@ Closed:
 - the outline at 52% starting utilization, fixed at RTL freeze
 - the project's own clock trunk, within both clock limits at placement
   parasitics
+- the first routed database and the full `signoff run` on it: routing,
+  antennas, IR drop, LVS, equivalence, RTL match, crossings, power,
+  corners, parasitics, SDC and exceptions pass
 
 Open:
 
-- routing, antenna repair, fill, GDS and the first full `signoff run`;
-  every miss will stand in `signoff/pending`
+- timing of the routed design (`runs/routed-first-pass.rst`): the repair
+  after global routing had to be skipped on the overflow, so long routed
+  nets are under-buffered (slew up to 9.8 ns) and setup misses by 7.27 ns,
+  hold by 0.80 ns; a scripted repair on the routed database is next
+- the clock tree after routing: insertion 3.298 ns and skew 1.601 ns, its
+  gated branches' leaves with up to 900 ps of slew
+- the structure check wants the reserved `cpl_status` bits and the
+  ignored AHB inputs listed with their reason
 - setup after the tree: -0.98 ns (run cts-trunk). The worst path runs from
   the sequencer's issue register through the load/store unit's beat
   agreement back into the sequencer and on to lane 3's port A enable; its
