@@ -48,7 +48,8 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/vxu.lef
 
   # PIN ORDER
-  # One line per pin: name, layer, centre in um, the edge it lies on.
+  # One line per pin: name, layer, centre in um, the edge it lies on (strap for the supply pins,
+  # which are the TopMetal1 straps).
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set stream [open $out/vxu_pins.txt w]
@@ -59,14 +60,16 @@ if {$corner eq "slow"} {
       foreach box [$bpin getBoxes] {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        lappend rows [list [$bterm getName] [[$box getTechLayer] getName] $x $y]
+        lappend rows [list [$bterm getName] [[$box getTechLayer] getName] $x $y [$bterm getSigType]]
       }
     }
   }
   source $project/flow/outline.tcl
   foreach row [lsort -index 0 -dictionary $rows] {
-    lassign $row name layer x y
-    if {$x < 1.0} {
+    lassign $row name layer x y type
+    if {$type in {POWER GROUND}} {
+      set edge strap
+    } elseif {$x < 1.0} {
       set edge west
     } elseif {$y < 1.0} {
       set edge south
