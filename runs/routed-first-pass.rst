@@ -68,7 +68,13 @@ Full sign-off run
 
 Setup misses by 7.27 ns at slow (613 of 11,221 endpoints) and 1.48 ns at
 typical, hold by 0.80 ns at slow and 0.64 ns at fast, recovery by 0.83 ns.
-The structure misses are the reserved ``cpl_status`` bits, constant by the
+The kit's DRC deck found 5,174 markers, all of rule M2.b in the back-end
+rules and all on the three seams where two macro rows abut with no gap
+(y 574, 945 and 1363 um): the edge Metal2 of the two SRAMs lies 0.06 um
+apart. The plan's back-to-back rows therefore need a small gap. The
+front-end rules found nothing; of the six groups of extra rules, four found
+nothing and two had not ended when this record was written. The structure
+misses are the reserved ``cpl_status`` bits, constant by the
 interface note, and the AHB inputs it ignores. Every miss stands in
 ``signoff/pending``. The project's clock report on the routed database with
 its extracted parasitics reads an insertion of 3.298 ns and a skew of

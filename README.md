@@ -43,6 +43,7 @@ are from the commit and run named in each row.
 | slew, capacitance | Liberty's limits | 1,294 pins over the slew limit and 349 over the capacitance limit at slow | full `signoff run`, c0c4f9a |
 | static IR drop | 3% per rail | within the limit (`signoff` ir passes), fed only at the TopMetal2 crossings every 200 um | full `signoff run`, c0c4f9a |
 | LVS | clean | passes | full `signoff run`, c0c4f9a |
+| DRC | clean, no waiver | 5,174 M2.b markers on the three seams where macro rows abut; front-end rules clean | full `signoff run`, c0c4f9a |
 | load/store budget after the ECO | 4.0 ns | not started | - |
 
 ## Status
@@ -78,6 +79,9 @@ Open:
   after global routing had to be skipped on the overflow, so long routed
   nets are under-buffered (slew up to 9.8 ns) and setup misses by 7.27 ns,
   hold by 0.80 ns; a scripted repair on the routed database is next
+- DRC: the two SRAMs of back-to-back macro rows put their edge Metal2
+  0.06 um apart (M2.b, 5,174 markers on the seams at y 574, 945 and
+  1363 um); the floorplan needs a gap between such rows
 - the clock tree after routing: insertion 3.298 ns and skew 1.601 ns, its
   gated branches' leaves with up to 900 ps of slew
 - the structure check wants the reserved `cpl_status` bits and the
