@@ -70,7 +70,8 @@ Closed:
 - the project's own clock trunk, within both clock limits at placement
   parasitics
 - the first routed database and the full `signoff run` on it: routing,
-  antennas, IR drop, LVS, equivalence, RTL match, crossings, power,
+  antennas, IR drop, LVS, equivalence, RTL match, the bench on the
+  synthesized and the routed netlist (22 of 22), crossings, power,
   corners, parasitics, SDC and exceptions pass
 
 Open:
