@@ -9,6 +9,10 @@ set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
 set halo 10.0
 
+# Back-to-back rows keep a seam between them, because the SRAMs draw Metal2 up to 0.03 um from their
+# edge. The seam clears the kit's widest Metal(n) spacing (0.60 um) and holds no cell row.
+set seam 1.0
+
 # COLUMNS
 # Columns 1 to 3 of macros between the load/store strip in the west and the fabric column in the east.
 # The two gaps between columns share what is left of the core width.
@@ -26,24 +30,24 @@ set column_x(3) [expr {$column_x(2) + $macro_width + $column_gap}]
 # Four macro rows fill the arm under the notch; channels S, M1 and M2 share the rest as 70:210:96.
 set south_bottom [dict get $core south]
 set south_top [dict get $core inner_y]
-set south_channels [expr {$south_top - $south_bottom - 4 * $macro_height}]
+set south_channels [expr {$south_top - $south_bottom - 4 * $macro_height - $seam}]
 set channel_s [expr {$south_channels * 70 / 376.0}]
 set channel_m1 [expr {$south_channels * 210 / 376.0}]
 set channel_m2 [expr {$south_channels * 96 / 376.0}]
 set row_y(1) [expr {$south_bottom + $channel_s}]
 set row_y(2) [expr {$row_y(1) + $macro_height + $channel_m1}]
-set row_y(3) [expr {$row_y(2) + $macro_height}]
+set row_y(3) [expr {$row_y(2) + $macro_height + $seam}]
 set row_y(4) [expr {$row_y(3) + $macro_height + $channel_m2}]
 
 # WEST ARM BANDS
 # Four more rows of column 1 stack up to the north edge; channels N2 and N3 share the rest as 130:245.
 set west_top [dict get $core north]
-set west_channels [expr {$west_top - $south_top - 4 * $macro_height}]
+set west_channels [expr {$west_top - $south_top - 4 * $macro_height - 2 * $seam}]
 set channel_n2 [expr {$west_channels * 130 / 375.0}]
 set channel_n3 [expr {$west_channels * 245 / 375.0}]
-set row_y(5) [expr {$row_y(4) + $macro_height}]
+set row_y(5) [expr {$row_y(4) + $macro_height + $seam}]
 set row_y(6) [expr {$row_y(5) + $macro_height + $channel_n2}]
-set row_y(7) [expr {$row_y(6) + $macro_height}]
+set row_y(7) [expr {$row_y(6) + $macro_height + $seam}]
 set row_y(8) [expr {$row_y(7) + $macro_height + $channel_n3}]
 
 puts [format "VXU bands: S %.1f M1 %.1f M2 %.1f N2 %.1f N3 %.1f um, column gap %.1f um" \
@@ -85,6 +89,15 @@ foreach inst [$block getInsts] {
     set halo_box [list $x [expr {$y + $macro_height}] [expr {$x + $macro_width}] [expr {$y + $macro_height + $halo}]]
   }
   odb::dbBlockage_create $block {*}[lmap value $halo_box {expr {round($value * $dbu)}}] $inst
+
+  # Metal1 to Metal4 stay out of the seam under a back-to-back row, where a wire would run beside
+  # both macros' edge metal.
+  if {$row in {3 5 7}} {
+    set seam_box [list $x [expr {$y - $seam}] [expr {$x + $macro_width}] $y]
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}[lmap value $seam_box {expr {round($value * $dbu)}}]
+    }
+  }
   incr placed
 }
 puts "VXU macros placed: $placed"

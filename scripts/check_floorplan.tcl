@@ -219,8 +219,9 @@ foreach inst [$block getInsts] {
 report macro_orientation [expr {[llength $macro_faults] == 0}] \
   [expr {[llength $macro_faults] ? [join [lrange $macro_faults 0 3] "; "] : "[dict size $slots] macros R0 or MX as planned"}]
 
-# Bands: rows stack upwards with back-to-back pairs abutting, each row level across columns,
-# columns in order from west to east, and the south arm's rows under the notch.
+# Bands: rows stack upwards, each row level across columns, columns in order from west to east, and
+# the south arm's rows under the notch. A back-to-back pair keeps a seam that clears the kit's widest
+# Metal(n) spacing (0.60 um) and is lower than a cell row (3.78 um).
 set band_faults {}
 foreach row {1 2 3 4 5 6 7 8} {
   set level {}
@@ -243,8 +244,11 @@ foreach column {1 2 3} {
     if {$previous_top ne "" && $y1 < $previous_top} {
       lappend band_faults "$name is below the row under it"
     }
-    if {$row in {3 5 7} && [dict exists $slots $column,[expr {$row - 1}]] && [lindex [dict get $slots $column,[expr {$row - 1}]] 3] != $y1} {
-      lappend band_faults "$name does not sit back to back on row [expr {$row - 1}]"
+    if {$row in {3 5 7} && [dict exists $slots $column,[expr {$row - 1}]]} {
+      set seam [expr {($y1 - [lindex [dict get $slots $column,[expr {$row - 1}]] 3]) / double($dbu)}]
+      if {$seam < 0.60 || $seam >= 3.78} {
+        lappend band_faults [format "%s sits %.3f um above row %d, not back to back with a seam of 0.60 to 3.78 um" $name $seam [expr {$row - 1}]]
+      }
     }
     if {$row <= 4 && $y2 > $notch_y} {
       lappend band_faults "$name reaches above the notch"
@@ -270,7 +274,7 @@ foreach {slot entry} $slots {
   }
 }
 report macro_bands [expr {[llength $band_faults] == 0 && [dict size $slots] > 0}] \
-  [expr {[llength $band_faults] ? [join [lrange $band_faults 0 3] "; "] : "rows stacked, level and back to back, pin edges open"}]
+  [expr {[llength $band_faults] ? [join [lrange $band_faults 0 3] "; "] : "rows stacked, level and back to back with seams, pin edges open"}]
 
 # SCAN CHAINS
 # Each chain runs from scan_in[i] through scan flops of one clock to scan_out[i], buffers allowed.
