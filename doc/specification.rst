@@ -313,7 +313,11 @@ started at 56.7%.
 Macros stand in four columns, three in the south arm and one in the west
 arm. Each is 702.83 x 136.97 um with its pins on the bottom edge, placed R0
 (pins down) or MX (pins up) so that every pin edge faces a logic channel and
-rows without pins sit back to back. The load/store strip along the west
+rows without pins sit back to back. A back-to-back pair keeps a 1.0 um seam,
+because the SRAMs draw Metal2 within 0.03 um of their edge and abutting
+rows break the Metal2 spacing rule there. The seam clears the kit's widest
+Metal(n) spacing (0.60 um), holds no cell row and is blocked on Metal1 to
+Metal4. The load/store strip along the west
 edge is 150 um wide and the fabric column along the east edge 440 um, and
 the two gaps between the columns share what is left of the core width
 (79.0 um each).
@@ -322,12 +326,12 @@ The south arm holds four macro rows: ``rf_b`` (MX), ``rf_a`` (R0) and ``rb``
 (MX) of lanes 0, 2 and 3 in columns 1 to 3, and a fourth row with ``rfc_a``
 in column 1 and ``rfc_b`` in column 3, both R0. The slot of column 2 in the
 fourth row stays empty for the sequencer and the completion logic under the
-notch. The channels share the height left by the four rows in the plan's
-proportions of 70:210:96, giving S 70.4 um (pin and route strip), M1
-211.2 um (lanes 0, 2 and 3) and M2 96.6 um (result buffer decode, compare
+notch. The channels share the height left by the four rows and one seam in
+the plan's proportions of 70:210:96, giving S 70.2 um (pin and route strip),
+M1 210.7 um (lanes 0, 2 and 3) and M2 96.3 um (result buffer decode, compare
 and commit). The west arm stacks ``rbc`` (MX) on ``rfc_a``, then lane 1's
-``rb`` (R0), ``rf_b`` (MX) and ``rf_a`` (R0), with N2 144.2 um and N3
-271.8 um in the proportions 130:245.
+``rb`` (R0), ``rf_b`` (MX) and ``rf_a`` (R0), with N2 143.5 um and N3
+270.5 um in the proportions 130:245 after two seams.
 
 Ports follow the plan's edge table: ``op_*`` and ``clk`` on the notch's west
 edge near the inner corner, ``cpl_*`` on the notch's south edge, ``ld_*`` and
@@ -341,6 +345,16 @@ The power grid has Metal1 rails, Metal5 straps over every macro row that
 cross the macros' Metal4 supply pins (``VDDARRAY`` joins ``VDD``), and
 TopMetal1 straps across the die, which are the block's supply pins. Over
 column 1 the TopMetal1 straps leave tracks free for the rotator hops from
-lane 0 to lane 1 and from lane 1 to lane 2. The chip's TopMetal2 straps are
-taken every 200 um, and the IR analysis feeds the grid only where they
-cross the TopMetal1 straps.
+lane 0 to lane 1 and from lane 1 to lane 2. Metal5 is the only horizontal
+signal layer over a macro row, so its straps there are 2 um wide at a 40 um
+pitch, three pairs to a macro. The chip's TopMetal2 straps are taken every
+200 um, and the IR analysis feeds the grid only where they cross the
+TopMetal1 straps.
+
+The ``clk`` tree starts with a trunk of large buffers from the port to 25
+taps spread over the channels, the macros' clock pins and the 45 clock gates.
+The tree builder clusters the registers below each tap and gate at most
+eight to a leaf buffer, and the branches are then padded to a common
+arrival. Clock nets are routed on Metal4 and above, where the resistance is
+a quarter of Metal2's, because leaf nets that cross a macro row otherwise
+run hundreds of microns through a column gap.

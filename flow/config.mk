@@ -78,15 +78,15 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
-# The first full pass routes with the overflow that the global router leaves at the channel mouths,
-# and leaves the last of it to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
-# Repair at global routing spent over 15 minutes in one incremental reroute around that overflow,
-# so timing is repaired after the tree and, for the paths left, by ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The first route must end without overflow. The reroutes after repair and antenna diodes keep
+# what little overflow they make for the detailed router (flow/pre_grt.tcl).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+# Timing and electrical repair at global routing use its parasitics, which see the routed lengths
+# that placement estimates miss. Without it, flop outputs crossing a macro row carried up to 465 fF
+# after routing.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(VXU_FLOW_DIR)/pre_grt.tcl
-# Antenna repair after global routing rerouted its diodes' nets through the same overflow for over
-# 15 minutes, so antennas are repaired after detailed routing only.
+# Antennas are repaired after detailed routing only, on the wires that the router really drew.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # FINISHING

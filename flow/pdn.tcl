@@ -43,7 +43,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID
 # The SRAM supplies run upright on Metal4; Metal5 straps cross them and rise to TopMetal1.
+# Metal5 is the only horizontal signal layer over the macro rows, so the straps keep a 40 um pitch
+# (three pairs a macro); at 20 um global routing overflowed there and static drop was 0.75%.
 define_pdn_grid -name sram -macro -cells $::env(VXU_SRAM) -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 8.0 -pitch 40.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

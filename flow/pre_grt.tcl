@@ -1,6 +1,6 @@
 # INCREMENTAL REROUTES
-# The flow passes GLOBAL_ROUTE_ARGS only to the first global route, so the incremental reroutes
-# after repair stop on the overflow that the first route kept for the detailed router.
+# The flow passes GLOBAL_ROUTE_ARGS only to the first global route. The incremental reroutes after
+# repair would stop on any overflow they make, so they keep it for the detailed router instead.
 if {[info commands ::vxu_global_route] eq ""} {
   rename ::global_route ::vxu_global_route
   proc ::global_route {args} {
