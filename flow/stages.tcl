@@ -20,7 +20,7 @@ set stages {
     results {2_*}
     inputs {flow/config.mk#FLOORPLAN flow/outline.tcl flow/check_constraints.tcl flow/constraints_session.tcl flow/floorplan.tcl
              flow/macro_place.tcl flow/check_macros.tcl flow/pdn.tcl flow/check_supply.tcl flow/make_tracks.tcl
-             constraints/*.sdc}
+             flow/fastroute.tcl constraints/*.sdc}
   }
   place {
     results {3_*}
@@ -38,9 +38,13 @@ set stages {
     results {5_2_* 5_3_* 5_route.*}
     inputs {{flow/config.mk#DETAILED ROUTE} flow/post_route.tcl}
   }
+  repair {
+    results {5_4_* 5_route.odb}
+    inputs {flow/route_repair.tcl flow/net_names.tcl}
+  }
   finish {
     results {6_*}
-    inputs {flow/config.mk#FINISHING flow/pre_final.tcl}
+    inputs {flow/config.mk#FINISHING flow/pre_final.tcl flow/net_names.tcl}
   }
 }
 
