@@ -54,6 +54,22 @@ scheme = "qualified"
 from = ["u_csr.u_ahb.config_held", "u_csr.u_ahb.read_offset", "u_csr.read_value", "u_csr.event_held"]
 reason = "send registers held from the start of a transfer until its acknowledge, captured only on the synchronized request"
 
+# NETLIST STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cpl_status[24]", "cpl_status[25]", "cpl_status[26]", "cpl_status[27]", "cpl_status[28]", "cpl_status[29]", "cpl_status[30]", "cpl_status[31]"]
+reason = "completion status bits 31 to 24 are reserved and read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes address bits 11 to 2 of word transfers only; bits 1 and 0 of a legal word transfer are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "NONSEQ and SEQ transfers are served alike and BUSY like IDLE, so only htrans[1] is read; burst type and protection are ignored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
