@@ -31,14 +31,4 @@ $(eval $(call vxu_stage,cts,place))
 $(eval $(call vxu_stage,grt,cts))
 $(eval $(call vxu_stage,route,grt))
 
-# REPAIR ON THE ROUTED DATABASE
-# The flow has no such step, so the script runs through its generic target, and its result
-# replaces the routed database that finishing reads.
-.PHONY: repair
-repair: route
-	$(VXU_STAGES) prepare $(VXU_RESULTS) repair
-	test -f $(VXU_RESULTS)/5_4_repair.odb || $(VXU_ORFS) run RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
-	cmp -s $(VXU_RESULTS)/5_4_repair.odb $(VXU_RESULTS)/5_route.odb || cp $(VXU_RESULTS)/5_4_repair.odb $(VXU_RESULTS)/5_route.odb
-	$(VXU_STAGES) record $(VXU_RESULTS) repair
-
-$(eval $(call vxu_stage,finish,repair))
+$(eval $(call vxu_stage,finish,route))

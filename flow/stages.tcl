@@ -38,10 +38,6 @@ set stages {
     results {5_2_* 5_3_* 5_route.*}
     inputs {{flow/config.mk#DETAILED ROUTE} flow/post_route.tcl}
   }
-  repair {
-    results {5_4_* 5_route.odb}
-    inputs {flow/route_repair.tcl flow/net_names.tcl}
-  }
   finish {
     results {6_*}
     inputs {flow/config.mk#FINISHING flow/pre_final.tcl flow/net_names.tcl}
