@@ -355,6 +355,4 @@ The ``clk`` tree starts with a trunk of large buffers from the port to 25
 taps spread over the channels, the macros' clock pins and the 45 clock gates.
 The tree builder clusters the registers below each tap and gate at most
 eight to a leaf buffer, and the branches are then padded to a common
-arrival. Clock nets are routed on Metal4 and above, where the resistance is
-a quarter of Metal2's, because leaf nets that cross a macro row otherwise
-run hundreds of microns through a column gap.
+arrival.
