@@ -11,6 +11,13 @@ Cells and area are from the placed database, without fill. The routed
 rows read the flow's final report (route-first, its own extraction) and
 the full sign-off run (signoff-first, extracted at every corner); their
 hold column is the worst hold slack at slow, and DRC is the router's count.
+The seams rows ran the flow of 7966379 with TopMetal1's global-routing
+adjustment still at 0.15 (marked ``*``); route-seams reads the routed
+database extracted with sign-off's 1.12 capacitance factor. The grt rows
+after the seams give the repair's own figures at the global router's
+parasitics, with a setup margin of 0.05 ns. route-second counts cells
+without fill, its area without fill and macros, and its hold is the
+flow's worst over both corners.
 
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 Run                          Commit      Stage      WNS (ns)   TNS (ns)  Hold  Overflow  DRC    Cells        Cell area (um2)
@@ -27,6 +34,12 @@ cts-trunk                    40fc995     cts        -0.98      -435      met   -
 grt-trunk                    40fc995     grt        -          -         -     88        -      -            -
 route-first                  c0c4f9a     route      -6.04      -556      -0.8  88        0      44,373       799,399
 signoff-first                c0c4f9a     sign-off   -7.27      -869      -0.80 -         open   -            -
+grt-seams                    7966379*    grt        -1.01      -7.0      -0.41 55        -      -            -
+route-seams                  7966379*    route      -3.52      -268      -0.33 55        0      -            -
+grt-tm1-open                 7966379     grt        -          -         -     0         -      -            -
+grt-second                   acbdc24     grt        +0.03      0.0       -0.28 0         -      -            -
+route-second                 acbdc24     route      -2.04      -86.5     -0.16 0         0      44,722       809,369
+signoff-second               acbdc24     sign-off   -2.76      -188      -0.01 -         open   -            -
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 
 Records
@@ -45,3 +58,6 @@ Records
   limits.
 - ``routed-first-pass.rst``: the first routed database and the first full
   sign-off run on it.
+- ``routed-second-pass.rst``: the macro row seams, TopMetal1 over the rows,
+  repair at global routing, the repair stage on the routed database that
+  was taken out again, and the second full sign-off run.

@@ -8,42 +8,43 @@ agree. Register file and result buffer words are SEC-DED coded in fifteen
 two-port 256x32 SRAMs. The block has an L-shaped outline whose north-east
 quarter belongs to the scalar core.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture shows the design after the clock tree, run cts-trunk (commit
-40fc995), on the 2892 x 1928 um outline: macros in red, standard cells in
-blue, the north-east quarter kept out. Lane 1's logic sits between channel
-N2 and the open core east of column 1, not in channel N3 under its own
-macros.
+The picture shows the routed and filled design of run route-second (commit
+acbdc24) on the 2892 x 1928 um outline: macros in red, standard cells and
+fill in blue, the north-east quarter kept out.
 
 ## Targets and results
 
 Run names refer to `runs/runs.rst`. Nothing is signed off. The design has
-been routed once on the final outline (commit c0c4f9a) and the full
-`signoff run` made on it; its misses stand in `signoff/pending`. Figures
-are from the commit and run named in each row.
+been routed twice on the final outline, and the second routed database
+(commit acbdc24) has had the full `signoff run`; its misses stand in
+`signoff/pending`. Figures are from the commit and run named in each row.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | routed: setup -7.27 ns (613 endpoints), hold -0.80 ns, not repaired after routing; placed -0.82 ns; after the tree -0.98 ns | full `signoff run`, c0c4f9a; CI run of a clean clone of 40fc995 on four threads; run cts-trunk |
-| hold | met at slow and fast | routed: -0.80 ns at slow, -0.64 ns at fast (382 endpoints) | full `signoff run`, c0c4f9a |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | routed: setup -2.76 ns (260 endpoints); -0.95 ns after the tree; +0.03 ns at the global router's parasitics | full `signoff run` of acbdc24 (signoff-second); runs grt-second |
+| hold | met at slow and fast | routed: -0.009 ns at slow, -0.112 ns at fast (23 endpoints) | signoff-second |
+| recovery | met | -0.79 ns at slow, core reset fanout (18 endpoints) | signoff-second |
 | trial placement bound | WNS within 5% of the period (-0.37 ns) on the full-size design | -0.26 ns, TNS -4.10 ns on the trial outline | run placement-lane-injection, d199821 |
-| fabric clock | 50 MHz, asynchronous | met at placement and after the tree (worst `hclk` path +4.9 ns) | run cts-trunk |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | routed, extracted: 3.298 ns and 1.601 ns; after the tree with placement parasitics: 2.206 ns and 0.365 ns (macro pins 1.854 to 2.180 ns) | `scripts/clock_report.tcl` on c0c4f9a's routed database; run cts-trunk |
+| fabric clock | 50 MHz, asynchronous | met | signoff-second |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | routed, extracted: 2.580 ns and 0.961 ns | `scripts/clock_report.tcl` on acbdc24's routed database |
+| port-register skew | 0.5 ns (`signoff` clocks) | within the limit | signoff-second |
+| clock pin slew | 150 ps | 642 ps at typical (123 of 5,165 pins) | signoff-second |
 | throughput | one operation per 16 cycles | 16 cycles per operation | bench run workload, 40fc995 |
-| testbench | every run passes | 11 of 11 runs pass | `signoff --only bench`, 40fc995 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, 40fc995 |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; one survivor, below | `signoff --only mutants`, 40fc995 |
-| size | about 31,000 cells, `LANES` 4 or 3 | 28,460 cells at synthesis with the 15 macros and 2,217 buffers, 528,685 um2 of cells; `LANES` = 4 | run cts-trunk, 40fc995 |
-| starting utilization | 52%, which fixes the outline | 52.0% over the 4,005,179 um2 core L of a 2892 x 1928 um die | CI run of 40fc995, `scripts/check_floorplan.tcl` |
+| testbench | every run passes | 15 of 15 items pass; gate level 22 of 22 on the synthesized and routed netlists | signoff-second |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, 40fc995; coverage passes in signoff-second |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; one survivor, below | `signoff --only mutants`, 40fc995; mutants passes in signoff-second |
+| size | about 31,000 cells, `LANES` 4 or 3 | 28,460 cells at synthesis with the 15 macros and 2,217 buffers, 528,685 um2 of cells; 44,722 routed instances without fill, 809,369 um2; `LANES` = 4 | run cts-trunk, 40fc995; run route-second |
+| starting utilization | 52%, which fixes the outline | 52.0% over the 4,005,179 um2 core L of a 2892 x 1928 um die | `scripts/check_floorplan.tcl` on acbdc24's placement |
 | scan | chains by location in each clock domain | 8 chains (714 to 715 flops on `clk`, 164 on `hclk`) traced and flushed in mode `shift` | CI run of 40fc995, `make scan-flush` |
 | reset | no control output unknown after reset | none in a four-state Icarus run of the synthesized netlist | CI run of 40fc995, `make four-state` |
-| global routing | no overflow | 88 tiles over capacity, 71 on Metal5 over the macro rows, kept for the detailed router | run grt-trunk, 40fc995 |
-| detailed routing | clean | no router violation, no antenna violation, 4,413,017 um of wire | route stage of c0c4f9a; `signoff` routing passes |
-| slew, capacitance | Liberty's limits | 1,294 pins over the slew limit and 349 over the capacitance limit at slow | full `signoff run`, c0c4f9a |
-| static IR drop | 3% per rail | within the limit (`signoff` ir passes), fed only at the TopMetal2 crossings every 200 um | full `signoff run`, c0c4f9a |
-| LVS | clean | passes | full `signoff run`, c0c4f9a |
-| DRC | clean, no waiver | 5,174 M2.b markers on the three seams where macro rows abut; front-end rules clean | full `signoff run`, c0c4f9a |
+| global routing | no overflow | 0 tiles over capacity | run grt-second |
+| detailed routing | clean | no router violation, no antenna violation, 4,130,717 um of wire | run route-second; `signoff` routing and antenna pass |
+| slew, capacitance | Liberty's limits | 194 pins over the slew limit and 118 over the capacitance limit at slow | signoff-second |
+| static IR drop | 3% per rail | 0.86% (VDD), 0.50% (VSS), fed only at the TopMetal2 crossings every 200 um | signoff-second |
+| LVS | clean | passes | signoff-second |
+| DRC | clean, no waiver | see `signoff/pending` | signoff-second |
 | load/store budget after the ECO | 4.0 ns | not started | - |
 
 ## Status
@@ -59,7 +60,7 @@ Closed:
 - Murphi models of the replay rules (`make model`: 4,986,535, 8,448,972 and
   11,520 states, no error) and 30 cases that each remove one rule
   (`make model-cases`, all fail as required)
-- the full RTL at four lanes, the testbench with its reference model, 11
+- the full RTL at four lanes, the testbench with its reference model, the
   bench runs, coverage and mutants as in the table
 - the flow through placement on the L floorplan with scan, clock gates, the
   power grid and pins by edge, the floorplan and scan check, the scan flush
@@ -67,33 +68,30 @@ Closed:
 - placed timing within the trial bound on the full-size design (run
   placement-lane-injection)
 - the outline at 52% starting utilization, fixed at RTL freeze
-- the project's own clock trunk, within both clock limits at placement
-  parasitics
-- the first routed database and the full `signoff run` on it: routing,
-  antennas, IR drop, LVS, equivalence, RTL match, the bench on the
-  synthesized and the routed netlist (22 of 22), crossings, power,
-  corners, parasitics, SDC and exceptions pass
+- the project's own clock trunk; insertion within its limit after routing
+- two routed databases and a full `signoff run` on each: routing, antennas,
+  IR drop, LVS, equivalence, RTL match, the bench on the synthesized and
+  the routed netlist, structure, crossings, power, corners, parasitics,
+  placement, macros, grid, SDC and exceptions pass on the second
+- global routing without overflow, and back-to-back macro rows with a seam
+  that clears the Metal2 spacing rule (`runs/routed-second-pass.rst`)
 
 Open:
 
-- timing of the routed design (`runs/routed-first-pass.rst`): the repair
-  after global routing had to be skipped on the overflow, so long routed
-  nets are under-buffered (slew up to 9.8 ns) and setup misses by 7.27 ns,
-  hold by 0.80 ns; a scripted repair on the routed database is next
-- DRC: the two SRAMs of back-to-back macro rows put their edge Metal2
-  0.06 um apart (M2.b, 5,174 markers on the seams at y 574, 945 and
-  1363 um); the floorplan needs a gap between such rows
-- the clock tree after routing: insertion 3.298 ns and skew 1.601 ns, its
-  gated branches' leaves with up to 900 ps of slew
-- the structure check wants the reserved `cpl_status` bits and the
-  ignored AHB inputs listed with their reason
-- setup after the tree: -0.98 ns (run cts-trunk). The worst path runs from
-  the sequencer's issue register through the load/store unit's beat
-  agreement back into the sequencer and on to lane 3's port A enable; its
-  last gate drives the wire to the lane unbuffered (`runs/clock-trunk.rst`)
-- global routing keeps 88 tiles of overflow, most on Metal5 over the macro
-  rows where the grid's straps take most of the tracks
-- lane 1's logic is placed outside channel N3 (under 4% density there)
+- routed timing and electrical limits (`runs/routed-second-pass.rst`):
+  nets that cross two macro rows detour over a millimetre on Metal5 instead
+  of crossing on TopMetal1, which carries only about one net a tile there;
+  the cause is not found. Setup misses by 2.76 ns, slew reaches 5.2 ns.
+  The platform gives Metal5 half of its extracted capacitance, so the
+  repair at global routing does not see the detours
+- clock skew after routing 0.961 ns (limit 0.6 ns) and clock pin slew
+  642 ps under lane 2's `rd_clock` leaf
+- recovery from the core reset's fanout (-0.79 ns)
+- DRC on the second database (see `signoff/pending`)
+- setup after the tree: -0.95 ns on the path from the sequencer's issue
+  register through the load/store unit's beat agreement to lane 3's port A
+  enable (`runs/clock-trunk.rst`)
+- lane 1's logic is placed outside channel N3
 - scan chains on the current placement end on reset flops, but the
   four-state run still reads the synthesized netlist
 - one mutant survives: `rtl/vxu_lsu.sv` line 145 (the lane of the load
@@ -104,7 +102,9 @@ Open:
   class through an interface, Verilator clocked registers behind clock
   gates late and kept combinational decode stale
 - the clock trunk's balancing stops at its pass limit instead of
-  converging, and doubles the hold buffers of the stock tree
+  converging
+- `make signoff` has been run stage by stage in one build, not end to end
+  from a clean checkout
 - the ECO that moves the load and store ports, and the hand-off of both
   revisions
 
