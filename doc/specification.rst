@@ -313,25 +313,25 @@ started at 56.7%.
 Macros stand in four columns, three in the south arm and one in the west
 arm. Each is 702.83 x 136.97 um with its pins on the bottom edge, placed R0
 (pins down) or MX (pins up) so that every pin edge faces a logic channel and
-rows without pins sit back to back. A back-to-back pair keeps a 1.0 um seam,
-because the SRAMs draw Metal2 within 0.03 um of their edge and abutting
-rows break the Metal2 spacing rule there. The seam clears the kit's widest
-Metal(n) spacing (0.60 um), holds no cell row and is blocked on Metal1 to
-Metal4. The load/store strip along the west
-edge is 150 um wide and the fabric column along the east edge 440 um, and
-the two gaps between the columns share what is left of the core width
-(79.0 um each).
+rows without pins sit back to back. A back-to-back pair keeps a 2.0 um seam,
+because the SRAMs draw Metal2 within 0.03 um of their edge and their NWell
+up to it. Abutting rows break the Metal2 spacing rule, and a 1.0 um seam
+the PWell width between NWells of different nets (NW.b1, 1.80 um). The
+seam clears both, holds no cell row and is blocked on Metal1 to Metal4.
+The load/store strip along the west edge is 150 um wide and the fabric
+column along the east edge 440 um, and the two gaps between the columns
+share what is left of the core width (79.0 um each).
 
 The south arm holds four macro rows: ``rf_b`` (MX), ``rf_a`` (R0) and ``rb``
 (MX) of lanes 0, 2 and 3 in columns 1 to 3, and a fourth row with ``rfc_a``
 in column 1 and ``rfc_b`` in column 3, both R0. The slot of column 2 in the
 fourth row stays empty for the sequencer and the completion logic under the
 notch. The channels share the height left by the four rows and one seam in
-the plan's proportions of 70:210:96, giving S 70.2 um (pin and route strip),
-M1 210.7 um (lanes 0, 2 and 3) and M2 96.3 um (result buffer decode, compare
+the plan's proportions of 70:210:96, giving S 70.0 um (pin and route strip),
+M1 210.1 um (lanes 0, 2 and 3) and M2 96.1 um (result buffer decode, compare
 and commit). The west arm stacks ``rbc`` (MX) on ``rfc_a``, then lane 1's
-``rb`` (R0), ``rf_b`` (MX) and ``rf_a`` (R0), with N2 143.5 um and N3
-270.5 um in the proportions 130:245 after two seams.
+``rb`` (R0), ``rf_b`` (MX) and ``rf_a`` (R0), with N2 142.8 um and N3
+269.2 um in the proportions 130:245 after two seams.
 
 Ports follow the plan's edge table: ``op_*`` and ``clk`` on the notch's west
 edge near the inner corner, ``cpl_*`` on the notch's south edge, ``ld_*`` and

@@ -10,8 +10,9 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 set halo 10.0
 
 # Back-to-back rows keep a seam between them, because the SRAMs draw Metal2 up to 0.03 um from their
-# edge. The seam clears the kit's widest Metal(n) spacing (0.60 um) and holds no cell row.
-set seam 1.0
+# edge and their NWell up to it. The seam clears the kit's widest Metal(n) spacing (0.60 um) and its
+# PWell width between NWells of different nets (1.80 um), and holds no cell row.
+set seam 2.0
 
 # COLUMNS
 # Columns 1 to 3 of macros between the load/store strip in the west and the fabric column in the east.

@@ -221,7 +221,7 @@ report macro_orientation [expr {[llength $macro_faults] == 0}] \
 
 # Bands: rows stack upwards, each row level across columns, columns in order from west to east, and
 # the south arm's rows under the notch. A back-to-back pair keeps a seam that clears the kit's widest
-# Metal(n) spacing (0.60 um) and is lower than a cell row (3.78 um).
+# Metal(n) spacing and its PWell width between NWells (1.80 um), and is lower than a cell row (3.78 um).
 set band_faults {}
 foreach row {1 2 3 4 5 6 7 8} {
   set level {}
@@ -246,8 +246,8 @@ foreach column {1 2 3} {
     }
     if {$row in {3 5 7} && [dict exists $slots $column,[expr {$row - 1}]]} {
       set seam [expr {($y1 - [lindex [dict get $slots $column,[expr {$row - 1}]] 3]) / double($dbu)}]
-      if {$seam < 0.60 || $seam >= 3.78} {
-        lappend band_faults [format "%s sits %.3f um above row %d, not back to back with a seam of 0.60 to 3.78 um" $name $seam [expr {$row - 1}]]
+      if {$seam < 1.80 || $seam >= 3.78} {
+        lappend band_faults [format "%s sits %.3f um above row %d, not back to back with a seam of 1.80 to 3.78 um" $name $seam [expr {$row - 1}]]
       }
     }
     if {$row <= 4 && $y2 > $notch_y} {
