@@ -117,6 +117,25 @@ The clock figures are from ``scripts/clock_report.tcl`` with each database's
 extracted SPEF. The earliest register is ``u_csr/inj_data[26]`` (1.619 ns),
 the latest ``g_lane[3].u_lane/rotate_a[29]`` (2.580 ns).
 
+DRC
+---
+
+The kit's back-end rules found nothing on acbdc24's GDS, so the 1.0 um
+seams cleared M2.b. The well rules found 660 markers, all NW.b1 along the
+three seams (y 573.75, 945.0 and 1363.465 um)::
+
+    5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um
+
+The SRAMs' NWells reach their edge. Abutting rows had merged them, and a
+1.0 um seam leaves too little PWell between them. Commit c36563f widens the
+seams to 2.0 um (S 70.0, M1 210.1, M2 96.1, N2 142.8 and N3 269.2 um);
+its floorplan passes ``scripts/check_floorplan.tcl`` and its global route
+ends without overflow, but it has not been routed or checked by the deck.
+The front-end rules and extra-rule groups 0, 1, 2, 3 and 5 found nothing
+(group 0 took 78 minutes). Group 4 was still running after two hours when
+this record was written, so the run's verdict and ``runs/signoff.csv`` are
+not in this record.
+
 What did not work
 -----------------
 

@@ -17,7 +17,8 @@ database extracted with sign-off's 1.12 capacitance factor. The grt rows
 after the seams give the repair's own figures at the global router's
 parasitics, with a setup margin of 0.05 ns. route-second counts cells
 without fill, its area without fill and macros, and its hold is the
-flow's worst over both corners.
+flow's worst over both corners. signoff-second's DRC figure is the kit's
+well-rule count with one extra-rule group unfinished.
 
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 Run                          Commit      Stage      WNS (ns)   TNS (ns)  Hold  Overflow  DRC    Cells        Cell area (um2)
@@ -39,7 +40,7 @@ route-seams                  7966379*    route      -3.52      -268      -0.33 5
 grt-tm1-open                 7966379     grt        -          -         -     0         -      -            -
 grt-second                   acbdc24     grt        +0.03      0.0       -0.28 0         -      -            -
 route-second                 acbdc24     route      -2.04      -86.5     -0.16 0         0      44,722       809,369
-signoff-second               acbdc24     sign-off   -2.76      -188      -0.01 -         open   -            -
+signoff-second               acbdc24     sign-off   -2.76      -188      -0.01 -         660    -            -
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 
 Records
