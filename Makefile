@@ -60,8 +60,9 @@ handoff: finish
 
 # SIGN-OFF
 # Everything from this checkout to GDS, the sign-off command on the routed design, and the project's own checks.
+SIGNOFF_ARGS ?=
 signoff: finish
-	signoff run signoff/vxu.toml -j $(NUM_CORES)
+	signoff run signoff/vxu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) clock-report scan-flush four-state VXU_SCAN_DB=$(FINAL)
 
 # OWN CHECKS ON THE NETLISTS
