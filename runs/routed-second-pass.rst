@@ -131,10 +131,19 @@ The SRAMs' NWells reach their edge. Abutting rows had merged them, and a
 seams to 2.0 um (S 70.0, M1 210.1, M2 96.1, N2 142.8 and N3 269.2 um);
 its floorplan passes ``scripts/check_floorplan.tcl`` and its global route
 ends without overflow, but it has not been routed or checked by the deck.
-The front-end rules and extra-rule groups 0, 1, 2, 3 and 5 found nothing
-(group 0 took 78 minutes). Group 4 was still running after two hours when
-this record was written, so the run's verdict and ``runs/signoff.csv`` are
-not in this record.
+The front-end rules and all six extra-rule groups found nothing. Group 0
+took 78 minutes, and group 4 (the latch-up rules LU.c and LU.c1) 129
+minutes::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 7719.49 seconds
+
+The run ended with::
+
+    SIGNOFF OPEN vxu (not signed off): 25 passed; open: drc, slack, clocks,
+      electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+and ``--record`` wrote its figures to ``runs/signoff.csv``.
 
 What did not work
 -----------------

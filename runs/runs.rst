@@ -18,7 +18,7 @@ after the seams give the repair's own figures at the global router's
 parasitics, with a setup margin of 0.05 ns. route-second counts cells
 without fill, its area without fill and macros, and its hold is the
 flow's worst over both corners. signoff-second's DRC figure is the kit's
-well-rule count with one extra-rule group unfinished.
+well-rule count, the only rules with markers.
 
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 Run                          Commit      Stage      WNS (ns)   TNS (ns)  Hold  Overflow  DRC    Cells        Cell area (um2)

@@ -18,8 +18,10 @@ fill in blue, the north-east quarter kept out.
 
 Run names refer to `runs/runs.rst`. Nothing is signed off. The design has
 been routed twice on the final outline, and the second routed database
-(commit acbdc24) has had the full `signoff run`, all of whose checks but one
-DRC group ended; its misses stand in `signoff/pending`. Figures are from the commit and run named in each row.
+(commit acbdc24) has had the full `signoff run` (run signoff-second), whose
+verdict is SIGNOFF OPEN: 25 checks pass, and drc, slack, clocks and
+electrical fail only on rows of `signoff/pending`. `runs/signoff.csv` holds
+that run's figures. Figures are from the commit and run named in each row.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -44,7 +46,7 @@ DRC group ended; its misses stand in `signoff/pending`. Figures are from the com
 | slew, capacitance | Liberty's limits | 194 pins over the slew limit and 118 over the capacitance limit at slow | signoff-second |
 | static IR drop | 3% per rail | 0.86% (VDD), 0.50% (VSS), fed only at the TopMetal2 crossings every 200 um | signoff-second |
 | LVS | clean | passes | signoff-second |
-| DRC | clean, no waiver | back-end and front-end rules clean; 660 NW.b1 markers along the 1.0 um macro row seams, which c36563f widens to 2.0 um (not yet routed); one extra-rule group unfinished | signoff-second |
+| DRC | clean, no waiver | back-end, front-end and all six extra-rule groups clean; 660 NW.b1 markers along the 1.0 um macro row seams, which c36563f widens to 2.0 um (not yet routed) | signoff-second |
 | load/store budget after the ECO | 4.0 ns | not started | - |
 
 ## Status
@@ -91,9 +93,7 @@ Open:
 - DRC: the 1.0 um macro row seams leave too little PWell between the SRAMs'
   NWells (NW.b1, 660 markers). The seams are 2.0 um from commit c36563f,
   whose floorplan passes its check and routes globally without overflow,
-  but which has not been routed or checked by the deck. One extra-rule
-  group had not finished after two hours, so the second run has no verdict
-  and `runs/signoff.csv` is not written yet
+  but which has not been routed or checked by the deck
 - setup after the tree: -0.95 ns on the path from the sequencer's issue
   register through the load/store unit's beat agreement to lane 3's port A
   enable (`runs/clock-trunk.rst`)
