@@ -354,5 +354,7 @@ TopMetal1 straps.
 The ``clk`` tree starts with a trunk of large buffers from the port to 25
 taps spread over the channels, the macros' clock pins and the 45 clock gates.
 The tree builder clusters the registers below each tap and gate at most
-eight to a leaf buffer, and the branches are then padded to a common
-arrival.
+eight to a leaf buffer. Its buffers are then moved to the middle of their
+loads, since the builder sets them on an H-tree over each gated net's region
+and one that falls on a macro row would be legalized to the row's far edge,
+and the branches are padded to a common arrival.

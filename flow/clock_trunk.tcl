@@ -414,6 +414,52 @@ proc vxu::trunk::pad_input {input delay} {
   return [list $added $given]
 }
 
+# TREE BUFFERS BESIDE THEIR LOADS
+# The builder sets its buffers on an H-tree over each gated net's whole region, and one that falls
+# on a macro row is legalised to the row's far edge, up to 400 um from its registers (clock pin
+# slew up to 642 ps at typical after routing). Each of its buffers moves to the middle of its loads,
+# so the leaves go first and each level above follows them in the next pass.
+proc vxu::trunk::gather {} {
+  variable block
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  set moves 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moved 0
+    foreach inst $buffers {
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set spots {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend spots [pin_spot $load]
+        }
+      }
+      if {![llength $spots]} {
+        continue
+      }
+      lassign [open_spot {*}[center $spots]] x y
+      lassign [$inst getLocation] x0 y0
+      if {abs($x - $x0) + abs($y - $y0) > 20000} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+    incr moves $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+  puts "VXU clock tree: $moves moves of [llength $buffers] tree buffers toward their loads"
+}
+
 proc vxu::trunk::legalize {} {
   set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   set_placement_padding -global -left $padding -right $padding
@@ -430,6 +476,7 @@ proc vxu::trunk::balance {} {
   set_propagated_clock [all_clocks]
   # The builder moves clock gates onto their registers, macros included, so the tree is
   # legalised before its arrivals are taken.
+  gather
   legalize
   set total 0
   set passes 0

@@ -85,6 +85,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # that placement estimates miss. Without it, flop outputs crossing a macro row carried up to 465 fF
 # after routing.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Layer parasitics for the estimates from global routing on (flow/layer_rc.tcl). Placement and the
+# tree estimate with the platform's wire values, which do not change.
+export LAYER_PARASITICS_FILE = $(VXU_FLOW_DIR)/layer_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(VXU_FLOW_DIR)/pre_grt.tcl
 # Antennas are repaired after detailed routing only, on the wires that the router really drew.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

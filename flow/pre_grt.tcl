@@ -1,3 +1,10 @@
+# ELECTRICAL MARGINS
+# Routed nets over the macro rows come out longer than their global routes, since the crossings
+# weave between TopMetal1 tracks, so repair here keeps 20% in hand on slew and capacitance.
+# The margins are set for this stage alone; placement and the tree repair to the limits.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+
 # INCREMENTAL REROUTES
 # The flow passes GLOBAL_ROUTE_ARGS only to the first global route. The incremental reroutes after
 # repair would stop on any overflow they make, so they keep it for the detailed router instead.

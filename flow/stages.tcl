@@ -32,7 +32,7 @@ set stages {
   }
   grt {
     results {5_1_* route.guide}
-    inputs {{flow/config.mk#GLOBAL ROUTE} flow/fastroute.tcl flow/pre_grt.tcl}
+    inputs {{flow/config.mk#GLOBAL ROUTE} flow/fastroute.tcl flow/pre_grt.tcl flow/layer_rc.tcl}
   }
   route {
     results {5_2_* 5_3_* 5_route.*}
