@@ -18,7 +18,12 @@ after the seams give the repair's own figures at the global router's
 parasitics, with a setup margin of 0.05 ns. route-second counts cells
 without fill, its area without fill and macros, and its hold is the
 flow's worst over both corners. signoff-second's DRC figure is the kit's
-well-rule count, the only rules with markers.
+well-rule count, the only rules with markers. Rows from grt-layer-rc on are
+the third pass (``routed-third-pass.rst``): their TNS is the repair's
+starting figure; grt-layer-rc (``*``) ran without the tree change of
+eac1015, on the tree of c36563f; the ``+`` rows are trials on top of
+eac1015 that were not landed. Their hold figure is the hold repair's own,
+with its 0.1 ns margin.
 
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 Run                          Commit      Stage      WNS (ns)   TNS (ns)  Hold  Overflow  DRC    Cells        Cell area (um2)
@@ -41,6 +46,12 @@ grt-tm1-open                 7966379     grt        -          -         -     0
 grt-second                   acbdc24     grt        +0.03      0.0       -0.28 0         -      -            -
 route-second                 acbdc24     route      -2.04      -86.5     -0.16 0         0      44,722       809,369
 signoff-second               acbdc24     sign-off   -2.76      -188      -0.01 -         660    -            -
+grt-layer-rc                 eac1015*    grt        -1.07      -410      -0.49 0         -      -            -
+cts-gather                   eac1015     cts        -0.61      -358      met   -         -      -            -
+grt-gather                   eac1015     grt        -1.18      -448      -0.66 0         -      -            -
+place-lanes                  eac1015+    cts        -3.61      -736      met   -         -      -            -
+cts-timing-driven            eac1015+    cts        -0.10      -263      met   -         -      -            -
+grt-timing-driven            eac1015+    grt        -5.56      -468      -0.60 0         -      -            -
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 
 Records
@@ -62,3 +73,6 @@ Records
 - ``routed-second-pass.rst``: the macro row seams, TopMetal1 over the rows,
   repair at global routing, the repair stage on the routed database that
   was taken out again, and the second full sign-off run.
+- ``routed-third-pass.rst``: extracted layer values at global routing, tree
+  buffers beside their loads, and the trials of lanes held to their columns,
+  timing-driven placement and a second repair on the routed database.
