@@ -70,34 +70,47 @@ Closed:
 - placed timing within the trial bound on the full-size design (run
   placement-lane-injection)
 - the outline at 52% starting utilization, fixed at RTL freeze
-- the project's own clock trunk; insertion within its limit after routing
+- the project's own clock trunk; insertion within its limit after routing;
+  from eac1015 its balancing converges (477 pads in 11 passes, run
+  cts-gather)
 - two routed databases and a full `signoff run` on each: routing, antennas,
   IR drop, LVS, equivalence, RTL match, the bench on the synthesized and
   the routed netlist, structure, crossings, power, corners, parasitics,
-  placement, macros, grid, SDC and exceptions pass on the second
+  placement, macros, grid, SDC and exceptions pass on the second, whose
+  verdict is SIGNOFF OPEN (all six extra-rule DRC groups clean)
 - global routing without overflow, and back-to-back macro rows with a seam
   that clears the Metal2 spacing rule; the back-end rules are clean on the
   second database (`runs/routed-second-pass.rst`)
 
 Open:
 
-- routed timing and electrical limits (`runs/routed-second-pass.rst`):
-  nets that cross two macro rows detour over a millimetre on Metal5 instead
-  of crossing on TopMetal1, which carries only about one net a tile there;
-  the cause is not found. Setup misses by 2.76 ns, slew reaches 5.2 ns.
-  The platform gives Metal5 half of its extracted capacitance, so the
-  repair at global routing does not see the detours
+- routed timing and electrical limits (`runs/routed-second-pass.rst`,
+  `runs/routed-third-pass.rst`): nets that cross two macro rows weave
+  sideways on Metal5 between TopMetal1 tracks, likely because a lane's
+  crossings leave their logic within about 100 um of each other and fill
+  the few TopMetal1 tracks there. Setup misses by 2.76 ns, slew reaches
+  5.2 ns (signoff-second). From eac1015 the repair at global routing reads
+  the extracted Metal5 and TopMetal1 values and sees the misses (-1.18 ns
+  after repair, run grt-gather); that database has not yet been routed and
+  signed off
 - clock skew after routing 0.961 ns (limit 0.6 ns) and clock pin slew
-  642 ps under lane 2's `rd_clock` leaf
+  642 ps under lane 2's `rd_clock` leaf (acbdc24). From eac1015 the tree's
+  buffers stand beside their loads; after the tree no clock pin reads over
+  150 ps at typical with placement parasitics (run cts-gather), not yet
+  confirmed after routing
 - recovery from the core reset's fanout (-0.79 ns)
 - DRC: the 1.0 um macro row seams leave too little PWell between the SRAMs'
   NWells (NW.b1, 660 markers). The seams are 2.0 um from commit c36563f,
-  whose floorplan passes its check and routes globally without overflow,
-  but which has not been routed or checked by the deck
-- setup after the tree: -0.95 ns on the path from the sequencer's issue
-  register through the load/store unit's beat agreement to lane 3's port A
-  enable (`runs/clock-trunk.rst`)
-- lane 1's logic is placed outside channel N3
+  whose floorplan passes its check and routes globally without overflow.
+  Its detailed route after the antenna diodes had not converged after two
+  hours (run route-seams2), so the deck has not checked it
+- setup after placement repair: -0.911 ns on the path from the
+  sequencer's issue register through the load/store unit's beat agreement
+  to lane 3's port A enable (CI run of afe0bb6)
+- the lanes spread over their neighbours' columns in placement (lane 2 has
+  2,920 cells in the west arm). Holding them to their columns made timing
+  worse (run place-lanes), since the ring's stages that cross between lanes
+  also compute
 - scan chains on the current placement end on reset flops, but the
   four-state run still reads the synthesized netlist
 - one mutant survives: `rtl/vxu_lsu.sv` line 145 (the lane of the load
@@ -107,10 +120,8 @@ Open:
 - the bench drives clocks and inputs from the bench module: written from a
   class through an interface, Verilator clocked registers behind clock
   gates late and kept combinational decode stale
-- the clock trunk's balancing stops at its pass limit instead of
-  converging
-- `make signoff` has been run stage by stage in one build, not end to end
-  from a clean checkout
+- `make signoff` from a clean clone (run route-seams2) has not finished:
+  its detailed route after the antenna diodes was still converging
 - the ECO that moves the load and store ports, and the hand-off of both
   revisions
 
