@@ -172,3 +172,21 @@ of a lane (load operands, result buffer and register file data, some 150
 nets) leave their logic within about 100 um of each other. The likely
 cause is that those few tiles fill and the global router spreads the rest
 sideways on Metal5 to free tracks. This is not yet checked tile by tile.
+
+The routed database of eac1015 (run route-gather) went the same way. Its
+first detailed route converged to no violation after 55 iterations, the
+check found 367 antenna violations, and the route after the diodes still
+had 370 violations after two hours. In both runs those are Metal5 shorts
+over the rows of columns 1 and 2 (y = 500 to 700 um, 321 of 370 shorts in
+run route-gather's iteration 15 report), where Metal5 is the only
+horizontal layer and the weaving crossings already crowd it.
+
+Next
+----
+
+- Route the antenna diodes' nets before detailed routing (diodes placed
+  from the global route), or leave Metal5 more room over the rows, so that
+  the route after the diodes converges.
+- Check the row crossings tile by tile, and spread a lane's crossings
+  along its column if they do bunch.
+- Sign off eac1015's routed database once it routes.
