@@ -179,7 +179,9 @@ check found 367 antenna violations, and the route after the diodes still
 had 370 violations after two hours. In both runs those are Metal5 shorts
 over the rows of columns 1 and 2 (y = 500 to 700 um, 321 of 370 shorts in
 run route-gather's iteration 15 report), where Metal5 is the only
-horizontal layer and the weaving crossings already crowd it.
+horizontal layer and the weaving crossings already crowd it. Both runs
+were stopped, route-seams2 at 208 violations after three hours of that
+route and route-gather at 306 after two and a half.
 
 Next
 ----
