@@ -80,3 +80,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_op"
 max = 16.0
+
+# Outline fixed at RTL freeze: 52% starting utilization over the core L gives a 2892 x 1928 um die
+[[goal]]
+figure = "die_area_um2"
+min = 5575000.0
+max = 5576500.0

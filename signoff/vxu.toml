@@ -130,14 +130,6 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.6]
-output_ns = [0.0, 2.6]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
@@ -148,6 +140,67 @@ load_ff = 20
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ld_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "st_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "hresetn"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Every other port in shift, after the scan ports, since the first matching entry binds
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
