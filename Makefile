@@ -5,7 +5,7 @@ FLOORPLAN = $(RESULTS)/2_floorplan.odb
 PLACED = $(RESULTS)/3_6_place_repair_timing.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: all bench mutants model model-cases place-repair report-placement early check-floorplan ci clock-report handoff signoff clean
+.PHONY: all bench mutants model model-cases place-repair report-placement early check-floorplan ci clock-report handoff handoff-rev-a handoff-rev-b handoff-cases signoff clean
 
 all: ci
 
@@ -48,15 +48,45 @@ clock-report: finish
 	VXU_ODB=$(FINAL) VXU_REPORT=$(BUILD)/checks/clock_tree.rpt openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
 
 # HAND-OFF VIEWS
-# GDS, netlist, LEF, pin order, SPEF, Liberty by corner and the constraints by mode.
+# Both revisions' views come from one script, each from its own routed database, GDS and SDC folder.
+# Revision A is the flow's routed design, revision B the load/store ECO's, which make eco writes.
 HANDOFF = $(BUILD)/handoff
-handoff: finish
-	mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	  VXU_ODB=$(FINAL) VXU_CORNER=$$corner VXU_OUT=$(HANDOFF) openroad -no_init -exit -threads $(NUM_CORES) scripts/handoff.tcl || exit 1; \
+HANDOFF_CORNERS = slow typ fast
+REV_A_ODB ?= $(FINAL)
+REV_A_GDS ?= $(RESULTS)/6_final.gds
+REV_A_SDC ?= constraints
+ECO_DIR = $(BUILD)/eco
+REV_B_ODB ?= $(ECO_DIR)/vxu_eco.odb
+REV_B_GDS ?= $(ECO_DIR)/vxu_eco.gds
+REV_B_SDC ?= $(ECO_DIR)/constraints
+
+# Arguments: revision, database, GDS, SDC folder
+define handoff_views
+	rm -rf $(HANDOFF)/rev_$(1) $(HANDOFF)/work/rev_$(1)
+	mkdir -p $(HANDOFF)/rev_$(1) $(HANDOFF)/work/rev_$(1)
+	for corner in $(HANDOFF_CORNERS); do \
+	  VXU_REVISION=$(1) VXU_ODB=$(2) VXU_SDC_DIR=$(4) VXU_CORNER=$$corner VXU_OUT=$(HANDOFF)/rev_$(1) \
+	    VXU_WORK=$(HANDOFF)/work/rev_$(1) openroad -no_init -exit -threads $(NUM_CORES) scripts/handoff.tcl \
+	    > $(HANDOFF)/work/rev_$(1)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/work/rev_$(1)/$$corner.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/vxu.gds
-	cp constraints/vxu_func.sdc constraints/vxu_shift.sdc $(HANDOFF)/
+	cp $(3) $(HANDOFF)/rev_$(1)/vxu.gds
+	cp $(4)/vxu_func.sdc $(4)/vxu_shift.sdc $(HANDOFF)/rev_$(1)/
+	ls -l $(HANDOFF)/rev_$(1)
+endef
+
+# The flow or the ECO runs first only for the default database.
+handoff: handoff-rev-a handoff-rev-b
+
+handoff-rev-a: $(if $(filter $(FINAL),$(REV_A_ODB)),finish)
+	$(call handoff_views,a,$(REV_A_ODB),$(REV_A_GDS),$(REV_A_SDC))
+
+handoff-rev-b: $(if $(filter $(ECO_DIR)/vxu_eco.odb,$(REV_B_ODB)),eco)
+	$(call handoff_views,b,$(REV_B_ODB),$(REV_B_GDS),$(REV_B_SDC))
+
+# Each case must stop the script with the fault that it names.
+HANDOFF_CASE_DB ?= $(PLACED)
+handoff-cases: $(if $(filter $(PLACED),$(HANDOFF_CASE_DB)),place-repair)
+	$(call vxu_cases,scripts/handoff_case.sh,$(HANDOFF_CASE_DB),$(wildcard tests/cases/handoff_*.tcl))
 
 # SIGN-OFF
 # Everything from this checkout to GDS, the sign-off command on the routed design, and the project's own checks.
