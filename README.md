@@ -161,6 +161,38 @@ platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
 and the IHP SG13G2 PDK with its SRAM views. `make model` also needs Debian's
 `rumur` and a C compiler, and the stage keys need tcllib.
 
+## Hand-off views
+
+`make handoff` writes the views of both revisions, `make handoff-rev-a` and
+`make handoff-rev-b` those of one, into `build/handoff/rev_a/` and
+`build/handoff/rev_b/`. Revision A is the flow's routed design and revision B
+the load/store ECO's. Each revision's database, GDS and SDC folder are Make
+variables: `REV_A_ODB`, `REV_A_GDS`, `REV_A_SDC` (the flow's `6_final.odb`,
+`6_final.gds` and `constraints/`) and `REV_B_ODB`, `REV_B_GDS`, `REV_B_SDC`
+(`build/eco/vxu_eco.odb`, `build/eco/vxu_eco.gds` and `build/eco/constraints/`).
+The flow or `make eco` runs first only when the default database is used.
+Nothing here is committed. The chip team's notes are in `doc/integration.rst`.
+
+| file | contents | written by |
+|---|---|---|
+| `vxu.gds` | the revision's layout | `make handoff-rev-a`, `-rev-b` (copy) |
+| `vxu.lef` | abstract: pins, the L outline as an OVERLAP polygon, obstructions over the L on every layer up to TopMetal1; TopVia2 and TopMetal2 free | `scripts/handoff.tcl`, slow session |
+| `vxu.v` | netlist of the routed database, without fill cells | `scripts/handoff.tcl`, slow session |
+| `vxu_pins.txt` | pin order: each pin and supply strap with direction, layer, centre, size and edge, edge by edge along each edge | `scripts/handoff.tcl`, slow session |
+| `vxu_slow.spef`, `vxu_typ.spef`, `vxu_fast.spef` | parasitics extracted with the kit's nominal rules; capacitance scaled by 1.12 at slow and 0.88 at fast, resistance nominal | `scripts/handoff.tcl`, one session a corner |
+| `vxu_slow.lib`, `vxu_typ.lib`, `vxu_fast.lib` | timing view of mode `func` with that corner's SPEF, from a run-time copy of `vxu_func.sdc` without its `set_driving_cell` line (`build/handoff/work/rev_*/vxu_func_undriven.sdc`) | `scripts/handoff.tcl`, one session a corner |
+| `vxu_func.sdc`, `vxu_shift.sdc` | the revision's constraints of each mode, as sign-off reads them | `make handoff-rev-a`, `-rev-b` (copy) |
+
+The platform and the kit give only nominal extraction rules calibrated
+against a reference extractor (the kit's open-source min and max sets do
+not match them at nominal). The slow and fast SPEF are therefore the nominal
+extraction scaled as sign-off scales it, not a max-RC or min-RC extraction.
+The SDCs source `/opt/signoff/sdc.tcl` for their port budgets.
+`make handoff-cases` runs the script's bad inputs. `make handoff-rev-a` at
+501a9ea wrote revision A's views from acbdc24's routed database in 2 min
+10 s with two threads. Revision B has no database yet, so its views have
+not been written.
+
 ## Layout of the repository
 
 | folder | contents |
