@@ -202,7 +202,9 @@ The chain lengths are from the scan flush in the CI run of 40fc995, on its
 placed database. The chains are stitched after global placement, so their
 order is that of each revision's delivered netlist. They have not been
 traced on either routed revision here. No chain ends on the first stage of
-a synchronizer.
+a synchronizer. In revision A (acbdc24), ``scan_in[0]``, ``scan_in[1]``,
+``scan_in[2]`` and ``scan_in[4]`` reach the scan input of their chain's
+first flop with no buffer between.
 
 Supply
 ------
@@ -283,6 +285,11 @@ would hide hold misses at the chip.
 - Constraints. The SDCs are delivered as sign-off reads them. They source
   ``/opt/signoff/sdc.tcl``, which places the port budgets at the mean clock
   arrival, so the chip's timer needs that file.
+- Abstract. Each signal pin carries the antenna gate and diffusion areas
+  of the cell pins on its net inside the block, the largest value of each
+  cell pin over all layers, since OpenROAD's abstract writes none. In
+  revision A (acbdc24) every port reaches one cell pin besides antenna
+  diodes, and the 30 unread AHB inputs reach none.
 - Netlist. It is written from the routed database without fill cells and
   holds the tie cells, antenna diodes and the fifteen SRAM instances.
 

@@ -46,19 +46,6 @@ if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # NETLIST
-  # Fill and other cells without signal pins stay out.
-  set physical {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      set types [lmap mterm [$master getMTerms] {$mterm getSigType}]
-      if {[llength [lsearch -all -inline -regexp -not $types {^(POWER|GROUND)$}]] == 0} {
-        lappend physical [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $physical $out/vxu.v
-
   # ABSTRACT
   # The die polygon gives the quarter system obstructions on every layer, so the tool obstructs the
   # whole rectangle up to TopMetal2. Each obstruction becomes the L instead, an OVERLAP polygon gives
@@ -105,6 +92,71 @@ if {$corner eq "slow"} {
     }
   }
   set lines [concat [lrange $lines 0 [expr {$first - 1}]] $obstructions [lrange $lines $last end]]
+
+  # PIN ANTENNAS
+  # The tool's abstract has no antenna values, so the chip's check would not see the gates and
+  # diffusion behind a port. Each port takes the largest value of every cell pin on its net, as the
+  # cells' LEFs give them, for all layers.
+  set antenna {}
+  set described {}
+  foreach lef [list $platform/lef/sg13g2_stdcell.lef $pdk/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef] {
+    set stream [open $lef]
+    set pin ""
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^MACRO (\S+)} $line -> macro]} {
+        dict set described $macro 1
+        set pin ""
+      } elseif {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+        continue
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA (\S+)} $line -> kind area]} {
+        set key [list $macro $pin $kind]
+        if {![dict exists $antenna $key] || $area > [dict get $antenna $key]} {
+          dict set antenna $key $area
+        }
+      }
+    }
+    close $stream
+  }
+  set areas {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set gate 0.0
+    set diff 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![dict exists $described [$master getName]]} {
+        error "port [$bterm getName] reaches [$master getName], whose LEF antenna values are not read"
+      }
+      set pin [[$iterm getMTerm] getName]
+      foreach kind {GATE DIFF} {
+        set key [list [$master getName] $pin $kind]
+        if {[dict exists $antenna $key]} {
+          set [string tolower $kind] [expr {[set [string tolower $kind]] + [dict get $antenna $key]}]
+        }
+      }
+    }
+    dict set areas [$bterm getName] [list $gate $diff]
+  }
+  set annotated {}
+  set pin ""
+  foreach line $lines {
+    lappend annotated $line
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      continue
+    }
+    if {$line eq "    USE SIGNAL ;" && [dict exists $areas $pin]} {
+      lassign [dict get $areas $pin] gate diff
+      if {$diff > 0} {
+        lappend annotated [format "    ANTENNADIFFAREA %.4f ;" $diff]
+      }
+      if {$gate > 0} {
+        lappend annotated "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f ;" $gate]
+      }
+    }
+  }
+  set lines $annotated
   set stream [open $out/vxu.lef w]
   puts -nonewline $stream [join $lines "\n"]
   close $stream
@@ -150,6 +202,19 @@ if {$corner eq "slow"} {
     puts $stream [format "%s %s %s %.3f %.3f %.3f %.3f %s" $name $direction $layer $x $y $width $height $edge]
   }
   close $stream
+
+  # NETLIST
+  # Fill and other cells without signal pins stay out.
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set types [lmap mterm [$master getMTerms] {$mterm getSigType}]
+      if {[llength [lsearch -all -inline -regexp -not $types {^(POWER|GROUND)$}]] == 0} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/vxu.v
 }
 
 # PARASITICS

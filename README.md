@@ -176,7 +176,7 @@ Nothing here is committed. The chip team's notes are in `doc/integration.rst`.
 | file | contents | written by |
 |---|---|---|
 | `vxu.gds` | the revision's layout | `make handoff-rev-a`, `-rev-b` (copy) |
-| `vxu.lef` | abstract: pins, the L outline as an OVERLAP polygon, obstructions over the L on every layer up to TopMetal1; TopVia2 and TopMetal2 free | `scripts/handoff.tcl`, slow session |
+| `vxu.lef` | abstract: pins with the antenna gate and diffusion areas of the cells on their nets, the L outline as an OVERLAP polygon, obstructions over the L on every layer up to TopMetal1; TopVia2 and TopMetal2 free | `scripts/handoff.tcl`, slow session |
 | `vxu.v` | netlist of the routed database, without fill cells | `scripts/handoff.tcl`, slow session |
 | `vxu_pins.txt` | pin order: each pin and supply strap with direction, layer, centre, size and edge, edge by edge along each edge | `scripts/handoff.tcl`, slow session |
 | `vxu_slow.spef`, `vxu_typ.spef`, `vxu_fast.spef` | parasitics extracted with the kit's nominal rules; capacitance scaled by 1.12 at slow and 0.88 at fast, resistance nominal | `scripts/handoff.tcl`, one session a corner |
