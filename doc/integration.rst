@@ -46,7 +46,7 @@ pitch. Pins on the west and notch west edges are Metal3 and pins on the
 south and notch south edges Metal2. Every pin is 0.2 um wide and reaches
 0.8 um into the die. Bus bits run from bit 0 upwards. The positions below
 are pin centres, from revision A's pin order (``make handoff-rev-a`` at
-501a9ea on acbdc24's routed database). The pin table has not changed since
+ab0c571 on acbdc24's routed database). The pin table has not changed since
 acbdc24.
 
 ============  ===========  ==========  ========  ====================  ==============================================
@@ -104,7 +104,7 @@ skew, slow, slow capacitance          1.019 ns        0.080 ns        as above
 mean register arrival, slow           2.033 ns        0.575 ns        signoff-second
 mean register arrival, typical        1.307 ns        0.370 ns        signoff-second
 mean register arrival, fast           0.899 ns        0.258 ns        signoff-second
-view clock-tree path, slow            1.687-2.490 ns  0.477-0.499 ns  ``make handoff-rev-a`` at 501a9ea on acbdc24's
+view clock-tree path, slow            1.687-2.490 ns  0.477-0.499 ns  ``make handoff-rev-a`` at ab0c571 on acbdc24's
                                                                       database
 view clock-tree path, typical         1.102-1.710 ns  0.312-0.330 ns  as above
 view clock-tree path, fast            0.767-1.247 ns  0.223-0.239 ns  as above

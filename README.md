@@ -189,8 +189,8 @@ not match them at nominal). The slow and fast SPEF are therefore the nominal
 extraction scaled as sign-off scales it, not a max-RC or min-RC extraction.
 The SDCs source `/opt/signoff/sdc.tcl` for their port budgets.
 `make handoff-cases` runs the script's bad inputs. `make handoff-rev-a` at
-501a9ea wrote revision A's views from acbdc24's routed database in 2 min
-10 s with two threads. Revision B has no database yet, so its views have
+ab0c571 wrote revision A's views from acbdc24's routed database in 2 min
+19 s with two threads. Revision B has no database yet, so its views have
 not been written.
 
 ## Layout of the repository
