@@ -95,8 +95,8 @@ if {$corner eq "slow"} {
 
   # PIN ANTENNAS
   # The tool's abstract has no antenna values, so the chip's check would not see the gates and
-  # diffusion behind a port. Each port takes the largest value of every cell pin on its net, as the
-  # cells' LEFs give them, for all layers.
+  # diffusion behind a port. Each port sums the cell pins on its net, each at its largest value over
+  # the layers that the cells' LEFs give, and states the sum for all layers.
   set antenna {}
   set described {}
   foreach lef [list $platform/lef/sg13g2_stdcell.lef $pdk/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef] {
@@ -122,8 +122,7 @@ if {$corner eq "slow"} {
     if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
       continue
     }
-    set gate 0.0
-    set diff 0.0
+    set sums {GATE 0.0 DIFF 0.0}
     foreach iterm [[$bterm getNet] getITerms] {
       set master [[$iterm getInst] getMaster]
       if {![dict exists $described [$master getName]]} {
@@ -133,11 +132,11 @@ if {$corner eq "slow"} {
       foreach kind {GATE DIFF} {
         set key [list [$master getName] $pin $kind]
         if {[dict exists $antenna $key]} {
-          set [string tolower $kind] [expr {[set [string tolower $kind]] + [dict get $antenna $key]}]
+          dict set sums $kind [expr {[dict get $sums $kind] + [dict get $antenna $key]}]
         }
       }
     }
-    dict set areas [$bterm getName] [list $gate $diff]
+    dict set areas [$bterm getName] $sums
   }
   set annotated {}
   set pin ""
@@ -147,7 +146,8 @@ if {$corner eq "slow"} {
       continue
     }
     if {$line eq "    USE SIGNAL ;" && [dict exists $areas $pin]} {
-      lassign [dict get $areas $pin] gate diff
+      set gate [dict get $areas $pin GATE]
+      set diff [dict get $areas $pin DIFF]
       if {$diff > 0} {
         lappend annotated [format "    ANTENNADIFFAREA %.4f ;" $diff]
       }
