@@ -2,6 +2,7 @@
   "top": "vxu",
   "files": [
     "rtl/vxu_sync.sv",
+    "rtl/vxu_reset_stage.sv",
     "rtl/vxu_clock_gate.sv",
     "rtl/vxu_sram.sv",
     "rtl/vxu_secded_encode.sv",

@@ -54,7 +54,7 @@ set_output_delay {*}$fabric -max 8.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # ASYNCHRONOUS CORE RESET
-# rst_n only reaches the reset synchronizer, so its delay is bounded by one core period and it has no hold check.
+# rst_n only reaches the reset synchronizer and the regional release registers, so its delay is bounded by one core period and it has no hold check.
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n]
 # Assertion is asynchronous and release is resynchronized, so hold at the synchronizer does not apply.
 set_false_path -hold -from [get_ports rst_n]

@@ -49,7 +49,9 @@ module vxu #(
 
   // CORE RESET
   logic                core_reset_synchronized_n;
-  logic                core_rst_n;
+  logic                csr_rst_n;
+  logic                seq_rst_n;
+  logic                lsu_rst_n;
 
   // CONFIGURATION AND EVENTS
   logic                cfg_valid;
@@ -182,7 +184,9 @@ module vxu #(
   logic                store_sent_uncorrectable;
 
   // CORE RESET
-  // Scan shift would toggle the synchronizer, so test mode takes the reset straight from the pin.
+  // The synchronizer drives only the regional release registers, one for each lane and one each for
+  // the sequencer, the load/store unit and the core side of the configuration unit. Each region then
+  // has its own local reset net, at the cost of one more cycle from release to the first clocked state.
   vxu_sync #(.WIDTH(1)) u_core_reset (
     .clk   (clk),
     .rst_n (rst_n),
@@ -190,7 +194,29 @@ module vxu #(
     .q     (core_reset_synchronized_n)
   );
 
-  assign core_rst_n = test_mode ? rst_n : core_reset_synchronized_n;
+  vxu_reset_stage u_csr_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .release_n    (core_reset_synchronized_n),
+    .region_rst_n (csr_rst_n)
+  );
+
+  vxu_reset_stage u_seq_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .release_n    (core_reset_synchronized_n),
+    .region_rst_n (seq_rst_n)
+  );
+
+  vxu_reset_stage u_lsu_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .release_n    (core_reset_synchronized_n),
+    .region_rst_n (lsu_rst_n)
+  );
 
   assign scan_out = 8'd0;
 
@@ -212,7 +238,7 @@ module vxu #(
     .ahb_hresp          (ahb_hresp),
     .irq                (irq),
     .clk                (clk),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (csr_rst_n),
     .cfg_valid          (cfg_valid),
     .cfg_enable         (cfg_enable),
     .cfg_retry_limit    (cfg_retry_limit),
@@ -242,7 +268,7 @@ module vxu #(
   // SEQUENCER
   vxu_seq #(.LANES(LANES)) u_seq (
     .clk                           (clk),
-    .rst_n                         (core_rst_n),
+    .rst_n                         (seq_rst_n),
     .op_valid                      (op_valid),
     .op_ready                      (op_ready),
     .op_data                       (op_data),
@@ -335,7 +361,7 @@ module vxu #(
   // LOAD/STORE UNIT
   vxu_lsu #(.LANES(LANES)) u_lsu (
     .clk                      (clk),
-    .rst_n                    (core_rst_n),
+    .rst_n                    (lsu_rst_n),
     .test_mode                (test_mode),
     .scan_en                  (scan_en),
     .ld_valid                 (ld_valid),
@@ -368,6 +394,16 @@ module vxu #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int PREVIOUS = (lane + LANES - 1) % LANES;
     localparam int NEXT = (lane + 1) % LANES;
+
+    logic lane_rst_n;
+
+    vxu_reset_stage u_reset (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .test_mode    (test_mode),
+      .release_n    (core_reset_synchronized_n),
+      .region_rst_n (lane_rst_n)
+    );
 
     vxu_sram u_rf_a (
       .clk          (clk),
@@ -422,7 +458,7 @@ module vxu #(
 
     vxu_lane #(.LANE(lane)) u_lane (
       .clk                           (clk),
-      .rst_n                         (core_rst_n),
+      .rst_n                         (lane_rst_n),
       .test_mode                     (test_mode),
       .scan_en                       (scan_en),
       .is_valid                      (is_valid),

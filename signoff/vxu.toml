@@ -26,13 +26,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through the synchronizer u_core_reset"
+reason = "the core reset is asserted asynchronously and released through the synchronizer u_core_reset, whose output reaches only the regional release registers (u_seq_reset, u_lsu_reset, u_csr_reset, g_lane[L].u_reset); rst_n clears those directly while their input is low"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "in shift the scan muxes feed the synchronizer stages from their chain, so the reset path is no synchronizer there"
+reason = "in shift the scan muxes feed the synchronizer and release register stages from their chain, so the reset path is no synchronizer there, and every region takes rst_n through its test mode bypass"
 
 [[crossing]]
 scheme = "synchroniser"
