@@ -283,7 +283,11 @@ that are really written.
 Resets
 ------
 
-``rst_n`` is asynchronous. It is synchronized to ``clk`` inside the unit.
+``rst_n`` is asynchronous. It is synchronized to ``clk`` inside the unit,
+and the core leaves reset on the third rising edge of ``clk`` after
+``rst_n`` rises (the fourth when the rise is close to an edge). ``ld_ready``
+rises on the next edge, and ``op_ready`` only once the first configuration
+transfer has arrived, as described below.
 ``hresetn`` is asserted asynchronously and released synchronously to ``hclk``,
 as AMBA buses release it, so an AHB transfer may start in the first
 ``hclk`` cycle after its release. Each reset can be asserted alone.

@@ -20,25 +20,28 @@ models described in ``doc/replay_model.rst``.
 Units
 -----
 
-==================  =========================================================
-Module              Contents
-==================  =========================================================
-``vxu``             top level, parameter ``LANES`` (4); core reset
-                    synchronizer; the fifteen memories
-``vxu_seq``         operation queue, decode, issue, slot control pipeline,
-                    commit, mismatch and reissue, tags, completion queue,
-                    store drain scheduling, error injector, events
-``vxu_lane``        one per lane: ECC decode of both operands, rotator
-                    receive, adder and logic, shifter, multiplier,
-                    accumulate, Q15 rounding and saturation, encoder,
-                    result buffer decode, compare
-``vxu_lsu``         load beat queue and double encoding, store beat queue
-``vxu_csr``         AHB-Lite slave, configuration, counters, interrupt, and
-                    every crossing between ``hclk`` and ``clk``
-``vxu_sram``        one two-port macro with its BIST inputs tied off
-``vxu_clock_gate``  clock gate with test enable
-``vxu_sync``        two-stage synchronizer
-==================  =========================================================
+=====================  =========================================================
+Module                 Contents
+=====================  =========================================================
+``vxu``                top level, parameter ``LANES`` (4); core reset
+                       synchronizer and release registers; the fifteen
+                       memories
+``vxu_seq``            operation queue, decode, issue, slot control pipeline,
+                       commit, mismatch and reissue, tags, completion queue,
+                       store drain scheduling, error injector, events
+``vxu_lane``           one per lane: ECC decode of both operands, rotator
+                       receive, adder and logic, shifter, multiplier,
+                       accumulate, Q15 rounding and saturation, encoder,
+                       result buffer decode, compare
+``vxu_lsu``            load beat queue and double encoding, store beat queue
+``vxu_csr``            AHB-Lite slave, configuration, counters, interrupt, and
+                       every crossing between ``hclk`` and ``clk``
+``vxu_sram``           one two-port macro with its BIST inputs tied off
+``vxu_clock_gate``     clock gate with test enable
+``vxu_sync``           two-stage synchronizer
+``vxu_reset_stage``    release register of the core reset for one region, with
+                       the test mode bypass
+=====================  =========================================================
 
 Memories
 --------
@@ -278,19 +281,40 @@ events cross back into ``hclk`` the same way. A transfer starts whenever
 either domain leaves reset, and ``op_ready`` stays low until the core holds
 a configuration.
 
-``rst_n`` is synchronized to ``clk`` by a two-stage synchronizer, so it is
-asserted at once and released on a clock edge. ``hresetn`` follows the AMBA
-rule, released synchronously to ``hclk``, and is timed as an ``hclk`` input.
-The minimum reset length of 100 ns is five ``hclk`` periods: the crossing
-synchronizers take two destination edges, and the longest handshake that a
-reset must clear is two synchronizer delays on each side, under 100 ns at
-these clocks.
+``rst_n`` is synchronized to ``clk`` by a two-stage synchronizer and then
+registered once more in each region of the core. There is one release
+register in each lane and one each for the sequencer, the load/store unit
+and the core half of the configuration unit. The synchronizer drives only
+these seven registers, and each of them drives only the reset pins of its
+own region, so no reset net has to cross the die in the cycle of the
+release. ``rst_n`` also clears the release registers directly, so the whole
+core enters reset at once when it falls. Their input is still low when
+``rst_n`` rises, so a release close to a clock edge cannot make them
+metastable.
+
+All regions leave reset on the same ``clk`` edge, the third after ``rst_n``
+rises, or the fourth when the rise falls inside the synchronizer's recovery
+window. That is one edge later than with the synchronizer alone, so the
+release latency is now 2 to 4 ``clk`` periods (14.6 to 29.2 ns). Registers
+that leave their reset value at once, such as the one behind ``ld_ready``,
+change on the next edge.
+
+``hresetn`` follows the AMBA rule, released synchronously to ``hclk``, and
+is timed as an ``hclk`` input. The minimum reset length of 100 ns is five
+``hclk`` periods: the crossing synchronizers take two destination edges, and
+the longest handshake that a reset must clear is two synchronizer delays on
+each side, under 100 ns at these clocks. The release registers do not change
+it. They hold the core in reset one cycle longer after the release and never
+delay the assertion, so every register is cleared for at least the full
+reset length.
 
 Pipeline stage registers in the lanes are clock-gated on their valid bits
 through ``vxu_clock_gate``. In ``shift`` mode ``scan_en`` and ``test_mode``
-are high and both clocks run at 25 MHz. Scan chains stay within one clock
-domain, seven on ``clk`` and one on ``hclk``, and no chain ends on the first
-stage of a synchronizer.
+are high and both clocks run at 25 MHz. While ``test_mode`` is high every
+region takes ``rst_n`` straight from the pin, because scan shift through the
+synchronizer and the release registers would otherwise reset the regions.
+Scan chains stay within one clock domain, seven on ``clk`` and one on
+``hclk``, and no chain ends on the first stage of a synchronizer.
 
 Floorplan
 ---------
