@@ -63,11 +63,12 @@ handoff: finish
 SIGNOFF_ARGS ?=
 signoff: finish
 	signoff run signoff/vxu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
-	$(MAKE) clock-report scan-flush four-state VXU_SCAN_DB=$(FINAL)
+	$(MAKE) clock-report scan-flush four-state four-state-routed four-state-routed-cases VXU_SCAN_DB=$(FINAL)
 
 # OWN CHECKS ON THE NETLISTS
 scan-flush scan-flush-cases: place-repair
 four-state four-state-cases: synth
+four-state-routed four-state-routed-cases: finish
 
 # CONTINUOUS INTEGRATION
 ci: mutants report-placement early check-floorplan scan-flush scan-flush-cases four-state four-state-cases

@@ -181,34 +181,41 @@ The sign-off command judges the bench, coverage, mutants and every netlist
 and layout check. The checks below cover what it does not measure. Each was
 seen to fail on the bad inputs kept in ``tests/cases``.
 
-======================  ======================================================  ==========================
-Check                   What it does                                            Bad inputs
-======================  ======================================================  ==========================
-``make scan-flush``     traces each chain from ``scan_in`` to ``scan_out`` in   ``scan_flush_*.tcl``
-                        the placed or routed database (one clock per chain,
-                        no fork, no plain flop, scan enable on every flop, no
-                        chain ending on a synchronizer's first stage), then
-                        shifts a marked pattern through all eight chains in
-                        Icarus with the kit's four-state models in mode
-                        ``shift`` and expects it back after exactly each
-                        chain's length
-``make four-state``     a gate-level Icarus run of the synthesized netlist      ``four_state_*.tcl``
-                        from reset of both domains through AHB reads and
-                        writes, an operation and load beats; no control
-                        output may be unknown from the end of reset
-``make clock-report``   insertion and skew of ``clk`` over every register and   the placed database,
-                        macro clock pin at the slow corner, against 3.0 ns      whose clock is not yet
-                        and 0.6 ns                                              buffered
-``make check-floorplan``  utilization over the L at the start of placement,     ``floorplan_bad.tcl``
-                        keep-out, pin sides, macro orientation and bands,
-                        chains and routing layers
-``make model-cases``    each of 30 edits removes one rule from a replay model,  ``murphi_rules.tcl``
-                        which must then report the error the case names
-======================  ======================================================  ==========================
+===========================  ======================================================  ==========================
+Check                        What it does                                            Bad inputs
+===========================  ======================================================  ==========================
+``make scan-flush``          traces each chain from ``scan_in`` to ``scan_out`` in   ``scan_flush_*.tcl``
+                             the placed or routed database (one clock per chain,
+                             no fork, no plain flop, scan enable on every flop, no
+                             chain ending on a synchronizer's first stage), then
+                             shifts a marked pattern through all eight chains in
+                             Icarus with the kit's four-state models in mode
+                             ``shift`` and expects it back after exactly each
+                             chain's length
+``make four-state``          a gate-level Icarus run of the synthesized netlist      ``four_state_*.tcl``
+                             from reset of both domains through AHB reads and
+                             writes, an operation and load beats; no control
+                             output may be unknown from the end of reset
+``make four-state-routed``   the same run on a flat netlist written from the         ``four_state_*.tcl``, at
+                             routed database, without its fill cells                 the instance the case
+                                                                                     names for a flat netlist
+``make clock-report``        insertion and skew of ``clk`` over every register and   the placed database,
+                             macro clock pin at the slow corner, against 3.0 ns      whose clock is not yet
+                             and 0.6 ns                                              buffered
+``make check-floorplan``     utilization over the L at the start of placement,       ``floorplan_bad.tcl``
+                             keep-out, pin sides, macro orientation and bands,
+                             chains and routing layers
+``make model-cases``         each of 30 edits removes one rule from a replay model,  ``murphi_rules.tcl``
+                             which must then report the error the case names
+===========================  ======================================================  ==========================
 
-The four-state run uses the synthesized netlist because on the stitched one
-five chains end on data flops without reset, so ``scan_out`` is unknown in
-mode ``func`` until the first shift. The RTL itself does not compile in
+The four-state run reads the synthesized netlist in CI, and the routed one
+once the flow has finished (``make signoff`` runs it with its case). An
+earlier stitching ended five chains on data flops without reset, which left
+``scan_out`` unknown in mode ``func`` until the first shift. The chains now
+end on reset flops, and on the routed database of acbdc24 (run
+route-second) no control output, ``scan_out`` included, is unknown. The RTL
+itself does not compile in
 Icarus 13: unpacked array parameters (``vxu_secded_encode``,
 ``vxu_secded_decode``) and the streaming operator (``vxu_shifter``) are not
 supported there.

@@ -6,8 +6,9 @@ VXU_CHECKS = $(BUILD)/checks
 # The scan database is the placed design until a routed one is passed in.
 VXU_SCAN_DB ?= $(BUILD)/flow/results/ihp-sg13g2/vxu/base/3_6_place_repair_timing.odb
 VXU_NETLIST ?= $(BUILD)/flow/results/ihp-sg13g2/vxu/base/1_2_yosys.v
+VXU_ROUTED_DB ?= $(BUILD)/flow/results/ihp-sg13g2/vxu/base/6_final.odb
 
-.PHONY: scan-flush four-state scan-flush-cases four-state-cases
+.PHONY: scan-flush four-state four-state-routed scan-flush-cases four-state-cases four-state-routed-cases
 
 # SCAN SHIFT
 scan-flush:
@@ -17,18 +18,22 @@ scan-flush:
 four-state:
 	$(VXU_CHECKS_MK_DIR)/four_state.sh $(VXU_NETLIST) $(VXU_CHECKS)/four_state
 
+four-state-routed:
+	$(VXU_CHECKS_MK_DIR)/four_state.sh $(VXU_ROUTED_DB) $(VXU_CHECKS)/four_state_routed
+
 # BAD INPUTS
-# Every case must make its check fail with the message that the case file expects.
+# Every case must make its check fail with the message that the case file expects. The fourth
+# argument names the folder of the results when a check reads more than one input.
 define vxu_cases
-	@mkdir -p $(VXU_CHECKS)/cases; \
+	@mkdir -p $(VXU_CHECKS)/$(or $(4),cases); \
 	failed=0; \
 	for case in $(3); do \
 	  name=$$(basename $$case .tcl); \
-	  log=$(VXU_CHECKS)/cases/$$name.log; \
+	  log=$(VXU_CHECKS)/$(or $(4),cases)/$$name.log; \
 	  expected=$$(sed -n 's/^set expected {\(.*\)}$$/\1/p' $$case); \
 	  if [ -z "$$expected" ]; then \
 	    echo "CASE FAIL: $$name names no expected failure"; failed=1; \
-	  elif $(1) $(2) $(VXU_CHECKS)/cases/$$name $$case >$$log 2>&1; then \
+	  elif $(1) $(2) $(VXU_CHECKS)/$(or $(4),cases)/$$name $$case >$$log 2>&1; then \
 	    echo "CASE FAIL: $$name passed the check"; failed=1; \
 	  elif grep -q -e "$$expected" $$log; then \
 	    echo "CASE PASS: $$name failed with '$$expected'"; \
@@ -45,3 +50,6 @@ scan-flush-cases:
 
 four-state-cases:
 	$(call vxu_cases,$(VXU_CHECKS_MK_DIR)/four_state.sh,$(VXU_NETLIST),$(wildcard $(VXU_CASES_DIR)/four_state_*.tcl))
+
+four-state-routed-cases:
+	$(call vxu_cases,$(VXU_CHECKS_MK_DIR)/four_state.sh,$(VXU_ROUTED_DB),$(wildcard $(VXU_CASES_DIR)/four_state_*.tcl),cases_routed)

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -u
 
-netlist=$1
+input=$1
 output=$2
 case_file=${3:-}
 scripts=$(cd "$(dirname "$0")" && pwd)
@@ -13,15 +13,30 @@ fail() {
 }
 
 mkdir -p "$output" || fail "cannot create $output"
-rm -f "$output"/vxu_case.v "$output"/four_state.vvp "$output"/four_state.log
-[ -f "$netlist" ] || fail "no netlist $netlist"
+rm -f "$output"/vxu_case.v "$output"/vxu_layout.v "$output"/four_state.vvp "$output"/four_state.log
+[ -f "$input" ] || fail "no netlist or database $input"
 for tool in iverilog vvp tclsh timeout; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
 
+# NETLIST
+# A layout database is written out as a flat netlist first.
+netlist=$input
+flat=0
+case "$input" in
+  *.odb)
+    command -v openroad >/dev/null || fail "openroad not found"
+    VXU_ODB=$input VXU_NETLIST=$output/vxu_layout.v timeout 600 openroad -no_init -exit -threads 1 \
+      "$scripts/four_state_netlist.tcl" >"$output/netlist.log" 2>&1 || fail "netlist not written (see $output/netlist.log)"
+    grep -E '^(left out|netlist):' "$output/netlist.log"
+    netlist=$output/vxu_layout.v
+    flat=1
+    ;;
+esac
+
 # BAD INPUT
 if [ -n "$case_file" ]; then
-  tclsh "$scripts/four_state.tcl" "$netlist" "$output/vxu_case.v" "$case_file" || fail "case $case_file not applied"
+  tclsh "$scripts/four_state.tcl" "$netlist" "$output/vxu_case.v" "$case_file" $flat || fail "case $case_file not applied"
   netlist=$output/vxu_case.v
 fi
 

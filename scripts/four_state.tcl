@@ -1,13 +1,23 @@
-lassign $argv netlist_in netlist_out case_file
+lassign $argv netlist_in netlist_out case_file flat
 
 # CASE
-# A case names one pin of one instance in one module and the constant it is tied to.
+# A case names one pin of one instance in one module and the constant it is tied to. A netlist
+# written from a layout database is flat, so there the case's flat_instance names the full path
+# of the same instance in the top module.
 source $case_file
-foreach name {module instance pin value} {
+set names {module instance pin value}
+if {$flat} {
+  lappend names flat_instance
+}
+foreach name $names {
   if {![info exists $name]} {
     puts stderr "case $case_file sets no $name"
     exit 1
   }
+}
+if {$flat} {
+  set module vxu
+  set instance $flat_instance
 }
 
 set channel [open $netlist_in]

@@ -7,3 +7,4 @@ set module {vxu_seq_completion$vxu.u_seq.u_completion}
 set instance {cpl_valid$_DFFE_PN0P_}
 set pin RESET_B
 set value {1'b1}
+set flat_instance {u_seq/u_completion/cpl_valid$_DFFE_PN0P_}
