@@ -194,7 +194,7 @@ module vxu #(
     .q     (core_reset_synchronized_n)
   );
 
-  vxu_reset_stage u_csr_reset (
+  vxu_reset_stage u_reset_csr (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
@@ -202,7 +202,7 @@ module vxu #(
     .region_rst_n (csr_rst_n)
   );
 
-  vxu_reset_stage u_seq_reset (
+  vxu_reset_stage u_reset_seq (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
@@ -210,7 +210,7 @@ module vxu #(
     .region_rst_n (seq_rst_n)
   );
 
-  vxu_reset_stage u_lsu_reset (
+  vxu_reset_stage u_reset_lsu (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),

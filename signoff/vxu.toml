@@ -26,7 +26,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through the synchronizer u_core_reset, whose output reaches only the regional release registers (u_seq_reset, u_lsu_reset, u_csr_reset, g_lane[L].u_reset); rst_n clears those directly while their input is low"
+reason = "the core reset is asserted asynchronously and released through the synchronizer u_core_reset, whose output reaches only the regional release registers (u_reset_seq, u_reset_lsu, u_reset_csr, g_lane[L].u_reset); rst_n clears those directly while their input is low"
 
 [[crossing]]
 scheme = "other"
