@@ -52,6 +52,7 @@ grt-gather                   eac1015     grt        -1.18      -448      -0.66 0
 place-lanes                  eac1015+    cts        -3.61      -736      met   -         -      -            -
 cts-timing-driven            eac1015+    cts        -0.10      -263      met   -         -      -            -
 grt-timing-driven            eac1015+    grt        -5.56      -468      -0.60 0         -      -            -
+placement-reset-release      c2332cc     placement  -0.068     -0.148    -     -         -      -            -
 ===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
 
 Records
@@ -76,3 +77,6 @@ Records
 - ``routed-third-pass.rst``: extracted layer values at global routing, tree
   buffers beside their loads, and the trials of lanes held to their columns,
   timing-driven placement and a second repair on the routed database.
+- ``reset-release.rst``: the core reset released through one register per
+  region, against the recovery miss of signoff-second, placed but not yet
+  routed.
