@@ -186,7 +186,7 @@ module vxu #(
   // CORE RESET
   // The synchronizer drives only the regional release registers, one for each lane and one each for
   // the sequencer, the load/store unit and the core side of the configuration unit. Each region then
-  // has its own local reset net, at the cost of one more cycle from release to the first clocked state.
+  // has a reset net of its own, at the cost of one more cycle from release to the first clocked state.
   vxu_sync #(.WIDTH(1)) u_core_reset (
     .clk   (clk),
     .rst_n (rst_n),
