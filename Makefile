@@ -11,6 +11,7 @@ all: ci
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # FUNCTION
 bench:

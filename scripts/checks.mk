@@ -45,3 +45,22 @@ scan-flush-cases:
 
 four-state-cases:
 	$(call vxu_cases,$(VXU_CHECKS_MK_DIR)/four_state.sh,$(VXU_NETLIST),$(wildcard $(VXU_CASES_DIR)/four_state_*.tcl))
+
+# REVISION B
+# The ECO's cell count and pin order compare revision B with its start database (eco/eco.mk).
+.PHONY: eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases
+
+eco-count:
+	$(VXU_CHECKS_MK_DIR)/eco_count.sh $(VXU_ECO_START) $(ECO_FINAL) $(VXU_CHECKS)/eco_count
+
+pin-order:
+	$(VXU_CHECKS_MK_DIR)/pin_order.sh $(VXU_ECO_START) $(ECO_FINAL) $(VXU_CHECKS)/pin_order
+
+eco-count-cases:
+	$(call vxu_cases,$(VXU_CHECKS_MK_DIR)/eco_count.sh $(VXU_ECO_START),$(ECO_FINAL),$(wildcard $(VXU_CASES_DIR)/eco_count_*.tcl))
+
+pin-order-cases:
+	$(call vxu_cases,$(VXU_CHECKS_MK_DIR)/pin_order.sh $(VXU_ECO_START),$(ECO_FINAL),$(wildcard $(VXU_CASES_DIR)/pin_order_*.tcl))
+
+eco-sdc-cases:
+	$(call vxu_cases,tclsh $(VXU_CHECKS_MK_DIR)/check_sdc_patch.tcl $(abspath $(VXU_CHECKS_MK_DIR)/../constraints),$(ECO_SDC),$(wildcard $(VXU_CASES_DIR)/sdc_patch_*.tcl))

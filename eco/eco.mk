@@ -1,0 +1,34 @@
+VXU_ECO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+VXU_ROOT_DIR := $(abspath $(VXU_ECO_DIR)/..)
+
+# REVISION B
+# The ECO starts from revision A's final database. A start database given on the command line
+# (VXU_ECO_START=...) is taken as it is, without building revision A.
+ECO_BUILD = $(abspath $(BUILD))/eco
+ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/vxu/eco
+ECO_SDC = $(ECO_BUILD)/constraints
+ECO_FINAL = $(ECO_RESULTS)/6_final.odb
+VXU_ECO_START ?= $(abspath $(FINAL))
+VXU_ECO_ORFS = $(VXU_ORFS) WORK_HOME=$(ECO_BUILD) FLOW_VARIANT=eco
+VXU_ECO_STAGE = tclsh $(VXU_ECO_DIR)/stage.tcl
+
+.PHONY: eco eco-sdc
+
+eco: eco-sdc $(if $(filter $(abspath $(FINAL)),$(VXU_ECO_START)),finish)
+	@if $(VXU_ECO_STAGE) current $(ECO_RESULTS) $(VXU_ECO_START) $(ECO_SDC); then exit 0; fi; \
+	set -e; \
+	rm -rf $(ECO_RESULTS); mkdir -p $(ECO_RESULTS); \
+	VXU_ECO_START=$(VXU_ECO_START) VXU_ECO_SDC=$(ECO_SDC)/vxu_flow.sdc VXU_ECO_OUT=$(ECO_RESULTS) \
+	  $(VXU_ECO_ORFS) RUN_SCRIPT=$(VXU_ECO_DIR)/revision_b.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
+	$(VXU_ECO_ORFS) do-6_report; \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
+	$(VXU_ECO_ORFS) do-gds; \
+	$(VXU_ECO_STAGE) record $(ECO_RESULTS) $(VXU_ECO_START) $(ECO_SDC)
+
+# CONSTRAINTS
+# Revision B's constraints are revision A's with the load/store budgets of the patch, in a copy.
+eco-sdc:
+	rm -rf $(ECO_SDC); mkdir -p $(ECO_SDC)
+	cp $(VXU_ROOT_DIR)/constraints/*.sdc $(ECO_SDC)/
+	patch -s -d $(ECO_BUILD) -p1 < $(VXU_ECO_DIR)/revision_b.patch
+	tclsh $(VXU_ROOT_DIR)/scripts/check_sdc_patch.tcl $(VXU_ROOT_DIR)/constraints $(ECO_SDC)
