@@ -60,11 +60,15 @@ handoff: finish
 	cp constraints/vxu_func.sdc constraints/vxu_shift.sdc $(HANDOFF)/
 
 # SIGN-OFF
-# Everything from this checkout to GDS, the sign-off command on the routed design, and the project's own checks.
+# Everything from this checkout to GDS, the sign-off command on the routed design, and the project's own checks,
+# for revision A and then for revision B, the ECO on revision A's database.
 SIGNOFF_ARGS ?=
 signoff: finish
 	signoff run signoff/vxu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) clock-report scan-flush four-state VXU_SCAN_DB=$(FINAL)
+	$(MAKE) eco
+	signoff run signoff/vxu_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases
 
 # OWN CHECKS ON THE NETLISTS
 scan-flush scan-flush-cases: place-repair
@@ -74,4 +78,4 @@ four-state four-state-cases: synth
 ci: mutants report-placement early check-floorplan scan-flush scan-flush-cases four-state four-state-cases
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/murphi $(BUILD)/checks $(BUILD)/handoff
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/murphi $(BUILD)/checks $(BUILD)/handoff $(BUILD)/eco

@@ -12,7 +12,7 @@ VXU_ECO_START ?= $(abspath $(FINAL))
 VXU_ECO_ORFS = $(VXU_ORFS) WORK_HOME=$(ECO_BUILD) FLOW_VARIANT=eco
 VXU_ECO_STAGE = tclsh $(VXU_ECO_DIR)/stage.tcl
 
-.PHONY: eco eco-sdc
+.PHONY: eco eco-sdc eco-timing
 
 eco: eco-sdc $(if $(filter $(abspath $(FINAL)),$(VXU_ECO_START)),finish)
 	@if $(VXU_ECO_STAGE) current $(ECO_RESULTS) $(VXU_ECO_START) $(ECO_SDC); then exit 0; fi; \
@@ -32,3 +32,16 @@ eco-sdc:
 	cp $(VXU_ROOT_DIR)/constraints/*.sdc $(ECO_SDC)/
 	patch -s -d $(ECO_BUILD) -p1 < $(VXU_ECO_DIR)/revision_b.patch
 	tclsh $(VXU_ROOT_DIR)/scripts/check_sdc_patch.tcl $(VXU_ROOT_DIR)/constraints $(ECO_SDC)
+
+# PORT PATHS
+# The load/store port paths of both revisions, from the flow's extraction: setup at slow, hold at fast.
+eco-timing: eco
+	mkdir -p $(ECO_BUILD)/ports
+	for corner in slow fast; do \
+	  VXU_ODB=$(VXU_ECO_START) VXU_SPEF=$(dir $(VXU_ECO_START))6_final.spef VXU_SDC=$(VXU_ROOT_DIR)/constraints/vxu_func.sdc \
+	    VXU_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) $(VXU_ECO_DIR)/report_ports.tcl >$(ECO_BUILD)/ports/revision_a_$$corner.log 2>&1 || exit 1; \
+	  VXU_ODB=$(ECO_FINAL) VXU_SPEF=$(ECO_RESULTS)/6_final.spef VXU_SDC=$(ECO_SDC)/vxu_func.sdc \
+	    VXU_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) $(VXU_ECO_DIR)/report_ports.tcl >$(ECO_BUILD)/ports/revision_b_$$corner.log 2>&1 || exit 1; \
+	done
+	grep -h '^VXU ports' $(ECO_BUILD)/ports/revision_a_*.log | sed 's/^/revision A: /'
+	grep -h '^VXU ports' $(ECO_BUILD)/ports/revision_b_*.log | sed 's/^/revision B: /'

@@ -126,14 +126,44 @@ dict for {name inst} $moved_cells {
 puts "VXU ECO: 260 pins moved, [dict size $moved_cells] cells beside them, [dict size $touched_nets] nets touched"
 
 # REPAIR SCOPE
-# Only the touched nets and the unfrozen cells on them may be repaired. Everything else is
-# don't-touch for the resizer and locked for the legalizer, and is released before writing.
+# The repair may change the touched nets and the unfrozen cells on them, and the combinational cells
+# between the load/store ports and their registers, since the tighter budget falls on those paths.
+# Everything else is don't-touch for the resizer and locked for the legalizer.
 set free_cells $moved_cells
+set free_nets $touched_nets
 dict for {name net} $touched_nets {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![vxu::frozen $inst]} {
       dict set free_cells [$inst getName] $inst
+    }
+  }
+}
+set visited {}
+set queue {}
+foreach port $memory_ports {
+  set bterm [$block findBTerm [lindex $port 0]]
+  lappend queue [list [$bterm getNet] [$bterm getIoType]]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item net direction
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[vxu::frozen $inst] || [$iterm isOutputSignal] != ($direction eq "OUTPUT")} {
+      continue
+    }
+    dict set free_cells [$inst getName] $inst
+    foreach pin [$inst getITerms] {
+      set next [$pin getNet]
+      if {$next eq "NULL" || [$next getSigType] in {POWER GROUND CLOCK} || [dict exists $visited [$next getName]]} {
+        continue
+      }
+      if {[$pin isOutputSignal] == ($direction eq "INPUT")} {
+        dict set visited [$next getName] 1
+        dict set free_nets [$next getName] $next
+        lappend queue [list $next $direction]
+      }
     }
   }
 }
@@ -146,21 +176,24 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {![dict exists $touched_nets [$net getName]]} {
+  if {![dict exists $free_nets [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
-puts "VXU ECO: [dict size $free_cells] cells free for repair"
+puts "VXU ECO: [dict size $free_cells] cells and [dict size $free_nets] nets free for repair"
 
 # REPAIR
 # The global router passes over every net that has wires, and the database holds no global routes,
 # so the repair estimates every net from placement, as the flow does before the tree. The margins
-# are the flow's at global routing, and they bind the touched nets only.
+# are the flow's at global routing, and they bind the free nets only.
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 20 -verbose
+# Pin swaps, clones and buffer removal reconnect pins to the nets around a cell, which may be
+# don't-touch here and stop the resizer (ODB-0373), so setup is repaired by sizing and buffering.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 20 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -max
 report_worst_slack -min
@@ -175,6 +208,14 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement
+
+# The router reroutes neighbours of the new wires too, so the antenna repair may need any net.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 
 # Every net on a new, resized or moved cell loses its wires, and so does every moved port's net.
 set changed_cells 0
@@ -232,16 +273,12 @@ if {![design_is_routed]} {
 }
 
 # RELEASE
-# Locked cells return to revision A's status, and the don't-touch marks are cleared.
+# Locked cells return to revision A's status.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  $inst setDoNotTouch 0
   if {[dict exists $start_cells $name]} {
     $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
   }
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
 }
 
 # FILL AND SUPPLIES
