@@ -76,3 +76,5 @@ Records
 - ``routed-third-pass.rst``: extracted layer values at global routing, tree
   buffers beside their loads, and the trials of lanes held to their columns,
   timing-driven placement and a second repair on the routed database.
+- ``eco-revision-b.rst``: revision B made by the ECO on the second routed
+  database, its cell count and its load/store port paths.

@@ -144,6 +144,36 @@ foreach net [$before getNets] {
   }
 }
 
+# WIRES
+# The detailed router may reroute nets that the ECO left alone, clock nets among them, to clear its
+# own violations. Those are counted and listed, but only connections are frozen.
+proc wiring {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set text ""
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    append text [$wire getOpcode $index] " " [$wire getData $index] " "
+  }
+  return $text
+}
+
+set rerouted 0
+set rerouted_clocks {}
+foreach net [$before getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set twin [$after findNet [$net getName]]
+  if {$twin eq "NULL" || [wiring $net] ne [wiring $twin]} {
+    incr rerouted
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend rerouted_clocks [$net getName]
+    }
+  }
+}
+
 # REPORT
 set count {}
 set frozen {}
@@ -160,6 +190,9 @@ foreach change [lsort -index 1 $changes] {
 foreach fault $clock_faults {
   puts $stream "clock $fault"
 }
+foreach name $rerouted_clocks {
+  puts $stream "rerouted $name clock_net wires differ from revision A"
+}
 close $stream
 
 set total [llength $changes]
@@ -170,8 +203,9 @@ puts [format "Revision A: %d cells in the base (%s), fill left out" $base [join 
 foreach what {added removed resized moved} {
   puts [format "%-8s %6d" $what [expr {[dict exists $count $what] ? [dict get $count $what] : 0}]]
 }
-puts [format "total    %6d of %d (%.2f%%), bound %.0f (%.1f%%)" $total $base $share $limit $bound_pct]
-puts "clock nets: $clock_nets of revision A compared, [llength $clock_faults] changed"
+puts [format "total    %6d of %d (%.2f%%), bound %d (%.1f%%)" $total $base $share [expr {int(floor($limit))}] $bound_pct]
+puts "clock nets: $clock_nets of revision A compared, [llength $clock_faults] changed in their connections, [llength $rerouted_clocks] rerouted"
+puts "nets of revision A with other wires in revision B: $rerouted"
 puts "listing: $::env(VXU_ECO_REPORT)"
 
 set faults {}

@@ -1,0 +1,119 @@
+Revision B
+==========
+
+The next revision of the top-level floorplan puts the scratchpad below the
+block, so the load and store buses leave through the south edge instead of
+the west edge. Both revisions are delivered. Revision B is made by an ECO on
+revision A's routed database: the RTL, the flow and revision A's constraints
+stay as they are, and revision B must prove equal to the same synthesized
+netlist.
+
+Pins
+----
+
+Revision A places the 260 load/store pins up the lower half of the west edge
+on Metal3, from 20.0 um above the south-west corner at a pitch of 3.36 um.
+Revision B keeps the same order, the same distance from the corner and the
+same pitch, now along the south edge eastwards, on Metal2 like the fabric
+pins there. The group ends at x = 890.24 um, well inside the west half of
+the south edge (1446 um) and clear of the AHB group, which starts at
+x = 2537.92 um. Every other pin keeps its place.
+
+=====  ================  =========================  =========================
+Place  Pin               Revision A (west, Metal3)  Revision B (south, Metal2)
+=====  ================  =========================  =========================
+0      ``ld_valid``      y = 20.00 um               x = 20.00 um
+1      ``ld_ready``      y = 23.36 um               x = 23.36 um
+2-129  ``ld_data[0]``    y = 26.72 um upwards       x = 26.72 um eastwards
+       to ``[127]``
+130    ``st_valid``      y = 456.80 um              x = 456.80 um
+131    ``st_ready``      y = 460.16 um              x = 460.16 um
+132-   ``st_data[0]``    y = 463.52 um upwards      x = 463.52 um eastwards
+259    to ``[127]``      to 890.24 um               to 890.24 um
+=====  ================  =========================  =========================
+
+The ECO reads the order and the offsets from revision A's database, so the
+pin table of the floorplan remains the only place where they are set.
+
+Budgets
+-------
+
+The scratchpad leaves the block 4.0 ns of the core period on each load/store
+port, where revision A had 3.3 ns. Revision B's constraints are revision A's
+with the maximum input and output delays of ``ld_valid``, ``ld_data``,
+``st_ready``, ``ld_ready``, ``st_valid`` and ``st_data`` at 4.0 ns, in modes
+``func`` and ``shift`` and in the flow's own constraints. Every other number,
+the hold budgets of 0.0 ns included, is revision A's. Sign-off of revision B
+uses its own configuration and limits, which are revision A's locked limits
+with these two budgets changed.
+
+What the ECO may change
+-----------------------
+
+Flops, clock gates, macros and every cell on a clock net stay exactly as
+they are, and so do the clock nets' connections. The ECO may add, resize
+or move combinational cells and buffers, up to 3% of revision A's cells.
+In detail:
+
+- every cell on a moved port's net (port buffer, hold delay, antenna diode)
+  is moved beside its new pin, on the first rows of the south strip
+- the resizer may buffer the nets of those cells, and size and buffer the
+  combinational cells between the load/store ports and their registers;
+  everything else is don't-touch for it and locked for the legalizer
+- only the nets of new, resized or moved cells lose their wires and are
+  routed again, but the detailed router may reroute neighbours to clear its
+  own violations
+- the antenna repair may add diodes to any net, as the flow does after
+  detailed routing
+- fill is removed before and placed again after routing
+
+Counting
+--------
+
+The count compares revision B's database with revision A's, cell by cell
+and by name. A cell is added or removed when its name is in one database
+only, resized when its master differs, and moved when its origin or
+orientation differs. Each changed cell counts once. The base is every cell
+of revision A but fill, 44,722 cells on the routed database of acbdc24, so
+the bound is 1,341 cells. Run eco-dev changed 565 of them (1.26%), as the
+run record *Revision B ECO* lists.
+
+- Filler cells carry no function, and the ECO strips and refills them, so
+  they are neither counted nor part of the base.
+- Tap cells carry no function either and stay out of the base, but any
+  change to one fails the count. The kit has no tap cells, so this rule is
+  for completeness only.
+- Antenna diodes count like any other cell.
+- Any change to a flop, a clock gate, a cell on a clock net or a macro, and
+  any change to the connections of one of revision A's clock nets, fails the
+  count whatever the total.
+
+Targets
+-------
+
+=========================  ===================================================
+Target                     What it does
+=========================  ===================================================
+``make eco``               revision B under ``build/eco``: the patched
+                           constraints, the ECO, the flow's final report and
+                           the GDS by the flow's KLayout step
+``make eco-count``         the count above, with the listing of every change
+``make pin-order``         pin order files of both revisions and the order
+                           check
+``make eco-timing``        the load/store port paths of both revisions
+``make *-cases``           the bad inputs of the count, the pin order and the
+                           constraints check (``eco-count-cases``,
+                           ``pin-order-cases``, ``eco-sdc-cases``)
+=========================  ===================================================
+
+``make eco`` reruns only when the content of revision A's database, the ECO
+script, the patch or the flow configuration that it reads changes.
+``VXU_ECO_START`` names another start database, which is then taken as it
+is. ``make signoff`` runs the ECO and sign-off of revision B after
+revision A's.
+
+The ECO writes its database as the flow's ``6_1_fill.odb`` of a variant of
+its own, and the flow's final report and GDS step then write
+``6_final.odb``, DEF, Verilog, SPEF and GDS from it, exactly as for
+revision A. The KLayout step is the flow's own, so the GDS keeps its vias
+(its technology file points at the variant's results folder).

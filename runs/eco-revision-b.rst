@@ -1,0 +1,85 @@
+Revision B ECO
+==============
+
+Run eco-dev made revision B, with the load/store ports on the south edge (see
+*Revision B*), from the routed database of run route-second (acbdc24), whose
+setup already missed by 2.76 ns at sign-off. It ran ``eco/revision_b.tcl`` of
+3c0136e with three threads:
+
+    make eco VXU_ECO_START=<route-second's 6_final.odb> NUM_CORES=3
+
+The run took 52 min 40 s of wall time and 4.3 GB of memory. Detailed routing
+and its two antenna rounds were most of it.
+
+=====================================  ==========
+Step                                   Ends at
+=====================================  ==========
+load, remove fill, move 260 pins       0.1 min
+repair (placement parasitics)          0.5 min
+legalize, global route of 697 nets     1.1 min
+detailed route, 0 violations           15.1 min
+antenna round 1 (117 nets, 161 diodes) 34.6 min
+antenna round 2 (2 nets, 2 diodes)     47.7 min
+fill, revision B written               48.2 min
+flow's final report, GDS               52.7 min
+=====================================  ==========
+
+Each detailed route ended with no violation, and the last antenna check
+found none. Nearly all antenna violations were on nets that the ECO had left
+alone: the router reroutes neighbours to clear its own violations, and a
+rerouted neighbour can break the antenna rule where revision A did not.
+
+Count
+-----
+
+``make eco-count`` against route-second's database:
+
+::
+
+    added       265
+    removed       0
+    resized      22
+    moved       278
+    total       565 of 44722 (1.26%), bound 1341 (3.0%)
+    clock nets: 2087 of revision A compared, 0 changed in their connections, 39 rerouted
+    nets of revision A with other wires in revision B: 1001
+    ECO COUNT PASS: 565 of 44722 cells changed (1.26%, bound 3.0%), no frozen cell touched
+
+The added cells are 85 buffers of the design repair on the long port nets,
+17 buffers of the timing repair and 163 antenna diodes. 263 of the moved
+cells are the port buffers, hold delays and diodes that follow their pins.
+The other 15 are combinational cells of the completion logic and the
+load/store unit, which the legalizer moved to make room for upsized
+neighbours, because the ECO left the whole load/store cone unlocked.
+``make pin-order`` passes, and each bad input of the count, the pin order
+and the constraints check fails as its case expects.
+
+Port paths
+----------
+
+``make eco-timing`` reads the flow's own extraction (``6_final.spef``), at
+slow for setup and at fast for hold, in mode ``func``. Revision A is timed
+at 3.3 ns and revision B at 4.0 ns.
+
+==========================  ==============  ==============
+Worst slack (ns)            Revision A      Revision B
+==========================  ==============  ==============
+inputs, setup at slow       +0.589          -0.080 (3 of 304)
+outputs, setup at slow      +2.530          +0.791
+inputs, hold at fast        -0.007 (1)      +0.032
+outputs, hold at fast       +0.129          +0.355
+==========================  ==============  ==============
+
+The three failing input paths run from ``ld_data`` bits in the middle of the
+group (``ld_data[109]`` is the worst) to ``u_lsu/load_head``. Their pins are
+now about 400 um east of the corner while the load/store unit stays in the
+west strip. The 0.7 ns taken from the input budget is larger than revision
+A's 0.59 ns of margin, so sizing and buffering on the port paths alone did
+not close them. The flow's final report gives WNS -2.04 ns in both
+revisions and TNS -97.9 ns against -86.5 ns.
+
+Not run
+-------
+
+The full ``signoff run signoff/vxu_eco.toml`` was not run. Only the groups
+named in the sign-off record below it were, so revision B is not signed off.

@@ -47,7 +47,7 @@ that run's figures. Figures are from the commit and run named in each row.
 | static IR drop | 3% per rail | 0.86% (VDD), 0.50% (VSS), fed only at the TopMetal2 crossings every 200 um | signoff-second |
 | LVS | clean | passes | signoff-second |
 | DRC | clean, no waiver | back-end, front-end and all six extra-rule groups clean; 660 NW.b1 markers along the 1.0 um macro row seams, which c36563f widens to 2.0 um (not yet routed) | signoff-second |
-| load/store budget after the ECO | 4.0 ns | not started | - |
+| load/store budget after the ECO | 4.0 ns | revision B: inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction; 565 of 44,722 cells changed (bound 1,341) | run eco-dev, 3c0136e on acbdc24's routed database |
 
 ## Status
 
@@ -122,8 +122,12 @@ Open:
   gates late and kept combinational decode stale
 - `make signoff` from a clean clone (run route-seams2) has not finished:
   its detailed route after the antenna diodes was still converging
-- the ECO that moves the load and store ports, and the hand-off of both
-  revisions
+- revision B (`doc/eco.rst`, `runs/eco-revision-b.rst`): the ECO that
+  moves the load and store ports runs on acbdc24's routed database in 53
+  minutes, within its cell bound and with no frozen cell touched, but three
+  load input paths miss the 4.0 ns budget by up to 0.080 ns, the router
+  rerouted 39 clock nets' wires, and its full `signoff run` has not been
+  made. The hand-off of both revisions is open
 
 ## Use
 
@@ -148,6 +152,7 @@ minutes.
 | `make model`, `make model-cases` | the Murphi models of the replay rules, and the cases that remove one rule each (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow by stage, under `build/flow` |
 | `make clock-report` | clock insertion and skew over every register and macro clock pin of the routed design |
+| `make eco` | revision B under `build/eco`: the ECO on revision A's database, its final report and GDS (`doc/eco.rst`) |
 | `make handoff` | GDS, netlist, LEF, pin order, SPEF, Liberty by corner and the SDC by mode, under `build/handoff` |
 | `make signoff` | everything from this checkout to GDS, the full `signoff run`, and the project's own checks |
 
