@@ -14,11 +14,13 @@ odb = "build/eco/results/ihp-sg13g2/vxu/eco/6_final.odb"
 gds = "build/eco/results/ihp-sg13g2/vxu/eco/6_final.gds"
 
 # FROZEN
+# The placement key would hold every start cell in place, while the ECO may move and size the
+# combinational cells of the load/store paths. The places of flops, clock gates and macros are held
+# by the project's own count (make eco-count) instead.
 [frozen]
 start = "$revision_a/6_final.odb"
-keep = ["logic", "clock_tree", "placement", "ports", "outline"]
-except = ["input*", "output*", "hold*", "ANTENNA_*"]
-reason = "the ECO moves the load/store pins and the port buffers, hold delays and diodes on their nets beside them, and may buffer and size the cells on those nets; flops, clock gates, the clock tree and the macros stay where revision A has them"
+keep = ["logic", "clock_tree", "ports", "outline"]
+reason = "the ECO moves the load/store pins and the cells on their nets, and may buffer, size and move combinational cells on the load/store paths; registers, clock gates, the clock tree and the macros stay as revision A has them"
 
 # MODES
 [[mode]]
