@@ -68,7 +68,7 @@ signoff: finish
 	$(MAKE) clock-report scan-flush four-state VXU_SCAN_DB=$(FINAL)
 	$(MAKE) eco
 	signoff run signoff/vxu_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
-	$(MAKE) eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases
+	$(MAKE) eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases eco-timing
 
 # OWN CHECKS ON THE NETLISTS
 scan-flush scan-flush-cases: place-repair

@@ -67,6 +67,12 @@ In detail:
   detailed routing
 - fill is removed before and placed again after routing
 
+Sign-off of revision B holds the netlist's logic, the clock tree, the port
+list and the outline against revision A's database. Its placement key would
+hold every cell of revision A in place, which the ECO may not promise, so
+the places of flops, clock gates and macros are held by the count below
+instead.
+
 Counting
 --------
 
@@ -111,6 +117,30 @@ script, the patch or the flow configuration that it reads changes.
 ``VXU_ECO_START`` names another start database, which is then taken as it
 is. ``make signoff`` runs the ECO and sign-off of revision B after
 revision A's.
+
+Limits
+------
+
+- The detailed router reroutes neighbours of the new wires to clear its own
+  violations. In run eco-dev 1,001 of revision A's nets have other wires,
+  while the ECO itself routed 697 nets (some of them new) and the antenna
+  repair added diodes to 119. Among the changed nets are 39 clock nets,
+  whose connections are unchanged but whose wires, and so delays, are not
+  exactly revision A's.
+- Those rerouted neighbours can break the antenna rule, so the antenna
+  repair may add diodes to any net (163 in run eco-dev).
+- The ECO leaves the combinational cells of the load/store cone unlocked, so
+  the legalizer may move some of them to make room for upsized neighbours
+  (15 in run eco-dev).
+- The repair estimates every net from placement, because the database holds
+  no global routes and the global router passes over nets that already have
+  wires. It therefore sees neither the routed detours nor the neighbours'
+  new wires.
+- Revision B's limits are not locked. Sign-off's lock check wants locked
+  limits in the configuration, and it has not been run on revision B.
+
+Database and views
+------------------
 
 The ECO writes its database as the flow's ``6_1_fill.odb`` of a variant of
 its own, and the flow's final report and GDS step then write
