@@ -35,7 +35,7 @@ remove_fillers
 # REVISION A
 set start_cells {}
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [$inst getOrient]]
 }
 
 # FROZEN CELLS
@@ -223,8 +223,8 @@ set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_cells $name]} {
-    lassign [dict get $start_cells $name] master location
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+    lassign [dict get $start_cells $name] master location status orient
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
       continue
     }
   }
