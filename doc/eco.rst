@@ -127,6 +127,9 @@ Limits
   repair added diodes to 119. Among the changed nets are 39 clock nets,
   whose connections are unchanged but whose wires, and so delays, are not
   exactly revision A's.
+- The router's own checker skips some of the LEF's rules, and in run eco-dev
+  two rerouted neighbours came out with a TopMetal1 spacing violation that
+  only sign-off's routing check found.
 - Those rerouted neighbours can break the antenna rule, so the antenna
   repair may add diodes to any net (163 in run eco-dev).
 - The ECO leaves the combinational cells of the load/store cone unlocked, so

@@ -78,8 +78,37 @@ A's 0.59 ns of margin, so sizing and buffering on the port paths alone did
 not close them. The flow's final report gives WNS -2.04 ns in both
 revisions and TNS -97.9 ns against -86.5 ns.
 
+Sign-off groups
+---------------
+
+``signoff run signoff/vxu_eco.toml -D revision_a=<route-second's results>
+-j 3`` ran twice with ``--only``: first ``frozen,design``, then
+``timing,logic,layout,lvs``, which took 11 minutes. Its limits give the
+load/store ports 4.0 ns, and the effective constraints show
+``set_input_delay 4.0`` on them.
+
+- pass: design, size, structure, crossings, equiv, rtl, frozen (logic,
+  clock tree, ports, outline), placement, macros, grid, antenna, power, ir,
+  lvs, corners, parasitics, sdc, constrained, exceptions
+- fail, as in revision A: slack (setup -2.7554 ns at slow, 276 of 11,221
+  endpoints against 260 in revision A; hold -0.112 ns at fast; recovery
+  -0.839 ns), electrical (204 slew and 125 capacitance pins at slow, against
+  194 and 118), clocks (642 ps of clock pin slew at typical)
+- fail, new in revision B: routing, with two TopMetal1 spacing violations at
+  (632.17, 718.0) um between ``g_lane[0].u_lane/load_operand[3]`` and
+  ``g_lane[0].u_rb/net9337``. Neither net was touched by the ECO; the
+  detailed router rerouted both as neighbours, and its own checker, which
+  skips some of the LEF's rules, reported no violation.
+
+Sign-off's frozen figures count 102 cells added (diodes left out), 22
+resized, 294 moved (resized cells that moved counted again, diodes left
+out) and 1,077 nets rerouted.
+
 Not run
 -------
 
-The full ``signoff run signoff/vxu_eco.toml`` was not run. Only the groups
-named in the sign-off record below it were, so revision B is not signed off.
+DRC (over two hours for this die in revision A), the lock, the bench,
+coverage, mutants, gatesim and the record were not run on revision B, so it
+is not signed off. The ECO script has since been changed to destroy the
+wires of a cell whose orientation alone changed, which run eco-dev did not
+need.
