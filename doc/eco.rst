@@ -19,18 +19,16 @@ pins there. The group ends at x = 890.24 um, well inside the west half of
 the south edge (1446 um) and clear of the AHB group, which starts at
 x = 2537.92 um. Every other pin keeps its place.
 
-=====  ================  =========================  =========================
-Place  Pin               Revision A (west, Metal3)  Revision B (south, Metal2)
-=====  ================  =========================  =========================
-0      ``ld_valid``      y = 20.00 um               x = 20.00 um
-1      ``ld_ready``      y = 23.36 um               x = 23.36 um
-2-129  ``ld_data[0]``    y = 26.72 um upwards       x = 26.72 um eastwards
-       to ``[127]``
-130    ``st_valid``      y = 456.80 um              x = 456.80 um
-131    ``st_ready``      y = 460.16 um              x = 460.16 um
-132-   ``st_data[0]``    y = 463.52 um upwards      x = 463.52 um eastwards
-259    to ``[127]``      to 890.24 um               to 890.24 um
-=====  ================  =========================  =========================
+==========  ==============================  =========================  ==========================
+Places      Pins                            Revision A (west, Metal3)  Revision B (south, Metal2)
+==========  ==============================  =========================  ==========================
+0           ``ld_valid``                    y = 20.00 um               x = 20.00 um
+1           ``ld_ready``                    y = 23.36 um               x = 23.36 um
+2 to 129    ``ld_data[0]`` to ``[127]``     y = 26.72 to 453.44 um     x = 26.72 to 453.44 um
+130         ``st_valid``                    y = 456.80 um              x = 456.80 um
+131         ``st_ready``                    y = 460.16 um              x = 460.16 um
+132 to 259  ``st_data[0]`` to ``[127]``     y = 463.52 to 890.24 um    x = 463.52 to 890.24 um
+==========  ==============================  =========================  ==========================
 
 The ECO reads the order and the offsets from revision A's database, so the
 pin table of the floorplan remains the only place where they are set.

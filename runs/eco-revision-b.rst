@@ -11,23 +11,26 @@ setup already missed by 2.76 ns at sign-off. It ran ``eco/revision_b.tcl`` of
 The run took 52 min 40 s of wall time and 4.3 GB of memory. Detailed routing
 and its two antenna rounds were most of it.
 
-=====================================  ==========
-Step                                   Ends at
-=====================================  ==========
-load, remove fill, move 260 pins       0.1 min
-repair (placement parasitics)          0.5 min
-legalize, global route of 697 nets     1.1 min
-detailed route, 0 violations           15.1 min
-antenna round 1 (117 nets, 161 diodes) 34.6 min
-antenna round 2 (2 nets, 2 diodes)     47.7 min
-fill, revision B written               48.2 min
-flow's final report, GDS               52.7 min
-=====================================  ==========
+============================================  ==========
+Step                                          Ends at
+============================================  ==========
+load, remove fill, move 260 pins              0.1 min
+repair (placement parasitics)                 0.5 min
+legalize, global route of 697 nets            1.1 min
+detailed route, 0 violations                  15.1 min
+antenna round 1 (117 nets, 161 diodes)        34.6 min
+antenna round 2 (2 nets, 2 diodes)            47.7 min
+fill, revision B written                      48.2 min
+flow's final report, GDS                      52.7 min
+============================================  ==========
 
 Each detailed route ended with no violation, and the last antenna check
-found none. Nearly all antenna violations were on nets that the ECO had left
-alone: the router reroutes neighbours to clear its own violations, and a
-rerouted neighbour can break the antenna rule where revision A did not.
+found none. The first check found 117 violating nets, far more than the
+ECO's own long nets could explain. The router reroutes neighbours to clear
+its own violations, and a rerouted neighbour can break the antenna rule
+where revision A did not: an earlier attempt, which stopped there because
+the antenna repair still had don't-touch nets, failed on
+``g_lane[0].u_lane/inj_word[31]``, a net that the ECO had not touched.
 
 Count
 -----
