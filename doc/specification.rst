@@ -339,7 +339,8 @@ edge near the inner corner, ``cpl_*`` on the notch's south edge, ``ld_*`` and
 and ``hresetn`` on the east half of the south edge, and ``rst_n``, the scan
 ports and ``test_mode`` on the upper half of the west edge. The load/store
 unit's port registers sit at the south-west corner, within reach of the west
-edge now and of the west half of the south edge after the ECO.
+edge now and of the west half of the south edge after the ECO, which the
+note *Revision B* describes.
 
 The power grid has Metal1 rails, Metal5 straps over every macro row that
 cross the macros' Metal4 supply pins (``VDDARRAY`` joins ``VDD``), and
