@@ -107,11 +107,21 @@ Sign-off's frozen figures count 102 cells added (diodes left out), 22
 resized, 294 moved (resized cells that moved counted again, diodes left
 out) and 1,077 nets rerouted.
 
+A later ``--only gatesim`` run passed all 22 items on revision B's routed
+netlist.
+
+Second run
+----------
+
+Run eco-dev2 repeated the ECO with the script of 8b2ef06, which also
+destroys the wires of a cell whose orientation alone changed. The stage key
+saw the changed script and rebuilt revision B, in 51 min 32 s. It gave the
+same count (565 cells, 39 clock nets rerouted), the same port slacks and the
+same two TopMetal1 spacing violations, and ``frozen`` passed again.
+
 Not run
 -------
 
 DRC (over two hours for this die in revision A), the lock, the bench,
-coverage, mutants, gatesim and the record were not run on revision B, so it
-is not signed off. The ECO script has since been changed to destroy the
-wires of a cell whose orientation alone changed, which run eco-dev did not
-need.
+coverage, mutants and the record were not run on revision B, so it is not
+signed off.

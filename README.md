@@ -47,7 +47,7 @@ that run's figures. Figures are from the commit and run named in each row.
 | static IR drop | 3% per rail | 0.86% (VDD), 0.50% (VSS), fed only at the TopMetal2 crossings every 200 um | signoff-second |
 | LVS | clean | passes | signoff-second |
 | DRC | clean, no waiver | back-end, front-end and all six extra-rule groups clean; 660 NW.b1 markers along the 1.0 um macro row seams, which c36563f widens to 2.0 um (not yet routed) | signoff-second |
-| load/store budget after the ECO | 4.0 ns | revision B: inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction; 565 of 44,722 cells changed (bound 1,341) | run eco-dev, 3c0136e on acbdc24's routed database |
+| load/store budget after the ECO | 4.0 ns | revision B: inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction; 565 of 44,722 cells changed (bound 1,341) | runs eco-dev and eco-dev2 (3c0136e, 8b2ef06) on acbdc24's routed database |
 
 ## Status
 
