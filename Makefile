@@ -11,6 +11,7 @@ all: ci
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # FUNCTION
 bench:
@@ -89,11 +90,15 @@ handoff-cases: $(if $(filter $(PLACED),$(HANDOFF_CASE_DB)),place-repair)
 	$(call vxu_cases,scripts/handoff_case.sh,$(HANDOFF_CASE_DB),$(wildcard tests/cases/handoff_*.tcl))
 
 # SIGN-OFF
-# Everything from this checkout to GDS, the sign-off command on the routed design, and the project's own checks.
+# Everything from this checkout to GDS, the sign-off command on the routed design, and the project's own checks,
+# for revision A and then for revision B, the ECO on revision A's database.
 SIGNOFF_ARGS ?=
 signoff: finish
 	signoff run signoff/vxu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) clock-report scan-flush four-state four-state-routed four-state-routed-cases VXU_SCAN_DB=$(FINAL)
+	$(MAKE) eco
+	signoff run signoff/vxu_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases eco-timing
 
 # OWN CHECKS ON THE NETLISTS
 scan-flush scan-flush-cases: place-repair
@@ -104,4 +109,4 @@ four-state-routed four-state-routed-cases: finish
 ci: mutants report-placement early check-floorplan scan-flush scan-flush-cases four-state four-state-cases
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/murphi $(BUILD)/checks $(BUILD)/handoff
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/murphi $(BUILD)/checks $(BUILD)/handoff $(BUILD)/eco

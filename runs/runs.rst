@@ -80,3 +80,5 @@ Records
 - ``reset-release.rst``: the core reset released through one register per
   region, against the recovery miss of signoff-second, placed but not yet
   routed.
+- ``eco-revision-b.rst``: revision B made by the ECO on the second routed
+  database, its cell count and its load/store port paths.
