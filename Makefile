@@ -56,10 +56,9 @@ HANDOFF_CORNERS = slow typ fast
 REV_A_ODB ?= $(FINAL)
 REV_A_GDS ?= $(RESULTS)/6_final.gds
 REV_A_SDC ?= constraints
-ECO_DIR = $(BUILD)/eco
-REV_B_ODB ?= $(ECO_DIR)/vxu_eco.odb
-REV_B_GDS ?= $(ECO_DIR)/vxu_eco.gds
-REV_B_SDC ?= $(ECO_DIR)/constraints
+REV_B_ODB ?= $(ECO_FINAL)
+REV_B_GDS ?= $(ECO_RESULTS)/6_final.gds
+REV_B_SDC ?= $(ECO_SDC)
 
 # Arguments: revision, database, GDS, SDC folder
 define handoff_views
@@ -81,7 +80,7 @@ handoff: handoff-rev-a handoff-rev-b
 handoff-rev-a: $(if $(filter $(FINAL),$(REV_A_ODB)),finish)
 	$(call handoff_views,a,$(REV_A_ODB),$(REV_A_GDS),$(REV_A_SDC))
 
-handoff-rev-b: $(if $(filter $(ECO_DIR)/vxu_eco.odb,$(REV_B_ODB)),eco)
+handoff-rev-b: $(if $(filter $(ECO_FINAL),$(REV_B_ODB)),eco)
 	$(call handoff_views,b,$(REV_B_ODB),$(REV_B_GDS),$(REV_B_SDC))
 
 # Each case must stop the script with the fault that it names.

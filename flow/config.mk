@@ -89,8 +89,13 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # tree estimate with the platform's wire values, which do not change.
 export LAYER_PARASITICS_FILE = $(VXU_FLOW_DIR)/layer_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(VXU_FLOW_DIR)/pre_grt.tcl
-# Antennas are repaired after detailed routing only, on the wires that the router really drew.
+export POST_GLOBAL_ROUTE_TCL = $(VXU_FLOW_DIR)/post_grt.tcl
+# Antennas are repaired by the hook, with a margin, instead of the flow's own repair.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# DETAILED ROUTE
+# One more repair and route after detailed routing, for what the repair at global routing left.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(VXU_FLOW_DIR)/pre_final.tcl

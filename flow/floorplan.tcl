@@ -48,26 +48,37 @@ proc vxu::place_group {names edge start pitch} {
 
 set corner_clearance 20.0
 
-# Operations and the core clock on the notch west edge, clock nearest the inner corner
+# Macro columns and bands from the plan
+source $::env(VXU_FLOW_DIR)/plan.tcl
+set master [[ord::get_db] findMaster $::env(VXU_SRAM)]
+set macro_width [expr {[$master getWidth] / double($dbu)}]
+set plan [vxu::plan $macro_width [expr {[$master getHeight] / double($dbu)}]]
+
+# Operations and the core clock on the notch west edge, clock nearest the inner corner. They open
+# into the free part of the west arm over gap 1, where the sequencer sits.
 set operation_pins [concat clk op_valid op_ready [vxu::bus op_data 64]]
 vxu::place_group $operation_pins notch_west [expr {$vxu::notch_y + $corner_clearance}] 2.52
 
-# Completion on the notch south edge, from the inner corner eastwards
+# Completion on the notch south edge, from the inner corner eastwards. Its wires cross row 4 on
+# TopMetal1 into C2 or run west along the notch margin to the sequencer.
 set completion_pins [concat cpl_valid cpl_ready [vxu::bus cpl_status 32]]
-vxu::place_group $completion_pins notch_south [expr {$vxu::notch_x + $corner_clearance}] 2.88
+vxu::place_group $completion_pins notch_south [expr {$vxu::notch_x + $corner_clearance}] 5.76
 
-# Load and store over the lower half of the west edge, from the south-west corner upwards
+# Load and store over the lower half of the west edge, from the south-west corner upwards, into
+# the load/store strip
 set memory_pins [concat ld_valid ld_ready [vxu::bus ld_data 128] st_valid st_ready [vxu::bus st_data 128]]
 set memory_span [expr {$vxu::notch_y - 2 * $corner_clearance}]
 set memory_pitch [expr {floor($memory_span / [llength $memory_pins] / 0.42) * 0.42}]
 vxu::place_group $memory_pins west $corner_clearance $memory_pitch
 
-# Fabric clock, reset, AHB-Lite and interrupt packed at the east end of the south edge, under the fabric logic
+# Fabric clock, reset, AHB-Lite and interrupt on the south edge's east half, under gap 2, where
+# the configuration unit sits
 set fabric_pins [concat hclk hresetn ahb_hsel [vxu::bus ahb_haddr 32] [vxu::bus ahb_htrans 2] ahb_hwrite \
   [vxu::bus ahb_hsize 3] [vxu::bus ahb_hburst 3] [vxu::bus ahb_hprot 4] [vxu::bus ahb_hwdata 32] ahb_hready \
   ahb_hreadyout [vxu::bus ahb_hrdata 32] ahb_hresp irq]
 set fabric_pitch 2.88
-vxu::place_group $fabric_pins south [expr {$vxu::die_width - $corner_clearance - [llength $fabric_pins] * $fabric_pitch}] $fabric_pitch
+set gap_2 [expr {[dict get $plan columns 2] + $macro_width + [dict get $plan bands gap] / 2}]
+vxu::place_group $fabric_pins south [vxu::snap [expr {$gap_2 - [llength $fabric_pins] * $fabric_pitch / 2}] 0.48 down] $fabric_pitch
 
 # Core reset and test access over the upper half of the west edge
 set test_pins [concat rst_n test_mode scan_en [vxu::bus scan_in 8] [vxu::bus scan_out 8]]

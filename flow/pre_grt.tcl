@@ -17,3 +17,15 @@ if {[info commands ::vxu_global_route] eq ""} {
     tailcall ::vxu_global_route {*}$args
   }
 }
+
+# CLOCK TRUNK
+# The trunk from the port to the taps takes twice the width and spacing, for its resistance and
+# coupling. Holding every clock net to Metal3 and above, or giving the rule to every clock net,
+# made the first route overflow four times as much (over 30 minutes of congestion iterations);
+# the tree below the taps spans a few hundred microns at most.
+create_ndr -name clock_double -spacing *2 -width *2
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clk_trunk_* [$net getName]]} {
+    assign_ndr -ndr clock_double -net [$net getName]
+  }
+}

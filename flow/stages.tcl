@@ -19,7 +19,7 @@ set stages {
   floorplan {
     results {2_*}
     inputs {flow/config.mk#FLOORPLAN flow/outline.tcl flow/check_constraints.tcl flow/constraints_session.tcl flow/floorplan.tcl
-             flow/macro_place.tcl flow/check_macros.tcl flow/pdn.tcl flow/check_supply.tcl flow/make_tracks.tcl
+             flow/plan.tcl flow/macro_place.tcl flow/check_macros.tcl flow/pdn.tcl flow/check_supply.tcl flow/make_tracks.tcl
              flow/fastroute.tcl constraints/*.sdc}
   }
   place {
@@ -32,11 +32,11 @@ set stages {
   }
   grt {
     results {5_1_* route.guide}
-    inputs {{flow/config.mk#GLOBAL ROUTE} flow/fastroute.tcl flow/pre_grt.tcl flow/layer_rc.tcl}
+    inputs {{flow/config.mk#GLOBAL ROUTE} flow/fastroute.tcl flow/pre_grt.tcl flow/post_grt.tcl flow/layer_rc.tcl flow/clock_figures.tcl}
   }
   route {
     results {5_2_* 5_3_* 5_route.*}
-    inputs {{flow/config.mk#DETAILED ROUTE} flow/post_route.tcl}
+    inputs {{flow/config.mk#DETAILED ROUTE}}
   }
   finish {
     results {6_*}

@@ -189,14 +189,17 @@ report clock_pin [expr {$clock_distance >= 0 && $clock_distance <= 50.0}] \
   [format "clk %.1f um above the inner corner (at most 50)" $clock_distance]
 
 # MACROS
-# Plan: role and lane give column, row and orientation; R0 faces its pins down, MX up.
+# Plan: role and lane give column, row and orientation; R0 faces its pins down, MX up. Rows 1 to 4
+# stand in the south arm, rows 5 to 7 in column 1 of the west arm.
 set plan {
-  {rf_b 0} {1 1 MX} {rf_a 0} {1 2 R0} {rb 0} {1 3 MX}
-  {rf_b 2} {2 1 MX} {rf_a 2} {2 2 R0} {rb 2} {2 3 MX}
-  {rf_b 3} {3 1 MX} {rf_a 3} {3 2 R0} {rb 3} {3 3 MX}
-  {rfc_a {}} {1 4 R0} {rfc_b {}} {3 4 R0} {rbc {}} {1 5 MX}
-  {rb 1} {1 6 R0} {rf_b 1} {1 7 MX} {rf_a 1} {1 8 R0}
+  {rf_a 0} {1 2 R0} {rf_b 0} {1 1 MX} {rb 0} {2 1 MX}
+  {rf_a 1} {1 4 R0} {rf_b 1} {1 3 MX} {rb 1} {2 3 MX}
+  {rf_a 2} {3 4 R0} {rf_b 2} {3 3 MX} {rb 2} {2 4 R0}
+  {rf_a 3} {3 2 R0} {rf_b 3} {3 1 MX} {rb 3} {2 2 R0}
+  {rfc_a {}} {1 5 MX} {rfc_b {}} {1 6 R0} {rbc {}} {1 7 MX}
 }
+# Row pairs that stand back to back in a column; every other pair of rows has a channel between.
+set back_to_back {2,3 4,5 6,7}
 set macro_faults {}
 set slots {}
 foreach inst [$block getInsts] {
@@ -220,10 +223,10 @@ report macro_orientation [expr {[llength $macro_faults] == 0}] \
   [expr {[llength $macro_faults] ? [join [lrange $macro_faults 0 3] "; "] : "[dict size $slots] macros R0 or MX as planned"}]
 
 # Bands: rows stack upwards, each row level across columns, columns in order from west to east, and
-# the south arm's rows under the notch. A back-to-back pair keeps a seam that clears the kit's widest
+# rows 1 to 4 under the notch. A back-to-back pair keeps a seam that clears the kit's widest
 # Metal(n) spacing and its PWell width between NWells (1.80 um), and is lower than a cell row (3.78 um).
 set band_faults {}
-foreach row {1 2 3 4 5 6 7 8} {
+foreach row {1 2 3 4 5 6 7} {
   set level {}
   foreach column {1 2 3} {
     if {[dict exists $slots $column,$row]} {
@@ -235,19 +238,23 @@ foreach row {1 2 3 4 5 6 7 8} {
   }
 }
 foreach column {1 2 3} {
-  set previous_top ""
-  foreach row {1 2 3 4 5 6 7 8} {
+  set previous ""
+  foreach row {1 2 3 4 5 6 7} {
     if {![dict exists $slots $column,$row]} {
       continue
     }
     lassign [dict get $slots $column,$row] x1 y1 x2 y2 name
-    if {$previous_top ne "" && $y1 < $previous_top} {
-      lappend band_faults "$name is below the row under it"
-    }
-    if {$row in {3 5 7} && [dict exists $slots $column,[expr {$row - 1}]]} {
-      set seam [expr {($y1 - [lindex [dict get $slots $column,[expr {$row - 1}]] 3]) / double($dbu)}]
-      if {$seam < 1.80 || $seam >= 3.78} {
-        lappend band_faults [format "%s sits %.3f um above row %d, not back to back with a seam of 1.80 to 3.78 um" $name $seam [expr {$row - 1}]]
+    if {$previous ne ""} {
+      lassign $previous previous_row previous_top
+      set gap [expr {($y1 - $previous_top) / double($dbu)}]
+      if {$gap < 0} {
+        lappend band_faults "$name is below the row under it"
+      } elseif {"$previous_row,$row" in $back_to_back} {
+        if {$gap < 1.80 || $gap >= 3.78} {
+          lappend band_faults [format "%s sits %.3f um above row %d, not back to back with a seam of 1.80 to 3.78 um" $name $gap $previous_row]
+        }
+      } elseif {$gap < 3.78} {
+        lappend band_faults [format "%s sits %.3f um above row %d, which leaves no channel" $name $gap $previous_row]
       }
     }
     if {$row <= 4 && $y2 > $notch_y} {
@@ -256,7 +263,7 @@ foreach column {1 2 3} {
     if {$column > 1 && [dict exists $slots [expr {$column - 1}],$row] && [lindex [dict get $slots [expr {$column - 1}],$row] 2] > $x1} {
       lappend band_faults "$name is not east of column [expr {$column - 1}]"
     }
-    set previous_top $y2
+    set previous [list $row $y2]
   }
 }
 # Each pin edge faces a channel with its halo clear of other macros.

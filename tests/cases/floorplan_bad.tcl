@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 
 # BAD INPUT
 # scripts/check_floorplan.tcl must reject this copy: one macro turned R180, lane 0's result buffer
-# lowered onto the register file below it with no seam, and op_valid moved from the notch west
+# raised to the top of the register file in the column beside it, and op_valid moved from the notch west
 # edge to the south edge.
 foreach inst [$block getInsts] {
   if {[string match {g_lane*2*u_rf_a*u_macro} [$inst getName]]} {
