@@ -334,52 +334,138 @@ with arms 1446 um wide and 964 um tall, whose core L of 4,005,179 um2 starts
 at 51.96%. The trial outline of 2772 x 1848 um, from the plan's estimate,
 started at 56.7%.
 
-Macros stand in four columns, three in the south arm and one in the west
-arm. Each is 702.83 x 136.97 um with its pins on the bottom edge, placed R0
-(pins down) or MX (pins up) so that every pin edge faces a logic channel and
-rows without pins sit back to back. A back-to-back pair keeps a 2.0 um seam,
-because the SRAMs draw Metal2 within 0.03 um of their edge and their NWell
-up to it. Abutting rows break the Metal2 spacing rule, and a 1.0 um seam
-the PWell width between NWells of different nets (NW.b1, 1.80 um). The
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The arrangement follows the data flow. Every cycle a lane reads its
+``rf_a`` and ``rf_b``, writes them at commit, and uses both ports of its
+``rb``, so those three macros face one logic channel and none of that
+traffic crosses a macro row. The load/store unit exchanges a 32-bit beat
+with every lane's ``rb``, the sequencer drives every lane, and the rotator
+hands operands and results between neighbouring lanes, so every channel
+opens into vertical logic channels that join them all: the load/store strip
+along the west edge and two wide gaps between the macro columns. No unit
+then has to cross a row to reach another, and the rows are crossed only
+where a net's two ends happen to lie on both sides.
+
+Each macro is 702.83 x 136.97 um with its pins on the bottom edge, placed
+R0 (pins down) or MX (pins up). ``flow/plan.tcl`` derives every coordinate
+below from the outline and the macro size.
+
+====  ==========  =====================================================
+Col   x (um)      Holds
+====  ==========  =====================================================
+1     168.00      ``rf_a`` and ``rf_b`` of lanes 0 and 1; ``rfc_a``,
+                  ``rfc_b`` and ``rbc`` in the west arm
+2     1170.24     the four result buffers
+3     2171.04     ``rf_a`` and ``rf_b`` of lanes 2 and 3
+====  ==========  =====================================================
+
+The 150 um load/store strip lies west of column 1, and the two gaps between
+the columns share the rest of the south arm's width (299.0 um each).
+
+====  =========  ======  ===================================================
+Row   y (um)     Orient  Faces
+====  =========  ======  ===================================================
+1     74.935     MX      channel C1
+2     371.995    R0      channel C1
+3     510.965    MX      channel C2, back to back on row 2
+4     808.03     R0      channel C2; its top at 945.0 um, the notch's core edge
+5     947.0      MX      channel N (column 1), back to back on row 4
+6     1203.97    R0      channel N
+7     1342.94    MX      the open west arm above it, back to back on row 6
+====  =========  ======  ===================================================
+
+===========  ========  ========  ========  ======================
+Lane         ``rf_a``  ``rf_b``  ``rb``    Channel
+===========  ========  ========  ========  ======================
+0            1, 2      1, 1      2, 1      C1, west half
+1            1, 4      1, 3      2, 3      C2, west half
+2            3, 4      3, 3      2, 4      C2, east half
+3            3, 2      3, 1      2, 2      C1, east half
+===========  ========  ========  ========  ======================
+
+The rotator ring runs lane 0, 1, 2, 3 and back to 0. Hops 0-1 and 2-3 pass
+between C1 and C2 through gaps 1 and 2, and hops 1-2 and 3-0 run along
+their channel, so no hop crosses a row.
+
+``rfc_a`` (row 5) and ``rfc_b`` (row 6) face channel N and ``rbc`` (row 7)
+the open arm above it, all in column 1 of the west arm. Channel N opens
+eastwards into the free part of the arm over gap 1, where the sequencer
+sits beside the inner corner and the operation pins. The check-bit macros
+are not central to the four lanes: every slot in the lane channels is taken
+by a lane's own macro, and a check-bit macro in a lane channel would cost
+that lane a slot or close a channel. Their read data are registered at
+their pins and reach the lanes within the EC stage over at most about
+2.3 mm, to lane 3.
+
+The heights left in the south arm by four rows and one seam (376.2 um) go
+56:160:160 to strip S and channels C1 and C2, each of which holds two lanes
+over the arm's width. Each lane has about 196,000 um2 of its channel after
+the halos, for 113,000 um2 of lane cells, and the gaps add 277,000 um2
+each beside the columns. Strip S carries the load and store wires after
+the ECO. Channel N is 120 um.
+
+Halos of 10 um cover the pin edges only. A back-to-back pair keeps a 2.0 um
+seam, because the SRAMs draw Metal2 within 0.03 um of their edge and their
+NWell up to it. Abutting rows break the Metal2 spacing rule, and a 1.0 um
+seam the PWell width between NWells of different nets (NW.b1, 1.80 um). The
 seam clears both, holds no cell row and is blocked on Metal1 to Metal4.
-The load/store strip along the west edge is 150 um wide and the fabric
-column along the east edge 440 um, and the two gaps between the columns
-share what is left of the core width (79.0 um each).
 
-The south arm holds four macro rows: ``rf_b`` (MX), ``rf_a`` (R0) and ``rb``
-(MX) of lanes 0, 2 and 3 in columns 1 to 3, and a fourth row with ``rfc_a``
-in column 1 and ``rfc_b`` in column 3, both R0. The slot of column 2 in the
-fourth row stays empty for the sequencer and the completion logic under the
-notch. The channels share the height left by the four rows and one seam in
-the plan's proportions of 70:210:96, giving S 70.0 um (pin and route strip),
-M1 210.1 um (lanes 0, 2 and 3) and M2 96.1 um (result buffer decode, compare
-and commit). The west arm stacks ``rbc`` (MX) on ``rfc_a``, then lane 1's
-``rb`` (R0), ``rf_b`` (MX) and ``rf_a`` (R0), with N2 142.8 um and N3
-269.2 um in the proportions 130:245 after two seams.
+Row crossings
+~~~~~~~~~~~~~
 
-Ports follow the plan's edge table: ``op_*`` and ``clk`` on the notch's west
-edge near the inner corner, ``cpl_*`` on the notch's south edge, ``ld_*`` and
-``st_*`` on the lower half of the west edge, the AHB ports, ``irq``, ``hclk``
-and ``hresetn`` on the east half of the south edge, and ``rst_n``, the scan
-ports and ``test_mode`` on the upper half of the west edge. The load/store
-unit's port registers sit at the south-west corner, within reach of the west
-edge now and of the west half of the south edge after the ECO, which the
-note *Revision B* describes.
+Over a macro only Metal5 (horizontal) and TopMetal1 (vertical, 2.28 um
+pitch, 3.2 tracks to a 7.2 um global-routing tile) are free, so a net that
+crosses a row does so on TopMetal1. ``scripts/row_crossings.tcl`` counts on
+the global routes the nets that cross each macro, the most nets on
+TopMetal1 in one tile over it, the tiles with three or more, and the Metal5
+length over it. On the global routes of run grt-floorplan-h 285 nets cross
+a row, no tile over a macro carries more than four, and six crossing nets
+run over twice their pins' half perimeter. The first floorplan had 436, up
+to five a tile with 160 full tiles over one macro, and 47 such detours
+(run grt-gather); ``runs/floorplan-redesign.rst`` gives the tables.
 
-The power grid has Metal1 rails, Metal5 straps over every macro row that
-cross the macros' Metal4 supply pins (``VDDARRAY`` joins ``VDD``), and
-TopMetal1 straps across the die, which are the block's supply pins. Over
-column 1 the TopMetal1 straps leave tracks free for the rotator hops from
-lane 0 to lane 1 and from lane 1 to lane 2. Metal5 is the only horizontal
-signal layer over a macro row, so its straps there are 2 um wide at a 40 um
-pitch, three pairs to a macro. The chip's TopMetal2 straps are taken every
-200 um, and the IR analysis feeds the grid only where they cross the
-TopMetal1 straps.
+Ports
+~~~~~
 
-The ``clk`` tree starts with a trunk of large buffers from the port to 25
-taps spread over the channels, the macros' clock pins and the 45 clock gates.
+=========================  ======================================  ======================================
+Edge                       Ports                                   Span
+=========================  ======================================  ======================================
+notch west edge            ``clk``, ``op_*`` upwards               y 984 to 1153 um, 2.52 um pitch
+notch south edge           ``cpl_*`` eastwards                     x 1466 to 1662 um, 5.76 um pitch
+west edge, lower half      ``ld_*``, ``st_*`` upwards              y 20 to 890 um, 3.36 um pitch
+south edge, east half      ``hclk``, ``hresetn``, AHB, ``irq``     x 1864 to 2181 um, 2.88 um pitch
+west edge, upper half      ``rst_n``, ``test_mode``, scan ports    from y 1004 um upwards, 20 um pitch
+=========================  ======================================  ======================================
+
+The operation pins open into the free part of the west arm, next to the
+sequencer. The completion wires cross row 4 on TopMetal1, about two tracks
+to each, or run west along the notch margin. The load and store pins feed
+the load/store strip, which after the ECO also borders the west half of the
+south edge through strip S, as the note *Revision B* describes. The fabric ports sit
+under gap 2, where the configuration unit is placed.
+
+Power grid
+~~~~~~~~~~
+
+The power grid has Metal1 rails, Metal5 straps over every macro that cross
+the macros' Metal4 supply pins (``VDDARRAY`` joins ``VDD``), and TopMetal1
+straps across the die at one 75.6 um pitch per net, which are the block's
+supply pins. Metal5 is the only horizontal signal layer over a macro, so
+its straps there are 2 um wide at a 40 um pitch, three pairs to a macro.
+The chip's TopMetal2 straps are taken every 200 um, and the IR analysis
+feeds the grid only where they cross the TopMetal1 straps.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree starts with a trunk of large buffers from the port to taps
+spread over the channels, the macros' clock pins and the 45 clock gates.
 The tree builder clusters the registers below each tap and gate at most
 eight to a leaf buffer. Its buffers are then moved to the middle of their
 loads, since the builder sets them on an H-tree over each gated net's region
 and one that falls on a macro row would be legalized to the row's far edge,
-and the branches are padded to a common arrival.
+and the branches are padded to a common arrival. At global routing the
+trunk nets take twice the width and spacing, and insertion and skew are
+reported there (``clock_grt.rpt``) as well as after routing.

@@ -23,37 +23,49 @@ the third pass (``routed-third-pass.rst``): their TNS is the repair's
 starting figure; grt-layer-rc (``*``) ran without the tree change of
 eac1015, on the tree of c36563f; the ``+`` rows are trials on top of
 eac1015 that were not landed. Their hold figure is the hold repair's own,
-with its 0.1 ns margin.
+with its 0.1 ns margin. The floorplan rows (``floorplan-redesign.rst``)
+ran candidates B to H of the floorplan on the synthesized netlist of
+eac1015 (``b3bf472+``: trials that were not landed as they stood), except
+grt-floorplan-h, which is the landed floorplan with the regional reset
+release; the cts rows give the repair after the tree with its 0.05 ns
+margin, and the grt rows the repair at global routing.
 
-===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
-Run                          Commit      Stage      WNS (ns)   TNS (ns)  Hold  Overflow  DRC    Cells        Cell area (um2)
-===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
-placement-flat-area          26181db     placement  -1.66      -223.8    -     -         -      37,503       570,787
-placement-hier-speed         1f40407     placement  -0.52      -3.52     -     -         -      38,308       625,273
-placement-registered-ctrl    7c17f65     placement  -0.59      -8.67     -     -         -      39,421       667,696
-placement-lane-injection     d199821     placement  -0.26      -4.10     -     -         -      39,230       685,219
-placement-outline-52         4ee4981     placement  -0.72      -12.5     -     -         -      39,321       687,264
-cts-stock                    4ee4981     cts        -0.85      -383      met   -         -      -            -
-grt-stock                    4ee4981     grt        -          -         -     238       -      -            -
-placement-corridors          8bb9176     placement  -0.32      -0.47     -     ~950      -      39,454       688,177
-cts-trunk                    40fc995     cts        -0.98      -435      met   -         -      -            -
-grt-trunk                    40fc995     grt        -          -         -     88        -      -            -
-route-first                  c0c4f9a     route      -6.04      -556      -0.8  88        0      44,373       799,399
-signoff-first                c0c4f9a     sign-off   -7.27      -869      -0.80 -         open   -            -
-grt-seams                    7966379*    grt        -1.01      -7.0      -0.41 55        -      -            -
-route-seams                  7966379*    route      -3.52      -268      -0.33 55        0      -            -
-grt-tm1-open                 7966379     grt        -          -         -     0         -      -            -
-grt-second                   acbdc24     grt        +0.03      0.0       -0.28 0         -      -            -
-route-second                 acbdc24     route      -2.04      -86.5     -0.16 0         0      44,722       809,369
-signoff-second               acbdc24     sign-off   -2.76      -188      -0.01 -         660    -            -
-grt-layer-rc                 eac1015*    grt        -1.07      -410      -0.49 0         -      -            -
-cts-gather                   eac1015     cts        -0.61      -358      met   -         -      -            -
-grt-gather                   eac1015     grt        -1.18      -448      -0.66 0         -      -            -
-place-lanes                  eac1015+    cts        -3.61      -736      met   -         -      -            -
-cts-timing-driven            eac1015+    cts        -0.10      -263      met   -         -      -            -
-grt-timing-driven            eac1015+    grt        -5.56      -468      -0.60 0         -      -            -
-placement-reset-release      c2332cc     placement  -0.068     -0.148    -     -         -      -            -
-===========================  ==========  =========  =========  ========  ====  ========  =====  ===========  ===============
+===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
+Run                          Commit    Stage      WNS (ns)  TNS (ns)  Hold   Overflow  DRC   Cells   Cell area (um2)
+===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
+placement-flat-area          26181db   placement  -1.66     -223.8    -      -         -     37,503  570,787
+placement-hier-speed         1f40407   placement  -0.52     -3.52     -      -         -     38,308  625,273
+placement-registered-ctrl    7c17f65   placement  -0.59     -8.67     -      -         -     39,421  667,696
+placement-lane-injection     d199821   placement  -0.26     -4.10     -      -         -     39,230  685,219
+placement-outline-52         4ee4981   placement  -0.72     -12.5     -      -         -     39,321  687,264
+cts-stock                    4ee4981   cts        -0.85     -383      met    -         -     -       -
+grt-stock                    4ee4981   grt        -         -         -      238       -     -       -
+placement-corridors          8bb9176   placement  -0.32     -0.47     -      ~950      -     39,454  688,177
+cts-trunk                    40fc995   cts        -0.98     -435      met    -         -     -       -
+grt-trunk                    40fc995   grt        -         -         -      88        -     -       -
+route-first                  c0c4f9a   route      -6.04     -556      -0.8   88        0     44,373  799,399
+signoff-first                c0c4f9a   sign-off   -7.27     -869      -0.80  -         open  -       -
+grt-seams                    7966379*  grt        -1.01     -7.0      -0.41  55        -     -       -
+route-seams                  7966379*  route      -3.52     -268      -0.33  55        0     -       -
+grt-tm1-open                 7966379   grt        -         -         -      0         -     -       -
+grt-second                   acbdc24   grt        +0.03     0.0       -0.28  0         -     -       -
+route-second                 acbdc24   route      -2.04     -86.5     -0.16  0         0     44,722  809,369
+signoff-second               acbdc24   sign-off   -2.76     -188      -0.01  -         660   -       -
+grt-layer-rc                 eac1015*  grt        -1.07     -410      -0.49  0         -     -       -
+cts-gather                   eac1015   cts        -0.61     -358      met    -         -     -       -
+grt-gather                   eac1015   grt        -1.18     -448      -0.66  0         -     -       -
+place-lanes                  eac1015+  cts        -3.61     -736      met    -         -     -       -
+cts-timing-driven            eac1015+  cts        -0.10     -263      met    -         -     -       -
+grt-timing-driven            eac1015+  grt        -5.56     -468      -0.60  0         -     -       -
+placement-reset-release      c2332cc   placement  -0.068    -0.148    -      -         -     -       -
+cts-floorplan-b              b3bf472+  cts        -0.19     -259      met    -         -     -       -
+cts-floorplan-c              b3bf472+  cts        +0.01     -258      met    -         -     -       -
+grt-floorplan-d              b3bf472+  grt        -         -         -      323       -     -       -
+cts-floorplan-f              b3bf472+  cts        -0.36     -293      met    -         -     -       -
+cts-floorplan-g              b3bf472+  cts        -0.13     -265      met    -         -     -       -
+grt-floorplan-h-frozen       b3bf472+  grt        +0.03     -262      met    0         -     -       -
+grt-floorplan-h              0f70beb   grt        -0.87     -268      met    0         -     -       -
+===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 
 Records
 -------
@@ -77,6 +89,9 @@ Records
 - ``routed-third-pass.rst``: extracted layer values at global routing, tree
   buffers beside their loads, and the trials of lanes held to their columns,
   timing-driven placement and a second repair on the routed database.
+- ``floorplan-redesign.rst``: the second floorplan, designed from the data
+  flow, and the five candidates before it, judged after the tree and at
+  global routing.
 - ``reset-release.rst``: the core reset released through one register per
   region, against the recovery miss of signoff-second, placed but not yet
   routed.

@@ -8,11 +8,12 @@ agree. Register file and result buffer words are SEC-DED coded in fifteen
 two-port 256x32 SRAMs. The block has an L-shaped outline whose north-east
 quarter belongs to the scalar core.
 
-![routed layout](doc/layout.png)
+![placed layout](doc/layout.png)
 
-The picture shows the routed and filled design of run route-second (commit
-acbdc24) on the 2892 x 1928 um outline: macros in red, standard cells and
-fill in blue, the north-east quarter kept out.
+The picture shows the second floorplan placed and globally routed (run
+grt-floorplan-h, commit 0f70beb) on the 2892 x 1928 um outline: macros in
+red, standard cells in blue, the north-east quarter kept out. It is not yet
+routed in detail.
 
 ## Targets and results
 
@@ -22,12 +23,16 @@ been routed twice on the final outline, and the second routed database
 verdict is SIGNOFF OPEN: 25 checks pass, and drc, slack, clocks and
 electrical fail only on rows of `signoff/pending`. `runs/signoff.csv` holds
 that run's figures. Figures are from the commit and run named in each row.
+From commit 0f70beb the floorplan is the second one
+(`runs/floorplan-redesign.rst`), which has been placed and routed globally
+but not yet routed in detail or signed off, so the routed figures below are
+still those of the first floorplan (acbdc24).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | routed: setup -2.76 ns (260 endpoints); -0.95 ns after the tree; +0.03 ns at the global router's parasitics | full `signoff run` of acbdc24 (signoff-second); runs grt-second |
 | hold | met at slow and fast | routed: -0.009 ns at slow, -0.112 ns at fast (23 endpoints) | signoff-second |
-| recovery | met | -0.79 ns at slow, core reset fanout (18 endpoints) | signoff-second |
+| recovery | met | routed: -0.79 ns at slow, core reset fanout (18 endpoints); placed with the regional release registers: +2.58 ns | signoff-second; run placement-reset-release (c2332cc) |
 | trial placement bound | WNS within 5% of the period (-0.37 ns) on the full-size design | -0.26 ns, TNS -4.10 ns on the trial outline | run placement-lane-injection, d199821 |
 | fabric clock | 50 MHz, asynchronous | met | signoff-second |
 | clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | routed, extracted: 2.580 ns and 0.961 ns | `scripts/clock_report.tcl` on acbdc24's routed database |
@@ -40,8 +45,8 @@ that run's figures. Figures are from the commit and run named in each row.
 | size | about 31,000 cells, `LANES` 4 or 3 | 28,460 cells at synthesis with the 15 macros and 2,217 buffers, 528,685 um2 of cells; 44,722 routed instances without fill, 809,369 um2; `LANES` = 4 | run cts-trunk, 40fc995; run route-second |
 | starting utilization | 52%, which fixes the outline | 52.0% over the 4,005,179 um2 core L of a 2892 x 1928 um die | `scripts/check_floorplan.tcl` on acbdc24's placement |
 | scan | chains by location in each clock domain | 8 chains (714 to 715 flops on `clk`, 164 on `hclk`) traced and flushed in mode `shift` | CI run of 40fc995, `make scan-flush` |
-| reset | no control output unknown after reset | none in a four-state Icarus run of the synthesized netlist | CI run of 40fc995, `make four-state` |
-| global routing | no overflow | 0 tiles over capacity | run grt-second |
+| reset | no control output unknown after reset | none in a four-state Icarus run of the synthesized netlist, nor of acbdc24's routed netlist | CI run of 40fc995, `make four-state`; `make four-state-routed` (6599306) |
+| global routing | no overflow | second floorplan: 0 tiles over capacity, 4.79 m, 285 nets crossing a macro row (436 before); setup -0.871 ns (3 endpoints) and hold met after the repair there | run grt-floorplan-h |
 | detailed routing | clean | no router violation, no antenna violation, 4,130,717 um of wire | run route-second; `signoff` routing and antenna pass |
 | slew, capacitance | Liberty's limits | 194 pins over the slew limit and 118 over the capacitance limit at slow | signoff-second |
 | static IR drop | 3% per rail | 0.86% (VDD), 0.50% (VSS), fed only at the TopMetal2 crossings every 200 um | signoff-second |
@@ -81,24 +86,42 @@ Closed:
 - global routing without overflow, and back-to-back macro rows with a seam
   that clears the Metal2 spacing rule; the back-end rules are clean on the
   second database (`runs/routed-second-pass.rst`)
+- the second floorplan, designed from the data flow: every lane's three
+  macros face its own channel, and every channel opens into the load/store
+  strip and two wide gaps, so 285 nets cross a macro row instead of 436;
+  global routing without overflow and with hold met (run grt-floorplan-h,
+  six candidates in `runs/floorplan-redesign.rst`), reviewed with its
+  findings in `doc/design_review.rst`
+- antenna repair at global routing with a margin, and clock insertion and
+  skew reported there (`flow/post_grt.tcl`)
+- the core reset released through one register per region (c2332cc,
+  `runs/reset-release.rst`); the four-state run also reads the routed
+  netlist
+- revision B's ECO scripts, cell count, pin order and SDC checks, and the
+  hand-off views of both revisions (`make eco`, `make handoff`)
 
 Open:
 
-- routed timing and electrical limits (`runs/routed-second-pass.rst`,
-  `runs/routed-third-pass.rst`): nets that cross two macro rows weave
-  sideways on Metal5 between TopMetal1 tracks, likely because a lane's
-  crossings leave their logic within about 100 um of each other and fill
-  the few TopMetal1 tracks there. Setup misses by 2.76 ns, slew reaches
-  5.2 ns (signoff-second). From eac1015 the repair at global routing reads
-  the extracted Metal5 and TopMetal1 values and sees the misses (-1.18 ns
-  after repair, run grt-gather); that database has not yet been routed and
-  signed off
+- routed timing and electrical limits: on the first floorplan nets that
+  cross two macro rows wove on Metal5, setup missed by 2.76 ns and slew
+  reached 5.2 ns (signoff-second). The second floorplan removes most
+  crossings but has not yet been routed in detail (run route-floorplan-h
+  started from grt-floorplan-h); at global routing three result buffer
+  data pins of lane 2 miss by 0.871 ns
+- the check-bit macros stand in the west arm, not central to the lanes,
+  since every slot of the lane channels holds a lane's own macro; lanes 2
+  and 3 still place much of their logic west of their macros
+- the clock report at global routing reads 2.08 ns of skew on the second
+  floorplan, as the flow's metric there did on every earlier database
+  (1.73 ns on acbdc24, whose routed skew was 0.961 ns), so it does not yet
+  predict the routed tree
 - clock skew after routing 0.961 ns (limit 0.6 ns) and clock pin slew
   642 ps under lane 2's `rd_clock` leaf (acbdc24). From eac1015 the tree's
   buffers stand beside their loads; after the tree no clock pin reads over
   150 ps at typical with placement parasitics (run cts-gather), not yet
   confirmed after routing
-- recovery from the core reset's fanout (-0.79 ns)
+- recovery from the core reset's fanout (-0.79 ns routed on acbdc24); the
+  regional release registers are not yet routed
 - DRC: the 1.0 um macro row seams leave too little PWell between the SRAMs'
   NWells (NW.b1, 660 markers). The seams are 2.0 um from commit c36563f,
   whose floorplan passes its check and routes globally without overflow.
@@ -111,8 +134,6 @@ Open:
   2,920 cells in the west arm). Holding them to their columns made timing
   worse (run place-lanes), since the ring's stages that cross between lanes
   also compute
-- scan chains on the current placement end on reset flops, but the
-  four-state run still reads the synthesized netlist
 - one mutant survives: `rtl/vxu_lsu.sv` line 145 (the lane of the load
   encoder injection). The encoders' agreement is one AND over all lanes, so
   flipping another lane's check bits gives the same disagreement, retry
