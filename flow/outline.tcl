@@ -53,6 +53,25 @@ proc vxu::core_outline {} {
   }
 }
 
+# Edge of a pin centred at x y um, and its place along that edge
+proc vxu::pin_edge {x y} {
+  variable notch_x
+  variable notch_y
+  if {$x < 1.0} {
+    return [list west $y]
+  }
+  if {$y < 1.0} {
+    return [list south $x]
+  }
+  if {abs($x - $notch_x) < 1.0} {
+    return [list notch_west $y]
+  }
+  if {abs($y - $notch_y) < 1.0} {
+    return [list notch_south $x]
+  }
+  return [list other $x]
+}
+
 if {[info exists ::argv0] && [file tail $::argv0] eq "outline.tcl"} {
   switch -- [lindex $::argv 0] {
     die { puts [vxu::die_outline] }

@@ -170,21 +170,11 @@ if {$corner eq "slow"} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         if {[$bterm getSigType] in {POWER GROUND}} {
-          set edge strap
-          set along $x
-        } elseif {$x < 1.0} {
-          set edge west
-          set along $y
-        } elseif {$y < 1.0} {
-          set edge south
-          set along $x
-        } elseif {abs($x - $vxu::notch_x) < 1.0} {
-          set edge notch_west
-          set along $y
-        } elseif {abs($y - $vxu::notch_y) < 1.0} {
-          set edge notch_south
-          set along $x
+          lassign [list strap $x] edge along
         } else {
+          lassign [vxu::pin_edge $x $y] edge along
+        }
+        if {$edge eq "other"} {
           error "pin [$bterm getName] at $x $y um lies on no edge of the block"
         }
         set rank [lsearch {west south notch_west notch_south strap} $edge]

@@ -21,23 +21,9 @@ foreach bterm [$block getBTerms] {
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       if {[$bterm getSigType] in {POWER GROUND}} {
-        set edge strap
-        set along $x
-      } elseif {$x < 1.0} {
-        set edge west
-        set along $y
-      } elseif {$y < 1.0} {
-        set edge south
-        set along $x
-      } elseif {abs($x - $vxu::notch_x) < 1.0} {
-        set edge notch_west
-        set along $y
-      } elseif {abs($y - $vxu::notch_y) < 1.0} {
-        set edge notch_south
-        set along $x
+        lassign [list strap $x] edge along
       } else {
-        set edge other
-        set along $x
+        lassign [vxu::pin_edge $x $y] edge along
       }
       lappend rows [list $edge $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
     }
