@@ -33,7 +33,7 @@ still those of the first floorplan (acbdc24).
 | core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | routed: setup -2.76 ns (260 endpoints); -0.95 ns after the tree; +0.03 ns at the global router's parasitics | full `signoff run` of acbdc24 (signoff-second); runs grt-second |
 | hold | met at slow and fast | routed: -0.009 ns at slow, -0.112 ns at fast (23 endpoints) | signoff-second |
 | recovery | met | routed: -0.79 ns at slow, core reset fanout (18 endpoints); placed with the regional release registers: +2.58 ns | signoff-second; run placement-reset-release (c2332cc) |
-| trial placement bound | WNS within 5% of the period (-0.37 ns) on the full-size design | -0.26 ns, TNS -4.10 ns on the trial outline | run placement-lane-injection, d199821 |
+| trial placement bound | WNS within 5% of the period (-0.37 ns) on the full-size design | -0.26 ns, TNS -4.10 ns on the trial outline; -0.470 ns, TNS -0.529 ns on the final outline and second floorplan | run placement-lane-injection, d199821; CI run of 15c7d89 |
 | fabric clock | 50 MHz, asynchronous | met | signoff-second |
 | clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | routed, extracted: 2.580 ns and 0.961 ns | `scripts/clock_report.tcl` on acbdc24's routed database |
 | port-register skew | 0.5 ns (`signoff` clocks) | within the limit | signoff-second |
@@ -127,9 +127,10 @@ Open:
   whose floorplan passes its check and routes globally without overflow.
   Its detailed route after the antenna diodes had not converged after two
   hours (run route-seams2), so the deck has not checked it
-- setup after placement repair: -0.911 ns on the path from the
-  sequencer's issue register through the load/store unit's beat agreement
-  to lane 3's port A enable (CI run of afe0bb6)
+- setup after placement repair: -0.470 ns (TNS -0.529 ns) on the path from
+  the sequencer's issue register through the load/store unit's beat
+  agreement to lane 3's port A enable (CI run of 15c7d89; -0.911 ns on the
+  first floorplan)
 - the lanes spread over their neighbours' columns in placement (lane 2 has
   2,920 cells in the west arm). Holding them to their columns made timing
   worse (run place-lanes), since the ring's stages that cross between lanes
