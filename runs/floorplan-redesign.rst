@@ -136,6 +136,44 @@ acbdc24, whose routed and extracted skew was 0.961 ns), so the global
 routing estimate of the clock nets is not yet a measure we can trust; the
 report stays, and the routed figure decides.
 
+Detailed routing of H
+---------------------
+
+Run route-floorplan-h continued from grt-floorplan-h with ``make finish``
+at eight threads. The first detailed route converged in 21 iterations,
+from 16,302 violations after the first to none. The check after it found 55
+antenna violations, 75 diodes went in, and the second route converged to
+none in 8 iterations; the whole stage took 34 minutes, where both routes of
+the first floorplan after their diodes had stalled for hours on Metal5
+shorts over the rows. Twelve nets (13 pins) still break the antenna rule,
+since the flow allows one round after detailed routing.
+
+The flow's final report of the routed database (its own extraction):
+
+=======================  ==================  ======================
+Figure                   route-second (A)    route-floorplan-h (H)
+=======================  ==================  ======================
+setup at slow            -2.04 ns, -86.5     -1.07 ns, -5.89 (35)
+hold                     -0.16 ns (42)       -0.24 ns (41)
+slew over the limit      -                   71 pins
+capacitance over         -                   17 pins
+antenna nets left        0                   12
+clock insertion, skew    2.580, 0.961 ns     2.784, 0.917 ns
+standard cells           44,722              44,590
+=======================  ==================  ======================
+
+The clock figures are from ``scripts/clock_report.tcl`` with the flow's
+SPEF. The skew grows from 0.392 ns after the tree to 0.917 ns routed, and
+the report at global routing named the same earliest and latest sinks
+(lane 0's ``inj_word[33]``, lane 2's ``rd_imm``) that the routed report
+names, though with 2.08 ns between them.
+
+The worst routed path runs from lane 2's result buffer pin ``B_DOUT[28]``
+(5.60 ns after the clock) through 0.59 pF of buffered wire (0.79 ns) to
+its read register ``wb_rb_word[28]``, which the placer had set far from the
+pin. The next flow step (``flow/macro_registers.tcl``) sets every register
+that a macro output drives directly beside its pin after global placement.
+
 Not done
 --------
 
@@ -144,5 +182,6 @@ Not done
   paths are not among H's failing endpoints at global routing.
 - Each candidate ran once, with the placer's seed unchanged; B and C were
   not run again without the clock rule.
-- The figures of H rest on one global route. Its detailed route (run
-  route-floorplan-h) is recorded in the runs table when it ends.
+- The figures of H rest on one global route and one detailed route. Its
+  full sign-off run was started on the routed database and is recorded
+  when it ends.

@@ -66,6 +66,7 @@ cts-floorplan-g              b3bf472+  cts        -0.13     -265      met    -  
 grt-floorplan-h-frozen       b3bf472+  grt        +0.03     -262      met    0         -     -       -
 grt-floorplan-h              0f70beb   grt        -0.87     -268      met    0         -     -       -
 ci-floorplan-h               15c7d89   placement  -0.470    -0.529    -      -         -     -       -
+route-floorplan-h            0f70beb   route      -1.07     -5.89     -0.24  0         0     44,590  818,581
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 
 Records

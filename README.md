@@ -8,12 +8,11 @@ agree. Register file and result buffer words are SEC-DED coded in fifteen
 two-port 256x32 SRAMs. The block has an L-shaped outline whose north-east
 quarter belongs to the scalar core.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture shows the second floorplan placed and globally routed (run
-grt-floorplan-h, commit 0f70beb) on the 2892 x 1928 um outline: macros in
-red, standard cells in blue, the north-east quarter kept out. It is not yet
-routed in detail.
+The picture shows the routed and filled design of the second floorplan (run
+route-floorplan-h, commit 0f70beb) on the 2892 x 1928 um outline: macros in
+red, standard cells and fill in blue, the north-east quarter kept out.
 
 ## Targets and results
 
@@ -24,18 +23,19 @@ verdict is SIGNOFF OPEN: 25 checks pass, and drc, slack, clocks and
 electrical fail only on rows of `signoff/pending`. `runs/signoff.csv` holds
 that run's figures. Figures are from the commit and run named in each row.
 From commit 0f70beb the floorplan is the second one
-(`runs/floorplan-redesign.rst`), which has been placed and routed globally
-but not yet routed in detail or signed off, so the routed figures below are
-still those of the first floorplan (acbdc24).
+(`runs/floorplan-redesign.rst`). It has been routed (run route-floorplan-h)
+but its full `signoff run` has not ended, so rows give the flow's own report
+of that route beside the sign-off figures of the first floorplan
+(acbdc24).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | routed: setup -2.76 ns (260 endpoints); -0.95 ns after the tree; +0.03 ns at the global router's parasitics | full `signoff run` of acbdc24 (signoff-second); runs grt-second |
-| hold | met at slow and fast | routed: -0.009 ns at slow, -0.112 ns at fast (23 endpoints) | signoff-second |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | second floorplan, routed: -1.07 ns, TNS -5.89 ns (35 endpoints) in the flow's report; first floorplan: -2.76 ns (260 endpoints) at sign-off | run route-floorplan-h (0f70beb); signoff-second (acbdc24) |
+| hold | met at slow and fast | second floorplan: -0.24 ns (41 endpoints) in the flow's report; first floorplan: -0.009 ns at slow, -0.112 ns at fast (23 endpoints) | route-floorplan-h; signoff-second |
 | recovery | met | routed: -0.79 ns at slow, core reset fanout (18 endpoints); placed with the regional release registers: +2.58 ns | signoff-second; run placement-reset-release (c2332cc) |
 | trial placement bound | WNS within 5% of the period (-0.37 ns) on the full-size design | -0.26 ns, TNS -4.10 ns on the trial outline; -0.470 ns, TNS -0.529 ns on the final outline and second floorplan | run placement-lane-injection, d199821; CI run of 15c7d89 |
 | fabric clock | 50 MHz, asynchronous | met | signoff-second |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | routed, extracted: 2.580 ns and 0.961 ns | `scripts/clock_report.tcl` on acbdc24's routed database |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | routed, extracted: 2.784 ns and 0.917 ns (second floorplan); 2.580 ns and 0.961 ns (first) | `scripts/clock_report.tcl` on the routed databases of route-floorplan-h and acbdc24 |
 | port-register skew | 0.5 ns (`signoff` clocks) | within the limit | signoff-second |
 | clock pin slew | 150 ps | 642 ps at typical (123 of 5,165 pins) | signoff-second |
 | throughput | one operation per 16 cycles | 16 cycles per operation | bench run workload, 40fc995 |
@@ -47,8 +47,8 @@ still those of the first floorplan (acbdc24).
 | scan | chains by location in each clock domain | 8 chains (714 to 715 flops on `clk`, 164 on `hclk`) traced and flushed in mode `shift` | CI run of 40fc995, `make scan-flush` |
 | reset | no control output unknown after reset | none in a four-state Icarus run of the synthesized netlist, nor of acbdc24's routed netlist | CI run of 40fc995, `make four-state`; `make four-state-routed` (6599306) |
 | global routing | no overflow | second floorplan: 0 tiles over capacity, 4.79 m, 285 nets crossing a macro row (436 before); setup -0.871 ns (3 endpoints) and hold met after the repair there | run grt-floorplan-h |
-| detailed routing | clean | no router violation, no antenna violation, 4,130,717 um of wire | run route-second; `signoff` routing and antenna pass |
-| slew, capacitance | Liberty's limits | 194 pins over the slew limit and 118 over the capacitance limit at slow | signoff-second |
+| detailed routing | clean | second floorplan: no router violation after 34 minutes, 12 nets over the antenna rule after one repair round; first: clean | runs route-floorplan-h, route-second |
+| slew, capacitance | Liberty's limits | second floorplan: 71 pins over the slew limit and 17 over the capacitance limit (flow's report); first: 194 and 118 at sign-off | route-floorplan-h; signoff-second |
 | static IR drop | 3% per rail | 0.86% (VDD), 0.50% (VSS), fed only at the TopMetal2 crossings every 200 um | signoff-second |
 | LVS | clean | passes | signoff-second |
 | DRC | clean, no waiver | back-end, front-end and all six extra-rule groups clean; 660 NW.b1 markers along the 1.0 um macro row seams, which c36563f widens to 2.0 um (not yet routed) | signoff-second |
@@ -104,10 +104,12 @@ Open:
 
 - routed timing and electrical limits: on the first floorplan nets that
   cross two macro rows wove on Metal5, setup missed by 2.76 ns and slew
-  reached 5.2 ns (signoff-second). The second floorplan removes most
-  crossings but has not yet been routed in detail (run route-floorplan-h
-  started from grt-floorplan-h); at global routing three result buffer
-  data pins of lane 2 miss by 0.871 ns
+  reached 5.2 ns (signoff-second). The second floorplan routes in 34
+  minutes and misses setup by 1.07 ns on 35 endpoints (run
+  route-floorplan-h); the worst path runs from a result buffer's read pin
+  to a read register that the placer set far from it
+- twelve nets still break the antenna rule after the one repair round that
+  follows detailed routing (route-floorplan-h)
 - the check-bit macros stand in the west arm, not central to the lanes,
   since every slot of the lane channels holds a lane's own macro; lanes 2
   and 3 still place much of their logic west of their macros
