@@ -94,8 +94,9 @@ export POST_GLOBAL_ROUTE_TCL = $(VXU_FLOW_DIR)/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # DETAILED ROUTE
-# One more repair and route after detailed routing, for what the repair at global routing left.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Repair and route again after detailed routing, for what the repair at global routing left. On
+# the second floorplan 12 nets were left after one round and 10 after two; the third cleared them.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(VXU_FLOW_DIR)/pre_final.tcl

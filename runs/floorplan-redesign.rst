@@ -146,7 +146,11 @@ antenna violations, 75 diodes went in, and the second route converged to
 none in 8 iterations; the whole stage took 34 minutes, where both routes of
 the first floorplan after their diodes had stalled for hours on Metal5
 shorts over the rows. Twelve nets (13 pins) still break the antenna rule,
-since the flow allows one round after detailed routing.
+since the flow allowed one round after detailed routing. A probe on a copy
+of the routed database (four threads) ran two more rounds: 19 diodes left
+10 nets, 32 more left none, each round with a detailed route of about ten
+minutes and no violation. From e48306e+1 the flow allows three rounds
+(``MAX_REPAIR_ANTENNAS_ITER_DRT``).
 
 The flow's final report of the routed database (its own extraction):
 
