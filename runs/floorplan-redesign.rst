@@ -149,7 +149,7 @@ shorts over the rows. Twelve nets (13 pins) still break the antenna rule,
 since the flow allowed one round after detailed routing. A probe on a copy
 of the routed database (four threads) ran two more rounds: 19 diodes left
 10 nets, 32 more left none, each round with a detailed route of about ten
-minutes and no violation. From e48306e+1 the flow allows three rounds
+minutes and no violation. From 6bd79fd the flow allows three rounds
 (``MAX_REPAIR_ANTENNAS_ITER_DRT``).
 
 The flow's final report of the routed database (its own extraction):
