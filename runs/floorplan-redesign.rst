@@ -175,8 +175,11 @@ names, though with 2.08 ns between them.
 The worst routed path runs from lane 2's result buffer pin ``B_DOUT[28]``
 (5.60 ns after the clock) through 0.59 pF of buffered wire (0.79 ns) to
 its read register ``wb_rb_word[28]``, which the placer had set far from the
-pin. The next flow step (``flow/macro_registers.tcl``) sets every register
-that a macro output drives directly beside its pin after global placement.
+pin. A trial that set all 624 registers driven directly by a macro output
+beside their pins after global placement (run cts-macro-registers) ended
+the tree at -0.490 ns on one endpoint, against -0.409 ns on 13, but its
+global route was still removing overflow at the inner corner after 109
+iterations and was stopped; it is not landed.
 
 Not done
 --------
