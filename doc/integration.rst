@@ -45,20 +45,22 @@ Signal pins are placed in groups, each in its listed order at a fixed
 pitch. Pins on the west and notch west edges are Metal3 and pins on the
 south and notch south edges Metal2. Every pin is 0.2 um wide and reaches
 0.8 um into the die. Bus bits run from bit 0 upwards. The positions below
-are pin centres, from revision A's pin order (``make handoff-rev-a`` at
-ab0c571 on acbdc24's routed database). The pin table has not changed since
-acbdc24.
+are pin centres, from revision A's pin order written by
+``scripts/pin_order.tcl`` from the routed database of run
+route-floorplan-h (0f70beb). The second floorplan moved the fabric group
+under the gap between columns 2 and 3 and widened the completion pitch;
+the other groups stand where they stood on acbdc24.
 
 ============  ===========  ==========  ========  ====================  ==============================================
 Group         Edge         Order       Pitch     Centres (um)          Ports, in order
 ============  ===========  ==========  ========  ====================  ==============================================
 operation     notch west   northwards  2.52 um   y 984.00 to 1150.32   ``clk``, ``op_valid``, ``op_ready``,
                                                                        ``op_data[63:0]``
-completion    notch south  eastwards   2.88 um   x 1466.00 to 1561.04  ``cpl_valid``, ``cpl_ready``,
+completion    notch south  eastwards   5.76 um   x 1466.00 to 1656.08  ``cpl_valid``, ``cpl_ready``,
                                                                        ``cpl_status[31:0]``
 load/store    west         northwards  3.36 um   y 20.00 to 890.24     ``ld_valid``, ``ld_ready``, ``ld_data[127:0]``,
                                                                        ``st_valid``, ``st_ready``, ``st_data[127:0]``
-fabric        south        eastwards   2.88 um   x 2537.92 to 2869.12  ``hclk``, ``hresetn``, ``ahb_hsel``,
+fabric        south        eastwards   2.88 um   x 1855.20 to 2186.40  ``hclk``, ``hresetn``, ``ahb_hsel``,
                                                                        ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
                                                                        ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``,
                                                                        ``ahb_hwdata``, ``ahb_hready``,
@@ -95,9 +97,12 @@ arrivals.
 ====================================  ==============  ==============  ======================================================
 Figure                                ``clk``         ``hclk``        Run and commit
 ====================================  ==============  ==============  ======================================================
-insertion, slow, nominal extraction   2.580 ns        0.605 ns        ``scripts/clock_report.tcl`` on acbdc24's routed
+insertion, slow, nominal extraction   2.784 ns        0.656 ns        ``scripts/clock_report.tcl`` on the routed database
+                                                                      of route-floorplan-h (0f70beb), flow's SPEF
+skew, slow, nominal extraction        0.917 ns        0.085 ns        as above
+insertion, first floorplan            2.580 ns        0.605 ns        ``scripts/clock_report.tcl`` on acbdc24's routed
                                                                       database with the flow's SPEF
-skew, slow, nominal extraction        0.961 ns        0.077 ns        as above
+skew, first floorplan                 0.961 ns        0.077 ns        as above
 insertion, slow, slow capacitance     2.678 ns        0.616 ns        ``scripts/clock_report.tcl`` at 501a9ea on acbdc24's
                                                                       database with the hand-off's slow SPEF
 skew, slow, slow capacitance          1.019 ns        0.080 ns        as above
@@ -116,8 +121,10 @@ register skew on port paths           0.271 ns        -               signoff-se
 
 The specification's limits for the ``clk`` tree are 3.0 ns of insertion
 and 0.6 ns of skew, so revision A misses the skew limit. The first two rows
-are those of the run record *Routed second pass* (section The second pass),
-for ``clk``. They are reproduced
+are those of the second floorplan (run record *Floorplan redesign*); every
+other row is of the first floorplan (acbdc24), and its first two are those
+of the run record *Routed second pass* (section The second pass), for
+``clk``. They are reproduced
 exactly with the flow's own extraction, whose capacitance is nominal. With
 the 1.12 capacitance at which sign-off times the slow corner, the same
 database reads 2.678 ns and 1.019 ns. The earliest ``clk`` sink is

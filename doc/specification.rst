@@ -435,7 +435,7 @@ Edge                       Ports                                   Span
 notch west edge            ``clk``, ``op_*`` upwards               y 984 to 1153 um, 2.52 um pitch
 notch south edge           ``cpl_*`` eastwards                     x 1466 to 1662 um, 5.76 um pitch
 west edge, lower half      ``ld_*``, ``st_*`` upwards              y 20 to 890 um, 3.36 um pitch
-south edge, east half      ``hclk``, ``hresetn``, AHB, ``irq``     x 1864 to 2181 um, 2.88 um pitch
+south edge, east half      ``hclk``, ``hresetn``, AHB, ``irq``     x 1855 to 2186 um, 2.88 um pitch
 west edge, upper half      ``rst_n``, ``test_mode``, scan ports    from y 1004 um upwards, 20 um pitch
 =========================  ======================================  ======================================
 
