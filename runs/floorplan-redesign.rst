@@ -181,6 +181,27 @@ the tree at -0.490 ns on one endpoint, against -0.409 ns on 13, but its
 global route was still removing overflow at the inner corner after 109
 iterations and was stopped; it is not landed.
 
+Sign-off run of H
+-----------------
+
+Run signoff-floorplan-h is ``signoff run signoff/vxu.toml -j 10`` on the
+routed database of route-floorplan-h, started at once after the flow. When
+this record was written its latch-up rule group had run for 2 hours 23
+minutes and the run had given no verdict. Every check that had ended
+passed except ``antenna`` (the 12 nets above): design, size, structure,
+bench, crossings, equiv, coverage, mutants, gatesim, rtl, placement,
+parasitics, corners, grid, macros, constrained, exceptions, sdc, power,
+routing, ir and lvs. Its timing reports give, at slow in mode ``func``,
+setup -1.256 ns and hold -0.180 ns, and hold -0.159 ns at fast; mode
+``shift`` meets setup and hold at every corner. The kit's well rules found
+5 NW.b1 markers, one at the top corner of each macro of row 3
+(y 648 to 650 um), where a cell row's NWell comes within 1.8 um of the
+SRAM's; the 660 seam markers of the first floorplan are gone. The back-end
+and front-end rules and five of the six extra-rule groups found nothing.
+
+Revision B's ECO (``make eco``) was started on the same routed database
+and was still in its detailed route when this record was written.
+
 Not done
 --------
 
@@ -189,6 +210,5 @@ Not done
   paths are not among H's failing endpoints at global routing.
 - Each candidate ran once, with the placer's seed unchanged; B and C were
   not run again without the clock rule.
-- The figures of H rest on one global route and one detailed route. Its
-  full sign-off run was started on the routed database and is recorded
-  when it ends.
+- The figures of H rest on one global route and one detailed route, and
+  its sign-off run had not ended.

@@ -24,14 +24,15 @@ electrical fail only on rows of `signoff/pending`. `runs/signoff.csv` holds
 that run's figures. Figures are from the commit and run named in each row.
 From commit 0f70beb the floorplan is the second one
 (`runs/floorplan-redesign.rst`). It has been routed (run route-floorplan-h)
-but its full `signoff run` has not ended, so rows give the flow's own report
-of that route beside the sign-off figures of the first floorplan
-(acbdc24).
+and its full `signoff run` (signoff-floorplan-h) had not given a verdict
+when these rows were written: every check that had ended passed except
+antenna. Rows give that run's figures where it had them, else the flow's
+own report, beside the sign-off figures of the first floorplan (acbdc24).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | second floorplan, routed: -1.07 ns, TNS -5.89 ns (35 endpoints) in the flow's report; first floorplan: -2.76 ns (260 endpoints) at sign-off | run route-floorplan-h (0f70beb); signoff-second (acbdc24) |
-| hold | met at slow and fast | second floorplan: -0.24 ns (41 endpoints) in the flow's report; first floorplan: -0.009 ns at slow, -0.112 ns at fast (23 endpoints) | route-floorplan-h; signoff-second |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | second floorplan, routed: -1.26 ns at sign-off (-1.07 ns, TNS -5.89 ns, 35 endpoints in the flow's report); first floorplan: -2.76 ns (260 endpoints) | signoff-floorplan-h and route-floorplan-h (0f70beb); signoff-second (acbdc24) |
+| hold | met at slow and fast | second floorplan: -0.18 ns at slow, -0.16 ns at fast at sign-off; first floorplan: -0.009 ns at slow, -0.112 ns at fast (23 endpoints) | signoff-floorplan-h; signoff-second |
 | recovery | met | routed: -0.79 ns at slow, core reset fanout (18 endpoints); placed with the regional release registers: +2.58 ns | signoff-second; run placement-reset-release (c2332cc) |
 | trial placement bound | WNS within 5% of the period (-0.37 ns) on the full-size design | -0.26 ns, TNS -4.10 ns on the trial outline; -0.470 ns, TNS -0.529 ns on the final outline and second floorplan | run placement-lane-injection, d199821; CI run of 15c7d89 |
 | fabric clock | 50 MHz, asynchronous | met | signoff-second |
@@ -49,9 +50,9 @@ of that route beside the sign-off figures of the first floorplan
 | global routing | no overflow | second floorplan: 0 tiles over capacity, 4.79 m, 285 nets crossing a macro row (436 before); setup -0.871 ns (3 endpoints) and hold met after the repair there | run grt-floorplan-h |
 | detailed routing | clean | second floorplan: no router violation after 34 minutes, 12 nets over the antenna rule after one repair round; first: clean | runs route-floorplan-h, route-second |
 | slew, capacitance | Liberty's limits | second floorplan: 71 pins over the slew limit and 17 over the capacitance limit (flow's report); first: 194 and 118 at sign-off | route-floorplan-h; signoff-second |
-| static IR drop | 3% per rail | 0.86% (VDD), 0.50% (VSS), fed only at the TopMetal2 crossings every 200 um | signoff-second |
-| LVS | clean | passes | signoff-second |
-| DRC | clean, no waiver | back-end, front-end and all six extra-rule groups clean; 660 NW.b1 markers along the 1.0 um macro row seams, which c36563f widens to 2.0 um (not yet routed) | signoff-second |
+| static IR drop | 3% per rail | within the limit on the second floorplan (signoff ir passes); 0.86% (VDD), 0.50% (VSS) on the first, fed only at the TopMetal2 crossings every 200 um | signoff-floorplan-h; signoff-second |
+| LVS | clean | passes on both floorplans | signoff-floorplan-h, signoff-second |
+| DRC | clean, no waiver | second floorplan: 5 NW.b1 markers at the top corners of row 3, the seams clean; back-end, front-end and five extra-rule groups clean, the latch-up group not ended. First floorplan: 660 NW.b1 markers along the 1.0 um seams | signoff-floorplan-h; signoff-second |
 | load/store budget after the ECO | 4.0 ns | revision B: inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction; 565 of 44,722 cells changed (bound 1,341) | runs eco-dev and eco-dev2 (3c0136e, 8b2ef06) on acbdc24's routed database |
 
 ## Status
@@ -109,7 +110,8 @@ Open:
   route-floorplan-h); the worst path runs from a result buffer's read pin
   to a read register that the placer set far from it
 - twelve nets still break the antenna rule after the one repair round that
-  follows detailed routing (route-floorplan-h)
+  followed detailed routing (route-floorplan-h); a probe cleared them in two
+  more rounds, and from 6bd79fd the flow runs three, not yet rerun
 - the check-bit macros stand in the west arm, not central to the lanes,
   since every slot of the lane channels holds a lane's own macro; lanes 2
   and 3 still place much of their logic west of their macros
@@ -124,11 +126,9 @@ Open:
   confirmed after routing
 - recovery from the core reset's fanout (-0.79 ns routed on acbdc24); the
   regional release registers are not yet routed
-- DRC: the 1.0 um macro row seams leave too little PWell between the SRAMs'
-  NWells (NW.b1, 660 markers). The seams are 2.0 um from commit c36563f,
-  whose floorplan passes its check and routes globally without overflow.
-  Its detailed route after the antenna diodes had not converged after two
-  hours (run route-seams2), so the deck has not checked it
+- DRC: on the second floorplan the 2.0 um seams are clean, but 5 NW.b1
+  markers stand at the top corners of the row-3 macros, where a cell row's
+  NWell comes within 1.8 um of the SRAM's (signoff-floorplan-h)
 - setup after placement repair: -0.470 ns (TNS -0.529 ns) on the path from
   the sequencer's issue register through the load/store unit's beat
   agreement to lane 3's port A enable (CI run of 15c7d89; -0.911 ns on the
@@ -144,14 +144,19 @@ Open:
 - the bench drives clocks and inputs from the bench module: written from a
   class through an interface, Verilator clocked registers behind clock
   gates late and kept combinational decode stale
-- `make signoff` from a clean clone (run route-seams2) has not finished:
-  its detailed route after the antenna diodes was still converging
+- `make signoff` has never run end to end from a clean clone. On the second
+  floorplan the flow from synthesis to GDS took about 1 hour 35 minutes at
+  eight threads (global routing 25 minutes, detailed routing 34), and the
+  full `signoff run` over 2 hours 23 minutes without a verdict, the
+  latch-up rules running alone for most of it
 - revision B (`doc/eco.rst`, `runs/eco-revision-b.rst`): the ECO that
   moves the load and store ports runs on acbdc24's routed database in 53
   minutes, within its cell bound and with no frozen cell touched, but three
   load input paths miss the 4.0 ns budget by up to 0.080 ns, the router
   rerouted 39 clock nets' wires, and its full `signoff run` has not been
-  made. The hand-off of both revisions is open
+  made. It has not yet been made on the second floorplan's routed
+  database. `make handoff` writes both revisions' views; revision B's have
+  not been written from a revision B database
 
 ## Use
 
