@@ -185,19 +185,31 @@ Sign-off run of H
 -----------------
 
 Run signoff-floorplan-h is ``signoff run signoff/vxu.toml -j 10`` on the
-routed database of route-floorplan-h, started at once after the flow. When
-this record was written its latch-up rule group had run for 2 hours 23
-minutes and the run had given no verdict. Every check that had ended
-passed except ``antenna`` (the 12 nets above): design, size, structure,
-bench, crossings, equiv, coverage, mutants, gatesim, rtl, placement,
-parasitics, corners, grid, macros, constrained, exceptions, sdc, power,
-routing, ir and lvs. Its timing reports give, at slow in mode ``func``,
-setup -1.256 ns and hold -0.180 ns, and hold -0.159 ns at fast; mode
-``shift`` meets setup and hold at every corner. The kit's well rules found
-5 NW.b1 markers, one at the top corner of each macro of row 3
-(y 648 to 650 um), where a cell row's NWell comes within 1.8 um of the
-SRAM's; the 660 seam markers of the first floorplan are gone. The back-end
-and front-end rules and five of the six extra-rule groups found nothing.
+routed database of route-floorplan-h, started at once after the flow. It
+ended after 2 hours 36 minutes, most of it the latch-up rules, with
+SIGNOFF FAIL: 23 checks pass; antenna (the 12 nets above) and record
+(its figures against runs/signoff.csv, which holds acbdc24's) fail; drc,
+slack, clocks and electrical fail on pending rows; goals pass, the die
+area among them.
+
+::
+
+    fail setup/func/slow_1p08V_125C: -1.2561 ns, g_lane[2].u_rb/u_macro/B_DOUT[28] to
+      g_lane[2].u_lane/wb_rb_word[28]$_DFF_P_/D; 89 of 11242 endpoints miss
+    fail hold/func/slow_1p08V_125C: -0.18002 ns, u_lsu/beat_data[1]$_DFF_P_/Q to
+      g_lane[0].u_rb/u_macro/A_DIN[1]; 8 of 11227 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.15926 ns; 53 of 11227 endpoints miss
+    fail slew/func/slow_1p08V_125C: 88 pins over; worst g_lane[2].u_rb/wire9360/A 7.06 ns
+    fail capacitance/func/slow_1p08V_125C: 31 pins over; worst u_seq/is_op[3] 706.8 fF
+    fail slew/func/typ_1p20V_25C (clock pins): 278.6 ps, 5 of 5172 pins over
+    fail rule/NW.b1: 5 at (1873.13, 648.97), (870.89, 648.97), (2171.16, 648.96) and 2 more
+
+Against signoff-second (acbdc24): setup -2.755 to -1.256 ns with 260 to
+89 failing endpoints, slew pins 194 to 88, capacitance pins 118 to 31,
+clock pins over 150 ps 123 to 5, NW.b1 markers 660 to 5, wire 4.13 to
+3.87 m; hold at fast -0.112 to -0.159 ns (23 to 53 endpoints) is worse.
+The five NW.b1 markers stand at the top corners of the row-3 macros, where
+a cell row's NWell comes within 1.8 um of the SRAM's.
 
 Revision B's ECO (``make eco``) was started on the same routed database
 and was still in its detailed route when this record was written.
@@ -210,5 +222,4 @@ Not done
   paths are not among H's failing endpoints at global routing.
 - Each candidate ran once, with the placer's seed unchanged; B and C were
   not run again without the clock rule.
-- The figures of H rest on one global route and one detailed route, and
-  its sign-off run had not ended.
+- The figures of H rest on one global route and one detailed route.

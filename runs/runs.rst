@@ -68,7 +68,7 @@ grt-floorplan-h              0f70beb   grt        -0.87     -268      met    0  
 ci-floorplan-h               15c7d89   placement  -0.470    -0.529    -      -         -     -       -
 route-floorplan-h            0f70beb   route      -1.07     -5.89     -0.24  0         0     44,590  818,581
 cts-macro-registers          43c8a1d+  cts        -0.49     -340      met    -         -     -       -
-signoff-floorplan-h          0f70beb   sign-off   -1.26     -         -0.18  -         5     -       -
+signoff-floorplan-h          0f70beb   sign-off   -1.26     -22.1     -0.18  -         5     -       -
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 
 Records

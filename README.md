@@ -24,21 +24,22 @@ electrical fail only on rows of `signoff/pending`. `runs/signoff.csv` holds
 that run's figures. Figures are from the commit and run named in each row.
 From commit 0f70beb the floorplan is the second one
 (`runs/floorplan-redesign.rst`). It has been routed (run route-floorplan-h)
-and its full `signoff run` (signoff-floorplan-h) had not given a verdict
-when these rows were written: every check that had ended passed except
-antenna. Rows give that run's figures where it had them, else the flow's
-own report, beside the sign-off figures of the first floorplan (acbdc24).
+and its full `signoff run` (signoff-floorplan-h) gave SIGNOFF FAIL: 23
+checks pass, antenna (12 nets) and record (figures against acbdc24's in
+`runs/signoff.csv`) fail, and drc, slack, clocks and electrical fail on
+pending rows. Rows give that run's figures beside the sign-off figures of
+the first floorplan (acbdc24).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | second floorplan, routed: -1.26 ns at sign-off (-1.07 ns, TNS -5.89 ns, 35 endpoints in the flow's report); first floorplan: -2.76 ns (260 endpoints) | signoff-floorplan-h and route-floorplan-h (0f70beb); signoff-second (acbdc24) |
-| hold | met at slow and fast | second floorplan: -0.18 ns at slow, -0.16 ns at fast at sign-off; first floorplan: -0.009 ns at slow, -0.112 ns at fast (23 endpoints) | signoff-floorplan-h; signoff-second |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | second floorplan, routed: -1.26 ns at sign-off (89 endpoints; -1.07 ns, 35 endpoints in the flow's report); first floorplan: -2.76 ns (260 endpoints) | signoff-floorplan-h and route-floorplan-h (0f70beb); signoff-second (acbdc24) |
+| hold | met at slow and fast | second floorplan: -0.18 ns at slow (8 endpoints), -0.16 ns at fast (53); first floorplan: -0.009 ns at slow, -0.112 ns at fast (23 endpoints) | signoff-floorplan-h; signoff-second |
 | recovery | met | routed: -0.79 ns at slow, core reset fanout (18 endpoints); placed with the regional release registers: +2.58 ns | signoff-second; run placement-reset-release (c2332cc) |
 | trial placement bound | WNS within 5% of the period (-0.37 ns) on the full-size design | -0.26 ns, TNS -4.10 ns on the trial outline; -0.470 ns, TNS -0.529 ns on the final outline and second floorplan | run placement-lane-injection, d199821; CI run of 15c7d89 |
 | fabric clock | 50 MHz, asynchronous | met | signoff-second |
 | clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | routed, extracted: 2.784 ns and 0.917 ns (second floorplan); 2.580 ns and 0.961 ns (first) | `scripts/clock_report.tcl` on the routed databases of route-floorplan-h and acbdc24 |
 | port-register skew | 0.5 ns (`signoff` clocks) | within the limit | signoff-second |
-| clock pin slew | 150 ps | 642 ps at typical (123 of 5,165 pins) | signoff-second |
+| clock pin slew | 150 ps | second floorplan: 278.6 ps at typical (5 of 5,172 pins); first: 642 ps (123 of 5,165 pins) | signoff-floorplan-h; signoff-second |
 | throughput | one operation per 16 cycles | 16 cycles per operation | bench run workload, 40fc995 |
 | testbench | every run passes | 15 of 15 items pass; gate level 22 of 22 on the synthesized and routed netlists | signoff-second |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, 40fc995; coverage passes in signoff-second |
@@ -49,10 +50,10 @@ own report, beside the sign-off figures of the first floorplan (acbdc24).
 | reset | no control output unknown after reset | none in a four-state Icarus run of the synthesized netlist, nor of acbdc24's routed netlist | CI run of 40fc995, `make four-state`; `make four-state-routed` (6599306) |
 | global routing | no overflow | second floorplan: 0 tiles over capacity, 4.79 m, 285 nets crossing a macro row (436 before); setup -0.871 ns (3 endpoints) and hold met after the repair there | run grt-floorplan-h |
 | detailed routing | clean | second floorplan: no router violation after 34 minutes, 12 nets over the antenna rule after one repair round; first: clean | runs route-floorplan-h, route-second |
-| slew, capacitance | Liberty's limits | second floorplan: 71 pins over the slew limit and 17 over the capacitance limit (flow's report); first: 194 and 118 at sign-off | route-floorplan-h; signoff-second |
+| slew, capacitance | Liberty's limits | second floorplan: 88 pins over the slew limit and 31 over the capacitance limit at slow; first: 194 and 118 | signoff-floorplan-h; signoff-second |
 | static IR drop | 3% per rail | within the limit on the second floorplan (signoff ir passes); 0.86% (VDD), 0.50% (VSS) on the first, fed only at the TopMetal2 crossings every 200 um | signoff-floorplan-h; signoff-second |
 | LVS | clean | passes on both floorplans | signoff-floorplan-h, signoff-second |
-| DRC | clean, no waiver | second floorplan: 5 NW.b1 markers at the top corners of row 3, the seams clean; back-end, front-end and five extra-rule groups clean, the latch-up group not ended. First floorplan: 660 NW.b1 markers along the 1.0 um seams | signoff-floorplan-h; signoff-second |
+| DRC | clean, no waiver | second floorplan: 5 NW.b1 markers at the top corners of row 3, the seams clean; back-end, front-end and all six extra-rule groups clean. First floorplan: 660 NW.b1 markers along the 1.0 um seams | signoff-floorplan-h; signoff-second |
 | load/store budget after the ECO | 4.0 ns | revision B: inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction; 565 of 44,722 cells changed (bound 1,341) | runs eco-dev and eco-dev2 (3c0136e, 8b2ef06) on acbdc24's routed database |
 
 ## Status
@@ -129,6 +130,8 @@ Open:
 - DRC: on the second floorplan the 2.0 um seams are clean, but 5 NW.b1
   markers stand at the top corners of the row-3 macros, where a cell row's
   NWell comes within 1.8 um of the SRAM's (signoff-floorplan-h)
+- `runs/signoff.csv` still holds acbdc24's figures, so the record check
+  fails on the second floorplan until a recorded full run rewrites it
 - setup after placement repair: -0.470 ns (TNS -0.529 ns) on the path from
   the sequencer's issue register through the load/store unit's beat
   agreement to lane 3's port A enable (CI run of 15c7d89; -0.911 ns on the
@@ -147,8 +150,8 @@ Open:
 - `make signoff` has never run end to end from a clean clone. On the second
   floorplan the flow from synthesis to GDS took about 1 hour 35 minutes at
   eight threads (global routing 25 minutes, detailed routing 34), and the
-  full `signoff run` over 2 hours 23 minutes without a verdict, the
-  latch-up rules running alone for most of it
+  full `signoff run` 2 hours 36 minutes, the latch-up rules running alone
+  for most of it
 - revision B (`doc/eco.rst`, `runs/eco-revision-b.rst`): the ECO that
   moves the load and store ports runs on acbdc24's routed database in 53
   minutes, within its cell bound and with no frozen cell touched, but three
