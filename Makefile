@@ -90,14 +90,36 @@ handoff-cases: $(if $(filter $(PLACED),$(HANDOFF_CASE_DB)),place-repair)
 
 # SIGN-OFF
 # Everything from this checkout to GDS, the sign-off command on the routed design, and the project's own checks,
-# for revision A and then for revision B, the ECO on revision A's database.
+# for revision A and for revision B, the ECO on revision A's database. Revision A's sign-off runs beside the ECO
+# and revision B's sign-off, since each spends most of its time in one single-threaded DRC group. Each step's
+# start and end go to $(BUILD)/signoff_times.log.
 SIGNOFF_ARGS ?=
-signoff: finish
+SIGNOFF_TIMES = $(abspath $(BUILD))/signoff_times.log
+signoff_time = date -u +"%F %T $(1)" >> $(SIGNOFF_TIMES)
+
+.PHONY: signoff-rev-a signoff-rev-b
+
+signoff:
+	@mkdir -p $(BUILD); $(call signoff_time,flow start)
+	$(MAKE) finish
+	@$(call signoff_time,flow end)
+	$(MAKE) -j2 signoff-rev-a signoff-rev-b
+
+signoff-rev-a: finish
+	@$(call signoff_time,revision A sign-off start)
 	signoff run signoff/vxu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	@$(call signoff_time,revision A sign-off end)
 	$(MAKE) clock-report scan-flush four-state four-state-routed four-state-routed-cases VXU_SCAN_DB=$(FINAL)
+	@$(call signoff_time,revision A checks end)
+
+signoff-rev-b: finish
+	@$(call signoff_time,revision B ECO start)
 	$(MAKE) eco
+	@$(call signoff_time,revision B ECO end)
 	signoff run signoff/vxu_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	@$(call signoff_time,revision B sign-off end)
 	$(MAKE) eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases eco-timing
+	@$(call signoff_time,revision B checks end)
 
 # OWN CHECKS ON THE NETLISTS
 scan-flush scan-flush-cases: place-repair

@@ -406,7 +406,9 @@ the halos, for 113,000 um2 of lane cells, and the gaps add 277,000 um2
 each beside the columns. Strip S carries the load and store wires after
 the ECO. Channel N is 120 um.
 
-Halos of 10 um cover the pin edges only. A back-to-back pair keeps a 2.0 um
+Halos of 10 um cover the pin edges only, and run 2.0 um past each side,
+because the SRAM's NWell reaches the pin edge at both corners and a cell row
+just beyond a corner came within 1.8 um of it. A back-to-back pair keeps a 2.0 um
 seam, because the SRAMs draw Metal2 within 0.03 um of their edge and their
 NWell up to it. Abutting rows break the Metal2 spacing rule, and a 1.0 um
 seam the PWell width between NWells of different nets (NW.b1, 1.80 um). The

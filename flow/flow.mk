@@ -31,4 +31,19 @@ $(eval $(call vxu_stage,cts,place))
 $(eval $(call vxu_stage,grt,cts))
 $(eval $(call vxu_stage,route,grt))
 
-$(eval $(call vxu_stage,finish,route))
+# CLOSURE
+# Repair on the routed design with extracted parasitics and an incremental route (flow/closure.tcl).
+# Its database then stands in for the route's as the input of finishing, which the flow takes from
+# 5_route.odb; the closure itself always starts from the route's own 5_3_fillcell.odb.
+.PHONY: closure
+closure: route
+	$(VXU_STAGES) prepare $(VXU_RESULTS) closure
+	@if [ ! -f $(VXU_RESULTS)/5_4_closure.odb ]; then \
+	  set -e; \
+	  $(VXU_ORFS) RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure_extract.tcl RUN_LOG_NAME_STEM=5_4_closure_extract run; \
+	  $(VXU_ORFS) RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure.tcl RUN_LOG_NAME_STEM=5_4_closure run; \
+	  cp $(VXU_RESULTS)/5_4_closure.odb $(VXU_RESULTS)/5_route.odb; \
+	fi
+	$(VXU_STAGES) record $(VXU_RESULTS) closure
+
+$(eval $(call vxu_stage,finish,closure))

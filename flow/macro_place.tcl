@@ -32,11 +32,15 @@ foreach inst [$block getInsts] {
   set y [dict get $plan rows $row]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 
-  # Halo on the pin edge only; back-to-back edges and the other sides keep none.
+  # Halo on the pin edge only; back-to-back edges and the other sides keep none. The SRAM's NWell
+  # reaches its pin edge at both corners, so the halo runs one seam width past each side: a cell
+  # row just beyond a corner otherwise came within 1.8 um of it (NW.b1).
+  set left [expr {$x - $vxu::seam}]
+  set right [expr {$x + $macro_width + $vxu::seam}]
   if {$orientation eq "R0"} {
-    set halo_box [list $x [expr {$y - $halo}] [expr {$x + $macro_width}] $y]
+    set halo_box [list $left [expr {$y - $halo}] $right $y]
   } else {
-    set halo_box [list $x [expr {$y + $macro_height}] [expr {$x + $macro_width}] [expr {$y + $macro_height + $halo}]]
+    set halo_box [list $left [expr {$y + $macro_height}] $right [expr {$y + $macro_height + $halo}]]
   }
   odb::dbBlockage_create $block {*}[lmap value $halo_box {expr {round($value * $dbu)}}] $inst
 

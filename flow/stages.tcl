@@ -38,6 +38,10 @@ set stages {
     results {5_2_* 5_3_* 5_route.*}
     inputs {{flow/config.mk#DETAILED ROUTE}}
   }
+  closure {
+    results {5_4_*}
+    inputs {flow/closure_extract.tcl flow/closure.tcl flow/net_names.tcl flow/layer_rc.tcl flow/fastroute.tcl}
+  }
   finish {
     results {6_*}
     inputs {flow/config.mk#FINISHING flow/pre_final.tcl flow/net_names.tcl}

@@ -1,0 +1,8 @@
+# Parasitics of the routed design for the closure, in a session of their own: extraction adds RC
+# segments to the database, and the detailed router then reads nets that lost their wires as
+# straight lines between pins (DRT-1010).
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(VXU_FLOW_DIR)/net_names.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_closure.spef
