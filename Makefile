@@ -91,9 +91,10 @@ handoff-cases: $(if $(filter $(PLACED),$(HANDOFF_CASE_DB)),place-repair)
 # SIGN-OFF
 # Everything from this checkout to GDS, the sign-off command on the routed design, and the project's own checks,
 # for revision A and for revision B, the ECO on revision A's database. Revision A's sign-off runs beside the ECO
-# and revision B's sign-off, since each spends most of its time in one single-threaded DRC group. Each step's
-# start and end go to $(BUILD)/signoff_times.log.
+# and revision B's sign-off, since each spends most of its time in one single-threaded DRC group, and the two
+# branches share the cores. Each step's start and end go to $(BUILD)/signoff_times.log.
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= $(shell expr $(NUM_CORES) / 2)
 SIGNOFF_TIMES = $(abspath $(BUILD))/signoff_times.log
 signoff_time = date -u +"%F %T $(1)" >> $(SIGNOFF_TIMES)
 
@@ -107,18 +108,18 @@ signoff:
 
 signoff-rev-a: finish
 	@$(call signoff_time,revision A sign-off start)
-	signoff run signoff/vxu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/vxu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	@$(call signoff_time,revision A sign-off end)
-	$(MAKE) clock-report scan-flush four-state four-state-routed four-state-routed-cases VXU_SCAN_DB=$(FINAL)
+	$(MAKE) clock-report scan-flush four-state four-state-routed four-state-routed-cases VXU_SCAN_DB=$(FINAL) NUM_CORES=$(SIGNOFF_CORES)
 	@$(call signoff_time,revision A checks end)
 
 signoff-rev-b: finish
 	@$(call signoff_time,revision B ECO start)
-	$(MAKE) eco
+	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	@$(call signoff_time,revision B ECO end)
-	signoff run signoff/vxu_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/vxu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	@$(call signoff_time,revision B sign-off end)
-	$(MAKE) eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases eco-timing
+	$(MAKE) eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases eco-timing NUM_CORES=$(SIGNOFF_CORES)
 	@$(call signoff_time,revision B checks end)
 
 # OWN CHECKS ON THE NETLISTS

@@ -24,11 +24,14 @@ source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# Every net carries the extraction of flow/closure_extract.tcl. The nets that the resizer changes get
-# placement estimates, which estimate_parasitics sets up before the extraction is read over them.
+# Every net carries the extraction of flow/closure_extract.tcl at its corner's RC. The nets that the
+# resizer changes get placement estimates, which estimate_parasitics sets up before the extraction
+# is read over them.
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_4_closure.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_closure_$corner.spef
+}
 vxu_elapsed "parasitics read"
 
 report_worst_slack -max -digits 3
@@ -61,15 +64,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK NETWORK
+# Buffers and clock gates that drive a clock net, kept so that they can be given back their masters
+proc vxu_clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # REPAIR
 # Slew and capacitance first, since most of the setup misses sit behind long macro read nets, then
-# setup and hold. The margins stand for the gap between this extraction and sign-off's.
+# setup and hold.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 vxu_elapsed "electrical repair"
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 30 -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 30 -skip_gate_cloning -verbose
 vxu_elapsed "setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 vxu_elapsed "hold repair"
+
+# The tree stays as built. A clock gate that the first trial resized had its input net, a trunk
+# net, rerouted, and its registers' clock came 0.17 ns later, so every clock driver gets its master
+# back; only the leaf nets of resized flops are routed again.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] || ![vxu_clock_driver $inst]} {
+    continue
+  }
+  set master [lindex [dict get $start_cells $name] 0]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "VXU closure: $restored clock drivers given back their masters"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
