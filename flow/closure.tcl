@@ -1,5 +1,6 @@
 # Timing and electrical repair on the routed design with extracted parasitics, then an incremental route.
-# Run through the flow's make (target run) between detailed routing and finishing.
+# Run through the flow's make (target run) between detailed routing and finishing, once for each pass,
+# with VXU_CLOSURE_INPUT and VXU_CLOSURE_OUTPUT naming the databases in the results folder.
 set start_time [clock seconds]
 
 proc vxu_elapsed {step} {
@@ -13,9 +14,19 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $library
   }
 }
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_INPUT).odb
 set block [ord::get_db_block]
 source $::env(VXU_FLOW_DIR)/net_names.tcl
+
+# A database from an earlier pass holds that pass's global routes as guides, with which the resizer
+# stops (EST-0104, inconsistent parasitics state). They are stale, so they go.
+foreach net [$block getNets] {
+  $net clearGuides
+}
+
+# Fill goes before the parasitics are set up: removed later, the fill of an earlier pass left the
+# estimator in the same state (EST-0104).
+remove_fillers
 
 set ::clock_tree_built 1
 read_sdc $::env(VXU_FLOW_SDC)
@@ -30,7 +41,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_closure_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_before_$corner.spef
 }
 vxu_elapsed "parasitics read"
 
@@ -49,7 +60,6 @@ proc vxu_net_pins {net} {
   }
   return [lsort $pins]
 }
-remove_fillers
 set start_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -153,7 +163,7 @@ puts "VXU closure: $changed_cells cells new, resized or moved, [dict size $rerou
 # The global router passes over nets that keep their wires.
 global_route -congestion_iterations 30 -allow_congestion -verbose
 vxu_elapsed "global route"
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_closure_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_maze.log \
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 vxu_elapsed "detailed route"
@@ -166,7 +176,7 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   incr rounds
   vxu_elapsed "antenna round $rounds"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_closure_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_antennas.log
 if {![design_is_routed]} {
   error "the closure left unrouted nets"
 }
@@ -186,5 +196,5 @@ global_connect
 
 # RESULT
 # The figures after the route come from the flow's final report, which extracts the new wires.
-write_db $::env(RESULTS_DIR)/5_4_closure.odb
+write_db $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_OUTPUT).odb
 vxu_elapsed "written"

@@ -32,18 +32,28 @@ $(eval $(call vxu_stage,grt,cts))
 $(eval $(call vxu_stage,route,grt))
 
 # CLOSURE
-# Repair on the routed design with extracted parasitics and an incremental route (flow/closure.tcl).
-# Its database then stands in for the route's as the input of finishing, which the flow takes from
-# 5_route.odb; the closure itself always starts from the route's own 5_3_fillcell.odb.
+# Repair on the routed design with extracted parasitics and an incremental route (flow/closure.tcl), in
+# two passes: the second repairs what the route of the first moved. Each pass extracts its input in a
+# session of its own. The result then stands in for the route's as the input of finishing, which the
+# flow takes from 5_route.odb; the closure itself always starts from the route's own 5_3_fillcell.odb.
+# Arguments: input and output database names
+define vxu_closure_pass
+	VXU_CLOSURE_INPUT=$(1) VXU_CLOSURE_OUTPUT=$(2) $(VXU_ORFS) RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure_extract.tcl \
+	  RUN_LOG_NAME_STEM=$(2)_extract run
+	VXU_CLOSURE_INPUT=$(1) VXU_CLOSURE_OUTPUT=$(2) $(VXU_ORFS) RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure.tcl \
+	  RUN_LOG_NAME_STEM=$(2) run
+endef
+
 .PHONY: closure
 closure: route
 	$(VXU_STAGES) prepare $(VXU_RESULTS) closure
-	@if [ ! -f $(VXU_RESULTS)/5_4_closure.odb ]; then \
-	  set -e; \
-	  $(VXU_ORFS) RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure_extract.tcl RUN_LOG_NAME_STEM=5_4_closure_extract run; \
-	  $(VXU_ORFS) RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure.tcl RUN_LOG_NAME_STEM=5_4_closure run; \
-	  cp $(VXU_RESULTS)/5_4_closure.odb $(VXU_RESULTS)/5_route.odb; \
-	fi
+	if [ ! -f $(VXU_RESULTS)/5_4_closure.odb ]; then $(MAKE) closure-passes; fi
 	$(VXU_STAGES) record $(VXU_RESULTS) closure
+
+.PHONY: closure-passes
+closure-passes:
+	$(call vxu_closure_pass,5_3_fillcell,5_4_closure_1)
+	$(call vxu_closure_pass,5_4_closure_1,5_4_closure)
+	cp $(VXU_RESULTS)/5_4_closure.odb $(VXU_RESULTS)/5_route.odb
 
 $(eval $(call vxu_stage,finish,closure))
