@@ -18,14 +18,8 @@ read_db $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_INPUT).odb
 set block [ord::get_db_block]
 source $::env(VXU_FLOW_DIR)/net_names.tcl
 
-# A database from an earlier pass holds that pass's global routes as guides, with which the resizer
-# stops (EST-0104, inconsistent parasitics state). They are stale, so they go.
-foreach net [$block getNets] {
-  $net clearGuides
-}
-
-# Fill goes before the parasitics are set up: removed later, the fill of an earlier pass left the
-# estimator in the same state (EST-0104).
+# Fill goes before the parasitics are set up: removed after them, it left the estimator in an
+# inconsistent state (EST-0104) on a database with global routes.
 remove_fillers
 
 set ::clock_tree_built 1
