@@ -32,28 +32,26 @@ $(eval $(call vxu_stage,grt,cts))
 $(eval $(call vxu_stage,route,grt))
 
 # CLOSURE
-# Repair on the routed design with extracted parasitics and an incremental route (flow/closure.tcl), in
-# two passes: the second repairs what the route of the first moved. Each pass extracts its input in a
-# session of its own. The result then stands in for the route's as the input of finishing, which the
-# flow takes from 5_route.odb; the closure itself always starts from the route's own 5_3_fillcell.odb.
-# Arguments: input and output database names
-define vxu_closure_pass
-	VXU_CLOSURE_INPUT=$(1) VXU_CLOSURE_OUTPUT=$(2) $(VXU_ORFS) RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure_extract.tcl \
-	  RUN_LOG_NAME_STEM=$(2)_extract run
-	VXU_CLOSURE_INPUT=$(1) VXU_CLOSURE_OUTPUT=$(2) $(VXU_ORFS) RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure.tcl \
-	  RUN_LOG_NAME_STEM=$(2) run
-endef
-
+# Repair on the routed design with extracted parasitics and an incremental route (flow/closure.tcl),
+# from the route's own 5_3_fillcell.odb, after an extraction in a session of its own. The result then
+# stands in for the route's as the input of finishing, which the flow takes from 5_route.odb. One pass
+# only: the detailed router writes the trunk's pin stubs back without their taper, and a second
+# incremental route on that database stopped with DRT-0206 on 37 to 41 trunk nets.
 .PHONY: closure
 closure: route
 	$(VXU_STAGES) prepare $(VXU_RESULTS) closure
-	if [ ! -f $(VXU_RESULTS)/5_4_closure.odb ]; then $(MAKE) closure-passes; fi
+	if [ ! -f $(VXU_RESULTS)/5_4_closure.odb ]; then $(MAKE) closure-pass; fi
 	$(VXU_STAGES) record $(VXU_RESULTS) closure
 
-.PHONY: closure-passes
-closure-passes:
-	$(call vxu_closure_pass,5_3_fillcell,5_4_closure_1)
-	$(call vxu_closure_pass,5_4_closure_1,5_4_closure)
+.PHONY: closure-pass
+closure-pass:
+	if [ ! -f $(VXU_RESULTS)/5_4_closure_1.odb ]; then \
+	  VXU_CLOSURE_INPUT=5_3_fillcell VXU_CLOSURE_OUTPUT=5_4_closure_1 $(VXU_ORFS) \
+	    RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure_extract.tcl RUN_LOG_NAME_STEM=5_4_closure_1_extract run && \
+	  VXU_CLOSURE_INPUT=5_3_fillcell VXU_CLOSURE_OUTPUT=5_4_closure_1 $(VXU_ORFS) \
+	    RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure.tcl RUN_LOG_NAME_STEM=5_4_closure_1 run; \
+	fi
+	cp $(VXU_RESULTS)/5_4_closure_1.odb $(VXU_RESULTS)/5_4_closure.odb
 	cp $(VXU_RESULTS)/5_4_closure.odb $(VXU_RESULTS)/5_route.odb
 
 $(eval $(call vxu_stage,finish,closure))
