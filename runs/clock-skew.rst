@@ -20,15 +20,15 @@ Where the delay moved
 
 Arrivals of the rising edge at the 5,038 sinks, slow corner, in ns:
 
-===========================  =====  =====  =====  =====  =====  =====
-Figure                       min    p5     p25    p50    p95    max
-===========================  =====  =====  =====  =====  =====  =====
-late, after the tree         2.342  2.357  2.384  2.418  2.480  2.511
-late, routed                 2.064  2.106  2.236  2.337  2.506  2.784
-early, after the tree        2.119  2.132  2.157  2.187  2.243  2.272
-early, routed                1.868  1.905  2.023  2.114  2.267  2.519
-late, routed less tree       -0.325 -0.304 -0.210 -0.073 +0.103 +0.304
-===========================  =====  =====  =====  =====  =====  =====
+===========================  ======  ======  ======  ======  ======  ======
+Figure                       min     p5      p25     p50     p95     max
+===========================  ======  ======  ======  ======  ======  ======
+late, after the tree         2.342   2.357   2.384   2.418   2.480   2.511
+late, routed                 2.064   2.106   2.236   2.337   2.506   2.784
+early, after the tree        2.119   2.132   2.157   2.187   2.243   2.272
+early, routed                1.868   1.905   2.023   2.114   2.267   2.519
+late, routed less tree       -0.325  -0.304  -0.210  -0.073  +0.103  +0.304
+===========================  ======  ======  ======  ======  ======  ======
 
 The spread opens on both sides, and most sinks got earlier. Summed along
 each sink's path, the change splits by part of the tree as follows (mean
