@@ -470,4 +470,6 @@ loads, since the builder sets them on an H-tree over each gated net's region
 and one that falls on a macro row would be legalized to the row's far edge,
 and the branches are padded to a common arrival. At global routing the
 trunk nets take twice the width and spacing, and insertion and skew are
-reported there (``clock_grt.rpt``) as well as after routing.
+reported there (``clock_grt.rpt``) as well as after routing. The repair
+after routing (the closure stage) gives every clock buffer and gate back
+its master, so that no clock net but a resized flop's leaf is routed again.

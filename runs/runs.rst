@@ -28,7 +28,15 @@ ran candidates B to H of the floorplan on the synthesized netlist of
 eac1015 (``b3bf472+``: trials that were not landed as they stood), except
 grt-floorplan-h, which is the landed floorplan with the regional reset
 release; the cts rows give the repair after the tree with its 0.05 ns
-margin, and the grt rows the repair at global routing.
+margin, and the grt rows the repair at global routing. The closure rows
+(``closure-stage.rst``) ran the closure stage on a copy of
+route-floorplan-h's database and read the flow's final report after it;
+their hold is the worst over both corners. clock-closure-3
+(``clock-skew.rst``) ran the routed rebalance step, not part of the flow,
+on route-floorplan-h's database, with slack at slow only. The release
+attempts (``release-run.rst``) are ``make signoff`` runs from clean clones;
+their overflow is the reroute's after the repair at global routing, and
+release-attempt-3's slack is read at sign-off's RC before the closure.
 
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 Run                          Commit    Stage      WNS (ns)  TNS (ns)  Hold   Overflow  DRC   Cells   Cell area (um2)
@@ -69,6 +77,12 @@ ci-floorplan-h               15c7d89   placement  -0.470    -0.529    -      -  
 route-floorplan-h            0f70beb   route      -1.07     -5.89     -0.24  0         0     44,590  818,581
 cts-macro-registers          43c8a1d+  cts        -0.49     -340      met    -         -     -       -
 signoff-floorplan-h          0f70beb   sign-off   -1.26     -22.1     -0.18  -         5     -       -
+closure-nominal              136b0fa   closure    -0.16     -1.76     -0.19  -         0     -       -
+closure-rc                   c83fe7f   closure    -0.29     -0.56     -0.17  -         0     -       -
+clock-closure-3              27b5fd0+  route      -1.02     -9.04     -0.27  -         0     -       -
+release-attempt-1            136b0fa   grt        -         -         -      >0        -     -       -
+release-attempt-2            c83fe7f   grt        -         -         -      2         -     -       -
+release-attempt-3            14878cc   route      -2.47     -102.6    -0.39  2         0     -       -
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 
 Records
@@ -101,3 +115,10 @@ Records
   routed.
 - ``eco-revision-b.rst``: revision B made by the ECO on the second routed
   database, its cell count and its load/store port paths.
+- ``clock-skew.rst``: why the clock skew grows after routing, and a step
+  that balances the branches again on the routed design.
+- ``release-run.rst``: the ``make signoff`` runs from clean clones, the
+  attempts that stopped and why, and the stage times.
+- ``closure-stage.rst``: the repair on the routed database with extracted
+  parasitics at sign-off's RC corners, and why the earlier attempts at it
+  failed.
