@@ -154,9 +154,17 @@ dict for {name net} $rerouted {
 puts "VXU closure: $changed_cells cells new, resized or moved, [dict size $rerouted] nets to route"
 
 # GLOBAL AND DETAILED ROUTE
-# The global router passes over nets that keep their wires.
+# The global router passes over nets that keep their wires. The detailed route then starts from every
+# net's guides with no wires at all, as in the route stage: routed incrementally, the detailed router
+# ripped up trunk nets beside the changed ones and wrote them back without the pin stubs of their
+# double-width rule, and release attempt 4 signed off 51 trunk nets open.
 global_route -congestion_iterations 30 -allow_congestion -verbose
 vxu_elapsed "global route"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
