@@ -92,7 +92,8 @@ handoff-cases: $(if $(filter $(PLACED),$(HANDOFF_CASE_DB)),place-repair)
 # Everything from this checkout to GDS, the sign-off command on the routed design, and the project's own checks,
 # for revision A and for revision B, the ECO on revision A's database. Revision A's sign-off runs beside the ECO
 # and revision B's sign-off, since each spends most of its time in one single-threaded DRC group, and the two
-# branches share the cores. Each step's start and end go to $(BUILD)/signoff_times.log.
+# branches share the cores. Each step's start and end go to $(BUILD)/signoff_times.log. A failing verdict
+# stops neither branch nor the project's checks after it; each branch fails at its end instead.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= $(shell expr $(NUM_CORES) / 2)
 SIGNOFF_TIMES = $(abspath $(BUILD))/signoff_times.log
@@ -104,23 +105,27 @@ signoff:
 	@mkdir -p $(BUILD); $(call signoff_time,flow start)
 	$(MAKE) finish
 	@$(call signoff_time,flow end)
-	$(MAKE) -j2 signoff-rev-a signoff-rev-b
+	$(MAKE) -k -j2 signoff-rev-a signoff-rev-b
 
 signoff-rev-a: finish
 	@$(call signoff_time,revision A sign-off start)
-	signoff run signoff/vxu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/vxu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff_rev_a.status
 	@$(call signoff_time,revision A sign-off end)
-	$(MAKE) clock-report scan-flush four-state four-state-routed four-state-routed-cases VXU_SCAN_DB=$(FINAL) NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) -k clock-report scan-flush four-state four-state-routed four-state-routed-cases VXU_SCAN_DB=$(FINAL) NUM_CORES=$(SIGNOFF_CORES); \
+	  echo $$? > $(BUILD)/checks_rev_a.status
 	@$(call signoff_time,revision A checks end)
+	test "$$(cat $(BUILD)/signoff_rev_a.status)$$(cat $(BUILD)/checks_rev_a.status)" = 00
 
 signoff-rev-b: finish
 	@$(call signoff_time,revision B ECO start)
 	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	@$(call signoff_time,revision B ECO end)
-	signoff run signoff/vxu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/vxu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff_rev_b.status
 	@$(call signoff_time,revision B sign-off end)
-	$(MAKE) eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases eco-timing NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) -k eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases eco-timing NUM_CORES=$(SIGNOFF_CORES); \
+	  echo $$? > $(BUILD)/checks_rev_b.status
 	@$(call signoff_time,revision B checks end)
+	test "$$(cat $(BUILD)/signoff_rev_b.status)$$(cat $(BUILD)/checks_rev_b.status)" = 00
 
 # OWN CHECKS ON THE NETLISTS
 scan-flush scan-flush-cases: place-repair

@@ -77,3 +77,133 @@ The machine was shut down while that closure pass ran, and the build
 folders went with it, so release attempt 3 left no sign-off result. The
 next release run starts again from a clean clone with empty build folders
 (`Release attempt 4`_ below).
+
+Release attempt 4
+-----------------
+
+The fourth attempt is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record``
+from a clean clone of c02a866, started at 08:58 UTC with empty build
+folders. Two trial builds at four threads each, under ``nice``, shared the
+machine from the placement on, so the detailed route took longer than in
+attempt 3. Each stage's time, from the flow's logs and
+``build/signoff_times.log``:
+
+==========================  ========  ===========================================
+Stage                       Minutes   Note
+==========================  ========  ===========================================
+synthesis                   1.8
+floorplan                   0.9
+placement                   6.2       global placement, resizing, detailed placement
+clock tree                  7.3
+global routing              24.7      first route 11.7 (24 congestion iterations)
+detailed routing            50        converged, then three antenna rounds
+closure                     STAGE_CLOSURE
+finishing                   STAGE_FINISH
+revision A sign-off         STAGE_SIGNOFF_A
+revision B ECO              STAGE_ECO
+revision B sign-off         STAGE_SIGNOFF_B
+==========================  ========  ===========================================
+
+The flow is deterministic at a pinned thread count: the global route, the
+repair there and the routed database gave exactly attempt 3's figures
+(closure before -2.473 ns and -0.393 ns, TNS -102.596 ns, after -2.302 ns).
+
+Cause of the setup miss
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair after the tree left -0.388 ns on 12 endpoints, but the first
+global route needed 24 congestion iterations to clear its overflow, and it cleared
+it by detours. On the global-routed database 99 nets run over twice their
+pins' bounding box plus 200 um, and every one of them lies between x 900 and
+1,960 um and y 220 and 1,270 um: around column 2 and the inner corner of
+the L, where the west arm meets the south arm. The congestion reports of
+iterations 10 and 20 place the overflowing tiles in channel C2 along the
+west end of column 2 (x 1,166 to 1,210 um, y 690 to 813 um), all of them
+horizontal, each over by one track. Lane 1's multiplier and operand
+decoders stand there, and lane 2's and lane 3's nets to the check-bit
+macros in the west arm, to the sequencer at the inner corner and to the
+west half of lane 2's result buffer pass through it, since the notch closes
+the way north of row 4 east of x 1,446 um.
+
+The worst path of the run is the one attempt 3 had. Its net,
+``rb_a_write_data[77]`` from lane 2's write data select to a buffer at its
+result buffer's ``A_DIN[13]``, has its two pins 313 um apart in channel C2,
+but its global route runs about 3.2 mm: south through gap 1 to the
+load/store strip, east along it to gap 2 and north again. The repair at
+global routing could not mend it (-2.012 ns from its 54th to its 484th
+move), since its buffering works on the pins' Steiner tree, which is short,
+and the closure on the routed database could not either:
+
+::
+
+    [INFO RSZ-0094] Found 202 endpoints with setup violations.
+    ...  |   -2.012 |     -283.5 |       -3.0 |      4 | g_lane\[2\].u_rb/u_macro/A_DIN[13]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+``scripts/row_crossings.tcl`` on the same database counts 277 nets across a
+macro row and 7 crossing nets over twice their half perimeter; lane 1's
+and lane 2's result buffers carry 14 and 19 tiles with three or more nets
+on TopMetal1 and 39.8 and 45.4 mm of Metal5 over them, the most of any
+macro. The detours are therefore not crossings of a row but a shortage of
+horizontal tracks in channel C2 beside column 2. Metal3, its horizontal
+layer, keeps half of its tracks in reserve at global routing
+(``flow/fastroute.tcl``); a global route of the same tree database with a
+reserve of 30% converged in 15 iterations, and the same net's guides then
+ran 403 um (run grt-metal3-probe, a session outside the flow; its
+baseline with the flow's 50% did not repeat the flow's own route and is not
+used).
+
+Sign-off and the ECO
+~~~~~~~~~~~~~~~~~~~~
+
+The closure pass repaired the routed database from -2.473 ns to -2.302 ns
+(TNS -102.6 to -11.6 ns) and hold from -0.393 to +0.100 ns, as in attempt
+3, and its route converged with no violation and no antenna net left after
+three rounds, in 67 minutes under the load of the trial builds. Revision
+A's sign-off and the ECO started at 12:20 UTC. Sign-off found the database
+broken:
+
+::
+
+    FAIL  parasitics   0 of 3 items passed, 180 s
+            fail slow_1p08V_125C: 51 of 46026 loaded nets have no or partial parasitics (unrouted or open?): clk_trunk_root_net, ...
+    FAIL  routing      4 of 10 items passed, 876 s
+            fail opens: 51 of 46392 signal nets open: clk_trunk_root_net (clk_pad_95/A on Metal1 at 926.925 984.900 um does not reach clk_pad_91/A), ...
+    FAIL  lvs          9 of 10 items passed, 1375 s
+            fail opens: 51 opens: clk_trunk_54_net is in 2 pieces, the smallest with clk_trunk_54/X (834.48, 738.99), ...
+
+Fifty-one of the 91 trunk nets were open at a pin. The closure had not
+asked for them: a probe that ran the closure's steps on the same database
+up to its list of nets to reroute found no trunk net and no clock cell in
+it. Yet 84 trunk nets had other wires after the closure than before (shapes
+counted on ``5_3_fillcell.odb`` and ``5_4_closure_1.odb``), so the
+incremental detailed route ripped them up beside the nets that it routed
+and wrote them back without the pin stubs of their double-width rule. The
+detailed router's own count of violations does not include opens, so the
+closure saw none. This is the state in which a second closure pass had
+stopped with DRT-0206 (``closure-stage.rst``), and the ECO of revision B,
+whose detailed route runs on revision A's database, stopped the same way
+after 49 minutes:
+
+::
+
+    [ERROR DRT-0206] checkConnectivity error.
+    Error: revision_b.tcl, 258 DRT-0206
+
+Revision B therefore has no database and no sign-off from this run. From
+23e9c4b the closure destroys every wire after its global route and routes
+the whole design from the guides, as the route stage does (run
+closure-full-route below).
+
+The other failures of revision A follow. Since the open trunk nets carry
+no parasitics, the clock arrivals behind them, and every slack and clock
+figure of this run with them, are not exact.
+
+- ``slack``: setup -2.336 ns at slow on 50 endpoints (39.07 ns in all),
+  the detoured net above; hold -0.001 ns at fast on one endpoint (lane 0's
+  ``cm_code[5]`` to its ``rf_a`` write data)
+- ``electrical``: 24 pins over the slew limit and 19 over the capacitance
+  limit at slow, worst on the same net (8.17 ns, 598.6 fF)
+- ``clocks``: clock pin slew 313.7 ps at typical on 3 of 5,172 pins
+- ``antenna``: nothing fails under the pending row ``vxu:antenna``, so the
+  row must go
