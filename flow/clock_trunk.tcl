@@ -8,13 +8,14 @@ set vxu::trunk::count 0
 
 # PLACEMENT HELPERS
 # Macros and hard blockages, the pin strips along the macro edges among them.
-set vxu::trunk::obstacles {}
+set vxu::trunk::macros {}
 foreach inst [$vxu::trunk::block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend vxu::trunk::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend vxu::trunk::macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set vxu::trunk::obstacles $vxu::trunk::macros
 # Blockages grow by the core margin, which keeps buffers off the rowless strip around the notch.
 set margin 17500
 foreach blockage [$vxu::trunk::block getBlockages] {
@@ -121,6 +122,41 @@ proc vxu::trunk::pin_spot {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Band of a clock pin between the macro rows: the number of macros in its column whose middle lies
+# below it. Pins outside every macro column stand in the strip or a gap, which meet every band.
+proc vxu::trunk::band {x y} {
+  variable macros
+  set inside 0
+  set below 0
+  foreach macro $macros {
+    lassign $macro x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1} {
+      set inside 1
+      if {$y0 + $y1 < 2 * $y} {
+        incr below
+      }
+    }
+  }
+  return [expr {$inside ? $below : "channel"}]
+}
+
+# Tap buffer at the middle of the given sinks, each a list of clock pin, x and y, which it then drives.
+proc vxu::trunk::tap {name sinks} {
+  variable buffer
+  set points {}
+  foreach sink $sinks {
+    lappend points [lrange $sink 1 2]
+  }
+  set tap [place $buffer $name {*}[center $points]]
+  set net [drive $tap]
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $tap
+}
+
 proc vxu::trunk::distance {a b} {
   lassign [$a getLocation] x0 y0
   lassign [$b getLocation] x1 y1
@@ -132,26 +168,55 @@ proc vxu::trunk::distance {a b} {
 # clock pin is fed straight from the trunk.
 set clock_net [$vxu::trunk::block findNet clk]
 set gates {}
+set roots {}
+set band_count 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
   }
+  set gated [[$inst findITerm GCLK] getNet]
   set points {}
-  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+  set bands {}
+  foreach load [$gated getITerms] {
     if {[$load isInputSignal]} {
-      lappend points [vxu::trunk::pin_spot $load]
+      lassign [vxu::trunk::pin_spot $load] x y
+      lappend points [list $x $y]
+      dict lappend bands [vxu::trunk::band $x $y] [list $load $x $y]
     }
   }
   lassign [vxu::trunk::center $points] x y
   $inst setLocation {*}[vxu::trunk::open_spot $x $y]
   $iterm disconnect
   lappend gates $inst
+  if {[llength [lsearch -all -inline -not -exact [dict keys $bands] channel]] < 2} {
+    lappend roots [$gated getName]
+    continue
+  }
+
+  # GATES ACROSS A MACRO ROW
+  # A gate whose registers lie on both sides of a macro row feeds one buffer per band through a
+  # buffer beside it, and the tree is built below each band buffer. The net between them crosses the
+  # row, so it is named, estimated and routed as a trunk net: tree nets across a row were routed up
+  # to 3.2 times their estimate on Metal5, while the trunk's rule kept its routes within 6%.
+  set feed_buffer [vxu::trunk::place $vxu::trunk::buffer clk_trunk_gate_[incr band_count] {*}[$inst getLocation]]
+  set feed [vxu::trunk::drive $feed_buffer]
+  [$inst findITerm GCLK] disconnect
+  [$inst findITerm GCLK] connect [vxu::trunk::new_net clk_gate_$band_count]
+  [$feed_buffer findITerm A] connect [[$inst findITerm GCLK] getNet]
+  odb::dbNet_destroy $gated
+  dict for {band sinks} $bands {
+    set band_tap [vxu::trunk::tap clk_band_${band_count}_$band $sinks]
+    [$band_tap findITerm A] connect $feed
+    lappend roots [[[$band_tap findITerm X] getNet] getName]
+  }
 }
+puts "VXU clock gates: $band_count of [llength $gates] split by band across the macro rows"
 
 # TAPS
 # Registers and macro clock pins are grouped by tile, each kind on its own taps so that the
-# balancing below can delay them apart.
+# balancing below can delay them apart. Each band between macro rows, and the strip and gaps
+# beside them, gets taps of its own, so that no tree below a tap crosses a row.
 set tile [expr {480 * $vxu::trunk::dbu}]
 set groups {}
 foreach iterm [$clock_net getITerms] {
@@ -159,22 +224,14 @@ foreach iterm [$clock_net getITerms] {
   set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro" : "reg"}]
   set column [expr {($x - [$vxu::trunk::core xMin]) / $tile}]
   set row [expr {($y - [$vxu::trunk::core yMin]) / $tile}]
-  dict lappend groups "${kind}_${column}_$row" [list $iterm $x $y]
+  set band [vxu::trunk::band $x $y]
+  dict lappend groups "${kind}_${column}_${row}_$band" [list $iterm $x $y]
 }
 set taps {}
 dict for {key sinks} $groups {
-  set points {}
-  foreach sink $sinks {
-    lappend points [lrange $sink 1 2]
-  }
-  set tap [vxu::trunk::place $vxu::trunk::buffer clk_tap_$key {*}[vxu::trunk::center $points]]
-  set net [vxu::trunk::drive $tap]
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
+  set tap [vxu::trunk::tap clk_tap_$key $sinks]
   lappend taps $tap
+  lappend roots [[[$tap findITerm X] getNet] getName]
 }
 
 # TRUNK
@@ -273,17 +330,10 @@ foreach item [lsort -integer -decreasing -index 1 $endpoints] {
 puts "VXU clock trunk: [llength $taps] taps, [llength $gates] clock gates, [llength $vxu::trunk::nodes] trunk buffers"
 
 # TREE BELOW THE TAPS
-# The builder works only on the listed nets, so every gated net is listed as well, and the
-# fabric clock, whose tree it builds from the port as usual.
-set clock_nets {}
-foreach tap $taps {
-  lappend clock_nets [[[$tap findITerm X] getNet] getName]
-}
-foreach gate $gates {
-  lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-lappend clock_nets hclk
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "]]]
+# The builder works only on the listed nets, so every gated net and band net is listed as well, and
+# the fabric clock, whose tree it builds from the port as usual.
+lappend roots hclk
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $roots " "]]]
 
 # BRANCH BALANCING
 # The builder does not balance the gated branches against the taps when it is given a list of
