@@ -335,6 +335,26 @@ puts "VXU clock trunk: [llength $taps] taps, [llength $gates] clock gates, [llen
 lappend roots hclk
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $roots " "]]]
 
+# TRUNK PARASITICS
+# The balancing must see the trunk as it will be routed, with twice the width and spacing (flow/pre_grt.tcl)
+# and 26% on Metal2, 30% on Metal3, 15% on Metal4, 10% on Metal5 and 19% on TopMetal1. Per micron that
+# mix of the fitted layer values (flow/layer_rc.tcl) has half their resistance and, with the ground part
+# of each layer's capacitance from the kit's LEF and its coupling halved, 0.81 of their capacitance: about
+# a quarter of the platform's clock wire RC. Every other net keeps the platform's values.
+set vxu::trunk::wire_resistance 6.44E-04
+set vxu::trunk::wire_capacitance 1.35E-04
+
+proc vxu::trunk::estimate {} {
+  variable wire_resistance
+  variable wire_capacitance
+  estimate_parasitics -placement
+  set_wire_rc -resistance $wire_resistance -capacitance $wire_capacitance
+  foreach net [get_nets -quiet clk_trunk_*] {
+    est::estimate_parasitic_net $net
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
 # BRANCH BALANCING
 # The builder does not balance the gated branches against the taps when it is given a list of
 # nets, a second run in one session stops with CTS-0065, and the flow has no hook right after it,
@@ -514,7 +534,7 @@ proc vxu::trunk::legalize {} {
   set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   set_placement_padding -global -left $padding -right $padding
   detailed_placement
-  estimate_parasitics -placement
+  estimate
 }
 
 proc vxu::trunk::balance {} {
@@ -580,7 +600,7 @@ proc vxu::trunk::balance {} {
       legalize
       set legal 1
     } else {
-      estimate_parasitics -placement
+      estimate
       set legal 0
     }
   }

@@ -4,7 +4,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(VXU_FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+vxu::trunk::estimate
 
 # TIMING REPAIR
 repair_timing_helper
