@@ -336,24 +336,29 @@ lappend roots hclk
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $roots " "]]]
 
 # TRUNK PARASITICS
-# The balancing must see the trunk as it will be routed, with twice the width and spacing (flow/pre_grt.tcl)
-# and 26% on Metal2, 30% on Metal3, 15% on Metal4, 10% on Metal5 and 19% on TopMetal1. Per micron that
-# mix of the fitted layer values (flow/layer_rc.tcl) has half their resistance and, with the ground part
-# of each layer's capacitance from the kit's LEF and its coupling halved, 0.81 of their capacitance: about
-# a quarter of the platform's clock wire RC. Every other net keeps the platform's values.
+# The balancing and the repair after it must see the trunk as it will be routed, with twice the
+# width and spacing (flow/pre_grt.tcl) and 26% on Metal2, 30% on Metal3, 15% on Metal4, 10% on Metal5
+# and 19% on TopMetal1. Per micron that mix of the fitted layer values (flow/layer_rc.tcl) has half
+# their resistance and, with the ground part of each layer's capacitance from the kit's LEF and its
+# coupling halved, 0.81 of their capacitance: about a quarter of the platform's clock wire RC.
 set vxu::trunk::wire_resistance 6.44E-04
 set vxu::trunk::wire_capacitance 1.35E-04
 
-proc vxu::trunk::estimate {} {
+# Every placement estimate in this session, the flow's own and the rebuffer chain repair's among
+# them, is followed by one of the trunk nets with those values. Every other net keeps the platform's.
+proc vxu::trunk::after_estimate {command code result operation} {
   variable wire_resistance
   variable wire_capacitance
-  estimate_parasitics -placement
+  if {$code != 0 || "-placement" ni $command} {
+    return
+  }
   set_wire_rc -resistance $wire_resistance -capacitance $wire_capacitance
   foreach net [get_nets -quiet clk_trunk_*] {
     est::estimate_parasitic_net $net
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
+trace add execution estimate_parasitics leave vxu::trunk::after_estimate
 
 # BRANCH BALANCING
 # The builder does not balance the gated branches against the taps when it is given a list of
@@ -534,7 +539,7 @@ proc vxu::trunk::legalize {} {
   set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   set_placement_padding -global -left $padding -right $padding
   detailed_placement
-  estimate
+  estimate_parasitics -placement
 }
 
 proc vxu::trunk::balance {} {
@@ -600,7 +605,7 @@ proc vxu::trunk::balance {} {
       legalize
       set legal 1
     } else {
-      estimate
+      estimate_parasitics -placement
       set legal 0
     }
   }

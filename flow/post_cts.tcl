@@ -4,7 +4,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(VXU_FLOW_SDC)
 set_propagated_clock [all_clocks]
-vxu::trunk::estimate
+estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper
