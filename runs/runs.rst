@@ -37,6 +37,10 @@ on route-floorplan-h's database, with slack at slow only. The release
 attempts (``release-run.rst``) are ``make signoff`` runs from clean clones;
 their overflow is the reroute's after the repair at global routing, and
 release-attempt-3's slack is read at sign-off's RC before the closure.
+The clock tree estimate rows (``clock-tree-estimate.rst``) ran the tree
+and global routing of 8d7a769 on release-attempt-4's placed database; like
+release-attempt-4's row, their overflow is the reroute's after the repair
+at global routing, and their figures are the repair's own.
 
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 Run                          Commit    Stage      WNS (ns)  TNS (ns)  Hold   Overflow  DRC   Cells   Cell area (um2)
@@ -83,6 +87,9 @@ clock-closure-3              27b5fd0+  route      -1.02     -9.04     -0.27  -  
 release-attempt-1            136b0fa   grt        -         -         -      >0        -     -       -
 release-attempt-2            c83fe7f   grt        -         -         -      2         -     -       -
 release-attempt-3            14878cc   route      -2.47     -102.6    -0.39  2         0     -       -
+release-attempt-4            c02a866   grt        -2.01     -284      met    2         -     -       -
+cts-trunk-estimate           8d7a769   cts        -0.27     -290      met    -         -     -       -
+grt-trunk-estimate           8d7a769   grt        -0.38     -287      met    1         -     -       -
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 
 Records
@@ -122,3 +129,6 @@ Records
 - ``closure-stage.rst``: the repair on the routed database with extracted
   parasitics at sign-off's RC corners, and why the earlier attempts at it
   failed.
+- ``clock-tree-estimate.rst``: the trunk estimated at the tree stage with
+  its rule's resistance and capacitance, taps and clock gates split by
+  band between the macro rows, and the clock figures at global routing.
