@@ -464,12 +464,16 @@ Clock tree
 
 The ``clk`` tree starts with a trunk of large buffers from the port to taps
 spread over the channels, the macros' clock pins and the 45 clock gates.
-The tree builder clusters the registers below each tap and gate at most
+Taps are made per 480 um tile and per band between macro rows, and a gate
+whose registers lie on both sides of a row feeds one buffer per band over a
+net with the trunk's rule, so that no tree net below the trunk crosses a
+row. The tree builder clusters the registers below each tap and gate at most
 eight to a leaf buffer. Its buffers are then moved to the middle of their
 loads, since the builder sets them on an H-tree over each gated net's region
 and one that falls on a macro row would be legalized to the row's far edge,
 and the branches are padded to a common arrival. At global routing the
-trunk nets take twice the width and spacing, and insertion and skew are
+trunk nets take twice the width and spacing, which the tree stage already
+estimates (0.644 ohm/um and 0.135 fF/um), and insertion and skew are
 reported there (``clock_grt.rpt``) as well as after routing. The repair
 after routing (the closure stage) gives every clock buffer and gate back
 its master, so that no clock net but a resized flop's leaf is routed again.
