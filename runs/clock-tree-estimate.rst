@@ -4,8 +4,9 @@ Clock tree estimate
 The core clock ``clk`` (5,038 sinks, 30 of them macro clock pins) runs
 from the port over the project's trunk (``flow/clock_trunk.tcl``) to taps
 and clock gates, below which the tree builder works, and the branches are
-then padded to the latest group's arrival. The clock skew record found two
-reasons why the skew grew from 0.392 ns after the tree to 0.917 ns routed.
+then padded to the latest group's arrival. The record Clock skew after
+routing found two reasons why the skew grew from 0.392 ns after the tree
+to 0.917 ns routed.
 The tree stage estimated the trunk with the platform's single-width clock
 wire, so the pads were sized against a trunk about 2.7 times slower than
 the routed one and the sinks at the end of the longest trunk paths came
@@ -23,7 +24,7 @@ per-micron values are derived from the fitted layer values of the flow
 (``flow/layer_rc.tcl``). The resistance of each layer is halved for the
 double width. The capacitance of each layer is split into a ground part,
 the kit's LEF area capacitance over the width plus both edge capacitances,
-and a coupling part, the rest of the fitted value; the double width
+and a coupling part, the rest of the fitted value. The double width
 doubles the area term and the double spacing halves the coupling.
 
 Resistance is in ohm/um and capacitance in fF/um:
@@ -41,15 +42,15 @@ mix          -      1.288       0.644       0.167       -       -         0.135
 
 The trunk is therefore estimated at 0.644 ohm/um and 0.135 fF/um, against
 the platform's clock wire at 2.486 ohm/um and 0.145 fF/um, which gives
-0.24 of its resistance-capacitance product. Every ``estimate_parasitics -placement``
-in the tree stage's session is followed by an estimate of the trunk nets
-alone with these values (a trace on the command, since the flow and the
-rebuffer chain repair of ``flow/buffer_chains.tcl`` call it themselves),
-and every other net keeps the platform's values. The first trial of
-7d2399e set the values only in the balancing and in the repair after the
-tree; the estimate inside the chain repair then went back to the
-platform's wire, and its hold repair added 654 buffers against the slower
-trunk. With the trace of 8d7a769 it added one.
+0.24 of its resistance-capacitance product. Every placement estimate in
+the tree stage's session is followed by an estimate of the trunk nets
+alone with these values (a trace on ``estimate_parasitics``, since the
+flow and the rebuffer chain repair of ``flow/buffer_chains.tcl`` call it
+themselves), and every other net keeps the platform's values. The first
+trial of 7d2399e set the values only in the balancing and in the repair
+after the tree. The estimate inside the chain repair then went back to
+the platform's wire, and its hold repair added 654 buffers against the
+slower trunk. With the trace of 8d7a769 it added one.
 
 Note that the per-net estimate does not mark the delays already computed
 as stale. It is correct only while it follows the full estimate before any
@@ -71,8 +72,8 @@ the two gaps) stand in a channel that meets every band.
   feeds one ``sg13g2_buf_16`` per band (``clk_band_*``, 52 in all), and
   the tree is built below each band buffer. The feed net
   (``clk_trunk_gate_*``) crosses the row, so it is named, estimated and
-  routed as a trunk net: the trunk's routes kept within 6% of their
-  estimate in the clock skew record, where tree nets across a row reached
+  routed as a trunk net. In Clock skew after routing the trunk's routes
+  kept within 6% of their estimate, where tree nets across a row reached
   3.2 times.
 
 ``scripts/clock_bands.tcl`` lists the tree nets below the trunk whose
@@ -115,12 +116,13 @@ The clock figures are from ``flow/clock_figures.tcl`` on each
 ``flow/layer_rc.tcl`` and ``estimate_parasitics -global_routing``, in the
 manner of ``scripts/clock_report.tcl``. Setup and hold of the repair are
 the flow's metrics at global routing before the antenna diodes, the worst
-over both corners; the per-corner figures are from the written database
+over both corners. The per-corner figures are from the written database
 (diodes in) in a session per corner.
 
 ==================================  ==============================  ==============================
 Figure                              release-attempt-4               grt-trunk-estimate
 ==================================  ==============================  ==============================
+after the tree, insertion, skew     2.477, 0.382 ns                 2.232, 0.367 ns
 ``clk`` insertion                   3.219 ns                        2.494 ns
 ``clk`` skew                        1.264 ns                        0.576 ns
 latest sink                         lane 3 ``rotate_b[4]``          lane 3 ``rd_scalar[11]``
@@ -141,6 +143,13 @@ overflow, first route / reroute     0 / 2                           0 / 1
 antenna diodes                      439                             391
 standard cells                      44,481                          43,748
 ==================================  ==============================  ==============================
+
+The first row is the tree stage's own view, on ``4_cts.odb`` in a session
+of its own with the platform's wire values, and for this run the trunk
+estimated as above. With the platform's wire on its trunk this tree reads
+0.665 ns, since its pads were sized for the faster trunk. From there to
+global routing the release run's skew grew by 0.88 ns and this run's by
+0.21 ns.
 
 The release run's latest sinks hang from lane 3's ``rt_clock``, whose
 registers lie in channels C1 and C2, on both sides of rows 2 and 3. The
@@ -172,9 +181,11 @@ across row 4 from their trunk buffer. ``clk_trunk_88`` sits above lane
 1.5 mm, 576 um of it on Metal5 and only 14 um on TopMetal1, and the branch
 to ``clk_pad_409`` takes 0.121 ns, with 0.26 ns of slew at the pad. That
 branch carries the latest sink.
-The clock skew record measured the routed trunk at 0.37 of the platform's
-wire delay; the figure here gives 0.28, so the tree stage may now see the
-trunk some 0.03 ns faster than it routes on the longest paths.
+
+Clock skew after routing measured the routed trunk at 0.37 of the
+platform's wire delay, and the figure here gives 0.28, so the tree stage
+may now see the trunk some 0.03 ns faster than it routes on the longest
+paths.
 
 ``clock_grt.rpt`` of each run reads 2.334 ns (release) and 1.663 ns
 (here) of skew, with earliest sinks at 0.885 ns and 0.831 ns. Those are
@@ -182,9 +193,10 @@ fast-corner arrivals: the flow's session holds both corners, and
 ``get_property arrival_min_rise`` takes the earliest over them, while the
 latest is the slow corner's. In a session with the fast libraries only,
 ``u_seq/stage[90]``, the earliest sink of our report, arrives at
-0.831 ns early; at slow it arrives at 2.255 ns late. This is also why
+0.831 ns early, and at slow it arrives at 2.255 ns late. This is also why
 the report at global routing read 2.08 ns on the second floorplan
-(``floorplan-redesign.rst``). In a session with both corners,
+(Floorplan redesign, Clock tree at global routing). In a session with
+both corners,
 ``report_clock_latency -clocks clk -scenes`` with the slow scene and
 ``-include_internal_latency`` gives the slow corner's own figures (1.918
 to 2.494 ns and 0.576 ns of skew on grt-trunk-estimate, as above), but the
@@ -200,7 +212,7 @@ What was not run
 - Sign-off, the closure stage and ``scripts/clock_report.tcl`` with an
   extraction.
 - The fitted layer resistances include vias and pin access of short
-  signal nets, so halving them for the trunk is an approximation; only a
+  signal nets, so halving them for the trunk is an approximation. Only a
   routed and extracted database can check the figure.
 - Trunk buffers are still placed without regard to the rows, and
   ``clk_trunk_88`` above shows a trunk net with loads across a row that

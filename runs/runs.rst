@@ -37,7 +37,7 @@ on route-floorplan-h's database, with slack at slow only. The release
 attempts (``release-run.rst``) are ``make signoff`` runs from clean clones;
 their overflow is the reroute's after the repair at global routing, and
 release-attempt-3's slack is read at sign-off's RC before the closure.
-The clock tree estimate rows (``clock-tree-estimate.rst``) ran the tree
+The clock tree estimate rows (record Clock tree estimate) ran the tree
 and global routing of 8d7a769 on release-attempt-4's placed database; like
 release-attempt-4's row, their overflow is the reroute's after the repair
 at global routing, and their figures are the repair's own.
@@ -129,6 +129,6 @@ Records
 - ``closure-stage.rst``: the repair on the routed database with extracted
   parasitics at sign-off's RC corners, and why the earlier attempts at it
   failed.
-- ``clock-tree-estimate.rst``: the trunk estimated at the tree stage with
+- Clock tree estimate: the trunk estimated at the tree stage with
   its rule's resistance and capacitance, taps and clock gates split by
   band between the macro rows, and the clock figures at global routing.
