@@ -346,6 +346,8 @@ set vxu::trunk::wire_capacitance 1.35E-04
 
 # Every placement estimate in this session, the flow's own and the rebuffer chain repair's among
 # them, is followed by one of the trunk nets with those values. Every other net keeps the platform's.
+# It must come before any timing query after the full estimate, because the per-net estimate does not
+# mark the delays already computed as stale.
 proc vxu::trunk::after_estimate {command code result operation} {
   variable wire_resistance
   variable wire_capacitance
