@@ -117,7 +117,8 @@ The clock figures are from ``flow/clock_figures.tcl`` on each
 manner of ``scripts/clock_report.tcl``. Setup and hold of the repair are
 the flow's metrics at global routing before the antenna diodes, the worst
 over both corners. The per-corner figures are from the written database
-(diodes in) in a session per corner.
+(diodes in) in a session per corner. The routed row is described under
+Routed figures below.
 
 ==================================  ==============================  ==============================
 Figure                              release-attempt-4               grt-trunk-estimate
@@ -142,6 +143,7 @@ hold fast, WNS, TNS (endpoints)     -0.204, -0.49 (9)               +0.025, 0
 overflow, first route / reroute     0 / 2                           0 / 1
 antenna diodes                      439                             391
 standard cells                      44,481                          43,748
+routed, insertion, skew             3.172, 1.315 ns                 not routed
 ==================================  ==============================  ==============================
 
 The first row is the tree stage's own view, on ``4_cts.odb`` in a session
@@ -182,10 +184,20 @@ across row 4 from their trunk buffer. ``clk_trunk_88`` sits above lane
 to ``clk_pad_409`` takes 0.121 ns, with 0.26 ns of slew at the pad. That
 branch carries the latest sink.
 
-Clock skew after routing measured the routed trunk at 0.37 of the
-platform's wire delay, and the figure here gives 0.28, so the tree stage
-may now see the trunk some 0.03 ns faster than it routes on the longest
-paths.
+The release run's routed database (its route's own ``5_3_fillcell.odb``,
+nets renamed as in ``flow/net_names.tcl`` and extracted with the kit's
+rules at nominal RC in a session of its own) gives a check on the figure.
+Over its 91 trunk nets, the extracted wire delay to each net's latest load
+is 0.65 of the platform estimate for the median net, and the figure above
+gives 0.27. The sums are 2.064 ns extracted, 2.182 ns with the platform's
+wire and 0.603 ns with the figure, and five nets carry a third of the
+extracted sum (``clk_trunk_77`` 0.318 ns against 0.095 ns estimated). The
+kit's extraction rules hold one width per layer, so the extraction may not
+see the double width's lower resistance at all. Either way, the figure
+derived here is faster than the trunk that sign-off's extraction sees,
+and the tree stage now pads against a trunk that is too fast, by about
+0.4 of the platform's wire delay on every hop. The 0.37 of Clock skew
+after routing is not confirmed by this measure.
 
 ``clock_grt.rpt`` of each run reads 2.334 ns (release) and 1.663 ns
 (here) of skew, with earliest sinks at 0.885 ns and 0.831 ns. Those are
@@ -202,13 +214,36 @@ both corners,
 to 2.494 ns and 0.576 ns of skew on grt-trunk-estimate, as above), but the
 flow's report does not use it yet and is unchanged here.
 
+Routed figures
+--------------
+
+The release run's routed database, read as above with
+``scripts/clock_report.tcl``, gives 3.172 ns of insertion and 1.315 ns of
+skew (latest lane 3's ``rotate_a[4]``, earliest lane 0's
+``rf_write_address[7]`` at 1.858 ns, macro pins 1.922 to 3.029 ns), close
+to its figures at global routing. Read without the renames, the same
+database and extraction gave 2.907 and 1.301 ns, because a trunk net and
+its driver share a name and the trunk nets then get no parasitics from
+the SPEF (0 pF of wire on all 91).
+
+The detailed route of grt-trunk-estimate was started at four threads
+(route-trunk-estimate). The reroute after the repair had written a
+congestion report with one tile over capacity (x 965 um, y 526 um), but
+ended without the router's warning of remaining congestion, which the
+release run's reroutes gave twice. The release run's route took 1 h 14 min
+at 14 threads and 9.5 CPU hours, most of them in three antenna rounds, so
+the route was started again without the rounds (``make route`` with
+``MAX_REPAIR_ANTENNAS_ITER_DRT`` empty). It went from 16,744 violations
+after the first iteration to 58 after the tenth, and was stopped there at
+12:14, since it could not end and be extracted before the stop time. No
+routed database of this tree exists.
+
 What was not run
 ----------------
 
-- The detailed route and the routed skew. The route was not started,
-  because the reroute after the repair at global routing kept one tile
-  over capacity. The release run's routed figure is therefore not
-  compared, and the routed skew of this tree is not known.
+- The routed skew of this tree (above). It is the figure that decides,
+  and with the trunk figure above it may show the sinks at the end of the
+  longest trunk paths late rather than early.
 - Sign-off, the closure stage and ``scripts/clock_report.tcl`` with an
   extraction.
 - The fitted layer resistances include vias and pin access of short
