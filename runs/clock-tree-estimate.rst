@@ -208,9 +208,8 @@ latest is the slow corner's. In a session with the fast libraries only,
 0.831 ns early, and at slow it arrives at 2.255 ns late. This is also why
 the report at global routing read 2.08 ns on the second floorplan
 (Floorplan redesign, Clock tree at global routing). In a session with
-both corners,
-``report_clock_latency -clocks clk -scenes`` with the slow scene and
-``-include_internal_latency`` gives the slow corner's own figures (1.918
+both corners, ``report_clock_latency -clocks clk -scenes`` with the slow
+scene and ``-include_internal_latency`` gives the slow corner's own figures (1.918
 to 2.494 ns and 0.576 ns of skew on grt-trunk-estimate, as above), but the
 flow's report does not use it yet and is unchanged here.
 
@@ -231,12 +230,13 @@ The detailed route of grt-trunk-estimate was started at four threads
 congestion report with one tile over capacity (x 965 um, y 526 um), but
 ended without the router's warning of remaining congestion, which the
 release run's reroutes gave twice. The release run's route took 1 h 14 min
-at 14 threads and 9.5 CPU hours, most of them in three antenna rounds, so
-the route was started again without the rounds (``make route`` with
-``MAX_REPAIR_ANTENNAS_ITER_DRT`` empty). It went from 16,744 violations
-after the first iteration to 58 after the tenth, and was stopped there at
-12:14, since it could not end and be extracted before the stop time. No
-routed database of this tree exists.
+at 14 threads and 9.5 CPU hours, about 4 of them in three antenna rounds,
+so the first start, with the rounds, was stopped after its first
+iteration and the flow's route step was started again without them
+(``MAX_REPAIR_ANTENNAS_ITER_DRT`` empty). It went from 16,744 violations
+after the first iteration to 58 after the tenth, and was stopped there,
+since it could not end and be extracted before the stop time. No routed
+database of this tree exists.
 
 What was not run
 ----------------
@@ -244,11 +244,12 @@ What was not run
 - The routed skew of this tree (above). It is the figure that decides,
   and with the trunk figure above it may show the sinks at the end of the
   longest trunk paths late rather than early.
-- Sign-off, the closure stage and ``scripts/clock_report.tcl`` with an
-  extraction.
+- Sign-off and the closure stage on this tree.
 - The fitted layer resistances include vias and pin access of short
-  signal nets, so halving them for the trunk is an approximation. Only a
-  routed and extracted database can check the figure.
+  signal nets, so halving them for the trunk is an approximation, and the
+  release run's routed trunk above says that the result is too fast. The
+  figure was not derived again from the extraction, and no tree was built
+  with another.
 - Trunk buffers are still placed without regard to the rows, and
   ``clk_trunk_88`` above shows a trunk net with loads across a row that
   routes around a macro.
