@@ -24,7 +24,7 @@ set stages {
   }
   place {
     results {3_*}
-    inputs {flow/config.mk#PLACEMENT flow/notch_clear.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/post_repair.tcl flow/buffer_chains.tcl flow/fastroute.tcl}
+    inputs {flow/config.mk#PLACEMENT flow/checkbit_place.tcl flow/notch_clear.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/post_repair.tcl flow/buffer_chains.tcl flow/fastroute.tcl}
   }
   cts {
     results {4_*}
