@@ -37,6 +37,13 @@ on route-floorplan-h's database, with slack at slow only. The release
 attempts (``release-run.rst``) are ``make signoff`` runs from clean clones;
 their overflow is the reroute's after the repair at global routing, and
 release-attempt-3's slack is read at sign-off's RC before the closure.
+The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
+and global routing at four threads from release attempt 4's floorplan;
+their WNS and TNS are the repair's own figures at each stage, and the
+``+`` rows are earlier states of the placement step. grt-checkbit's first
+route kept one overflowing tile and was run again with
+``-allow_congestion`` added to the router's arguments, outside the flow's
+settings.
 
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 Run                          Commit    Stage      WNS (ns)  TNS (ns)  Hold   Overflow  DRC   Cells   Cell area (um2)
@@ -83,6 +90,10 @@ clock-closure-3              27b5fd0+  route      -1.02     -9.04     -0.27  -  
 release-attempt-1            136b0fa   grt        -         -         -      >0        -     -       -
 release-attempt-2            c83fe7f   grt        -         -         -      2         -     -       -
 release-attempt-3            14878cc   route      -2.47     -102.6    -0.39  2         0     -       -
+cts-checkbit-shared-gates    c02a866+  cts        -         -         -      -         -     -       -
+grt-checkbit-ties            c02a866+  grt        -0.155    -265.8    -0.10  0         -     -       -
+cts-checkbit                 bab87ef   cts        -0.330    -298.3    met    -         -     -       -
+grt-checkbit                 bab87ef   grt        -0.015    -261.0    -0.73  1         -     -       -
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 
 Records
@@ -122,3 +133,7 @@ Records
 - ``closure-stage.rst``: the repair on the routed database with extracted
   parasitics at sign-off's RC corners, and why the earlier attempts at it
   failed.
+- ``checkbit-placement.rst``: the check-bit read registers set where the
+  read and decode stages keep equal slack, with copies of their clock
+  gates, judged after the tree and at global routing against release
+  attempt 4.
