@@ -154,8 +154,8 @@ grt: rbc A_DIN setup, hold at fast     +0.343, +0.103 ns     +0.598, +0.126 ns
 grt: rfc B_DIN hold at fast            +0.060 ns             +0.102 ns
 =====================================  ====================  ====================
 
-The check-bit figures are the probe's, worst over the 112 read registers;
-placement figures are before the flow's timing repair. Per crossing at
+The check-bit figures are the probe's, worst over the 112 read registers.
+Placement figures are before the flow's timing repair. Per crossing at
 global routing:
 
 =========  ====  =========  =========  =========  =========  =========  =========
@@ -182,12 +182,13 @@ rbc B         3       1078         18      0.101      0.853      3.112      1.75
 Distances are in um, slacks in ns. Every read stage now keeps +0.617 ns or
 more, and the release run's check-bit misses are gone. One
 crossing is below 0.3 ns: bits 32 and 33 of lane 2's ``ec_rf_b_word``,
-which the legalizer left 152 and 126 um from the pin, decode at -0.202 and
+which the step set 152 and 126 um from the pin, decode at -0.202 and
 -0.226 ns. Their ``sg13g2_sdfrbpq_1`` drives 0.19 pF into a ``buf_8`` that
 carries 0.59 pF of wire to the decoder, and the copy gate's clock reaches
 them 0.18 ns after the clock of ``rotate_b[28]``. The repair at global
 routing saw these paths met (its worst was -0.015 ns elsewhere), so the
-reroutes after it, which kept seven tiles over, lengthened them.
+reroutes after it, which kept seven tiles over, are the likely cause. This
+was not traced net by net.
 
 With the gate copies the insertion stays inside 3.0 ns (2.858 ns, against
 3.219 ns in release attempt 4). The skew fails in both
