@@ -42,6 +42,14 @@ and global routing of 8d7a769 on release-attempt-4's placed database; like
 release-attempt-4's row, their overflow is the reroute's after the repair
 at global routing, and their figures are the repair's own.
 
+The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
+and global routing at four threads from release attempt 4's floorplan;
+their WNS and TNS are the repair's own figures at each stage, and the
+``+`` rows are earlier states of the placement step. grt-checkbit's first
+route kept one overflowing tile and was run again with
+``-allow_congestion`` added to the router's arguments, outside the flow's
+settings.
+
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 Run                          Commit    Stage      WNS (ns)  TNS (ns)  Hold   Overflow  DRC   Cells   Cell area (um2)
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
@@ -90,6 +98,10 @@ release-attempt-3            14878cc   route      -2.47     -102.6    -0.39  2  
 release-attempt-4            c02a866   grt        -2.01     -284      met    2         -     -       -
 cts-trunk-estimate           8d7a769   cts        -0.27     -290      met    -         -     -       -
 grt-trunk-estimate           8d7a769   grt        -0.38     -287      met    1         -     -       -
+cts-checkbit-shared-gates    c02a866+  cts        -         -         -      -         -     -       -
+grt-checkbit-ties            c02a866+  grt        -0.155    -265.8    -0.10  0         -     -       -
+cts-checkbit                 bab87ef   cts        -0.330    -298.3    met    -         -     -       -
+grt-checkbit                 bab87ef   grt        -0.015    -261.0    -0.73  1         -     -       -
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 
 Records
@@ -129,6 +141,10 @@ Records
 - ``closure-stage.rst``: the repair on the routed database with extracted
   parasitics at sign-off's RC corners, and why the earlier attempts at it
   failed.
-- Clock tree estimate: the trunk estimated at the tree stage with
+- ``clock-tree-estimate.rst``: the trunk estimated at the tree stage with
   its rule's resistance and capacitance, taps and clock gates split by
   band between the macro rows, and the clock figures at global routing.
+- ``checkbit-placement.rst``: the check-bit read registers set where the
+  read and decode stages keep equal slack, with copies of their clock
+  gates, judged after the tree and at global routing against release
+  attempt 4.
