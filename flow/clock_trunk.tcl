@@ -338,10 +338,12 @@ set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $roots " "]]]
 # TRUNK PARASITICS
 # The balancing and the repair after it must see the trunk as it will be routed, with twice the
 # width and spacing (flow/pre_grt.tcl) and 26% on Metal2, 30% on Metal3, 15% on Metal4, 10% on Metal5
-# and 19% on TopMetal1. Per micron that mix of the fitted layer values (flow/layer_rc.tcl) has half
-# their resistance and, with the ground part of each layer's capacitance from the kit's LEF and its
-# coupling halved, 0.81 of their capacitance: about a quarter of the platform's clock wire RC.
-set vxu::trunk::wire_resistance 6.44E-04
+# and 19% on TopMetal1. Per micron that mix of the fitted layer values (flow/layer_rc.tcl) has 0.52 of
+# the platform's clock wire resistance and, with the ground part of each layer's capacitance from the
+# kit's LEF and its coupling halved, 0.81 of their capacitance. The double width is given no credit in
+# resistance: the extraction of release attempt 4's routed trunk read a median wire delay of 0.65 of
+# the platform's estimate, above even the single-width mix, so the extraction does not see the width.
+set vxu::trunk::wire_resistance 1.29E-03
 set vxu::trunk::wire_capacitance 1.35E-04
 
 # Every placement estimate in this session, the flow's own and the rebuffer chain repair's among
