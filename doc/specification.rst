@@ -472,8 +472,9 @@ eight to a leaf buffer. Its buffers are then moved to the middle of their
 loads, since the builder sets them on an H-tree over each gated net's region
 and one that falls on a macro row would be legalized to the row's far edge,
 and the branches are padded to a common arrival. At global routing the
-trunk nets take twice the width and spacing, which the tree stage already
-estimates (0.644 ohm/um and 0.135 fF/um), and insertion and skew are
+trunk nets take twice the width and spacing. The tree stage estimates them
+on their routed layer mix (1.29 ohm/um and 0.135 fF/um), with no credit for
+the width in resistance, since the extraction gives none, and insertion and skew are
 reported there (``clock_grt.rpt``) as well as after routing. The repair
 after routing (the closure stage) gives every clock buffer and gate back
 its master, so that no clock net but a resized flop's leaf is routed again.
