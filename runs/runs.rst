@@ -102,6 +102,8 @@ cts-checkbit-shared-gates    c02a866+  cts        -         -         -      -  
 grt-checkbit-ties            c02a866+  grt        -0.155    -265.8    -0.10  0         -     -       -
 cts-checkbit                 bab87ef   cts        -0.330    -298.3    met    -         -     -       -
 grt-checkbit                 bab87ef   grt        -0.015    -261.0    -0.73  1         -     -       -
+grt-metal3                   645c0af   grt        -1.03     -360      met    0         -     -       -
+grt-candidate                ed9224f+  grt        -0.97     -330      met    >0        -     -       -
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 
 Records
@@ -144,6 +146,9 @@ Records
 - ``clock-tree-estimate.rst``: the trunk estimated at the tree stage with
   its rule's resistance and capacitance, taps and clock gates split by
   band between the macro rows, and the clock figures at global routing.
+- ``grt-metal3.rst``: Metal3's reserve at global routing cut from 50% to
+  30%, against the detours in channel C2, alone and combined with the
+  check-bit placement and the trunk estimate (grt-candidate).
 - ``checkbit-placement.rst``: the check-bit read registers set where the
   read and decode stages keep equal slack, with copies of their clock
   gates, judged after the tree and at global routing against release
