@@ -46,7 +46,8 @@ check-floorplan: place-repair
 # CLOCK TREE
 # Insertion and skew over every register and macro clock pin of the routed design.
 clock-report: finish
-	VXU_ODB=$(FINAL) VXU_REPORT=$(BUILD)/checks/clock_tree.rpt openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
+	VXU_ODB=$(FINAL) VXU_SPEF=$(RESULTS)/6_final.spef VXU_REPORT=$(BUILD)/checks/clock_tree.rpt \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
 
 # HAND-OFF VIEWS
 # Both revisions' views come from one script, each from its own routed database, GDS and SDC folder.

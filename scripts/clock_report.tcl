@@ -17,6 +17,13 @@ if {[info exists ::env(VXU_SPEF)] && $::env(VXU_SPEF) ne ""} {
   read_spef $::env(VXU_SPEF)
   set parasitics "extracted ([file tail $::env(VXU_SPEF)])"
 } else {
+  # A routed database is judged on its extraction only, never on placement estimates.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      puts "CLOCK TREE FAIL: [file tail $odb] is routed, and no extraction was given (VXU_SPEF)"
+      exit 1
+    }
+  }
   source $platform/setRC.tcl
   estimate_parasitics -placement
   set parasitics "placement estimate"
