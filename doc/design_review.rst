@@ -55,10 +55,11 @@ gave cases 16 to 23.
 No    Failing case                                       Severity  Fix                                                          Covered by
 ====  =================================================  ========  ===========================================================  ==========================================
 16    The check-bit macros stood at the ends of the die  serious   Each lane's logic is held by its own three macros in one     run grt-floorplan-h: no check-bit path
-      and pulled lanes' decode and compare logic to                channel; check-bit read data registered at the pins; the     among the failing endpoints
-      them (lane 3's cm_code[26] at x 780 um)                      check-bit macros in column 1 of the west arm, since every
-                                                                   lane-channel slot holds a lane macro (specification,
-                                                                   Floorplan)
+      and pulled lanes' decode and compare logic to                channel; check-bit read data registered at the pins; the     among the failing endpoints; release
+      them (lane 3's cm_code[26] at x 780 um)                      check-bit macros in column 1 of the west arm, since every    attempt 4: reads -1.53 ns at global
+                                                                   lane-channel slot holds a lane macro (specification,         routing, +0.62 ns with the registers
+                                                                   Floorplan)                                                   placed between the stages (run
+                                                                                                                                grt-checkbit)
 17    Each lane's rb faced M2 across its rf_a row, so    serious   Every lane's three macros face its channel, and the          run grt-floorplan-h: 285 crossing nets, at
       about 150 nets a lane crossed a row within about             channels join through the load/store strip and two 299 um    most 4 a tile, against 436 and 160 full
       100 um and wove on Metal5                                    gaps                                                         tiles in grt-gather
@@ -67,17 +68,20 @@ No    Failing case                                       Severity  Fix          
       forced a full reroute, which twice did not                   (flow/post_grt.tcl); one more round after detailed routing   run route-floorplan-h
       converge in three hours                                      only for what is left
 19    The clock tree degraded after routing (skew 0.365  serious   Each lane's registers stay in one channel; the trunk takes   clock_grt.rpt of run grt-floorplan-h;
-      to 0.961 ns), with lane 2's rd_clock leaf routed             twice the width and spacing; insertion and skew reported at  routed figure of route-floorplan-h
-      across the rows                                              global routing. A rule or layer limit on every clock net
-                                                                   made the first global route overflow
+      to 0.961 ns), with lane 2's rd_clock leaf routed             twice the width and spacing; insertion and skew reported at  routed figure of route-floorplan-h;
+      across the rows                                              global routing. A rule or layer limit on every clock net     trunk estimate and band taps: 0.58 ns
+                                                                   made the first global route overflow                         at global routing, slow corner alone
+                                                                                                                                (run grt-trunk-estimate), not routed
 20    Recovery -0.79 ns: the core reset release left     serious   One release register per region (vxu_reset_stage), asserted  runs/reset-release.rst; bench reset runs
       one synchronizer and reached the whole die in one            by rst_n; the 100 ns minimum reset length is unchanged       (15 of 15 items)
       cycle
-21    The shift catch-all port entry stood before the    minor     Specific entries first, each stating what the shift SDC      signoff validate; sdc check of the next
-      scan entries, so their 10 ns budgets never bound             sets                                                         full run
-22    make signoff had never finished from a clean       serious   Antennas at global routing and the floorplan redesign        not yet run
-      checkout                                                     shorten detailed routing; the run is planned as the closing
-                                                                   run
+21    The shift catch-all port entry stood before the    minor     Specific entries first, each stating what the shift SDC      signoff validate; release attempt 4's sdc
+      scan entries, so their 10 ns budgets never bound             sets                                                         check passes (23 of 23 items)
+22    make signoff had never finished from a clean       serious   Antennas at global routing and the floorplan redesign        release attempt 4 (c02a866): every stage,
+      checkout                                                     shorten detailed routing; the run is planned as the closing  the closure and both branches ran from a
+                                                                   run                                                          clean clone; revision A FAIL (51 trunk
+                                                                                                                                opens from the closure, fix in 23e9c4b),
+                                                                                                                                revision B's ECO stopped on those nets
 23    The four-state reset simulation read only the      minor     make four-state-routed on the routed netlist, part of make   acbdc24's routed netlist: passes; its bad
       synthesized netlist                                          signoff                                                      case fails
 ====  =================================================  ========  ===========================================================  ==========================================

@@ -10,10 +10,13 @@ west half of the south edge, in the same order, and gives those ports a
 
 Every figure below names the run and commit that produced it. Measured
 figures are from revision A, mostly from its second routed database (commit
-acbdc24) and the full sign-off run on it (run signoff-second). Revision B
-has not been built yet, so none of its figures are measured. Nothing is
-signed off: revision A still misses setup by 2.76 ns at the slow corner
-(signoff-second).
+acbdc24) and the full sign-off run on it (run signoff-second), and from the
+second floorplan's routed database (route-floorplan-h, 0f70beb). Nothing is
+signed off. The release run of c02a866 (release attempt 4 in the run
+records) built both revisions from a clean checkout, but its closure stage
+left 51 clock trunk nets open, so its revision A figures are not used here,
+and the ECO of revision B stopped on those nets. Revision B has therefore
+no routed database yet, and none of its figures below is measured.
 
 Outline
 -------
