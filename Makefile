@@ -9,6 +9,11 @@ FINAL = $(RESULTS)/6_final.odb
 
 all: ci
 
+# Once the flow has run, the sign-off branches name no flow stage as a prerequisite. A stage's check
+# of its keys dates its results again, and the flow's make then ran the final report and the GDS
+# merge a second time while revision A's sign-off was reading them (release attempt 4).
+FLOW_BUILT = $(if $(VXU_FLOW_DONE),,finish)
+
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
@@ -45,7 +50,7 @@ check-floorplan: place-repair
 
 # CLOCK TREE
 # Insertion and skew over every register and macro clock pin of the routed design.
-clock-report: finish
+clock-report: $(FLOW_BUILT)
 	VXU_ODB=$(FINAL) VXU_SPEF=$(RESULTS)/6_final.spef VXU_REPORT=$(BUILD)/checks/clock_tree.rpt \
 	  openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
 
@@ -106,9 +111,9 @@ signoff:
 	@mkdir -p $(BUILD); $(call signoff_time,flow start)
 	$(MAKE) finish
 	@$(call signoff_time,flow end)
-	$(MAKE) -k -j2 signoff-rev-a signoff-rev-b
+	$(MAKE) -k -j2 signoff-rev-a signoff-rev-b VXU_FLOW_DONE=1
 
-signoff-rev-a: finish
+signoff-rev-a: $(FLOW_BUILT)
 	@$(call signoff_time,revision A sign-off start)
 	signoff run signoff/vxu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff_rev_a.status
 	@$(call signoff_time,revision A sign-off end)
@@ -117,7 +122,7 @@ signoff-rev-a: finish
 	@$(call signoff_time,revision A checks end)
 	test "$$(cat $(BUILD)/signoff_rev_a.status)$$(cat $(BUILD)/checks_rev_a.status)" = 00
 
-signoff-rev-b: finish
+signoff-rev-b: $(FLOW_BUILT)
 	@$(call signoff_time,revision B ECO start)
 	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	@$(call signoff_time,revision B ECO end)
@@ -129,9 +134,9 @@ signoff-rev-b: finish
 	test "$$(cat $(BUILD)/signoff_rev_b.status)$$(cat $(BUILD)/checks_rev_b.status)" = 00
 
 # OWN CHECKS ON THE NETLISTS
-scan-flush scan-flush-cases: place-repair
+scan-flush scan-flush-cases: $(if $(VXU_FLOW_DONE),,place-repair)
 four-state four-state-cases: synth
-four-state-routed four-state-routed-cases: finish
+four-state-routed four-state-routed-cases: $(FLOW_BUILT)
 
 # CONTINUOUS INTEGRATION
 ci: mutants report-placement early check-floorplan scan-flush scan-flush-cases four-state four-state-cases

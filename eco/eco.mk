@@ -14,7 +14,7 @@ VXU_ECO_STAGE = tclsh $(VXU_ECO_DIR)/stage.tcl
 
 .PHONY: eco eco-sdc eco-timing
 
-eco: eco-sdc $(if $(filter $(abspath $(FINAL)),$(VXU_ECO_START)),finish)
+eco: eco-sdc $(if $(filter $(abspath $(FINAL)),$(VXU_ECO_START)),$(FLOW_BUILT))
 	@if $(VXU_ECO_STAGE) current $(ECO_RESULTS) $(VXU_ECO_START) $(ECO_SDC); then exit 0; fi; \
 	set -e; \
 	rm -rf $(ECO_RESULTS); mkdir -p $(ECO_RESULTS); \
