@@ -37,6 +37,9 @@ on route-floorplan-h's database, with slack at slow only. The release
 attempts (``release-run.rst``) are ``make signoff`` runs from clean clones;
 their overflow is the reroute's after the repair at global routing, and
 release-attempt-3's slack is read at sign-off's RC before the closure.
+release-attempt-4's sign-off row is revision A's full sign-off run after
+the closure, with 51 clock trunk nets open (hold -0.001 ns at fast, DRC the
+sign-off markers, cells and area without fill and macros).
 The clock tree estimate rows (record Clock tree estimate) ran the tree
 and global routing of 8d7a769 on release-attempt-4's placed database; like
 release-attempt-4's row, their overflow is the reroute's after the repair
@@ -96,6 +99,7 @@ release-attempt-1            136b0fa   grt        -         -         -      >0 
 release-attempt-2            c83fe7f   grt        -         -         -      2         -     -       -
 release-attempt-3            14878cc   route      -2.47     -102.6    -0.39  2         0     -       -
 release-attempt-4            c02a866   grt        -2.01     -284      met    2         -     -       -
+release-attempt-4            c02a866   sign-off   -2.34     -39.1     -0.00  2         132   46,145  844,680
 cts-trunk-estimate           8d7a769   cts        -0.27     -290      met    -         -     -       -
 grt-trunk-estimate           8d7a769   grt        -0.38     -287      met    1         -     -       -
 cts-checkbit-shared-gates    c02a866+  cts        -         -         -      -         -     -       -
