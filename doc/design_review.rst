@@ -80,8 +80,9 @@ No    Failing case                                       Severity  Fix          
 22    make signoff had never finished from a clean       serious   Antennas at global routing and the floorplan redesign        release attempt 4 (c02a866): every stage,
       checkout                                                     shorten detailed routing; the run is planned as the closing  the closure and both branches ran from a
                                                                    run                                                          clean clone; revision A FAIL (51 trunk
-                                                                                                                                opens from the closure, fix in 23e9c4b),
-                                                                                                                                revision B's ECO stopped on those nets
+                                                                                                                                opens from the closure; with 23e9c4b
+                                                                                                                                routing and LVS pass), revision B's ECO
+                                                                                                                                stopped on those nets
 23    The four-state reset simulation read only the      minor     make four-state-routed on the routed netlist, part of make   acbdc24's routed netlist: passes; its bad
       synthesized netlist                                          signoff                                                      case fails
 ====  =================================================  ========  ===========================================================  ==========================================

@@ -160,3 +160,62 @@ would not serve either: the decode stage after them has only 0.20 to
 too little to take 1.1 ns of wire. These paths need a stage of their own
 between the check-bit macros and each lane, as the review finding on the
 check-bit macros asks.
+
+Open trunk nets after the incremental route
+-------------------------------------------
+
+Release attempt 4 gave the closure's result its first sign-off run, and
+51 of the 91 clock trunk nets came out open at a pin
+(``release-run.rst``). A probe that ran the closure's steps on the same
+database up to its list of nets to reroute found no trunk net and no clock
+cell in that list, yet 84 trunk nets had other wire shapes after the
+closure than before (counted on ``5_3_fillcell.odb`` and
+``5_4_closure_1.odb``). The detailed router, run incrementally in a session
+that read the routed database, ripped up trunk nets beside the nets that it
+routed and wrote them back without the pin stubs of their double-width
+rule. Its own count of violations does not include opens, so it reported
+none, and an incremental route on the result stops with DRT-0206, as the
+second pass and revision B's ECO did.
+
+From 23e9c4b the closure keeps its repair and its global route for the
+changed nets, and then destroys every wire, so that the detailed route
+starts from every net's guides, as the route stage does. Run
+closure-full-route is that closure on release attempt 4's routed database
+(``5_3_fillcell.odb``) at eight threads, beside revision A's sign-off run
+and two trial builds:
+
+::
+
+    VXU closure before: setup -2.473 ns, hold -0.393 ns
+    VXU closure: 1261 cells new, resized or moved, 2442 nets to route
+    [INFO DRT-0199]   Number of violations = 17831.
+    [INFO DRT-0195] Start 19th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    VXU closure: detailed route at 63.4 min
+    [INFO ANT-0002] Found 58 net violations.
+
+The first iteration met about as many violations as the route stage's
+(17,491), and the route converged after 19 stubborn-tile iterations, which
+the route stage had not needed. The antenna rounds inserted 97 diodes on
+58 nets, then 4, and left none; the closure wrote its database after 94.2
+minutes, against 67 for the incremental closure under a similar load.
+
+=====================================  =========================  =========================
+Figure                                 incremental closure        closure-full-route
+                                       (release attempt 4)        (23e9c4b)
+=====================================  =========================  =========================
+flow's final report: WNS, TNS          -1.43 ns, -16.8 ns         -1.04 ns, -5.63 ns
+sign-off setup at slow                 -2.336 ns, 50 endpoints    -1.868 ns, 56 endpoints
+sign-off hold                          -0.001 ns at fast          met
+sign-off ``parasitics``                51 nets without            pass
+sign-off ``routing``, ``lvs``          51 opens                   pass, pass
+clock pin slew at typical              313.7 ps, 3 pins           292.9 ps, 3 pins
+clock insertion, skew (flow's SPEF)    3.119, 1.461 ns            3.263, 1.407 ns
+=====================================  =========================  =========================
+
+The sign-off figures of closure-full-route come from ``signoff run
+--only routing,lvs,parasitics,slack,clocks`` on its database, not from a
+full run. The worst setup path is still lane 2's detoured
+``rb_a_write_data[77]`` of the release run's global route, and the clock
+tree is the release run's, so neither figure shows the changes merged in
+5fca583. The ECO of revision B was not run on this database.
