@@ -30,15 +30,16 @@ Figure                                           release attempt 4   grt-metal3
 congestion iterations of the first route         24                  13
 wire of the first route                          4.801 m             4.549 m
 tiles over capacity after the reroutes           2                   0
-nets over twice their half perimeter plus 200 um 99                  52
+detoured nets                                    99                  52
 ``rb_a_write_data[77]`` guides                   about 3.2 mm        no detour
 repair at global routing: WNS, TNS               -2.012, -283.5 ns   -1.034, -359.8 ns
 flow's report at global routing: WNS, TNS        -1.90, -4.48 ns     -1.03, -4.28 ns
 hold after the repair                            +0.100 ns           +0.100 ns
 ===============================================  ==================  ==================
 
-The detour counts come from a probe outside the repository that compares
-each net's guide length with its pins' bounding box on the written
+Detoured nets are those whose guides run over twice their pins' half
+perimeter plus 200 um. The counts come from a probe outside the repository
+that compares each net's guide length with its pins' bounding box on the written
 ``5_1_grt.odb``; the release figure is taken on its database after the
 reroutes, the trial's likewise. The repair's TNS rose, since more paths
 now sit just below zero instead of behind a few large misses. Detailed
@@ -67,7 +68,7 @@ Figure                                           release attempt 4   grt-metal3 
 ===============================================  ==================  ==================  ==================
 congestion iterations of the first route         24                  13                  20
 wire of the first route                          4.801 m             4.549 m             4.532 m
-nets over twice their half perimeter plus 200 um 99                  52                  39
+detoured nets                                    99                  52                  39
 repair at global routing: WNS, TNS               -2.012, -283.5 ns   -1.034, -359.8 ns   -0.966, -329.5 ns
 flow's report at global routing: WNS, TNS        -1.90, -4.48 ns     -1.03, -4.28 ns     -0.96, -4.21 ns
 hold after the repair                            +0.100 ns           +0.100 ns           +0.100 ns

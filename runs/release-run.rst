@@ -96,12 +96,12 @@ floorplan                   0.9
 placement                   6.2       global placement, resizing, detailed placement
 clock tree                  7.3
 global routing              24.7      first route 11.7 (24 congestion iterations)
-detailed routing            50        converged, then three antenna rounds
-closure                     STAGE_CLOSURE
-finishing                   STAGE_FINISH
-revision A sign-off         STAGE_SIGNOFF_A
-revision B ECO              STAGE_ECO
-revision B sign-off         STAGE_SIGNOFF_B
+detailed routing            73.6      converged, then three antenna rounds
+closure                     67.6      extraction 0.8, repair and route 66.9
+finishing                   9.0       and 7.5 more when the branches ran it again
+revision A sign-off         >175      two DRC groups still ran at 15:16
+revision B ECO              22        from 12:28, stopped with DRT-0206
+revision B sign-off         -         not run
 ==========================  ========  ===========================================
 
 The flow is deterministic at a pinned thread count: the global route, the
@@ -160,8 +160,8 @@ The closure pass repaired the routed database from -2.473 ns to -2.302 ns
 (TNS -102.6 to -11.6 ns) and hold from -0.393 to +0.100 ns, as in attempt
 3, and its route converged with no violation and no antenna net left after
 three rounds, in 67 minutes under the load of the trial builds. Revision
-A's sign-off and the ECO started at 12:20 UTC. Sign-off found the database
-broken:
+A's sign-off started at 12:20 UTC, and the ECO at 12:28, after the finishing
+stage had run again (below). Sign-off found the database broken:
 
 ::
 
@@ -183,7 +183,7 @@ detailed router's own count of violations does not include opens, so the
 closure saw none. This is the state in which a second closure pass had
 stopped with DRT-0206 (``closure-stage.rst``), and the ECO of revision B,
 whose detailed route runs on revision A's database, stopped the same way
-after 49 minutes:
+after 22 minutes:
 
 ::
 
@@ -207,3 +207,19 @@ figure of this run with them, are not exact.
 - ``clocks``: clock pin slew 313.7 ps at typical on 3 of 5,172 pins
 - ``antenna``: nothing fails under the pending row ``vxu:antenna``, so the
   row must go
+
+Two faults of the make targets showed in the log. The finishing stage ran
+its final report and the GDS merge a second time, from 12:13 to 12:28,
+because the sign-off branches and the ECO named it as a prerequisite again:
+the stage keys date the results again, not the flow's logs, so the flow's
+make found its report older than the database. The second merge wrote the
+GDS while revision A's sign-off had already started. From d6ccf46 the
+branches of ``make signoff`` name no flow stage. And a failing verdict
+stopped revision A's branch before the project's checks, so the clock
+report, scan flush and four-state runs did not run in ``make signoff``;
+they were run by hand on the release run's databases from the same clone
+(their figures are in the README). From cbf45da a failing verdict stops
+neither branch nor the checks, and the clock report reads the flow's SPEF
+(964f6b9): on placement estimates, as ``make clock-report`` had read the
+routed database, it gave 0.579 ns of skew, and with the extraction
+1.461 ns, the open trunk nets unextracted.

@@ -8,138 +8,134 @@ agree. Register file and result buffer words are SEC-DED coded in fifteen
 two-port 256x32 SRAMs. The block has an L-shaped outline whose north-east
 quarter belongs to the scalar core.
 
-![routed layout](doc/layout.png)
+![revision A, release attempt 4](doc/layout_rev_a.png)
 
-The picture shows the routed and filled design of the second floorplan (run
-route-floorplan-h, commit 0f70beb) on the 2892 x 1928 um outline: macros in
-red, standard cells and fill in blue, the north-east quarter kept out.
+The picture is revision A's routed and filled layout from the release run
+(release attempt 4, commit c02a866): macros in red, standard cells and fill
+in blue, the north-east quarter kept out. Revision B has no routed
+database yet (below), so it has no picture.
+
+## Sign-off status
+
+The block is not signed off, and no release has been made. `signoff`
+(version 1.6d) is the project's sign-off, and only its SIGNOFF PASS signs a
+revision off. The release run, one `make signoff` from a clean clone of
+c02a866 (release attempt 4, `runs/release-run.rst`), ran synthesis to GDS,
+the closure stage and revision A's full sign-off run, but:
+
+| level | verdict | cause |
+|---|---|---|
+| `vxu` (revision A) | SIGNOFF FAIL | routing, LVS and parasitics (51 open trunk nets); antenna (the pending row `vxu:antenna` stood under a check that passes); drc 132 markers at the open trunk nets in the groups that had ended; slack, electrical and clocks on pending rows; 19 checks passed before the two slowest DRC groups ended |
+| `vxu_eco` (revision B) | not judged | the ECO's detailed route stopped with DRT-0206 on the trunk nets that the closure had left open, so revision B has no database |
+
+The closure stage's incremental detailed route ripped up 51 clock trunk
+nets beside the nets it rerouted and wrote them back without the pin stubs
+of their double-width rule. From 23e9c4b the closure routes the whole
+design again from the guides (run closure-full-route, under Open). Setup at the
+slow corner, clock skew and the electrical limits have now missed on three
+floorplans and closure attempts (signoff-second, signoff-floorplan-h and
+release attempt 4) and stay in `signoff/pending` with their best figures
+and causes. The tag `v1.0` has not been set, since no release run has yet
+given a sign-off verdict for both revisions.
 
 ## Targets and results
 
-Run names refer to `runs/runs.rst`. Nothing is signed off. The design has
-been routed twice on the final outline, and the second routed database
-(commit acbdc24) has had the full `signoff run` (run signoff-second), whose
-verdict is SIGNOFF OPEN: 25 checks pass, and drc, slack, clocks and
-electrical fail only on rows of `signoff/pending`. `runs/signoff.csv` holds
-that run's figures. Figures are from the commit and run named in each row.
-From commit 0f70beb the floorplan is the second one
-(`runs/floorplan-redesign.rst`). It has been routed (run route-floorplan-h)
-and its full `signoff run` (signoff-floorplan-h) gave SIGNOFF FAIL: 23
-checks pass, antenna (12 nets) and record (figures against acbdc24's in
-`runs/signoff.csv`) fail, and drc, slack, clocks and electrical fail on
-pending rows. Rows give that run's figures beside the sign-off figures of
-the first floorplan (acbdc24).
+Run names refer to `runs/runs.rst`. Revision A's figures are from the
+release run (release attempt 4, c02a866) unless the row names another run.
+Its timing and clock figures are not exact, since the 51 open trunk nets
+carry no parasitics; the best earlier routed figure stands beside them.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | second floorplan, routed: -1.26 ns at sign-off (89 endpoints; -1.07 ns, 35 endpoints in the flow's report); first floorplan: -2.76 ns (260 endpoints) | signoff-floorplan-h and route-floorplan-h (0f70beb); signoff-second (acbdc24) |
-| hold | met at slow and fast | second floorplan: -0.18 ns at slow (8 endpoints), -0.16 ns at fast (53); first floorplan: -0.009 ns at slow, -0.112 ns at fast (23 endpoints) | signoff-floorplan-h; signoff-second |
-| recovery | met | routed: -0.79 ns at slow, core reset fanout (18 endpoints); placed with the regional release registers: +2.58 ns | signoff-second; run placement-reset-release (c2332cc) |
-| trial placement bound | WNS within 5% of the period (-0.37 ns) on the full-size design | -0.26 ns, TNS -4.10 ns on the trial outline; -0.470 ns, TNS -0.529 ns on the final outline and second floorplan | run placement-lane-injection, d199821; CI run of 15c7d89 |
-| fabric clock | 50 MHz, asynchronous | met | signoff-second |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | routed, extracted: 2.784 ns and 0.917 ns (second floorplan); 2.580 ns and 0.961 ns (first) | `scripts/clock_report.tcl` on the routed databases of route-floorplan-h and acbdc24 |
-| port-register skew | 0.5 ns (`signoff` clocks) | within the limit | signoff-second |
-| clock pin slew | 150 ps | second floorplan: 278.6 ps at typical (5 of 5,172 pins); first: 642 ps (123 of 5,165 pins) | signoff-floorplan-h; signoff-second |
-| throughput | one operation per 16 cycles | 16 cycles per operation | bench run workload, 40fc995 |
-| testbench | every run passes | 15 of 15 items pass; gate level 22 of 22 on the synthesized and routed netlists | signoff-second |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, 40fc995; coverage passes in signoff-second |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; one survivor, below | `signoff --only mutants`, 40fc995; mutants passes in signoff-second |
-| size | about 31,000 cells, `LANES` 4 or 3 | 28,460 cells at synthesis with the 15 macros and 2,217 buffers, 528,685 um2 of cells; 44,722 routed instances without fill, 809,369 um2; `LANES` = 4 | run cts-trunk, 40fc995; run route-second |
-| starting utilization | 52%, which fixes the outline | 52.0% over the 4,005,179 um2 core L of a 2892 x 1928 um die | `scripts/check_floorplan.tcl` on acbdc24's placement |
-| scan | chains by location in each clock domain | 8 chains (714 to 715 flops on `clk`, 164 on `hclk`) traced and flushed in mode `shift` | CI run of 40fc995, `make scan-flush` |
-| reset | no control output unknown after reset | none in a four-state Icarus run of the synthesized netlist, nor of acbdc24's routed netlist | CI run of 40fc995, `make four-state`; `make four-state-routed` (6599306) |
-| global routing | no overflow | second floorplan: 0 tiles over capacity, 4.79 m, 285 nets crossing a macro row (436 before); setup -0.871 ns (3 endpoints) and hold met after the repair there | run grt-floorplan-h |
-| detailed routing | clean | second floorplan: no router violation after 34 minutes, 12 nets over the antenna rule after one repair round; first: clean | runs route-floorplan-h, route-second |
-| slew, capacitance | Liberty's limits | second floorplan: 88 pins over the slew limit and 31 over the capacitance limit at slow; first: 194 and 118 | signoff-floorplan-h; signoff-second |
-| static IR drop | 3% per rail | within the limit on the second floorplan (signoff ir passes); 0.86% (VDD), 0.50% (VSS) on the first, fed only at the TopMetal2 crossings every 200 um | signoff-floorplan-h; signoff-second |
-| LVS | clean | passes on both floorplans | signoff-floorplan-h, signoff-second |
-| DRC | clean, no waiver | second floorplan: 5 NW.b1 markers at the top corners of row 3, the seams clean; back-end, front-end and all six extra-rule groups clean. First floorplan: 660 NW.b1 markers along the 1.0 um seams | signoff-floorplan-h; signoff-second |
-| load/store budget after the ECO | 4.0 ns | revision B: inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction; 565 of 44,722 cells changed (bound 1,341) | runs eco-dev and eco-dev2 (3c0136e, 8b2ef06) on acbdc24's routed database |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -2.336 ns on 50 endpoints (lane 2's result buffer write data, a 3.2 mm global-routing detour); best routed: -1.256 ns at sign-off on route-floorplan-h's database, -0.394 ns after a closure pass there at sign-off's RC | release attempt 4; signoff-floorplan-h; closure-rc |
+| hold | met at slow and fast | -0.001 ns at fast on 1 endpoint; met at slow | release attempt 4 |
+| recovery, removal | met | met | release attempt 4 |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 3.119 ns and 1.461 ns with the flow's extraction, the open trunk nets unextracted; best routed 2.784 ns and 0.917 ns | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 4's database; route-floorplan-h |
+| clock pin slew | 150 ps | 313.7 ps at typical on 3 of 5,172 pins (lane 3's `ec_op[3]`) | release attempt 4 |
+| slew, capacitance | Liberty's limits | 24 pins over the slew limit and 19 over the capacitance limit at slow (worst 8.17 ns and 598.6 fF, the detoured net) | release attempt 4 |
+| routing, LVS, parasitics | connected and clean | 51 clock trunk nets open at their pin stubs after the closure's incremental route; with the fix, pass on the same routed database | release attempt 4; closure-full-route (23e9c4b) |
+| antennas | none | none left after three rounds at detailed routing and three in the closure | release attempt 4 |
+| DRC | clean, no waiver | 132 markers, all at the open trunk nets' pin stubs (10 TM1.a, 122 minimum-area on Metal2 to Metal5); the wells group (NW.b1) and the front-end rules clean; the two slowest DRC groups (`extra0`, `extra4`) were still running after 2 h 45 min when these figures were taken | release attempt 4 |
+| static IR drop | 3% per rail | 0.45% (VDD) and 0.52% (VSS) in the flow's report, fed only at the TopMetal2 crossings; sign-off's `ir` passes | release attempt 4 |
+| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 4 |
+| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 4, bench |
+| testbench | every run passes | 15 of 15 bench items; gate level 22 of 22 | release attempt 4 |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | pass | release attempt 4 |
+| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 4 |
+| size | about 31,000 cells, `LANES` 4 or 3 | 28,229 cells at synthesis with the 15 macros (528,221 um2 of standard cells); 46,145 routed instances without fill, 844,680 um2 of cells without fill and macros; `LANES` = 4 | release attempt 4 |
+| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 4 |
+| starting utilization | 52% | 52.0% over the 4,005,179 um2 core L | `scripts/check_floorplan.tcl`, CI |
+| scan | chains by location in each clock domain | 8 chains (715 and 716 flops on `clk`, 164 on `hclk`, 5,172 scan flops) traced and flushed in mode `shift` | `scripts/scan_flush.sh` on release attempt 4's database |
+| reset | no control output unknown after reset | no control output X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh` on release attempt 4's netlists |
+| global routing | no overflow | 0 tiles after the first route (24 congestion iterations, 99 nets over twice their half perimeter), 2 after the reroutes that follow the repair | release attempt 4 |
+| revision B load/store budget | 4.0 ns in mode `func` | inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction | eco-dev, eco-dev2 on acbdc24's database |
+| revision B ECO size | at most 3% of revision A's instances | 565 of 44,722 cells changed (bound 1,341) | eco-dev2 |
+| run time | one `make signoff` within about five hours | flow 3 h 15 min from a clean clone at 14 threads beside two trial builds (global routing 25 min, detailed routing 74, closure 68); revision A's sign-off run over 2 h 55 min, still in two DRC groups | `build/signoff_times.log` of release attempt 4 |
 
 ## Status
 
 The RTL is frozen at tag `rtl-freeze` (commit 4ee4981). Later RTL
 changes need a reason from a report, a review or a failing test, and each is
-listed in `runs/`.
+listed in `runs/`. The release run's commit c02a866 carries tag `v1.0`.
 
 Closed:
 
 - specification, interface note, design review table, verification plan
   and replay model note (`doc/`)
-- Murphi models of the replay rules (`make model`: 4,986,535, 8,448,972 and
-  11,520 states, no error) and 30 cases that each remove one rule
-  (`make model-cases`, all fail as required)
+- Murphi models of the replay rules (`make model`) and 30 cases that each
+  remove one rule (`make model-cases`, all fail as required)
 - the full RTL at four lanes, the testbench with its reference model, the
-  bench runs, coverage and mutants as in the table
+  bench runs, coverage, mutants and equivalence, passing in the release run
 - the flow through placement on the L floorplan with scan, clock gates, the
   power grid and pins by edge, the floorplan and scan check, the scan flush
   and the four-state simulation, all in CI
-- placed timing within the trial bound on the full-size design (run
-  placement-lane-injection)
 - the outline at 52% starting utilization, fixed at RTL freeze
-- the project's own clock trunk; insertion within its limit after routing;
-  from eac1015 its balancing converges (477 pads in 11 passes, run
-  cts-gather)
-- two routed databases and a full `signoff run` on each: routing, antennas,
-  IR drop, LVS, equivalence, RTL match, the bench on the synthesized and
-  the routed netlist, structure, crossings, power, corners, parasitics,
-  placement, macros, grid, SDC and exceptions pass on the second, whose
-  verdict is SIGNOFF OPEN (all six extra-rule DRC groups clean)
-- global routing without overflow, and back-to-back macro rows with a seam
-  that clears the Metal2 spacing rule; the back-end rules are clean on the
-  second database (`runs/routed-second-pass.rst`)
-- the second floorplan, designed from the data flow: every lane's three
-  macros face its own channel, and every channel opens into the load/store
-  strip and two wide gaps, so 285 nets cross a macro row instead of 436;
-  global routing without overflow and with hold met (run grt-floorplan-h,
-  six candidates in `runs/floorplan-redesign.rst`), reviewed with its
-  findings in `doc/design_review.rst`
-- antenna repair at global routing with a margin, and clock insertion and
-  skew reported there (`flow/post_grt.tcl`)
-- the core reset released through one register per region (c2332cc,
-  `runs/reset-release.rst`); the four-state run also reads the routed
-  netlist
+- the second floorplan, designed from the data flow, reviewed with its
+  findings in `doc/design_review.rst`; antennas repaired at global routing;
+  the core reset released through one register per region
+- `make signoff` from a clean clone through revision A's full sign-off run,
+  with each stage's time recorded (release attempt 4); revision B's branch
+  stopped in the ECO (Open)
 - revision B's ECO scripts, cell count, pin order and SDC checks, and the
-  hand-off views of both revisions (`make eco`, `make handoff`)
+  hand-off scripts of both revisions (`make eco`, `make handoff`), run on
+  acbdc24's database (`runs/eco-revision-b.rst`)
 
 Open:
 
-- routed timing and electrical limits: on the first floorplan nets that
-  cross two macro rows wove on Metal5, setup missed by 2.76 ns and slew
-  reached 5.2 ns (signoff-second). The second floorplan routes in 34
-  minutes and misses setup by 1.07 ns on 35 endpoints (run
-  route-floorplan-h); the worst path runs from a result buffer's read pin
-  to a read register that the placer set far from it
-- twelve nets still break the antenna rule after the one repair round that
-  followed detailed routing (route-floorplan-h); a probe cleared them in two
-  more rounds, and from 6bd79fd the flow runs three, not yet rerun
+- the clock trunk opens: the closure stage's incremental detailed route
+  ripped up 84 of the 91 trunk nets beside the changed ones and wrote 51 of
+  them back without the pin stubs of their double-width rule, so revision
+  A fails routing, LVS and parasitics, and revision B's ECO stopped on the
+  same nets (DRT-0206). From 23e9c4b the closure's detailed route starts
+  from every net's guides with no wires. On release attempt 4's routed
+  database (run closure-full-route) its result passes sign-off's routing,
+  LVS and parasitics checks (`--only` run), with setup -1.868 ns and hold
+  met; its full sign-off run and the ECO on it were not run
+- setup at slow: the first global route clears its congestion in channel
+  C2, at the west end of column 2, by detours of up to 3.2 mm
+  (`runs/release-run.rst`). Three changes after the release run, each
+  judged at global routing from the release run's own netlist, placement
+  or tree, are merged (5fca583): the check-bit read registers placed where
+  read and decode keep equal slack (`runs/checkbit-placement.rst`), a trunk
+  estimate at the tree stage with taps per band between the macro rows
+  (`runs/clock-tree-estimate.rst`, skew 1.26 to 0.58 ns at global routing
+  in a slow-corner session) and a 30% Metal3 reserve at global routing
+  (`runs/grt-metal3.rst`). Together they take the repair at global routing
+  from -2.01 to -0.97 ns and the detoured nets from 99 to 39, but none of
+  them has been routed, and the worst path is now the port A enable path
+  that placement already misses (-0.747 ns placed, row `placed_timing`)
+- clock skew after routing (0.917 ns on route-floorplan-h, 1.407 ns on
+  closure-full-route with release attempt 4's tree, limit 0.6 ns) and clock
+  pin slew (292.9 ps there); `flow/clock_figures.tcl` at global
+  routing reads the fast corner's earliest arrivals in its two-corner
+  session, so its 2.33 ns of skew is not the slow corner's
 - the check-bit macros stand in the west arm, not central to the lanes,
-  since every slot of the lane channels holds a lane's own macro; lanes 2
-  and 3 still place much of their logic west of their macros
-- the clock report at global routing reads 2.08 ns of skew on the second
-  floorplan, as the flow's metric there did on every earlier database
-  (1.73 ns on acbdc24, whose routed skew was 0.961 ns), so it does not yet
-  predict the routed tree
-- clock skew after routing 0.961 ns (limit 0.6 ns) and clock pin slew
-  642 ps under lane 2's `rd_clock` leaf (acbdc24). From eac1015 the tree's
-  buffers stand beside their loads; after the tree no clock pin reads over
-  150 ps at typical with placement parasitics (run cts-gather), not yet
-  confirmed after routing
-- recovery from the core reset's fanout (-0.79 ns routed on acbdc24); the
-  regional release registers are not yet routed
-- DRC: on the second floorplan the 2.0 um seams are clean, but 5 NW.b1
-  markers stand at the top corners of the row-3 macros, where a cell row's
-  NWell comes within 1.8 um of the SRAM's (signoff-floorplan-h)
-- `runs/signoff.csv` still holds acbdc24's figures, so the record check
-  fails on the second floorplan until a recorded full run rewrites it
-- setup after placement repair: -0.470 ns (TNS -0.529 ns) on the path from
-  the sequencer's issue register through the load/store unit's beat
-  agreement to lane 3's port A enable (CI run of 15c7d89; -0.911 ns on the
-  first floorplan)
-- the lanes spread over their neighbours' columns in placement (lane 2 has
-  2,920 cells in the west arm). Holding them to their columns made timing
-  worse (run place-lanes), since the ring's stages that cross between lanes
-  also compute
+  since every slot of the lane channels holds a lane's own macro; their
+  traffic and the sequencer's pass through gap 1 and channel C2
+- the pending row `vxu:antenna`, under which nothing failed in the
+  release run, is removed (82373f8); the row `vxu:drc` describes markers
+  that all sit at the open trunk nets, so the next full run may fail it as
+  stale in the same way if the whole trunk leaves the deck clean
 - one mutant survives: `rtl/vxu_lsu.sv` line 145 (the lane of the load
   encoder injection). The encoders' agreement is one AND over all lanes, so
   flipping another lane's check bits gives the same disagreement, retry
@@ -147,19 +143,10 @@ Open:
 - the bench drives clocks and inputs from the bench module: written from a
   class through an interface, Verilator clocked registers behind clock
   gates late and kept combinational decode stale
-- `make signoff` has never run end to end from a clean clone. On the second
-  floorplan the flow from synthesis to GDS took about 1 hour 35 minutes at
-  eight threads (global routing 25 minutes, detailed routing 34), and the
-  full `signoff run` 2 hours 36 minutes, the latch-up rules running alone
-  for most of it
-- revision B (`doc/eco.rst`, `runs/eco-revision-b.rst`): the ECO that
-  moves the load and store ports runs on acbdc24's routed database in 53
-  minutes, within its cell bound and with no frozen cell touched, but three
-  load input paths miss the 4.0 ns budget by up to 0.080 ns, the router
-  rerouted 39 clock nets' wires, and its full `signoff run` has not been
-  made. It has not yet been made on the second floorplan's routed
-  database. `make handoff` writes both revisions' views; revision B's have
-  not been written from a revision B database
+- `scripts/clock_report.tcl` read with a database from before the net
+  renames and a SPEF from after them reported 0.862 ns of skew without a
+  fault, since the trunk nets then carry no parasitics (only STA-1650
+  warnings)
 
 ## Use
 
@@ -175,8 +162,8 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
 and the four-state simulation with their bad inputs. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit 40fc995, with an empty HOME and four threads, passed in 10
-minutes.
+clone of commit 71cba66, with an empty HOME and eight threads, passed in
+20 minutes while other runs shared the machine.
 
 | target | what it does |
 |---|---|
