@@ -255,3 +255,15 @@ What was not run
   routes around a macro.
 - The balancing still stops with its groups up to 0.17 ns apart, one pad
   step, as before.
+
+Resistance as merged
+--------------------
+
+The runs above use 0.644 ohm/um for the trunk, the layer mix with half
+its resistance for the double width. Release attempt 4's routed and
+extracted trunk read a median wire delay of 0.65 of the platform's
+estimate, above even the single-width mix (0.52 of it in resistance), so
+the extraction gives the width no credit. The trunk estimate was merged
+with the single-width mix, 1.29 ohm/um (382a70d), and judged only inside
+run grt-candidate (``grt-metal3.rst``), whose clock figures were not taken
+in a slow-corner session. The routed skew of either figure is not known.

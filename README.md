@@ -119,7 +119,8 @@ Open:
   read and decode keep equal slack (`runs/checkbit-placement.rst`), a trunk
   estimate at the tree stage with taps per band between the macro rows
   (`runs/clock-tree-estimate.rst`, skew 1.26 to 0.58 ns at global routing
-  in a slow-corner session) and a 30% Metal3 reserve at global routing
+  in a slow-corner session with a first trunk resistance of 0.644 ohm/um;
+  the merged 1.29 ohm/um was judged only in the combined trial) and a 30% Metal3 reserve at global routing
   (`runs/grt-metal3.rst`). Together they take the repair at global routing
   from -2.01 to -0.97 ns and the detoured nets from 99 to 39, but none of
   them has been routed, and the worst path is now the port A enable path
