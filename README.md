@@ -76,7 +76,7 @@ carry no parasitics; the best earlier routed figure stands beside them.
 
 The RTL is frozen at tag `rtl-freeze` (commit 4ee4981). Later RTL
 changes need a reason from a report, a review or a failing test, and each is
-listed in `runs/`. The release run's commit c02a866 carries tag `v1.0`.
+listed in `runs/`. No commit carries tag `v1.0` yet.
 
 Closed:
 
