@@ -53,8 +53,13 @@ module vxu_lsu #(
   logic                load_tail_clk;
   logic [LANES*32-1:0] load_head;
   logic [LANES*32-1:0] load_tail;
+  logic [LANES*32-1:0] head_in;          // value that load_head takes when enabled
 
   // DOUBLE ENCODING
+  logic [LANES*7-1:0]  entry_one;        // encodings of head_in
+  logic [LANES*7-1:0]  entry_two;
+  logic [LANES*7-1:0]  held_one;         // encodings of load_head
+  logic [LANES*7-1:0]  held_two;
   logic [LANES*7-1:0]  check_one;
   logic [LANES*7-1:0]  check_two;
   logic [LANES*7-1:0]  check_flip;
@@ -84,7 +89,6 @@ module vxu_lsu #(
   logic                store_output_clk;
 
   // LOAD QUEUE
-  // The head is a register of its own, so the encoders start from flip-flops.
   assign load_push = ld_valid & ld_ready;
   assign load_move = (load_count != 2'd0) & agree & encode_open;
   assign load_count_next = load_count + 2'(load_push) - 2'(load_move);
@@ -117,8 +121,10 @@ module vxu_lsu #(
     .gated_clk (load_tail_clk)
   );
 
+  assign head_in = (load_count == 2'd2) ? load_tail : ld_data[LANES*32-1:0];
+
   always_ff @(posedge load_head_clk) begin
-    load_head <= (load_count == 2'd2) ? load_tail : ld_data[LANES*32-1:0];
+    load_head <= head_in;
   end
 
   always_ff @(posedge load_tail_clk) begin
@@ -127,25 +133,45 @@ module vxu_lsu #(
 
   // DOUBLE ENCODING
   // Two separate encoders per lane must agree before a beat is written, so a strike in one of them
-  // never reaches the result buffer; a disagreement encodes the same beat again next cycle.
+  // never reaches the result buffer. The check registers load every cycle, from the encoders of
+  // head_in when the head loads and from those of the held head otherwise. The agreement therefore
+  // starts from flip-flops, and a strike in an encoder or check register is encoded again from the
+  // held head in the next cycle.
   assign encode_open = ~beat_valid | beat_take;
   assign encode_hit = encoder_armed & (load_count != 2'd0) & encode_open & (encode_slot == armed_slot);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_encoder
     vxu_secded_encode u_one (
-      .data  (load_head[32*lane +: 32]),
-      .check (check_one[7*lane +: 7])
+      .data  (head_in[32*lane +: 32]),
+      .check (entry_one[7*lane +: 7])
     );
 
-    // Flattening would let synthesis merge the two encoders into one, so the second keeps its
-    // own hierarchy.
+    // Flattening would let synthesis merge the two encoders of a pair into one, so every second
+    // encoder keeps its own hierarchy.
     (* keep_hierarchy *)
     vxu_secded_encode u_two (
+      .data  (head_in[32*lane +: 32]),
+      .check (entry_two[7*lane +: 7])
+    );
+
+    vxu_secded_encode u_one_held (
       .data  (load_head[32*lane +: 32]),
-      .check (check_two[7*lane +: 7])
+      .check (held_one[7*lane +: 7])
+    );
+
+    (* keep_hierarchy *)
+    vxu_secded_encode u_two_held (
+      .data  (load_head[32*lane +: 32]),
+      .check (held_two[7*lane +: 7])
     );
 
     assign check_flip[7*lane +: 7] = armed_check & {7{encode_hit & (armed_lane == 2'(lane))}};
+  end
+
+  // The select comes after the encoders, to keep beat_take off the encoder path.
+  always_ff @(posedge clk) begin
+    check_one <= load_head_enable ? entry_one : held_one;
+    check_two <= load_head_enable ? entry_two : held_two;
   end
 
   assign agree = check_one == (check_two ^ check_flip);
