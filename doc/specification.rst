@@ -212,6 +212,12 @@ comes from a register. Two separate encoders in each lane encode the queue
 head; only when all code words agree is the beat moved into the
 encoded-beat register, otherwise it is encoded again in the next cycle. A
 strike in one encoder therefore never reaches the result buffer unnoticed.
+The check bits are registered as the head loads, so the agreement compares
+flip-flops and the encoder delay stays off the path through the sequencer to
+the lanes' port A enables. In every cycle in which the head holds, both check
+registers reload from encoders of the held head, and a strike in a check
+register therefore clears in the next cycle like a disagreement of the
+encoders.
 A load's first-pass slot ``k`` issues only when the encoded-beat register
 holds a beat; otherwise issue stalls for the cycle. The beat is written to
 the result buffer at ``{tag, k}`` at the slot's read edge. The sequencer
