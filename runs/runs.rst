@@ -108,6 +108,7 @@ cts-checkbit                 bab87ef   cts        -0.330    -298.3    met    -  
 grt-checkbit                 bab87ef   grt        -0.015    -261.0    -0.73  1         -     -       -
 grt-metal3                   645c0af   grt        -1.03     -360      met    0         -     -       -
 grt-candidate                ed9224f+  grt        -0.97     -330      met    >0        -     -       -
+ci-lsu-check-register        aedde4e   placement  -0.073    -0.125    -      -         -     -       -
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 
 Records
@@ -157,3 +158,6 @@ Records
   read and decode stages keep equal slack, with copies of their clock
   gates, judged after the tree and at global routing against release
   attempt 4.
+- ``lsu-check-register.rst``: the load check bits registered, which takes
+  the encoders off the path from the load head to every lane's port A
+  enable, checked against the unit before it and placed by ``make ci``.
