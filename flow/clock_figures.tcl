@@ -20,14 +20,44 @@ proc vxu::clock_sinks {clock} {
   return $sinks
 }
 
+# ARRIVALS AT ONE CORNER
+# A pin's arrival property spans every corner of the session, so in the flow's two-corner sessions the
+# early arrival came from the fast corner. The arrivals are read from the slow scene's report instead.
+proc vxu::slow_scene {} {
+  set scenes [sta::scenes]
+  if {[lsearch -exact $scenes slow] >= 0} {
+    return slow
+  }
+  if {[llength $scenes] == 1} {
+    return [lindex $scenes 0]
+  }
+  return ""
+}
+
+proc vxu::rise_arrival {clock pin scene} {
+  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+  foreach line [split $text "\n"] {
+    if {[regexp "^\\($clock \\^\\) r (\\S+):(\\S+) f" [string trim $line] -> early late]} {
+      return [list $early $late]
+    }
+  }
+  return {}
+}
+
 proc vxu::clock_figures {report database parasitics} {
   set out [open $report w]
-  puts $out "database: $database"
-  puts $out "corner: slow_1p08V_125C, mode func, parasitics: $parasitics"
-  puts $out "arrival of the rising clock edge at each sink, from the clock port"
-
   set faults {}
-  foreach clock {clk hclk} {
+  set scene [vxu::slow_scene]
+  puts $out "database: $database"
+  puts $out "corner: slow_1p08V_125C (scene $scene), mode func, parasitics: $parasitics"
+  puts $out "arrival of the rising clock edge at each sink, from the clock port"
+  set clocks {clk hclk}
+  if {$scene eq ""} {
+    lappend faults "no slow scene among [sta::scenes]"
+    set clocks {}
+  }
+
+  foreach clock $clocks {
     set sinks [vxu::clock_sinks $clock]
     if {[dict size $sinks] == 0} {
       lappend faults "$clock: no clock sink found"
@@ -40,8 +70,7 @@ proc vxu::clock_figures {report database parasitics} {
     set registers 0
     set macros 0
     dict for {name pin} $sinks {
-      set late [get_property $pin arrival_max_rise]
-      set early [get_property $pin arrival_min_rise]
+      lassign [vxu::rise_arrival $clock $pin $scene] early late
       if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
         lappend faults "$clock: no arrival at $name"
         continue
