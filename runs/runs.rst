@@ -109,6 +109,8 @@ grt-checkbit                 bab87ef   grt        -0.015    -261.0    -0.73  1  
 grt-metal3                   645c0af   grt        -1.03     -360      met    0         -     -       -
 grt-candidate                ed9224f+  grt        -0.97     -330      met    >0        -     -       -
 ci-lsu-check-register        aedde4e   placement  -0.073    -0.125    -      -         -     -       -
+release-attempt-5            83876ac   grt        -0.97     -330      met    0         -     -       -
+grt-lsu-check-register       aedde4e   grt        -0.06     -259      met    1         -     -       -
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 
 Records
