@@ -1,5 +1,6 @@
 # Arrival at every pin of the core clock tree and the parasitics of every clock net, at the slow corner.
-# Usage: openroad -no_init -exit scripts/clock_stages.tcl (with VXU_ODB and VXU_STAGES set, VXU_SPEF optional)
+# Usage: openroad -no_init -exit scripts/clock_stages.tcl (with VXU_ODB and VXU_STAGES set, and VXU_SPEF,
+#   VXU_GLOBAL_ROUTES=1 or VXU_TRUNK_RC, the trunk's resistance and capacitance per um, optional)
 
 set odb $::env(VXU_ODB)
 set stages $::env(VXU_STAGES)
@@ -14,13 +15,26 @@ read_db $odb
 set ::clock_tree_built 1
 read_sdc $root/constraints/vxu_func.sdc
 set_propagated_clock [all_clocks]
-# The tree stage estimates with the platform's wire values and the layer values of the flow.
+# The tree stage estimates with the platform's wire values and the layer values of the flow, and
+# then the trunk nets alone with its own values. The global routes are the guides kept in the database:
+# route.guide is written before the flow's last antenna repair, and read back it left 257 clock nets
+# of grt-lsu-check-register without any wire.
+set ::env(PLATFORM_DIR) $platform
 if {[info exists ::env(VXU_SPEF)] && $::env(VXU_SPEF) ne ""} {
   read_spef $::env(VXU_SPEF)
+} elseif {[info exists ::env(VXU_GLOBAL_ROUTES)] && $::env(VXU_GLOBAL_ROUTES)} {
+  source $root/flow/layer_rc.tcl
+  estimate_parasitics -global_routing
 } else {
-  set ::env(PLATFORM_DIR) $platform
   source $root/flow/layer_rc.tcl
   estimate_parasitics -placement
+  if {[info exists ::env(VXU_TRUNK_RC)] && $::env(VXU_TRUNK_RC) ne ""} {
+    set_wire_rc -resistance [lindex $::env(VXU_TRUNK_RC) 0] -capacitance [lindex $::env(VXU_TRUNK_RC) 1]
+    foreach net [get_nets -quiet clk_trunk_*] {
+      est::estimate_parasitic_net $net
+    }
+    source $platform/setRC.tcl
+  }
 }
 report_checks -path_delay max -group_path_count 1 > /dev/null
 
