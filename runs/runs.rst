@@ -45,6 +45,12 @@ and global routing of 8d7a769 on release-attempt-4's placed database; like
 release-attempt-4's row, their overflow is the reroute's after the repair
 at global routing, and their figures are the repair's own.
 
+The trunk rows (``clock-trunk-channels.rst``) ran the tree and global
+routing with the trunk led through the channels between the macro
+columns, from a placement rebuilt at four threads that equals
+grt-lsu-check-register's; their figures are the repair's own, and their
+overflow is the first route's.
+
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
 their WNS and TNS are the repair's own figures at each stage, and the
@@ -111,6 +117,8 @@ grt-candidate                ed9224f+  grt        -0.97     -330      met    >0 
 ci-lsu-check-register        aedde4e   placement  -0.073    -0.125    -      -         -     -       -
 release-attempt-5            83876ac   grt        -0.97     -330      met    0         -     -       -
 grt-lsu-check-register       aedde4e   grt        -0.06     -259      met    1         -     -       -
+grt-trunk-edge               6719fc5   grt        -3.68     -259      -0.00  0         -     -       -
+grt-trunk-middle             487aa91   grt        -3.71     -259      met    0         -     -       -
 ===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
 
 Records
@@ -160,6 +168,10 @@ Records
   read and decode stages keep equal slack, with copies of their clock
   gates, judged after the tree and at global routing against release
   attempt 4.
+- ``clock-trunk-channels.rst``: where the core clock's skew at global
+  routing came from (trunk nets detoured round the macro rows), the trunk
+  led through the channels between the macro columns, and the read data
+  detours of lane 2's result buffer that both trial runs showed.
 - ``lsu-check-register.rst``: the load check bits registered, which takes
   the encoders off the path from the load head to every lane's port A
   enable, checked against the unit before it and placed by ``make ci``.

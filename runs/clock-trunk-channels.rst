@@ -1,0 +1,190 @@
+Clock trunk through the channels
+================================
+
+The core clock ``clk`` has 5,064 register and gate pins and 30 macro clock
+pins, with limits of 3.0 ns insertion and 0.6 ns skew at the slow corner.
+The tree stage balanced it to 0.379 ns on placement estimates in run
+grt-lsu-check-register (``lsu-check-register.rst``), and at global routing
+the same tree read 1.079 ns of skew and 2.941 ns of insertion. We traced
+where the 0.7 ns came from and moved the trunk out of the macro rows.
+
+Method
+------
+
+``scripts/clock_stages.tcl`` dumps the arrival at every pin of the tree at
+the slow corner, in a session with the slow Liberty files only. At the tree
+stage it estimates as the flow does, the platform's wire values and then
+the trunk nets alone at 1.29 ohm/um and 0.135 fF/um. At global routing it
+takes the guides kept in ``5_1_grt.odb`` and ``estimate_parasitics
+-global_routing``, which gives the flow's ``clock_grt.rpt`` figures exactly
+(2.941 and 1.862 ns). ``route.guide`` is no substitute: it is written
+before the flow's last antenna repair, and read back with ``read_guides``
+it left 257 clock nets without wire and the latest sink at 2.145 ns.
+``scripts/clock_stages.py`` then sums the change along each sink's path by
+part of the tree, and the guide lengths per layer were read from the
+database. Every figure in this section is from grt-lsu-check-register's
+``4_cts.odb`` and ``5_1_grt.odb``.
+
+Where the skew came from
+------------------------
+
+The latest and the earliest sink, with the delay of each part of the path
+(each driving cell together with the net it drives), in ns:
+
+=====================================  ========  =====  ======  ====  =====  =====  =====
+Sink, estimate                         trunk     feed   gate    tap   tree   pads   total
+=====================================  ========  =====  ======  ====  =====  =====  =====
+lane 3 ``rb_a_address[1]``, tree       0.828     -      -       0.115 0.211  0.898  2.051
+lane 3 ``rb_a_address[1]``, global     1.387     -      -       0.334 0.237  0.983  2.941
+lane 0 ``ec_rf_a_word[36]``, tree      0.774     0.186  0.334   -     0.223  0.486  2.003
+lane 0 ``ec_rf_a_word[36]``, global    0.766     0.202  0.359   -     0.228  0.503  2.058
+=====================================  ========  =====  ======  ====  =====  =====  =====
+
+The earliest sink kept its tree-stage delay within 0.06 ns. The latest
+gained 0.89 ns, of which 0.56 ns is trunk and 0.22 ns its tap, and nearly
+all of it in one net. ``clk_trunk_96`` joins a trunk buffer at (1424,
+677) um to the tap ``clk_tap_reg_2_0_1`` at (1423, 344) um, straight
+across lane 3's and lane 1's result buffers. The tree stage estimated it
+at 334 um. The global route ran 2,282 um, 907 um on Metal2 and 1,375 um on
+Metal3, east to the channel at x = 2,120 um, down and back west. Its wire
+took 0.426 ns instead of 0.017 ns, and the tap's input slew rose to
+0.81 ns, which added the 0.22 ns in the tap.
+
+The same happened on many trunk and gate feed nets. The macros block
+Metal1 to Metal4, and TopMetal1, the only upright layer over a macro row,
+has no tile column free for the trunk's double rule. So a trunk net whose
+pins lie on both sides of a row goes round the column ends on Metal2 and
+Metal3. The detoured nets' guides lie 33% on Metal2, 54% on Metal3, 7% on
+Metal4, 6% on Metal5 and none on TopMetal1, and the others' 44%, 46%, 7%,
+3% and none. The trunk and feed nets over 100 um, split by their guide
+length against the half perimeter of their pins:
+
+==========================  ====  =========  =========  ==============  ==============
+Trunk and feed nets         nets  pins (mm)  guides     wire delay,     wire delay,
+                                             (mm)       tree (ns)       global (ns)
+==========================  ====  =========  =========  ==============  ==============
+guides within 1.2 times     70    34.3       35.2       1.781           1.756
+guides over 1.2 times       52    29.7       59.3       1.376           4.835
+==========================  ====  =========  =========  ==============  ==============
+
+The 70 nets that kept to their estimate show that the 1.29 ohm/um figure
+holds on wire delay. The 52 others doubled their length. Below the taps
+and gates the tree builder's 1,452 nets ran 1.12 times their half
+perimeter and their summed wire delay fell from 4.175 to 4.126 ns, so the
+platform's clock wire values are not at fault there. The balancing pads
+grew by 0.037 ns a sink on average and by 0.163 ns on the latest 1%, but
+only from the slew that the detoured nets passed down to them.
+
+The 2,284 sinks behind at least one detoured trunk or feed net spread from
+1.908 ns (earliest, early) to 2.941 ns. The 2,810 others spread over
+0.418 ns, against 0.379 ns at the tree stage. The skew at global routing
+is therefore almost wholly the detours, which the tree stage cannot see,
+since it estimates each trunk net on the half perimeter of its pins.
+
+One smaller difference stays. Global routing, whose layer values ignore
+the double spacing, gives the trunk 0.184 fF/um of half perimeter where
+the tree stage takes 0.135 fF/um. Each trunk buffer then drives about
+9 ps slower, 0.62 ns summed over the 70 nets above, and the paths have
+three to eight trunk buffers. Raising only the capacitance would overstate
+the wire delay, which already agrees, so we left both values unchanged.
+
+Fix
+---
+
+``flow/clock_trunk.tcl`` now plans every trunk link as a level, an
+upright and a level leg, and the upright leg crosses a macro row only in
+a channel between the macro columns. The legs must stay clear of the
+macros, the pin strips and the north-east quarter. A link that must
+detour gets at least one repeater on its upright leg, so that no net of
+the link spans a row, and the trunk chooses each endpoint's feeding node
+by the length of that path. The feeds from a split clock gate to its band
+buffers are linked in the same way and get repeaters where they cross.
+On grt-lsu-check-register's placement none of the 153 trunk nets then has
+pins on both sides of a row.
+
+The channels run 40 um outside the column edges. The root stands just
+west of the north-east quarter, so every link to the south takes the
+channel at x = 1,130 um beside lane 2's result buffer.
+
+Runs
+----
+
+Run grt-trunk-edge is ``make grt NUM_CORES=4`` from synthesis on 6719fc5.
+Run grt-trunk-middle is the same build from the tree on 487aa91, whose
+channels ran up the middle of the gaps between the columns (x = 93, 1,021
+and 2,022 um) instead, to keep the trunk away from that macro. The
+rebuilt placement has all 39,649 instances where grt-lsu-check-register's
+has them, so the three runs differ only from the tree on. The tree-stage figures are from
+``scripts/clock_stages.tcl`` on ``4_cts.odb``, the clock figures at global
+routing from the flow's ``clock_grt.rpt``, the repair's figures from the
+flow's log and the flow report's from ``5_global_route.rpt``.
+
+======================================  ======================  ==================  ==================
+Figure                                  grt-lsu-check-register  grt-trunk-edge      grt-trunk-middle
+======================================  ======================  ==================  ==================
+trunk and feed nets                     122                     154                 171
+balancing pads                          663                     409                 602
+tree stage: insertion, skew (ns)        2.164, 0.379            2.093, 0.350        2.227, 0.366
+tree stage: setup after repair (ns)     +0.063                  +0.035              +0.007
+tree stage: hold buffers                1,211                   1,050               1,270
+trunk guides over pin half perimeter    1.46                    1.02                1.02
+first route: iterations, overflow       30, 1 tile              14, 0               18, 0
+first route: wire (mm)                  4,722                   4,518               4,563
+``clk`` insertion (ns)                  2.941                   2.228               2.474
+``clk`` skew (ns)                       1.079                   0.431               0.542
+macro clock pins (ns)                   1.866 to 2.621          1.828 to 2.210      1.964 to 2.345
+setup after repair, endpoint TNS (ns)   -0.060, -0.1            -3.684, -6.9        -3.705, -3.7
+hold buffers at global routing          710                     3                   153
+flow report WNS, TNS (ns)               -0.25, -0.75            -3.68, -8.18        -3.81, -7.35
+======================================  ======================  ==================  ==================
+
+Both trees meet the clock limits at global routing. On grt-trunk-edge the
+latest sink is the load/store unit's ``beat_check[7]`` at 2.228 ns and the
+earliest ``u_csr/inj_pass`` at 1.797 ns. No trunk or feed net ran over 1.3
+times its pins' half perimeter, and the trunk's summed wire delay went from
+2.612 ns at the tree stage to 2.387 ns. The tree stage's hold repair needed
+fewer buffers, and the one at global routing almost none, since the clock
+now arrives at global routing as it was balanced. grt-trunk-middle's
+longer channel paths raised the insertion by 0.13 ns at the tree stage and
+spread more at global routing, without a detoured trunk net either.
+
+Both runs fail setup at global routing on lane 2's result buffer read
+data. In grt-trunk-edge, ``rb_b_read_data[72]`` runs from the macro pin
+``B_DOUT[8]`` at (1313, 808) um to a buffer of the repair at (1164, 880) um,
+against the macro's west edge, over 5.3 mm of guides (2,218 um Metal3,
+1,469 um Metal4, 1,526 um Metal5), and the repair could not mend it:
+
+::
+
+    g_lane[2].u_rb/u_macro/B_DOUT[8]    0.944 pF   6.170 ns
+    g_lane[2].u_lane/wire14543/X                   4.045 ns
+    -3.684 slack (VIOLATED)   g_lane[2].u_lane/wb_rb_word[8]$_DFF_P_/D
+
+In that run 31 trunk nets and 23 trunk buffers stood in the channel mouth
+beside the macro (x 1,080 to 1,180 um, y 640 to 960 um), against 13 and 4
+in grt-lsu-check-register, which is why grt-trunk-middle was tried. It had
+23 trunk nets and 5 buffers there, and ``rb_b_read_data[75]`` (``B_DOUT[11]``)
+detoured in the same way to a repair buffer at (1164, 910) um (-3.705 ns).
+grt-lsu-check-register also had repair buffers against that edge
+(``B_DOUT[11]`` at (1165, 816) um), routed in 187 um. We did not find out
+why those two nets detoured, so the trunk is not proven to be the cause.
+The branch keeps the channels of grt-trunk-edge (3696093 reverts
+487aa91), which gave the better clock figures. In a slow-corner session
+on grt-trunk-edge's written database the next endpoints are lane 2's
+``wb_rb_word[25]``, ``[5]`` and ``[10]`` (-2.76, -0.49 and -0.45 ns) and
+lane 3's ``rotate_uncorrectable`` (-0.39 ns).
+
+What was not run
+----------------
+
+- The cause of the read data detours above, and a run without them. This
+  tree should not be merged before the setup at global routing is back
+  within the 0.15 ns bar.
+- Detailed routing, extraction and sign-off on either tree. The routed
+  skew is still the figure that decides, and the trunk's capacitance above
+  may show there.
+- Hold at the fast corner, beyond the flow's own repair over both corners.
+- The tree's clock pin slew at typical.
+- A trunk that reuses one channel path for several endpoints. Each link
+  still starts its own path from its feeding node, so the channels carry
+  parallel trunk nets.
