@@ -166,8 +166,11 @@ in grt-lsu-check-register, which is why grt-trunk-middle was tried. It had
 23 trunk nets and 5 buffers there, and ``rb_b_read_data[75]`` (``B_DOUT[11]``)
 detoured in the same way to a repair buffer at (1164, 910) um (-3.705 ns).
 grt-lsu-check-register also had repair buffers against that edge
-(``B_DOUT[11]`` at (1165, 816) um), routed in 187 um. We did not find out
-why those two nets detoured, so the trunk is not proven to be the cause.
+(``B_DOUT[11]`` at (1165, 816) um), routed in 187 um. In the 30 um strip against the macro's west edge
+(x 1,140 to 1,170 um, y 800 to 930 um) grt-trunk-middle had 6 trunk nets,
+as many as grt-lsu-check-register and half of grt-trunk-edge's 12. We did
+not find out why those two nets detoured, so the trunk is not proven to be
+the cause.
 The branch keeps the channels of grt-trunk-edge (3696093 reverts
 487aa91), which gave the better clock figures. In a slow-corner session
 on grt-trunk-edge's written database the next endpoints are lane 2's
