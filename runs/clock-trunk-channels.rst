@@ -114,10 +114,11 @@ Run grt-trunk-middle is the same build from the tree on 487aa91, whose
 channels ran up the middle of the gaps between the columns (x = 93, 1,021
 and 2,022 um) instead, to keep the trunk away from that macro. The
 rebuilt placement has all 39,649 instances where grt-lsu-check-register's
-has them, so the three runs differ only from the tree on. The tree-stage figures are from
-``scripts/clock_stages.tcl`` on ``4_cts.odb``, the clock figures at global
-routing from the flow's ``clock_grt.rpt``, the repair's figures from the
-flow's log and the flow report's from ``5_global_route.rpt``.
+has them, so the three runs differ only from the tree on. The tree-stage
+figures are from ``scripts/clock_stages.tcl`` on ``4_cts.odb``, the clock
+figures at global routing from the flow's ``clock_grt.rpt``, the repair's
+figures from the flow's log and the flow report's from
+``5_global_route.rpt``.
 
 ======================================  ======================  ==================  ==================
 Figure                                  grt-lsu-check-register  grt-trunk-edge      grt-trunk-middle
@@ -140,7 +141,7 @@ flow report WNS, TNS (ns)               -0.25, -0.75            -3.68, -8.18    
 
 Both trees meet the clock limits at global routing. On grt-trunk-edge the
 latest sink is the load/store unit's ``beat_check[7]`` at 2.228 ns and the
-earliest ``u_csr/inj_pass`` at 1.797 ns. No trunk or feed net ran over 1.3
+earliest ``u_csr/inj_pass`` at 1.797 ns. No trunk or feed net ran more than 1.3
 times its pins' half perimeter, and the trunk's summed wire delay went from
 2.612 ns at the tree stage to 2.387 ns. The tree stage's hold repair needed
 fewer buffers, and the one at global routing almost none, since the clock
@@ -166,11 +167,12 @@ in grt-lsu-check-register, which is why grt-trunk-middle was tried. It had
 23 trunk nets and 5 buffers there, and ``rb_b_read_data[75]`` (``B_DOUT[11]``)
 detoured in the same way to a repair buffer at (1164, 910) um (-3.705 ns).
 grt-lsu-check-register also had repair buffers against that edge
-(``B_DOUT[11]`` at (1165, 816) um), routed in 187 um. In the 30 um strip against the macro's west edge
-(x 1,140 to 1,170 um, y 800 to 930 um) grt-trunk-middle had 6 trunk nets,
-as many as grt-lsu-check-register and half of grt-trunk-edge's 12. We did
-not find out why those two nets detoured, so the trunk is not proven to be
-the cause.
+(``B_DOUT[11]`` at (1165, 816) um), routed in 187 um. In the 30 um strip
+against the macro's west edge (x 1,140 to 1,170 um, y 800 to 930 um)
+grt-trunk-middle had 6 trunk nets, as many as grt-lsu-check-register and
+half of grt-trunk-edge's 12. We did not find out why those two nets
+detoured, so the trunk is not proven to be the cause.
+
 The branch keeps the channels of grt-trunk-edge (3696093 reverts
 487aa91), which gave the better clock figures. In a slow-corner session
 on grt-trunk-edge's written database the next endpoints are lane 2's
