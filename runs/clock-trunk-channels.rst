@@ -31,14 +31,14 @@ Where the skew came from
 The latest and the earliest sink, with the delay of each part of the path
 (each driving cell together with the net it drives), in ns:
 
-=====================================  ========  =====  ======  ====  =====  =====  =====
-Sink, estimate                         trunk     feed   gate    tap   tree   pads   total
-=====================================  ========  =====  ======  ====  =====  =====  =====
-lane 3 ``rb_a_address[1]``, tree       0.828     -      -       0.115 0.211  0.898  2.051
-lane 3 ``rb_a_address[1]``, global     1.387     -      -       0.334 0.237  0.983  2.941
-lane 0 ``ec_rf_a_word[36]``, tree      0.774     0.186  0.334   -     0.223  0.486  2.003
-lane 0 ``ec_rf_a_word[36]``, global    0.766     0.202  0.359   -     0.228  0.503  2.058
-=====================================  ========  =====  ======  ====  =====  =====  =====
+=====================================  =====  =====  ==========  =====  =====  =====  =====
+Sink, estimate                         trunk  feed   gate, band  tap    tree   pads   total
+=====================================  =====  =====  ==========  =====  =====  =====  =====
+lane 3 ``rb_a_address[1]``, tree       0.828  -      -           0.115  0.211  0.898  2.051
+lane 3 ``rb_a_address[1]``, global     1.387  -      -           0.334  0.237  0.983  2.941
+lane 0 ``ec_rf_a_word[36]``, tree      0.774  0.186  0.334       -      0.223  0.486  2.003
+lane 0 ``ec_rf_a_word[36]``, global    0.766  0.202  0.359       -      0.228  0.503  2.058
+=====================================  =====  =====  ==========  =====  =====  =====  =====
 
 The earliest sink kept its tree-stage delay within 0.06 ns. The latest
 gained 0.89 ns, of which 0.56 ns is trunk and 0.22 ns its tap, and nearly
