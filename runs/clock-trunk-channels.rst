@@ -109,7 +109,8 @@ channel at x = 1,130 um beside lane 2's result buffer.
 Runs
 ----
 
-Run grt-trunk-edge is ``make grt NUM_CORES=4`` from synthesis on 6719fc5.
+Run grt-trunk-edge is ``make grt NUM_CORES=4`` from synthesis on 6719fc5,
+which is bc97da7 with the channels.
 Run grt-trunk-middle is the same build from the tree on 487aa91, whose
 channels ran up the middle of the gaps between the columns (x = 93, 1,021
 and 2,022 um) instead, to keep the trunk away from that macro. The
@@ -173,8 +174,11 @@ grt-trunk-middle had 6 trunk nets, as many as grt-lsu-check-register and
 half of grt-trunk-edge's 12. We did not find out why those two nets
 detoured, so the trunk is not proven to be the cause.
 
-The branch keeps the channels of grt-trunk-edge (3696093 reverts
-487aa91), which gave the better clock figures. In a slow-corner session
+Neither trunk is landed: ``flow/clock_trunk.tcl`` keeps its straight links
+until setup at global routing is back within the bar. The channels of
+grt-trunk-edge, which gave the better clock figures, stand on the trial
+branch ``clock-grt-skew`` at 6719fc5 (487aa91 is grt-trunk-middle's
+change, reverted there by 3696093). In a slow-corner session
 on grt-trunk-edge's written database the next endpoints are lane 2's
 ``wb_rb_word[25]``, ``[5]`` and ``[10]`` (-2.76, -0.49 and -0.45 ns) and
 lane 3's ``rotate_uncorrectable`` (-0.39 ns).
