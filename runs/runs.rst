@@ -59,67 +59,67 @@ route kept one overflowing tile and was run again with
 ``-allow_congestion`` added to the router's arguments, outside the flow's
 settings.
 
-===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
-Run                          Commit    Stage      WNS (ns)  TNS (ns)  Hold   Overflow  DRC   Cells   Cell area (um2)
-===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
-placement-flat-area          26181db   placement  -1.66     -223.8    -      -         -     37,503  570,787
-placement-hier-speed         1f40407   placement  -0.52     -3.52     -      -         -     38,308  625,273
-placement-registered-ctrl    7c17f65   placement  -0.59     -8.67     -      -         -     39,421  667,696
-placement-lane-injection     d199821   placement  -0.26     -4.10     -      -         -     39,230  685,219
-placement-outline-52         4ee4981   placement  -0.72     -12.5     -      -         -     39,321  687,264
-cts-stock                    4ee4981   cts        -0.85     -383      met    -         -     -       -
-grt-stock                    4ee4981   grt        -         -         -      238       -     -       -
-placement-corridors          8bb9176   placement  -0.32     -0.47     -      ~950      -     39,454  688,177
-cts-trunk                    40fc995   cts        -0.98     -435      met    -         -     -       -
-grt-trunk                    40fc995   grt        -         -         -      88        -     -       -
-route-first                  c0c4f9a   route      -6.04     -556      -0.8   88        0     44,373  799,399
-signoff-first                c0c4f9a   sign-off   -7.27     -869      -0.80  -         open  -       -
-grt-seams                    7966379*  grt        -1.01     -7.0      -0.41  55        -     -       -
-route-seams                  7966379*  route      -3.52     -268      -0.33  55        0     -       -
-grt-tm1-open                 7966379   grt        -         -         -      0         -     -       -
-grt-second                   acbdc24   grt        +0.03     0.0       -0.28  0         -     -       -
-route-second                 acbdc24   route      -2.04     -86.5     -0.16  0         0     44,722  809,369
-signoff-second               acbdc24   sign-off   -2.76     -188      -0.01  -         660   -       -
-grt-layer-rc                 eac1015*  grt        -1.07     -410      -0.49  0         -     -       -
-cts-gather                   eac1015   cts        -0.61     -358      met    -         -     -       -
-grt-gather                   eac1015   grt        -1.18     -448      -0.66  0         -     -       -
-place-lanes                  eac1015+  cts        -3.61     -736      met    -         -     -       -
-cts-timing-driven            eac1015+  cts        -0.10     -263      met    -         -     -       -
-grt-timing-driven            eac1015+  grt        -5.56     -468      -0.60  0         -     -       -
-placement-reset-release      c2332cc   placement  -0.068    -0.148    -      -         -     -       -
-cts-floorplan-b              b3bf472+  cts        -0.19     -259      met    -         -     -       -
-cts-floorplan-c              b3bf472+  cts        +0.01     -258      met    -         -     -       -
-grt-floorplan-d              b3bf472+  grt        -         -         -      323       -     -       -
-cts-floorplan-f              b3bf472+  cts        -0.36     -293      met    -         -     -       -
-cts-floorplan-g              b3bf472+  cts        -0.13     -265      met    -         -     -       -
-grt-floorplan-h-frozen       b3bf472+  grt        +0.03     -262      met    0         -     -       -
-grt-floorplan-h              0f70beb   grt        -0.87     -268      met    0         -     -       -
-ci-floorplan-h               15c7d89   placement  -0.470    -0.529    -      -         -     -       -
-route-floorplan-h            0f70beb   route      -1.07     -5.89     -0.24  0         0     44,590  818,581
-cts-macro-registers          43c8a1d+  cts        -0.49     -340      met    -         -     -       -
-signoff-floorplan-h          0f70beb   sign-off   -1.26     -22.1     -0.18  -         5     -       -
-closure-nominal              136b0fa   closure    -0.16     -1.76     -0.19  -         0     -       -
-closure-rc                   c83fe7f   closure    -0.29     -0.56     -0.17  -         0     -       -
-clock-closure-3              27b5fd0+  route      -1.02     -9.04     -0.27  -         0     -       -
-release-attempt-1            136b0fa   grt        -         -         -      >0        -     -       -
-release-attempt-2            c83fe7f   grt        -         -         -      2         -     -       -
-release-attempt-3            14878cc   route      -2.47     -102.6    -0.39  2         0     -       -
-release-attempt-4            c02a866   grt        -2.01     -284      met    2         -     -       -
-release-attempt-4            c02a866   sign-off   -2.34     -39.1     -0.00  2         132   46,145  844,680
-cts-trunk-estimate           8d7a769   cts        -0.27     -290      met    -         -     -       -
-grt-trunk-estimate           8d7a769   grt        -0.38     -287      met    1         -     -       -
-cts-checkbit-shared-gates    c02a866+  cts        -         -         -      -         -     -       -
-grt-checkbit-ties            c02a866+  grt        -0.155    -265.8    -0.10  0         -     -       -
-cts-checkbit                 bab87ef   cts        -0.330    -298.3    met    -         -     -       -
-grt-checkbit                 bab87ef   grt        -0.015    -261.0    -0.73  1         -     -       -
-grt-metal3                   645c0af   grt        -1.03     -360      met    0         -     -       -
-grt-candidate                ed9224f+  grt        -0.97     -330      met    >0        -     -       -
-ci-lsu-check-register        aedde4e   placement  -0.073    -0.125    -      -         -     -       -
-release-attempt-5            83876ac   grt        -0.97     -330      met    0         -     -       -
-grt-lsu-check-register       aedde4e   grt        -0.06     -259      met    1         -     -       -
-grt-trunk-edge               bc97da7+  grt        -3.68     -259      -0.003 0         -     -       -
-grt-trunk-middle             bc97da7+  grt        -3.71     -259      met    0         -     -       -
-===========================  ========  =========  ========  ========  =====  ========  ====  ======  ===============
+===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
+Run                          Commit    Stage      WNS (ns)  TNS (ns)  Hold    Overflow  DRC   Cells   Cell area (um2)
+===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
+placement-flat-area          26181db   placement  -1.66     -223.8    -       -         -     37,503  570,787
+placement-hier-speed         1f40407   placement  -0.52     -3.52     -       -         -     38,308  625,273
+placement-registered-ctrl    7c17f65   placement  -0.59     -8.67     -       -         -     39,421  667,696
+placement-lane-injection     d199821   placement  -0.26     -4.10     -       -         -     39,230  685,219
+placement-outline-52         4ee4981   placement  -0.72     -12.5     -       -         -     39,321  687,264
+cts-stock                    4ee4981   cts        -0.85     -383      met     -         -     -       -
+grt-stock                    4ee4981   grt        -         -         -       238       -     -       -
+placement-corridors          8bb9176   placement  -0.32     -0.47     -       ~950      -     39,454  688,177
+cts-trunk                    40fc995   cts        -0.98     -435      met     -         -     -       -
+grt-trunk                    40fc995   grt        -         -         -       88        -     -       -
+route-first                  c0c4f9a   route      -6.04     -556      -0.8    88        0     44,373  799,399
+signoff-first                c0c4f9a   sign-off   -7.27     -869      -0.80   -         open  -       -
+grt-seams                    7966379*  grt        -1.01     -7.0      -0.41   55        -     -       -
+route-seams                  7966379*  route      -3.52     -268      -0.33   55        0     -       -
+grt-tm1-open                 7966379   grt        -         -         -       0         -     -       -
+grt-second                   acbdc24   grt        +0.03     0.0       -0.28   0         -     -       -
+route-second                 acbdc24   route      -2.04     -86.5     -0.16   0         0     44,722  809,369
+signoff-second               acbdc24   sign-off   -2.76     -188      -0.01   -         660   -       -
+grt-layer-rc                 eac1015*  grt        -1.07     -410      -0.49   0         -     -       -
+cts-gather                   eac1015   cts        -0.61     -358      met     -         -     -       -
+grt-gather                   eac1015   grt        -1.18     -448      -0.66   0         -     -       -
+place-lanes                  eac1015+  cts        -3.61     -736      met     -         -     -       -
+cts-timing-driven            eac1015+  cts        -0.10     -263      met     -         -     -       -
+grt-timing-driven            eac1015+  grt        -5.56     -468      -0.60   0         -     -       -
+placement-reset-release      c2332cc   placement  -0.068    -0.148    -       -         -     -       -
+cts-floorplan-b              b3bf472+  cts        -0.19     -259      met     -         -     -       -
+cts-floorplan-c              b3bf472+  cts        +0.01     -258      met     -         -     -       -
+grt-floorplan-d              b3bf472+  grt        -         -         -       323       -     -       -
+cts-floorplan-f              b3bf472+  cts        -0.36     -293      met     -         -     -       -
+cts-floorplan-g              b3bf472+  cts        -0.13     -265      met     -         -     -       -
+grt-floorplan-h-frozen       b3bf472+  grt        +0.03     -262      met     0         -     -       -
+grt-floorplan-h              0f70beb   grt        -0.87     -268      met     0         -     -       -
+ci-floorplan-h               15c7d89   placement  -0.470    -0.529    -       -         -     -       -
+route-floorplan-h            0f70beb   route      -1.07     -5.89     -0.24   0         0     44,590  818,581
+cts-macro-registers          43c8a1d+  cts        -0.49     -340      met     -         -     -       -
+signoff-floorplan-h          0f70beb   sign-off   -1.26     -22.1     -0.18   -         5     -       -
+closure-nominal              136b0fa   closure    -0.16     -1.76     -0.19   -         0     -       -
+closure-rc                   c83fe7f   closure    -0.29     -0.56     -0.17   -         0     -       -
+clock-closure-3              27b5fd0+  route      -1.02     -9.04     -0.27   -         0     -       -
+release-attempt-1            136b0fa   grt        -         -         -       >0        -     -       -
+release-attempt-2            c83fe7f   grt        -         -         -       2         -     -       -
+release-attempt-3            14878cc   route      -2.47     -102.6    -0.39   2         0     -       -
+release-attempt-4            c02a866   grt        -2.01     -284      met     2         -     -       -
+release-attempt-4            c02a866   sign-off   -2.34     -39.1     -0.00   2         132   46,145  844,680
+cts-trunk-estimate           8d7a769   cts        -0.27     -290      met     -         -     -       -
+grt-trunk-estimate           8d7a769   grt        -0.38     -287      met     1         -     -       -
+cts-checkbit-shared-gates    c02a866+  cts        -         -         -       -         -     -       -
+grt-checkbit-ties            c02a866+  grt        -0.155    -265.8    -0.10   0         -     -       -
+cts-checkbit                 bab87ef   cts        -0.330    -298.3    met     -         -     -       -
+grt-checkbit                 bab87ef   grt        -0.015    -261.0    -0.73   1         -     -       -
+grt-metal3                   645c0af   grt        -1.03     -360      met     0         -     -       -
+grt-candidate                ed9224f+  grt        -0.97     -330      met     >0        -     -       -
+ci-lsu-check-register        aedde4e   placement  -0.073    -0.125    -       -         -     -       -
+release-attempt-5            83876ac   grt        -0.97     -330      met     0         -     -       -
+grt-lsu-check-register       aedde4e   grt        -0.06     -259      met     1         -     -       -
+grt-trunk-edge               bc97da7+  grt        -3.68     -259      -0.003  0         -     -       -
+grt-trunk-middle             bc97da7+  grt        -3.71     -259      met     0         -     -       -
+===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records
 -------
