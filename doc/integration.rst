@@ -9,14 +9,13 @@ west half of the south edge, in the same order, and gives those ports a
 4.0 ns budget in place of 3.3 ns. Everything else is the same in both.
 
 Every figure below names the run and commit that produced it. Measured
-figures are from revision A, mostly from its second routed database (commit
-acbdc24) and the full sign-off run on it (run signoff-second), and from the
-second floorplan's routed database (route-floorplan-h, 0f70beb). Nothing is
-signed off. The release run of c02a866 (release attempt 4 in the run
-records) built both revisions from a clean checkout, but its closure stage
-left 51 clock trunk nets open, so its revision A figures are not used here,
-and the ECO of revision B stopped on those nets. Revision B has therefore
-no routed database yet, and none of its figures below is measured.
+figures are from revision A: the clock figures from the release run of
+83876ac (release attempt 5 in the run records), which built it from a clean
+checkout with the closure's full route, and the others mostly from its
+second routed database (commit acbdc24) and the full sign-off run on it
+(run signoff-second), and from the second floorplan's routed database
+(route-floorplan-h, 0f70beb). Nothing is signed off. Revision B's figures
+below are not measured unless a row says so.
 
 Outline
 -------
@@ -100,9 +99,12 @@ arrivals.
 ====================================  ==============  ==============  ======================================================
 Figure                                ``clk``         ``hclk``        Run and commit
 ====================================  ==============  ==============  ======================================================
-insertion, slow, nominal extraction   2.784 ns        0.656 ns        ``scripts/clock_report.tcl`` on the routed database
+insertion, slow, nominal extraction   2.710 ns        0.646 ns        ``scripts/clock_report.tcl`` on release attempt 5's
+                                                                      routed database (83876ac), flow's SPEF
+skew, slow, nominal extraction        0.840 ns        0.082 ns        as above
+insertion, second floorplan           2.784 ns        0.656 ns        ``scripts/clock_report.tcl`` on the routed database
                                                                       of route-floorplan-h (0f70beb), flow's SPEF
-skew, slow, nominal extraction        0.917 ns        0.085 ns        as above
+skew, second floorplan                0.917 ns        0.085 ns        as above
 insertion, first floorplan            2.580 ns        0.605 ns        ``scripts/clock_report.tcl`` on acbdc24's routed
                                                                       database with the flow's SPEF
 skew, first floorplan                 0.961 ns        0.077 ns        as above
@@ -112,19 +114,20 @@ skew, slow, slow capacitance          1.019 ns        0.080 ns        as above
 mean register arrival, slow           2.033 ns        0.575 ns        signoff-second
 mean register arrival, typical        1.307 ns        0.370 ns        signoff-second
 mean register arrival, fast           0.899 ns        0.258 ns        signoff-second
-view clock-tree path, slow            1.687-2.490 ns  0.477-0.499 ns  ``make handoff-rev-a`` at ab0c571 on acbdc24's
-                                                                      database
-view clock-tree path, typical         1.102-1.710 ns  0.312-0.330 ns  as above
-view clock-tree path, fast            0.767-1.247 ns  0.223-0.239 ns  as above
-port capacitance, slow view           22.1 fF         37.2 fF         as above
-clock pin slew, typical               642 ps          -               signoff-second: worst pin of both trees, 123 of
-                                                                      5,165 pins over the 150 ps limit
+view clock-tree path, slow            1.951-2.612 ns  0.489-0.513 ns  ``make handoff-rev-a`` in release attempt 5's clone
+                                                                      (83876ac) on its routed database
+view clock-tree path, typical         1.231-1.733 ns  0.314-0.330 ns  as above
+view clock-tree path, fast            0.831-1.227 ns  0.218-0.230 ns  as above
+port capacitance, slow view           20.5 fF         52.5 fF         as above
+clock pin slew, typical               150 ps or less  -               release attempt 5: sign-off's clock pin slew items
+                                                                      pass at every corner and mode
 register skew on port paths           0.271 ns        -               signoff-second: worst of both clocks, limit 0.5 ns
 ====================================  ==============  ==============  ======================================================
 
 The specification's limits for the ``clk`` tree are 3.0 ns of insertion
 and 0.6 ns of skew, so revision A misses the skew limit. The first two rows
-are those of the second floorplan (run record *Floorplan redesign*); every
+and the view rows are release attempt 5's (run record *Release run*), the
+next two the second floorplan's (run record *Floorplan redesign*); every
 other row is of the first floorplan (acbdc24), and its first two are those
 of the run record *Routed second pass* (section The second pass), for
 ``clk``. They are reproduced

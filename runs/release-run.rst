@@ -223,3 +223,78 @@ neither branch nor the checks, and the clock report reads the flow's SPEF
 (964f6b9): on placement estimates, as ``make clock-report`` had read the
 routed database, it gave 0.579 ns of skew, and with the extraction
 1.461 ns, the open trunk nets unextracted.
+
+Release attempt 5
+-----------------
+
+The fifth attempt is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record``
+from a clean clone of 83876ac, started at 15:56 UTC with empty build
+folders. It holds the closure's full route (23e9c4b), the three changes
+judged at global routing (5fca583) and the fixes to the make targets
+(cbf45da, d6ccf46). Trial builds at four threads or fewer, under ``nice``,
+shared the machine from the tree stage on.
+
+==========================  ========  ===========================================
+Stage                       Minutes   Note
+==========================  ========  ===========================================
+synthesis                   2.4
+floorplan                   0.9
+placement                   7.0       global placement, resizing, detailed placement
+clock tree                  5.4       and the repair after the tree
+global routing              23.0      21 congestion iterations, no overflow
+detailed routing            87.5      46 to converge, then three antenna rounds
+closure                     74        extraction, repair, full route 37, three antenna rounds
+finishing                   6
+revision A sign-off         >90       from 19:29; two DRC groups still ran at 21:00
+revision B ECO              >90       from 19:29; in its antenna rounds at 21:00
+revision B sign-off         -         not started at 21:00
+==========================  ========  ===========================================
+
+The flow took 3 h 33 min, from 15:56 to 19:29. Global routing gave the
+figures of grt-candidate exactly (repair WNS -0.966 ns, flow report -0.96
+and -4.21 ns), since the flow is the same. The routed database went into
+the closure at -1.556 ns setup and -0.263 ns hold; its repair stopped at
+-0.793 ns on lane 0's ``rb_a_enable``, and hold ended at +0.100 ns with 200
+buffers. The full route converged with no violation, and its three
+antenna rounds left one net, ``is_imm`` at lane 1's ``rd_imm`` register,
+at cumulative ratios of 215.1 on Metal3 and 302.9 on Metal4 against 200. The flow's final
+report gives WNS -0.79 ns and TNS -3.13 ns.
+
+Revision A's sign-off run had given every verdict but DRC's by 19:50:
+
+::
+
+    FAIL  antenna      0 of 1 items passed, 193 s
+            fail nets: 1 nets break an antenna rule: is_imm on Metal3 at g_lane[1].u_lane/rd_imm$_DFF_P_/D (ratio 215.05, at most 200.00)
+    OPEN  slack        41 of 42 items passed, 429 s
+            fail setup/func/slow_1p08V_125C: -1.2506 ns (at least 0), u_lsu/load_head[0]$_DFF_P_/Q to g_lane[0].u_lane/rb_a_enable$_DFF_PN0_/D; 16 of 11250 endpoints miss, by 6.751 ns in all
+    FAIL  clocks       16 of 17 items passed, 624 s
+            fail pending/*: nothing fails under the pending row vxu:clocks: remove the row
+    PASS  routing      6 of 6 items passed, 657 s
+    PASS  lvs          10 of 10 items passed, 1231 s
+
+- ``slack``: setup -1.251 ns at slow on 16 endpoints, on the path from the
+  load head through the encoders' agreement to lane 0's port A enable,
+  which the registered load check bits (a80924c) take apart; hold met
+- ``electrical``: 8 pins over the slew limit and 3 over the capacitance
+  limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at
+  ``fanout15796``), and two roots of band trees, ``clkbuf_0_clk_band_6_3``
+  and ``clkbuf_0_clk_tap_reg_2_2_channel``, over the fanout limit: each
+  drives its tree's 16 leaf buffers directly, since the tree builder
+  placed no buffer at the branch points of those small trees
+- ``clocks``: every clock pin slew item passes, so the row ``vxu:clocks``
+  is stale and goes; port-register skew passes
+- ``antenna``: the one net that the closure's three rounds left
+- routing, LVS, parasitics, IR drop, equivalence, gate-level simulation
+  and the other checks pass; the DRC groups that had ended by 21:00
+  (front-end, back-end, wells with NW.b1, and four of the six extra
+  groups) have no marker
+
+With the full route in the closure, the trunk is whole and the opens of
+attempt 4 are gone. The clock report on the routed database with the
+flow's SPEF gives insertion 2.710 ns and skew 0.840 ns at slow (attempt 4:
+3.119 and 1.461 ns); the latest sink is lane 2's ``rt_op[2]`` at 2.710 ns
+and the earliest lane 2's ``ec_scalar[6]`` at 1.870 ns. The routed
+database has 44,608 instances without fill, 814,314 um2 of cells without
+fill and macros. ``make handoff-rev-a`` in the release clone wrote every
+view of revision A from it in 4 min 15 s with two threads.

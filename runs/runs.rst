@@ -116,6 +116,7 @@ grt-metal3                   645c0af   grt        -1.03     -360      met     0 
 grt-candidate                ed9224f+  grt        -0.97     -330      met     >0        -     -       -
 ci-lsu-check-register        aedde4e   placement  -0.073    -0.125    -       -         -     -       -
 release-attempt-5            83876ac   grt        -0.97     -330      met     0         -     -       -
+release-attempt-5            83876ac   sign-off   -1.25     -6.75     met     0         open  44,608  814,314
 grt-lsu-check-register       aedde4e   grt        -0.06     -259      met     1         -     -       -
 grt-trunk-edge               bc97da7+  grt        -3.68     -259      -0.003  0         -     -       -
 grt-trunk-middle             bc97da7+  grt        -3.71     -259      met     0         -     -       -

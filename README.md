@@ -8,69 +8,64 @@ agree. Register file and result buffer words are SEC-DED coded in fifteen
 two-port 256x32 SRAMs. The block has an L-shaped outline whose north-east
 quarter belongs to the scalar core.
 
-![revision A, release attempt 4](doc/layout_rev_a.png)
+![revision A, release attempt 5](doc/layout_rev_a.png)
 
 The picture is revision A's routed and filled layout from the release run
-(release attempt 4, commit c02a866): macros in red, standard cells and fill
-in blue, the north-east quarter kept out. Revision B has no routed
-database yet (below), so it has no picture.
+(release attempt 5, commit 83876ac): macros in red, standard cells and fill
+in blue, the north-east quarter kept out. Revision B's picture follows once
+its sign-off run has ended.
 
 ## Sign-off status
 
 The block is not signed off, and no release has been made. `signoff`
 (version 1.6d) is the project's sign-off, and only its SIGNOFF PASS signs a
 revision off. The release run, one `make signoff` from a clean clone of
-c02a866 (release attempt 4, `runs/release-run.rst`), ran synthesis to GDS,
-the closure stage and revision A's full sign-off run, but:
+83876ac (release attempt 5, `runs/release-run.rst`), ran synthesis to GDS
+in 3 h 33 min, the closure stage with its full route, revision A's full
+sign-off run, and the ECO of revision B beside it:
 
 | level | verdict | cause |
 |---|---|---|
-| `vxu` (revision A) | SIGNOFF FAIL | routing, LVS and parasitics (51 open trunk nets); antenna (the pending row `vxu:antenna` stood under a check that passes); drc 132 markers at the open trunk nets in the groups that had ended; slack, electrical and clocks on pending rows; 19 checks passed before the two slowest DRC groups ended |
-| `vxu_eco` (revision B) | not judged | the ECO's detailed route stopped with DRT-0206 on the trunk nets that the closure had left open, so revision B has no database |
+| `vxu` (revision A) | SIGNOFF FAIL (DRC still running when this was written) | antenna: one net (`is_imm` at lane 1's `rd_imm`, ratio 215.1 on Metal3 against 200) that the closure's three antenna rounds left; clocks: the clock pin slew now passes, so nothing failed under the pending row `vxu:clocks`, which has since gone; slack and electrical on pending rows; routing, LVS, parasitics, IR drop and 18 other checks pass |
+| `vxu_eco` (revision B) | not judged when this was written | the ECO on revision A's routed database converged in its detailed route (36.8 min) and was in its antenna rounds at 21:00 UTC; its sign-off run follows it |
 
-The closure stage's incremental detailed route ripped up 51 clock trunk
-nets beside the nets it rerouted and wrote them back without the pin stubs
-of their double-width rule. From 23e9c4b the closure routes the whole
-design again from the guides (run closure-full-route, under Open). Setup at the
-slow corner, clock skew and the electrical limits have now missed on three
+Setup at the slow corner and the electrical limits have missed on four
 floorplans and closure attempts (signoff-second, signoff-floorplan-h and
-release attempt 4) and stay in `signoff/pending` with their best figures
-and causes. The tag `v1.0` has not been set, since no release run has yet
-given a sign-off verdict for both revisions.
+release attempts 4 and 5) and stay in `signoff/pending` with their best
+figures and causes. The tag `v1.0` has not been set, since no release run
+has yet given a sign-off verdict other than FAIL for both revisions.
 
 ## Targets and results
 
 Run names refer to `runs/runs.rst`. Revision A's figures are from the
-release run (release attempt 4, c02a866) unless the row names another run.
-Its timing and clock figures are not exact, since the 51 open trunk nets
-carry no parasitics; the best earlier routed figure stands beside them.
+release run (release attempt 5, 83876ac) unless the row names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -2.336 ns on 50 endpoints (lane 2's result buffer write data, a 3.2 mm global-routing detour); best routed: -1.256 ns at sign-off on route-floorplan-h's database, -0.394 ns after a closure pass there at sign-off's RC | release attempt 4; signoff-floorplan-h; closure-rc |
-| hold | met at slow and fast | -0.001 ns at fast on 1 endpoint; met at slow | release attempt 4 |
-| recovery, removal | met | met | release attempt 4 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 3.119 ns and 1.461 ns with the flow's extraction, the open trunk nets unextracted; best routed 2.784 ns and 0.917 ns | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 4's database; route-floorplan-h |
-| clock pin slew | 150 ps | 313.7 ps at typical on 3 of 5,172 pins (lane 3's `ec_op[3]`) | release attempt 4 |
-| slew, capacitance | Liberty's limits | 24 pins over the slew limit and 19 over the capacitance limit at slow (worst 8.17 ns and 598.6 fF, the detoured net) | release attempt 4 |
-| routing, LVS, parasitics | connected and clean | 51 clock trunk nets open at their pin stubs after the closure's incremental route; with the fix, pass on the same routed database | release attempt 4; closure-full-route (23e9c4b) |
-| antennas | none | none left after three rounds at detailed routing and three in the closure | release attempt 4 |
-| DRC | clean, no waiver | 132 markers, all at the open trunk nets' pin stubs (10 TM1.a, 122 minimum-area on Metal2 to Metal5); the wells group (NW.b1) and the front-end rules clean; the two slowest DRC groups (`extra0`, `extra4`) were still running after 2 h 45 min when these figures were taken | release attempt 4 |
-| static IR drop | 3% per rail | 0.45% (VDD) and 0.52% (VSS) in the flow's report, fed only at the TopMetal2 crossings; sign-off's `ir` passes | release attempt 4 |
-| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 4 |
-| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 4, bench |
-| testbench | every run passes | 15 of 15 bench items; gate level 22 of 22 | release attempt 4 |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | pass | release attempt 4 |
-| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 4 |
-| size | about 31,000 cells, `LANES` 4 or 3 | 28,229 cells at synthesis with the 15 macros (528,221 um2 of standard cells); 46,145 routed instances without fill, 844,680 um2 of cells without fill and macros; `LANES` = 4 | release attempt 4 |
-| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 4 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -1.251 ns on 16 endpoints (6.75 ns in all), from the load head through the encoders' agreement to lane 0's port A enable; that path left with the registered load check bits after the run (a80924c: -0.060 ns after the repair at global routing, run grt-lsu-check-register, not yet routed) | release attempt 5 |
+| hold | met at slow and fast | met | release attempt 5 |
+| recovery, removal | met | met | release attempt 5 |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4) | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database |
+| clock pin slew | 150 ps | pass at every corner and mode | release attempt 5 |
+| slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly) | release attempt 5 |
+| routing, LVS, parasitics | connected and clean | pass | release attempt 5 |
+| antennas | none | one net left after the closure's three rounds (`is_imm`, 215.1 on Metal3, 302.9 on Metal4 in the flow's check, against 200) | release attempt 5 |
+| DRC | clean, no waiver | no marker in the seven groups that had ended at 21:00 UTC (front-end, back-end, wells with NW.b1, and four of the six extra groups); the two slowest groups (`extra0`, `extra4`) still ran | release attempt 5 |
+| static IR drop | 3% per rail | sign-off's `ir` passes, fed only at the TopMetal2 crossings | release attempt 5 |
+| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 5 |
+| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 5, bench |
+| testbench | every run passes | 15 of 15 bench items; gate level 22 of 22 | release attempt 5 |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | pass | release attempt 5 |
+| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 5 |
+| size | about 31,000 cells, `LANES` 4 or 3 | 28,771 cells at synthesis with the 15 macros since the registered load check bits (28,229 in release attempt 5); `LANES` = 4 | ci-lsu-check-register |
+| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 5 |
 | starting utilization | 52% | 52.0% over the 4,005,179 um2 core L | `scripts/check_floorplan.tcl`, CI |
-| scan | chains by location in each clock domain | 8 chains (715 and 716 flops on `clk`, 164 on `hclk`, 5,172 scan flops) traced and flushed in mode `shift` | `scripts/scan_flush.sh` on release attempt 4's database |
-| reset | no control output unknown after reset | no control output X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh` on release attempt 4's netlists |
-| global routing | no overflow | 0 tiles after the first route (24 congestion iterations, 99 nets over twice their half perimeter), 2 after the reroutes that follow the repair | release attempt 4 |
+| scan | chains by location in each clock domain | 8 chains, 5,228 scan flops since the registered load check bits, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, ci-lsu-check-register |
+| reset | no control output unknown after reset | no control output X or Z after reset, on the synthesized netlist (CI) and on the routed netlist | `scripts/four_state.sh`; routed: release attempt 4 |
+| global routing | no overflow | 0 tiles after the first route (21 congestion iterations); since the registered load check bits, one Metal3 tile one track over (grt-lsu-check-register), which the flow now passes to the detailed router | release attempt 5; grt-lsu-check-register |
 | revision B load/store budget | 4.0 ns in mode `func` | inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction | eco-dev, eco-dev2 on acbdc24's database |
 | revision B ECO size | at most 3% of revision A's instances | 565 of 44,722 cells changed (bound 1,341) | eco-dev2 |
-| run time | one `make signoff` within about five hours | flow 3 h 15 min from a clean clone at 14 threads beside two trial builds (global routing 25 min, detailed routing 74, closure 68); revision A's sign-off run over 2 h 55 min, still in two DRC groups | `build/signoff_times.log` of release attempt 4 |
+| run time | one `make signoff` within about five hours | flow 3 h 33 min from a clean clone at 14 threads beside trial builds (global routing 23 min, detailed routing 88, closure 74); revision A's sign-off run over 1 h 30 min, still in two DRC groups, and the ECO over 1 h 30 min, in its antenna rounds, at 21:00 UTC | `build/signoff_times.log` of release attempt 5 |
 
 ## Status
 
@@ -93,57 +88,54 @@ Closed:
 - the second floorplan, designed from the data flow, reviewed with its
   findings in `doc/design_review.rst`; antennas repaired at global routing;
   the core reset released through one register per region
-- `make signoff` from a clean clone through revision A's full sign-off run,
-  with each stage's time recorded (release attempt 4); revision B's branch
-  stopped in the ECO (Open)
+- `make signoff` from a clean clone through revision A's full sign-off run
+  and revision B's ECO, with each stage's time recorded (release attempt 5)
 - revision B's ECO scripts, cell count, pin order and SDC checks, and the
   hand-off scripts of both revisions (`make eco`, `make handoff`), run on
   acbdc24's database (`runs/eco-revision-b.rst`)
 
 Open:
 
-- the clock trunk opens: the closure stage's incremental detailed route
-  ripped up 84 of the 91 trunk nets beside the changed ones and wrote 51 of
-  them back without the pin stubs of their double-width rule, so revision
-  A fails routing, LVS and parasitics, and revision B's ECO stopped on the
-  same nets (DRT-0206). From 23e9c4b the closure's detailed route starts
-  from every net's guides with no wires. On release attempt 4's routed
-  database (run closure-full-route) its result passes sign-off's routing,
-  LVS and parasitics checks (`--only` run), with setup -1.868 ns and hold
-  met; its full sign-off run and the ECO on it were not run
-- setup at slow: the first global route clears its congestion in channel
-  C2, at the west end of column 2, by detours of up to 3.2 mm
-  (`runs/release-run.rst`). Three changes after the release run, each
-  judged at global routing from the release run's own netlist, placement
-  or tree, are merged (5fca583): the check-bit read registers placed where
-  read and decode keep equal slack (`runs/checkbit-placement.rst`), a trunk
-  estimate at the tree stage with taps per band between the macro rows
-  (`runs/clock-tree-estimate.rst`, skew 1.26 to 0.58 ns at global routing
-  in a slow-corner session with a first trunk resistance of 0.644 ohm/um;
-  the merged 1.29 ohm/um was judged only in the combined trial) and a 30% Metal3 reserve at global routing
-  (`runs/grt-metal3.rst`). Together they take the repair at global routing
-  from -2.01 to -0.97 ns and the detoured nets from 99 to 39, but none of
-  them has been routed, and the worst path is now the port A enable path
-  that placement already misses (-0.747 ns placed, row `placed_timing`)
-- clock skew after routing (0.917 ns on route-floorplan-h, 1.407 ns on
-  closure-full-route with release attempt 4's tree, limit 0.6 ns) and clock
-  pin slew (292.9 ps there); `flow/clock_figures.tcl` at global
-  routing reads the fast corner's earliest arrivals in its two-corner
-  session, so its 2.33 ns of skew is not the slow corner's
+- no SIGNOFF PASS. Revision A of release attempt 5 fails on one antenna
+  net and on the stale pending row `vxu:clocks` (the clock pin slew now
+  passes); setup (-1.251 ns) and the electrical limits are on pending rows
+- setup at slow: the worst path of release attempt 5 runs from the load
+  head through the encoders' agreement and the sequencer to lane 0's port
+  A enable. The registered load check bits (a80924c,
+  `runs/lsu-check-register.rst`) take the encoders off it: placed -0.747
+  to -0.073 ns, after the repair at global routing -0.966 to -0.060 ns and
+  in the flow's report there -0.96 to -0.25 ns after 710 hold buffers (run
+  grt-lsu-check-register). Not yet routed or signed off
+- clock skew 0.840 ns after routing (limit 0.6 ns) and 1.079 ns at global
+  routing in grt-lsu-check-register; `flow/clock_figures.tcl` now reads the
+  slow scene only (8ae73ee), so its figures at global routing are the slow
+  corner's. The cause at global routing is the trunk: 52 trunk and feed
+  nets with pins on both sides of a macro row are routed round the column
+  ends at twice their length (`runs/clock-trunk-channels.rst`). A trunk
+  through the channels between the macro columns gave 0.431 ns of skew and
+  2.228 ns of insertion at global routing, but that trial missed setup by
+  3.7 ns on a detoured read-data net of lane 2's result buffer, whose cause
+  was not found, so it is not landed. Two band-tree roots drive 16 leaf
+  buffers (fanout limit 8)
+- one antenna net after the closure's three rounds; the closure ends with
+  a check and no further round
+- the first global route keeps one Metal3 tile one track over at the west
+  mouth of channel C2 in column 2 with the registered load check bits; the
+  flow passes it to the detailed router (591f97c)
 - the check-bit macros stand in the west arm, not central to the lanes,
   since every slot of the lane channels holds a lane's own macro; their
   traffic and the sequencer's pass through gap 1 and channel C2
-- the pending row `vxu:antenna`, under which nothing failed in the
-  release run, is removed (82373f8); the row `vxu:drc` describes markers
-  that all sit at the open trunk nets, so the next full run may fail it as
-  stale in the same way if the whole trunk leaves the deck clean
-- one mutant survives: `rtl/vxu_lsu.sv` line 145 (the lane of the load
-  encoder injection). The encoders' agreement is one AND over all lanes, so
-  flipping another lane's check bits gives the same disagreement, retry
-  and count; no port shows the difference
+- one mutant survived in the draws before the registered load check bits:
+  `rtl/vxu_lsu.sv` line 145 then (the lane of the load encoder injection).
+  The encoders' agreement is one AND over all lanes, so flipping another
+  lane's check bits gives the same disagreement, retry and count; no port
+  shows the difference. The draw of ci-lsu-check-register caught 30 of 30
+  and 20 of 20
 - the bench drives clocks and inputs from the bench module: written from a
   class through an interface, Verilator clocked registers behind clock
   gates late and kept combinational decode stale
+- `scripts/clock_bands.tcl` repeats the band rule of `flow/clock_trunk.tcl`,
+  so a fault in that rule would pass its own check
 - `scripts/clock_report.tcl` read with a database from before the net
   renames and a SPEF from after them reported 0.862 ns of skew without a
   fault, since the trunk nets then carry no parasitics (only STA-1650
@@ -163,8 +155,8 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
 and the four-state simulation with their bad inputs. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit 71cba66, with an empty HOME and eight threads, passed in
-20 minutes while other runs shared the machine.
+clone of commit bc97da7, with an empty HOME and eight threads, passed in
+36 minutes under `nice` while the release run shared the machine.
 
 | target | what it does |
 |---|---|
@@ -213,10 +205,9 @@ against a reference extractor (the kit's open-source min and max sets do
 not match them at nominal). The slow and fast SPEF are therefore the nominal
 extraction scaled as sign-off scales it, not a max-RC or min-RC extraction.
 The SDCs source `/opt/signoff/sdc.tcl` for their port budgets.
-`make handoff-cases` runs the script's bad inputs. `make handoff-rev-a` at
-ab0c571 wrote revision A's views from acbdc24's routed database in 2 min
-19 s with two threads. Revision B has no database yet, so its views have
-not been written.
+`make handoff-cases` runs the script's bad inputs. `make handoff-rev-a`
+in the clone of release attempt 5 (83876ac) wrote revision A's views from
+that run's routed database in 4 min 15 s with two threads. Revision B's views follow its routed database.
 
 ## Layout of the repository
 
