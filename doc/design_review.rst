@@ -71,7 +71,9 @@ No    Failing case                                       Severity  Fix          
       to 0.961 ns), with lane 2's rd_clock leaf routed             twice the width and spacing; insertion and skew reported at  routed figure of route-floorplan-h;
       across the rows                                              global routing. A rule or layer limit on every clock net     trunk estimate and band taps: 0.58 ns
                                                                    made the first global route overflow                         at global routing, slow corner alone
-                                                                                                                                (run grt-trunk-estimate), not routed
+                                                                                                                                (run grt-trunk-estimate); routed with
+                                                                                                                                them, 0.840 ns and clock pin slew
+                                                                                                                                passing (release attempt 5)
 20    Recovery -0.79 ns: the core reset release left     serious   One release register per region (vxu_reset_stage), asserted  runs/reset-release.rst; bench reset runs
       one synchronizer and reached the whole die in one            by rst_n; the 100 ns minimum reset length is unchanged       (15 of 15 items)
       cycle
@@ -82,7 +84,10 @@ No    Failing case                                       Severity  Fix          
                                                                    run                                                          clean clone; revision A FAIL (51 trunk
                                                                                                                                 opens from the closure; with 23e9c4b
                                                                                                                                 routing and LVS pass), revision B's ECO
-                                                                                                                                stopped on those nets
+                                                                                                                                stopped on those nets; release attempt 5
+                                                                                                                                (83876ac): flow 3 h 33 min, routing and
+                                                                                                                                LVS pass, revision A FAIL on one antenna
+                                                                                                                                net and a stale pending row
 23    The four-state reset simulation read only the      minor     make four-state-routed on the routed netlist, part of make   acbdc24's routed netlist: passes; its bad
       synthesized netlist                                          signoff                                                      case fails
 ====  =================================================  ========  ===========================================================  ==========================================
