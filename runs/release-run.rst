@@ -245,9 +245,9 @@ global routing              23.0      21 congestion iterations, no overflow
 detailed routing            87.5      46 to converge, then three antenna rounds
 closure                     74        extraction, repair, full route 37, three antenna rounds
 finishing                   6
-revision A sign-off         >90       from 19:29; two DRC groups still ran at 21:00
-revision B ECO              >90       from 19:29; in its antenna rounds at 21:00
-revision B sign-off         -         not started at 21:00
+revision A sign-off         >120      from 19:29; two DRC groups still ran at 21:30
+revision B ECO              92        detailed route 37, three antenna rounds, report and GDS
+revision B sign-off         >28       from 21:02; DRC still ran at 21:30
 ==========================  ========  ===========================================
 
 The flow took 3 h 33 min, from 15:56 to 19:29. Global routing gave the
@@ -298,3 +298,30 @@ and the earliest lane 2's ``ec_scalar[6]`` at 1.870 ns. The routed
 database has 44,608 instances without fill, 814,314 um2 of cells without
 fill and macros. ``make handoff-rev-a`` in the release clone wrote every
 view of revision A from it in 4 min 15 s with two threads.
+
+Revision B's ECO moved the 260 load/store pins, changed 343 cells and
+rerouted 608 nets incrementally; its detailed route converged in 37
+minutes, and three antenna rounds followed (98 nets after the route).
+Its sign-off run found the ECO's incremental route had broken the trunk
+as the closure's had in attempt 4:
+
+::
+
+    FAIL  parasitics   0 of 3 items passed, 296 s
+            fail slow_1p08V_125C: 88 of 44705 loaded nets have no or partial parasitics (unrouted or open?): clk_trunk_gate_2_net, ...
+    FAIL  routing      4 of 10 items passed, 794 s
+            fail opens: 88 of 45071 signal nets open: clk_trunk_55_net (clk_trunk_55/X on Metal1 at 630.660 769.225 um does not reach g_lane[0].u_lane/u_cm_gate/u_cell/CLK), ...
+
+The minimum-area and TopMetal1 width markers of the routing check sit on
+the same trunk nets. Setup is -1.601 ns at slow on 39 endpoints and hold
+-0.059 ns at fast on 8, behind the open nets; the row ``vxu_eco:clocks``
+had nothing under it. Antenna, frozen, equivalence, gate level and the
+other checks pass. The project's own count on the two databases, run by
+hand, gives 484 changed cells (218 added, 3 resized, 263 moved) against
+the bound of 1,338, but fails, since 13 of the added cells are antenna
+diodes on clock nets and 6 clock nets changed their connections; the pin
+order check passes (260 load/store pins on the south edge in revision A's
+order). An ECO that destroys every signal wire after its global route and
+routes from the guides, as the closure does, was running on release
+attempt 5's database when this was written; it lands once that run's
+routing check passes.

@@ -27,7 +27,7 @@ sign-off run, and the ECO of revision B beside it:
 | level | verdict | cause |
 |---|---|---|
 | `vxu` (revision A) | SIGNOFF FAIL (DRC still running when this was written) | antenna: one net (`is_imm` at lane 1's `rd_imm`, ratio 215.1 on Metal3 against 200) that the closure's three antenna rounds left; clocks: the clock pin slew now passes, so nothing failed under the pending row `vxu:clocks`, which has since gone; slack and electrical on pending rows; routing, LVS, parasitics, IR drop and 18 other checks pass |
-| `vxu_eco` (revision B) | not judged when this was written | the ECO on revision A's routed database converged in its detailed route (36.8 min) and was in its antenna rounds at 21:00 UTC; its sign-off run follows it |
+| `vxu_eco` (revision B) | SIGNOFF FAIL (DRC still running when this was written) | routing and parasitics: 88 trunk and gate feed nets open at their pin stubs after the ECO's incremental detailed route, as the closure's had been in attempt 4 (an ECO that routes from every net's guides, as the closure does, was still running); clocks: the stale row `vxu_eco:clocks`, which has since gone; slack (setup -1.601 ns, hold -0.059 ns at fast behind the open trunk nets) and electrical on pending rows; antenna, frozen, equivalence and 17 other checks pass. The project's ECO count fails: 484 changes against the bound of 1,338, but 13 of them are antenna diodes on clock nets |
 
 Setup at the slow corner and the electrical limits have missed on four
 floorplans and closure attempts (signoff-second, signoff-floorplan-h and
@@ -63,9 +63,9 @@ release run (release attempt 5, 83876ac) unless the row names another run.
 | scan | chains by location in each clock domain | 8 chains, 5,228 scan flops since the registered load check bits, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, ci-lsu-check-register |
 | reset | no control output unknown after reset | no control output X or Z after reset, on the synthesized netlist (CI) and on the routed netlist | `scripts/four_state.sh`; routed: release attempt 4 |
 | global routing | no overflow | 0 tiles after the first route (21 congestion iterations); since the registered load check bits, one Metal3 tile one track over (grt-lsu-check-register), which the flow now passes to the detailed router | release attempt 5; grt-lsu-check-register |
-| revision B load/store budget | 4.0 ns in mode `func` | inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction | eco-dev, eco-dev2 on acbdc24's database |
-| revision B ECO size | at most 3% of revision A's instances | 565 of 44,722 cells changed (bound 1,341) | eco-dev2 |
-| run time | one `make signoff` within about five hours | flow 3 h 33 min from a clean clone at 14 threads beside trial builds (global routing 23 min, detailed routing 88, closure 74); revision A's sign-off run over 1 h 30 min, still in two DRC groups, and the ECO over 1 h 30 min, in its antenna rounds, at 21:00 UTC | `build/signoff_times.log` of release attempt 5 |
+| revision B load/store budget | 4.0 ns in mode `func` | inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction; not yet measured on release attempt 5's revision B | eco-dev, eco-dev2 on acbdc24's database |
+| revision B ECO size | at most 3% of revision A's instances | 484 of 44,608 cells changed (218 added, 3 resized, 263 moved; bound 1,338), of which 13 antenna diodes on clock nets break the frozen tree; pin order kept (260 load/store pins on the south edge) | `scripts/eco_count.sh`, `scripts/pin_order.sh` on release attempt 5's databases, by hand |
+| run time | one `make signoff` within about five hours | flow 3 h 33 min from a clean clone at 14 threads beside trial builds (global routing 23 min, detailed routing 88, closure 74); revision A's sign-off run over 2 h, still in two DRC groups, at 21:30 UTC; the ECO 92 min (detailed route 37, three antenna rounds), revision B's sign-off run from 21:02 | `build/signoff_times.log` of release attempt 5 |
 
 ## Status
 
