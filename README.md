@@ -155,8 +155,8 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
 and the four-state simulation with their bad inputs. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit bc97da7, with an empty HOME and eight threads, passed in
-36 minutes under `nice` while the release run shared the machine.
+clone of commit 6dda4ce, with an empty HOME and eight threads, passed in
+29 minutes under `nice` while the release run shared the machine.
 
 | target | what it does |
 |---|---|
