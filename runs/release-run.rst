@@ -245,9 +245,9 @@ global routing              23.0      21 congestion iterations, no overflow
 detailed routing            87.5      46 to converge, then three antenna rounds
 closure                     74        extraction, repair, full route 37, three antenna rounds
 finishing                   6
-revision A sign-off         >120      from 19:29; two DRC groups still ran at 21:30
+revision A sign-off         >190      from 19:29; ``extra0`` and ``extra4`` still ran at 22:40
 revision B ECO              92        detailed route 37, three antenna rounds, report and GDS
-revision B sign-off         >28       from 21:02; DRC still ran at 21:30
+revision B sign-off         >98       from 21:02; two DRC groups still ran at 22:40
 ==========================  ========  ===========================================
 
 The flow took 3 h 33 min, from 15:56 to 19:29. Global routing gave the
@@ -312,8 +312,11 @@ as the closure's had in attempt 4:
     FAIL  routing      4 of 10 items passed, 794 s
             fail opens: 88 of 45071 signal nets open: clk_trunk_55_net (clk_trunk_55/X on Metal1 at 630.660 769.225 um does not reach g_lane[0].u_lane/u_cm_gate/u_cell/CLK), ...
 
-The minimum-area and TopMetal1 width markers of the routing check sit on
-the same trunk nets. Setup is -1.601 ns at slow on 39 endpoints and hold
+LVS found the same 88 nets in two pieces each. The minimum-area and
+TopMetal1 width markers of the routing check sit on the same trunk nets,
+and so do the DRC markers of the groups that had ended by 22:40 (220
+minimum-area on Metal2 to Metal5, exactly the routing check's counts, and
+14 TM1.a); the front-end, wells and three extra groups are clean. Setup is -1.601 ns at slow on 39 endpoints and hold
 -0.059 ns at fast on 8, behind the open nets; the row ``vxu_eco:clocks``
 had nothing under it. Antenna, frozen, equivalence, gate level and the
 other checks pass. The project's own count on the two databases, run by
@@ -322,6 +325,9 @@ the bound of 1,338, but fails, since 13 of the added cells are antenna
 diodes on clock nets and 6 clock nets changed their connections; the pin
 order check passes (260 load/store pins on the south edge in revision A's
 order). An ECO that destroys every signal wire after its global route and
-routes from the guides, as the closure does, was running on release
-attempt 5's database when this was written; it lands once that run's
-routing check passes.
+routes from the guides, as the closure does, ran on release attempt 5's
+database from 21:11 with six threads beside the sign-off runs: its full
+detailed route converged with no violation in 69 minutes, and 107 antenna
+nets then went into the repair rounds, which had not ended when this was
+written. It is not landed until its routing and LVS checks pass; it
+stands on the trial branch ``eco-full-route``.

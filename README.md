@@ -27,7 +27,7 @@ sign-off run, and the ECO of revision B beside it:
 | level | verdict | cause |
 |---|---|---|
 | `vxu` (revision A) | SIGNOFF FAIL (DRC still running when this was written) | antenna: one net (`is_imm` at lane 1's `rd_imm`, ratio 215.1 on Metal3 against 200) that the closure's three antenna rounds left; clocks: the clock pin slew now passes, so nothing failed under the pending row `vxu:clocks`, which has since gone; slack and electrical on pending rows; routing, LVS, parasitics, IR drop and 18 other checks pass |
-| `vxu_eco` (revision B) | SIGNOFF FAIL (DRC still running when this was written) | routing and parasitics: 88 trunk and gate feed nets open at their pin stubs after the ECO's incremental detailed route, as the closure's had been in attempt 4 (an ECO that routes from every net's guides, as the closure does, was still running); clocks: the stale row `vxu_eco:clocks`, which has since gone; slack (setup -1.601 ns, hold -0.059 ns at fast behind the open trunk nets) and electrical on pending rows; antenna, frozen, equivalence and 17 other checks pass. The project's ECO count fails: 484 changes against the bound of 1,338, but 13 of them are antenna diodes on clock nets |
+| `vxu_eco` (revision B) | SIGNOFF FAIL (two DRC groups still running when this was written) | routing, LVS and parasitics: 88 trunk and gate feed nets open at their pin stubs after the ECO's incremental detailed route, as the closure's had been in attempt 4 (an ECO that routes from every net's guides, as the closure does, was still running); clocks: the stale row `vxu_eco:clocks`, which has since gone; slack (setup -1.601 ns, hold -0.059 ns at fast behind the open trunk nets) and electrical on pending rows; DRC: 234 markers in the groups that had ended (14 TM1.a, 220 minimum-area on Metal2 to Metal5), at the same open trunk nets as the routing check's; antenna, frozen, equivalence and 17 other checks pass. The project's ECO count fails: 484 changes against the bound of 1,338, but 13 of them are antenna diodes on clock nets |
 
 Setup at the slow corner and the electrical limits have missed on four
 floorplans and closure attempts (signoff-second, signoff-floorplan-h and
@@ -50,7 +50,7 @@ release run (release attempt 5, 83876ac) unless the row names another run.
 | slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly) | release attempt 5 |
 | routing, LVS, parasitics | connected and clean | pass | release attempt 5 |
 | antennas | none | one net left after the closure's three rounds (`is_imm`, 215.1 on Metal3, 302.9 on Metal4 in the flow's check, against 200) | release attempt 5 |
-| DRC | clean, no waiver | no marker in the seven groups that had ended at 21:00 UTC (front-end, back-end, wells with NW.b1, and four of the six extra groups); the two slowest groups (`extra0`, `extra4`) still ran | release attempt 5 |
+| DRC | clean, no waiver | no marker in the seven groups that had ended by 22:40 UTC (front-end, back-end, wells with NW.b1, and four of the six extra groups); the two slowest groups (`extra0`, `extra4`) still ran | release attempt 5 |
 | static IR drop | 3% per rail | sign-off's `ir` passes, fed only at the TopMetal2 crossings | release attempt 5 |
 | fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 5 |
 | throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 5, bench |
@@ -65,7 +65,7 @@ release run (release attempt 5, 83876ac) unless the row names another run.
 | global routing | no overflow | 0 tiles after the first route (21 congestion iterations); since the registered load check bits, one Metal3 tile one track over (grt-lsu-check-register), which the flow now passes to the detailed router | release attempt 5; grt-lsu-check-register |
 | revision B load/store budget | 4.0 ns in mode `func` | inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction; not yet measured on release attempt 5's revision B | eco-dev, eco-dev2 on acbdc24's database |
 | revision B ECO size | at most 3% of revision A's instances | 484 of 44,608 cells changed (218 added, 3 resized, 263 moved; bound 1,338), of which 13 antenna diodes on clock nets break the frozen tree; pin order kept (260 load/store pins on the south edge) | `scripts/eco_count.sh`, `scripts/pin_order.sh` on release attempt 5's databases, by hand |
-| run time | one `make signoff` within about five hours | flow 3 h 33 min from a clean clone at 14 threads beside trial builds (global routing 23 min, detailed routing 88, closure 74); revision A's sign-off run over 2 h, still in two DRC groups, at 21:30 UTC; the ECO 92 min (detailed route 37, three antenna rounds), revision B's sign-off run from 21:02 | `build/signoff_times.log` of release attempt 5 |
+| run time | one `make signoff` within about five hours | flow 3 h 33 min from a clean clone at 14 threads beside trial builds (global routing 23 min, detailed routing 88, closure 74); revision A's sign-off run over 3 h 10 min, still in two DRC groups (`extra0`, `extra4`), at 22:40 UTC; the ECO 92 min (detailed route 37, three antenna rounds); revision B's sign-off run from 21:02, still in two DRC groups at 22:40 | `build/signoff_times.log` of release attempt 5 |
 
 ## Status
 
