@@ -119,6 +119,12 @@ Open:
   buffers (fanout limit 8)
 - one antenna net after the closure's three rounds; the closure ends with
   a check and no further round
+- revision B: the ECO's incremental detailed route left 88 trunk and gate
+  feed nets open (routing, LVS, parasitics and DRC fail there), and the
+  project's ECO count fails on 13 antenna diodes that the ECO put on clock
+  nets. An ECO that routes from every net's guides, as the closure does, is
+  a trial not yet landed (`runs/release-run.rst`); revision B's port
+  budgets and hand-off views were not taken from this run
 - the first global route keeps one Metal3 tile one track over at the west
   mouth of channel C2 in column 2 with the registered load check bits; the
   flow passes it to the detailed router (591f97c)
