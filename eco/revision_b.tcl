@@ -247,22 +247,35 @@ dict for {name net} $rerouted {
 }
 puts "VXU ECO: $changed_cells cells new, resized or moved, [dict size $rerouted] nets to route"
 
-# GLOBAL ROUTE
-# Only the nets without wires are routed, which are exactly those above.
+# GLOBAL AND DETAILED ROUTE
+# The global router routes only the nets without wires, which are exactly those above. The detailed
+# route then starts from every net's guides with no wires at all, as the closure stage does. Routed
+# incrementally on release attempt 5's database, 88 trunk and gate feed nets that the ECO had not
+# touched came out without parasitics at sign-off, as the closure's trunk nets had in attempt 4.
 global_route -congestion_iterations 30 -allow_congestion -verbose
 vxu::elapsed "global route"
+# Diodes for the rerouted nets go in at global routing, with the flow's margin, so that the detailed
+# route draws them: the trial of this full route on release attempt 5's database found 107 antenna
+# nets after its detailed route.
+repair_antennas -allow_congestion -iterations 5 -ratio_margin 30
+check_placement
+vxu::elapsed "antenna repair at global routing"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
-# DETAILED ROUTE
 set route_args [list -output_drc $::env(VXU_ECO_OUT)/route_drc.rpt -output_maze $::env(VXU_ECO_OUT)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 vxu::elapsed "detailed route"
 
 # ANTENNAS
-# Diodes as the flow repairs them after detailed routing, in as many rounds
+# What the detailed route leaves gets diodes with a margin of 10%, in as many rounds as the flow takes
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas -allow_congestion
+  repair_antennas -allow_congestion -ratio_margin 10
   detailed_route {*}$route_args
   incr rounds
   vxu::elapsed "antenna round $rounds"

@@ -618,9 +618,78 @@ proc vxu::trunk::balance {} {
   unset_propagated_clock [all_clocks]
 }
 
+# WIDE TREE NETS
+# The builder's fanout limit does not hold at the root of a small gated tree: with sixteen leaf
+# buffers it drives all of them from the root buffer, with no buffer at the branch points
+# (clkbuf_0_clk_band_6_3 and clkbuf_0_clk_tap_reg_2_2_channel at fanout 16 against the kit's 8 in
+# release attempt 5). Each such driver gets copies of itself on the same input net, each taking a
+# share of the loads split along the wider side of their spread, so every branch keeps the same
+# number of stages. Clock gates are not copied, and one over the limit is named in the log.
+proc vxu::trunk::split_wide {limit} {
+  variable block
+  variable count
+  set copies 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set wide {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set loads {}
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] > $limit} {
+        lappend wide [list $driver $loads]
+      }
+    }
+    if {![llength $wide]} {
+      break
+    }
+    foreach item $wide {
+      lassign $item driver loads
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        puts "VXU clock tree: [[[lindex $loads 0] getNet] getName] drives [llength $loads] pins, over the limit of $limit, from a cell that is not a buffer; left as it is"
+        continue
+      }
+      set spots {}
+      foreach load $loads {
+        lappend spots [concat [pin_spot $load] [list $load]]
+      }
+      set xs [lsort -integer [lmap spot $spots {lindex $spot 0}]]
+      set ys [lsort -integer [lmap spot $spots {lindex $spot 1}]]
+      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+      set spots [lsort -integer -index $axis $spots]
+      set shares [expr {([llength $loads] + $limit - 1) / $limit}]
+      set size [expr {([llength $loads] + $shares - 1) / $shares}]
+      set input [[input_of $driver] getNet]
+      for {set share 1} {$share < $shares} {incr share} {
+        set group [lrange $spots [expr {$share * $size}] [expr {($share + 1) * $size - 1}]]
+        set copy [place [$driver getMaster] clkbuf_split_[incr count] {*}[center [lmap spot $group {lrange $spot 0 1}]]]
+        set output [new_net [$copy getName]]
+        foreach spot $group {
+          set load [lindex $spot 2]
+          $load disconnect
+          $load connect $output
+        }
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $output
+        incr copies
+      }
+    }
+  }
+  puts "VXU clock tree: $copies copies of tree buffers over the fanout limit of $limit"
+}
+
 proc vxu::trunk::after_tree {command code result operation} {
   trace remove execution clock_tree_synthesis leave vxu::trunk::after_tree
   if {$code == 0} {
+    vxu::trunk::split_wide 8
     vxu::trunk::balance
   }
 }

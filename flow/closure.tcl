@@ -82,8 +82,13 @@ proc vxu_clock_driver {inst} {
 
 # REPAIR
 # Slew and capacitance first, since most of the setup misses sit behind long macro read nets, then
-# setup and hold.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# setup and hold. The margin is half the limit: a net that the repair changes is judged on its
+# placement estimate, and the full route then takes it round the macro columns. In release attempt 5
+# the buffer that this repair put on the sequencer's is_scalar[1], which feeds all four lanes, drove
+# 462.8 fF routed against the limit of 300 (eight slew and three capacitance pins at sign-off) after
+# a 10% margin. On the registered check bits' routed database a margin of 50% repaired 720 nets with
+# 610 buffers (53 with 34 at 10%), and setup after the repair came out at -0.106 ns (-0.126 at 10%).
+repair_design -slew_margin 50 -cap_margin 50 -verbose
 vxu_elapsed "electrical repair"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 30 -skip_gate_cloning -verbose
 vxu_elapsed "setup repair"
@@ -160,6 +165,13 @@ puts "VXU closure: $changed_cells cells new, resized or moved, [dict size $rerou
 # double-width rule, and release attempt 4 signed off 51 trunk nets open.
 global_route -congestion_iterations 30 -allow_congestion -verbose
 vxu_elapsed "global route"
+# Diodes for the new and rerouted nets go in at global routing, as in the flow's global routing
+# stage and with its margin, so that the detailed route draws them. Release attempt 5's closure
+# found 45 antenna nets after its detailed route and needed three more routes for them; on the
+# registered check bits' routed database this repair put 59 diodes on 32 nets and left none.
+repair_antennas -allow_congestion -iterations 5 -ratio_margin 30
+check_placement
+vxu_elapsed "antenna repair at global routing"
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -171,9 +183,11 @@ detailed_route {*}$route_args
 vxu_elapsed "detailed route"
 
 # ANTENNAS
+# What the detailed route leaves is repaired with a margin of its own: in release attempt 5 a diode
+# without margin left is_imm at lane 1's rd_imm at a ratio of 215 after the third round.
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas -allow_congestion
+  repair_antennas -allow_congestion -ratio_margin 10
   detailed_route {*}$route_args
   incr rounds
   vxu_elapsed "antenna round $rounds"
