@@ -176,3 +176,6 @@ Records
 - ``lsu-check-register.rst``: the load check bits registered, which takes
   the encoders off the path from the load head to every lane's port A
   enable, checked against the unit before it and placed by ``make ci``.
+- ``closure-margins.rst``: the closure's electrical repair at half the
+  limits, its antenna repair at global routing, and copies of tree buffers
+  over the fanout limit, judged on the check bits' routed database.
