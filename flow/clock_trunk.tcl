@@ -163,12 +163,91 @@ proc vxu::trunk::distance {a b} {
   return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
+# TRUNK PATHS AROUND THE MACRO ROWS
+# With its double rule a trunk net cannot cross a macro row upright: the macros block Metal1 to
+# Metal4, and TopMetal1 has no tile column free for the rule. In grt-lsu-check-register such hops went
+# round the column ends on Metal2 and Metal3, at up to 6.8 times the estimated length (clk_trunk_96,
+# 334 um apart, 2,282 um of guides, 0.41 ns of wire). A link therefore runs level, upright and level
+# again through open ground, through the nearest channel beside a column where it must, so that its
+# repeaters stand on the path and no net of the link spans a row.
+proc vxu::trunk::clear {x0 y0 x1 y1} {
+  variable obstacles
+  set xl [expr {min($x0, $x1)}]
+  set xh [expr {max($x0, $x1)}]
+  set yl [expr {min($y0, $y1)}]
+  set yh [expr {max($y0, $y1)}]
+  foreach obstacle $obstacles {
+    lassign $obstacle ox0 oy0 ox1 oy1
+    if {$xh >= $ox0 && $xl <= $ox1 && $yh >= $oy0 && $yl <= $oy1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Corner points of the path from a to b, the ends included.
+proc vxu::trunk::route {a b} {
+  variable obstacles
+  lassign [$a getLocation] x0 y0
+  lassign [$b getLocation] x1 y1
+  set margin 40000
+  set candidates [list $x0 $x1]
+  foreach obstacle $obstacles {
+    lassign $obstacle ox0 oy0 ox1 oy1
+    lappend candidates [expr {$ox0 - $margin}] [expr {$ox1 + $margin}]
+  }
+  variable blocked_route
+  set blocked_route 1
+  set best $x1
+  set best_length 1e18
+  foreach x $candidates {
+    if {[clear $x0 $y0 $x $y0] && [clear $x $y0 $x $y1] && [clear $x $y1 $x1 $y1]} {
+      set length [expr {abs($x - $x0) + abs($x - $x1)}]
+      if {$length < $best_length} {
+        set best $x
+        set best_length $length
+        set blocked_route 0
+      }
+    }
+  }
+  return [list [list $x0 $y0] [list $best $y0] [list $best $y1] [list $x1 $y1]]
+}
+
+proc vxu::trunk::route_length {points} {
+  set length 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a x0 y0
+    lassign $b x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# Point at the given length along the path.
+proc vxu::trunk::route_point {points along} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a x0 y0
+    lassign $b x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$along <= $step || $b eq [lindex $points end]} {
+      if {$step == 0} {
+        return $a
+      }
+      set share [expr {min(1.0, double($along) / $step)}]
+      return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    }
+    set along [expr {$along - $step}]
+  }
+  return [lindex $points end]
+}
+
 # CLOCK GATES
 # Each gate is moved to the middle of its registers, as the tree builder would do, and its
 # clock pin is fed straight from the trunk.
 set clock_net [$vxu::trunk::block findNet clk]
 set gates {}
 set roots {}
+set feeds {}
 set band_count 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -200,14 +279,14 @@ foreach iterm [$clock_net getITerms] {
   # row, so it is named, estimated and routed as a trunk net: tree nets across a row were routed up
   # to 3.2 times their estimate on Metal5, while the trunk's rule kept its routes within 6%.
   set feed_buffer [vxu::trunk::place $vxu::trunk::buffer clk_trunk_gate_[incr band_count] {*}[$inst getLocation]]
-  set feed [vxu::trunk::drive $feed_buffer]
+  vxu::trunk::drive $feed_buffer
   [$inst findITerm GCLK] disconnect
   [$inst findITerm GCLK] connect [vxu::trunk::new_net clk_gate_$band_count]
   [$feed_buffer findITerm A] connect [[$inst findITerm GCLK] getNet]
   odb::dbNet_destroy $gated
   dict for {band sinks} $bands {
     set band_tap [vxu::trunk::tap clk_band_${band_count}_$band $sinks]
-    [$band_tap findITerm A] connect $feed
+    lappend feeds [list $feed_buffer $band_tap]
     lappend roots [[[$band_tap findITerm X] getNet] getName]
   }
 }
@@ -260,38 +339,60 @@ proc vxu::trunk::add_node {inst length} {
   set path($inst) $length
 }
 
-proc vxu::trunk::link {from to} {
+# Links the endpoint to along its route from node from. A detour through a channel gets at least one
+# repeater on its upright leg. The repeaters of a trunk link become nodes that later endpoints can
+# branch from, those of a gate's feed do not.
+proc vxu::trunk::link {from to {branch 1}} {
   variable spacing
   variable buffer
   variable count
   variable stage
   variable loads
   variable path
-  lassign [$from getLocation] x0 y0
-  lassign [$to getLocation] x1 y1
-  set dx [expr {abs($x1 - $x0)}]
-  set length [expr {$dx + abs($y1 - $y0)}]
+  set points [route $from $to]
+  set length [route_length $points]
   set repeaters [expr {int(ceil(double($length) / $spacing)) - 1}]
-  set net [[$from findITerm X] getNet]
-  incr loads($from)
-  set previous $from
+  set spots {}
   for {set k 1} {$k <= $repeaters} {incr k} {
-    set along [expr {double($k) * $length / ($repeaters + 1)}]
-    if {$along <= $dx} {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
+    lappend spots [expr {double($k) * $length / ($repeaters + 1)}]
+  }
+  if {$length > [distance $from $to]} {
+    set leg_start [route_length [lrange $points 0 1]]
+    set leg_end [route_length [lrange $points 0 2]]
+    set on_leg 0
+    foreach along $spots {
+      if {$along >= $leg_start && $along <= $leg_end} {
+        set on_leg 1
+      }
     }
-    set repeater [place $buffer clk_trunk_[incr count] $x $y]
+    if {!$on_leg} {
+      lappend spots [expr {($leg_start + $leg_end) / 2.0}]
+      set spots [lsort -real $spots]
+    }
+  }
+  set net [[$from findITerm X] getNet]
+  if {$branch} {
+    incr loads($from)
+  }
+  set previous $from
+  set previous_along 0
+  foreach along $spots {
+    set repeater [place $buffer clk_trunk_[incr count] {*}[route_point $points $along]]
     [$repeater findITerm A] connect $net
     set net [drive $repeater]
-    add_node $repeater [expr {$path($previous) + [distance $previous $repeater] + $stage}]
-    incr loads($repeater)
+    if {$branch} {
+      add_node $repeater [expr {$path($previous) + $along - $previous_along + $stage}]
+      incr loads($repeater)
+    }
     set previous $repeater
+    set previous_along $along
   }
   [input_of $to] connect $net
+}
+
+# GATE FEEDS
+foreach feed $feeds {
+  vxu::trunk::link {*}$feed 0
 }
 
 set endpoints {}
@@ -307,7 +408,11 @@ foreach item [lsort -integer -decreasing -index 1 $endpoints] {
     if {$vxu::trunk::loads($node) >= $vxu::trunk::fanout} {
       continue
     }
-    set reach [vxu::trunk::distance $node $endpoint]
+    # A node with no open path to the endpoint is taken only when no other is within 1 mm.
+    set reach [vxu::trunk::route_length [vxu::trunk::route $node $endpoint]]
+    if {$vxu::trunk::blocked_route} {
+      set reach [expr {$reach + 1000000}]
+    }
     set length [expr {$vxu::trunk::path($node) + $reach}]
     # Paths within 50 um count as equal, and the nearer node wins.
     if {$length < $best_path - 50000 || ($length <= $best_path + 50000 && $reach < $best_reach)} {

@@ -8,13 +8,23 @@ set ::env(CAP_MARGIN) 20
 # INCREMENTAL REROUTES
 # The flow passes GLOBAL_ROUTE_ARGS only to the first global route. The incremental reroutes after
 # repair would stop on any overflow they make, so they keep it for the detailed router instead.
+# After the electrical repair every net is routed again, before timing repair reads the parasitics.
+# Routed incrementally against the fixed routes of all other nets, a new net from lane 2's result
+# buffer read data pin to a repair buffer beside the macro took a 5.3 mm loop round the die where
+# a fresh route of the same netlist took 216 um (-3.68 ns in run grt-trunk-edge).
+set ::vxu_full_reroute 1
 if {[info commands ::vxu_global_route] eq ""} {
   rename ::global_route ::vxu_global_route
   proc ::global_route {args} {
     if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
-    tailcall ::vxu_global_route {*}$args
+    if {"-end_incremental" ni $args || !$::vxu_full_reroute} {
+      tailcall ::vxu_global_route {*}$args
+    }
+    ::vxu_global_route {*}$args
+    set ::vxu_full_reroute 0
+    ::vxu_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   }
 }
 

@@ -174,24 +174,80 @@ grt-trunk-middle had 6 trunk nets, as many as grt-lsu-check-register and
 half of grt-trunk-edge's 12. We did not find out why those two nets
 detoured, so the trunk is not proven to be the cause.
 
-Neither trunk is landed: ``flow/clock_trunk.tcl`` keeps its straight links
-until setup at global routing is back within the bar. The channels of
-grt-trunk-edge, which gave the better clock figures, stand on the trial
-branch ``clock-grt-skew`` at 6719fc5 (487aa91 is grt-trunk-middle's
-change, reverted there by 3696093). In a slow-corner session
-on grt-trunk-edge's written database the next endpoints are lane 2's
+Neither trunk was landed on these runs. In a slow-corner session on
+grt-trunk-edge's written database the next endpoints were lane 2's
 ``wb_rb_word[25]``, ``[5]`` and ``[10]`` (-2.76, -0.49 and -0.45 ns) and
-lane 3's ``rotate_uncorrectable`` (-0.39 ns).
+lane 3's ``rotate_uncorrectable`` (-0.39 ns). The channels of
+grt-trunk-edge are now in ``flow/clock_trunk.tcl`` together with the full
+reroute of the next section, which removed those misses (487aa91 was
+grt-trunk-middle's change, reverted by 3696093).
+
+The read data detours
+---------------------
+
+Both detours were made by the incremental reroute that follows the
+electrical repair at global routing, not by the trunk. A replay of
+grt-trunk-edge's global routing stage from its tree database (pin access,
+first route, ``repair_design`` at 20% margins, detailed placement and
+``global_route -end_incremental``) gave the flow's result exactly: 225
+repair buffers and 5,342 um of guides on ``rb_b_read_data[72]``. The first
+route had given ``B_DOUT[8]`` 475 um to its register, so the repair put a
+long-wire buffer at (1193, 882) um, inside the macro, and detailed
+placement moved it 26 um west to the first free site, against the macro's
+west edge; the rows north of the macro are 94 to 98% full. The reroute
+then routed the new net against the fixed routes of every other net. The
+pin strip under the macro (23 to 24 of 25 level tracks used) and the
+columns beside its west edge (15 to 19 of 20) were as full in
+grt-lsu-check-register, filled by the macro's own pin nets and the lane
+logic, with 0 to 2 trunk tracks in them, and the router took the loop round
+the die rather than share an edge. A fresh global route of the same final
+netlist gave the net 216 um with no overflow.
+
+Dropping the double rule on the 31 trunk nets in the channel mouth moved
+the detour to ``B_DOUT[4]`` (2,614 um), and grt-trunk-middle, whose legs
+kept out of the mouth, detoured as well, so no change of the trunk alone
+removes it. ``flow/pre_grt.tcl`` now routes every net again after the
+electrical repair, before timing repair reads the parasitics; the later
+reroutes stay incremental.
+
+Run grt-trunk-reroute is ``make grt NUM_CORES=4`` from the tree on
+e8099a9 with grt-trunk-edge's channels and the full reroute, on the
+placement of the registered check bits (the placement of release attempt
+6, which runs the straight trunk). Figures as in the table above, from the
+flow's ``clock_grt.rpt``, its log and ``5_global_route.rpt``:
+
+======================================  ==================  ==================
+Figure                                  release-attempt-6   grt-trunk-reroute
+======================================  ==================  ==================
+trunk buffers, balancing pads           100, 664            101, 415
+tree stage: balance target (ns)         2.164               2.094
+first route: wire (mm), overflow        4,697, 0            4,511, 0
+repair buffers (electrical, setup)      304, 124            217, 30
+repair's setup at start and end (ns)    -1.553, -0.622      -0.716, -0.417
+hold buffers at global routing          872                 1
+``clk`` insertion (ns)                  2.881               2.230
+``clk`` skew (ns)                       1.019               0.416
+macro clock pins (ns)                   1.944 to 2.592      1.834 to 2.196
+flow report WNS, TNS (ns)               -0.06, -0.16        0.00, 0.00
+stage time                              40.6 min (11 thr)   32.3 min (4 thr)
+======================================  ==================  ==================
+
+The latest sink is the load/store unit's ``beat_check[7]`` at 2.230 ns and
+the earliest ``u_csr/inj_pass`` at 1.814 ns. The full reroute took 161 s
+and ended with no overflow (4,523 mm). The repair's own table ends at
+-0.417 ns on lane 0's ``return_data[11]`` while the flow's report, read
+after the antenna repair, gives 0.00; release attempt 6 shows the same
+gap (-0.622 against -0.06 ns).
 
 What was not run
 ----------------
 
-- The cause of the read data detours above, and a run without them. This
-  tree should not be merged before the setup at global routing is back
-  within the 0.15 ns bar.
-- Detailed routing, extraction and sign-off on either tree. The routed
-  skew is still the figure that decides, and the trunk's capacitance above
-  may show there.
+- Detailed routing, extraction and sign-off on the channel trunk. The
+  routed skew is still the figure that decides, and the trunk's
+  capacitance above may show there. Release attempt 6 was started before
+  grt-trunk-reroute and runs the straight trunk.
+- The full reroute with the straight trunk, and its cost on the closure's
+  own global route, which stays as it was.
 - Hold at the fast corner, beyond the flow's own repair over both corners.
 - The tree's clock pin slew at typical.
 - A trunk that reuses one channel path for several endpoints. Each link

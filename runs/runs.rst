@@ -49,7 +49,9 @@ The trunk rows (``clock-trunk-channels.rst``) ran the tree and global
 routing with the trunk led through the channels between the macro
 columns, from a placement rebuilt at four threads that equals
 grt-lsu-check-register's; their figures are the repair's own, and their
-overflow is the first route's.
+overflow is the first route's. grt-trunk-reroute adds the full reroute
+after the electrical repair and ran from release attempt 6's placement
+(flow report 0.00 ns).
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -120,6 +122,7 @@ release-attempt-5            83876ac   sign-off   -1.25     -6.75     met     0 
 grt-lsu-check-register       aedde4e   grt        -0.06     -259      met     1         -     -       -
 grt-trunk-edge               bc97da7+  grt        -3.68     -259      -0.003  0         -     -       -
 grt-trunk-middle             bc97da7+  grt        -3.71     -259      met     0         -     -       -
+grt-trunk-reroute            e8099a9+  grt        -0.42     -265      met     0         -     -       -
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records
@@ -171,8 +174,10 @@ Records
   attempt 4.
 - ``clock-trunk-channels.rst``: where the core clock's skew at global
   routing came from (trunk nets detoured round the macro rows), the trunk
-  led through the channels between the macro columns, and the read data
-  detours of lane 2's result buffer that both trial runs showed.
+  led through the channels between the macro columns, the read data
+  detours of lane 2's result buffer that both trial runs showed, which
+  came from the incremental reroute after the electrical repair, and the
+  full reroute that removed them (grt-trunk-reroute).
 - ``lsu-check-register.rst``: the load check bits registered, which takes
   the encoders off the path from the load head to every lane's port A
   enable, checked against the unit before it and placed by ``make ci``.
