@@ -290,6 +290,11 @@ Revision A's sign-off run had given every verdict but DRC's by 19:50:
   (front-end, back-end, wells with NW.b1, and four of the six extra
   groups) have no marker
 
+Of the two DRC groups still running, ``extra0`` ended at 22:47 with no
+marker after 11,281 s (3 h 8 min, one thread). ``extra4`` had written no
+line to its log when the run was stopped at the end of the working
+session, so revision A's DRC verdict of this attempt was never given.
+
 With the full route in the closure, the trunk is whole and the opens of
 attempt 4 are gone. The clock report on the routed database with the
 flow's SPEF gives insertion 2.710 ns and skew 0.840 ns at slow (attempt 4:
