@@ -125,3 +125,42 @@ Not run
 DRC (over two hours for this die in revision A), the lock, the bench,
 coverage, mutants and the record were not run on revision B, so it is not
 signed off.
+
+Full route
+----------
+
+In release attempt 5 the ECO's incremental detailed route left 88 trunk
+and gate feed nets open at revision B's sign-off, as the closure's had in
+attempt 4: the router ripped up trunk nets beside the changed ones and
+wrote them back without the pin stubs of their double-width rule.
+``eco/revision_b.tcl`` now destroys every signal wire after its global
+route and routes from the guides, as the closure does.
+
+Run eco-full-route is ``make eco VXU_ECO_START=...`` with four threads on
+release attempt 5's revision A (``6_final.odb`` of 83876ac), from a branch
+with that change alone, beside the release attempt 6 flow. It took
+3 h 24 min (23:43 to 03:07 UTC): detailed route 85 min to no
+violation, then three antenna rounds (107, 8 and 1 nets before them; 58,
+21 and 33 min), report and GDS.
+``signoff run signoff/vxu_eco.toml --only routing,lvs,parasitics,antenna,frozen``
+on its result, with ``revision_a`` set to that database:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 226 s
+    PASS  parasitics   3 of 3 items passed, 291 s
+    PASS  frozen       4 of 4 items passed, 315 s
+    PASS  routing      6 of 6 items passed, 615 s
+    PASS  lvs          10 of 10 items passed, 1180 s
+
+``scripts/eco_count.sh`` on the two databases counts 492 changed cells
+(226 added, 3 resized, 263 moved) against the bound of 1,338 and fails on
+one of them: an antenna diode on the clock net ``clk_trunk_gate_2_net``
+(attempt 5's incremental route: 13 diodes on 6 clock nets). 849 of the
+2,195 clock nets carry other wires than in revision A, which the count
+lists without failing, since only connections are frozen.
+
+The ECO of ``89cf943`` also repairs antennas at global routing with the
+flow's 30% margin before the detailed route and with a 10% margin in the
+rounds after it, against the 107 nets found here after the route; that
+version runs in release attempt 6 and not in eco-full-route.
