@@ -336,3 +336,51 @@ detailed route converged with no violation in 69 minutes, and 107 antenna
 nets then went into the repair rounds, which had not ended when this was
 written. It is not landed until its routing and LVS checks pass; it
 stands on the trial branch ``eco-full-route``.
+
+Release attempt 6
+-----------------
+
+The sixth attempt is ``make signoff NUM_CORES=11 SIGNOFF_ARGS=--record``
+from a clean clone of ad6fae4, started at 23:58 UTC with empty build
+folders. It holds the registered load check bits (a80924c), the first
+route's overflow passed to the detailed router (591f97c), and 89cf943: the
+closure's repair at half the electrical limits, its antenna repair at
+global routing, copies of tree buffers over the fanout limit and the
+ECO's full route (``closure-margins.rst``). The pending rows
+``vxu:electrical``, ``vxu:antenna`` and ``vxu_eco:electrical`` were taken
+out before it. Trial builds at four threads, under ``nice``, shared the
+machine throughout.
+
+==========================  ========  ===========================================
+Stage                       Minutes   Note
+==========================  ========  ===========================================
+synthesis                   2.5
+floorplan                   1.1
+placement                   7.6       global placement, resizing, detailed placement
+clock tree                  6.0       2 copies of wide tree buffers, 664 balancing pads
+global routing              40.6      30 congestion iterations, overflow 2 passed on
+detailed routing            82.4      then antenna rounds for 9 and 3 nets
+closure                     >116      from 02:24; still in its detailed route at 04:20
+==========================  ========  ===========================================
+
+At global routing the repair's own table went from -1.553 to -0.622 ns,
+with 304 buffers for slew and capacitance, 124 for setup and 872 for hold,
+and the flow's report read WNS -0.06 ns and TNS -0.16 ns. The clock
+report there gave insertion 2.881 ns and skew 1.019 ns (latest lane 3's
+``rb_a_address[0]``, earliest lane 1's reset release register). The
+detailed route converged and its antenna rounds ended with no net.
+
+The routed database went into the closure at setup -0.943 ns (TNS
+12.0 ns) and hold -0.010 ns. Its electrical repair at 50% found 461 slew,
+26 fanout and 501 capacitance violations and repaired 758 nets with 665
+buffers and 183 resized cells; setup repair added 4 buffers and hold
+repair 156, for +0.102 ns and +0.100 ns on estimates. 1,034 cells were
+new, resized or moved and 2,433 nets rerouted globally, with no overflow;
+the antenna repair at global routing put 162 diodes on 69 nets and left
+none. The full detailed route then converged slowly: 21,148 violations at
+the first iteration, 112 after 13 iterations, and 40 after 25, Metal5 and
+Metal4 shorts with some TopMetal1 spacing, at two hours in (release
+attempt 5's closure, with 48 buffers from a 10% repair, converged in 37
+minutes). A trial closure at 30% on a copy of this run's routed database
+repaired 302 nets with 218 buffers and 21 resized cells, reaching the same
++0.101 ns on estimates, and its detailed route was running at that time.

@@ -19,38 +19,48 @@ its sign-off run has ended.
 
 The block is not signed off, and no release has been made. `signoff`
 (version 1.6d) is the project's sign-off, and only its SIGNOFF PASS signs a
-revision off. The release run, one `make signoff` from a clean clone of
-83876ac (release attempt 5, `runs/release-run.rst`), ran synthesis to GDS
-in 3 h 33 min, the closure stage with its full route, revision A's full
-sign-off run, and the ECO of revision B beside it:
+revision off. The last release run with sign-off verdicts is release
+attempt 5, one `make signoff` from a clean clone of 83876ac
+(`runs/release-run.rst`):
 
 | level | verdict | cause |
 |---|---|---|
-| `vxu` (revision A) | SIGNOFF FAIL (DRC still running when this was written) | antenna: one net (`is_imm` at lane 1's `rd_imm`, ratio 215.1 on Metal3 against 200) that the closure's three antenna rounds left; clocks: the clock pin slew now passes, so nothing failed under the pending row `vxu:clocks`, which has since gone; slack and electrical on pending rows; routing, LVS, parasitics, IR drop and 18 other checks pass |
-| `vxu_eco` (revision B) | SIGNOFF FAIL (two DRC groups still running when this was written) | routing, LVS and parasitics: 88 trunk and gate feed nets open at their pin stubs after the ECO's incremental detailed route, as the closure's had been in attempt 4 (an ECO that routes from every net's guides, as the closure does, was still running); clocks: the stale row `vxu_eco:clocks`, which has since gone; slack (setup -1.601 ns, hold -0.059 ns at fast behind the open trunk nets) and electrical on pending rows; DRC: 234 markers in the groups that had ended (14 TM1.a, 220 minimum-area on Metal2 to Metal5), at the same open trunk nets as the routing check's; antenna, frozen, equivalence and 17 other checks pass. The project's ECO count fails: 484 changes against the bound of 1,338, but 13 of them are antenna diodes on clock nets |
+| `vxu` (revision A) | SIGNOFF FAIL | antenna: one net (`is_imm` at lane 1's `rd_imm`, ratio 215.1 on Metal3 against 200) that the closure's three antenna rounds left; clocks: the stale pending row `vxu:clocks`, since removed; slack and electrical on pending rows; DRC group `extra4` never reported (`extra0` ended clean after 3 h 8 min); routing, LVS, parasitics, IR drop and 18 other checks pass |
+| `vxu_eco` (revision B) | SIGNOFF FAIL | routing, LVS and parasitics: 88 trunk and gate feed nets left open by the ECO's incremental detailed route; the stale row `vxu_eco:clocks`, since removed; slack and electrical on pending rows; DRC markers at the same open nets. The ECO now routes from the guides: on the same revision A it passes routing, LVS, parasitics, antenna and frozen (run eco-full-route, `runs/eco-revision-b.rst`) |
 
-Setup at the slow corner and the electrical limits have missed on four
-floorplans and closure attempts (signoff-second, signoff-floorplan-h and
-release attempts 4 and 5) and stay in `signoff/pending` with their best
-figures and causes. The tag `v1.0` has not been set, since no release run
-has yet given a sign-off verdict other than FAIL for both revisions.
+Release attempt 6 (`make signoff NUM_CORES=11` from a clean clone of
+ad6fae4, started 23:58 UTC) holds the registered load check bits, the
+closure's repair at half the electrical limits with antenna diodes at its
+global route, copies of the clock tree buffers over the fanout limit, and
+the ECO's full route. Its figures so far are in the table below; its
+sign-off verdicts were not in when this was written. The clock trunk
+through the channels and the full reroute at global routing (0d49159) came
+after that clone and are not in it.
+
+Setup at the slow corner has missed on five floorplans and closure
+attempts (signoff-second, signoff-floorplan-h and release attempts 4 to 6
+so far) and stays in `signoff/pending` with its best figure and cause. The
+tag `v1.0` has not been set, since no release run has yet given a sign-off
+verdict other than FAIL.
 
 ## Targets and results
 
 Run names refer to `runs/runs.rst`. Revision A's figures are from the
-release run (release attempt 5, 83876ac) unless the row names another run.
+release run with sign-off verdicts (release attempt 5, 83876ac) unless the
+row names another run; release attempt 6 (ad6fae4) gives the flow's
+figures up to its closure.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -1.251 ns on 16 endpoints (6.75 ns in all), from the load head through the encoders' agreement to lane 0's port A enable; that path left with the registered load check bits after the run (a80924c: -0.060 ns after the repair at global routing, run grt-lsu-check-register, not yet routed) | release attempt 5 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -1.251 ns on 16 endpoints (6.75 ns in all), from the load head through the encoders' agreement to lane 0's port A enable (release attempt 5). With the registered load check bits: flow report -0.06 ns at global routing, -0.943 ns on the routed database before the closure's repair (worst path from the sequencer's `squash` to every lane's `rb_a_write`) and +0.102 ns estimated after it; not yet signed off | release attempts 5 and 6 |
 | hold | met at slow and fast | met | release attempt 5 |
 | recovery, removal | met | met | release attempt 5 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4) | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4); at global routing 2.881 and 1.019 ns in release attempt 6, and 2.230 and 0.416 ns with the trunk through the channels and the full reroute (grt-trunk-reroute, not yet routed) | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database; the flow's `clock_grt.rpt` |
 | clock pin slew | 150 ps | pass at every corner and mode | release attempt 5 |
-| slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly) | release attempt 5 |
+| slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly). Release attempt 6's tree copies such buffers (2 copies, no clock net over 8) and its closure repairs slew and capacitance at half the limits (758 nets, 665 buffers) | release attempts 5 and 6 |
 | routing, LVS, parasitics | connected and clean | pass | release attempt 5 |
-| antennas | none | one net left after the closure's three rounds (`is_imm`, 215.1 on Metal3, 302.9 on Metal4 in the flow's check, against 200) | release attempt 5 |
-| DRC | clean, no waiver | no marker in the seven groups that had ended by 22:40 UTC (front-end, back-end, wells with NW.b1, and four of the six extra groups); the two slowest groups (`extra0`, `extra4`) still ran | release attempt 5 |
+| antennas | none | one net left after the closure's three rounds (`is_imm`, 215.1 on Metal3, 302.9 on Metal4 in the flow's check, against 200) in release attempt 5; release attempt 6's closure puts diodes in at its global route (162 on 69 nets, none left) before its detailed route | release attempts 5 and 6 |
+| DRC | clean, no waiver | no marker in the eight groups that ended (front-end, back-end, wells with NW.b1, and five of the six extra groups; `extra0` took 3 h 8 min on one thread); `extra4` (latch-up ties) had not reported when the run was stopped, so no DRC verdict was given | release attempt 5 |
 | static IR drop | 3% per rail | sign-off's `ir` passes, fed only at the TopMetal2 crossings | release attempt 5 |
 | fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 5 |
 | throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 5, bench |
@@ -62,10 +72,10 @@ release run (release attempt 5, 83876ac) unless the row names another run.
 | starting utilization | 52% | 52.0% over the 4,005,179 um2 core L | `scripts/check_floorplan.tcl`, CI |
 | scan | chains by location in each clock domain | 8 chains, 5,228 scan flops since the registered load check bits, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, ci-lsu-check-register |
 | reset | no control output unknown after reset | no control output X or Z after reset, on the synthesized netlist (CI) and on the routed netlist | `scripts/four_state.sh`; routed: release attempt 4 |
-| global routing | no overflow | 0 tiles after the first route (21 congestion iterations); since the registered load check bits, one Metal3 tile one track over (grt-lsu-check-register), which the flow now passes to the detailed router | release attempt 5; grt-lsu-check-register |
+| global routing | no overflow | 0 tiles after the first route (21 congestion iterations) in release attempt 5; with the registered load check bits one tile over (total overflow 2) after 30 iterations, passed to the detailed router (release attempt 6); 0 with the trunk through the channels (grt-trunk-reroute) | release attempts 5 and 6; grt-trunk-reroute |
 | revision B load/store budget | 4.0 ns in mode `func` | inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction; not yet measured on release attempt 5's revision B | eco-dev, eco-dev2 on acbdc24's database |
-| revision B ECO size | at most 3% of revision A's instances | 484 of 44,608 cells changed (218 added, 3 resized, 263 moved; bound 1,338), of which 13 antenna diodes on clock nets break the frozen tree; pin order kept (260 load/store pins on the south edge) | `scripts/eco_count.sh`, `scripts/pin_order.sh` on release attempt 5's databases, by hand |
-| run time | one `make signoff` within about five hours | flow 3 h 33 min from a clean clone at 14 threads beside trial builds (global routing 23 min, detailed routing 88, closure 74); revision A's sign-off run over 3 h 10 min, still in two DRC groups (`extra0`, `extra4`), at 22:40 UTC; the ECO 92 min (detailed route 37, three antenna rounds); revision B's sign-off run from 21:02, still in two DRC groups at 22:40 | `build/signoff_times.log` of release attempt 5 |
+| revision B ECO size | at most 3% of revision A's instances | 484 of 44,608 cells changed (218 added, 3 resized, 263 moved; bound 1,338), of which 13 antenna diodes on clock nets break the frozen tree, in release attempt 5; with the ECO's full route 492 (226 added), of which one antenna diode on a clock net (eco-full-route); pin order kept (260 load/store pins on the south edge) | `scripts/eco_count.sh`, `scripts/pin_order.sh` on release attempt 5's databases, by hand |
+| run time | one `make signoff` within about five hours | release attempt 5: flow 3 h 33 min from a clean clone at 14 threads beside trial builds (global routing 23 min, detailed routing 88, closure 74); revision A's sign-off run over 3 h 10 min (DRC group `extra4` unfinished); the ECO 92 min. Release attempt 6 at 11 threads beside trials: synthesis 2.5 min, floorplan 1.1, placement 7.6, tree 6.0, global routing 40.6, detailed routing 82.4 (three antenna rounds), closure from 02:24 UTC, still in its detailed route at 04:20 | `build/signoff_times.log` and the flow's logs of release attempts 5 and 6 |
 
 ## Status
 
@@ -90,41 +100,48 @@ Closed:
   the core reset released through one register per region
 - `make signoff` from a clean clone through revision A's full sign-off run
   and revision B's ECO, with each stage's time recorded (release attempt 5)
+- the ECO routes from every net's guides, as the closure does; on release
+  attempt 5's revision A that passes sign-off's routing, LVS, parasitics,
+  antenna and frozen checks (run eco-full-route)
+- the tree builder's wide roots: every tree buffer over the fanout limit
+  gets copies on its input net (release attempt 6's tree: no clock net over
+  8)
 - revision B's ECO scripts, cell count, pin order and SDC checks, and the
   hand-off scripts of both revisions (`make eco`, `make handoff`), run on
   acbdc24's database (`runs/eco-revision-b.rst`)
 
 Open:
 
-- no SIGNOFF PASS. Revision A of release attempt 5 fails on one antenna
-  net and on the stale pending row `vxu:clocks` (the clock pin slew now
-  passes); setup (-1.251 ns) and the electrical limits are on pending rows
-- setup at slow: the worst path of release attempt 5 runs from the load
-  head through the encoders' agreement and the sequencer to lane 0's port
-  A enable. The registered load check bits (a80924c,
-  `runs/lsu-check-register.rst`) take the encoders off it: placed -0.747
-  to -0.073 ns, after the repair at global routing -0.966 to -0.060 ns and
-  in the flow's report there -0.96 to -0.25 ns after 710 hold buffers (run
-  grt-lsu-check-register). Not yet routed or signed off
-- clock skew 0.840 ns after routing (limit 0.6 ns) and 1.079 ns at global
-  routing in grt-lsu-check-register; `flow/clock_figures.tcl` now reads the
-  slow scene only (8ae73ee), so its figures at global routing are the slow
-  corner's. The cause at global routing is the trunk: 52 trunk and feed
-  nets with pins on both sides of a macro row are routed round the column
-  ends at twice their length (`runs/clock-trunk-channels.rst`). A trunk
-  through the channels between the macro columns gave 0.431 ns of skew and
-  2.228 ns of insertion at global routing, but that trial missed setup by
-  3.7 ns on a detoured read-data net of lane 2's result buffer, whose cause
-  was not found, so it is not landed. Two band-tree roots drive 16 leaf
-  buffers (fanout limit 8)
-- one antenna net after the closure's three rounds; the closure ends with
-  a check and no further round
-- revision B: the ECO's incremental detailed route left 88 trunk and gate
-  feed nets open (routing, LVS, parasitics and DRC fail there), and the
-  project's ECO count fails on 13 antenna diodes that the ECO put on clock
-  nets. An ECO that routes from every net's guides, as the closure does, is
-  a trial not yet landed (`runs/release-run.rst`); revision B's port
-  budgets and hand-off views were not taken from this run
+- no SIGNOFF PASS. Release attempt 5 failed both revisions; release
+  attempt 6 had given no verdict when this was written
+- setup at slow: release attempt 6's routed database read -0.943 ns before
+  the closure's repair, on the path from the sequencer's `squash` register
+  through its write control to every lane's `rb_a_write` and the check-bit
+  macro's `rbc_a_write`, whose last gate drives nine pins across the die
+  (353 fF on the check bits' trial database, `runs/closure-margins.rst`);
+  the repair reached +0.102 ns on estimates, and the routed figure was not
+  in. The registered load check bits removed release attempt 5's worst
+  path (a80924c)
+- clock skew 0.840 ns after routing (limit 0.6 ns), and 1.019 ns at global
+  routing in release attempt 6, from the trunk nets routed round the
+  column ends. The trunk through the channels with the full reroute after
+  the electrical repair (0d49159) gives 0.416 ns and 2.230 ns of insertion
+  at global routing with setup met there (grt-trunk-reroute,
+  `runs/clock-trunk-channels.rst`); its detailed route runs as a trial,
+  and no release run holds it yet
+- release attempt 6's closure repairs at half the electrical limits and
+  adds 665 buffers; its full detailed route was slow to converge (40
+  violations, Metal5 and Metal4 shorts, after 25 iterations and two hours),
+  against 37 minutes in release attempt 5 with 48 buffers. A closure at
+  30% (218 buffers) runs as a trial on the same routed database
+- the DRC group `extra4` (latch-up tie rules) runs on one thread for over
+  3 h 10 min on this die, so no release run has yet given revision A's DRC
+  verdict within the time left after the flow
+- revision B: the ECO's full route passes routing, LVS, parasitics, antenna
+  and frozen on release attempt 5's revision A (eco-full-route), but one
+  antenna diode on the clock net `clk_trunk_gate_2_net` fails the
+  project's ECO count; revision B's port budgets and hand-off views were
+  not taken from a release run
 - the first global route keeps one Metal3 tile one track over at the west
   mouth of channel C2 in column 2 with the registered load check bits; the
   flow passes it to the detailed router (591f97c)
@@ -161,8 +178,8 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
 and the four-state simulation with their bad inputs. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit 6dda4ce, with an empty HOME and eight threads, passed in
-29 minutes under `nice` while the release run shared the machine.
+clone of commit e8099a9, with an empty HOME, passed in 45 minutes under
+`nice` while release attempt 6 and two trial builds shared the machine.
 
 | target | what it does |
 |---|---|
