@@ -73,7 +73,11 @@ No    Failing case                                       Severity  Fix          
                                                                    made the first global route overflow                         at global routing, slow corner alone
                                                                                                                                 (run grt-trunk-estimate); routed with
                                                                                                                                 them, 0.840 ns and clock pin slew
-                                                                                                                                passing (release attempt 5)
+                                                                                                                                passing (release attempt 5); trunk
+                                                                                                                                through the channels and a full
+                                                                                                                                reroute after the repair: 0.416 ns
+                                                                                                                                at global routing (run
+                                                                                                                                grt-trunk-reroute), not yet routed
 20    Recovery -0.79 ns: the core reset release left     serious   One release register per region (vxu_reset_stage), asserted  runs/reset-release.rst; bench reset runs
       one synchronizer and reached the whole die in one            by rst_n; the 100 ns minimum reset length is unchanged       (15 of 15 items)
       cycle
@@ -87,7 +91,9 @@ No    Failing case                                       Severity  Fix          
                                                                                                                                 stopped on those nets; release attempt 5
                                                                                                                                 (83876ac): flow 3 h 33 min, routing and
                                                                                                                                 LVS pass, revision A FAIL on one antenna
-                                                                                                                                net and a stale pending row
+                                                                                                                                net and a stale pending row; DRC group
+                                                                                                                                extra4 over 3 h on one thread, no
+                                                                                                                                verdict
 23    The four-state reset simulation read only the      minor     make four-state-routed on the routed netlist, part of make   acbdc24's routed netlist: passes; its bad
       synthesized netlist                                          signoff                                                      case fails
 ====  =================================================  ========  ===========================================================  ==========================================
