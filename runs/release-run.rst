@@ -360,7 +360,7 @@ placement                   7.6       global placement, resizing, detailed place
 clock tree                  6.0       2 copies of wide tree buffers, 664 balancing pads
 global routing              40.6      30 congestion iterations, overflow 2 passed on
 detailed routing            82.4      then antenna rounds for 9 and 3 nets
-closure                     >116      from 02:24; still in its detailed route at 04:20
+closure                     130       from 02:24; stopped at 04:34 in its detailed route
 ==========================  ========  ===========================================
 
 At global routing the repair's own table went from -1.553 to -0.622 ns,
@@ -377,10 +377,12 @@ buffers and 183 resized cells; setup repair added 4 buffers and hold
 repair 156, for +0.102 ns and +0.100 ns on estimates. 1,034 cells were
 new, resized or moved and 2,433 nets rerouted globally, with no overflow;
 the antenna repair at global routing put 162 diodes on 69 nets and left
-none. The full detailed route then converged slowly: 21,148 violations at
-the first iteration, 112 after 13 iterations, and 40 after 25, Metal5 and
-Metal4 shorts with some TopMetal1 spacing, at two hours in (release
-attempt 5's closure, with 48 buffers from a 10% repair, converged in 37
-minutes). A trial closure at 30% on a copy of this run's routed database
-repaired 302 nets with 218 buffers and 21 resized cells, reaching the same
-+0.101 ns on estimates, and its detailed route was running at that time.
+none. The full detailed route did not converge: 21,148 violations at the
+first iteration, 112 after 13 iterations and 40 after 25, then between 49
+and 128 up to the 34th, Metal5 and Metal4 shorts with some Metal5 and
+TopMetal1 spacing (release attempt 5's closure, with 48 buffers from a 10%
+repair, converged in 37 minutes). The run was stopped at 04:34 UTC, two
+hours into that route, so this attempt has no routed closure, final
+report or sign-off verdict. A trial closure at 30% on a copy of this
+run's routed database repaired 302 nets with 218 buffers and 21 resized
+cells, reaching the same +0.101 ns on estimates.

@@ -29,11 +29,14 @@ attempt 5, one `make signoff` from a clean clone of 83876ac
 | `vxu_eco` (revision B) | SIGNOFF FAIL | routing, LVS and parasitics: 88 trunk and gate feed nets left open by the ECO's incremental detailed route; the stale row `vxu_eco:clocks`, since removed; slack and electrical on pending rows; DRC markers at the same open nets. The ECO now routes from the guides: on the same revision A it passes routing, LVS, parasitics, antenna and frozen (run eco-full-route, `runs/eco-revision-b.rst`) |
 
 Release attempt 6 (`make signoff NUM_CORES=11` from a clean clone of
-ad6fae4, started 23:58 UTC) holds the registered load check bits, the
+ad6fae4, started 23:58 UTC) held the registered load check bits, the
 closure's repair at half the electrical limits with antenna diodes at its
 global route, copies of the clock tree buffers over the fanout limit, and
-the ECO's full route. Its figures so far are in the table below; its
-sign-off verdicts were not in when this was written. The clock trunk
+the ECO's full route. It was stopped in the closure's detailed route,
+which did not converge after the 665 buffers of that repair (40 to 128
+shorts and spacing violations from the 25th to the 34th iteration), so it
+gave no sign-off verdict; its figures up to the closure are in the table
+below. The clock trunk
 through the channels and the full reroute at global routing (0d49159) came
 after that clone and are not in it.
 
@@ -75,7 +78,7 @@ figures up to its closure.
 | global routing | no overflow | 0 tiles after the first route (21 congestion iterations) in release attempt 5; with the registered load check bits one tile over (total overflow 2) after 30 iterations, passed to the detailed router (release attempt 6); 0 with the trunk through the channels (grt-trunk-reroute) | release attempts 5 and 6; grt-trunk-reroute |
 | revision B load/store budget | 4.0 ns in mode `func` | inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction; not yet measured on release attempt 5's revision B | eco-dev, eco-dev2 on acbdc24's database |
 | revision B ECO size | at most 3% of revision A's instances | 484 of 44,608 cells changed (218 added, 3 resized, 263 moved; bound 1,338), of which 13 antenna diodes on clock nets break the frozen tree, in release attempt 5; with the ECO's full route 492 (226 added), of which one antenna diode on a clock net (eco-full-route); pin order kept (260 load/store pins on the south edge) | `scripts/eco_count.sh`, `scripts/pin_order.sh` on release attempt 5's databases, by hand |
-| run time | one `make signoff` within about five hours | release attempt 5: flow 3 h 33 min from a clean clone at 14 threads beside trial builds (global routing 23 min, detailed routing 88, closure 74); revision A's sign-off run over 3 h 10 min (DRC group `extra4` unfinished); the ECO 92 min. Release attempt 6 at 11 threads beside trials: synthesis 2.5 min, floorplan 1.1, placement 7.6, tree 6.0, global routing 40.6, detailed routing 82.4 (three antenna rounds), closure from 02:24 UTC, still in its detailed route at 04:20 | `build/signoff_times.log` and the flow's logs of release attempts 5 and 6 |
+| run time | one `make signoff` within about five hours | release attempt 5: flow 3 h 33 min from a clean clone at 14 threads beside trial builds (global routing 23 min, detailed routing 88, closure 74); revision A's sign-off run over 3 h 10 min (DRC group `extra4` unfinished); the ECO 92 min. Release attempt 6 at 11 threads beside trials: synthesis 2.5 min, floorplan 1.1, placement 7.6, tree 6.0, global routing 40.6, detailed routing 82.4 (three antenna rounds), closure from 02:24 UTC, stopped at 04:34 in its detailed route, which did not converge | `build/signoff_times.log` and the flow's logs of release attempts 5 and 6 |
 
 ## Status
 
@@ -113,7 +116,7 @@ Closed:
 Open:
 
 - no SIGNOFF PASS. Release attempt 5 failed both revisions; release
-  attempt 6 had given no verdict when this was written
+  attempt 6 was stopped in its closure and gave no verdict
 - setup at slow: release attempt 6's routed database read -0.943 ns before
   the closure's repair, on the path from the sequencer's `squash` register
   through its write control to every lane's `rb_a_write` and the check-bit
@@ -129,11 +132,11 @@ Open:
   at global routing with setup met there (grt-trunk-reroute,
   `runs/clock-trunk-channels.rst`); its detailed route runs as a trial,
   and no release run holds it yet
-- release attempt 6's closure repairs at half the electrical limits and
-  adds 665 buffers; its full detailed route was slow to converge (40
-  violations, Metal5 and Metal4 shorts, after 25 iterations and two hours),
-  against 37 minutes in release attempt 5 with 48 buffers. A closure at
-  30% (218 buffers) runs as a trial on the same routed database
+- the closure at half the electrical limits added 665 buffers in
+  release attempt 6, and its full detailed route did not converge (40 to
+  128 Metal5 and Metal4 shorts from the 25th to the 34th iteration, two
+  hours), against 37 minutes in release attempt 5 with 48 buffers. A
+  closure at 30% (218 buffers) runs as a trial on the same routed database
 - the DRC group `extra4` (latch-up tie rules) runs on one thread for over
   3 h 10 min on this die, so no release run has yet given revision A's DRC
   verdict within the time left after the flow
