@@ -83,6 +83,19 @@ write data behind the write select (-0.32 ns) and lane 2's ``wb_rb_word``
 (-0.28 ns). The repair at 50% buffers that wide net. Its slack after the
 full route was not measured here: that is release attempt 6.
 
+Release attempt 6
+-----------------
+
+In release attempt 6 (``release-run.rst``) the 50% repair found 461 slew
+and 501 capacitance violations on the routed database and added 665
+buffers, and the closure's full detailed route then did not converge: 40
+violations after 25 iterations, then 49 to 128, Metal5 and Metal4 shorts,
+until the run was stopped two hours into it. The 10% repair of release
+attempt 5 added 48 buffers and its route converged in 37 minutes. So the
+margin trades the slew and capacitance misses for a route that does not
+close, and a closure at 30% (218 buffers, 302 nets) runs as a trial on a
+copy of that routed database.
+
 Not run
 -------
 
