@@ -239,13 +239,44 @@ and ended with no overflow (4,523 mm). The repair's own table ends at
 after the antenna repair, gives 0.00; release attempt 6 shows the same
 gap (-0.622 against -0.06 ns).
 
+Routed
+------
+
+Run route-trunk-reroute is ``make route NUM_CORES=4`` on grt-trunk-reroute's
+build at the lowest priority beside release attempt 6: 2 h 54 min, a
+detailed route to no violation and three antenna rounds for 11, 4 and 3
+nets, which left 3. Its routed database (``5_3_fillcell.odb``, before any
+closure) was extracted with the kit's nominal rules after the flow's net
+renames, and ``scripts/clock_report.tcl`` read it with that SPEF:
+
+::
+
+    clock clk: 5064 register and gate pins, 30 macro pins
+      latest arrival      2.260 ns  g_lane[0].u_lane/compare_operand_uncorrectable$_DFF_P_/CLK
+      earliest arrival    1.675 ns  u_seq/rbc_a_lane_mask[0]$_SDFF_PN1_/CLK
+      macro pins          1.691 to   2.068 ns
+      insertion           2.260 ns
+      skew                0.585 ns
+    CLOCK TREE PASS
+
+Release attempt 5's straight trunk read 2.710 ns and 0.840 ns after its
+closure in the same way. With that SPEF at 1.12 times its capacitance,
+setup at slow is -1.365 ns (TNS 10.2 ns) before any closure, on lane 0's
+result buffer write data (``A_DIN[20]``, then ``[17]`` at -0.97 ns and
+eight more bits to -0.37 ns), then lane 1's ``ec_a_corrected`` and lane
+3's ``rb_a_enable`` (-0.35 ns). The macro clock pins arrive at 1.691 to
+2.068 ns, before the latest registers at 2.260 ns, and a path into a macro
+loses what its clock pin is early; whether that explains lane 0's write
+data was not checked. Release attempt 6's straight trunk read -0.943 ns
+before its closure, on another path. The skew passes by
+15 ps only, and the closure's repair and full route change the leaf nets,
+so the figure after a closure is still to be measured.
+
 What was not run
 ----------------
 
-- Detailed routing, extraction and sign-off on the channel trunk. The
-  routed skew is still the figure that decides, and the trunk's
-  capacitance above may show there. Release attempt 6 was started before
-  grt-trunk-reroute and runs the straight trunk.
+- The closure and sign-off on the channel trunk. Release attempt 6 was
+  started before grt-trunk-reroute and ran the straight trunk.
 - The full reroute with the straight trunk, and its cost on the closure's
   own global route, which stays as it was.
 - Hold at the fast corner, beyond the flow's own repair over both corners.

@@ -58,7 +58,7 @@ figures up to its closure.
 | core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -1.251 ns on 16 endpoints (6.75 ns in all), from the load head through the encoders' agreement to lane 0's port A enable (release attempt 5). With the registered load check bits: flow report -0.06 ns at global routing, -0.943 ns on the routed database before the closure's repair (worst path from the sequencer's `squash` to every lane's `rb_a_write`) and +0.102 ns estimated after it; not yet signed off | release attempts 5 and 6 |
 | hold | met at slow and fast | met | release attempt 5 |
 | recovery, removal | met | met | release attempt 5 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4); at global routing 2.881 and 1.019 ns in release attempt 6, and 2.230 and 0.416 ns with the trunk through the channels and the full reroute (grt-trunk-reroute, not yet routed) | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database; the flow's `clock_grt.rpt` |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4); at global routing 2.881 and 1.019 ns in release attempt 6, and 2.230 and 0.416 ns with the trunk through the channels and the full reroute (grt-trunk-reroute); that trunk routed, before a closure: 2.260 and 0.585 ns (route-trunk-reroute) | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database; the flow's `clock_grt.rpt` |
 | clock pin slew | 150 ps | pass at every corner and mode | release attempt 5 |
 | slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly). Release attempt 6's tree copies such buffers (2 copies, no clock net over 8) and its closure repairs slew and capacitance at half the limits (758 nets, 665 buffers) | release attempts 5 and 6 |
 | routing, LVS, parasitics | connected and clean | pass | release attempt 5 |
@@ -130,8 +130,10 @@ Open:
   column ends. The trunk through the channels with the full reroute after
   the electrical repair (0d49159) gives 0.416 ns and 2.230 ns of insertion
   at global routing with setup met there (grt-trunk-reroute,
-  `runs/clock-trunk-channels.rst`); its detailed route runs as a trial,
-  and no release run holds it yet
+  `runs/clock-trunk-channels.rst`), and 0.585 ns and 2.260 ns after its
+  detailed route, before any closure (route-trunk-reroute, nominal
+  extraction), where setup reads -1.365 ns on lane 0's result buffer write
+  data. No closure or release run holds it yet
 - the closure at half the electrical limits added 665 buffers in
   release attempt 6, and its full detailed route did not converge (40 to
   128 Metal5 and Metal4 shorts from the 25th to the 34th iteration, two
