@@ -36,13 +36,13 @@ the ECO's full route. It was stopped in the closure's detailed route,
 which did not converge after the 665 buffers of that repair (40 to 128
 shorts and spacing violations from the 25th to the 34th iteration), so it
 gave no sign-off verdict; its figures up to the closure are in the table
-below. The clock trunk
-through the channels and the full reroute at global routing (0d49159) came
-after that clone and are not in it.
+below. The clock trunk through the channels and the full reroute at
+global routing (0d49159) came after that clone and are not in it.
 
-Setup at the slow corner has missed on five floorplans and closure
-attempts (signoff-second, signoff-floorplan-h and release attempts 4 to 6
-so far) and stays in `signoff/pending` with its best figure and cause. The
+Setup at the slow corner has missed on four floorplans and closure
+attempts that reached sign-off (signoff-second, signoff-floorplan-h and
+release attempts 4 and 5) and stays in `signoff/pending` with its best
+figure and cause. The
 tag `v1.0` has not been set, since no release run has yet given a sign-off
 verdict other than FAIL.
 
