@@ -266,11 +266,14 @@ result buffer write data (``A_DIN[20]``, then ``[17]`` at -0.97 ns and
 eight more bits to -0.37 ns), then lane 1's ``ec_a_corrected`` and lane
 3's ``rb_a_enable`` (-0.35 ns). The macro clock pins arrive at 1.691 to
 2.068 ns, before the latest registers at 2.260 ns, and a path into a macro
-loses what its clock pin is early; whether that explains lane 0's write
-data was not checked. Release attempt 6's straight trunk read -0.943 ns
-before its closure, on another path. The skew passes by
-15 ps only, and the closure's repair and full route change the leaf nets,
-so the figure after a closure is still to be measured.
+loses what its clock pin is early; the worst path itself runs from lane 0's
+``rb_a_write`` register through a ``nand3b_1``, a ``nor4_2`` and an
+``a22oi_1`` that each drive 150 to 190 fF of wire at about 2.1 to 2.4 ns
+of slew, which is where its time goes (slow corner, that SPEF). Release
+attempt 6's straight trunk read -0.943 ns before its closure, on another
+path. The skew passes by 15 ps only, and the closure's repair and full
+route change the leaf nets, so the figure after a closure is still to be
+measured.
 
 What was not run
 ----------------
