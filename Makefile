@@ -51,6 +51,7 @@ check-floorplan: place-repair
 # CLOCK TREE
 # Insertion and skew over every register and macro clock pin of the routed design.
 clock-report: $(FLOW_BUILT)
+	mkdir -p $(BUILD)/checks
 	VXU_ODB=$(FINAL) VXU_SPEF=$(RESULTS)/6_final.spef VXU_REPORT=$(BUILD)/checks/clock_tree.rpt \
 	  openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
 

@@ -82,13 +82,12 @@ proc vxu_clock_driver {inst} {
 
 # REPAIR
 # Slew and capacitance first, since most of the setup misses sit behind long macro read nets, then
-# setup and hold. The margin is half the limit: a net that the repair changes is judged on its
-# placement estimate, and the full route then takes it round the macro columns. In release attempt 5
-# the buffer that this repair put on the sequencer's is_scalar[1], which feeds all four lanes, drove
-# 462.8 fF routed against the limit of 300 (eight slew and three capacitance pins at sign-off) after
-# a 10% margin. On the registered check bits' routed database a margin of 50% repaired 720 nets with
-# 610 buffers (53 with 34 at 10%), and setup after the repair came out at -0.106 ns (-0.126 at 10%).
-repair_design -slew_margin 50 -cap_margin 50 -verbose
+# setup and hold. A net that this repair changes is judged on its placement estimate, and the full
+# route then takes it round the macro columns, so the margin is 30%. At 10% the buffer put on the
+# sequencer's is_scalar[1] drove 462.8 fF routed against 300 (release attempt 5); at 50% the repair
+# added 665 buffers and the full route did not converge (release attempt 6); at 30% the routed
+# channel trunk took 209 buffers and its route converged in 39 minutes (closure-trunk-30).
+repair_design -slew_margin 30 -cap_margin 30 -verbose
 vxu_elapsed "electrical repair"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 30 -skip_gate_cloning -verbose
 vxu_elapsed "setup repair"

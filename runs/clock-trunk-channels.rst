@@ -275,11 +275,52 @@ path. The skew passes by 15 ps only, and the closure's repair and full
 route change the leaf nets, so the figure after a closure is still to be
 measured.
 
+Closure
+-------
+
+Run closure-trunk-30 is ``make closure NUM_CORES=10`` and ``make finish``
+on route-trunk-reroute's build, with the closure's electrical margin at
+30% (the 50% of 89cf943 had left release attempt 6's closure route
+unconverged, ``closure-margins.rst``). The closure started at -1.365 ns
+setup and -0.008 ns hold, repaired 287 nets with 209 buffers and 28
+resized cells (123 slew, 21 fanout and 171 capacitance violations found),
+added 18 setup and 146 hold buffers, and reached +0.100 ns for both on
+estimates. Its antenna repair at global routing put 63 diodes on 36 nets.
+The full detailed route converged to no violation in 14 iterations (39
+minutes), and three antenna rounds took 43, 6 and 1 nets, leaving one
+(``rb_a_select_next`` at lane 2's ``rb_a_select``, 238 on Metal2 against
+200). The flow's final report and ``scripts/clock_report.tcl`` with the
+flow's SPEF:
+
+::
+
+    wns max 0.00        tns max 0.00        worst slack max 0.09
+    hold violation count 0
+    max slew violation count 0
+    max fanout violation count 15
+    max cap violation count 2
+
+    clock clk: 5064 register and gate pins, 30 macro pins
+      macro pins          1.691 to   2.099 ns
+      insertion           2.251 ns
+      skew                0.576 ns
+    CLOCK TREE PASS
+
+The capacitance misses are two read data pins of lane 2's result buffer
+(``B_DOUT[4]`` 0.18 pF and ``B_DOUT[12]`` 0.08 pF against the macro's
+0.06 pF). The fanout misses are nine to twelve loads on register outputs
+such as lane 2's ``inj_word`` bits and the sequencer's ``is_op[2]``, on
+repair buffers, and on two trunk buffers; whether the antenna diodes that
+the closure added are among the loads counted was not checked. This is
+the first routed design of the unit that the flow reports with setup and
+hold met and the clock within both limits. It has not been signed off.
+
 What was not run
 ----------------
 
-- The closure and sign-off on the channel trunk. Release attempt 6 was
-  started before grt-trunk-reroute and ran the straight trunk.
+- Sign-off on the channel trunk, and a release run holding it. Release
+  attempt 6 was started before grt-trunk-reroute and ran the straight
+  trunk.
 - The full reroute with the straight trunk, and its cost on the closure's
   own global route, which stays as it was.
 - Hold at the fast corner, beyond the flow's own repair over both corners.

@@ -93,8 +93,13 @@ violations after 25 iterations, then 49 to 128, Metal5 and Metal4 shorts,
 until the run was stopped two hours into it. The 10% repair of release
 attempt 5 added 48 buffers and its route converged in 37 minutes. So the
 margin trades the slew and capacitance misses for a route that does not
-close, and a closure at 30% (218 buffers, 302 nets) runs as a trial on a
-copy of that routed database.
+close. A closure at 30% (218 buffers, 302 nets) on a copy of that routed
+database, at four threads beside other runs, converged to no violation
+in 18 iterations and 138 minutes and then found 35 antenna nets; its
+rounds had not ended when this was written. On the channel trunk's routed
+database a closure at 30% converged in 39 minutes at ten threads
+(closure-trunk-30, ``clock-trunk-channels.rst``), and 30% is the closure's
+margin since.
 
 Not run
 -------

@@ -125,6 +125,7 @@ grt-trunk-middle             bc97da7+  grt        -3.71     -259      met     0 
 grt-trunk-reroute            e8099a9+  grt        -0.42     -265      met     0         -     -       -
 release-attempt-6            ad6fae4   grt        -0.62     -333      met     2         -     -       -
 route-trunk-reroute          e8099a9+  route      -1.37     -10.2     -       0         0     -       -
+closure-trunk-30             e8099a9+  closure    +0.09     0.00      met     -         0     -       -
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records

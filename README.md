@@ -55,10 +55,10 @@ figures up to its closure.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -1.251 ns on 16 endpoints (6.75 ns in all), from the load head through the encoders' agreement to lane 0's port A enable (release attempt 5). With the registered load check bits: flow report -0.06 ns at global routing, -0.943 ns on the routed database before the closure's repair (worst path from the sequencer's `squash` to every lane's `rb_a_write`) and +0.102 ns estimated after it; not yet signed off | release attempts 5 and 6 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -1.251 ns on 16 endpoints (6.75 ns in all), from the load head through the encoders' agreement to lane 0's port A enable (release attempt 5). With the registered load check bits: flow report -0.06 ns at global routing, -0.943 ns on the routed database before the closure's repair (worst path from the sequencer's `squash` to every lane's `rb_a_write`) and +0.102 ns estimated after it. With the trunk through the channels and the closure at 30%: WNS 0.00 ns and worst slack +0.09 ns in the flow's final report, hold met (closure-trunk-30); not yet signed off | release attempts 5 and 6; closure-trunk-30 |
 | hold | met at slow and fast | met | release attempt 5 |
 | recovery, removal | met | met | release attempt 5 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4); at global routing 2.881 and 1.019 ns in release attempt 6, and 2.230 and 0.416 ns with the trunk through the channels and the full reroute (grt-trunk-reroute); that trunk routed, before a closure: 2.260 and 0.585 ns (route-trunk-reroute) | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database; the flow's `clock_grt.rpt` |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4); at global routing 2.881 and 1.019 ns in release attempt 6, and 2.230 and 0.416 ns with the trunk through the channels and the full reroute (grt-trunk-reroute); that trunk routed, before a closure: 2.260 and 0.585 ns (route-trunk-reroute), and after the closure 2.251 and 0.576 ns, within both limits (closure-trunk-30) | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database; the flow's `clock_grt.rpt` |
 | clock pin slew | 150 ps | pass at every corner and mode | release attempt 5 |
 | slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly). Release attempt 6's tree copies such buffers (2 copies, no clock net over 8) and its closure repairs slew and capacitance at half the limits (758 nets, 665 buffers) | release attempts 5 and 6 |
 | routing, LVS, parasitics | connected and clean | pass | release attempt 5 |
@@ -117,6 +117,13 @@ Open:
 
 - no SIGNOFF PASS. Release attempt 5 failed both revisions; release
   attempt 6 was stopped in its closure and gave no verdict
+- the trunk through the channels, the full reroute at global routing and
+  the closure at 30% (closure-trunk-30, `runs/clock-trunk-channels.rst`)
+  give the first routed design with setup and hold met in the flow's
+  final report (worst slack +0.09 ns) and clock insertion 2.251 ns and
+  skew 0.576 ns. It left one antenna net, 15 fanout and 2 macro pin
+  capacitance misses, and it has not been through sign-off or a release
+  run; the closure's margin of 30% is in the flow since this run
 - setup at slow: release attempt 6's routed database read -0.943 ns before
   the closure's repair, on the path from the sequencer's `squash` register
   through its write control to every lane's `rb_a_write` and the check-bit
@@ -138,7 +145,9 @@ Open:
   release attempt 6, and its full detailed route did not converge (40 to
   128 Metal5 and Metal4 shorts from the 25th to the 34th iteration, two
   hours), against 37 minutes in release attempt 5 with 48 buffers. A
-  closure at 30% (218 buffers) runs as a trial on the same routed database
+  closure at 30% (218 buffers) on the same routed database converged in
+  138 minutes at four threads (18 iterations) and then had 35 antenna nets
+  to repair when this was written
 - the DRC group `extra4` (latch-up tie rules) runs on one thread for over
   3 h 10 min on this die, so no release run has yet given revision A's DRC
   verdict within the time left after the flow
