@@ -37,7 +37,11 @@ which did not converge after the 665 buffers of that repair (40 to 128
 shorts and spacing violations from the 25th to the 34th iteration), so it
 gave no sign-off verdict; its figures up to the closure are in the table
 below. The clock trunk through the channels and the full reroute at
-global routing (0d49159) came after that clone and are not in it.
+global routing (0d49159) came after that clone and are not in it. With
+them and the closure at 30% (ed30dfc), a trial build outside a release run
+routed the unit with setup and hold met in the flow's final report and
+the clock within its limits (closure-trunk-30); sign-off has not judged
+it.
 
 Setup at the slow corner has missed on four floorplans and closure
 attempts that reached sign-off (signoff-second, signoff-floorplan-h and
@@ -60,9 +64,9 @@ figures up to its closure.
 | recovery, removal | met | met | release attempt 5 |
 | clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4); at global routing 2.881 and 1.019 ns in release attempt 6, and 2.230 and 0.416 ns with the trunk through the channels and the full reroute (grt-trunk-reroute); that trunk routed, before a closure: 2.260 and 0.585 ns (route-trunk-reroute), and after the closure 2.251 and 0.576 ns, within both limits (closure-trunk-30) | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database; the flow's `clock_grt.rpt` |
 | clock pin slew | 150 ps | pass at every corner and mode | release attempt 5 |
-| slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly). Release attempt 6's tree copies such buffers (2 copies, no clock net over 8) and its closure repairs slew and capacitance at half the limits (758 nets, 665 buffers) | release attempts 5 and 6 |
+| slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly). Release attempt 6's tree copies such buffers (2 copies, no clock net over 8). After the closure at 30% on the channel trunk: no slew miss, 15 fanout misses of 9 to 12 loads and 2 macro read data pins over their 0.06 pF in the flow's final report (closure-trunk-30) | release attempts 5 and 6; closure-trunk-30 |
 | routing, LVS, parasitics | connected and clean | pass | release attempt 5 |
-| antennas | none | one net left after the closure's three rounds (`is_imm`, 215.1 on Metal3, 302.9 on Metal4 in the flow's check, against 200) in release attempt 5; release attempt 6's closure puts diodes in at its global route (162 on 69 nets, none left) before its detailed route | release attempts 5 and 6 |
+| antennas | none | one net left after the closure's three rounds (`is_imm`, 215.1 on Metal3, 302.9 on Metal4 in the flow's check, against 200) in release attempt 5; release attempt 6's closure puts diodes in at its global route (162 on 69 nets, none left) before its detailed route; closure-trunk-30 left one net (`rb_a_select_next`, 238 on Metal2) after three rounds | release attempts 5 and 6; closure-trunk-30 |
 | DRC | clean, no waiver | no marker in the eight groups that ended (front-end, back-end, wells with NW.b1, and five of the six extra groups; `extra0` took 3 h 8 min on one thread); `extra4` (latch-up ties) had not reported when the run was stopped, so no DRC verdict was given | release attempt 5 |
 | static IR drop | 3% per rail | sign-off's `ir` passes, fed only at the TopMetal2 crossings | release attempt 5 |
 | fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 5 |
