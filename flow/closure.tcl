@@ -1,72 +1,12 @@
-# Timing and electrical repair on the routed design with extracted parasitics, then an incremental route.
-# Run through the flow's make (target run) between detailed routing and finishing, once for each pass,
-# with VXU_CLOSURE_INPUT and VXU_CLOSURE_OUTPUT naming the databases in the results folder.
-set start_time [clock seconds]
+# Timing and electrical repair on the routed design with extracted parasitics, then a full route.
+# Run through the flow's make (target run) between detailed routing and finishing, with
+# VXU_CLOSURE_INPUT and VXU_CLOSURE_OUTPUT naming the databases in the results folder, after
+# flow/closure_extract.tcl has extracted the input. The session is flow/routed_session.tcl's.
+source $::env(VXU_FLOW_DIR)/routed_session.tcl
 
-proc vxu_elapsed {step} {
-  puts [format "VXU closure: %s at %.1f min" $step [expr {([clock seconds] - $::start_time) / 60.0}]]
-}
-
-# SESSION
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_INPUT).odb
-set block [ord::get_db_block]
-source $::env(VXU_FLOW_DIR)/net_names.tcl
-
-# Fill goes before the parasitics are set up: removed after them, it left the estimator in an
-# inconsistent state (EST-0104) on a database with global routes.
-remove_fillers
-
-set ::clock_tree_built 1
-read_sdc $::env(VXU_FLOW_SDC)
-set_propagated_clock [all_clocks]
-source $::env(FASTROUTE_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-
-# PARASITICS
-# Every net carries the extraction of flow/closure_extract.tcl at its corner's RC. The nets that the
-# resizer changes get placement estimates, which estimate_parasitics sets up before the extraction
-# is read over them.
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_before_$corner.spef
-}
-vxu_elapsed "parasitics read"
-
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
 puts "VXU closure before: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
-
-# ROUTED CELLS
-# Every routed cell is locked, so that only new and resized cells move and few wires are redrawn.
-proc vxu_net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set start_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set start_nets [$net getName] [vxu_net_pins $net]
-  }
-}
-set start_cells {}
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [$inst getOrient]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+vxu_lock_routed_cells
 
 # CLOCK NETWORK
 # Buffers and clock gates that drive a clock net, kept so that they can be given back their masters
@@ -100,10 +40,10 @@ vxu_elapsed "hold repair"
 set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_cells $name] || ![vxu_clock_driver $inst]} {
+  if {![dict exists $::start_cells $name] || ![vxu_clock_driver $inst]} {
     continue
   }
-  set master [lindex [dict get $start_cells $name] 0]
+  set master [lindex [dict get $::start_cells $name] 0]
   if {[[$inst getMaster] getName] ne $master} {
     $inst swapMaster [[ord::get_db] findMaster $master]
     incr restored
@@ -114,48 +54,17 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# A resized cell may overlap a locked neighbour, so it is free to move.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && [[$inst getMaster] getName] ne [lindex [dict get $start_cells $name] 0]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+vxu_release_routed_cells
 detailed_placement
 check_placement
 
-# Every net on a new, resized or moved cell loses its wires, and so does every net whose pins changed
-# (buffers removed, pins swapped).
-set changed_cells 0
-set rerouted {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $start_nets $name] || [dict get $start_nets $name] ne [vxu_net_pins $net])} {
-    dict set rerouted $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    lassign [dict get $start_cells $name] master location status orient
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
-      continue
-    }
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
+# Every net on a new, resized or moved cell loses its wires, and so does every net whose pins changed.
+set rerouted [vxu_changed_nets]
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "VXU closure: $changed_cells cells new, resized or moved, [dict size $rerouted] nets to route"
 
 # GLOBAL AND DETAILED ROUTE
 # The global router passes over nets that keep their wires. The detailed route then starts from every
@@ -176,40 +85,8 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 vxu_elapsed "detailed route"
 
-# ANTENNAS
-# What the detailed route leaves is repaired with a margin of its own: in release attempt 5 a diode
-# without margin left is_imm at lane 1's rd_imm at a ratio of 215 after the third round.
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas -allow_congestion -ratio_margin 10
-  detailed_route {*}$route_args
-  incr rounds
-  vxu_elapsed "antenna round $rounds"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_antennas.log
-if {![design_is_routed]} {
-  error "the closure left unrouted nets"
-}
-
-# RELEASE
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
-  }
-}
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# RESULT
-# The figures after the route come from the flow's final report, which extracts the new wires.
-write_db $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_OUTPUT).odb
-vxu_elapsed "written"
+vxu_antenna_rounds $route_args
+vxu_finish_routed

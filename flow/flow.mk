@@ -31,6 +31,13 @@ $(eval $(call vxu_stage,cts,place))
 $(eval $(call vxu_stage,grt,cts))
 $(eval $(call vxu_stage,route,grt))
 
+# REPAIRS ON THE ROUTED DATABASE
+# Arguments: input and output database names in the results folder, and the repair's script. The input
+# is extracted in a session of its own (flow/closure_extract.tcl), then repaired and routed again.
+vxu_routed_pass = VXU_CLOSURE_INPUT=$(1) VXU_CLOSURE_OUTPUT=$(2) $(VXU_ORFS) \
+    RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract run && \
+  VXU_CLOSURE_INPUT=$(1) VXU_CLOSURE_OUTPUT=$(2) $(VXU_ORFS) RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/$(3) RUN_LOG_NAME_STEM=$(2) run
+
 # CLOSURE
 # Repair on the routed design with extracted parasitics and an incremental route (flow/closure.tcl),
 # from the route's own 5_3_fillcell.odb, after an extraction in a session of its own. The result then
@@ -45,13 +52,18 @@ closure: route
 
 .PHONY: closure-pass
 closure-pass:
-	if [ ! -f $(VXU_RESULTS)/5_4_closure_1.odb ]; then \
-	  VXU_CLOSURE_INPUT=5_3_fillcell VXU_CLOSURE_OUTPUT=5_4_closure_1 $(VXU_ORFS) \
-	    RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure_extract.tcl RUN_LOG_NAME_STEM=5_4_closure_1_extract run && \
-	  VXU_CLOSURE_INPUT=5_3_fillcell VXU_CLOSURE_OUTPUT=5_4_closure_1 $(VXU_ORFS) \
-	    RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure.tcl RUN_LOG_NAME_STEM=5_4_closure_1 run; \
-	fi
+	if [ ! -f $(VXU_RESULTS)/5_4_closure_1.odb ]; then $(call vxu_routed_pass,5_3_fillcell,5_4_closure_1,closure.tcl); fi
 	cp $(VXU_RESULTS)/5_4_closure_1.odb $(VXU_RESULTS)/5_4_closure.odb
-	cp $(VXU_RESULTS)/5_4_closure.odb $(VXU_RESULTS)/5_route.odb
 
-$(eval $(call vxu_stage,finish,closure))
+# POST-ROUTE REPAIR
+# A scripted ECO on the closure's routed database for what its full route left (flow/post_route.tcl),
+# after an extraction in a session of its own. Its result stands in for the route's as the input of
+# finishing, which the flow takes from 5_route.odb.
+.PHONY: postroute
+postroute: closure
+	$(VXU_STAGES) prepare $(VXU_RESULTS) postroute
+	if [ ! -f $(VXU_RESULTS)/5_5_post_route.odb ]; then $(call vxu_routed_pass,5_4_closure,5_5_post_route,post_route.tcl); fi
+	cp $(VXU_RESULTS)/5_5_post_route.odb $(VXU_RESULTS)/5_route.odb
+	$(VXU_STAGES) record $(VXU_RESULTS) postroute
+
+$(eval $(call vxu_stage,finish,postroute))

@@ -159,8 +159,24 @@ proc vxu::drop_constant {net} {
 }
 
 set enable [vxu::port_net $block scan_en]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach {port order} $chains {
   set previous [vxu::port_net $block "scan_in\[$port\]"]
+
+  # Port buffering runs before the chains exist and leaves an unread scan input without a buffer, so
+  # the chain starts behind one of its own, placed at the port, as every other input does: without it,
+  # sign-off found scan_in[1] to scan_in[3] meeting their first flop directly (closure-trunk-30).
+  set in_term [$block findBTerm "scan_in\[$port\]"]
+  if {$previous eq [$in_term getNet]} {
+    set in_net [odb::dbNet_create $block "scan_in_buffered_$port"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $in_net
+    set box [$in_term getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set previous $in_net
+  }
   foreach inst $order {
     vxu::attach [$inst findITerm SCE] $enable
     vxu::attach [$inst findITerm SCD] $previous
@@ -185,8 +201,7 @@ foreach {port order} $chains {
       $driver disconnect
       odb::dbInst_destroy $tie
     }
-    set master [[ord::get_db] findMaster sg13g2_buf_2]
-    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$port"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $out_net
     set box [[lindex $order end] getBBox]

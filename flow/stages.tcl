@@ -40,7 +40,11 @@ set stages {
   }
   closure {
     results {5_4_*}
-    inputs {flow/closure_extract.tcl flow/closure.tcl flow/net_names.tcl flow/layer_rc.tcl flow/fastroute.tcl}
+    inputs {flow/closure_extract.tcl flow/closure.tcl flow/routed_session.tcl flow/net_names.tcl flow/layer_rc.tcl flow/fastroute.tcl}
+  }
+  postroute {
+    results {5_5_*}
+    inputs {flow/post_route.tcl}
   }
   finish {
     results {6_*}
