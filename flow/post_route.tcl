@@ -31,11 +31,80 @@ puts "VXU post-route: [llength $antenna_nets] antenna nets: $antenna_nets"
 
 vxu_lock_routed_cells
 
+# DIODES AND FANOUT
+# The resizer counts an antenna diode as a load against Liberty's fanout limit of 8, sign-off does
+# not. On closure-trunk-30's database it split 13 nets that were over the limit only with their
+# diodes, and the buf_1 put on u_lsu/store_read_pointer[0] took the store output path to -0.431 ns
+# at slow. A net that is over the limit only with its diodes is kept from the repair.
+set fanout_limit 8
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+      } else {
+        incr loads
+      }
+    }
+  }
+  if {$loads <= $fanout_limit && $loads + $diodes > $fanout_limit} {
+    $net setDoNotTouch 1
+    lappend diode_nets $net
+  }
+}
+puts "VXU post-route: [llength $diode_nets] nets over the fanout limit only with their diodes kept from the repair"
+
+# MACRO OUTPUTS
+# The resizer leaves a macro's output over its capacitance limit as it is: on closure-trunk-30's
+# database it inserted nothing on lane 2's B_DOUT[4] and B_DOUT[12] (202.8 and 84.0 fF at sign-off
+# against the SRAM Liberty's 64 fF). Each macro output whose net reaches 90% of that limit at slow
+# gets a buffer of its own just outside the macro's pin edge, which then drives the wire.
+set macro_cap_limit 0.064e-12
+set scene [sta::find_scene slow]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set capacitance [[sta::find_net [$net getName]] capacitance $scene max]
+    if {$capacitance < 0.9 * $macro_cap_limit} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set x [expr {[$pin_box xMin] / 1000.0}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$macro_box yMin] / 1000.0 - 5.0}]
+    } else {
+      set y [expr {[$macro_box yMax] / 1000.0 + 5.0}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] \
+      -location [list $x $y] -buffer_name "macro_out_buffer_$macro_buffers"
+    puts [format "VXU post-route: %s/%s drives %.1f fF at slow, buffered at (%.2f, %.2f)" \
+      [$inst getName] [[$iterm getMTerm] getName] [expr {$capacitance * 1e15}] $x $y]
+    incr macro_buffers
+  }
+}
+
 # ELECTRICAL REPAIR
 # Slew and capacitance against the limits with a 10% margin, judged on the extraction: only nets that
 # miss are changed.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 vxu_elapsed "electrical repair"
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
