@@ -1,0 +1,112 @@
+Post-route repair
+=================
+
+What sign-off found on the channel trunk's routed and closed database
+(closure-trunk-30, ``clock-trunk-channels.rst``), where each miss came
+from, and the post-route repair stage that the flow now runs after the
+closure (``flow/post_route.tcl``, stage ``postroute``).
+
+Sign-off on closure-trunk-30 (signoff-trunk-30)
+-----------------------------------------------
+
+Run from a checkout of 0d49159 with the closure's 30% margins (the flow of
+ed30dfc) and the pending rows of d29e57c, on the database that
+closure-trunk-30 wrote, with its own output folder::
+
+    signoff run signoff/vxu.toml --only placement,macros,grid,routing,antenna,lvs,parasitics,corners,slack,clocks,electrical --out DIR -j 2
+
+It is not a release run: the decks ran in a run of their own (below), and
+the function, logic and project groups were not run. Its last line was
+SIGNOFF FAIL, from the stale pending row of the slack check (the row named
+a miss that this database no longer has). Figures from its report:
+
+==================================  ======================================
+check                               result
+==================================  ======================================
+setup, worst (func, slow)           +0.015 ns, lane 2's cm_code[26] to rb_a_enable
+hold, worst (func, fast)            +0.042 ns, load beat data to lane 1's rb A_DIN[2]
+recovery, removal (all corners)     +1.995 ns and +0.208 ns at their worst
+setup and hold, shift mode          +1.213 ns (recovery at slow), +0.076 ns
+clock latency, skew (sign-off)      1.987 ns, 0.449 ns; port skew 0.098 ns
+clock pin slew (typical)            72.6 ps (limit 150)
+slew, fanout                        0 pins over at every corner
+capacitance                         2 pins over: lane 2's rb B_DOUT[4] 202.8 fF, B_DOUT[12] 84.0 fF (limit 64)
+port buffers                        scan_in[1], scan_in[2], scan_in[3] meet a flop directly
+antenna                             rb_a_select_next, Metal2 ratio 238.0 at lane 2's rb_a_select D
+routing, LVS, parasitics            pass (0 opens, 0 shorts, 0 rule violations)
+placement, grid, macros, corners    pass
+==================================  ======================================
+
+Sign-off notes that antenna diodes count as capacitance and not as
+fanout: the flow's final report, which counts them, gave 15 fanout misses
+on the same database, and sign-off none (worst 7 of 8).
+
+The three misses and their causes
+---------------------------------
+
+**Scan inputs.** The flow buffers ports during global placement, before
+``flow/scan_stitch.tcl`` builds the chains, and a scan input has no load
+then. The chains' first flops were joined straight to the port. Earlier
+runs passed by chance: hold repair had put delay cells on those ports.
+The stitch now gives each scan input a buffer of its own at the port, as
+it already gave each scan output. A placement at four threads from
+ed06549's flow put a buffer on all eight scan_in ports.
+
+**Read data over the macro's limit.** Lane 2's result buffer has its pins
+on its south edge, and the write-back registers that read B_DOUT[4] and
+B_DOUT[12] were placed north of it, 230 um and 170 um away. The closure's
+full route took them round the macro. The closure judged these nets on
+the route before its own, where they were not over the limit, so its
+repair left them alone. Read on closure-trunk-30's database in a session
+of its own, ``repair_design`` did not buffer them at any margin: it does
+not repair a macro's output.
+
+**The antenna net.** rb_a_select_next runs from the sequencer to lane 2's
+rb_a_select register, 320 um apart. The closure's rounds placed six diodes
+beside the register, but the router joined them to the net through
+Metal3, so the register's Metal2 segment had no diode below it, and its
+ratio stayed at 238 (limit 200; the rule's limit rises to 3,200 only for a
+diode joined at or below the layer).
+
+The post-route repair stage
+---------------------------
+
+A scripted ECO on the closure's database, with its own extraction in a
+session of its own, like the closure:
+
+1. the antenna nets that ``check_antennas`` reports lose their wires, so
+   that they are routed again from new guides with their diodes;
+2. every macro output whose net reaches 90% of the SRAM Liberty's 64 fF at
+   slow gets a ``sg13g2_buf_4`` 5 um outside the macro's pin edge;
+3. ``repair_design`` at 10% margins, with the nets that are over the
+   fanout limit only with their diodes kept out of it;
+4. legalization of the new cells with every routed cell locked, removal
+   of the changed nets' wires, global routing as in the closure, a
+   detailed route and the antenna rounds;
+5. fill, supplies, and the database that finishing reads.
+
+The session, locking, changed-net search, antenna rounds and the result
+are shared with the closure (``flow/routed_session.tcl``).
+
+Trials on closure-trunk-30's database
+-------------------------------------
+
+Four threads, from a copy of its ``5_4_closure_1.odb`` and its extraction.
+
+- **pr1**, with the global router's incremental mode around the repair
+  (``global_route -start_incremental`` and ``-end_incremental``):
+  ``repair_design`` put 16 buffers on 24 nets, 13 of them nets over the
+  fanout limit only with their diodes; the detailed route went from 1,701
+  violations to 1,169 and 1,160 (371 Metal1 and 616 Metal2 spacing) in
+  its first three iterations and was stopped. The closure's own antenna
+  rounds, after a full global route in the same session, had gone from
+  1,532 to 327 on the same database. The stage now routes globally as the
+  closure does, which gives every net a guide.
+- **One-thread sessions** of the repair alone, no route: with the 13 nets
+  over the limit only with their diodes left in, the buf_1 put on
+  u_lsu/store_read_pointer[0] (8 loads, 179 fF) took the store output
+  path to -0.431 ns at slow (from +0.015 ns); with them kept out,
+  ``repair_design`` inserted nothing and setup stayed at +0.015 ns.
+  ``repair_design`` inserted nothing on B_DOUT[4] and B_DOUT[12] either
+  way; the macro output step buffered 8 pins (58.5 to 202.8 fF at slow)
+  and left none over the limit.
