@@ -150,7 +150,9 @@ vxu_elapsed "global route"
 
 detailed_route {*}$route_args
 vxu_elapsed "detailed route"
-vxu_antenna_rounds $route_args
+# Five rounds, where the closure has three: on closure-trunk-30's database the rounds here went from
+# two nets to one, one and none, the last in the third round (pr3).
+vxu_antenna_rounds $route_args 5
 foreach {net rule} $ndr_nets {
   $net setNonDefaultRule $rule
 }

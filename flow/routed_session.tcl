@@ -122,10 +122,14 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_
 
 # ANTENNAS
 # What a detailed route leaves is repaired with a margin of its own: in release attempt 5 a diode
-# without margin left is_imm at lane 1's rd_imm at a ratio of 215 after the third round.
-proc vxu_antenna_rounds {route_args} {
+# without margin left is_imm at lane 1's rd_imm at a ratio of 215 after the third round. At most the
+# flow's number of rounds, or the number given.
+proc vxu_antenna_rounds {route_args {limit ""}} {
+  if {$limit eq ""} {
+    set limit $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+  }
   set rounds 0
-  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  while {[check_antennas] && $rounds < $limit} {
     repair_antennas -allow_congestion -ratio_margin 10
     detailed_route {*}$route_args
     incr rounds
