@@ -127,21 +127,24 @@ dict for {name net} $rerouted {
 puts "VXU post-route: [dict size $rerouted] nets to route: [dict keys $rerouted]"
 
 # NON-DEFAULT RULES
-# The closure's route writes the clock trunk's double-width wires back without the tapered pin stubs
-# of their rule, so a detailed router in a later session reads them as breaking their own rule: two
-# trials on closure-trunk-30's database stayed at 1,160 violations (371 Metal1 and 614 Metal2 spacing)
-# from the second iteration, with the global router's incremental mode and without it. The trunk nets
-# keep their wires, which sign-off holds to the technology LEF's spacing, and lose the rule for this
-# route; they get it back before the database is written.
-set ndr_nets {}
+# The closure's route writes the clock trunk's double-width wires without the tapered pin stubs of
+# their rule, so a detailed router in a later session reads them as breaking it: two trials on
+# closure-trunk-30's database stayed at 1,160 violations (371 Metal1 and 614 Metal2 spacing) from the
+# second iteration, with the global router's incremental mode and without it. With the rule taken
+# off for the route (pr3) the route converged, but it rewrote 31 of the trunk's clock gate feeds, and
+# sign-off found them without complete parasitics. Every net with a non-default rule is therefore
+# routed again here, from new guides and with its rule, as the closure routes it.
+set ndr_nets 0
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend ndr_nets $net $rule
-    $net setNonDefaultRule NULL
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set rerouted [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr ndr_nets
   }
 }
-puts "VXU post-route: [expr {[llength $ndr_nets] / 2}] nets routed without their non-default rule"
+puts "VXU post-route: $ndr_nets nets with a non-default rule routed again"
 
 # GLOBAL AND DETAILED ROUTE
 # The global router passes over nets that keep their wires, as in the closure.
@@ -153,7 +156,4 @@ vxu_elapsed "detailed route"
 # Five rounds, where the closure has three: on closure-trunk-30's database the rounds here went from
 # two nets to one, one and none, the last in the third round (pr3).
 vxu_antenna_rounds $route_args 5
-foreach {net rule} $ndr_nets {
-  $net setNonDefaultRule $rule
-}
 vxu_finish_routed
