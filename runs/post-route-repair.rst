@@ -110,3 +110,43 @@ Four threads, from a copy of its ``5_4_closure_1.odb`` and its extraction.
   ``repair_design`` inserted nothing on B_DOUT[4] and B_DOUT[12] either
   way; the macro output step buffered 8 pins (58.5 to 202.8 fF at slow)
   and left none over the limit.
+- **pr2**, the same without the incremental mode and with the repair
+  steps above: 1,170 violations after the first iteration, 1,160 after
+  the second, the same 371 Metal1 and 614 Metal2 spacing violations; it
+  was stopped. The global route was not the cause.
+- **pr3**, with the clock trunk's 153 nets routed without their
+  non-default rule and given it back after the route. The closure writes
+  their double-width wires without the tapered pin stubs of the rule, and
+  a router in a later session reads them as breaking it; sign-off holds
+  these nets to the technology LEF's spacing, and its routing check passed
+  on this database. The repair buffered 8 macro outputs (58.5 to
+  202.8 fF at slow; B_DOUT[4] and B_DOUT[12] of lane 2's result buffer
+  among them), kept 13 nets over the fanout limit only with their diodes
+  out of ``repair_design``, which then inserted nothing, and routed 17
+  nets again (the 8 buffered outputs, their new nets and
+  rb_a_select_next). The detailed route went 273, 219, 211, 13, 3, 3, 2,
+  1, 1 and 0 violations (24.5 minutes at four threads); the antenna check
+  then found 2 nets, and the three rounds left 1, 1 and none (2, 1 and 1
+  diodes). The stage took 87.9 minutes at four threads. The flow's final
+  report then read worst slack +0.21 ns, no slew or capacitance miss and
+  15 fanout misses (diodes counted).
+
+  Sign-off on pr3's finished database (the same groups as
+  signoff-trunk-30, from a checkout of 0b5487f) passed antenna,
+  capacitance, placement, grid, macros, clocks and corners, but the route
+  had broken the trunk: 31 trunk and clock gate feed nets open (routing
+  and LVS, the smallest piece of ``clk_trunk_80_net`` at
+  ``clk_trunk_81/A``), 44 Metal2 to Metal5 minimum-area markers on trunk
+  nets, and the same 31 nets without complete parasitics, with setup
+  -0.007 ns at slow on one endpoint and hold -0.042 ns at fast on 12. The
+  detailed router had ripped the trunk nets up where they met other
+  nets, and with no guides of their own it wrote them back in pieces.
+- **pr4**, with every net that has a non-default rule routed again from
+  new guides with its rule, as the closure routes it (95bbba0), at six
+  threads. The global route took 7 minutes for the 153 trunk nets and 17
+  repaired ones; the detailed route went 3,632, 587, 398, 104, ... 39,
+  19, 15, 10, 9 and then stayed at 2 or 3 Metal4 shorts from about the
+  30th iteration.
+
+The stage now allows five antenna rounds, where the closure keeps the
+flow's three.

@@ -386,3 +386,69 @@ hours into that route, so this attempt has no routed closure, final
 report or sign-off verdict. A trial closure at 30% on a copy of this
 run's routed database repaired 302 nets with 218 buffers and 21 resized
 cells, reaching the same +0.101 ns on estimates.
+
+Release attempt 7
+-----------------
+
+``make signoff NUM_CORES=11 SIGNOFF_ARGS=--record`` from a clean clone of
+d29e57c (the channel trunk, the full reroute at global routing and the
+closure at 30%), started at 07:17 UTC with empty build folders. It was
+stopped at 08:05, four minutes into its detailed route, once sign-off on
+closure-trunk-30's database (``post-route-repair.rst``) had shown misses
+that this commit could not pass: three scan inputs with no buffer, two
+macro read-data pins over their capacitance limit and one antenna net,
+and pending rows for slack and electrical misses that no longer exist.
+Release attempt 8 replaced it.
+
+==========================  ========  ===========================================
+Stage                       Minutes   Note
+==========================  ========  ===========================================
+synthesis                   2.4
+floorplan                   1.1
+placement                   8.8       global placement 3.6, resizing 2.7, detailed placement 2.5
+clock tree                  6.6
+global routing              20.2      repair and full reroute; insertion 2.230 ns, skew 0.416 ns
+==========================  ========  ===========================================
+
+Its global routing gave the clock report of grt-trunk-reroute to the
+picosecond (insertion 2.230 ns, skew 0.416 ns, CLOCK TREE PASS), in half
+of release attempt 6's time for that stage (40.6 minutes).
+
+Release attempt 8
+-----------------
+
+``make signoff NUM_CORES=11 SIGNOFF_ARGS=--record`` from a clean clone of
+ed06549, started at 08:05 UTC with empty build folders: the scan input
+buffers, the post-route repair stage and revision A's pending rows taken
+out, on top of release attempt 7's commit. The clone was fast-forwarded
+three times while it ran, each time before the stages that the new
+commits touch had started: to 19b66e2 at 09:17 and to 0b5487f at 10:13
+(both during its detailed route), and to 95bbba0 at 10:36 (during the
+closure). Between ed06549 and 95bbba0 only ``flow/post_route.tcl`` and
+``flow/routed_session.tcl`` changed (the latter only in an argument whose
+default keeps the closure's three antenna rounds), besides records, so
+every stage that had run had the inputs that a clean clone of 95bbba0
+gives it. Trial builds at four and six threads and a CI run shared the
+machine.
+
+==========================  ========  ===========================================
+Stage                       Minutes   Note
+==========================  ========  ===========================================
+synthesis                   2.5
+floorplan                   1.2
+placement                   9.2       global placement 4.3, resizing 2.3, detailed placement 2.4
+clock tree                  5.0
+global routing              24.9      insertion 2.244 ns, skew 0.474 ns
+detailed routing            100.3     then antenna rounds for 9 nets and none
+closure                     -         from 10:33
+==========================  ========  ===========================================
+
+At global routing the repair ended at +0.052 ns with its 0.05 ns margin
+and one hold buffer; the clock report gave insertion 2.244 ns and skew
+0.474 ns (CLOCK TREE PASS). The routed database went into the closure at
+setup -3.118 ns and hold -0.002 ns; its repair at 30% found 135 slew, 21
+fanout and 162 capacitance violations and inserted 196 buffers on 285
+nets (35 resized), then 13 for setup and 45 for hold, for +0.107 ns and
++0.100 ns on estimates. 469 cells were new, resized or moved, the antenna
+repair at its global route put in 74 diodes and one jumper, and its full
+detailed route ended at 68.9 minutes with 36 antenna nets for its rounds.

@@ -53,6 +53,14 @@ overflow is the first route's. grt-trunk-reroute adds the full reroute
 after the electrical repair and ran from release attempt 6's placement
 (flow report 0.00 ns).
 
+The sign-off rows signoff-trunk-30 and post-route-pr3
+(``post-route-repair.rst``) are ``signoff run --only`` runs of every
+layout and timing group on closure-trunk-30's database and on the
+post-route repair's third trial on it; their hold column is the worst at
+fast, their cells and area are sign-off's placed figures with fill, and
+their DRC column is empty since the decks ran apart (closure-trunk-30:
+no marker in the seven groups that ended).
+
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
 their WNS and TNS are the repair's own figures at each stage, and the
@@ -126,6 +134,8 @@ grt-trunk-reroute            e8099a9+  grt        -0.42     -265      met     0 
 release-attempt-6            ad6fae4   grt        -0.62     -333      met     2         -     -       -
 route-trunk-reroute          e8099a9+  route      -1.37     -10.2     -       0         0     -       -
 closure-trunk-30             e8099a9+  closure    +0.09     0.00      met     -         0     -       -
+signoff-trunk-30             e8099a9+  sign-off   +0.015    0.00      +0.042  -         -     44,577  816,720
+post-route-pr3               0b5487f+  sign-off   -0.007    -0.007    -0.042  -         -     -       816,860
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records
@@ -187,3 +197,7 @@ Records
 - ``closure-margins.rst``: the closure's electrical repair at half the
   limits, its antenna repair at global routing, and copies of tree buffers
   over the fanout limit, judged on the check bits' routed database.
+- ``post-route-repair.rst``: sign-off on the channel trunk's closed
+  database, the causes of its three misses (scan inputs, macro read-data
+  capacitance, one antenna net), and the post-route repair stage with its
+  trials.

@@ -28,46 +28,45 @@ attempt 5, one `make signoff` from a clean clone of 83876ac
 | `vxu` (revision A) | SIGNOFF FAIL | antenna: one net (`is_imm` at lane 1's `rd_imm`, ratio 215.1 on Metal3 against 200) that the closure's three antenna rounds left; clocks: the stale pending row `vxu:clocks`, since removed; slack and electrical on pending rows; DRC group `extra4` never reported (`extra0` ended clean after 3 h 8 min); routing, LVS, parasitics, IR drop and 18 other checks pass |
 | `vxu_eco` (revision B) | SIGNOFF FAIL | routing, LVS and parasitics: 88 trunk and gate feed nets left open by the ECO's incremental detailed route; the stale row `vxu_eco:clocks`, since removed; slack and electrical on pending rows; DRC markers at the same open nets. The ECO now routes from the guides: on the same revision A it passes routing, LVS, parasitics, antenna and frozen (run eco-full-route, `runs/eco-revision-b.rst`) |
 
-Release attempt 6 (`make signoff NUM_CORES=11` from a clean clone of
-ad6fae4, started 23:58 UTC) held the registered load check bits, the
-closure's repair at half the electrical limits with antenna diodes at its
-global route, copies of the clock tree buffers over the fanout limit, and
-the ECO's full route. It was stopped in the closure's detailed route,
-which did not converge after the 665 buffers of that repair (40 to 128
-shorts and spacing violations from the 25th to the 34th iteration), so it
-gave no sign-off verdict; its figures up to the closure are in the table
-below. The clock trunk through the channels and the full reroute at
-global routing (0d49159) came after that clone and are not in it. With
-them and the closure at 30% (ed30dfc), a trial build outside a release run
-routed the unit with setup and hold met in the flow's final report and
-the clock within its limits (closure-trunk-30); sign-off has not judged
-it.
+Since then the clock trunk runs through the channels between the macro
+columns with a full reroute at global routing (0d49159) and the closure
+repairs at 30% margins (ed30dfc). Sign-off on that design's routed and
+closed database, outside a release run (signoff-trunk-30,
+`runs/post-route-repair.rst`), passed slack at every corner and mode
+(setup +0.015 ns at slow, hold +0.042 ns at fast), clocks (skew 0.449 ns,
+pin slew 72.6 ps), routing, LVS, parasitics, placement, grid and macros,
+and every DRC group that ended (front-end, back-end, wells, five of the
+six extra groups). It failed on two macro read-data pins over their
+capacitance limit, one antenna net and three scan inputs without a
+buffer. The post-route repair stage (`flow/post_route.tcl`) and the scan
+input buffers answer these; release attempt 8 (`make signoff` from a clean
+clone of ed06549, fast-forwarded before its post-route stage ran) holds
+them.
 
-Setup at the slow corner has missed on four floorplans and closure
-attempts that reached sign-off (signoff-second, signoff-floorplan-h and
-release attempts 4 and 5) and stays in `signoff/pending` with its best
-figure and cause. The
-tag `v1.0` has not been set, since no release run has yet given a sign-off
-verdict other than FAIL.
+The tag `v1.0` has not been set, since no release run has yet given a
+sign-off verdict other than FAIL.
 
 ## Targets and results
 
 Run names refer to `runs/runs.rst`. Revision A's figures are from the
 release run with sign-off verdicts (release attempt 5, 83876ac) unless the
 row names another run; release attempt 6 (ad6fae4) gives the flow's
-figures up to its closure.
+figures up to its closure. signoff-trunk-30 is `signoff run --only` of
+every layout and timing group on the channel trunk's closed database
+(closure-trunk-30, flow of ed30dfc), outside a release run
+(`runs/post-route-repair.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -1.251 ns on 16 endpoints (6.75 ns in all), from the load head through the encoders' agreement to lane 0's port A enable (release attempt 5). With the registered load check bits: flow report -0.06 ns at global routing, -0.943 ns on the routed database before the closure's repair (worst path from the sequencer's `squash` to every lane's `rb_a_write`) and +0.102 ns estimated after it. With the trunk through the channels and the closure at 30%: WNS 0.00 ns and worst slack +0.09 ns in the flow's final report, hold met (closure-trunk-30); not yet signed off | release attempts 5 and 6; closure-trunk-30 |
-| hold | met at slow and fast | met | release attempt 5 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -1.251 ns on 16 endpoints (6.75 ns in all), from the load head through the encoders' agreement to lane 0's port A enable (release attempt 5). With the registered load check bits: flow report -0.06 ns at global routing, -0.943 ns on the routed database before the closure's repair (worst path from the sequencer's `squash` to every lane's `rb_a_write`) and +0.102 ns estimated after it. With the trunk through the channels and the closure at 30%: met at every corner and mode at sign-off, +0.015 ns at slow (lane 2's `cm_code[26]` to `rb_a_enable`) | release attempts 5 and 6; signoff-trunk-30 |
+| hold | met at slow and fast | met; +0.042 ns at fast with the channel trunk | release attempt 5; signoff-trunk-30 |
 | recovery, removal | met | met | release attempt 5 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4); at global routing 2.881 and 1.019 ns in release attempt 6, and 2.230 and 0.416 ns with the trunk through the channels and the full reroute (grt-trunk-reroute); that trunk routed, before a closure: 2.260 and 0.585 ns (route-trunk-reroute), and after the closure 2.251 and 0.576 ns, within both limits (closure-trunk-30) | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database; the flow's `clock_grt.rpt` |
-| clock pin slew | 150 ps | pass at every corner and mode | release attempt 5 |
-| slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly). Release attempt 6's tree copies such buffers (2 copies, no clock net over 8). After the closure at 30% on the channel trunk: no slew miss, 15 fanout misses of 9 to 12 loads and 2 macro read data pins over their 0.06 pF in the flow's final report (closure-trunk-30) | release attempts 5 and 6; closure-trunk-30 |
-| routing, LVS, parasitics | connected and clean | pass | release attempt 5 |
-| antennas | none | one net left after the closure's three rounds (`is_imm`, 215.1 on Metal3, 302.9 on Metal4 in the flow's check, against 200) in release attempt 5; release attempt 6's closure puts diodes in at its global route (162 on 69 nets, none left) before its detailed route; closure-trunk-30 left one net (`rb_a_select_next`, 238 on Metal2) after three rounds | release attempts 5 and 6; closure-trunk-30 |
-| DRC | clean, no waiver | no marker in the eight groups that ended (front-end, back-end, wells with NW.b1, and five of the six extra groups; `extra0` took 3 h 8 min on one thread); `extra4` (latch-up ties) had not reported when the run was stopped, so no DRC verdict was given | release attempt 5 |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4); at global routing 2.881 and 1.019 ns in release attempt 6, and 2.230 and 0.416 ns with the trunk through the channels and the full reroute (grt-trunk-reroute); that trunk routed, before a closure: 2.260 and 0.585 ns (route-trunk-reroute), and after the closure 2.251 and 0.576 ns, within both limits (closure-trunk-30); sign-off's own clock figures there: latency 1.987 ns, skew 0.449 ns, port skew 0.098 ns (signoff-trunk-30) | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database; the flow's `clock_grt.rpt` |
+| clock pin slew | 150 ps | pass at every corner and mode; 72.6 ps with the channel trunk | release attempt 5; signoff-trunk-30 |
+| slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly). Release attempt 6's tree copies such buffers (2 copies, no clock net over 8). After the closure at 30% on the channel trunk, at sign-off: no slew or fanout miss (sign-off does not count antenna diodes as fanout; the flow's report, which does, gives 15), 2 macro read-data pins over their 64 fF (lane 2's rb `B_DOUT[4]` 202.8 fF, `B_DOUT[12]` 84.0 fF) and 3 scan inputs with no buffer (signoff-trunk-30). The post-route repair buffers every macro output at 90% of the limit (8 pins there, none left over in its trials) and the scan stitch buffers every scan input | release attempts 5 and 6; signoff-trunk-30; post-route-pr3 |
+| routing, LVS, parasitics | connected and clean | pass (release attempt 5, signoff-trunk-30); the post-route repair's third trial broke 31 clock trunk nets (routed without their rule), which the stage now routes again with it | release attempt 5; signoff-trunk-30; post-route-pr3 |
+| antennas | none | one net left after the closure's three rounds (`is_imm`, 215.1 on Metal3, 302.9 on Metal4 in the flow's check, against 200) in release attempt 5; release attempt 6's closure puts diodes in at its global route (162 on 69 nets, none left) before its detailed route; closure-trunk-30 left one net (`rb_a_select_next`, 238 on Metal2 at sign-off) after three rounds; the post-route repair routed it again and its rounds left none (post-route-pr3, antenna check passed at sign-off) | release attempts 5 and 6; signoff-trunk-30; post-route-pr3 |
+| DRC | clean, no waiver | no marker in the eight groups that ended (front-end, back-end, wells with NW.b1, and five of the six extra groups; `extra0` took 3 h 8 min on one thread); `extra4` (latch-up ties) had not reported when the run was stopped, so no DRC verdict was given. On closure-trunk-30's GDS (`signoff run --only drc`): no marker in the seven groups that ended (front-end, back-end, wells, `extra1`, `extra2`, `extra3`, `extra5`); `extra0` and `extra4` still ran after 4 h 30 min | release attempt 5; closure-trunk-30 |
 | static IR drop | 3% per rail | sign-off's `ir` passes, fed only at the TopMetal2 crossings | release attempt 5 |
 | fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 5 |
 | throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 5, bench |
@@ -116,50 +115,37 @@ Closed:
 - revision B's ECO scripts, cell count, pin order and SDC checks, and the
   hand-off scripts of both revisions (`make eco`, `make handoff`), run on
   acbdc24's database (`runs/eco-revision-b.rst`)
+- the clock skew after routing: the trunk through the channels with the
+  full reroute at global routing gives 0.576 ns with the flow's
+  extraction and 0.449 ns at sign-off after the closure (limit 0.6 ns)
+- setup and hold at every corner and mode on a routed, closed database at
+  sign-off (signoff-trunk-30)
+- scan inputs buffered at their ports by the scan stitch
 
 Open:
 
 - no SIGNOFF PASS. Release attempt 5 failed both revisions; release
-  attempt 6 was stopped in its closure and gave no verdict
-- the trunk through the channels, the full reroute at global routing and
-  the closure at 30% (closure-trunk-30, `runs/clock-trunk-channels.rst`)
-  give the first routed design with setup and hold met in the flow's
-  final report (worst slack +0.09 ns) and clock insertion 2.251 ns and
-  skew 0.576 ns. It left one antenna net, 15 fanout and 2 macro pin
-  capacitance misses, and it has not been through sign-off or a release
-  run; the closure's margin of 30% is in the flow since this run
-- setup at slow: release attempt 6's routed database read -0.943 ns before
-  the closure's repair, on the path from the sequencer's `squash` register
-  through its write control to every lane's `rb_a_write` and the check-bit
-  macro's `rbc_a_write`, whose last gate drives nine pins across the die
-  (353 fF on the check bits' trial database, `runs/closure-margins.rst`);
-  the repair reached +0.102 ns on estimates, and the routed figure was not
-  in. The registered load check bits removed release attempt 5's worst
-  path (a80924c)
-- clock skew 0.840 ns after routing (limit 0.6 ns), and 1.019 ns at global
-  routing in release attempt 6, from the trunk nets routed round the
-  column ends. The trunk through the channels with the full reroute after
-  the electrical repair (0d49159) gives 0.416 ns and 2.230 ns of insertion
-  at global routing with setup met there (grt-trunk-reroute,
-  `runs/clock-trunk-channels.rst`), and 0.585 ns and 2.260 ns after its
-  detailed route, before any closure (route-trunk-reroute, nominal
-  extraction), where setup reads -1.365 ns on lane 0's result buffer write
-  data. No closure or release run holds it yet
-- the closure at half the electrical limits added 665 buffers in
-  release attempt 6, and its full detailed route did not converge (40 to
-  128 Metal5 and Metal4 shorts from the 25th to the 34th iteration, two
-  hours), against 37 minutes in release attempt 5 with 48 buffers. A
-  closure at 30% (218 buffers) on the same routed database converged in
-  138 minutes at four threads (18 iterations) and then had 35 antenna nets
-  to repair when this was written
-- the DRC group `extra4` (latch-up tie rules) runs on one thread for over
-  3 h 10 min on this die, so no release run has yet given revision A's DRC
-  verdict within the time left after the flow
+  attempts 6 and 7 were stopped before sign-off; release attempt 8 was
+  still running when this was written (`runs/release-run.rst`)
+- the channel trunk and the closure at 30% passed slack, clocks, routing,
+  LVS and parasitics at sign-off (signoff-trunk-30) but not in a release
+  run; its setup margin at slow is 15 ps
+- the post-route repair (`flow/post_route.tcl`): its trials fixed the
+  macro read-data capacitance and the antenna net, but routing the trunk
+  without its rule broke 31 trunk nets (post-route-pr3), and routing them
+  again with it (pr4) stayed at two or three Metal4 shorts from the 30th
+  detailed-route iteration when this was written. Release attempt 8 runs
+  that last form
+- the DRC groups `extra0` and `extra4` run on one thread for over 3 h
+  each on this die (over 4 h 30 min beside the release run), so no
+  release run has yet given revision A's DRC verdict within the time left
+  after a flow of about four hours
 - revision B: the ECO's full route passes routing, LVS, parasitics, antenna
   and frozen on release attempt 5's revision A (eco-full-route), but one
   antenna diode on the clock net `clk_trunk_gate_2_net` fails the
   project's ECO count; revision B's port budgets and hand-off views were
-  not taken from a release run
+  not taken from a release run; the ECO has no post-route repair of its
+  own
 - the first global route keeps one Metal3 tile one track over at the west
   mouth of channel C2 in column 2 with the registered load check bits; the
   flow passes it to the detailed router (591f97c)
