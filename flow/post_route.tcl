@@ -1,6 +1,7 @@
 # Post-route repair: a scripted ECO on the closure's routed database, for what the closure's full route
 # left (closure-trunk-30: two read-data nets of lane 2's result buffer over the macro's output pin
-# capacitance, after the full route took them round the macro, and one antenna net). Only the cells
+# capacitance, after the full route took them round the macro, and one antenna net; release attempt 8:
+# setup -0.737 ns). Only the cells
 # that this repair adds or resizes move, only their nets and the antenna nets lose their wires, and the
 # detailed route redraws those. Run through the flow's make (target run) after the closure, with
 # VXU_CLOSURE_INPUT and VXU_CLOSURE_OUTPUT naming the databases in the results folder, after
@@ -104,6 +105,32 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 vxu_elapsed "electrical repair"
 foreach net $diode_nets {
   $net setDoNotTouch 0
+}
+
+# TIMING REPAIR
+# The closure judges its repair on placement estimates for the nets it changes, and its full route
+# then draws every net anew: release attempt 8's closure reached +0.107 ns on estimates and read
+# -0.737 ns extracted (u_csr/inj_slot[1] driving 258 fF, then a nand4_1 and a nor3_2 at 1.6 to 2.0 ns
+# of slew into lane 0's injector). Setup and hold are repaired here on the extraction, with the
+# closure's margins. The clock network stays as built: every cell that drives a clock net is kept
+# from the repair.
+set clock_drivers {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend clock_drivers $inst
+      break
+    }
+  }
+}
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 30 -skip_gate_cloning -verbose
+vxu_elapsed "setup repair"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+vxu_elapsed "hold repair"
+foreach inst $clock_drivers {
+  $inst setDoNotTouch 0
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
