@@ -150,3 +150,17 @@ Four threads, from a copy of its ``5_4_closure_1.odb`` and its extraction.
 
 The stage now allows five antenna rounds, where the closure keeps the
 flow's three.
+
+Timing repair
+-------------
+
+Release attempt 8's closure reached +0.107 ns of setup on estimates, and
+its routed database read -0.737 ns extracted (``release-run.rst``): the
+full route had lengthened nets on the fault injector's path, and the
+post-route repair's ``repair_design`` at 10% margins changed nothing on
+them. The stage now repairs setup and hold on the extraction with the
+closure's margins (0.1 ns each), every cell that drives a clock net kept
+from it. In a session of one thread on that database, before any route:
+-0.737 to +0.109 ns with 6 resized cells, 2 buffers and 3 pin swaps, and
+57 hold buffers (hold +0.051 to +0.100 ns). The release run was restarted
+from this stage with it.

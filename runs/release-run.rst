@@ -428,7 +428,7 @@ closure). Between ed06549 and 95bbba0 only ``flow/post_route.tcl`` and
 ``flow/routed_session.tcl`` changed (the latter only in an argument whose
 default keeps the closure's three antenna rounds), besides records, so
 every stage that had run had the inputs that a clean clone of 95bbba0
-gives it. Trial builds at four and six threads and a CI run shared the
+gives it. It was restarted once from its post-route stage (below). Trial builds at four and six threads and a CI run shared the
 machine.
 
 ==========================  ========  ===========================================
@@ -440,7 +440,8 @@ placement                   9.2       global placement 4.3, resizing 2.3, detail
 clock tree                  5.0
 global routing              24.9      insertion 2.244 ns, skew 0.474 ns
 detailed routing            100.3     then antenna rounds for 9 nets and none
-closure                     -         from 10:33
+closure                     92.1      from 10:33; setup +0.107 ns estimated, -0.737 ns extracted
+post-route repair           -         from 12:24 (restarted with 93050df)
 ==========================  ========  ===========================================
 
 At global routing the repair ended at +0.052 ns with its 0.05 ns margin
@@ -451,4 +452,21 @@ fanout and 162 capacitance violations and inserted 196 buffers on 285
 nets (35 resized), then 13 for setup and 45 for hold, for +0.107 ns and
 +0.100 ns on estimates. 469 cells were new, resized or moved, the antenna
 repair at its global route put in 74 diodes and one jumper, and its full
-detailed route ended at 68.9 minutes with 36 antenna nets for its rounds.
+detailed route ended at 68.9 minutes with 36 antenna nets for its rounds,
+which left 2 and then none; the closure wrote its database at 92.1
+minutes (12:05).
+
+Extracted, that database read setup -0.737 ns at slow (TNS -3.35 ns, 13
+endpoints) and hold +0.051 ns: the full route had lengthened nets on the
+fault injector's path, ``u_csr/inj_slot[1]`` driving 258 fF and a
+``nand4_1`` and a ``nor3_2`` at 1.6 to 2.0 ns of slew into lane 0's
+``read_apply[0]``. The post-route repair of 95bbba0 has no timing repair,
+and its ``repair_design`` changed nothing on those nets, so the run was
+stopped at 12:23, 15 minutes into that stage (in its detailed route), once a
+session of the repair alone had shown what a timing repair gives there:
+-0.737 to +0.109 ns with 6 resized cells, 2 buffers and 3 pin swaps, and
+57 hold buffers for the 0.1 ns hold margin. The clone was fast-forwarded
+to 93050df, which adds that repair to ``flow/post_route.tcl`` only, and
+``make signoff`` was started again in it at 12:24: the stage keys of every
+stage up to the closure matched, and it rebuilt from the post-route
+repair.

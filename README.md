@@ -130,12 +130,17 @@ Open:
 - the channel trunk and the closure at 30% passed slack, clocks, routing,
   LVS and parasitics at sign-off (signoff-trunk-30) but not in a release
   run; its setup margin at slow is 15 ps
+- the closure's full route can undo its own repair: release attempt 8's
+  closure reached +0.107 ns on estimates and read -0.737 ns extracted.
+  The post-route repair now repairs setup and hold on the extraction
+  (-0.737 to +0.109 ns in a session without the route), and release
+  attempt 8 was restarted from that stage; its routed result was not in
+  when this was written
 - the post-route repair (`flow/post_route.tcl`): its trials fixed the
   macro read-data capacitance and the antenna net, but routing the trunk
   without its rule broke 31 trunk nets (post-route-pr3), and routing them
   again with it (pr4) stayed at two or three Metal4 shorts from the 30th
-  detailed-route iteration when this was written. Release attempt 8 runs
-  that last form
+  detailed-route iteration
 - the DRC groups `extra0` and `extra4` run on one thread for over 3 h
   each on this die (over 4 h 30 min beside the release run), so no
   release run has yet given revision A's DRC verdict within the time left
