@@ -15,6 +15,13 @@ The picture is revision A's routed and filled layout from the release run
 in blue, the north-east quarter kept out. Revision B's picture follows once
 its sign-off run has ended.
 
+![revision A, closure-trunk-30](doc/layout_trunk_30.png)
+
+The second picture is the channel trunk's routed and closed design
+(closure-trunk-30, the flow of ed30dfc; not a release run), which sign-off
+judged in signoff-trunk-30. Both pictures are drawn from the final DEF by
+`scripts/layout_picture.py`.
+
 ## Sign-off status
 
 The block is not signed off, and no release has been made. `signoff`
