@@ -146,7 +146,11 @@ Four threads, from a copy of its ``5_4_closure_1.odb`` and its extraction.
   threads. The global route took 7 minutes for the 153 trunk nets and 17
   repaired ones; the detailed route went 3,632, 587, 398, 104, ... 39,
   19, 15, 10, 9 and then stayed at 2 or 3 Metal4 shorts from about the
-  30th iteration.
+  30th iteration; it ended its 64 iterations at 2 (102.3 minutes), the
+  antenna check found 9 nets, and the first round's route was at 7
+  violations when the trial was stopped at 12:37 to leave the cores to
+  release attempt 8, which runs this form of the stage with the timing
+  repair added.
 
 The stage now allows five antenna rounds, where the closure keeps the
 flow's three.
