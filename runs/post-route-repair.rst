@@ -15,8 +15,13 @@ closure-trunk-30 wrote, with its own output folder::
 
     signoff run signoff/vxu.toml --only placement,macros,grid,routing,antenna,lvs,parasitics,corners,slack,clocks,electrical --out DIR -j 2
 
-It is not a release run: the decks ran in a run of their own (below), and
-the function, logic and project groups were not run. Its last line was
+It is not a release run: the decks ran in a run of their own
+(``signoff run signoff/vxu.toml --only drc``, from 07:23 UTC, three
+tools at a time), and the function, logic and project groups were not
+run. That run's front-end, back-end, wells, ``extra1``, ``extra2``,
+``extra3`` and ``extra5`` groups ended with no marker by 09:41, and
+``extra0`` after 3 h 35 min, also with none; ``extra4`` (latch-up tie
+rules) had not ended at 13:45. Its last line was
 SIGNOFF FAIL, from the stale pending row of the slack check (the row named
 a miss that this database no longer has). Figures from its report:
 

@@ -441,7 +441,8 @@ clock tree                  5.0
 global routing              24.9      insertion 2.244 ns, skew 0.474 ns
 detailed routing            100.3     then antenna rounds for 9 nets and none
 closure                     92.1      from 10:33; setup +0.107 ns estimated, -0.737 ns extracted
-post-route repair           -         from 12:24 (restarted with 93050df)
+post-route repair           58.7      from 12:24 (restarted with 93050df)
+finishing                   7         flow end 13:30
 ==========================  ========  ===========================================
 
 At global routing the repair ended at +0.052 ns with its 0.05 ns margin
@@ -470,3 +471,39 @@ to 93050df, which adds that repair to ``flow/post_route.tcl`` only, and
 ``make signoff`` was started again in it at 12:24: the stage keys of every
 stage up to the closure matched, and it rebuilt from the post-route
 repair.
+
+The post-route repair buffered 6 macro outputs (59.6 to 76.1 fF at slow),
+kept 10 nets over the fanout limit only with their diodes out of
+``repair_design``, and its timing repair took the extracted -0.737 ns to
++0.109 ns on estimates (71 cells new, resized or moved, 154 nets and the
+153 trunk nets routed again). Its detailed route went from 497 violations
+to 1 by the 20th iteration and to none at 49.8 minutes; the antenna check
+found 11 nets and one round left none. The flow's final report then read
+WNS -0.11 ns (one endpoint), 11 hold violations, 4 slew violations (worst
+3.16 ns at ``u_seq/_1099_/A``) and no capacitance violation, and
+``make clock-report`` on the final database gave insertion 2.383 ns and
+skew 0.723 ns (latest lane 2's ``ec_op[3]``, earliest the sequencer's
+``rbc_a_lane_mask[0]``), over the 0.6 ns limit: the trunk, routed again in
+this stage, no longer had the balance that the tree and the closure gave
+it (0.474 ns at global routing).
+
+Revision A's sign-off run (``signoff run signoff/vxu.toml -j 5 --record``)
+started at 13:30. What it had given by 13:42, before its DRC groups:
+
+==================================  ======================================
+check                               result
+==================================  ======================================
+design, size, structure, equiv      pass
+crossings, bench, coverage, power   pass
+placement, grid, parasitics         pass
+routing                             pass (0 opens, shorts or rule violations)
+antenna                             pass
+corners                             pass
+electrical                          fail: 8 pins over the slew limit at slow (worst ``u_seq/_1099_/A`` 3.538 ns, limit 2.507), 4 at typical, 2 at fast; capacitance, fanout and port buffers pass
+slack                               fail: setup -0.161 ns at slow on 7 endpoints (lane 2's rb ``B_DOUT[8]`` to ``wb_rb_word[8]``), hold -0.071 ns at fast on 17 (lane 2's ``return_data[23]`` to its rb ``A_DIN[23]``), hold in mode shift -0.038 ns on 3
+==================================  ======================================
+
+The scan input buffers passed (port buffers), and so did the post-route
+repair's route and antenna rounds. The setup and hold misses and the skew
+follow the trunk's second route and the nets that the post-route repair
+judged on estimates.

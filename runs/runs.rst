@@ -59,7 +59,10 @@ layout and timing group on closure-trunk-30's database and on the
 post-route repair's third trial on it; their hold column is the worst at
 fast, their cells and area are sign-off's placed figures with fill, and
 their DRC column is empty since the decks ran apart (closure-trunk-30:
-no marker in the seven groups that ended).
+no marker in the eight groups that ended). release-attempt-8's sign-off
+row is revision A's sign-off run of that release (``release-run.rst``),
+read before its DRC groups ended; its TNS is sign-off's sum over the 7
+failing endpoints.
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -136,6 +139,7 @@ route-trunk-reroute          e8099a9+  route      -1.37     -10.2     -       0 
 closure-trunk-30             e8099a9+  closure    +0.09     0.00      met     -         0     -       -
 signoff-trunk-30             e8099a9+  sign-off   +0.015    0.00      +0.042  -         -     44,577  816,720
 post-route-pr3               0b5487f+  sign-off   -0.007    -0.007    -0.042  -         -     -       816,860
+release-attempt-8            93050df   sign-off   -0.161    -0.361    -0.071  -         -     -       -
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records

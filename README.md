@@ -46,9 +46,19 @@ and every DRC group that ended (front-end, back-end, wells, five of the
 six extra groups). It failed on two macro read-data pins over their
 capacitance limit, one antenna net and three scan inputs without a
 buffer. The post-route repair stage (`flow/post_route.tcl`) and the scan
-input buffers answer these; release attempt 8 (`make signoff` from a clean
-clone of ed06549, fast-forwarded before its post-route stage ran) holds
-them.
+input buffers answer these. Release attempt 8 (`make signoff` from a clean
+clone of ed06549, fast-forwarded to 95bbba0 before the stages the new
+commits touch had run, and restarted from its post-route stage with
+93050df) holds them. Its revision A sign-off run, read at 13:42 UTC
+before its DRC groups ended, passed routing, antenna, parasitics,
+placement, grid, corners, bench, coverage, equivalence, structure,
+crossings, size, design and power, and the port buffers; it failed slack
+(setup -0.161 ns at slow on 7 endpoints, hold -0.071 ns at fast on 17)
+and slew (8 pins at slow, worst 3.538 ns against 2.507), and the
+project's clock report gave skew 0.723 ns: the post-route repair routes
+the clock trunk a second time, and the trunk lost its balance there
+(0.474 ns at global routing). Its verdict and revision B's were not in
+when this was written (`runs/release-run.rst`).
 
 The tag `v1.0` has not been set, since no release run has yet given a
 sign-off verdict other than FAIL.
@@ -73,7 +83,7 @@ every layout and timing group on the channel trunk's closed database
 | slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly). Release attempt 6's tree copies such buffers (2 copies, no clock net over 8). After the closure at 30% on the channel trunk, at sign-off: no slew or fanout miss (sign-off does not count antenna diodes as fanout; the flow's report, which does, gives 15), 2 macro read-data pins over their 64 fF (lane 2's rb `B_DOUT[4]` 202.8 fF, `B_DOUT[12]` 84.0 fF) and 3 scan inputs with no buffer (signoff-trunk-30). The post-route repair buffers every macro output at 90% of the limit (8 pins there, none left over in its trials) and the scan stitch buffers every scan input | release attempts 5 and 6; signoff-trunk-30; post-route-pr3 |
 | routing, LVS, parasitics | connected and clean | pass (release attempt 5, signoff-trunk-30); the post-route repair's third trial broke 31 clock trunk nets (routed without their rule), which the stage now routes again with it | release attempt 5; signoff-trunk-30; post-route-pr3 |
 | antennas | none | one net left after the closure's three rounds (`is_imm`, 215.1 on Metal3, 302.9 on Metal4 in the flow's check, against 200) in release attempt 5; release attempt 6's closure puts diodes in at its global route (162 on 69 nets, none left) before its detailed route; closure-trunk-30 left one net (`rb_a_select_next`, 238 on Metal2 at sign-off) after three rounds; the post-route repair routed it again and its rounds left none (post-route-pr3, antenna check passed at sign-off) | release attempts 5 and 6; signoff-trunk-30; post-route-pr3 |
-| DRC | clean, no waiver | no marker in the eight groups that ended (front-end, back-end, wells with NW.b1, and five of the six extra groups; `extra0` took 3 h 8 min on one thread); `extra4` (latch-up ties) had not reported when the run was stopped, so no DRC verdict was given. On closure-trunk-30's GDS (`signoff run --only drc`): no marker in the seven groups that ended (front-end, back-end, wells, `extra1`, `extra2`, `extra3`, `extra5`); `extra0` and `extra4` still ran after 4 h 30 min | release attempt 5; closure-trunk-30 |
+| DRC | clean, no waiver | no marker in the eight groups that ended (front-end, back-end, wells with NW.b1, and five of the six extra groups; `extra0` took 3 h 8 min on one thread); `extra4` (latch-up ties) had not reported when the run was stopped, so no DRC verdict was given. On closure-trunk-30's GDS (`signoff run --only drc`, from 07:23): no marker in the eight groups that ended (front-end, back-end, wells, `extra0` after 3 h 35 min, `extra1`, `extra2`, `extra3`, `extra5`); `extra4` still ran after 6 h 20 min | release attempt 5; closure-trunk-30 |
 | static IR drop | 3% per rail | sign-off's `ir` passes, fed only at the TopMetal2 crossings | release attempt 5 |
 | fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 5 |
 | throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 5, bench |
@@ -132,22 +142,29 @@ Closed:
 Open:
 
 - no SIGNOFF PASS. Release attempt 5 failed both revisions; release
-  attempts 6 and 7 were stopped before sign-off; release attempt 8 was
-  still running when this was written (`runs/release-run.rst`)
+  attempts 6 and 7 were stopped before sign-off; release attempt 8's
+  revision A fails slack and slew at sign-off, and its DRC groups and
+  revision B were still running when this was written
+  (`runs/release-run.rst`)
+- the post-route repair routes the 153 clock trunk nets a second time
+  (their double-width rule cannot be routed round in a later session),
+  which took the routed skew to 0.723 ns in release attempt 8 (limit
+  0.6 ns); its timing repair on estimates reached +0.109 ns and the
+  routed result read -0.161 ns
 - the channel trunk and the closure at 30% passed slack, clocks, routing,
   LVS and parasitics at sign-off (signoff-trunk-30) but not in a release
   run; its setup margin at slow is 15 ps
 - the closure's full route can undo its own repair: release attempt 8's
   closure reached +0.107 ns on estimates and read -0.737 ns extracted.
   The post-route repair now repairs setup and hold on the extraction
-  (-0.737 to +0.109 ns in a session without the route), and release
-  attempt 8 was restarted from that stage; its routed result was not in
-  when this was written
+  (-0.737 to +0.109 ns in a session without the route); routed, release
+  attempt 8 read -0.161 ns at sign-off
 - the post-route repair (`flow/post_route.tcl`): its trials fixed the
   macro read-data capacitance and the antenna net, but routing the trunk
   without its rule broke 31 trunk nets (post-route-pr3), and routing them
   again with it (pr4) stayed at two or three Metal4 shorts from the 30th
-  detailed-route iteration
+  detailed-route iteration; in release attempt 8 the same route converged
+  and passed routing, antenna and parasitics at sign-off
 - the DRC groups `extra0` and `extra4` run on one thread for over 3 h
   each on this die (over 4 h 30 min beside the release run), so no
   release run has yet given revision A's DRC verdict within the time left
