@@ -75,10 +75,10 @@ every layout and timing group on the channel trunk's closed database
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -1.251 ns on 16 endpoints (6.75 ns in all), from the load head through the encoders' agreement to lane 0's port A enable (release attempt 5). With the registered load check bits: flow report -0.06 ns at global routing, -0.943 ns on the routed database before the closure's repair (worst path from the sequencer's `squash` to every lane's `rb_a_write`) and +0.102 ns estimated after it. With the trunk through the channels and the closure at 30%: met at every corner and mode at sign-off, +0.015 ns at slow (lane 2's `cm_code[26]` to `rb_a_enable`) | release attempts 5 and 6; signoff-trunk-30 |
-| hold | met at slow and fast | met; +0.042 ns at fast with the channel trunk | release attempt 5; signoff-trunk-30 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | -1.251 ns on 16 endpoints (6.75 ns in all), from the load head through the encoders' agreement to lane 0's port A enable (release attempt 5). With the registered load check bits: flow report -0.06 ns at global routing, -0.943 ns on the routed database before the closure's repair (worst path from the sequencer's `squash` to every lane's `rb_a_write`) and +0.102 ns estimated after it. With the trunk through the channels and the closure at 30%: met at every corner and mode at sign-off, +0.015 ns at slow (lane 2's `cm_code[26]` to `rb_a_enable`, signoff-trunk-30). Release attempt 8, with the post-route repair: -0.161 ns on 7 endpoints (lane 2's rb `B_DOUT[8]` to `wb_rb_word[8]`) | release attempts 5, 6 and 8; signoff-trunk-30 |
+| hold | met at slow and fast | met; +0.042 ns at fast with the channel trunk; -0.071 ns at fast on 17 endpoints in release attempt 8 | release attempts 5 and 8; signoff-trunk-30 |
 | recovery, removal | met | met | release attempt 5 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4); at global routing 2.881 and 1.019 ns in release attempt 6, and 2.230 and 0.416 ns with the trunk through the channels and the full reroute (grt-trunk-reroute); that trunk routed, before a closure: 2.260 and 0.585 ns (route-trunk-reroute), and after the closure 2.251 and 0.576 ns, within both limits (closure-trunk-30); sign-off's own clock figures there: latency 1.987 ns, skew 0.449 ns, port skew 0.098 ns (signoff-trunk-30) | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database; the flow's `clock_grt.rpt` |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.710 ns and 0.840 ns with the flow's extraction (was 3.119 and 1.461 ns on release attempt 4); at global routing 2.881 and 1.019 ns in release attempt 6, and 2.230 and 0.416 ns with the trunk through the channels and the full reroute (grt-trunk-reroute); that trunk routed, before a closure: 2.260 and 0.585 ns (route-trunk-reroute), and after the closure 2.251 and 0.576 ns, within both limits (closure-trunk-30); sign-off's own clock figures there: latency 1.987 ns, skew 0.449 ns, port skew 0.098 ns (signoff-trunk-30). Release attempt 8: 2.244 and 0.474 ns at global routing, 2.383 and 0.723 ns after the post-route repair's second route of the trunk | `scripts/clock_report.tcl` with the flow's SPEF on release attempt 5's database; the flow's `clock_grt.rpt` |
 | clock pin slew | 150 ps | pass at every corner and mode; 72.6 ps with the channel trunk | release attempt 5; signoff-trunk-30 |
 | slew, capacitance, fanout | Liberty's limits | 8 pins over the slew limit and 3 over the capacitance limit at slow (worst 3.058 ns at an antenna diode's net, 462.8 fF at `fanout15796`); 2 clock buffers over the fanout limit (16 against 8: the roots of the band trees `clk_band_6_3` and `clk_tap_reg_2_2_channel` drive their 16 leaf buffers directly). Release attempt 6's tree copies such buffers (2 copies, no clock net over 8). After the closure at 30% on the channel trunk, at sign-off: no slew or fanout miss (sign-off does not count antenna diodes as fanout; the flow's report, which does, gives 15), 2 macro read-data pins over their 64 fF (lane 2's rb `B_DOUT[4]` 202.8 fF, `B_DOUT[12]` 84.0 fF) and 3 scan inputs with no buffer (signoff-trunk-30). The post-route repair buffers every macro output at 90% of the limit (8 pins there, none left over in its trials) and the scan stitch buffers every scan input | release attempts 5 and 6; signoff-trunk-30; post-route-pr3 |
 | routing, LVS, parasitics | connected and clean | pass (release attempt 5, signoff-trunk-30); the post-route repair's third trial broke 31 clock trunk nets (routed without their rule), which the stage now routes again with it | release attempt 5; signoff-trunk-30; post-route-pr3 |
