@@ -488,7 +488,7 @@ this stage, no longer had the balance that the tree and the closure gave
 it (0.474 ns at global routing).
 
 Revision A's sign-off run (``signoff run signoff/vxu.toml -j 5 --record``)
-started at 13:30. What it had given by 13:42, before its DRC groups:
+started at 13:30. What it had given by 14:00, before its DRC groups:
 
 ==================================  ======================================
 check                               result
@@ -498,12 +498,17 @@ crossings, bench, coverage, power   pass
 placement, grid, parasitics         pass
 routing                             pass (0 opens, shorts or rule violations)
 antenna                             pass
-corners                             pass
+corners, macros, clocks             pass
+sdc, constrained, exceptions        pass
+rtl, gatesim, mutants               pass
+LVS, IR drop                        pass
 electrical                          fail: 8 pins over the slew limit at slow (worst ``u_seq/_1099_/A`` 3.538 ns, limit 2.507), 4 at typical, 2 at fast; capacitance, fanout and port buffers pass
 slack                               fail: setup -0.161 ns at slow on 7 endpoints (lane 2's rb ``B_DOUT[8]`` to ``wb_rb_word[8]``), hold -0.071 ns at fast on 17 (lane 2's ``return_data[23]`` to its rb ``A_DIN[23]``), hold in mode shift -0.038 ns on 3
 ==================================  ======================================
 
-The scan input buffers passed (port buffers), and so did the post-route
-repair's route and antenna rounds. The setup and hold misses and the skew
+The goals, faults and record checks and the DRC groups had not reported
+at 14:00; revision B's ECO was still running. The scan input buffers
+passed (port buffers), and so did the post-route repair's route and
+antenna rounds. The setup and hold misses and the skew
 follow the trunk's second route and the nets that the post-route repair
 judged on estimates.

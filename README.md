@@ -49,10 +49,12 @@ buffer. The post-route repair stage (`flow/post_route.tcl`) and the scan
 input buffers answer these. Release attempt 8 (`make signoff` from a clean
 clone of ed06549, fast-forwarded to 95bbba0 before the stages the new
 commits touch had run, and restarted from its post-route stage with
-93050df) holds them. Its revision A sign-off run, read at 13:42 UTC
-before its DRC groups ended, passed routing, antenna, parasitics,
-placement, grid, corners, bench, coverage, equivalence, structure,
-crossings, size, design and power, and the port buffers; it failed slack
+93050df) holds them. Its revision A sign-off run, read at 14:00 UTC
+before its DRC groups ended, passed routing, LVS, antenna, parasitics,
+IR drop, placement, grid, macros, clocks, corners, constraints, bench,
+coverage, mutants, gate-level simulation, equivalence, RTL match,
+structure, crossings, size, design and power, and the port buffers; it
+failed slack
 (setup -0.161 ns at slow on 7 endpoints, hold -0.071 ns at fast on 17)
 and slew (8 pins at slow, worst 3.538 ns against 2.507), and the
 project's clock report gave skew 0.723 ns: the post-route repair routes
@@ -98,7 +100,7 @@ every layout and timing group on the channel trunk's closed database
 | global routing | no overflow | 0 tiles after the first route (21 congestion iterations) in release attempt 5; with the registered load check bits one tile over (total overflow 2) after 30 iterations, passed to the detailed router (release attempt 6); 0 with the trunk through the channels (grt-trunk-reroute) | release attempts 5 and 6; grt-trunk-reroute |
 | revision B load/store budget | 4.0 ns in mode `func` | inputs -0.080 ns (3 of 304 paths), outputs +0.791 ns at slow with the flow's extraction; not yet measured on release attempt 5's revision B | eco-dev, eco-dev2 on acbdc24's database |
 | revision B ECO size | at most 3% of revision A's instances | 484 of 44,608 cells changed (218 added, 3 resized, 263 moved; bound 1,338), of which 13 antenna diodes on clock nets break the frozen tree, in release attempt 5; with the ECO's full route 492 (226 added), of which one antenna diode on a clock net (eco-full-route); pin order kept (260 load/store pins on the south edge) | `scripts/eco_count.sh`, `scripts/pin_order.sh` on release attempt 5's databases, by hand |
-| run time | one `make signoff` within about five hours | release attempt 5: flow 3 h 33 min from a clean clone at 14 threads beside trial builds (global routing 23 min, detailed routing 88, closure 74); revision A's sign-off run over 3 h 10 min (DRC group `extra4` unfinished); the ECO 92 min. Release attempt 6 at 11 threads beside trials: synthesis 2.5 min, floorplan 1.1, placement 7.6, tree 6.0, global routing 40.6, detailed routing 82.4 (three antenna rounds), closure from 02:24 UTC, stopped at 04:34 in its detailed route, which did not converge | `build/signoff_times.log` and the flow's logs of release attempts 5 and 6 |
+| run time | one `make signoff` within about five hours | release attempt 5: flow 3 h 33 min from a clean clone at 14 threads beside trial builds (global routing 23 min, detailed routing 88, closure 74); revision A's sign-off run over 3 h 10 min (DRC group `extra4` unfinished); the ECO 92 min. Release attempt 6 at 11 threads beside trials: synthesis 2.5 min, floorplan 1.1, placement 7.6, tree 6.0, global routing 40.6, detailed routing 82.4 (three antenna rounds), closure from 02:24 UTC, stopped at 04:34 in its detailed route, which did not converge. Release attempt 8 at 11 threads beside trials: synthesis to the tree 18 min, global routing 24.9, detailed routing 100.3, closure 92.1, post-route repair 58.7, finishing 7 (flow 5 h 25 min with one restart of the post-route stage); its DRC groups `extra0` and `extra4` take over 3.5 h each on one thread (closure-trunk-30's GDS), so the whole run does not fit in five hours | `build/signoff_times.log` and the flow's logs of release attempts 5, 6 and 8 |
 
 ## Status
 
