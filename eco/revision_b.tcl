@@ -194,7 +194,20 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # don't-touch here and stop the resizer (ODB-0373), so setup is repaired by sizing and buffering.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 20 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# The hold repair puts its delays in front of the registers, and stops with RSZ-3009 where the only
+# load that needs one is don't-touch (release attempt 8's revision A: input8512 before
+# u_lsu/load_tail[0]). Registers are therefore free for it, and must keep their masters.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+  }
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [[$inst getMaster] getName] ne [lindex [dict get $start_cells [$inst getName]] 0]} {
+    error "the hold repair resized the register [$inst getName]"
+  }
+}
 report_worst_slack -max
 report_worst_slack -min
 vxu::elapsed "repair"
@@ -248,27 +261,25 @@ dict for {name net} $rerouted {
 puts "VXU ECO: $changed_cells cells new, resized or moved, [dict size $rerouted] nets to route"
 
 # GLOBAL AND DETAILED ROUTE
-# The global router routes only the nets without wires, which are exactly those above. The detailed
-# route then starts from every net's guides with no wires at all, as the closure stage does. Routed
-# incrementally on release attempt 5's database, 88 trunk and gate feed nets that the ECO had not
-# touched came out without parasitics at sign-off, as the closure's trunk nets had in attempt 4.
+# The global router routes only the nets without wires, which are exactly those above, and the
+# detailed route redraws them beside revision A's wires, with the clock trunk in its own guides
+# (flow/eco_route.tcl). In release attempt 5 an incremental route with the trunk's wires kept left 88
+# trunk and gate feed nets open, and a full route from the guides took 3 h 24 min at four threads
+# (eco-full-route).
+source $::env(VXU_FLOW_DIR)/eco_route.tcl
+set trunk [vxu_unroute_trunk $block]
 global_route -congestion_iterations 30 -allow_congestion -verbose
 vxu::elapsed "global route"
 # Diodes for the rerouted nets go in at global routing, with the flow's margin, so that the detailed
-# route draws them: the trial of this full route on release attempt 5's database found 107 antenna
-# nets after its detailed route.
+# route draws them.
 repair_antennas -allow_congestion -iterations 5 -ratio_margin 30
 check_placement
 vxu::elapsed "antenna repair at global routing"
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+vxu_trunk_guides_back $block $trunk
 
 set route_args [list -output_drc $::env(VXU_ECO_OUT)/route_drc.rpt -output_maze $::env(VXU_ECO_OUT)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+vxu_detailed_route $route_args
 vxu::elapsed "detailed route"
 
 # ANTENNAS
@@ -276,7 +287,7 @@ vxu::elapsed "detailed route"
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas -allow_congestion -ratio_margin 10
-  detailed_route {*}$route_args
+  vxu_detailed_route $route_args
   incr rounds
   vxu::elapsed "antenna round $rounds"
 }

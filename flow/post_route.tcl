@@ -1,11 +1,11 @@
 # Post-route repair: a scripted ECO on the closure's routed database, for what the closure's full route
 # left (closure-trunk-30: two read-data nets of lane 2's result buffer over the macro's output pin
 # capacitance, after the full route took them round the macro, and one antenna net; release attempt 8:
-# setup -0.737 ns). Only the cells
-# that this repair adds or resizes move, only their nets and the antenna nets lose their wires, and the
-# detailed route redraws those. Run through the flow's make (target run) after the closure, with
-# VXU_CLOSURE_INPUT and VXU_CLOSURE_OUTPUT naming the databases in the results folder, after
-# flow/closure_extract.tcl has extracted the input.
+# setup -0.737 ns and three nets far round their pins). Only the cells that this repair adds or resizes
+# move, only their nets, the antenna nets, the detoured nets and the clock trunk lose their wires, and
+# the detailed route redraws those, the trunk in its own guides. Run through the flow's make (target run) after
+# the closure, with VXU_CLOSURE_INPUT and VXU_CLOSURE_OUTPUT naming the databases in the results
+# folder, after flow/closure_extract.tcl has extracted the input.
 source $::env(VXU_FLOW_DIR)/routed_session.tcl
 
 report_check_types -max_slew -max_capacitance -violators
@@ -29,6 +29,39 @@ proc vxu_antenna_nets {report} {
 }
 set antenna_nets [vxu_antenna_nets $::env(REPORTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_antennas_before.log]
 puts "VXU post-route: [llength $antenna_nets] antenna nets: $antenna_nets"
+
+set scene [sta::find_scene slow]
+
+# DETOURED NETS
+# The closure's route took a few nets far round their pins' box: in release attempt 8 u_seq/net14499
+# spans 392 um and read 973 fF at slow, a slew of 3.54 ns at u_seq/_1099_/A. The resizer judges such a
+# net by its placement estimate and left it as it was. Extracted nets in that closure carry a median of
+# 0.26 fF per um of their box's half perimeter, so a net over 150 fF and over 2.5 times what its box
+# and pins give is routed again.
+set detoured_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  lappend boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}]
+  if {[llength $boxes] < 2} {
+    continue
+  }
+  set xs [lsort -integer [lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2}}]]
+  set ys [lsort -integer [lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2}}]]
+  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+  set expected [expr {0.25 * $span + 5.0 * [llength $boxes] + 10.0}]
+  set timing_net [sta::find_net [$net getName]]
+  if {$timing_net eq "NULL" || $timing_net eq ""} {
+    continue
+  }
+  set capacitance [expr {[$timing_net capacitance $scene max] * 1e15}]
+  if {$capacitance > 150.0 && $capacitance > 2.5 * $expected} {
+    lappend detoured_nets [$net getName]
+    puts [format "VXU post-route: %s spans %.0f um and reads %.0f fF at slow, routed again" [$net getName] $span $capacitance]
+  }
+}
 
 vxu_lock_routed_cells
 
@@ -67,7 +100,6 @@ puts "VXU post-route: [llength $diode_nets] nets over the fanout limit only with
 # against the SRAM Liberty's 64 fF). Each macro output whose net reaches 90% of that limit at slow
 # gets a buffer of its own just outside the macro's pin edge, which then drives the wire.
 set macro_cap_limit 0.064e-12
-set scene [sta::find_scene slow]
 set macro_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -140,7 +172,7 @@ detailed_placement
 check_placement
 
 set rerouted [vxu_changed_nets]
-foreach name $antenna_nets {
+foreach name [concat $antenna_nets $detoured_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     dict set rerouted $name $net
@@ -153,32 +185,18 @@ dict for {name net} $rerouted {
 }
 puts "VXU post-route: [dict size $rerouted] nets to route: [dict keys $rerouted]"
 
-# NON-DEFAULT RULES
-# The closure's route writes the clock trunk's double-width wires without the tapered pin stubs of
-# their rule, so a detailed router in a later session reads them as breaking it: two trials on
-# closure-trunk-30's database stayed at 1,160 violations (371 Metal1 and 614 Metal2 spacing) from the
-# second iteration, with the global router's incremental mode and without it. With the rule taken
-# off for the route (pr3) the route converged, but it rewrote 31 of the trunk's clock gate feeds, and
-# sign-off found them without complete parasitics. Every net with a non-default rule is therefore
-# routed again here, from new guides and with its rule, as the closure routes it.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set rerouted [$net getName] $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr ndr_nets
-  }
-}
-puts "VXU post-route: $ndr_nets nets with a non-default rule routed again"
+# CLOCK TRUNK
+source $::env(VXU_FLOW_DIR)/eco_route.tcl
+set trunk [vxu_unroute_trunk $block]
 
 # GLOBAL AND DETAILED ROUTE
 # The global router passes over nets that keep their wires, as in the closure.
 global_route -congestion_iterations 30 -allow_congestion -verbose
 vxu_elapsed "global route"
 
-detailed_route {*}$route_args
+vxu_trunk_guides_back $block $trunk
+
+vxu_detailed_route $route_args
 vxu_elapsed "detailed route"
 # Five rounds, where the closure has three: on closure-trunk-30's database the rounds here went from
 # two nets to one, one and none, the last in the third round (pr3).

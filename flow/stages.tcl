@@ -44,7 +44,7 @@ set stages {
   }
   postroute {
     results {5_5_*}
-    inputs {flow/post_route.tcl}
+    inputs {flow/post_route.tcl flow/eco_route.tcl}
   }
   finish {
     results {6_*}

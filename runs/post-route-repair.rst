@@ -21,9 +21,11 @@ tools at a time), and the function, logic and project groups were not
 run. That run's front-end, back-end, wells, ``extra1``, ``extra2``,
 ``extra3`` and ``extra5`` groups ended with no marker by 09:41, and
 ``extra0`` after 3 h 35 min, also with none; ``extra4`` (latch-up tie
-rules) had not ended at 13:45. Its last line was
-SIGNOFF FAIL, from the stale pending row of the slack check (the row named
-a miss that this database no longer has). Figures from its report:
+rules) ended at 13:00 after 5 h 37 min, also with none, so that run's
+``drc`` check passed (862 rules, no marker, 20,586 s). The layout and
+timing run's last line was SIGNOFF FAIL, from the stale pending row of
+the slack check (the row named a miss that this database no longer has).
+Figures from its report:
 
 ==================================  ======================================
 check                               result
@@ -173,3 +175,40 @@ from it. In a session of one thread on that database, before any route:
 -0.737 to +0.109 ns with 6 resized cells, 2 buffers and 3 pin swaps, and
 57 hold buffers (hold +0.051 to +0.100 ns). The release run was restarted
 from this stage with it.
+
+Trunk kept without its rule (pr5)
+---------------------------------
+
+Release attempt 8's post-route stage routed the trunk again from new
+global routes, and its skew rose from 0.474 to 0.723 ns. Trial pr5 ran
+the stage on attempt 8's closed database (``5_4_closure_1.odb`` and its
+extraction, four threads) with two changes: the trunk kept its wires and
+the guides it was first routed in, and lost its rule for the route only;
+and every net whose extracted capacitance is over 150 fF and over 2.5
+times what its box and pins give is routed again. Seven nets qualified,
+among them ``u_seq/net14499``, 392 um across and 973 fF at slow, whose
+3.54 ns of slew at ``u_seq/_1099_/A`` was attempt 8's worst slew miss.
+The resizer had judged it on its placement estimate and left it.
+
+The repair gave what attempt 8's had (6 macro outputs buffered, setup
+-0.737 to +0.109 ns and hold +0.100 ns on estimates, 154 nets changed), and
+161 nets were routed. The global route left every trunk guide as it was.
+The detailed route went 810, 313, 287, 5 and on to 0 violations at 27.4
+minutes; the antenna check found 4 nets and one round left none; the stage
+ended at 44.0 minutes. The flow's final report read worst slack +0.16 ns
+with no slew or capacitance miss, and ``make clock-report`` gave insertion
+2.013 ns and skew 0.481 ns.
+
+Sign-off (``--only`` the layout and timing groups, stopped after LVS)
+passed antenna, grid and placement, and failed LVS on 32 open trunk nets::
+
+    fail opens: 32 opens: clk_trunk_32_net is in 2 pieces, the smallest with clk_pad_264/A (565.44, 323.19), ...
+
+The cause is the rule itself. A net's wire stores its rule paths by the
+rule's number, and read without the rule they come back at the default
+width: beside ``clk_pad_264`` the Metal3 segments of ``clk_trunk_32_net``
+span 322.78 to 323.18 um in the closure's database and 322.88 to
+323.08 um in pr5's. Where a via or a branch met the wide wire off its
+centre line, the narrow wire misses it. pr3's 31 open nets had the same
+cause. The trunk's wires therefore cannot be kept without their rule, and
+kept with it they stop the router (pr1, pr2).

@@ -8,6 +8,13 @@ synth = "build/flow/results/ihp-sg13g2/vxu/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/vxu/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/vxu/base/6_final.gds"
 
+# DECKS
+# The kit's extra rule groups are left out, as a release leaves them out above 10,000 cells. On this
+# die they take 5 h 40 min on one thread (latch-up group), which is more than a release run leaves
+# after its flow.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"

@@ -22,6 +22,13 @@ start = "$revision_a/6_final.odb"
 keep = ["logic", "clock_tree", "ports", "outline"]
 reason = "the ECO moves the load/store pins and the cells on their nets, and may buffer, size and move combinational cells on the load/store paths; registers, clock gates, the clock tree and the macros stay as revision A has them"
 
+# DECKS
+# The kit's extra rule groups are left out, as a release leaves them out above 10,000 cells. On this
+# die they take 5 h 40 min on one thread (latch-up group), which is more than a release run leaves
+# after its flow.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,100 @@
+# CLOCK TRUNK
+# The route of a repair on a routed database (flow/post_route.tcl, eco/revision_b.tcl). The trunk's
+# double-width wires come back from the database without the tapered pin stubs of their rule, so a
+# detailed router in a later session reads them as breaking it (1,160 violations that stayed,
+# closure-trunk-30), and taken off the rule they come out of the route in pieces (31 trunk nets open
+# at sign-off in post-route-pr3, 32 in pr5 with the trunk's guides kept). So the trunk is routed again
+# with its rule. From new guides it took detours round the routed nets, and its skew rose from 0.474
+# to 0.723 ns (release attempt 8), so it is routed from the guides that it was first routed in, which
+# the global route below would otherwise replace.
+
+proc vxu_unroute_trunk {block} {
+  set saved {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set saved [$net getName] $guides
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "VXU trunk: [dict size $saved] nets routed again with their rule, in their own guides"
+  return $saved
+}
+
+proc vxu_trunk_guides_back {block saved} {
+  set changed 0
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    if {![llength $guides]} {
+      continue
+    }
+    if {[llength [$net getGuides]] != [llength $guides]} {
+      incr changed
+    }
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $term
+    }
+  }
+  puts "VXU trunk: guides put back, $changed nets had other guides after the global route"
+}
+
+# DETAILED ROUTE
+# A detailed route beside routed cells can stop with DRT-1231 on a pin left without an access point:
+# u_lsu/load_tail[57]/SCD and the trunk buffer clk_trunk_51/X in the ECO on release attempt 8's
+# revision A. The nets of that pin's cell and of the cells within 2 um of it lose their wires, a trunk
+# net there loses its double-width rule as well, and the route runs again.
+proc vxu_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == 5 || ![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set box [[$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]] getBBox]
+      set nets {}
+      foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] + $reach < [$box xMin] || [$other xMin] - $reach > [$box xMax] ||
+            [$other yMax] + $reach < [$box yMin] || [$other yMin] - $reach > [$box yMax]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+      dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        if {[$net getNonDefaultRule] ne "NULL"} {
+          $net setNonDefaultRule NULL
+          puts "VXU route: $name routed without its rule"
+        }
+      }
+      puts "VXU route: [dict size $nets] nets round $pin lose their wires"
+    }
+  }
+}
