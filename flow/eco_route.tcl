@@ -5,8 +5,10 @@
 # closure-trunk-30), and taken off the rule they come out of the route in pieces (31 trunk nets open
 # at sign-off in post-route-pr3, 32 in pr5 with the trunk's guides kept). So the trunk is routed again
 # with its rule. From new guides it took detours round the routed nets, and its skew rose from 0.474
-# to 0.723 ns (release attempt 8), so it is routed from the guides that it was first routed in, which
-# the global route below would otherwise replace.
+# to 0.723 ns (release attempt 8), so it is routed in the guides of its first route. The global route
+# passes over special nets, so the trunk is special while it runs: routed there as well, it took
+# corridors from the repair's nets, and lane 2's cm_code[6] came out of the detailed route at 1.2 ns
+# of delay and setup -1.80 ns (post-route-pr6).
 
 proc vxu_unroute_trunk {block} {
   set saved {}
@@ -24,6 +26,7 @@ proc vxu_unroute_trunk {block} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    $net setSpecial
   }
   puts "VXU trunk: [dict size $saved] nets routed again with their rule, in their own guides"
   return $saved
@@ -33,6 +36,7 @@ proc vxu_trunk_guides_back {block saved} {
   set changed 0
   dict for {name guides} $saved {
     set net [$block findNet $name]
+    $net clearSpecial
     if {![llength $guides]} {
       continue
     }

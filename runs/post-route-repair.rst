@@ -212,3 +212,33 @@ span 322.78 to 323.18 um in the closure's database and 322.88 to
 centre line, the narrow wire misses it. pr3's 31 open nets had the same
 cause. The trunk's wires therefore cannot be kept without their rule, and
 kept with it they stop the router (pr1, pr2).
+
+Trunk routed again in its own guides (pr6)
+------------------------------------------
+
+Trial pr6 ran the stage of b876627 on the same database and extraction
+at four threads. The trunk's 153 nets lose their wires and keep their
+rule. The global route gives them new guides (111 of them differed from
+the first ones), and the stage puts the guides of the trunk's first route
+back before the detailed route, so that the trunk is drawn in the
+corridors that the tree and the closure balanced. The repair and the
+seven detoured nets were as in pr5, so 161 nets and the trunk were
+routed. The detailed route went 2,769, 426, 272, 82, 30, 27, 25, 25 and 0
+violations (52.8 minutes, against 49.8 at eleven threads for attempt 8's
+route of the trunk from new guides); the antenna check found 4 nets, and
+one round of 7 diodes (358, 71, 89 and 0 violations) left none. The stage
+took 78.2 minutes beside release attempt 9 and two other trials.
+
+The flow's final report on pr6 read setup -1.80 ns at slow: lane 2's
+``cm_code[6]`` register drives 1.20 ns into a net that reaches
+``_2096_/A`` at 2.61 ns of slew, so the path from ``cm_code[6]`` to
+``rb_a_write`` misses. That net was among the repair's 154, and in pr5,
+whose global route saw only those nets, it did not miss. Here the global
+route also routed the 153 trunk nets before their guides were put back,
+so the repair's nets were given corridors round a trunk that was then
+drawn elsewhere. ``make clock-report`` gave insertion 2.199 ns and skew
+0.553 ns, within the limits (0.481 ns in pr5, 0.723 ns in attempt 8). The
+stage now makes the trunk nets special for the global route, which passes
+over special nets (a global route of three such nets and two others on
+attempt 8's database routed the two and left the three nets' guides as
+they were), and takes that back before the detailed route (trial pr7).
