@@ -2,6 +2,7 @@
 # south edge, and only the cells on their nets and the repair's buffers may change.
 # Run through the flow's make (target run), with VXU_ECO_START, VXU_ECO_SDC and VXU_ECO_OUT set.
 source $::env(VXU_FLOW_DIR)/outline.tcl
+source $::env(VXU_FLOW_DIR)/eco_route.tcl
 set start_time [clock seconds]
 
 proc vxu::elapsed {step} {
@@ -253,6 +254,25 @@ foreach port $memory_ports {
   set net [[$block findBTerm [lindex $port 0]] getNet]
   dict set rerouted [$net getName] $net
 }
+
+# A changed cell's pins may lie under its neighbours' wires, and the detailed route then stops with
+# DRT-1231 (four pins of the load/store unit in the first two attempts of the ECO on release
+# attempt 8's revision A). The signal nets of every cell within 2 um of a changed cell are routed again too.
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] || [lrange [dict get $start_cells $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed_insts $inst
+  }
+}
+set neighbours 0
+dict for {name net} [vxu_neighbour_nets $block $changed_insts 2.0] {
+  if {[$net getSigType] ne "CLOCK" && ![dict exists $rerouted $name]} {
+    dict set rerouted $name $net
+    incr neighbours
+  }
+}
+puts "VXU ECO: $neighbours nets of neighbouring cells routed again"
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -266,7 +286,6 @@ puts "VXU ECO: $changed_cells cells new, resized or moved, [dict size $rerouted]
 # (flow/eco_route.tcl). In release attempt 5 an incremental route with the trunk's wires kept left 88
 # trunk and gate feed nets open, and a full route from the guides took 3 h 24 min at four threads
 # (eco-full-route).
-source $::env(VXU_FLOW_DIR)/eco_route.tcl
 set trunk [vxu_unroute_trunk $block]
 global_route -congestion_iterations 30 -allow_congestion -verbose
 vxu::elapsed "global route"

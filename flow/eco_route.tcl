@@ -54,6 +54,51 @@ proc vxu_trunk_guides_back {block saved} {
   puts "VXU trunk: guides put back, $changed nets had other guides after the global route"
 }
 
+# NEIGHBOURS
+# Signal nets of the given cells and of every standard cell within reach (um) of one of them, by name
+proc vxu_neighbour_nets {block insts reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set bin [expr {20 * $dbu}]
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend boxes $i,$j [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+    if {![dict exists $boxes $key]} {
+      continue
+    }
+    foreach near [dict get $boxes $key] {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 # DETAILED ROUTE
 # A detailed route beside routed cells can stop with DRT-1231 on a pin left without an access point:
 # u_lsu/load_tail[57]/SCD and the trunk buffer clk_trunk_51/X in the ECO on release attempt 8's
@@ -61,7 +106,6 @@ proc vxu_trunk_guides_back {block saved} {
 # net there loses its double-width rule as well, and the route runs again.
 proc vxu_detailed_route {route_args} {
   set block [ord::get_db_block]
-  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
@@ -74,21 +118,8 @@ proc vxu_detailed_route {route_args} {
       error $message
     }
     foreach {line pin} $pins {
-      set box [[$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]] getBBox]
-      set nets {}
-      foreach inst [$block getInsts] {
-        set other [$inst getBBox]
-        if {[$other xMax] + $reach < [$box xMin] || [$other xMin] - $reach > [$box xMax] ||
-            [$other yMax] + $reach < [$box yMin] || [$other yMin] - $reach > [$box yMax]} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set nets [vxu_neighbour_nets $block [list $inst] 2.0]
       dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]

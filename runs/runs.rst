@@ -62,7 +62,9 @@ their DRC column is empty since the decks ran apart (closure-trunk-30:
 no marker in the eight groups that ended). release-attempt-8's sign-off
 row is revision A's sign-off run of that release (``release-run.rst``),
 read before its DRC groups ended; its TNS is sign-off's sum over the 7
-failing endpoints.
+failing endpoints. post-route-pr5 and pr6 are trials of the post-route
+stage on release attempt 8's closed database (``post-route-repair.rst``);
+their figures are the flow's final report at slow.
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -140,6 +142,8 @@ closure-trunk-30             e8099a9+  closure    +0.09     0.00      met     - 
 signoff-trunk-30             e8099a9+  sign-off   +0.015    0.00      +0.042  -         -     44,577  816,720
 post-route-pr3               0b5487f+  sign-off   -0.007    -0.007    -0.042  -         -     -       816,860
 release-attempt-8            93050df   sign-off   -0.161    -0.361    -0.071  -         -     -       -
+post-route-pr5               fb25c8f+  finish     +0.16     0.00      -       -         -     -       -
+post-route-pr6               b876627   finish     -1.80     -29.37    -       -         -     -       -
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records
