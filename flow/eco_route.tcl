@@ -103,7 +103,8 @@ proc vxu_neighbour_nets {block insts reach} {
 # A detailed route beside routed cells can stop with DRT-1231 on a pin left without an access point:
 # u_lsu/load_tail[57]/SCD and the trunk buffer clk_trunk_51/X in the ECO on release attempt 8's
 # revision A. The nets of that pin's cell and of the cells within 2 um of it lose their wires, a trunk
-# net there loses its double-width rule as well, and the route runs again.
+# net there loses its double-width rule as well, and the route runs again. Each attempt there found one
+# to four such pins of the load/store unit's scan flops, beside which the ECO had put new cells.
 proc vxu_detailed_route {route_args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -114,7 +115,7 @@ proc vxu_detailed_route {route_args} {
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt == 5 || ![llength $pins]} {
+    if {$attempt == 10 || ![llength $pins]} {
       error $message
     }
     foreach {line pin} $pins {
