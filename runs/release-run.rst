@@ -512,3 +512,113 @@ passed (port buffers), and so did the post-route repair's route and
 antenna rounds. The setup and hold misses and the skew
 follow the trunk's second route and the nets that the post-route repair
 judged on estimates.
+
+Release attempt 8, end
+----------------------
+
+Release attempt 8's revision A sign-off and revision B's ECO were still
+running when the session ended, and both stopped with it: the DRC groups
+``extra0`` and ``extra4``, the goals, faults and record checks never
+reported, and the ECO gave no revision B. Its only verdicts are the
+partial ones above.
+
+Release attempt 9
+-----------------
+
+``make signoff NUM_CORES=11 SIGNOFF_ARGS=--record`` in a clean clone of
+fb25c8f, started at 14:23 UTC beside post-route and ECO trials at three
+and four threads. The clone was fast-forwarded while it ran, each time
+before the first stage that the new commits touch had started, so that
+every stage ran the flow of the commit that the README names:
+
+- 16:56 to b876627 and 17:29 to 48a09f3, during the closure: the
+  post-route stage (``flow/post_route.tcl``, ``flow/eco_route.tcl``), the
+  ECO and the sign-off configuration's decks;
+- 18:26 to c0c2fd1 and 18:41 to 5a21438, during the post-route stage:
+  the ECO's route;
+- 18:50 to edd6505, in the first minute of revision A's sign-off run: the
+  pending list, emptied once the flow's final report and the clock report
+  showed that its rows no longer held.
+
+The stage keys of synthesis to the closure did not change between
+fb25c8f and edd6505, and the global route gave exactly release attempt
+8's figures (insertion 2.244 ns, skew 0.474 ns, setup -0.14 ns at the
+repair), as the closure did (setup -0.737 ns extracted at its end, the
+post-route stage's starting figure in both runs).
+
+==============================  ==============  ==================
+stage                           ended (UTC)     minutes
+==============================  ==============  ==================
+synthesis to the tree           14:44           21
+global route                    15:05           21
+detailed route and fill         16:15           70
+closure with its extraction     17:41           86
+post-route repair               18:42           61
+finishing and GDS               18:50           8
+==============================  ==============  ==================
+
+The post-route repair routed seven detoured nets again (465 to 973 fF at
+slow on spans of 392 to 1,111 um), buffered six macro outputs, took setup
+from -0.737 ns to +0.109 ns on estimates, and routed 161 nets and the
+trunk's 153 in their own guides. Its detailed route went from 2,606
+violations to none at 34.5 minutes, and two antenna rounds (4 nets, then
+1) left none. The flow's final report read worst setup slack +0.13 ns
+(TNS 0), no hold violation, no slew or capacitance miss and 15 fanout
+misses, which count antenna diodes. ``make clock-report`` on the final
+database gave insertion 2.147 ns and skew 0.495 ns (limits 3.0 and
+0.6 ns), against 2.383 and 0.723 ns in attempt 8.
+
+Revision A's first sign-off run (``signoff run signoff/vxu.toml -j 5
+--record``) started at 18:50:02 and read the pending list of c0c2fd1,
+which still named attempt 8's slack and slew misses. Its slack and
+electrical checks then failed on those rows alone::
+
+    FAIL  electrical   19 of 20 items passed, 542 s
+            fail pending/*: nothing fails under the pending row vxu:electrical: remove the row
+    FAIL  slack        42 of 43 items passed, 543 s
+            fail pending/*: nothing fails under the pending row vxu:slack: remove the row
+
+The run was stopped at 19:02, and the make target went on to the
+project's own checks, which passed: ``CLOCK TREE PASS``, ``SCAN STRUCTURE
+PASS: 8 chains, 5228 scan flops``, ``SCAN FLUSH PASS``, ``FOUR STATE PASS``
+on the synthesized and on the routed netlist, and the bad input's case.
+The same command ran again in the clone at edd6505 from 19:02 to 19:30:
+
+::
+
+    PASS  slack        42 of 42 items passed, 567 s
+    PASS  lvs          10 of 10 items passed, 1218 s
+    PASS  drc          3 of 3 items passed, 1356 s
+    PASS  ir           2 of 2 items passed, 1695 s
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vxu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+==================================  ======================================
+figure                              release attempt 9 (attempt 8)
+==================================  ======================================
+setup, worst at slow                +0.067 ns (-0.161 ns)
+hold, worst at fast                 +0.027 ns (-0.071 ns)
+hold in mode shift, fast            +0.086 ns (-0.038 ns)
+slew, capacitance, fanout           none over (8 slew pins)
+clock skew, flow's extraction       0.495 ns (0.723 ns)
+sign-off latency, skew, pin slew    1.949 ns, 0.349 ns, 80.1 ps
+IR drop                             0.23% (2.76 mV)
+DRC main groups, LVS, routing       pass
+==================================  ======================================
+
+The DRC check ran the kit's main groups only (``extra_rules = false``);
+the extra groups did not run on this database. ``lock`` had nothing to
+compare in a clone outside the workspace. A ``signoff run --release`` of
+revision A was started at 19:33.
+
+Revision B's ECO started at 18:50 at five threads. Its repair and global
+route took 1.2 minutes (604 cells new, resized or moved, 889 nets of
+neighbouring cells and 1,976 nets in all routed again), and its detailed
+route then stopped with DRT-1231 at each attempt on one or two pins
+without an access point, nine pins in five attempts, eight of them the
+scan input of a load/store unit flop (``u_lsu/load_tail[57]/SCD`` first).
+The same pins failed in the trials on attempt 8's revision A. The nets of
+every cell within 2 um of each such pin lost their wires before the next
+attempt, which did not clear the next pin, so the cause lies with the new
+cells beside those flops rather than with the wires.

@@ -64,7 +64,10 @@ row is revision A's sign-off run of that release (``release-run.rst``),
 read before its DRC groups ended; its TNS is sign-off's sum over the 7
 failing endpoints. post-route-pr5 and pr6 are trials of the post-route
 stage on release attempt 8's closed database (``post-route-repair.rst``);
-their figures are the flow's final report at slow.
+their figures are the flow's final report at slow. release-attempt-9 is
+revision A's second sign-off run of that release; its hold is the worst at
+fast, its overflow the first global route's, its DRC the main rule groups'
+markers, and its cells and area sign-off's placed figures.
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -144,6 +147,7 @@ post-route-pr3               0b5487f+  sign-off   -0.007    -0.007    -0.042  - 
 release-attempt-8            93050df   sign-off   -0.161    -0.361    -0.071  -         -     -       -
 post-route-pr5               fb25c8f+  finish     +0.16     0.00      -       -         -     -       -
 post-route-pr6               b876627   finish     -1.80     -29.37    -       -         -     -       -
+release-attempt-9            edd6505   sign-off   +0.067    0.00      +0.027  0         0     44,770  819,626
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records

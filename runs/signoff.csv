@@ -1,16 +1,16 @@
 name,figure,value
 vxu,bench_cycles,11932
 vxu,bench_cycles_per_op,16
-vxu,cell_area_um2,809369
+vxu,cell_area_um2,819626
 vxu,core_area_um2,5.39875e+06
 vxu,die_area_um2,5.57578e+06
-vxu,excepted_endpoints,2070
+vxu,excepted_endpoints,2122
 vxu,exceptions,14
-vxu,hold_slack_ns,-0.112209
+vxu,hold_slack_ns,0.027107
 vxu,max_delays_ns,7.299
 vxu,period_ns,7.299
-vxu,power_mw,129.373
-vxu,setup_slack_ns,-2.75538
-vxu,synth_cells,28445
-vxu,timed_endpoints,23118
-vxu,wire_length_um,4.13072e+06
+vxu,power_mw,129.631
+vxu,setup_slack_ns,0.066668
+vxu,synth_cells,28756
+vxu,timed_endpoints,23412
+vxu,wire_length_um,3.69175e+06
