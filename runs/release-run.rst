@@ -610,7 +610,7 @@ DRC main groups, LVS, routing       pass
 The DRC check ran the kit's main groups only (``extra_rules = false``);
 the extra groups did not run on this database. ``lock`` had nothing to
 compare in a clone outside the workspace. A ``signoff run --release`` of
-revision A was started at 19:33.
+revision A was started at 19:31.
 
 Revision B's ECO started at 18:50 at five threads. Its repair and global
 route took 1.2 minutes (604 cells new, resized or moved, 889 nets of
