@@ -622,3 +622,20 @@ The same pins failed in the trials on attempt 8's revision A. The nets of
 every cell within 2 um of each such pin lost their wires before the next
 attempt, which did not clear the next pin, so the cause lies with the new
 cells beside those flops rather than with the wires.
+
+The sixth attempt's first iteration ran to its end and reported 335,387
+violations (149,830 Metal2 shorts, 12,806 off-grid shapes on Metal2), with
+the total wire length 240,000 um above revision A's; its next iteration
+stopped with DRT-1231 again. A route that ends its first iteration so far
+from revision A's clean wiring does not converge within the session, so
+the ECO was stopped at 19:55 and revision B has no verdict. The retries
+ran in the same session as the aborted routes, and an aborted route may
+leave partial results behind; the ECO's next form restarts from a
+database written before the route instead, and its repair should judge
+the unchanged nets on revision A's extraction (on attempt 8's revision A
+the placement estimates read -2.34 ns against -0.161 ns at sign-off, and
+the repair upsized 388 cells, whose nets and pins all had to be routed
+again).
+
+Revision A's ``signoff run --release`` was still running when this was
+written.

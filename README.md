@@ -28,7 +28,7 @@ and gave release attempt 8's figures exactly.
 | level | verdict | run |
 |---|---|---|
 | `vxu` (revision A) | SIGNOFF PASS: 28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable (no `../shared` in the clone; no frozen table, rebuilt view, hardened macro or fault; the run wrote its figures with `--record`) | release attempt 9, revision A's second sign-off run on the release database with the configuration of edd6505 |
-| `vxu_eco` (revision B) | no verdict: its ECO was still in its detailed route when this was written | release attempt 9 |
+| `vxu_eco` (revision B) | no verdict: its ECO's detailed route stopped six times with DRT-1231, and the sixth attempt's first iteration ended at 335,387 violations, so the ECO was stopped at 19:55 | release attempt 9 |
 
 Revision A's first sign-off run in that release read the pending list of
 c0c2fd1 at its start, one minute before edd6505 emptied it. Its slack and
@@ -80,7 +80,7 @@ names another run. Run names refer to `runs/runs.rst`.
 | global routing | no overflow | 0 tiles after 30 congestion iterations; setup -0.14 ns at the repair, skew 0.474 ns | release attempts 8 and 9 |
 | revision B load/store budget | 4.0 ns in mode `func` | not measured on release attempt 9; inputs -0.080 ns (3 of 304 paths) in run eco-dev on acbdc24's database | eco-dev |
 | revision B ECO size | at most 3% of revision A's instances | not measured on release attempt 9 (its ECO had not ended); 492 of 44,608 cells in eco-full-route on release attempt 5's revision A | eco-full-route |
-| run time | one `make signoff` within about five hours | flow 4 h 27 min at 11 threads beside trials (synthesis to the tree 21 min, global routing 21, detailed routing 70, closure 86, post-route repair 61, finishing 8); revision A's sign-off 28 min at 5 threads without the extra DRC groups; revision B's ECO still running after 50 min | `build/signoff_times.log` and the flow's logs of release attempt 9 |
+| run time | one `make signoff` within about five hours | flow 4 h 27 min at 11 threads beside trials (synthesis to the tree 21 min, global routing 21, detailed routing 70, closure 86, post-route repair 61, finishing 8); revision A's sign-off 28 min at 5 threads without the extra DRC groups; revision B's ECO stopped after 65 min without a route | `build/signoff_times.log` and the flow's logs of release attempt 9 |
 
 ## Status
 
@@ -117,12 +117,16 @@ Closed:
 Open:
 
 - revision B has no verdict from release attempt 9. Its ECO's detailed
-  route stopped with DRT-1231 on one or two pins of the load/store unit's
-  scan flops at each attempt (`u_lsu/load_tail[57]/SCD` first) and was
-  still retrying when this was written; destroying the wires of every net
-  within 2 um of the changed cells did not clear them, so the cause lies in
-  the new cells beside those flops (139 antenna diodes and the repair's
-  buffers), not in the wires
+  route stopped with DRT-1231 at each attempt on one or two pins without
+  an access point, mostly the scan inputs of load/store unit flops whose
+  nets the ECO routes again (`u_lsu/load_tail[57]/SCD` first). The retry
+  inside the session cleared each named pin, but the sixth attempt's first
+  iteration ended at 335,387 violations (150,000 Metal2 shorts, off-grid
+  shapes on Metal1 to Metal3), so a route aborted in the same session may
+  leave the database unusable. Next: restart from a database written before
+  the route, and cut the ECO's rerouted nets at their cause (its repair
+  judges every net on placement estimates, -2.34 ns against -0.161 ns
+  extracted on attempt 8's revision A, and upsized 388 cells)
 - no tag `v1.0`, and the hand-off views have not been written from
   release attempt 9's databases
 - the extra DRC rule groups were not run on the release database
