@@ -637,5 +637,10 @@ the placement estimates read -2.34 ns against -0.161 ns at sign-off, and
 the repair upsized 388 cells, whose nets and pins all had to be routed
 again).
 
-Revision A's ``signoff run --release`` was still running when this was
-written.
+Revision A's ``signoff run signoff/vxu.toml --release -j 6`` in the
+clone at edd6505, on the same database (19:31 to 19:59), applied the
+release bars and ended ``SIGNOFF PASS vxu: 29 passed; not applicable:
+lock, frozen, rebuilt, levels, faults``; its record check compared the
+run's figures with the ones the second sign-off run had written to
+``runs/signoff.csv`` and passed. A clean clone of c83bda7 passed
+``.ci/run`` with an empty HOME in 24 min 45 s.

@@ -27,7 +27,7 @@ and gave release attempt 8's figures exactly.
 
 | level | verdict | run |
 |---|---|---|
-| `vxu` (revision A) | SIGNOFF PASS: 28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable (no `../shared` in the clone; no frozen table, rebuilt view, hardened macro or fault; the run wrote its figures with `--record`) | release attempt 9, revision A's second sign-off run on the release database with the configuration of edd6505 |
+| `vxu` (revision A) | SIGNOFF PASS, and SIGNOFF PASS under `--release` (29 checks, the record check included): 28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable (no `../shared` in the clone; no frozen table, rebuilt view, hardened macro or fault; the run wrote its figures with `--record`) | release attempt 9, revision A's second sign-off run on the release database with the configuration of edd6505 |
 | `vxu_eco` (revision B) | no verdict: its ECO's detailed route stopped six times with DRT-1231, and the sixth attempt's first iteration ended at 335,387 violations, so the ECO was stopped at 19:55 | release attempt 9 |
 
 Revision A's first sign-off run in that release read the pending list of
