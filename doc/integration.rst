@@ -9,13 +9,10 @@ west half of the south edge, in the same order, and gives those ports a
 4.0 ns budget in place of 3.3 ns. Everything else is the same in both.
 
 Every figure below names the run and commit that produced it. Measured
-figures are from revision A: the clock figures from the release run of
-83876ac (release attempt 5 in the run records), which built it from a clean
-checkout with the closure's full route, and the others mostly from its
-second routed database (commit acbdc24) and the full sign-off run on it
-(run signoff-second), and from the second floorplan's routed database
-(route-floorplan-h, 0f70beb). Nothing is signed off. Revision B's figures
-below are not measured unless a row says so.
+figures are from revision A's release database (release attempt 9 in the
+run records, commit edd6505), which sign-off passed, unless a row names an
+earlier run. Revision B's figures below are not measured unless a row
+says so.
 
 Outline
 -------
@@ -99,46 +96,23 @@ arrivals.
 ====================================  ==============  ==============  ======================================================
 Figure                                ``clk``         ``hclk``        Run and commit
 ====================================  ==============  ==============  ======================================================
-insertion, slow, nominal extraction   2.710 ns        0.646 ns        ``scripts/clock_report.tcl`` on release attempt 5's
-                                                                      routed database (83876ac), flow's SPEF
-skew, slow, nominal extraction        0.840 ns        0.082 ns        as above
-insertion, second floorplan           2.784 ns        0.656 ns        ``scripts/clock_report.tcl`` on the routed database
-                                                                      of route-floorplan-h (0f70beb), flow's SPEF
-skew, second floorplan                0.917 ns        0.085 ns        as above
-insertion, first floorplan            2.580 ns        0.605 ns        ``scripts/clock_report.tcl`` on acbdc24's routed
-                                                                      database with the flow's SPEF
-skew, first floorplan                 0.961 ns        0.077 ns        as above
-insertion, slow, slow capacitance     2.678 ns        0.616 ns        ``scripts/clock_report.tcl`` at 501a9ea on acbdc24's
-                                                                      database with the hand-off's slow SPEF
-skew, slow, slow capacitance          1.019 ns        0.080 ns        as above
-mean register arrival, slow           2.033 ns        0.575 ns        signoff-second
-mean register arrival, typical        1.307 ns        0.370 ns        signoff-second
-mean register arrival, fast           0.899 ns        0.258 ns        signoff-second
-view clock-tree path, slow            1.951-2.612 ns  0.489-0.513 ns  ``make handoff-rev-a`` in release attempt 5's clone
-                                                                      (83876ac) on its routed database
-view clock-tree path, typical         1.231-1.733 ns  0.314-0.330 ns  as above
-view clock-tree path, fast            0.831-1.227 ns  0.218-0.230 ns  as above
-port capacitance, slow view           20.5 fF         52.5 fF         as above
-clock pin slew, typical               150 ps or less  -               release attempt 5: sign-off's clock pin slew items
-                                                                      pass at every corner and mode
-register skew on port paths           0.271 ns        -               signoff-second: worst of both clocks, limit 0.5 ns
+insertion, slow, nominal extraction   2.147 ns        0.584 ns        ``scripts/clock_report.tcl`` on release attempt 9's
+                                                                      routed database (edd6505), flow's SPEF
+skew, slow, nominal extraction        0.495 ns        0.081 ns        as above
+mean register arrival, slow           1.949 ns        0.556 ns        release attempt 9, sign-off
+mean register arrival, typical        1.245 ns        0.348 ns        release attempt 9, sign-off
+mean register arrival, fast           0.851 ns        0.231 ns        release attempt 9, sign-off
+sign-off skew                         0.349 ns        -               release attempt 9, sign-off
+clock pin slew, typical               80.1 ps         -               release attempt 9, sign-off (limit 150 ps)
+register skew on port paths           0.107 ns        -               release attempt 9, sign-off (limit 0.5 ns)
 ====================================  ==============  ==============  ======================================================
 
 The specification's limits for the ``clk`` tree are 3.0 ns of insertion
-and 0.6 ns of skew, so revision A misses the skew limit. The first two rows
-and the view rows are release attempt 5's (run record *Release run*), the
-next two the second floorplan's (run record *Floorplan redesign*); every
-other row is of the first floorplan (acbdc24), and its first two are those
-of the run record *Routed second pass* (section The second pass), for
-``clk``. They are reproduced
-exactly with the flow's own extraction, whose capacitance is nominal. With
-the 1.12 capacitance at which sign-off times the slow corner, the same
-database reads 2.678 ns and 1.019 ns. The earliest ``clk`` sink is
-``u_csr/inj_data[26]`` in both. The timing views' clock-tree paths are
-write_timing_model's minimum and maximum for the rising edge. The chip's
-tree should allow for the latency that the views give. The insertion rows
-are the block's own measure over every sink, macro clock pins included.
-None of these figures is measured for revision B.
+and 0.6 ns of skew, which revision A meets. The insertion rows are the
+block's own measure over every sink, macro clock pins included, with the
+flow's nominal extraction; the arrival rows are sign-off's mean register
+arrival at each corner, with its scaled capacitance. The chip's tree should
+allow for the latency that the timing views give. None of these figures is measured for revision B.
 
 Port budgets
 ------------
@@ -259,15 +233,15 @@ adds to it, so they share the 3%.
 ===================================  ==================  ==================  ======================
 Figure                               VDD                 VSS                 Source
 ===================================  ==================  ==================  ======================
-unit's static drop                   0.86% (10.3 mV)     0.50%               signoff-second
+unit's static drop                   0.23% (2.76 mV)     0.21% (2.58 mV)     release attempt 9
 limit per rail                       3%                  3%                  the specification
-left for the levels above            2.14% (25.7 mV)     2.50% (30.0 mV)     the two rows above,
+left for the levels above            2.77% (33.2 mV)     2.79% (33.4 mV)     the two rows above,
                                                                              at 1.20 V
 ===================================  ==================  ==================  ======================
 
 The drop was computed at the power of the bench's workload at the typical
-corner (1.20 V, 25 C): 129.4 mW, of which 50.1 mW in the SRAMs
-(signoff-second). Revision B's drop is not measured.
+corner (1.20 V, 25 C): 129.6 mW, of which 50.0 mW in the SRAMs
+(release attempt 9). Revision B's drop is not measured.
 
 Hand-off views
 --------------
@@ -289,8 +263,8 @@ would hide hold misses at the chip.
   at every corner and scale the capacitance by 1.12 at slow and 0.88 at
   fast, with resistance nominal, as sign-off times those corners. The slow
   and fast SPEF are therefore scaled nominal extractions, not max-RC and
-  min-RC extractions. Sign-off's wire capacitance reads 798.6, 713.0 and
-  627.4 pF at slow, typical and fast (signoff-second).
+  min-RC extractions. Sign-off's wire capacitance reads 708.9, 632.9 and
+  557.0 pF at slow, typical and fast (release attempt 9).
 - Timing views. Each Liberty file is written from that corner's SPEF in mode
   ``func``, from a copy of ``vxu_func.sdc`` made at run time without its
   ``set_driving_cell`` line, because write_timing_model counts the port's
@@ -318,17 +292,18 @@ the SRAM's abstract or on typical-only analysis, and are estimates:
   current at the Metal4 supply pins and models no grid inside them.
 - The SRAM's Liberty gives internal power as one energy per access kind,
   independent of slew and load, and one leakage value per corner. The
-  macro power (50.1 mW) and the power and IR drop figures built on it are
+  macro power (50.0 mW) and the power and IR drop figures built on it are
   estimates.
 - Power and IR drop are computed at the typical corner only. Neither is
   measured at slow or fast.
-- Clock pin slew is judged at the typical corner only (642 ps,
-  signoff-second). The SRAM's clock pin allows 595 ps at slow, 476 ps at
+- Clock pin slew is judged at the typical corner only (80.1 ps,
+  release attempt 9). The SRAM's clock pin allows 595 ps at slow, 476 ps at
   typical and 380 ps at fast.
 - The kit's fast SRAM view is at -55 C, while the standard cells' fast view
   is at -40 C. The fast corner, in sign-off and in the hand-off, mixes the
   two temperatures.
 
-Every figure in this note is from revision A. Revision B's clock, budget,
-drop and power figures are not yet measured, and its hand-off views are not
-yet written.
+Every figure in this note is from revision A. Revision A's hand-off views
+were written from release attempt 9's database by ``make handoff-rev-a``.
+Revision B's clock, budget, drop and power figures are not yet measured,
+and its hand-off views are not yet written.

@@ -127,8 +127,7 @@ Open:
   the route, and cut the ECO's rerouted nets at their cause (its repair
   judges every net on placement estimates, -2.34 ns against -0.161 ns
   extracted on attempt 8's revision A, and upsized 388 cells)
-- no tag `v1.0`, and the hand-off views have not been written from
-  release attempt 9's databases
+- no tag `v1.0`; revision B's hand-off views are not written
 - the extra DRC rule groups were not run on the release database
 - revision A's worst setup slack at slow is 67 ps and its worst hold slack
   at fast 27 ps, so little margin is left for the chip's own variation
@@ -218,8 +217,9 @@ not match them at nominal). The slow and fast SPEF are therefore the nominal
 extraction scaled as sign-off scales it, not a max-RC or min-RC extraction.
 The SDCs source `/opt/signoff/sdc.tcl` for their port budgets.
 `make handoff-cases` runs the script's bad inputs. `make handoff-rev-a`
-in the clone of release attempt 5 (83876ac) wrote revision A's views from
-that run's routed database in 4 min 15 s with two threads. Revision B's views follow its routed database.
+in the clone of release attempt 9 (edd6505) wrote revision A's views from
+that run's signed-off database in 10 min 39 s with four threads. Revision
+B's views follow its routed database.
 
 ## Layout of the repository
 
