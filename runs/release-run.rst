@@ -644,3 +644,15 @@ lock, frozen, rebuilt, levels, faults``; its record check compared the
 run's figures with the ones the second sign-off run had written to
 ``runs/signoff.csv`` and passed. A clean clone of c83bda7 passed
 ``.ci/run`` with an empty HOME in 24 min 45 s.
+
+After the release, a trial of the ECO on release attempt 9's revision A
+(twelve threads, 20:14) took the wires off every net within 2 um of the
+19 pins that DRT-1231 had named in this and the earlier ECO runs (178
+nets) before the global route. Its first attempt stopped with DRT-1231
+on ``u_lsu/load_tail[94]/SCD`` and ``u_lsu/load_tail[57]/SCD`` again, and
+the later attempts on the same pins as before, so the neighbours' wires
+are not what the router misses there: the cells beside those flops are
+revision A's, and the post-route stage routes the same flops' nets without
+the error. The trial was stopped at 20:30, and what the ECO changes about
+those pins' access (its moved ports, its hold buffers on scan paths or the
+router's stored access points) is not yet known.
