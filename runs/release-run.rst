@@ -656,3 +656,16 @@ revision A's, and the post-route stage routes the same flops' nets without
 the error. The trial was stopped at 20:30, and what the ECO changes about
 those pins' access (its moved ports, its hold buffers on scan paths or the
 router's stored access points) is not yet known.
+
+On revision A's database each of those pins has exactly one access
+point (``pin_access`` in a session of its own: ``load_tail[57]/SCD``,
+``load_tail[94]/SCD`` and ``_1760_/A1``, one each), and the ECO upsizes the
+multiplexers beside them (``_1815_``, ``_1778_``, ``_1780_``, ``_1755_``
+and ``_1759_`` from ``mux2_1`` to ``mux2_2`` in place) and adds buffers
+nearby. A second probe of the ECO just before its detailed route still
+found one access point on each. A third trial ran ``pin_access`` again
+right before the detailed route (20:38) and stopped with DRT-1231 on the
+same pins, so refreshing the stored access points is not the fix either;
+it was stopped at 20:50. The ECO's repair upsizes cells that revision A's
+extraction does not ask for, and pins with a single access point sit
+beside them; judging the repair on that extraction is the next trial.
