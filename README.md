@@ -118,15 +118,17 @@ Open:
 
 - revision B has no verdict from release attempt 9. Its ECO's detailed
   route stopped with DRT-1231 at each attempt on one or two pins without
-  an access point, mostly the scan inputs of load/store unit flops whose
-  nets the ECO routes again (`u_lsu/load_tail[57]/SCD` first). The retry
-  inside the session cleared each named pin, but the sixth attempt's first
-  iteration ended at 335,387 violations (150,000 Metal2 shorts, off-grid
-  shapes on Metal1 to Metal3), so a route aborted in the same session may
-  leave the database unusable. Next: restart from a database written before
-  the route, and cut the ECO's rerouted nets at their cause (its repair
-  judges every net on placement estimates, -2.34 ns against -0.161 ns
-  extracted on attempt 8's revision A, and upsized 388 cells)
+  an access point, mostly the scan inputs of load/store unit flops
+  (`u_lsu/load_tail[57]/SCD` first), and the sixth attempt's first
+  iteration ended at 335,387 violations, so the ECO was stopped. Those pins
+  have a single access point on revision A's database and stand beside
+  multiplexers that the ECO upsizes. Taking the wires off every net round
+  them and refreshing pin access before the route did not clear them
+  (trials after the release). Next: judge the ECO's repair on revision A's
+  extraction, so that it changes only what the moved ports need (its
+  placement estimates read -2.34 ns against -0.161 ns at sign-off on
+  attempt 8's revision A, and it upsized 388 cells), and restart an
+  aborted route from a database written before it
 - no tag `v1.0`; revision B's hand-off views are not written
 - the extra DRC rule groups were not run on the release database
 - revision A's worst setup slack at slow is 67 ps and its worst hold slack
