@@ -61,6 +61,10 @@ In detail:
 - only the nets of new, resized or moved cells lose their wires and are
   routed again, but the detailed router may reroute neighbours to clear its
   own violations
+- diodes for the rerouted nets go in at global routing, and the global
+  routes that the antenna repair writes into the database as wires are
+  taken off again, so that the detailed router draws those nets from their
+  guides
 - the antenna repair may add diodes to any net, as the flow does after
   detailed routing
 - fill is removed before and placed again after routing
@@ -133,10 +137,11 @@ Limits
 - The ECO leaves the combinational cells of the load/store cone unlocked, so
   the legalizer may move some of them to make room for upsized neighbours
   (15 in run eco-dev).
-- The repair estimates every net from placement, because the database holds
-  no global routes and the global router passes over nets that already have
-  wires. It therefore sees neither the routed detours nor the neighbours'
-  new wires.
+- The repair reads revision A's extraction (the flow's ``6_final.spef``,
+  scaled to each corner's RC as at sign-off) for every net the ECO leaves
+  alone, and placement estimates for the moved ports' nets and the nets it
+  changes. Those nets' routed wires, and the neighbours' new wires, are
+  first seen by sign-off's extraction.
 - Revision B's limits are not locked. Sign-off's lock check wants locked
   limits in the configuration, and it has not been run on revision B.
 

@@ -27,11 +27,14 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
-vxu::elapsed "revision A loaded"
 
 # FILL
-# Fill occupies every free site, so it is removed before cells move and placed again after routing.
+# Fill occupies every free site, so it is removed before cells move and placed again after routing,
+# and before the parasitics are set up: removed after them, it leaves the estimator in an inconsistent
+# state (EST-0104).
 remove_fillers
+
+vxu::elapsed "revision A loaded"
 
 # REVISION A
 set start_cells {}
@@ -183,14 +186,62 @@ foreach net [$block getNets] {
 }
 puts "VXU ECO: [dict size $free_cells] cells and [dict size $free_nets] nets free for repair"
 
+# PARASITICS
+# Revision A's nets keep its extraction (the flow's final report writes it beside the database), at
+# each corner's RC as at sign-off: slow 1.12 and fast 0.88 times the nominal capacitance of the kit's
+# extraction rules. The nets whose pins the ECO moved, and those the repair changes, get placement
+# estimates: estimate_parasitics sets them up for every net, and the extraction without the moved
+# nets is read over them, as in the post-route repair. The repair so judges the nets it may not change
+# on what the sign-off reads; on placement estimates for every net, release attempt 9's ECO started
+# from -2.34 ns at slow on a revision A that its sign-off had read at +0.067 ns.
+proc vxu::revision_a_parasitics {spef moved_nets out_dir} {
+  if {![file exists $spef]} {
+    error "revision A's extraction $spef is missing"
+  }
+  set names [open $out_dir/moved_nets.txt w]
+  foreach name $moved_nets {
+    puts $names [string map {\\ {}} $name]
+  }
+  close $names
+  # The moved nets' blocks are left out by their index in the name map.
+  set kept $out_dir/revision_a_kept.spef
+  exec awk -v names=$out_dir/moved_nets.txt -v dropped=$out_dir/dropped_nets.txt {
+    BEGIN { while ((getline line < names) > 0) { moved[line] = 1 } }
+    /^\*NAME_MAP/ { map = 1 }
+    /^\*PORTS/ { map = 0 }
+    map && /^\*[0-9]+ / { name = $2; gsub(/\\/, "", name); if (name in moved) { drop[$1] = 1; print name > dropped } }
+    /^\*D_NET/ { map = 0; skip = ($2 in drop) }
+    !skip { print }
+    /^\*END/ { skip = 0 }
+  } $spef > $kept
+  set dropped [llength [split [string trim [exec cat $out_dir/dropped_nets.txt]] "\n"]]
+  if {$dropped != [llength $moved_nets]} {
+    error "$dropped of [llength $moved_nets] moved nets found in revision A's extraction"
+  }
+  estimate_parasitics -placement
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {$corner ni $::env(CORNERS)} {
+      error "corner $corner is not among the flow's corners"
+    }
+    set scaled $out_dir/revision_a_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $kept > $scaled
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF$" $scaled}]} {
+      error "revision A's extraction has no nominal capacitance unit to scale"
+    }
+    read_spef -corner $corner $scaled
+  }
+  puts "VXU ECO: revision A's extraction read for all but $dropped moved nets"
+}
+
+vxu::revision_a_parasitics [file join [file dirname $::env(VXU_ECO_START)] 6_final.spef] \
+  [dict keys $touched_nets] $::env(VXU_ECO_OUT)
+vxu::elapsed "parasitics"
+
 # REPAIR
-# The global router passes over every net that has wires, and the database holds no global routes,
-# so the repair estimates every net from placement, as the flow does before the tree. The margins
-# are the flow's at global routing, and they bind the free nets only.
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# The margins are the post-route repair's, and they bind the free nets only.
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Pin swaps, clones and buffer removal reconnect pins to the nets around a cell, which may be
 # don't-touch here and stop the resizer (ODB-0373), so setup is repaired by sizing and buffering.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 20 \
@@ -255,24 +306,6 @@ foreach port $memory_ports {
   dict set rerouted [$net getName] $net
 }
 
-# A changed cell's pins may lie under its neighbours' wires, and the detailed route then stops with
-# DRT-1231 (four pins of the load/store unit in the first two attempts of the ECO on release
-# attempt 8's revision A). The signal nets of every cell within 2 um of a changed cell are routed again too.
-set changed_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name] || [lrange [dict get $start_cells $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend changed_insts $inst
-  }
-}
-set neighbours 0
-dict for {name net} [vxu_neighbour_nets $block $changed_insts 2.0] {
-  if {[$net getSigType] ne "CLOCK" && ![dict exists $rerouted $name]} {
-    dict set rerouted $name $net
-    incr neighbours
-  }
-}
-puts "VXU ECO: $neighbours nets of neighbouring cells routed again"
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -287,12 +320,32 @@ puts "VXU ECO: $changed_cells cells new, resized or moved, [dict size $rerouted]
 # trunk and gate feed nets open, and a full route from the guides took 3 h 24 min at four threads
 # (eco-full-route).
 set trunk [vxu_unroute_trunk $block]
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    lappend unrouted $net
+  }
+}
 global_route -congestion_iterations 30 -allow_congestion -verbose
 vxu::elapsed "global route"
 # Diodes for the rerouted nets go in at global routing, with the flow's margin, so that the detailed
-# route draws them.
+# route draws them. On a database with wires the antenna repair takes the routing for detailed and
+# writes the global routes of the unrouted nets into it as wires, which the detailed router then
+# reads as drawn: in a probe of the ECO on release attempt 9's revision A, 1,726 of the 2,096 nets to
+# route carried such wires into the detailed route. Every ECO route of release attempt 9 stopped with
+# DRT-1231 on pins of nets it had not been asked to route (the load/store unit's scan inputs), and the
+# one first iteration that ended left 335,387 violations. Those wires are taken off again, as the
+# closure takes off every wire after its repair.
 repair_antennas -allow_congestion -iterations 5 -ratio_margin 30
 check_placement
+set cleared 0
+foreach net $unrouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "VXU ECO: global routes taken off $cleared nets after the antenna repair"
 vxu::elapsed "antenna repair at global routing"
 vxu_trunk_guides_back $block $trunk
 

@@ -8,7 +8,8 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 
 # INPUTS
 # The flow's own stage keys cover revision A's sources, but not a start database given from
-# elsewhere, so the start database is read in full (sha256sum is far quicker than Tcl on 170 MB).
+# elsewhere, so the start database and its extraction are read in full (sha256sum is far quicker
+# than Tcl on 170 MB).
 set inputs {eco/revision_b.tcl eco/revision_b.patch eco/stage.tcl eco/eco.mk flow/config.mk flow/outline.tcl
   flow/fastroute.tcl flow/layer_rc.tcl flow/pre_final.tcl flow/net_names.tcl flow/eco_route.tcl}
 set results {6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds}
@@ -27,6 +28,13 @@ proc digest {file} {
 }
 
 set text "start [lindex [exec sha256sum $start] 0]\n"
+# The repair reads revision A's extraction beside the start database.
+set spef [file join [file dirname $start] 6_final.spef]
+if {[file exists $spef]} {
+  append text "spef [lindex [exec sha256sum $spef] 0]\n"
+} else {
+  append text "spef missing\n"
+}
 foreach name $inputs {
   append text "$name [digest [file join $root $name]]\n"
 }
