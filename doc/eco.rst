@@ -36,11 +36,14 @@ pin table of the floorplan remains the only place where they are set.
 Budgets
 -------
 
-The scratchpad leaves the block 4.0 ns of the core period on each load/store
-port, where revision A had 3.3 ns. Revision B's constraints are revision A's
-with the maximum input and output delays of ``ld_valid``, ``ld_data``,
-``st_ready``, ``ld_ready``, ``st_valid`` and ``st_data`` at 4.0 ns, in modes
-``func`` and ``shift`` and in the flow's own constraints. Every other number,
+The scratchpad takes 4.0 ns of the core period outside the block on each
+load/store port (its input and output delay), where revision A had 3.3 ns,
+so the block keeps 0.7 ns less of the period on those paths while their
+wires from the south edge to the load/store unit grow longer. Revision B's
+constraints are revision A's with the maximum input and output delays of
+``ld_valid``, ``ld_data``, ``st_ready``, ``ld_ready``, ``st_valid`` and
+``st_data`` at 4.0 ns, in modes ``func`` and ``shift`` and in the flow's own
+constraints. Every other number,
 the hold budgets of 0.0 ns included, is revision A's. Sign-off of revision B
 uses its own configuration and limits, which are revision A's locked limits
 with these two budgets changed.
@@ -65,6 +68,11 @@ In detail:
   routes that the antenna repair writes into the database as wires are
   taken off again, so that the detailed router draws those nets from their
   guides
+- a second pass (``eco/revision_b_repair.tcl``) extracts the first pass's
+  route in a session of its own, repairs slew, capacitance and setup on
+  that extraction (any combinational cell or buffer may change; flops,
+  clock gates, macros, the clock network and the cells on the ports' own
+  nets stay), routes what it changed and fills the rows
 - the antenna repair may add diodes to any net, as the flow does after
   detailed routing
 - fill is removed before and placed again after routing
@@ -137,11 +145,16 @@ Limits
 - The ECO leaves the combinational cells of the load/store cone unlocked, so
   the legalizer may move some of them to make room for upsized neighbours
   (15 in run eco-dev).
-- The repair reads revision A's extraction (the flow's ``6_final.spef``,
+- The first pass reads revision A's extraction (the flow's ``6_final.spef``,
   scaled to each corner's RC as at sign-off) for every net the ECO leaves
   alone, and placement estimates for the moved ports' nets and the nets it
-  changes. Those nets' routed wires, and the neighbours' new wires, are
-  first seen by sign-off's extraction.
+  changes; the second pass reads the extraction of the first pass's route,
+  with estimates for what it changes. The wires of its own route, and the
+  neighbours' new wires, are first seen by sign-off's extraction.
+- The first pass reads the constraints before the parasitics, so its port
+  budgets count from a mean clock arrival taken without them (1.965 ns at
+  slow, against sign-off's 2.046 ns in trial4); the second pass reads them
+  again over its extraction.
 - Revision B's limits are not locked. Sign-off's lock check wants locked
   limits in the configuration, and it has not been run on revision B.
 

@@ -2,7 +2,9 @@ VXU_ECO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 VXU_ROOT_DIR := $(abspath $(VXU_ECO_DIR)/..)
 
 # REVISION B
-# The ECO starts from revision A's final database. A start database given on the command line
+# The ECO starts from revision A's final database. Its first pass moves the ports, repairs and routes
+# (eco/revision_b.tcl); the second repairs what that route left on its extraction, routes again and
+# fills (eco/revision_b_repair.tcl). A start database given on the command line
 # (VXU_ECO_START=...) is taken as it is, without building revision A.
 ECO_BUILD = $(abspath $(BUILD))/eco
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/vxu/eco
@@ -20,6 +22,11 @@ eco: eco-sdc $(if $(filter $(abspath $(FINAL)),$(VXU_ECO_START)),$(FLOW_BUILT))
 	rm -rf $(ECO_RESULTS); mkdir -p $(ECO_RESULTS); \
 	VXU_ECO_START=$(VXU_ECO_START) VXU_ECO_SDC=$(ECO_SDC)/vxu_flow.sdc VXU_ECO_OUT=$(ECO_RESULTS) \
 	  $(VXU_ECO_ORFS) RUN_SCRIPT=$(VXU_ECO_DIR)/revision_b.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
+	VXU_CLOSURE_INPUT=6_0_eco VXU_CLOSURE_OUTPUT=6_1_fill \
+	  $(VXU_ECO_ORFS) RUN_SCRIPT=$(VXU_ROOT_DIR)/flow/closure_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run; \
+	VXU_CLOSURE_INPUT=6_0_eco VXU_CLOSURE_OUTPUT=6_1_fill \
+	  $(VXU_ECO_ORFS) VXU_FLOW_SDC=$(ECO_SDC)/vxu_flow.sdc RUN_SCRIPT=$(VXU_ECO_DIR)/revision_b_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_repair run; \
 	$(VXU_ECO_ORFS) do-6_report; \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
 	$(VXU_ECO_ORFS) do-gds; \

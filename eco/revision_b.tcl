@@ -43,21 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 # FROZEN CELLS
-# Flops and clock gates, macros, and every cell on a clock net, as the tree's buffers, inverters and
-# diodes are.
-proc vxu::frozen {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} {
-    return 1
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
+source [file join [file dirname [info script]] frozen.tcl]
 
 # MEMORY PORTS
 # Revision A places them up the west edge from the south-west corner. Each keeps its distance from the
@@ -369,20 +355,13 @@ if {![design_is_routed]} {
 }
 
 # RELEASE
-# Locked cells return to revision A's status.
+# Locked cells return to revision A's status, and the second pass (eco/revision_b_repair.tcl) repairs
+# what this route left on its extraction, then fills the rows.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_cells $name]} {
     $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
   }
 }
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# REVISION B
-write_db $::env(VXU_ECO_OUT)/6_1_fill.odb
-write_sdc -no_timestamp $::env(VXU_ECO_OUT)/6_1_fill.sdc
-vxu::elapsed "revision B written"
+write_db $::env(VXU_ECO_OUT)/6_0_eco.odb
+vxu::elapsed "first pass written"

@@ -54,17 +54,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-vxu_release_routed_cells
-detailed_placement
-check_placement
-
 # Every net on a new, resized or moved cell loses its wires, and so does every net whose pins changed.
-set rerouted [vxu_changed_nets]
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set rerouted [vxu_legalize_changed]
+vxu_take_wires_off $rerouted
 
 # GLOBAL AND DETAILED ROUTE
 # The global router passes over nets that keep their wires. The detailed route then starts from every

@@ -103,8 +103,9 @@ proc vxu_neighbour_nets {block insts reach} {
 # A detailed route beside routed cells can stop with DRT-1231 on a pin left without an access point:
 # u_lsu/load_tail[57]/SCD and the trunk buffer clk_trunk_51/X in the ECO on release attempt 8's
 # revision A. The nets of that pin's cell and of the cells within 2 um of it lose their wires, a trunk
-# net there loses its double-width rule as well, and the route runs again. Each attempt there found one
-# to four such pins of the load/store unit's scan flops, beside which the ECO had put new cells.
+# net there loses its double-width rule as well, and the route runs again. In the ECO the cause was
+# the global routes that the antenna repair had written as wires (eco/revision_b.tcl takes them off
+# now); the retry stays for what else may leave a pin without access.
 proc vxu_detailed_route {route_args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -133,4 +134,15 @@ proc vxu_detailed_route {route_args} {
       puts "VXU route: [dict size $nets] nets round $pin lose their wires"
     }
   }
+}
+
+# The route of a repair in a routed session (flow/routed_session.tcl): the nets without wires from new
+# guides, the trunk in its own.
+proc vxu_route_changed {block route_args} {
+  set trunk [vxu_unroute_trunk $block]
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+  vxu_elapsed "global route"
+  vxu_trunk_guides_back $block $trunk
+  vxu_detailed_route $route_args
+  vxu_elapsed "detailed route"
 }

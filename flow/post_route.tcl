@@ -66,33 +66,7 @@ foreach net [$block getNets] {
 vxu_lock_routed_cells
 
 # DIODES AND FANOUT
-# The resizer counts an antenna diode as a load against Liberty's fanout limit of 8, sign-off does
-# not. On closure-trunk-30's database it split 13 nets that were over the limit only with their
-# diodes, and the buf_1 put on u_lsu/store_read_pointer[0] took the store output path to -0.431 ns
-# at slow. A net that is over the limit only with its diodes is kept from the repair.
-set fanout_limit 8
-set diode_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  set loads 0
-  set diodes 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-        incr diodes
-      } else {
-        incr loads
-      }
-    }
-  }
-  if {$loads <= $fanout_limit && $loads + $diodes > $fanout_limit} {
-    $net setDoNotTouch 1
-    lappend diode_nets $net
-  }
-}
-puts "VXU post-route: [llength $diode_nets] nets over the fanout limit only with their diodes kept from the repair"
+set diode_nets [vxu_keep_diode_nets]
 
 # MACRO OUTPUTS
 # The resizer leaves a macro's output over its capacitance limit as it is: on closure-trunk-30's
@@ -167,37 +141,21 @@ foreach inst $clock_drivers {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-vxu_release_routed_cells
-detailed_placement
-check_placement
-
-set rerouted [vxu_changed_nets]
+set rerouted [vxu_legalize_changed]
 foreach name [concat $antenna_nets $detoured_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     dict set rerouted $name $net
   }
 }
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+vxu_take_wires_off $rerouted
 puts "VXU post-route: [dict size $rerouted] nets to route: [dict keys $rerouted]"
 
-# CLOCK TRUNK
-source $::env(VXU_FLOW_DIR)/eco_route.tcl
-set trunk [vxu_unroute_trunk $block]
-
 # GLOBAL AND DETAILED ROUTE
-# The global router passes over nets that keep their wires, as in the closure.
-global_route -congestion_iterations 30 -allow_congestion -verbose
-vxu_elapsed "global route"
-
-vxu_trunk_guides_back $block $trunk
-
-vxu_detailed_route $route_args
-vxu_elapsed "detailed route"
+# The global router passes over nets that keep their wires, as in the closure; the clock trunk is
+# routed again in its own guides.
+source $::env(VXU_FLOW_DIR)/eco_route.tcl
+vxu_route_changed $block $route_args
 # Five rounds, where the closure has three: on closure-trunk-30's database the rounds here went from
 # two nets to one, one and none, the last in the third round (pr3).
 vxu_antenna_rounds $route_args 5

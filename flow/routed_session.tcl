@@ -116,6 +116,57 @@ proc vxu_changed_nets {} {
   return $nets
 }
 
+# Cells that a repair added or resized are legalized; returns the nets to route again
+# (vxu_changed_nets).
+proc vxu_legalize_changed {} {
+  vxu_release_routed_cells
+  detailed_placement
+  check_placement
+  return [vxu_changed_nets]
+}
+
+# The given nets (a dict by name) lose their wires, so that the global router routes them.
+proc vxu_take_wires_off {nets} {
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# DIODES AND FANOUT
+# The resizer counts an antenna diode as a load against Liberty's fanout limit of 8, sign-off does
+# not. On closure-trunk-30's database it split 13 nets that were over the limit only with their
+# diodes, and the buf_1 put on u_lsu/store_read_pointer[0] took the store output path to -0.431 ns
+# at slow. A net that is over the limit only with its diodes is kept from the repair; the caller
+# frees the nets returned once the repair is done.
+proc vxu_keep_diode_nets {} {
+  set fanout_limit 8
+  set diode_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          incr diodes
+        } else {
+          incr loads
+        }
+      }
+    }
+    if {$loads <= $fanout_limit && $loads + $diodes > $fanout_limit} {
+      $net setDoNotTouch 1
+      lappend diode_nets $net
+    }
+  }
+  puts "VXU $::env(VXU_CLOSURE_OUTPUT): [llength $diode_nets] nets over the fanout limit only with their diodes kept from the repair"
+  return $diode_nets
+}
+
 # DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]

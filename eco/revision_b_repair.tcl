@@ -1,0 +1,90 @@
+# Revision B's second pass: what the ECO's own route left, repaired on its extraction, then fill.
+# The first pass (eco/revision_b.tcl) judges the moved ports' nets on placement estimates, and routed
+# they read longer: on release attempt 9's revision A its sign-off read setup -0.240 ns at slow
+# (ld_data[122] through the hold buffer moved beside the pin, which drove 0.17 pF) and 398 fF on
+# u_lsu/store_output[86]/Q (trial2). Only cells that the ECO may change are repaired here, only their
+# nets lose their wires, and the detailed route redraws those, the clock trunk in its own guides.
+# Run through the flow's make (target run) with VXU_CLOSURE_INPUT=6_0_eco, VXU_CLOSURE_OUTPUT=6_1_fill
+# and VXU_FLOW_SDC naming revision B's flow constraints, after flow/closure_extract.tcl has extracted
+# the input.
+source $::env(VXU_FLOW_DIR)/routed_session.tcl
+source $::env(VXU_FLOW_DIR)/eco_route.tcl
+source [file join [file dirname [info script]] frozen.tcl]
+
+# The port budgets count from the mean clock arrival, which the SDC takes as it is read, and the
+# session reads it before the extraction: in trial4 the budgets then counted from 1.965 ns, where
+# sign-off's counted from 2.046 ns at slow. It is read again over the extraction.
+read_sdc $::env(VXU_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+puts "VXU ECO repair before: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+vxu_lock_routed_cells
+set diode_nets [vxu_keep_diode_nets]
+
+# FROZEN CELLS
+# Flops, clock gates, macros and the clock network are kept from the repair, as in the first pass.
+set frozen_cells {}
+foreach inst [$block getInsts] {
+  if {[vxu::frozen $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend frozen_cells $inst
+  }
+}
+
+# REPAIR
+# Slew and capacitance with the post-route repair's margin of 10%, setup with its 0.1 ns, which covers
+# the 0.063 ns by which sign-off read revision A below the flow's own extraction in release attempt 9
+# (+0.067 against +0.13 ns). Every net but the diode nets is free here, so pin swaps, clones and
+# buffer removal can reconnect pins (the first pass skips them, since don't-touch nets round a cell
+# stopped the resizer there, ODB-0373). The ports' own nets stay as they are, so that the cell at each
+# port is kept: the buffer at each port that sign-off asks for, or the hold delay of an input path.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+vxu_elapsed "electrical repair"
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 30 -verbose
+vxu_elapsed "setup repair"
+# Hold is met after the first pass, and this pass only keeps it met. Registers are free for the hold
+# repair, which puts its delays in front of them, and must keep their masters.
+set registers {}
+foreach inst $frozen_cells {
+  if {[[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend registers $inst
+  }
+}
+repair_timing -hold -hold_margin 0.0 -verbose
+vxu_elapsed "hold repair"
+foreach inst $registers {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $::start_cells [$inst getName]] 0]} {
+    error "the hold repair resized the register [$inst getName]"
+  }
+}
+foreach inst $frozen_cells {
+  $inst setDoNotTouch 0
+}
+foreach net [concat $diode_nets $port_nets] {
+  $net setDoNotTouch 0
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+set rerouted [vxu_legalize_changed]
+vxu_take_wires_off $rerouted
+puts "VXU ECO repair: [dict size $rerouted] nets to route"
+
+# GLOBAL AND DETAILED ROUTE
+# The global router passes over nets that keep their wires; antennas are repaired after the detailed
+# route, as in the post-route repair.
+vxu_route_changed $block $route_args
+vxu_antenna_rounds $route_args
+
+# REVISION B
+vxu_finish_routed
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_OUTPUT).sdc
