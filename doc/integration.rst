@@ -11,7 +11,8 @@ west half of the south edge, in the same order, and gives those ports a
 Every figure below names the run and commit that produced it. Measured
 figures are from revision A's release database (release attempt 9 in the
 run records, commit edd6505), which sign-off passed, unless a row names an
-earlier run. Revision B's figures below are not measured unless a row
+earlier run. Release attempt 10 (a83635c) rebuilt that database byte for
+byte from a clean clone and passed sign-off with the same figures. Revision B's figures below are not measured unless a row
 says so.
 
 Outline
@@ -75,8 +76,9 @@ notch.
 In revision B the 260 load and store pins leave the west edge and stand on
 the west half of the south edge (x below 1446 um), in the same order from
 the south-west corner eastwards. Their layer, pitch and positions are the
-ECO's and will be read from revision B's pin order, which does not exist
-yet. The other groups do not move.
+ECO's: revision B's pin order (``make pin-order`` on the ECO trial
+eco-trial5, which has not passed sign-off) puts them on Metal2 at
+x = 20.00 to 890.24 um in revision A's order. The other groups do not move.
 
 Clocks
 ------

@@ -164,3 +164,144 @@ The ECO of ``89cf943`` also repairs antennas at global routing with the
 flow's 30% margin before the detailed route and with a 10% margin in the
 rounds after it, against the 107 nets found here after the route; that
 version runs in release attempt 6 and not in eco-full-route.
+
+The ECO on release attempt 9's revision A
+------------------------------------------
+
+Every detailed route of the ECO in release attempt 9 stopped with
+DRT-1231 (``release-run.rst``). The trials below ran on that release's
+revision A (its ``6_final.odb`` and ``6_final.spef``) at four threads,
+beside release attempt 10, each from a copy of the working tree with the
+script under test, through the flow's ``run`` target. The probes are
+OpenROAD sessions of their own on the databases the trials wrote.
+
+==========  ===============================================  ====================================
+run         what changed                                     result
+==========  ===============================================  ====================================
+trial1      repair on revision A's extraction; new and       DRT-1231 on ``load_tail[57]/SCD``,
+            resized cells legalized one site clear of        ``load_tail[94]/SCD`` and
+            their neighbours                                 ``check_one[7]/SCD``, as before
+probes      ``pin_access`` alone, on revision A's final      every pin of every cell has an
+            database and on the one written just before     access point; ``detailed_route``
+            trial1's route; ``detailed_route`` alone on      alone stops on the same three pins
+            the latter
+probe4      nets without wires counted step by step          2,309 after the ECO takes their
+                                                             wires off, 2,462 with the trunk's,
+                                                             736 after the antenna repair at
+                                                             global routing
+trial2      the global routes that the antenna repair        first iteration 6,882 violations,
+            writes as wires taken off again; padding and     none after 33.9 min; one antenna
+            the neighbours' reroute taken out (34b22d4)      round (14 nets); written at 55.9 min
+trial4      second pass on trial2's result: extraction,      repair -0.159 to +0.062 ns on its
+            repair, route (724c207 without its second        view; route to no violation in
+            reading of the constraints)                      26.6 min, antenna rounds of 12 and
+                                                             1 nets; written at 67.0 min
+trial5      trial4 with the constraints read again over      repair -0.242 to +0.037 ns on its
+            the extraction and buffer removal allowed,       view; see below
+            the ports' own nets kept (724c207)
+==========  ===============================================  ====================================
+
+On a database with wires, ``repair_antennas`` takes the routing for
+detailed (GRT-0121) and writes the global routes of the nets without wires
+into the database as wires: 1,726 of the 2,096 nets to route in probe4.
+The detailed router then read those as drawn, and the pins that DRT-1231
+named were pins of nets it had to rip up beside them. Neither the upsized
+multiplexers beside those flops nor their single access points were the
+cause: trial1 kept every new cell a site away from its neighbours and
+stopped on the same pins, and ``check_one[7]`` has no changed cell within
+3 um. The closure takes every wire off after its own antenna repair; the
+ECO now takes off the wires of the nets that it routes.
+
+The first pass repairs on revision A's extraction, with placement
+estimates for the moved ports' nets. Its repair in trial2 inserted 55
+buffers for capacitance, resized 408 cells and inserted 61 buffers for
+setup and 30 for hold, and ended at +0.013 ns on that view (673 cells new,
+resized or moved, 1,173 nets routed). Sign-off of trial2's revision B
+(``signoff run signoff/vxu_eco.toml -j 4``, stopped after the routing
+group) read:
+
+- pass: design, size, structure, equiv, placement, antenna, bench, frozen,
+  parasitics, corners, grid, constrained, clocks, exceptions, sdc, routing
+- fail: slack, setup -0.240 ns at slow, ``ld_data[122]`` to
+  ``u_lsu/check_two[25]`` (43 of 11,362 endpoints, -3.873 ns in all): the
+  hold delay moved beside the pin, a ``buf_2``, drove 0.17 pF to the port
+  buffer by the load/store unit
+- fail: electrical, ``u_lsu/store_output[86]/Q`` at 398.2 fF (limit 300),
+  15 more capacitance pins, and ``wire10489/A`` and
+  ``g_lane[0].u_lane/_1800_/Y`` at 2.555 and 2.551 ns of slew (limit
+  2.507 ns) on lane 0's ``rf_write_check[4]``, a 412 um net that the
+  ECO's long port nets pushed round
+
+The flow's final report on trial2 read -0.02 ns, so the moved nets'
+placement estimates were short by more than the margin, and sign-off's
+port budgets count from a later clock arrival than the flow's (below).
+The second pass (``eco/revision_b_repair.tcl``) repairs on the first
+pass's extraction. Sign-off of trial4's revision B (stopped after the
+crossings group):
+
+- pass: as trial2, and ``crossings``
+- fail: slack, setup -0.193 ns at slow, ``ld_data[80]`` to
+  ``u_lsu/check_one[18]`` (15 endpoints, -1.06 ns in all)
+- fail: electrical, ``u_lsu/store_output[53]/Q`` at 300.4 fF, and the same
+  two lane-0 pins at 2.577 and 2.572 ns
+
+Sign-off counts the load/store budgets from the clock pin of
+``g_lane[3].u_lane/x1_negate[4]`` at 2.046 ns, where the pass had counted
+from 1.965 ns: the constraints take the mean clock arrival when they are
+read, and the session read them before the extraction. Trial5 reads them
+again over it.
+
+Sign-off of trial5's revision B (``signoff run signoff/vxu_eco.toml -j 6``
+with revision A of release attempt 10, whose final database equals
+attempt 9's byte for byte) read:
+
+- pass: design, size, structure, bench, coverage, equiv, crossings,
+  antenna, placement, parasitics, corners, frozen, power
+- fail: slack, setup -0.139 ns at slow, ``ld_data[80]`` to
+  ``u_lsu/check_two[16]`` (12 of 11,362 endpoints, -0.585 ns in all): of
+  the 2.74 ns from the port to the register, the port's hold delay and
+  buffer take 0.54 ns, ``u_lsu/_1787_`` (``mux2_2``) 0.45 ns into 121 fF,
+  and the four ``xnor2_1`` levels of the check-bit encoder 0.96 ns; the
+  kit has no larger ``xnor2``
+- fail: electrical, ``u_lsu/store_output[53]/Q`` at 335.9 fF (a register
+  output, which the ECO may not resize, driving the output buffer moved to
+  the south edge), and lane 0's ``rf_write_check[4]`` at 2.529 ns of slew
+
+The second pass read -0.242 ns before its repair and +0.037 ns after it on
+its own view, and the flow's final report read +0.01 ns after its route,
+so 0.15 ns still separate the pass's view from sign-off's on these paths.
+
+``make eco-count pin-order`` on trial5's result against release attempt
+10's revision A:
+
+::
+
+    added       391
+    removed       0
+    resized     292
+    moved       253
+    total       936 of 44785 (2.09%), bound 1343 (3.0%)
+    clock nets: 2193 of revision A compared, 1 changed in their connections, 123 rerouted
+    frozen: added clock_tree ANTENNA_759: sg13g2_antennanp at (271.68, 725.76)
+    ECO COUNT FAIL: 1 changes touch flops, clock gates, clock-tree cells, macros or taps; 1 clock nets changed
+
+The second pass's antenna rounds put a diode on the trunk net
+``clk_trunk_gate_6_net``, which the pass routes again with its rule; the
+first pass's result (trial2) has no diode on a clock net. Sign-off's own
+frozen check passed, since it holds the clock tree's logic, and the count
+is the project's stricter rule. ``make pin-order``, run after it: ``PIN
+ORDER PASS: 260 load/store pins on the south edge of revision B, up to x =
+890.24 um, in revision A's west-edge order; 312 other pins unchanged``.
+
+A clean clone of 724c207 ran ``make eco`` on release attempt 10's revision
+A at six threads (eco10, 02:14 to 03:24): the first pass ended at 48 min
+as trial2 did, the extraction and the second pass followed through
+``eco/eco.mk``, and the second pass's repair gave trial5's counts (167
+cells new, resized or moved, 436 nets to route). It was stopped in the
+second pass's detailed route, since its result could not be signed off
+within the session.
+
+Open for revision B, with their causes as above: setup on the load paths
+(-0.139 ns), ``store_output[53]/Q`` and ``rf_write_check[4]``, and the
+diode on a trunk net. The first pass still reads the constraints before
+the parasitics. No revision B has passed sign-off.

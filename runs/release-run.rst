@@ -669,3 +669,58 @@ same pins, so refreshing the stored access points is not the fix either;
 it was stopped at 20:50. The ECO's repair upsizes cells that revision A's
 extraction does not ask for, and pins with a single access point sit
 beside them; judging the repair on that extraction is the next trial.
+
+Release attempt 10
+------------------
+
+``make signoff NUM_CORES=11 SIGNOFF_ARGS=--record`` from a clean clone of
+a83635c into a new build folder, started at 21:40:24 UTC and left alone:
+the clone was not moved to another commit and no step was run again. The
+ECO trials of ``eco-revision-b.rst`` ran beside it at four to six threads.
+
+==========================  ==========  ============
+stage                       ends at     time
+==========================  ==========  ============
+synthesis to the tree       21:58:59    18.6 min
+global routing              22:21:53    22.9 min
+detailed routing            23:39:20    77.5 min
+closure                     00:53:15    73.9 min
+post-route repair           02:00:06    66.9 min
+finishing                   02:06:02    5.9 min
+==========================  ==========  ============
+
+The flow took 4 h 25 min 38 s. Its final netlist and DEF are byte for
+byte those of release attempt 9, and its final report reads the same
+(worst setup +0.13 ns, TNS 0).
+
+Revision A's sign-off (``signoff run signoff/vxu.toml -j 5 --record``)
+ran from 02:06:02 to 02:36:58::
+
+    PASS  slack        42 of 42 items passed, 324 s
+    PASS  drc          3 of 3 items passed, 1231 s
+    PASS  lvs          10 of 10 items passed, 1846 s
+    PASS  ir           2 of 2 items passed, 1791 s
+    SIGNOFF PASS vxu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures equal attempt 9's, and ``runs/signoff.csv`` came out
+unchanged: setup +0.0667 ns at slow, hold +0.0271 ns at fast, clock
+latency 1.949 ns, skew 0.349 ns, pin slew 80.1 ps, IR drop 0.23%
+(2.76 mV), 129.6 mW. The DRC check ran the kit's main rule groups only
+(``extra_rules = false``). The project's own checks followed from 02:36:58
+to 02:38:34: ``CLOCK TREE PASS`` (insertion 2.147 ns, skew 0.495 ns),
+``SCAN STRUCTURE PASS: 8 chains, 5228 scan flops``, ``SCAN SHIFT PASS``,
+``SCAN FLUSH PASS``, ``FOUR STATE PASS`` on the synthesized and on the
+routed netlist, and the bad input's case failing as it must.
+
+Revision B's branch ran a83635c's ECO, which is release attempt 9's. Its
+detailed route stopped with DRT-1231 on ``u_lsu/load_tail[57]/SCD``,
+``load_tail[94]/SCD`` and ``beat_check[27]/SCD``, as in attempt 9. The
+cause was known by then (``eco-revision-b.rst``: the global routes that
+the antenna repair writes as wires) and fixed in 34b22d4, so the ECO was
+stopped at 02:14 and ``make signoff`` ended with the revision B branch's
+error. Revision B has no verdict from this release.
+
+``signoff run signoff/vxu.toml --release -j 5`` in the same clone on the
+same database (02:40:34 to 03:18:38) ended ``SIGNOFF PASS vxu: 29 passed;
+not applicable: lock, frozen, rebuilt, levels, faults``; its record check
+compared the run's figures with ``runs/signoff.csv`` and passed.

@@ -68,6 +68,13 @@ their figures are the flow's final report at slow. release-attempt-9 is
 revision A's second sign-off run of that release; its hold is the worst at
 fast, its overflow the first global route's, its DRC the main rule groups'
 markers, and its cells and area sign-off's placed figures.
+release-attempt-10 is that release's one revision A sign-off run, read
+the same way. The eco-trial rows (``eco-revision-b.rst``) are sign-off
+runs of revision B made by trials of the ECO on release attempt 9's
+revision A: their TNS is sign-off's sum over the failing endpoints, their
+hold the sign-off check's verdict and their DRC the router's count;
+eco-trial2 ran the first pass alone, eco-trial4 and eco-trial5 the second
+pass on its result.
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -148,6 +155,10 @@ release-attempt-8            93050df   sign-off   -0.161    -0.361    -0.071  - 
 post-route-pr5               fb25c8f+  finish     +0.16     0.00      -       -         -     -       -
 post-route-pr6               b876627   finish     -1.80     -29.37    -       -         -     -       -
 release-attempt-9            edd6505   sign-off   +0.067    0.00      +0.027  0         0     44,770  819,626
+release-attempt-10           a83635c   sign-off   +0.067    0.00      +0.027  0         0     44,770  819,626
+eco-trial2                   34b22d4+  sign-off   -0.240    -3.873    met     -         0     -       -
+eco-trial4                   724c207+  sign-off   -0.193    -1.060    met     -         0     -       -
+eco-trial5                   724c207+  sign-off   -0.139    -0.585    met     -         0     -       -
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records

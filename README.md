@@ -11,31 +11,28 @@ quarter belongs to the scalar core.
 ![revision A, release attempt 9](doc/layout_rev_a.png)
 
 The picture is revision A's routed and filled layout from release attempt
-9 (commit edd6505): macros in red, standard cells and fill in blue, the
-north-east quarter kept out. It is drawn from the final DEF by
+9 (commit edd6505), whose final DEF release attempt 10 reproduced byte for
+byte: macros in red, standard cells and fill in blue, the north-east
+quarter kept out. It is drawn from the final DEF by
 `scripts/layout_picture.py`. Revision B's picture follows once its ECO has
 been signed off.
 
 ## Sign-off status
 
 `signoff` (version 1.6d) is the project's sign-off, and only its SIGNOFF
-PASS signs a revision off. Release attempt 9 is `make signoff` from a clean
-clone of fb25c8f, fast-forwarded to edd6505 while it ran, each time before
-the first stage that the new commits touch (`runs/release-run.rst`). The
-stages from synthesis to the closure read the same files in both commits
-and gave release attempt 8's figures exactly.
+PASS signs a revision off. Release attempt 10 is one `make signoff` from a
+clean clone of a83635c, left alone from start to end
+(`runs/release-run.rst`): the flow took 4 h 25 min at 11 threads, and
+revision A's sign-off and the project's checks passed in it.
 
 | level | verdict | run |
 |---|---|---|
-| `vxu` (revision A) | SIGNOFF PASS, and SIGNOFF PASS under `--release` (29 checks, the record check included): 28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable (no `../shared` in the clone; no frozen table, rebuilt view, hardened macro or fault; the run wrote its figures with `--record`) | release attempt 9, revision A's second sign-off run on the release database with the configuration of edd6505 |
-| `vxu_eco` (revision B) | no verdict: its ECO's detailed route stopped six times with DRT-1231, and the sixth attempt's first iteration ended at 335,387 violations, so the ECO was stopped at 19:55 | release attempt 9 |
+| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no `../shared` in the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`); SIGNOFF PASS under `--release` (29 checks, the record check included) | release attempt 10, a83635c |
+| `vxu_eco` (revision B) | not signed off. Release attempt 10 ran a83635c's ECO, whose detailed route stops with DRT-1231; it was stopped. The ECO of 724c207 routes, and its best sign-off (trial eco-trial5) fails setup by 0.139 ns on 12 load paths and three electrical pins; the project's count fails on one antenna diode on a clock trunk net | release attempt 10; eco-trial5 (`runs/eco-revision-b.rst`) |
 
-Revision A's first sign-off run in that release read the pending list of
-c0c2fd1 at its start, one minute before edd6505 emptied it. Its slack and
-electrical checks failed on the stale rows alone ("nothing fails under the
-pending row ... remove the row"), and it was stopped and run again with
-the same database. The project's own checks of revision A passed in the
-same release: clock insertion and skew, scan structure, shift and flush,
+`make signoff` in release attempt 10 ended with an error from its
+revision B branch only. The project's own checks of revision A passed in
+the same run: clock insertion and skew, scan structure, shift and flush,
 and the four-state reset simulation on both netlists with its bad input.
 
 The DRC check runs the kit's main rule groups. The kit's extra groups are
@@ -45,42 +42,41 @@ thread on this die. They ran in full on closure-trunk-30's GDS (an earlier
 closed database of the same floorplan and trunk) with no marker, but not
 on the release database.
 
-The tag `v1.0` has not been set: revision B has no verdict, and the
-release run is a fast-forwarded clone rather than one run of a single
-commit.
+The tag `v1.0` has not been set: revision B has not passed sign-off.
 
 ## Targets and results
 
-Revision A's figures are from release attempt 9's sign-off run
-(`runs/release-run.rst`, figures in `runs/signoff.csv`) unless the row
-names another run. Run names refer to `runs/runs.rst`.
+Revision A's figures are from release attempt 10's sign-off run of
+a83635c (`runs/release-run.rst`, figures in `runs/signoff.csv`), which
+equal release attempt 9's, unless the row names another run. Run names
+refer to `runs/runs.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.067 ns at slow (lane 0's `x1_b[6]` to `x2_row_y[19]`) | release attempt 9 |
-| hold | met at slow and fast | met; worst +0.027 ns at fast (lane 1's `inj_word[17]` to its result buffer), +0.086 ns in mode `shift` | release attempt 9 |
-| recovery, removal | met | met (slack check, every corner and mode) | release attempt 9 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.147 ns and 0.495 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 1.949 ns, skew 0.349 ns, port skew 0.107 ns | release attempt 9 |
-| clock pin slew | 150 ps | 80.1 ps | release attempt 9 |
-| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 9 |
-| routing, LVS, parasitics | connected and clean | pass (0 router violations, 304,515 vias) | release attempt 9 |
-| antennas | none | pass | release attempt 9 |
-| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 9; closure-trunk-30 |
-| static IR drop | 3% per rail | 0.23% (2.76 mV), fed only at the TopMetal2 crossings | release attempt 9 |
-| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 9 |
-| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 9 |
-| testbench | every run passes | 15 of 15 bench items; gate level 22 of 22 | release attempt 9 |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 9 |
-| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 9 |
-| size | about 31,000 cells, `LANES` 4 or 3 | 28,756 cells at synthesis with the 15 macros, 44,770 placed; `LANES` = 4 | release attempt 9 |
-| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 9 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.067 ns at slow (lane 0's `x1_b[6]` to `x2_row_y[19]`) | release attempt 10 |
+| hold | met at slow and fast | met; worst +0.027 ns at fast (lane 1's `inj_word[17]` to its result buffer), +0.086 ns in mode `shift` | release attempt 10 |
+| recovery, removal | met | met (slack check, every corner and mode) | release attempt 10 |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.147 ns and 0.495 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 1.949 ns, skew 0.349 ns, port skew 0.107 ns | release attempt 10 |
+| clock pin slew | 150 ps | 80.1 ps | release attempt 10 |
+| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 10 |
+| routing, LVS, parasitics | connected and clean | pass (0 router violations, 304,515 vias) | release attempt 10 |
+| antennas | none | pass | release attempt 10 |
+| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 10; closure-trunk-30 |
+| static IR drop | 3% per rail | 0.23% (2.76 mV), fed only at the TopMetal2 crossings | release attempt 10 |
+| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 10 |
+| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 10 |
+| testbench | every run passes | 15 of 15 bench items; gate level 22 of 22 | release attempt 10 |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 10 |
+| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 10 |
+| size | about 31,000 cells, `LANES` 4 or 3 | 28,756 cells at synthesis with the 15 macros, 44,770 placed; `LANES` = 4 | release attempt 10 |
+| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 10 |
 | starting utilization | 52% | 52.0% over the 4,005,179 um2 core L | `scripts/check_floorplan.tcl`, CI |
-| scan | chains by location in each clock domain | 8 chains, 5,228 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 9 |
-| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 9 |
-| global routing | no overflow | 0 tiles after 30 congestion iterations; setup -0.14 ns at the repair, skew 0.474 ns | release attempts 8 and 9 |
-| revision B load/store budget | 4.0 ns in mode `func` | not measured on release attempt 9; inputs -0.080 ns (3 of 304 paths) in run eco-dev on acbdc24's database | eco-dev |
-| revision B ECO size | at most 3% of revision A's instances | not measured on release attempt 9 (its ECO had not ended); 492 of 44,608 cells in eco-full-route on release attempt 5's revision A | eco-full-route |
-| run time | one `make signoff` within about five hours | flow 4 h 27 min at 11 threads beside trials (synthesis to the tree 21 min, global routing 21, detailed routing 70, closure 86, post-route repair 61, finishing 8); revision A's sign-off 28 min at 5 threads without the extra DRC groups; revision B's ECO stopped after 65 min without a route | `build/signoff_times.log` and the flow's logs of release attempt 9 |
+| scan | chains by location in each clock domain | 8 chains, 5,228 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 10 |
+| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 10 |
+| global routing | no overflow | 0 tiles after 30 congestion iterations; setup -0.14 ns at the repair, skew 0.474 ns | release attempts 8, 9 and 10 |
+| revision B load/store budget | 4.0 ns in mode `func` | missed: setup -0.139 ns at slow, 12 endpoints; the five paths in the report all start at load inputs (`ld_data[80]` to `u_lsu/check_two[16]` worst, `ld_valid` to the load clock gates) | eco-trial5 |
+| revision B ECO size | at most 3% of revision A's instances | 936 of 44,785 cells (2.09%, bound 1,343): 391 added, 292 resized, 253 moved; the count fails on one antenna diode added to the clock net `clk_trunk_gate_6_net` | eco-trial5 (`make eco-count`) |
+| run time | one `make signoff` within about five hours | flow 4 h 25 min at 11 threads beside trials (synthesis to the tree 19 min, global routing 23, detailed routing 78, closure 74, post-route repair 67, finishing 6); revision A's sign-off 31 min at 5 threads without the extra DRC groups, its checks 2 min; revision B's ECO of a83635c stopped at 8 min (DRT-1231) | `build/signoff_times.log` and the flow's logs of release attempt 10 |
 
 ## Status
 
@@ -105,37 +101,47 @@ Closed:
   reset released through one register per region
 - the clock trunk through the channels, routed with a double-width rule;
   the post-route repair routes it again in the guides of its first route,
-  which keeps the skew within 0.6 ns (0.495 ns in release attempt 9)
+  which keeps the skew within 0.6 ns (0.495 ns in release attempts 9 and
+  10)
 - the post-route repair (`flow/post_route.tcl`, `flow/eco_route.tcl`):
   setup and hold on the extraction, macro read-data buffers, detoured nets
   and antenna nets routed again
-- revision A: SIGNOFF PASS in release attempt 9, with the project's own
-  checks passing
+- revision A: SIGNOFF PASS in release attempt 10, one unattended `make
+  signoff` of a83635c from a clean clone, with the project's own checks
+  passing (and in release attempt 9 before it)
 - revision B's ECO scripts, cell count, pin order and SDC checks, and the
   hand-off scripts of both revisions (`make eco`, `make handoff`)
+- the cause of the ECO's DRT-1231: the antenna repair at global routing
+  wrote the global routes of the nets to route into the routed database as
+  wires, which the detailed router read as drawn; the ECO takes them off
+  (34b22d4), and its detailed route now ends with no violation
 
 Open:
 
-- revision B has no verdict from release attempt 9. Its ECO's detailed
-  route stopped with DRT-1231 at each attempt on one or two pins without
-  an access point, mostly the scan inputs of load/store unit flops
-  (`u_lsu/load_tail[57]/SCD` first), and the sixth attempt's first
-  iteration ended at 335,387 violations, so the ECO was stopped. Those pins
-  have a single access point on revision A's database and stand beside
-  multiplexers that the ECO upsizes. Taking the wires off every net round
-  them and refreshing pin access before the route did not clear them
-  (trials after the release). Next: judge the ECO's repair on revision A's
-  extraction, so that it changes only what the moved ports need (its
-  placement estimates read -2.34 ns against -0.161 ns at sign-off on
-  attempt 8's revision A, and it upsized 388 cells), and restart an
-  aborted route from a database written before it
-- no tag `v1.0`; revision B's hand-off views are not written
+- revision B is not signed off. Its ECO (724c207: a first pass on
+  revision A's extraction, a second pass on its own) routes, and its best
+  sign-off (eco-trial5) misses setup by 0.139 ns on 12 load paths, where
+  the tighter budget and the longer wires from the south edge leave the
+  load/store unit's check-bit encoders (four `xnor2_1` levels, no larger
+  size in the kit) too little time; `u_lsu/store_output[53]/Q` drives
+  335.9 fF (a register output, which the ECO may not resize) and lane 0's
+  `rf_write_check[4]` reaches 2.529 ns of slew after the long port nets
+  pushed it round; the second pass's antenna rounds put a diode on a trunk
+  net, which the project's count rejects. The first pass still reads the
+  constraints before the parasitics, so its port budgets count from an
+  earlier clock arrival than sign-off's (`runs/eco-revision-b.rst`)
+- no tag `v1.0`; revision B's hand-off views are not written (`make
+  handoff-rev-a` wrote revision A's from release attempt 9)
 - the extra DRC rule groups were not run on the release database
 - revision A's worst setup slack at slow is 67 ps and its worst hold slack
   at fast 27 ps, so little margin is left for the chip's own variation
 - the closure's full route can undo its own repair (setup +0.107 ns on
   estimates and -0.737 ns extracted in release attempts 8 and 9); the
   post-route repair recovers it
+- the closure, the post-route repair and the ECO's second pass share
+  routed-session procedures since 724c207; the ECO's second pass ran them
+  up to its detailed route (eco10), but the closure and post-route stages
+  have not run since that change (release attempt 10 ran a83635c)
 - the check-bit macros stand in the west arm, not central to the lanes,
   since every slot of the lane channels holds a lane's own macro; their
   traffic and the sequencer's pass through gap 1 and channel C2
