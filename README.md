@@ -174,8 +174,8 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
 and the four-state simulation with their bad inputs. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit c83bda7, with an empty HOME, passed in 24 min 45 s under
-`nice` while release attempt 9's sign-off runs shared the machine.
+clone of commit 6885c96, with an empty HOME, passed in 21 min 18 s under
+`nice`; later commits change the README and the records only.
 
 | target | what it does |
 |---|---|
