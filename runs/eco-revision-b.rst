@@ -253,10 +253,15 @@ again over it.
 
 Sign-off of trial5's revision B (``signoff run signoff/vxu_eco.toml -j 6``
 with revision A of release attempt 10, whose final database equals
-attempt 9's byte for byte) read:
+attempt 9's byte for byte, 03:15 to 03:41) ended ``SIGNOFF FAIL vxu_eco
+(not signed off): 27 passed; failed: slack, electrical, record``:
 
 - pass: design, size, structure, bench, coverage, equiv, crossings,
-  antenna, placement, parasitics, corners, frozen, power
+  antenna, placement, parasitics, corners, frozen, power, grid, clocks,
+  constrained, exceptions, sdc, macros, routing, lvs, ir (0.23%), gatesim,
+  mutants, rtl, drc (main rule groups), goals; hold +0.029 ns at fast
+- fail: record, since ``runs/signoff.csv`` has no row for ``vxu_eco``: no
+  revision B has been run with ``--record``
 - fail: slack, setup -0.139 ns at slow, ``ld_data[80]`` to
   ``u_lsu/check_two[16]`` (12 of 11,362 endpoints, -0.585 ns in all): of
   the 2.74 ns from the port to the register, the port's hold delay and

@@ -28,7 +28,7 @@ revision A's sign-off and the project's checks passed in it.
 | level | verdict | run |
 |---|---|---|
 | `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no `../shared` in the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`); SIGNOFF PASS under `--release` (29 checks, the record check included) | release attempt 10, a83635c |
-| `vxu_eco` (revision B) | not signed off. Release attempt 10 ran a83635c's ECO, whose detailed route stops with DRT-1231; it was stopped. The ECO of 724c207 routes, and its best sign-off (trial eco-trial5) fails setup by 0.139 ns on 12 load paths and three electrical pins; the project's count fails on one antenna diode on a clock trunk net | release attempt 10; eco-trial5 (`runs/eco-revision-b.rst`) |
+| `vxu_eco` (revision B) | not signed off. Release attempt 10 ran a83635c's ECO, whose detailed route stops with DRT-1231; it was stopped. The ECO of 724c207 routes, and its best sign-off (trial eco-trial5: 27 checks pass, DRC, LVS and IR among them) fails setup by 0.139 ns on 12 load paths, two slew pins and one capacitance pin, and its record (no revision B row yet); the project's count fails on one antenna diode on a clock trunk net | release attempt 10; eco-trial5 (`runs/eco-revision-b.rst`) |
 
 `make signoff` in release attempt 10 ended with an error from its
 revision B branch only. The project's own checks of revision A passed in
