@@ -20,7 +20,6 @@ read_db $::env(VXU_ECO_START)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The port budgets count from the mean clock arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(VXU_ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -221,6 +220,11 @@ proc vxu::revision_a_parasitics {spef moved_nets out_dir} {
 
 vxu::revision_a_parasitics [file join [file dirname $::env(VXU_ECO_START)] 6_final.spef] \
   [dict keys $touched_nets] $::env(VXU_ECO_OUT)
+
+# The SDC picks its port budgets' reference register as it is read, so it is read again over the
+# parasitics to count from sign-off's.
+read_sdc $::env(VXU_ECO_SDC)
+set_propagated_clock [all_clocks]
 vxu::elapsed "parasitics"
 
 # REPAIR

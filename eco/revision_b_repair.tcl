@@ -11,12 +11,6 @@ source $::env(VXU_FLOW_DIR)/routed_session.tcl
 source $::env(VXU_FLOW_DIR)/eco_route.tcl
 source [file join [file dirname [info script]] frozen.tcl]
 
-# The port budgets count from the mean clock arrival, which the SDC takes as it is read, and the
-# session reads it before the extraction: in trial4 the budgets then counted from 1.965 ns, where
-# sign-off's counted from 2.046 ns at slow. It is read again over the extraction.
-read_sdc $::env(VXU_FLOW_SDC)
-set_propagated_clock [all_clocks]
-
 puts "VXU ECO repair before: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 vxu_lock_routed_cells
 set diode_nets [vxu_keep_diode_nets]

@@ -39,6 +39,11 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_before_$corner.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it
+# is read, so the SDC is read again over the extraction.
+read_sdc $::env(VXU_FLOW_SDC)
+set_propagated_clock [all_clocks]
 vxu_elapsed "parasitics read"
 
 report_worst_slack -max -digits 3

@@ -73,13 +73,16 @@ module vxu_seq_injector #(
   logic [2:0]       beat_slot;
   logic             beat_apply;
   logic [LANES-1:0] read_apply;
+  logic             result_wb;     // flipped result slot in WB
+  logic             result_cm;     // flipped result slot in CM
+  logic             rb_cm;         // slot of a flipped result buffer write in CM
   logic             fire;
 
   // A one-shot injection stays blocked until the configuration unit has seen inj_fired and disarmed.
-  // Matches are registered one cycle ahead of their flip, so a match waiting in the apply registers
-  // blocks the next one too; two events of one target are never in consecutive cycles.
+  // Matches are registered one cycle ahead of their flip, and a result or result buffer flip counts
+  // only when its slot reaches CM unsquashed, so a match on its way there blocks the next one too.
   assign enable = inj_armed & ~(inj_fired & ~inj_repeat);
-  assign pending = (|result_apply) | (|rf_apply) | (|rb_apply) | (|read_apply);
+  assign pending = (|result_apply) | (|rf_apply) | (|rb_apply) | (|read_apply) | result_wb | result_cm | rb_cm;
   assign early_enable = enable & ~(pending & ~inj_repeat);
 
   // A load beat is flipped in its write cycle, so it blocks only its own target's next match.
@@ -101,7 +104,7 @@ module vxu_seq_injector #(
                         & lane_select & ~element_masked;
   assign rf_match = {LANES{early_enable & (inj_target == TARGET_RF_WRITE) & wb_valid & wb_pass & ~wb_store
                            & (wb_slot == inj_slot)}} & lane_select & ~wb_masked;
-  assign rb_match = {LANES{rb_enable & (inj_target == TARGET_RB_WRITE) & x2_valid & ~x2_pass
+  assign rb_match = {LANES{rb_enable & (inj_target == TARGET_RB_WRITE) & x2_valid & ~x2_pass & ~squash
                            & (x2_slot == inj_slot)}} & lane_select & ~x2_masked;
   assign read_match = {LANES{early_enable & (inj_target == TARGET_STORE_READ) & drain_access
                              & (drain_access_slot == inj_slot)}} & lane_select;
@@ -151,8 +154,21 @@ module vxu_seq_injector #(
   end
 
   // APPLIED INJECTIONS
-  // Register file and result buffer targets count only words that are really written.
-  assign fire = (|result_apply & ~squash) | (|(rf_apply & commit)) | ((|rb_apply) & ~squash)
+  // A squash can still clear a flipped result or result buffer slot after its flip, so those targets
+  // count in CM, and register file writes only where they commit. A squash never cancels a load beat.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_wb <= 1'b0;
+      result_cm <= 1'b0;
+      rb_cm <= 1'b0;
+    end else begin
+      result_wb <= (|result_apply) & ~squash;
+      result_cm <= result_wb & ~squash;
+      rb_cm <= (|rb_apply) & ~squash;
+    end
+  end
+
+  assign fire = (result_cm & ~squash) | (|(rf_apply & commit)) | (rb_cm & ~squash)
                 | beat_apply | (|read_apply) | encoder_fired;
 
   always_ff @(posedge clk or negedge rst_n) begin
