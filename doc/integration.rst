@@ -198,13 +198,13 @@ first flop with no buffer between.
 Supply
 ------
 
-The block's supply pins are its TopMetal1 straps. There are 61 of them (30
-VDD, 31 VSS), 2.2 um wide, running north and south. VSS and VDD alternate
-37.8 um apart, in pairs at a 75.6 um pitch. Over macro column 1 (x 168.0
-to 870.8 um) the straps are three times sparser, to leave TopMetal1
-tracks for the lanes' rotator hops. Straps west of x = 1446 um run from
-y = 18.3 to 1909.5 um, and those east of it cover the south arm only, up to
-y = 962.4 um. The pin order gives every strap's position and length.
+The block's supply pins are its TopMetal1 straps. There are 76 of them (38
+VDD, 38 VSS), 2.2 um wide, running north and south. VSS and VDD alternate
+37.8 um apart, in pairs at one 75.6 um pitch over the whole L, from the VSS
+strap at x = 36.66 um to the VDD strap at x = 2871.66 um. Half of each
+net's straps lie west of x = 1446 um and run from y = 18.3 to 1909.5 um
+(VDD 0.4 um shorter at each end). The other half cover the south arm only,
+up to y = 962.4 um. The pin order gives every strap's position and length.
 
 The abstract obstructs every layer up to TopMetal1 over the L, the straps
 included, and leaves TopVia2 and TopMetal2 free, so the chip can reach the
@@ -217,9 +217,14 @@ only at those crossings:
 Net      TopMetal1   Crossings   TopMetal2 straps at y (um)
          straps
 =======  ==========  ==========  ==================================================
-VDD      30          205         100, 300, ... 1900 (east of x = 1446 um: 100 to 900)
-VSS      31          184         200, 400, ... 1800 (east of x = 1446 um: 200 to 800)
+VDD      38          285         100, 300, ... 1900 (east of x = 1446 um: 100 to 900)
+VSS      38          247         200, 400, ... 1800 (east of x = 1446 um: 200 to 800)
 =======  ==========  ==========  ==================================================
+
+The grid is built at the floorplan and does not change after it. The
+counts above were taken from the floorplan database of 64ca718, whose flow
+up to the floorplan is that of edd6505, and they match the sign-off
+configuration's source list.
 
 A change of the chip's strap positions changes the unit's drop, which is
 then not measured.

@@ -33,10 +33,12 @@ Port                Dir    Width     Use
 ``cpl_status``      out    32        completion status, see Completion status
 ``ld_valid``        in     1         load beat offered
 ``ld_ready``        out    1         load beat taken when both are high
-``ld_data``         in     128       load beat, lane 0 in bits 31..0
+``ld_data``         in     128       load beat, lane 0 in bits 31..0; with
+                                     three lanes, bits 127..96 are ignored
 ``st_valid``        out    1         store beat offered
 ``st_ready``        in     1         store beat taken when both are high
-``st_data``         out    128       store beat, lane 0 in bits 31..0
+``st_data``         out    128       store beat, lane 0 in bits 31..0; with
+                                     three lanes, bits 127..96 are zero
 ``ahb_hsel``        in     1         slave select
 ``ahb_haddr``       in     32        address, bits 11..0 decoded
 ``ahb_htrans``      in     2         transfer type
@@ -201,7 +203,8 @@ Offset    Name             Access  Reset         Fields
 ========  ===============  ======  ============  ===============================
 
 Other offsets read as zero and ignore writes. Reserved bits read as zero.
-Writes to read-only registers are ignored with an OKAY response.
+Writes to read-only and core registers are ignored with a zero-wait OKAY
+response, also while STATUS.CORE_RESET is 1.
 
 * ENABLE: while 0, ``op_ready`` stays low. Operations already accepted
   complete.
@@ -211,27 +214,37 @@ Writes to read-only registers are ignored with an OKAY response.
   configuration reaches the core. It reads as 0.
 * CFG_BUSY: a configuration transfer to the core is pending or under way.
   A new configuration is in use by the core once CFG_BUSY reads 0.
-* CORE_RESET: the core domain is in reset (``rst_n`` low, or its release not
-  yet seen on ``hclk``).
+* CORE_RESET: the core domain is in reset, as seen on ``hclk`` through a
+  two-stage synchronizer. It is set up to two ``hclk`` cycles after
+  ``rst_n`` falls, or after ``hresetn`` is released while ``rst_n`` is low.
+  It is cleared up to two ``hclk`` cycles after the fourth rising edge of
+  ``clk`` after ``rst_n`` rises (the fifth when the rise is close to an edge).
 * IRQ_STATUS bits are set by events in the core and cleared by writing 1.
   ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. FAIL is
-  a completion with code 1, 2 or 3; UNCORRECTABLE and CORRECTED follow the
-  RF and RB counters.
+  set by a completion with code 1, 2 or 3. UNCORRECTABLE and CORRECTED are
+  set by every event that the RF and RB counters count, also once a counter
+  has saturated.
 * Counters count up to 0xFFFF and stay there. MISMATCHES counts compares
   that found at least one mismatching, unmasked element (one per compared
-  slot), RETRIES counts reissues, FAILURES counts completions with codes 1
-  to 3, COMPLETIONS counts every completion. RF_CORRECTED and RF_UNCORRECTED
-  count the clock cycles in which at least one register file word read for
-  a valid slot was corrected or found uncorrectable; RB_CORRECTED and
-  RB_UNCORRECTED do the same for result buffer words read for a compare, a
-  load operand or a store beat. INJECTIONS counts applied injections.
+  slot). A compare that fails only on an uncorrectable register file
+  operand is not counted in it. RETRIES counts reissues, FAILURES counts
+  completions with codes 1 to 3, and COMPLETIONS counts every completion.
+  COMPLETIONS, FAILURES, LAST_ERROR and IRQ_STATUS.FAIL take a completion
+  when it is taken on ``cpl_*``. RF_CORRECTED and RF_UNCORRECTED count the
+  clock cycles in which at least one register file word read for a slot that
+  is not squashed was corrected or found uncorrectable, wholly masked slots
+  of a reissue included. An operand that the operation does not use is not
+  read. RB_CORRECTED and RB_UNCORRECTED do the same for result buffer words
+  read for a compare, a load operand or a store beat. INJECTIONS counts
+  applied injections.
 * LAST_ERROR records the latest completion with code 1, 2 or 3: the code,
   the element, the result buffer tag and the id.
 
 Only word transfers are legal. A transfer with ``ahb_hsize`` other than 2
 gets an ERROR response and has no effect. A read of a core register while
-STATUS.CORE_RESET is 1, or when ``rst_n`` falls while the read waits, ends at
-once with an ERROR response. Every ERROR response takes the usual two cycles
+STATUS.CORE_RESET is 1 ends at once with an ERROR response. A read that is
+already waiting when ``rst_n`` falls ends as given under Requests that meet.
+Every ERROR response takes the usual two cycles
 (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high). Reads and
 writes of the other registers take no wait state. ``ahb_hburst`` and
 ``ahb_hprot`` are ignored; each beat of a burst is an ordinary transfer, and
@@ -240,8 +253,8 @@ BUSY and IDLE transfers get a zero-wait OKAY response.
 A write to CTRL or INJ_CTRL starts a configuration transfer carrying CTRL,
 the INJ registers and a CLEAR or ARM request made by that write. A write to
 INJ_DATA or INJ_CHECK takes effect with the next CTRL or INJ_CTRL write.
-Writes made while a transfer is under way are sent by one further transfer
-when it ends.
+Writes to CTRL or INJ_CTRL made while a transfer is under way are sent by
+one further transfer when it ends.
 
 Error injection
 ---------------
@@ -259,7 +272,9 @@ TARGET  Event                 Inverted bits
 ======  ====================  ================================================
 0       a lane's result       INJ_DATA, in the 32-bit result that physical
                               lane LANE computes for slot SLOT in pass
-                              PASS + 1, before it is encoded
+                              PASS + 1, before it is encoded. A load's first
+                              pass computes no result, so it is no event
+                              of target 0.
 1       register file write   INJ_DATA and INJ_CHECK, in the code word
                               committed to lane LANE's register file (both
                               copies) for slot SLOT
@@ -278,7 +293,8 @@ In the second pass, physical lane ``L`` computes the element of lane
 ``(L - 1) mod LANES``, so target 0 with PASS 1 and LANE ``L`` spoils element
 ``LANES * SLOT + (L - 1) mod LANES``. Only events of slots that are issued
 and not squashed or masked count as matches. Targets 1 and 2 act on words
-that are really written.
+that are really written. TARGET 5 to 7, and a LANE of ``LANES`` or more,
+match no event.
 
 Resets
 ------
@@ -332,6 +348,8 @@ Requests that meet
   matching event after the configuration arrives.
 * IRQ_STATUS: an event that sets a bit in the cycle in which software
   clears it leaves the bit set.
-* ``rst_n`` falling while a core register read waits ends that read with an
-  ERROR response. ``hresetn`` falling while a read waits abandons it; the
-  core side drops the request.
+* A core register read that is waiting when ``rst_n`` falls starts its ERROR
+  response within three ``hclk`` cycles. If the core's answer has already
+  reached ``hclk``, the read ends OKAY instead, with the value read before
+  the reset. ``hresetn`` falling while a read waits abandons it; the core
+  side drops the request.

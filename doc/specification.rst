@@ -197,12 +197,15 @@ Queues and tags
 
 The operation queue holds two operations: the one issuing and the next. An
 entry is freed when its operation has committed its last slot or failed.
-Tags count accepted operations modulo 32 and stay with an operation through
-squash and reissue. The completion queue holds four operations in program
-order from their first issue until their completion is taken on ``cpl_*``,
-and an operation issues only if it has room. Only four tags are ever live,
-so a tag is never reused while store beats in it wait to drain. Illegal
-operations take a completion entry and complete without issuing.
+Tags count accepted operations modulo 32, illegal ones included, so the
+first operation accepted after ``rst_n`` has tag 0. A tag stays with its
+operation through squash and reissue. The completion queue holds four
+operations in program order from their first issue until their completion
+is taken on ``cpl_*``, and an operation issues only if it has room. Only
+four tags are ever live, so a tag is never reused while store beats in it
+wait to drain. Illegal operations take a completion entry and complete
+without issuing, but one may delay the next issue. The rate of one
+operation every 16 cycles is that of legal operations.
 
 Loads
 ~~~~~
@@ -242,7 +245,8 @@ data arrive two edges after the read, corrected by the lanes' result buffer
 decoders. Each read holds a place for the five cycles from its decision
 until its beat leaves the port, so six places let the drain read in every
 free cycle, and back-to-back stores keep the rate of one operation every 16
-cycles. A store completes when its last committed beat has been taken on
+cycles while ``st_ready`` is high. A receiver that is not always ready can
+lower it. A store completes when its last committed beat has been taken on
 ``st_*``. A beat found uncorrectable in the drain is sent all the same, and
 the store completes with STORE_UNCORRECTABLE. A store that failed before
 committing all eight beats completes once its committed beats are sent, and
