@@ -56,8 +56,14 @@ they are, and so do the clock nets' connections. The ECO may add, resize
 or move combinational cells and buffers, up to 3% of revision A's cells.
 In detail:
 
-- every cell on a moved port's net (port buffer, hold delay, antenna diode)
-  is moved beside its new pin, on the first rows of the south strip
+- the hold delays that revision A put on the load inputs' own nets are
+  taken out, since every path from the port paid for them, and the hold
+  repair puts what the longer wires still need in front of the registers
+- every cell on a moved port's net (port buffer, antenna diode) is moved
+  beside its new pin, on the first rows of the south strip
+- a store register that drives its output buffer directly gets a buffer
+  beside it, so that the long wire to the south edge has a driver that the
+  resizer may size (it leaves a don't-touch register's net alone)
 - the resizer may buffer the nets of those cells, and size and buffer the
   combinational cells between the load/store ports and their registers;
   everything else is don't-touch for it and locked for the legalizer
@@ -73,8 +79,10 @@ In detail:
   that extraction (any combinational cell or buffer may change; flops,
   clock gates, macros, the clock network and the cells on the ports' own
   nets stay), routes what it changed and fills the rows
-- the antenna repair may add diodes to any net, as the flow does after
-  detailed routing
+- the antenna repair may add diodes to any signal net, as the flow does
+  after detailed routing. A diode that it puts on a clock net is taken out
+  again, and that net is routed again without its double-width rule, which
+  doubles the metal area that the antenna ratio counts
 - fill is removed before and placed again after routing
 
 Sign-off of revision B holds the netlist's logic, the clock tree, the port
@@ -151,10 +159,9 @@ Limits
   changes; the second pass reads the extraction of the first pass's route,
   with estimates for what it changes. The wires of its own route, and the
   neighbours' new wires, are first seen by sign-off's extraction.
-- The first pass reads the constraints before the parasitics, so its port
-  budgets count from a mean clock arrival taken without them (1.965 ns at
-  slow, against sign-off's 2.046 ns in trial4); the second pass reads them
-  again over its extraction.
+- The constraints pick the register nearest the mean clock arrival as the
+  port budgets' reference when they are read, so both passes read them
+  again over their parasitics.
 - Revision B's limits are not locked. Sign-off's lock check wants locked
   limits in the configuration, and it has not been run on revision B.
 

@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
 
 # FROZEN CELLS
 source [file join [file dirname [info script]] frozen.tcl]
+source [file join [file dirname [info script]] antennas.tcl]
 
 # MEMORY PORTS
 # Revision A places them up the west edge from the south-west corner. Each keeps its distance from the
@@ -80,6 +81,49 @@ if {$last + $pitch >= round($vxu::notch_x * $dbu) || ([llength $south_pins] && $
   error "the load/store ports do not fit on the west half of the south edge"
 }
 
+# HOLD DELAYS AT THE LOAD INPUTS
+# Revision A's hold repair put its delays on the load inputs' own nets, so every path from such a port
+# pays for the shortest one's hold, the check-bit paths too (eco-trial5: 0.54 ns of ld_data[80]'s
+# 2.74 ns in the delay and the port buffer). The wires from the south edge are longer, so the delays
+# are taken out, and the hold repair puts what is still needed in front of the registers.
+set hold_cells {}
+foreach port $memory_ports {
+  set bterm [$block findBTerm [lindex $port 0]]
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set delay ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match hold* [$inst getName]] && ![vxu::frozen $inst]} {
+        set delay $inst
+        break
+      }
+    }
+    if {$delay eq ""} {
+      break
+    }
+    lappend hold_cells [$delay getName]
+    set net NULL
+    foreach iterm [$delay getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+# remove_buffers strips every buffer when a name matches nothing, so the count is checked.
+if {[llength $hold_cells]} {
+  set cells [llength [$block getInsts]]
+  remove_buffers {*}$hold_cells
+  if {$cells - [llength [$block getInsts]] != [llength $hold_cells]} {
+    error "remove_buffers took [expr {$cells - [llength [$block getInsts]]}] cells for [llength $hold_cells] hold delays"
+  }
+}
+puts "VXU ECO: [llength $hold_cells] hold delays taken off the load inputs"
+
 # PORTS AND THEIR CELLS
 # Every unfrozen cell on a moved port's net goes beside the new pin, on the first row, and is
 # legalized later. Revision A's chains keep their cells: a port buffer, a hold delay, a diode.
@@ -104,6 +148,53 @@ foreach port $memory_ports {
     dict set moved_cells [$inst getName] $inst
   }
 }
+# REGISTERS AT THE STORE OUTPUTS
+# A store register that drives its moved output buffer directly drives the whole wire to the south
+# edge (eco-trial5: u_lsu/store_output[53]/Q at 335.9 fF), and the resizer leaves the net of a
+# don't-touch driver alone. Each gets a buffer beside it, which the repair may size and buffer on.
+set drives 0
+foreach port $memory_ports {
+  set bterm [$block findBTerm [lindex $port 0]]
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set output ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getInst]
+    }
+  }
+  if {$output eq "" || [vxu::frozen $output]} {
+    continue
+  }
+  set load ""
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
+  set register ""
+  foreach iterm [[$load getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set register [$iterm getInst]
+    }
+  }
+  if {$register eq ""} {
+    continue
+  }
+  set origin [$register getLocation]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$output getName]/[[$load getMTerm] getName]] \
+    -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]] \
+    -buffer_name port_drive -net_name port_drive_net
+  foreach iterm [[$load getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set moved_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  incr drives
+}
+puts "VXU ECO: $drives store registers buffered at their outputs"
+
 dict for {name inst} $moved_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -326,7 +417,9 @@ vxu::elapsed "global route"
 # DRT-1231 on pins of nets it had not been asked to route (the load/store unit's scan inputs), and the
 # one first iteration that ended left 335,387 violations. Those wires are taken off again, as the
 # closure takes off every wire after its repair.
+set diodes [vxu::antenna_cells $block]
 repair_antennas -allow_congestion -iterations 5 -ratio_margin 30
+vxu::clock_diodes_out $block $diodes 0
 check_placement
 set cleared 0
 foreach net $unrouted {
@@ -345,18 +438,7 @@ vxu_detailed_route $route_args
 vxu::elapsed "detailed route"
 
 # ANTENNAS
-# What the detailed route leaves gets diodes with a margin of 10%, in as many rounds as the flow takes
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas -allow_congestion -ratio_margin 10
-  vxu_detailed_route $route_args
-  incr rounds
-  vxu::elapsed "antenna round $rounds"
-}
-check_antennas -report_file $::env(VXU_ECO_OUT)/antennas.rpt
-if {![design_is_routed]} {
-  error "revision B has unrouted nets"
-}
+vxu::antenna_rounds $route_args $::env(VXU_ECO_OUT)/antennas.rpt
 
 # RELEASE
 # Locked cells return to revision A's status, and the second pass (eco/revision_b_repair.tcl) repairs

@@ -10,6 +10,7 @@
 source $::env(VXU_FLOW_DIR)/routed_session.tcl
 source $::env(VXU_FLOW_DIR)/eco_route.tcl
 source [file join [file dirname [info script]] frozen.tcl]
+source [file join [file dirname [info script]] antennas.tcl]
 
 puts "VXU ECO repair before: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 vxu_lock_routed_cells
@@ -77,7 +78,7 @@ puts "VXU ECO repair: [dict size $rerouted] nets to route"
 # The global router passes over nets that keep their wires; antennas are repaired after the detailed
 # route, as in the post-route repair.
 vxu_route_changed $block $route_args
-vxu_antenna_rounds $route_args
+vxu::antenna_rounds $route_args $::env(REPORTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_antennas.log
 
 # REVISION B
 vxu_finish_routed
