@@ -68,7 +68,8 @@
       "+test=reset_both +seed=8",
       "+test=ahb +seed=9",
       "+test=ecc_sweep +seed=10",
-      "+test=inject_order +seed=11"
+      "+test=inject_order +seed=11",
+      "+test=inject_squash +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

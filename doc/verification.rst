@@ -119,6 +119,16 @@ inject_order    result buffer injections in slots 0 and 1 armed ahead of an
                 encoded but before the load was accepted. Each acts on the
                 next write into the result buffer, and a beat is written
                 when its slot issues.
+inject_squash   one-shot injections next to A = ``vadd v31, v5, v5``, which
+                ends with RF_UNCORRECTABLE on a double error in lane 0 of
+                ``v5``, with B = ``vadd v29, v0, v1`` right behind it.
+                Target 0 in pass 1 of the two slots read after A's failing
+                slot 2, armed with the unit idle, passes over A's squashed
+                slots and reissues B once. Target 2 in slots 0 and 1 and
+                target 0 in pass 0 of slots 0 and 1, with A failing in slot
+                5 or 7, are armed 0 to 32 cycles after A is accepted, so
+                that the arm meets B's squashed first slots and later its
+                restarted ones
 store_fail      a store failing after five beats while ``cpl_ready`` is low,  14, 15
                 two and three failing stores in a row, failures in slot 0
                 with tags reused at once, an early end while ``st_ready``
@@ -147,6 +157,18 @@ write ahead of the load (RB_CORRECTED read 2, expected 1), and an injection
 armed after the beat was encoded missed it. Load beats are now matched in
 their write cycle, and the run passes.
 
+The run ``inject_squash`` fails on the RTL of 64ca718. With the injection
+armed for pass 1 of slot 3, which A's failure squashes, B completes without
+the reissue that the injection must cause::
+
+    BENCH FAIL: completion id 34 code 0 element 0 retries 0 beats 0
+    (0x00000022), expected id 34 code 0 element 0 retries 1 beats 0
+    (0x00010022)
+
+On that RTL the sweeps also fail when each runs alone, except the one of
+target 2 in slot 1, with INJECTIONS one above the prediction and no reissue
+of A or B.
+
 Readings
 --------
 
@@ -157,6 +179,11 @@ Where the documents leave a choice, the bench takes the reading below.
   slot.
 - An uncorrectable register file operand in the second pass may or may not
   count one mismatch; the bench accepts either.
+- An injection armed while operations run reaches the core at a moment that
+  the documents do not fix. The bench predicts one outcome for each point
+  between the operations at which the arm may arrive, and takes the one that
+  fits the completions and counters. In ``inject_squash`` every sweep must
+  act on B at least once.
 - A register file word is read, and counted, in both passes of every
   operation that uses it. A single error in a store source or a load beat
   counts twice in RB_CORRECTED or RF_CORRECTED (compare and drain, operand
@@ -171,8 +198,29 @@ Where the documents leave a choice, the bench takes the reading below.
   or read zero.
 
 Not covered: counter saturation at 0xFFFF, an IRQ_STATUS event in the cycle
-of its clear, CLEAR racing a counter event, three lanes, and the scan ports,
-which are held at zero.
+of its clear, CLEAR racing a counter event, three lanes apart from the runs
+named below, and the scan ports, which are held at zero.
+
+Three lanes
+-----------
+
+The bench also builds at three lanes. The define ``VXU_LANES`` sets the
+model's ``LANES`` and the ``LANES`` parameter of ``dut``, and the sign-off
+bench never sets it. We build it from the sign-off's bench command, after
+``make bench`` has written it::
+
+    sed -e 's|verilator |verilator -DVXU_LANES=3 |' \
+        -e 's|--Mdir [^ ]*|--Mdir build/lanes3|' \
+        build/signoff/vxu/bench/build.log.cmd | sh
+    make -s -C build/lanes3 -f Vbench.mk -j 4
+    build/lanes3/bench +test=inject_squash +seed=12 +period_ns=7.299
+
+On the RTL of 64ca718 at three lanes, ``workload``, ``backpressure``,
+``ahb``, ``ecc_sweep`` and ``inject_order`` pass with their seeds from
+``design.json``, and ``inject_squash`` fails with the same message as at four
+lanes. The other runs arm injections in lane 3, which the model refuses at
+three lanes because the documents do not say what a LANE of ``LANES`` or
+more does.
 
 Checks of our own
 -----------------

@@ -1,7 +1,11 @@
 package vxu_model_pkg;
 
   // SIZES
+`ifdef VXU_LANES
+  localparam int LANES = `VXU_LANES;
+`else
   localparam int LANES = 4;
+`endif
   localparam int SLOTS = 8;
   localparam int ELEMENTS = LANES * SLOTS;
   localparam int REGISTERS = 32;
@@ -243,6 +247,14 @@ package vxu_model_pkg;
       inject_check = '0;
     endfunction
 
+    // COPY
+    // Every member is a value, so a shallow copy is a full one.
+    function vxu_model copy();
+      vxu_model other;
+      other = new this;
+      return other;
+    endfunction
+
     // REGISTER ACCESS
     function void forget(int vreg);
       for (int e = 0; e < ELEMENTS; e++) known[vreg][e] = 0;
@@ -354,12 +366,19 @@ package vxu_model_pkg;
       store_bad_lane = -1;
       target_matches = 0;
       target_element = LANES * inject_slot + inject_lane;
+      if (inject_armed && inject_lane >= LANES) begin
+        outcome.ambiguous = 1;
+        outcome.note = "injection into a lane that the unit does not have";
+      end
       if (inject_armed) begin
         case (inject_target)
           TARGET_RESULT: begin
             if (outcome.load && inject_pass == 0) begin
               outcome.ambiguous = 1;
               outcome.note = "first-pass result injection on a load";
+            end else if (rf_bad_element >= 0 && inject_pass == 1 && inject_slot > rf_bad_element / LANES) begin
+              // The failure squashes these slots, and a squashed slot is no event (interface note,
+              // Error injection), so the injector stays armed for the next operation.
             end else begin
               target_matches = 1;
               if (inject_pass == 1) target_element = LANES * inject_slot + (inject_lane + LANES - 1) % LANES;

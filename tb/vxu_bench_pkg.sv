@@ -19,7 +19,7 @@ package vxu_bench_pkg;
   localparam logic [11:0] REG_COMPLETIONS = 12'h05C;
   localparam logic [11:0] REG_LAST_ERROR = 12'h064;
 
-  localparam logic [31:0] ID_VALUE = 32'h5658_0400;
+  localparam logic [31:0] ID_VALUE = 32'h5658_0000 | (32'(LANES) << 8);
   localparam logic [31:0] CTRL_RESET = 32'h0000_0031;
   localparam logic [31:0] CTRL_CLEAR = 32'h0000_0100;
 
@@ -55,11 +55,21 @@ package vxu_bench_pkg;
     logic [127:0] data;
   } beat_t;
 
+  // PREDICTION FOR AN ARM UNDER TRAFFIC
+  class arm_alternative;
+    int point;                            // operations that issue before the arm arrives
+    vxu_model model;
+    logic [31:0] status[$];
+    bit ambiguous;
+    string note;
+  endclass
+
   class vxu_bench;
     virtual vxu_tb_if bus;
 
     // RUN STATE
     string test_name = "workload";
+    string step = "";
     int unsigned seed = 1;
     real period_ns = 7.299;
     real time_limit_ns = 3.0e6;
@@ -136,7 +146,8 @@ package vxu_bench_pkg;
     task fail(string reason);
       if (!failed) begin
         failed = 1;
-        $display("vxu_tb: %s: failed at cycle %0d, %0.3f ns", test_name, cycle, $realtime);
+        $display("vxu_tb: %s%s: failed at cycle %0d, %0.3f ns", test_name, step == "" ? "" : {", ", step}, cycle,
+                 $realtime);
         $display("BENCH FAIL: %s", reason);
         $finish;
       end
@@ -190,6 +201,11 @@ package vxu_bench_pkg;
     longint unsigned window_end_cycle = 0;
     int unsigned window_done = 0;
 
+    // outcomes allowed for an injection armed under traffic
+    arm_alternative alternatives[$];
+    int unsigned alternatives_first = 0;
+    logic [31:0] alternatives_seen[$];
+
     function string describe_status(logic [31:0] status);
       return $sformatf("id %0d code %0d element %0d retries %0d beats %0d (0x%08h)", status[7:0],
                        status[10:8], status[15:11], status[19:16], status[23:20], status);
@@ -227,12 +243,31 @@ package vxu_bench_pkg;
       last_progress = cycle;
     endtask
 
+    function int alternative_index(int unsigned sequence_number);
+      if (alternatives.size() == 0 || sequence_number < alternatives_first
+          || sequence_number - alternatives_first >= alternatives[0].status.size())
+        return -1;
+      return int'(sequence_number - alternatives_first);
+    endfunction
+
+    function bit status_allowed(vxu_outcome outcome, logic [31:0] status);
+      int index;
+      if (status === outcome.status) return 1;
+      index = alternative_index(outcome.sequence_number);
+      if (index < 0) return 0;
+      foreach (alternatives[i]) begin
+        if (alternatives[i].status[index] === status) return 1;
+      end
+      return 0;
+    endfunction
+
     task take_completion();
       vxu_outcome outcome;
       if (expected.size() == 0) fail($sformatf("completion %s with no operation pending", describe_status(seen_cpl_status)));
       outcome = expected.pop_front();
-      if (seen_cpl_status !== outcome.status)
+      if (!status_allowed(outcome, seen_cpl_status))
         fail($sformatf("completion %s, expected %s", describe_status(seen_cpl_status), describe_status(outcome.status)));
+      if (alternative_index(outcome.sequence_number) >= 0) alternatives_seen.push_back(seen_cpl_status);
       if (outcome.store) begin
         if (stores.size() == 0 || stores[0] != outcome) fail("bench store queue out of order");
         if (store_seen[0] != outcome.beats)
@@ -677,17 +712,30 @@ package vxu_bench_pkg;
       return names[index];
     endfunction
 
-    task check_counters(string where);
-      logic [31:0] data;
+    task read_counters(output logic [31:0] values[COUNTERS], output logic [31:0] last_error);
+      for (int i = 0; i < COUNTERS; i++) ahb_read(REG_COUNTERS + 12'(4 * i), values[i]);
+      ahb_read(REG_LAST_ERROR, last_error);
+    endtask
+
+    // Empty when the readings agree with the prediction.
+    function string counter_difference(vxu_model prediction, logic [31:0] values[COUNTERS], logic [31:0] last_error);
       for (int i = 0; i < COUNTERS; i++) begin
-        ahb_read(REG_COUNTERS + 12'(4 * i), data);
-        if (data[31:16] != 0 || !model.count_matches(i, int'(data[15:0])))
-          fail($sformatf("%s: %s reads %0d, expected %0d to %0d", where, counter_name(i), data, model.count_low[i],
-                         model.count_high[i]));
+        if (values[i][31:16] != 0 || !prediction.count_matches(i, int'(values[i][15:0])))
+          return $sformatf("%s reads %0d, expected %0d to %0d", counter_name(i), values[i], prediction.count_low[i],
+                           prediction.count_high[i]);
       end
-      ahb_read(REG_LAST_ERROR, data);
-      if (data !== model.last_error)
-        fail($sformatf("%s: LAST_ERROR reads 0x%08h, expected 0x%08h", where, data, model.last_error));
+      if (last_error !== prediction.last_error)
+        return $sformatf("LAST_ERROR reads 0x%08h, expected 0x%08h", last_error, prediction.last_error);
+      return "";
+    endfunction
+
+    task check_counters(string where);
+      logic [31:0] values[COUNTERS];
+      logic [31:0] last_error;
+      string difference;
+      read_counters(values, last_error);
+      difference = counter_difference(model, values, last_error);
+      if (difference != "") fail({where, ": ", difference});
     endtask
 
     task check_irq(string where);
@@ -1262,6 +1310,158 @@ package vxu_bench_pkg;
       check_quiet_end("inject_order");
     endtask
 
+    // INJECTIONS NEXT TO A FAILURE
+    // A = vadd v31, v5, v5 ends with RF_UNCORRECTABLE at the double error put into
+    // lane 0 of v5 here, and B = vadd v29, v0, v1 follows it at once.
+    task spoil_source(int slot);
+      arm_injection(0, TARGET_RF_WRITE, 0, 0, slot, 32'h3, '0);
+      push(OP_VMOV, 5, 5, 0);
+      wait_quiet();
+    endtask
+
+    function void failing_pair(output logic [63:0] words[$]);
+      words = '{encode(OP_VADD, 0, 31, 5, 5, 16'h0, 8'h0), encode(OP_VADD, 0, 29, 0, 1, 16'h0, 8'h0)};
+    endfunction
+
+    // One prediction for each point among the operations at which the arm may
+    // arrive. Every one starts from the model as it stands now.
+    function void predict_arming(logic [63:0] words[$], int target, int pass, int lane, int slot, logic [31:0] data);
+      arm_alternative alternative;
+      vxu_outcome outcome;
+      logic [127:0] beats[SLOTS];
+      for (int s = 0; s < SLOTS; s++) beats[s] = '0;
+      alternatives.delete();
+      alternatives_seen.delete();
+      alternatives_first = next_sequence;
+      for (int point = 0; point <= words.size(); point++) begin
+        alternative = new();
+        alternative.point = point;
+        alternative.model = model.copy();
+        foreach (words[i]) begin
+          if (i == point) alternative.model.arm(0, target, pass, lane, slot, data, '0);
+          words[i][43:36] = 8'(next_sequence + i);
+          outcome = alternative.model.execute(words[i], beats);
+          alternative.status.push_back(outcome.status);
+          if (outcome.ambiguous) begin
+            alternative.ambiguous = 1;
+            alternative.note = outcome.note;
+          end
+        end
+        if (point == words.size()) alternative.model.arm(0, target, pass, lane, slot, data, '0);
+        alternatives.push_back(alternative);
+      end
+    endfunction
+
+    function string arrival_name(int point);
+      if (point == 0) return "before A";
+      if (point == 1) return "between A and B";
+      return "after B";
+    endfunction
+
+    // Takes as the model the prediction that fits the completions and counters.
+    task choose_alternative(output int point);
+      logic [31:0] values[COUNTERS];
+      logic [31:0] last_error;
+      arm_alternative fitting;
+      string difference;
+      string refused;
+      bit same;
+      read_counters(values, last_error);
+      fitting = null;
+      difference = "";
+      refused = "";
+      foreach (alternatives[i]) begin
+        same = alternatives[i].status.size() == alternatives_seen.size();
+        foreach (alternatives_seen[j]) begin
+          if (same && alternatives[i].status[j] !== alternatives_seen[j]) same = 0;
+        end
+        if (alternatives[i].ambiguous) begin
+          refused = {refused, "; ", arrival_name(alternatives[i].point), ": ", alternatives[i].note};
+        end else if (same && (fitting == null || difference != "")) begin
+          fitting = alternatives[i];
+          difference = counter_difference(fitting.model, values, last_error);
+        end
+      end
+      if (fitting == null)
+        fail($sformatf("completions %s and %s fit no arrival of the injection that the model predicts%s",
+                       describe_status(alternatives_seen[0]), describe_status(alternatives_seen[1]), refused));
+      if (difference != "")
+        fail($sformatf("%s, with completions %s and %s that fit the injection arriving %s", difference,
+                       describe_status(alternatives_seen[0]), describe_status(alternatives_seen[1]),
+                       arrival_name(fitting.point)));
+      model = fitting.model;
+      point = fitting.point;
+    endtask
+
+    // Writes INJ_CTRL a growing number of cycles after A is accepted. The arm
+    // must reach B's restarted slot at least once.
+    task sweep_arm(int failing_slot, int target, int pass, int lane, int slot, logic [31:0] data, int last_delay);
+      logic [63:0] words[$];
+      logic [31:0] control;
+      int point;
+      int landed;
+      spoil_source(failing_slot);
+      ahb_write(REG_INJ_DATA, data);
+      ahb_write(REG_INJ_CHECK, '0);
+      shadow_inj_data = data;
+      shadow_inj_check = '0;
+      control = 32'h1 | (32'(target) << 2) | (32'(pass) << 5) | (32'(lane) << 6) | (32'(slot) << 8);
+      failing_pair(words);
+      landed = 0;
+      for (int delay = 0; delay <= last_delay; delay++) begin
+        step = $sformatf("target %0d pass %0d lane %0d slot %0d, A failing in slot %0d, INJ_CTRL written %0d cycles after A was accepted",
+                         target, pass, lane, slot, failing_slot, delay);
+        predict_arming(words, target, pass, lane, slot, data);
+        foreach (words[i]) push_op(words[i]);
+        while (accepted_count <= alternatives_first) @(negedge bus.clk);
+        wait_cycles(delay);
+        ahb_write(REG_INJ_CTRL, control);
+        shadow_inj_ctrl = control;
+        wait_config();
+        wait_quiet();
+        choose_alternative(point);
+        if (verbose) $display("vxu_tb: %s: injection arrived %s", step, arrival_name(point));
+        if (point == 1) landed++;
+        if (model.inject_armed) disarm_injection();
+      end
+      alternatives.delete();
+      if (landed == 0) fail("no moment of the sweep armed the injection between A and B");
+      step = "";
+      push(OP_VMOV, 5, 6, 0);
+      wait_quiet();
+    endtask
+
+    task run_inject_squash();
+      logic [63:0] words[$];
+      early_beats = 1;
+      init_registers();
+      clear_events();
+
+      // armed idle, slots read one and two cycles after the failing one
+      spoil_source(2);
+      for (int slot = 3; slot < 5; slot++) begin
+        step = $sformatf("target 0 pass 1 lane 1 slot %0d armed idle, A failing in slot 2", slot);
+        arm_injection(0, TARGET_RESULT, 1, 1, slot, 32'h1, '0);
+        failing_pair(words);
+        foreach (words[i]) push_op(words[i]);
+        wait_quiet();
+        check_counters("after A and B");
+      end
+      step = "";
+      push(OP_VMOV, 5, 6, 0);
+      wait_quiet();
+
+      // armed while A runs
+      sweep_arm(5, TARGET_RB_WRITE, 0, 0, 0, 32'h3, 32);
+      sweep_arm(7, TARGET_RB_WRITE, 0, 0, 0, 32'h3, 32);
+      sweep_arm(7, TARGET_RB_WRITE, 0, 2, 1, 32'h3, 32);
+      sweep_arm(7, TARGET_RESULT, 0, 1, 0, 32'h1, 32);
+      sweep_arm(7, TARGET_RESULT, 0, 2, 1, 32'h1, 32);
+
+      dump_registers();
+      check_quiet_end("inject_squash");
+    endtask
+
     task run_store_fail();
       int sent;
       early_beats = 1;
@@ -1711,6 +1911,7 @@ package vxu_bench_pkg;
         "ecc": run_ecc();
         "ecc_sweep": run_ecc_sweep();
         "inject_order": run_inject_order();
+        "inject_squash": run_inject_squash();
         "store_fail": run_store_fail();
         "reset_core": run_reset(RESET_CORE);
         "reset_fabric": run_reset(RESET_FABRIC);

@@ -24,7 +24,11 @@ module vxu_tb;
   logic [3:0] ahb_hprot;
   logic [31:0] ahb_hwdata;
 
+`ifdef VXU_LANES
+  vxu #(.LANES(`VXU_LANES)) dut (
+`else
   vxu dut (
+`endif
     .clk(bus.clk),
     .rst_n(bus.rst_n),
     .hclk(bus.hclk),
