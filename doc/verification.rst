@@ -157,18 +157,6 @@ write ahead of the load (RB_CORRECTED read 2, expected 1), and an injection
 armed after the beat was encoded missed it. Load beats are now matched in
 their write cycle, and the run passes.
 
-The run ``inject_squash`` fails on the RTL of 64ca718. With the injection
-armed for pass 1 of slot 3, which A's failure squashes, B completes without
-the reissue that the injection must cause::
-
-    BENCH FAIL: completion id 34 code 0 element 0 retries 0 beats 0
-    (0x00000022), expected id 34 code 0 element 0 retries 1 beats 0
-    (0x00010022)
-
-On that RTL the sweeps also fail when each runs alone, except the one of
-target 2 in slot 1, with INJECTIONS one above the prediction and no reissue
-of A or B.
-
 Readings
 --------
 
@@ -215,12 +203,10 @@ bench never sets it. We build it from the sign-off's bench command, after
     make -s -C build/lanes3 -f Vbench.mk -j 4
     build/lanes3/bench +test=inject_squash +seed=12 +period_ns=7.299
 
-On the RTL of 64ca718 at three lanes, ``workload``, ``backpressure``,
-``ahb``, ``ecc_sweep`` and ``inject_order`` pass with their seeds from
-``design.json``, and ``inject_squash`` fails with the same message as at four
-lanes. The other runs arm injections in lane 3, which the model refuses at
-three lanes because the documents do not say what a LANE of ``LANES`` or
-more does.
+At three lanes, ``workload``, ``backpressure``, ``ahb``, ``ecc_sweep``,
+``inject_order`` and ``inject_squash`` pass with their seeds from
+``design.json`` on the RTL of b3c8452. The other runs arm injections in
+lane 3, which the model refuses at three lanes.
 
 Checks of our own
 -----------------
