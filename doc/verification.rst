@@ -32,9 +32,10 @@ and predicts its full completion status, its store beats and its effect on
 every counter. It tracks for each register file word whether its value is
 known and how many bits of its code word were inverted. Single errors are
 corrected and double errors are uncorrectable, so the bench needs no copy of
-the Hsiao matrix. A case that the documents leave open (for example a result
-injection into the first pass of a load) is refused by the model, and the run
-fails as a bench error instead of guessing.
+the Hsiao matrix. Every counter is predicted as one exact value. A case that
+the model does not predict (for example a word with three or more inverted
+bits, or a result injection into the first pass of a load) is refused, and
+the run fails as a bench error instead of guessing.
 
 Port engine
 -----------
@@ -122,8 +123,13 @@ inject_order    result buffer injections in slots 0 and 1 armed ahead of an
 inject_squash   one-shot injections next to A = ``vadd v31, v5, v5``, which
                 ends with RF_UNCORRECTABLE on a double error in lane 0 of
                 ``v5``, with B = ``vadd v29, v0, v1`` right behind it.
-                Target 0 in pass 1 of the two slots read after A's failing
-                slot 2, armed with the unit idle, passes over A's squashed
+                Armed with the unit idle and A failing in slot 2, target 0
+                in pass 1 of A's failing element and of the next one and
+                target 2 with a double error in that next element end A
+                with RF_UNCORRECTABLE on a compare that also mismatches,
+                and target 0 in pass 0 of slot 1 reissues A once before
+                it fails. Target 0 in pass 1 of the two slots read after
+                A's failing slot, armed idle too, passes over A's squashed
                 slots and reissues B once. Target 2 in slots 0 and 1 and
                 target 0 in pass 0 of slots 0 and 1, with A failing in slot
                 5 or 7, are armed 0 to 32 cycles after A is accepted, so
@@ -157,6 +163,17 @@ write ahead of the load (RB_CORRECTED read 2, expected 1), and an injection
 armed after the beat was encoded missed it. Load beats are now matched in
 their write cycle, and the run passes.
 
+The exact MISMATCHES check was seen to fail on two altered copies of the
+model, built outside the repository at four lanes. A copy that also counted
+a compare failing only on an uncorrectable operand failed ``ecc``
+(MISMATCHES reads 0, expected 3), ``ecc_sweep`` and ``inject_squash``. A
+copy that left out a compare that mismatched as well failed
+``inject_squash`` at its first idle injection (MISMATCHES reads 1, expected
+0) and passed ``ecc``. At three lanes, a copy of the injector that took LANE
+modulo three failed ``mismatch``, ``ecc``, ``reset_core`` and
+``store_fail`` against the model, which expects an injection in lane 3 to
+match no event.
+
 Readings
 --------
 
@@ -165,8 +182,6 @@ Where the documents leave a choice, the bench takes the reading below.
 - A failing store reports as ``element`` the first element of its failing
   slot, for RETRY_LIMIT and RF_UNCORRECTABLE alike, and ``beats`` is that
   slot.
-- An uncorrectable register file operand in the second pass may or may not
-  count one mismatch; the bench accepts either.
 - An injection armed while operations run reaches the core at a moment that
   the documents do not fix. The bench predicts one outcome for each point
   between the operations at which the arm may arrive, and takes the one that
@@ -203,10 +218,25 @@ bench never sets it. We build it from the sign-off's bench command, after
     make -s -C build/lanes3 -f Vbench.mk -j 4
     build/lanes3/bench +test=inject_squash +seed=12 +period_ns=7.299
 
-At three lanes, ``workload``, ``backpressure``, ``ahb``, ``ecc_sweep``,
-``inject_order`` and ``inject_squash`` pass with their seeds from
-``design.json`` on the RTL of b3c8452. The other runs arm injections in
-lane 3, which the model refuses at three lanes.
+We ran all 12 runs at three lanes with their seeds from ``design.json`` on
+the RTL of b3c8452, the latest change to the RTL. Eleven pass:
+
+- ``workload`` (16.000 cycles per operation), ``backpressure``, ``ahb``,
+  ``ecc_sweep``, ``inject_order`` and ``inject_squash``
+- ``mismatch``, ``ecc``, ``reset_core``, ``reset_fabric`` and
+  ``reset_both``, whose injections in lane 3 match no event at three lanes.
+  The model leaves them armed and counting nothing, so these steps check
+  only that the unit ignores them.
+
+``store_fail`` fails in its last step::
+
+    BENCH FAIL: store that failed in slot 2 sent 8 beats before its completion was taken
+
+That step arms target 0 in lane 3 so that a store ends after two beats
+while ``st_ready`` is low. At three lanes the injection matches no event,
+the store sends all eight beats and completes OK as the model predicts, and
+the run's own check of two beats holds only at four lanes. The check is
+kept as it is, so ``store_fail`` stays a listed miss at three lanes.
 
 Checks of our own
 -----------------

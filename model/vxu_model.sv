@@ -184,8 +184,7 @@ package vxu_model_pkg;
     logic [31:0] inject_data;
     logic [6:0] inject_check;
 
-    int count_low[COUNTERS];
-    int count_high[COUNTERS];
+    int count[COUNTERS];
     logic [31:0] last_error;
     logic [2:0] irq_events;
     int unsigned accepted;
@@ -212,10 +211,7 @@ package vxu_model_pkg;
     endfunction
 
     function void clear_counters();
-      for (int i = 0; i < COUNTERS; i++) begin
-        count_low[i] = 0;
-        count_high[i] = 0;
-      end
+      for (int i = 0; i < COUNTERS; i++) count[i] = 0;
       last_error = '0;
     endfunction
 
@@ -261,13 +257,8 @@ package vxu_model_pkg;
     endfunction
 
     // COUNTING
-    function void add_count(int counter, int low, int high);
-      count_low[counter] = count_low[counter] + low > 65535 ? 65535 : count_low[counter] + low;
-      count_high[counter] = count_high[counter] + high > 65535 ? 65535 : count_high[counter] + high;
-    endfunction
-
-    function bit count_matches(int counter, int observed);
-      return observed >= count_low[counter] && observed <= count_high[counter];
+    function void add_count(int counter, int amount);
+      count[counter] = count[counter] + amount > 65535 ? 65535 : count[counter] + amount;
     endfunction
 
     // EXECUTION
@@ -301,6 +292,11 @@ package vxu_model_pkg;
       int store_bad_lane;
       bit target_matches;
       int target_element;
+      bit inject_live;
+      bit event_here;
+      bit spoiled;
+      int first_element;
+      int mismatches;
 
       outcome = new();
       outcome.word = word;
@@ -316,7 +312,7 @@ package vxu_model_pkg;
       outcome.destination = vd;
       outcome.tag = int'(accepted % 32);
       accepted++;
-      add_count(COUNT_COMPLETIONS, 1, 1);
+      add_count(COUNT_COMPLETIONS, 1);
 
       if (!is_legal(word)) begin
         outcome.status = status_word(word[43:36], CODE_ILLEGAL, 0, 0, 0);
@@ -365,12 +361,10 @@ package vxu_model_pkg;
       store_bad_slot = -1;
       store_bad_lane = -1;
       target_matches = 0;
+      mismatches = 0;
+      inject_live = inject_armed && inject_lane < LANES;
       target_element = LANES * inject_slot + inject_lane;
-      if (inject_armed && inject_lane >= LANES) begin
-        outcome.ambiguous = 1;
-        outcome.note = "injection into a lane that the unit does not have";
-      end
-      if (inject_armed) begin
+      if (inject_live) begin
         case (inject_target)
           TARGET_RESULT: begin
             if (outcome.load && inject_pass == 0) begin
@@ -422,28 +416,51 @@ package vxu_model_pkg;
       failed_attempts = 0;
       failing_element = 0;
       commit_limit = ELEMENTS;
-      if (rf_bad_element >= 0 && mismatch_element >= 0) begin
-        outcome.ambiguous = 1;
-        outcome.note = "uncorrectable operand and injected mismatch in one operation";
-      end
       if (rf_bad_element >= 0) begin
-        code = CODE_RF_UNCORRECTABLE;
-        failing_element = rf_bad_element;
-        commit_limit = rf_bad_element;
-        for (int s = 0; s < SLOTS; s++) begin
-          if (slot_uncorrectable[s]) rf_uncorrected++;
-          if (slot_uncorrectable[s] && s <= rf_bad_element / LANES) rf_uncorrected++;
-          if (slot_corrected[s] && s < rf_bad_element / LANES) rf_corrected += 2;
-          if (slot_corrected[s] && s >= rf_bad_element / LANES) begin
-            outcome.ambiguous = 1;
-            outcome.note = "corrected operand at or after an uncorrectable one";
+        if (rb_corrected > 0) begin
+          outcome.ambiguous = 1;
+          outcome.note = "corrected result buffer word in an operation with an uncorrectable operand";
+        end
+
+        // Each attempt ends at the uncorrectable operand unless an injected mismatch comes first. The
+        // compare that fails on the operand counts in MISMATCHES only if an unmasked element of its
+        // slot also mismatches.
+        first_element = 0;
+        while (code == CODE_OK) begin
+          event_here = target_matches && (failed_attempts == 0 || inject_repeat) && target_element >= first_element;
+          spoiled = event_here && mismatch_element >= 0;
+          if (event_here && (inject_target == TARGET_RESULT || inject_target == TARGET_RB_WRITE)) injections++;
+          failing_element = spoiled && mismatch_element < rf_bad_element ? mismatch_element : rf_bad_element;
+          if (spoiled && mismatch_element / LANES == failing_element / LANES) begin
+            mismatches++;
+            if (inject_target == TARGET_RB_WRITE) rb_uncorrected++;
+          end
+          for (int s = 0; s < SLOTS; s++) begin
+            if (slot_uncorrectable[s]) rf_uncorrected++;
+            if (slot_uncorrectable[s] && s <= failing_element / LANES) rf_uncorrected++;
+            if (slot_corrected[s] && s < rf_bad_element / LANES) rf_corrected += 2;
+            if (slot_corrected[s] && s >= rf_bad_element / LANES) begin
+              outcome.ambiguous = 1;
+              outcome.note = "corrected operand at or after an uncorrectable one";
+            end
+          end
+          failed_attempts++;
+          if (failing_element == rf_bad_element) begin
+            code = CODE_RF_UNCORRECTABLE;
+          end else if (retries < retry_limit) begin
+            retries++;
+            first_element = outcome.store ? LANES * (failing_element / LANES) : failing_element;
+          end else begin
+            code = CODE_RETRY_LIMIT;
           end
         end
-        add_count(COUNT_MISMATCHES, 0, 1);
-        if (target_matches) begin
+        if (failed_attempts > 1 && rf_corrected > 0) begin
           outcome.ambiguous = 1;
-          outcome.note = "injection in an operation with an uncorrectable operand";
+          outcome.note = "corrected operand in an operation that reissues";
         end
+        commit_limit = failing_element;
+        add_count(COUNT_MISMATCHES, mismatches);
+        add_count(COUNT_RETRIES, retries);
       end else if (mismatch_element >= 0) begin
         failed_attempts = mismatch_recurs ? retry_limit + 1 : 1;
         if (mismatch_recurs || retry_limit == 0) begin
@@ -454,8 +471,8 @@ package vxu_model_pkg;
         end else begin
           retries = 1;
         end
-        add_count(COUNT_MISMATCHES, failed_attempts, failed_attempts);
-        add_count(COUNT_RETRIES, retries, retries);
+        add_count(COUNT_MISMATCHES, failed_attempts);
+        add_count(COUNT_RETRIES, retries);
         for (int s = 0; s < SLOTS; s++) begin
           if (slot_corrected[s]) begin
             outcome.ambiguous = 1;
@@ -486,14 +503,14 @@ package vxu_model_pkg;
       end
 
       // register file write injection acts on a committed word
-      if (inject_armed && inject_target == TARGET_RF_WRITE && outcome.writes
+      if (inject_live && inject_target == TARGET_RF_WRITE && outcome.writes
           && target_element < commit_limit) begin
         target_matches = 1;
         injections = injections + 1;
       end
 
       // store read injection acts on a beat that is sent
-      if (inject_armed && inject_target == TARGET_STORE_READ && outcome.store
+      if (inject_live && inject_target == TARGET_STORE_READ && outcome.store
           && LANES * inject_slot < commit_limit) begin
         target_matches = 1;
         injections = injections + 1;
@@ -527,7 +544,7 @@ package vxu_model_pkg;
           known[vd][e] = result_known[e];
           flips[vd][e] = 0;
         end
-        if (inject_armed && inject_target == TARGET_RF_WRITE && target_element < commit_limit)
+        if (inject_live && inject_target == TARGET_RF_WRITE && target_element < commit_limit)
           flips[vd][target_element] = flip_weight(inject_data, inject_check);
       end
 
@@ -543,13 +560,13 @@ package vxu_model_pkg;
       end
 
       // counters and events
-      add_count(COUNT_RF_CORRECTED, rf_corrected, rf_corrected);
-      add_count(COUNT_RF_UNCORRECTED, rf_uncorrected, rf_uncorrected);
-      add_count(COUNT_RB_CORRECTED, rb_corrected, rb_corrected);
-      add_count(COUNT_RB_UNCORRECTED, rb_uncorrected, rb_uncorrected);
-      add_count(COUNT_INJECTIONS, injections, injections);
+      add_count(COUNT_RF_CORRECTED, rf_corrected);
+      add_count(COUNT_RF_UNCORRECTED, rf_uncorrected);
+      add_count(COUNT_RB_CORRECTED, rb_corrected);
+      add_count(COUNT_RB_UNCORRECTED, rb_uncorrected);
+      add_count(COUNT_INJECTIONS, injections);
       if (code != CODE_OK) begin
-        add_count(COUNT_FAILURES, 1, 1);
+        add_count(COUNT_FAILURES, 1);
         last_error = '0;
         last_error[31] = 1'b1;
         last_error[26:24] = code;
@@ -572,21 +589,23 @@ package vxu_model_pkg;
     // beats wait in the result buffer.
     function void late_store_read(vxu_outcome outcome);
       int weight;
-      if (!inject_armed || inject_target != TARGET_STORE_READ || !outcome.store || inject_slot >= outcome.beats) return;
+      if (!inject_armed || inject_lane >= LANES || inject_target != TARGET_STORE_READ || !outcome.store
+          || inject_slot >= outcome.beats)
+        return;
       weight = flip_weight(inject_data, inject_check);
       if (weight > 2 || outcome.status[10:8] != CODE_OK) begin
         outcome.ambiguous = 1;
         outcome.note = "store read injection outside a single or double error in a store that succeeds";
         return;
       end
-      add_count(COUNT_INJECTIONS, 1, 1);
+      add_count(COUNT_INJECTIONS, 1);
       if (weight == 1) begin
-        add_count(COUNT_RB_CORRECTED, 1, 1);
+        add_count(COUNT_RB_CORRECTED, 1);
         irq_events[IRQ_CORRECTED] = 1;
       end
       if (weight == 2) begin
-        add_count(COUNT_RB_UNCORRECTED, 1, 1);
-        add_count(COUNT_FAILURES, 1, 1);
+        add_count(COUNT_RB_UNCORRECTED, 1);
+        add_count(COUNT_FAILURES, 1);
         outcome.beat_known[inject_slot][inject_lane] = 0;
         outcome.status[10:8] = CODE_STORE_UNCORRECTABLE;
         outcome.status[15:11] = 5'(LANES * inject_slot);

@@ -720,9 +720,8 @@ package vxu_bench_pkg;
     // Empty when the readings agree with the prediction.
     function string counter_difference(vxu_model prediction, logic [31:0] values[COUNTERS], logic [31:0] last_error);
       for (int i = 0; i < COUNTERS; i++) begin
-        if (values[i][31:16] != 0 || !prediction.count_matches(i, int'(values[i][15:0])))
-          return $sformatf("%s reads %0d, expected %0d to %0d", counter_name(i), values[i], prediction.count_low[i],
-                           prediction.count_high[i]);
+        if (values[i] !== 32'(prediction.count[i]))
+          return $sformatf("%s reads %0d, expected %0d", counter_name(i), values[i], prediction.count[i]);
       end
       if (last_error !== prediction.last_error)
         return $sformatf("LAST_ERROR reads 0x%08h, expected 0x%08h", last_error, prediction.last_error);
@@ -808,9 +807,9 @@ package vxu_bench_pkg;
       end
       ahb_transfer(REG_RETRIES, 0, SIZE_WORD, '0, data, result, waits);
       if (kind == RESET_FABRIC) begin
-        if (result != AHB_OKAY || !model.count_matches(COUNT_RETRIES, int'(data)))
+        if (result != AHB_OKAY || data !== 32'(model.count[COUNT_RETRIES]))
           fail($sformatf("RETRIES read in the first cycle after the fabric reset: response %0d, %0d, expected %0d", result,
-                         data, model.count_low[COUNT_RETRIES]));
+                         data, model.count[COUNT_RETRIES]));
       end else begin
         if (result == AHB_ABORTED || (result == AHB_OKAY && data != 0))
           fail($sformatf("RETRIES read in the first cycle after a core reset: response %0d, %0d", result, data));
@@ -1433,12 +1432,35 @@ package vxu_bench_pkg;
 
     task run_inject_squash();
       logic [63:0] words[$];
+      int targets[4];
+      int passes[4];
+      int lanes[4];
+      int slots[4];
+      logic [31:0] flips[4];
       early_beats = 1;
       init_registers();
       clear_events();
 
-      // armed idle, slots read one and two cycles after the failing one
+      // armed idle, in A's failing slot 2 and the slot before it
+      // The first three fail with RF_UNCORRECTABLE on a compare that mismatches as well, and the
+      // fourth reissues A once before it fails.
       spoil_source(2);
+      targets = '{TARGET_RESULT, TARGET_RESULT, TARGET_RB_WRITE, TARGET_RESULT};
+      passes = '{1, 1, 0, 0};
+      lanes = '{1, 2, 1, 1};
+      slots = '{2, 2, 2, 1};
+      flips = '{32'h1, 32'h1, 32'h3, 32'h1};
+      foreach (targets[i]) begin
+        step = $sformatf("target %0d pass %0d lane %0d slot %0d armed idle, A failing in slot 2", targets[i], passes[i],
+                         lanes[i], slots[i]);
+        arm_injection(0, targets[i], passes[i], lanes[i], slots[i], flips[i], '0);
+        failing_pair(words);
+        foreach (words[j]) push_op(words[j]);
+        wait_quiet();
+        check_counters("after A and B");
+      end
+
+      // armed idle, slots read one and two cycles after the failing one
       for (int slot = 3; slot < 5; slot++) begin
         step = $sformatf("target 0 pass 1 lane 1 slot %0d armed idle, A failing in slot 2", slot);
         arm_injection(0, TARGET_RESULT, 1, 1, slot, 32'h1, '0);
@@ -1594,7 +1616,7 @@ package vxu_bench_pkg;
       int waits;
       int earlier;
       for (int offset = 0; offset <= length; offset++) begin
-        earlier = model.count_low[COUNT_COMPLETIONS];
+        earlier = model.count[COUNT_COMPLETIONS];
         addresses = ahb_addresses;
         fork
           ahb_transfer(REG_COMPLETIONS, 0, SIZE_WORD, '0, data, result, waits);
