@@ -16,6 +16,11 @@ read_sdc $::env(VXU_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VXU_SPEF)
 
+# The port budgets' reference register is picked as the SDC is read, so it is read again over the
+# extraction.
+read_sdc $::env(VXU_SDC)
+set_propagated_clock [all_clocks]
+
 # PORT PATHS
 set inputs [get_ports {ld_valid ld_data[*] st_ready}]
 set outputs [get_ports {ld_ready st_valid st_data[*]}]

@@ -30,6 +30,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 read_spef $spef
+
+# The port budgets' reference register is picked as the SDC is read, so it is read again over the
+# extraction.
+read_sdc $::env(VXU_FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
