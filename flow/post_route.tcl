@@ -104,6 +104,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# WEAK DRIVERS
+# On a path that misses setup, the resizer can leave a gate that has no larger size driving a long
+# wire at over a nanosecond of slew, within Liberty's limit of 2.5 ns. In release attempt 11,
+# u_seq/_0932_ (a221oi_1) drove 88 fF at 1.75 ns into lane 0's rb_a_enable, and this repair stopped
+# at -0.282 ns. Each output on a failing path that reads over 1 ns and 40 fF at slow gets a buffer
+# beside its cell, which takes the wire and which the repair can then size.
+set weak_drivers {}
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {[[$inst getMaster] isBlock] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [dict exists $weak_drivers [$net getName]]} {
+      continue
+    }
+    set timing_net [get_nets -of_objects $pin]
+    if {[get_property $pin slew_max] > 1.0 && [[sta::find_net [get_full_name $timing_net]] capacitance $scene max] > 40e-15} {
+      dict set weak_drivers [$net getName] [list $timing_net [$inst getLocation] [get_full_name $pin]]
+    }
+  }
+}
+dict for {name driver} $weak_drivers {
+  lassign $driver timing_net location pin
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $timing_net -buffer_name weak_driver_buffer \
+    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+  puts "VXU post-route: $pin buffered beside its cell"
+}
+
 # ELECTRICAL REPAIR
 # Slew and capacitance against the limits with a 10% margin, judged on the extraction: only nets that
 # miss are changed.
