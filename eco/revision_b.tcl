@@ -40,6 +40,10 @@ set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [$inst getOrient]]
 }
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 
 # FROZEN CELLS
 source [file join [file dirname [info script]] frozen.tcl]
@@ -150,8 +154,10 @@ foreach port $memory_ports {
 }
 # REGISTERS AT THE STORE OUTPUTS
 # A store register that drives its moved output buffer directly drives the whole wire to the south
-# edge (eco-trial5: u_lsu/store_output[53]/Q at 335.9 fF), and the resizer leaves the net of a
-# don't-touch driver alone. Each gets a buffer beside it, which the repair may size and buffer on.
+# edge (eco-trial5: u_lsu/store_output[53]/Q at 335.9 fF, limit 300 fF), and the resizer leaves the
+# net of a don't-touch driver alone. Each that stands over 600 um from its buffer, about half the
+# wire that its limit allows, gets a buffer beside it, which the repair may size and buffer on.
+set drive_reach [expr {600 * $dbu}]
 set drives 0
 foreach port $memory_ports {
   set bterm [$block findBTerm [lindex $port 0]]
@@ -183,6 +189,10 @@ foreach port $memory_ports {
     continue
   }
   set origin [$register getLocation]
+  set target [$output getLocation]
+  if {abs([lindex $origin 0] - [lindex $target 0]) + abs([lindex $origin 1] - [lindex $target 1]) < $drive_reach} {
+    continue
+  }
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$output getName]/[[$load getMTerm] getName]] \
     -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]] \
     -buffer_name port_drive -net_name port_drive_net
@@ -309,8 +319,16 @@ proc vxu::revision_a_parasitics {spef moved_nets out_dir} {
   puts "VXU ECO: revision A's extraction read for all but $dropped moved nets"
 }
 
-vxu::revision_a_parasitics [file join [file dirname $::env(VXU_ECO_START)] 6_final.spef] \
-  [dict keys $touched_nets] $::env(VXU_ECO_OUT)
+# Revision A's extraction is left out for every touched net of revision A and for the nets that the
+# removed hold delays took with them; the buffers' new nets have none.
+set stale_nets [lmap name [dict keys $touched_nets] {expr {[dict exists $start_nets $name] ? $name : [continue]}}]
+dict for {name flag} $start_nets {
+  if {[$block findNet $name] eq "NULL"} {
+    lappend stale_nets $name
+  }
+}
+vxu::revision_a_parasitics [file join [file dirname $::env(VXU_ECO_START)] 6_final.spef] $stale_nets \
+  $::env(VXU_ECO_OUT)
 
 # The SDC picks its port budgets' reference register as it is read, so it is read again over the
 # parasitics to count from sign-off's.

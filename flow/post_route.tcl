@@ -141,6 +141,46 @@ dict for {name driver} $weak_drivers {
 # miss are changed.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 vxu_elapsed "electrical repair"
+
+# ELECTRICAL LEFTOVERS
+# repair_design can leave a long net over its limits: in release attempt 12 this repair read
+# u_seq/u_completion/ev_failure_tag[3]/Q at 704 fF (limit 600 fF) and 3.06 ns of slew at
+# u_csr/_1463_/A before it and left them, and sign-off read 647 fF and 2.755 ns. Each net that still
+# has a pin over a slew or capacitance limit at slow gets a buffer beside its driver, which takes the
+# wire, and the repair runs again.
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators -digits 3
+set report [utl::teeStringEnd]
+set leftover_nets {}
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  set timing_net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $timing_net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set net [[$inst findITerm [get_property $driver lib_pin_name]] getNet]
+    if {[[$inst getMaster] isBlock] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+      continue
+    }
+    dict set leftover_nets [$net getName] [list $timing_net [$inst getLocation] [get_full_name $driver]]
+  }
+}
+dict for {name driver} $leftover_nets {
+  lassign $driver timing_net location pin
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $timing_net -buffer_name leftover_buffer \
+    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+  puts "VXU post-route: $pin over a limit after the repair, buffered beside its cell"
+}
+if {[dict size $leftover_nets]} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
+vxu_elapsed "electrical leftovers"
+
 foreach net $diode_nets {
   $net setDoNotTouch 0
 }
