@@ -724,3 +724,84 @@ error. Revision B has no verdict from this release.
 same database (02:40:34 to 03:18:38) ended ``SIGNOFF PASS vxu: 29 passed;
 not applicable: lock, frozen, rebuilt, levels, faults``; its record check
 compared the run's figures with ``runs/signoff.csv`` and passed.
+
+Release attempt 11
+------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from a clean clone of
+b3c8452 (the injector counting in CM, the routed repairs reading the SDC
+over the extraction) into a new build folder, started at 10:45:46 UTC.
+Synthesis ran again for the RTL change, so every stage was new.
+
+==========================  ==========  ============
+stage                       ends at     time
+==========================  ==========  ============
+synthesis to the tree       11:07       21 min
+global routing              11:25       18.4 min
+detailed routing            12:25       59.5 min
+closure                     13:48       83 min
+post-route repair           stopped     
+==========================  ==========  ============
+
+Global routing ended with no overflow. The closure started from setup
+-3.608 ns at slow (hold -0.007 ns), and its repair stopped at -0.322 ns on
+one endpoint before its full route (61 min, three antenna rounds). The
+post-route repair read the closure's route at -0.384 ns (TNS -3.84 ns) and
+stopped at -0.282 ns on ten endpoints::
+
+    VXU post-route before: setup -0.384 ns, hold 0.069 ns
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    final |  0 | 39 | 24 | 0 | 13 | +0.0% | -0.282 | -264.9 | -1.2 | 10 | g_lane\[0\].u_lane/rb_a_enable$_DFF_PN0_/D
+
+The failing path runs from lane 0's compare code through the sequencer and
+back to lane 0's ``rb_a_enable`` register. Two gates that have no larger
+size drive long wires on it, ``g_lane[0].u_lane/_2111_`` (``nor4_2``, 104 fF,
+1.40 ns of slew) and ``u_seq/_0932_`` (``a221oi_1``, 88 fF, 1.75 ns), below
+Liberty's slew limit of 2.507 ns, so neither the electrical nor the timing
+repair changed them. A probe on the post-route's input database and
+extraction listed 11 such outputs on failing paths over 1 ns and 40 fF,
+four of them in the sequencer's injector; with a ``buf_4`` beside each,
+the same repair left one path, a result buffer read-data pin that the
+post-route's macro output buffers cover. That rule went into the post-route
+repair (5407a31), and the attempt was stopped in its post-route route at
+14:04, since its revision A could not pass sign-off.
+
+Release attempt 12
+------------------
+
+``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from a clean clone of
+5407a31, whose build folder took attempt 11's flow results. Its stage keys
+asked for the post-route repair and finishing only (``VXU stages:
+rebuilding from postroute``): synthesis to the closure read the same
+content in both commits. The two stages took 34.7 min, and the post-route
+repair read::
+
+    VXU post-route: g_lane[0].u_lane/_2111_/Y buffered beside its cell
+    VXU post-route: u_seq/_0932_/Y buffered beside its cell
+    ... (11 outputs)
+    worst slack max 0.102
+    worst slack min 0.100
+
+Revision A's sign-off (``-j 7``, 14:35 to 14:46) ended ``SIGNOFF FAIL vxu
+(not signed off): 27 passed; failed: electrical``. Setup was met at
++0.073 ns at slow (lane 2's ``cm_code[38]`` to lane 0's ``rb_a_write``),
+hold at +0.045 ns at fast, skew 0.408 ns, IR drop 0.18%; DRC main rule
+groups, LVS, bench 16 of 16 and gate level 24 of 24 passed. The electrical
+check found one net at slow in both modes:
+
+::
+
+    capacitance: u_seq/u_completion/ev_failure_tag[3]$_DFFE_PP_/Q 647.1 fF (at most 600)
+    slew: u_csr/_1463_/A 2.755 ns (at most 2.507), ANTENNA_15/A 2.755 ns
+
+The net runs 1.36 mm from the sequencer to the CSR block. The post-route
+repair had read it at 704 fF and 3.06 ns before its repair and left it;
+``repair_design`` changed nothing on it. The post-route repair now buffers
+every net that still has a pin over a limit after ``repair_design``
+beside its driver and repairs again (3d008e6); on attempt 12's final
+database this buffered two nets and left no pin over a limit.
+
+Revision B's branch stopped at once: the first pass of 5407a31's ECO
+required revision A's extraction for every touched net, and the 130 new
+buffer nets at the store registers have none (``520 of 650 moved nets
+found in revision A's extraction``). 3d008e6 mends that.
