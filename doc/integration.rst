@@ -9,11 +9,10 @@ west half of the south edge, in the same order, and gives those ports a
 4.0 ns budget in place of 3.3 ns. Everything else is the same in both.
 
 Every figure below names the run and commit that produced it. Measured
-figures are from revision A's release database (release attempt 9 in the
-run records, commit edd6505), which sign-off passed, unless a row names an
-earlier run. Release attempt 10 (a83635c) rebuilt that database byte for
-byte from a clean clone and passed sign-off with the same figures. Revision B's figures below are not measured unless a row
-says so.
+figures are from revision A's release database (release attempt 13 in the
+run records, commit 3d008e6), which sign-off passed, unless a row names an
+earlier run. Revision B's figures below are not measured unless a row says
+so.
 
 Outline
 -------
@@ -98,15 +97,15 @@ arrivals.
 ====================================  ==============  ==============  ======================================================
 Figure                                ``clk``         ``hclk``        Run and commit
 ====================================  ==============  ==============  ======================================================
-insertion, slow, nominal extraction   2.147 ns        0.584 ns        ``scripts/clock_report.tcl`` on release attempt 9's
-                                                                      routed database (edd6505), flow's SPEF
-skew, slow, nominal extraction        0.495 ns        0.081 ns        as above
-mean register arrival, slow           1.949 ns        0.556 ns        release attempt 9, sign-off
-mean register arrival, typical        1.245 ns        0.348 ns        release attempt 9, sign-off
-mean register arrival, fast           0.851 ns        0.231 ns        release attempt 9, sign-off
-sign-off skew                         0.349 ns        -               release attempt 9, sign-off
-clock pin slew, typical               80.1 ps         -               release attempt 9, sign-off (limit 150 ps)
-register skew on port paths           0.107 ns        -               release attempt 9, sign-off (limit 0.5 ns)
+insertion, slow, nominal extraction   2.300 ns        0.590 ns        ``scripts/clock_report.tcl`` on release attempt 13's
+                                                                      routed database (3d008e6), flow's SPEF
+skew, slow, nominal extraction        0.562 ns        0.078 ns        as above
+mean register arrival, slow           2.028 ns        0.572 ns        release attempt 13, sign-off
+mean register arrival, typical        1.300 ns        0.359 ns        release attempt 13, sign-off
+mean register arrival, fast           0.894 ns        0.238 ns        release attempt 13, sign-off
+sign-off skew                         0.417 ns        -               release attempt 13, sign-off
+clock pin slew, typical               71.6 ps         -               release attempt 13, sign-off (limit 150 ps)
+register skew on port paths           0.118 ns        -               release attempt 13, sign-off (limit 0.5 ns)
 ====================================  ==============  ==============  ======================================================
 
 The specification's limits for the ``clk`` tree are 3.0 ns of insertion
@@ -221,10 +220,8 @@ VDD      38          285         100, 300, ... 1900 (east of x = 1446 um: 100 to
 VSS      38          247         200, 400, ... 1800 (east of x = 1446 um: 200 to 800)
 =======  ==========  ==========  ==================================================
 
-The grid is built at the floorplan and does not change after it. The
-counts above were taken from the floorplan database of 64ca718, whose flow
-up to the floorplan is that of edd6505, and they match the sign-off
-configuration's source list.
+The counts above were taken from revision A's final database of release
+attempt 13, and they match the sign-off configuration's source list.
 
 A change of the chip's strap positions changes the unit's drop, which is
 then not measured.
@@ -240,15 +237,15 @@ adds to it, so they share the 3%.
 ===================================  ==================  ==================  ======================
 Figure                               VDD                 VSS                 Source
 ===================================  ==================  ==================  ======================
-unit's static drop                   0.23% (2.76 mV)     0.21% (2.58 mV)     release attempt 9
+unit's static drop                   0.18% (2.10 mV)     0.17% (2.09 mV)     release attempt 13
 limit per rail                       3%                  3%                  the specification
-left for the levels above            2.77% (33.2 mV)     2.79% (33.4 mV)     the two rows above,
+left for the levels above            2.82% (33.9 mV)     2.83% (33.9 mV)     the two rows above,
                                                                              at 1.20 V
 ===================================  ==================  ==================  ======================
 
 The drop was computed at the power of the bench's workload at the typical
-corner (1.20 V, 25 C): 129.6 mW, of which 50.0 mW in the SRAMs
-(release attempt 9). Revision B's drop is not measured.
+corner (1.20 V, 25 C): 131.4 mW, of which 50.0 mW in the SRAMs
+(release attempt 13). Revision B's drop is not measured.
 
 Hand-off views
 --------------
@@ -270,8 +267,8 @@ would hide hold misses at the chip.
   at every corner and scale the capacitance by 1.12 at slow and 0.88 at
   fast, with resistance nominal, as sign-off times those corners. The slow
   and fast SPEF are therefore scaled nominal extractions, not max-RC and
-  min-RC extractions. Sign-off's wire capacitance reads 708.9, 632.9 and
-  557.0 pF at slow, typical and fast (release attempt 9).
+  min-RC extractions. Sign-off's wire capacitance reads 708.6, 632.6 and
+  556.7 pF at slow, typical and fast (release attempt 13).
 - Timing views. Each Liberty file is written from that corner's SPEF in mode
   ``func``, from a copy of ``vxu_func.sdc`` made at run time without its
   ``set_driving_cell`` line, because write_timing_model counts the port's
@@ -303,14 +300,14 @@ the SRAM's abstract or on typical-only analysis, and are estimates:
   estimates.
 - Power and IR drop are computed at the typical corner only. Neither is
   measured at slow or fast.
-- Clock pin slew is judged at the typical corner only (80.1 ps,
-  release attempt 9). The SRAM's clock pin allows 595 ps at slow, 476 ps at
+- Clock pin slew is judged at the typical corner only (71.6 ps,
+  release attempt 13). The SRAM's clock pin allows 595 ps at slow, 476 ps at
   typical and 380 ps at fast.
 - The kit's fast SRAM view is at -55 C, while the standard cells' fast view
   is at -40 C. The fast corner, in sign-off and in the hand-off, mixes the
   two temperatures.
 
 Every figure in this note is from revision A. Revision A's hand-off views
-were written from release attempt 9's database by ``make handoff-rev-a``.
+were written from release attempt 13's database by ``make handoff-rev-a``.
 Revision B's clock, budget, drop and power figures are not yet measured,
 and its hand-off views are not yet written.

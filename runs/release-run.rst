@@ -805,3 +805,54 @@ Revision B's branch stopped at once: the first pass of 5407a31's ECO
 required revision A's extraction for every touched net, and the 130 new
 buffer nets at the store registers have none (``520 of 650 moved nets
 found in revision A's extraction``). 3d008e6 mends that.
+
+Release attempt 13
+------------------
+
+``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from a clean clone of
+3d008e6, whose build folder again took attempt 11's flow results, started
+at 14:57:32. The stage keys asked for the post-route repair and finishing
+only, which took 24.5 min. The post-route repair buffered the same weak
+drivers as in attempt 12 and four nets that its electrical repair had left
+over a limit::
+
+    VXU post-route: u_seq/u_completion/ev_failure_tag[3]$_DFFE_PP_/Q over a limit after the repair, buffered beside its cell
+    VXU post-route: g_lane[2].u_lane/wire11920/X over a limit after the repair, buffered beside its cell
+    worst slack max 0.102
+    worst slack min 0.100
+
+Revision A's sign-off (``-j 7``, 15:22:04 to 15:33:09)::
+
+    PASS  electrical   19 of 19 items passed, 142 s
+    PASS  slack        42 of 42 items passed, 143 s
+    PASS  lvs          10 of 10 items passed, 545 s
+    PASS  drc          3 of 3 items passed, 659 s
+    SIGNOFF PASS vxu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+==============================  ==============  ==================
+figure                          attempt 10      attempt 13
+==============================  ==============  ==================
+setup, slow                     +0.067 ns       +0.087 ns
+hold, fast                      +0.027 ns       +0.043 ns
+clock latency, sign-off         1.949 ns        2.028 ns
+skew, sign-off                  0.349 ns        0.417 ns
+skew, flow's extraction         0.495 ns        0.562 ns
+clock pin slew                  80.1 ps         71.6 ps
+IR drop                         0.23%           0.18%
+placed cells                    44,770          45,111
+bench, gate level               15, 22 items    16, 24 items
+==============================  ==============  ==================
+
+The worst setup path is lane 2's ``cm_code[21]`` to lane 0's
+``rb_a_write``, the compare-to-sequencer loop that attempt 11 missed. The
+project's own checks passed from 15:33:09 to 15:34:47: ``CLOCK TREE PASS``
+(insertion 2.300 ns, skew 0.562 ns), ``SCAN STRUCTURE PASS: 8 chains,
+5231 scan flops``, ``SCAN SHIFT PASS``, ``SCAN FLUSH PASS``, ``FOUR STATE
+PASS`` on the synthesized and on the routed netlist, and the bad input's
+case failing as it must. The DRC check ran the kit's main rule groups
+only.
+
+Revision A of 3d008e6 is so made of two runs: attempt 11's synthesis to
+closure (3 h 2 min at 12 threads) and attempt 13's post-route repair and
+finishing. No single ``make signoff`` from a clean clone has built it from
+synthesis.

@@ -75,6 +75,12 @@ revision A: their TNS is sign-off's sum over the failing endpoints, their
 hold the sign-off check's verdict and their DRC the router's count;
 eco-trial2 ran the first pass alone, eco-trial4 and eco-trial5 the second
 pass on its result.
+release-attempt-11's row is its post-route repair's own view, where it
+stopped (TNS of the ten failing endpoints, hold the repair's with its
+0.1 ns margin, overflow the first global route's). release-attempt-12 and
+13 are revision A's sign-off runs of those releases, on attempt 11's
+stages through the closure, read as release-attempt-10's; attempt 12
+failed electrical on one net (``release-run.rst``).
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -159,6 +165,9 @@ release-attempt-10           a83635c   sign-off   +0.067    0.00      +0.027  0 
 eco-trial2                   34b22d4+  sign-off   -0.240    -3.873    met     -         0     -       -
 eco-trial4                   724c207+  sign-off   -0.193    -1.060    met     -         0     -       -
 eco-trial5                   724c207+  sign-off   -0.139    -0.585    met     -         0     -       -
+release-attempt-11           b3c8452   closure    -0.282    -1.2      +0.100  0         0     -       -
+release-attempt-12           5407a31   sign-off   +0.073    0.00      +0.045  0         0     45,110  825,345
+release-attempt-13           3d008e6   sign-off   +0.087    0.00      +0.043  0         0     45,111  825,423
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records

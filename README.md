@@ -8,32 +8,34 @@ agree. Register file and result buffer words are SEC-DED coded in fifteen
 two-port 256x32 SRAMs. The block has an L-shaped outline whose north-east
 quarter belongs to the scalar core.
 
-![revision A, release attempt 9](doc/layout_rev_a.png)
+![revision A, release attempt 13](doc/layout_rev_a.png)
 
 The picture is revision A's routed and filled layout from release attempt
-9 (commit edd6505), whose final DEF release attempt 10 reproduced byte for
-byte: macros in red, standard cells and fill in blue, the north-east
-quarter kept out. It is drawn from the final DEF by
+13 (commit 3d008e6): macros in red, standard cells and fill in blue, the
+north-east quarter kept out. It is drawn from the final DEF by
 `scripts/layout_picture.py`. Revision B's picture follows once its ECO has
 been signed off.
 
 ## Sign-off status
 
 `signoff` (version 1.6d) is the project's sign-off, and only its SIGNOFF
-PASS signs a revision off. Release attempt 10 is one `make signoff` from a
-clean clone of a83635c, left alone from start to end
-(`runs/release-run.rst`): the flow took 4 h 25 min at 11 threads, and
-revision A's sign-off and the project's checks passed in it.
+PASS signs a revision off. Revision A's database comes from two `make
+signoff` runs (`runs/release-run.rst`). Release attempt 11, from a clean
+clone of b3c8452, built synthesis to the closure in 3 h 2 min at 12
+threads and was stopped in its post-route repair. Release attempt 13, from
+a clean clone of 3d008e6 whose build folder took attempt 11's results, ran
+the post-route repair and finishing again, the only stages whose inputs
+had changed (`VXU stages: rebuilding from postroute`), in 24.5 min at 14
+threads, then revision A's sign-off and the project's checks.
 
 | level | verdict | run |
 |---|---|---|
-| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no `../shared` in the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`); SIGNOFF PASS under `--release` (29 checks, the record check included) | release attempt 10, a83635c |
-| `vxu_eco` (revision B) | not signed off. Release attempt 10 ran a83635c's ECO, whose detailed route stops with DRT-1231; it was stopped. The ECO of 724c207 routes, and its best sign-off (trial eco-trial5: 27 checks pass, DRC, LVS and IR among them) fails setup by 0.139 ns on 12 load paths, two slew pins and one capacitance pin, and its record (no revision B row yet); the project's count fails on one antenna diode on a clock trunk net | release attempt 10; eco-trial5 (`runs/eco-revision-b.rst`) |
+| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no `../shared` in the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`) | release attempt 13, 3d008e6 |
+| `vxu_eco` (revision B) | not signed off; see below | - |
 
-`make signoff` in release attempt 10 ended with an error from its
-revision B branch only. The project's own checks of revision A passed in
-the same run: clock insertion and skew, scan structure, shift and flush,
-and the four-state reset simulation on both netlists with its bad input.
+The project's own checks of revision A passed in release attempt 13:
+clock insertion and skew, scan structure, shift and flush, and the
+four-state reset simulation on both netlists with its bad input.
 
 The DRC check runs the kit's main rule groups. The kit's extra groups are
 left out (`[decks] extra_rules = false`), as a release leaves them out
@@ -46,43 +48,45 @@ The tag `v1.0` has not been set: revision B has not passed sign-off.
 
 ## Targets and results
 
-Revision A's figures are from release attempt 10's sign-off run of
-a83635c (`runs/release-run.rst`, figures in `runs/signoff.csv`), which
-equal release attempt 9's, unless the row names another run. Run names
-refer to `runs/runs.rst`.
+Revision A's figures are from release attempt 13's sign-off run of
+3d008e6 (`runs/release-run.rst`, figures in `runs/signoff.csv`), unless
+the row names another run. Run names refer to `runs/runs.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.067 ns at slow (lane 0's `x1_b[6]` to `x2_row_y[19]`) | release attempt 10 |
-| hold | met at slow and fast | met; worst +0.027 ns at fast (lane 1's `inj_word[17]` to its result buffer), +0.086 ns in mode `shift` | release attempt 10 |
-| recovery, removal | met | met (slack check, every corner and mode) | release attempt 10 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.147 ns and 0.495 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 1.949 ns, skew 0.349 ns, port skew 0.107 ns | release attempt 10 |
-| clock pin slew | 150 ps | 80.1 ps | release attempt 10 |
-| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 10 |
-| routing, LVS, parasitics | connected and clean | pass (0 router violations, 304,515 vias) | release attempt 10 |
-| antennas | none | pass | release attempt 10 |
-| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 10; closure-trunk-30 |
-| static IR drop | 3% per rail | 0.23% (2.76 mV), fed only at the TopMetal2 crossings | release attempt 10 |
-| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 10 |
-| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 10 |
-| testbench | every run passes | 15 of 15 bench items; gate level 22 of 22 | release attempt 10 |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 10 |
-| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 10 |
-| size | about 31,000 cells, `LANES` 4 or 3 | 28,756 cells at synthesis with the 15 macros, 44,770 placed; `LANES` = 4 | release attempt 10 |
-| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 10 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.087 ns at slow (lane 2's `cm_code[21]` to lane 0's `rb_a_write`) | release attempt 13 |
+| hold | met at slow and fast | met; worst +0.043 ns at fast (lane 0's `inj_word[16]` to its result buffer), +0.092 ns in mode `shift` | release attempt 13 |
+| recovery, removal | met | met (slack check, every corner and mode) | release attempt 13 |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.300 ns and 0.562 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 2.028 ns, skew 0.417 ns, port skew 0.118 ns | release attempt 13 |
+| clock pin slew | 150 ps | 71.6 ps | release attempt 13 |
+| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 13 |
+| routing, LVS, parasitics | connected and clean | pass (0 router violations, 306,926 vias) | release attempt 13 |
+| antennas | none | pass | release attempt 13 |
+| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 13; closure-trunk-30 |
+| static IR drop | 3% per rail | 0.18% (2.10 mV), fed only at the TopMetal2 crossings | release attempt 13 |
+| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 13 |
+| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 13 |
+| testbench | every run passes | 16 of 16 bench items (12 runs); gate level 24 of 24 | release attempt 13 |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 13 |
+| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 13 |
+| size | about 31,000 cells, `LANES` 4 or 3 | 28,756 cells at synthesis with the 15 macros, 45,111 placed; `LANES` = 4 | release attempt 13 |
+| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 13 |
 | starting utilization | 52% | 52.0% over the 4,005,179 um2 core L | `scripts/check_floorplan.tcl`, CI |
-| scan | chains by location in each clock domain | 8 chains, 5,228 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 10 |
-| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 10 |
-| global routing | no overflow | 0 tiles after 30 congestion iterations; setup -0.14 ns at the repair, skew 0.474 ns | release attempts 8, 9 and 10 |
+| scan | chains by location in each clock domain | 8 chains, 5,231 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 13 |
+| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 13 |
+| global routing | no overflow | 0 tiles; setup -0.014 ns at the repair on one endpoint, clock tree within the limits | release attempt 11 |
 | revision B load/store budget | 4.0 ns in mode `func` | missed: setup -0.139 ns at slow, 12 endpoints; the five paths in the report all start at load inputs (`ld_data[80]` to `u_lsu/check_two[16]` worst, `ld_valid` to the load clock gates) | eco-trial5 |
 | revision B ECO size | at most 3% of revision A's instances | 936 of 44,785 cells (2.09%, bound 1,343): 391 added, 292 resized, 253 moved; the count fails on one antenna diode added to the clock net `clk_trunk_gate_6_net` | eco-trial5 (`make eco-count`) |
-| run time | one `make signoff` within about five hours | flow 4 h 25 min at 11 threads beside trials (synthesis to the tree 19 min, global routing 23, detailed routing 78, closure 74, post-route repair 67, finishing 6); revision A's sign-off 31 min at 5 threads without the extra DRC groups, its checks 2 min; revision B's ECO of a83635c stopped at 8 min (DRT-1231) | `build/signoff_times.log` and the flow's logs of release attempt 10 |
+| run time | one `make signoff` within about five hours | not measured in one run: synthesis to the closure 3 h 2 min at 12 threads (synthesis to the tree 21 min, global routing 18, detailed routing 60, closure 83; release attempt 11), post-route repair and finishing 24.5 min at 14 threads (release attempt 13); revision A's sign-off 11 min at 7 threads without the extra DRC groups, its checks 2 min | `build/signoff_times.log` and the flow's logs of release attempts 11 and 13 |
 
 ## Status
 
 The RTL is frozen at tag `rtl-freeze` (commit 4ee4981). Later RTL
 changes need a reason from a report, a review or a failing test, and each is
-listed in `runs/`. No commit carries tag `v1.0` yet.
+listed in `runs/`; the last one (b3c8452) makes the injector count a
+result or result buffer injection only once its slot reaches CM
+unsquashed (`runs/injection-squash.rst`). No commit carries tag `v1.0`
+yet.
 
 Closed:
 
@@ -91,7 +95,9 @@ Closed:
 - Murphi models of the replay rules (`make model`) and 30 cases that each
   remove one rule (`make model-cases`, all fail as required)
 - the full RTL at four lanes, the testbench with its reference model, the
-  bench runs, coverage, mutants and equivalence
+  bench runs, coverage, mutants and equivalence; the run `inject_squash`
+  holds injections next to slots that a failure squashes, and failed on
+  the injector before b3c8452
 - the flow on the L floorplan with scan, clock gates, the power grid and
   pins by edge, the floorplan and scan check, the scan flush and the
   four-state simulation
@@ -101,14 +107,17 @@ Closed:
   reset released through one register per region
 - the clock trunk through the channels, routed with a double-width rule;
   the post-route repair routes it again in the guides of its first route,
-  which keeps the skew within 0.6 ns (0.495 ns in release attempts 9 and
-  10)
+  which keeps the skew within 0.6 ns (0.562 ns in release attempt 13)
 - the post-route repair (`flow/post_route.tcl`, `flow/eco_route.tcl`):
-  setup and hold on the extraction, macro read-data buffers, detoured nets
-  and antenna nets routed again
-- revision A: SIGNOFF PASS in release attempt 10, one unattended `make
-  signoff` of a83635c from a clean clone, with the project's own checks
-  passing (and in release attempt 9 before it)
+  setup and hold on the extraction, macro read-data buffers, a buffer
+  beside each weak driver of a failing path and beside each driver that
+  the electrical repair leaves over a limit, detoured nets and antenna nets
+  routed again
+- the routed repairs and the ECO read the constraints again over their
+  parasitics, so that their port budgets count from sign-off's reference
+  register
+- revision A: SIGNOFF PASS in release attempt 13 (3d008e6), on attempt
+  11's stages through the closure, with the project's own checks passing
 - revision B's ECO scripts, cell count, pin order and SDC checks, and the
   hand-off scripts of both revisions (`make eco`, `make handoff`)
 - the cause of the ECO's DRT-1231: the antenna repair at global routing
@@ -130,18 +139,18 @@ Open:
   net, which the project's count rejects. The first pass still reads the
   constraints before the parasitics, so its port budgets count from an
   earlier clock arrival than sign-off's (`runs/eco-revision-b.rst`)
-- no tag `v1.0`; revision B's hand-off views are not written (`make
-  handoff-rev-a` wrote revision A's from release attempt 9)
+- no tag `v1.0`, and no single `make signoff` from a clean clone has
+  built revision A of 3d008e6 from synthesis; revision B's hand-off views
+  are not written
 - the extra DRC rule groups were not run on the release database
-- revision A's worst setup slack at slow is 67 ps and its worst hold slack
-  at fast 27 ps, so little margin is left for the chip's own variation
+- revision A's worst setup slack at slow is 87 ps and its worst hold slack
+  at fast 43 ps, so little margin is left for the chip's own variation
+- the closure's repair stops on paths that the post-route repair's weak
+  driver rule mends (release attempt 11: -0.322 ns), since only the
+  post-route repair has that rule
 - the closure's full route can undo its own repair (setup +0.107 ns on
   estimates and -0.737 ns extracted in release attempts 8 and 9); the
   post-route repair recovers it
-- the closure, the post-route repair and the ECO's second pass share
-  routed-session procedures since 724c207; the ECO's second pass ran them
-  up to its detailed route (eco10), but the closure and post-route stages
-  have not run since that change (release attempt 10 ran a83635c)
 - the check-bit macros stand in the west arm, not central to the lanes,
   since every slot of the lane channels holds a lane's own macro; their
   traffic and the sequencer's pass through gap 1 and channel C2
@@ -174,8 +183,10 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
 and the four-state simulation with their bad inputs. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit 6885c96, with an empty HOME, passed in 21 min 18 s under
-`nice`; later commits change the README and the records only.
+clone of commit de525f7, with an empty HOME, passed in 14 min 33 s under
+`nice`; later commits change the ECO, the post-route repair, the clock
+rebalance step and the port report, which CI does not run, and the
+documents and records.
 
 | target | what it does |
 |---|---|
