@@ -310,3 +310,66 @@ Open for revision B, with their causes as above: setup on the load paths
 (-0.139 ns), ``store_output[53]/Q`` and ``rf_write_check[4]``, and the
 diode on a trunk net. The first pass still reads the constraints before
 the parasitics. No revision B has passed sign-off.
+
+Revision B on release attempt 13
+--------------------------------
+
+Release attempt 13's revision B branch ran the ECO of 3d008e6 on the new
+revision A at seven threads (``build/eco``, 15:22 to 15:55). Its first
+pass took the hold delays off the load inputs, buffered the store
+registers that stand over 600 um from their moved output buffers, and
+kept diodes off clock nets:
+
+::
+
+    VXU ECO: 125 hold delays taken off the load inputs
+    VXU ECO: 129 store registers buffered at their outputs
+    VXU ECO: 260 pins moved, 420 cells beside them, 649 nets touched
+    worst slack max -0.309   (before the repair, revision A's extraction)
+    worst slack max 0.04     (after it, placement estimates for the changed nets)
+    VXU ECO: 617 cells new, resized or moved, 971 nets to route
+    VXU ECO: detailed route at 15.7 min
+    VXU ECO: diode ANTENNA_711 taken off clock net clk_trunk_78_net
+    VXU ECO: clock net clk_trunk_78_net routed again without its rule
+    [INFO ANT-0002] Found 0 net violations.
+    VXU ECO: first pass written at 20.8 min
+
+One antenna round left no violation, and no diode stayed on a clock net.
+The extraction of the first pass's route read setup -0.511 ns at slow
+(TNS -4.89 ns, 49 endpoints, worst ``u_lsu/check_one[19]``), so the moved
+nets' placement estimates were again about 0.5 ns short.
+
+The second pass stopped in its first setup move:
+
+::
+
+    0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -0.511 | -261.3 | -4.9 | 49 | u_lsu/check_one\[19\]$_DFF_P_/D
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+     4# odb::dbInst::swapMaster(odb::dbMaster*)
+     5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+     6# rsz::SizeUpMove::doMove(sta::Path const*, float)
+
+Probes of the second pass on the same first-pass database, each stopped
+after the setup repair:
+
+==============================================  ==================================
+probe                                           result
+==============================================  ==================================
+without ``repair_design`` before the repair     same crash
+without the second reading of the SDC           same crash (setup -0.542 ns before)
+one thread                                      same crash
+``global_route -start_incremental`` first       ``RSZ-0074`` (no buffer tree from
+                                                the global routes of
+                                                ``u_lsu/g_encoder[2].u_one/_039_``)
+``swapMaster`` on 2,000 buffers, plain session  no crash, on this database and on
+with the routing layers set                     revision A's closure database
+==============================================  ==================================
+
+The crash needs the pass's session and this database: the second pass ran
+on trial2's first pass (eco-trial5) without it, and the plain sessions do
+not reach it. New in this first pass are the removed hold delays, the
+store registers' buffers and one diode destroyed on a clock net, and which
+of them leaves the global router's callback without the net is not known.
+Revision B of this release has no database and no sign-off verdict.

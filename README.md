@@ -31,11 +31,14 @@ threads, then revision A's sign-off and the project's checks.
 | level | verdict | run |
 |---|---|---|
 | `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no `../shared` in the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`) | release attempt 13, 3d008e6 |
-| `vxu_eco` (revision B) | not signed off; see below | - |
+| `vxu_eco` (revision B) | not signed off: release attempt 13's ECO stopped in its second pass (OpenROAD crash, see Open); the best sign-off of revision B remains eco-trial5's on an earlier revision A (27 checks pass; setup -0.139 ns, electrical and record fail) | release attempt 13; eco-trial5 (`runs/eco-revision-b.rst`) |
 
 The project's own checks of revision A passed in release attempt 13:
 clock insertion and skew, scan structure, shift and flush, and the
 four-state reset simulation on both netlists with its bad input.
+`signoff run signoff/vxu.toml --release -j 3` in the same clone on the
+same database (15:34 to 15:59) ended `SIGNOFF PASS vxu: 29 passed`, its
+record check comparing the run's figures with `runs/signoff.csv`.
 
 The DRC check runs the kit's main rule groups. The kit's extra groups are
 left out (`[decks] extra_rules = false`), as a release leaves them out
@@ -75,8 +78,8 @@ the row names another run. Run names refer to `runs/runs.rst`.
 | scan | chains by location in each clock domain | 8 chains, 5,231 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 13 |
 | reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 13 |
 | global routing | no overflow | 0 tiles; setup -0.014 ns at the repair on one endpoint, clock tree within the limits | release attempt 11 |
-| revision B load/store budget | 4.0 ns in mode `func` | missed: setup -0.139 ns at slow, 12 endpoints; the five paths in the report all start at load inputs (`ld_data[80]` to `u_lsu/check_two[16]` worst, `ld_valid` to the load clock gates) | eco-trial5 |
-| revision B ECO size | at most 3% of revision A's instances | 936 of 44,785 cells (2.09%, bound 1,343): 391 added, 292 resized, 253 moved; the count fails on one antenna diode added to the clock net `clk_trunk_gate_6_net` | eco-trial5 (`make eco-count`) |
+| revision B load/store budget | 4.0 ns in mode `func` | missed: setup -0.139 ns at slow, 12 endpoints; the five paths in the report all start at load inputs (`ld_data[80]` to `u_lsu/check_two[16]` worst, `ld_valid` to the load clock gates) | eco-trial5, on release attempt 10's revision A |
+| revision B ECO size | at most 3% of revision A's instances | 936 of 44,785 cells (2.09%, bound 1,343): 391 added, 292 resized, 253 moved; the count fails on one antenna diode added to the clock net `clk_trunk_gate_6_net` | eco-trial5 on release attempt 10's revision A (`make eco-count`) |
 | run time | one `make signoff` within about five hours | not measured in one run: synthesis to the closure 3 h 2 min at 12 threads (synthesis to the tree 21 min, global routing 18, detailed routing 60, closure 83; release attempt 11), post-route repair and finishing 24.5 min at 14 threads (release attempt 13); revision A's sign-off 11 min at 7 threads without the extra DRC groups, its checks 2 min | `build/signoff_times.log` and the flow's logs of release attempts 11 and 13 |
 
 ## Status
@@ -127,18 +130,20 @@ Closed:
 
 Open:
 
-- revision B is not signed off. Its ECO (724c207: a first pass on
-  revision A's extraction, a second pass on its own) routes, and its best
-  sign-off (eco-trial5) misses setup by 0.139 ns on 12 load paths, where
-  the tighter budget and the longer wires from the south edge leave the
-  load/store unit's check-bit encoders (four `xnor2_1` levels, no larger
-  size in the kit) too little time; `u_lsu/store_output[53]/Q` drives
-  335.9 fF (a register output, which the ECO may not resize) and lane 0's
-  `rf_write_check[4]` reaches 2.529 ns of slew after the long port nets
-  pushed it round; the second pass's antenna rounds put a diode on a trunk
-  net, which the project's count rejects. The first pass still reads the
-  constraints before the parasitics, so its port budgets count from an
-  earlier clock arrival than sign-off's (`runs/eco-revision-b.rst`)
+- revision B is not signed off. On release attempt 13's revision A the
+  ECO of 3d008e6 ran its first pass (hold delays taken off the load
+  inputs, 129 store registers buffered, a diode kept off a clock trunk
+  net, no antenna violation left), but its second pass crashed in
+  OpenROAD on its first setup move (signal 11 in
+  `grt::GlobalRouter::addDirtyNet` under `rsz::SizeUpMove`); probes
+  without the electrical repair, without the second SDC reading and at one
+  thread crash the same way, and the cause is not known. The first pass's
+  extraction read setup -0.511 ns, so the moved nets' placement estimates
+  are about 0.5 ns short. The best revision B sign-off remains eco-trial5's
+  on an earlier revision A: setup -0.139 ns on 12 load paths, where the
+  check-bit encoders (four `xnor2_1` levels, no larger size in the kit) get
+  too little of the 4.0 ns budget, plus one capacitance and two slew pins
+  (`runs/eco-revision-b.rst`)
 - no tag `v1.0`, and no single `make signoff` from a clean clone has
   built revision A of 3d008e6 from synthesis; revision B's hand-off views
   are not written
@@ -236,8 +241,8 @@ not match them at nominal). The slow and fast SPEF are therefore the nominal
 extraction scaled as sign-off scales it, not a max-RC or min-RC extraction.
 The SDCs source `/opt/signoff/sdc.tcl` for their port budgets.
 `make handoff-cases` runs the script's bad inputs. `make handoff-rev-a`
-in the clone of release attempt 9 (edd6505) wrote revision A's views from
-that run's signed-off database in 10 min 39 s with four threads. Revision
+in the clone of release attempt 13 (3d008e6) wrote revision A's views from
+that run's signed-off database in 1 min 56 s with two threads. Revision
 B's views follow its routed database.
 
 ## Layout of the repository
