@@ -365,9 +365,17 @@ one thread                                      same crash
                                                 ``u_lsu/g_encoder[2].u_one/_039_``)
 ``swapMaster`` on 2,000 buffers, plain session  no crash, on this database and on
 with the routing layers set                     revision A's closure database
+setup moves without sizing (``-sequence``)      crash in
+                                                ``grt::GlobalRouter::getPinGridPositions``
+                                                under
+                                                ``rsz::Resizer::makeBufferedNetGroute``
 ==============================================  ==================================
 
-The crash needs the pass's session and this database: the second pass ran
+Without sizing, the first buffering move builds its buffer tree from
+global routes that the session does not have, so the resizer in this
+session takes its parasitics for global routes, although the session
+sets them up from placement estimates and the extraction. The crash needs
+the pass's session and this database: the second pass ran
 on trial2's first pass (eco-trial5) without it, and the plain sessions do
 not reach it. New in this first pass are the removed hold delays, the
 store registers' buffers and one diode destroyed on a clock net, and which
