@@ -162,6 +162,11 @@ Limits
 - The constraints pick the register nearest the mean clock arrival as the
   port budgets' reference when they are read, so both passes read them
   again over their parasitics.
+- OpenROAD's ``repair_timing`` crashes on its first move in a second-pass
+  session where no inserted buffer stands before it (signal 11 in the
+  global router's callback). The second pass therefore starts by putting a
+  ``buf_1`` in front of ``st_valid``'s output buffer, which the repair may
+  size or take out like any other buffer.
 - Revision B's limits are not locked. Sign-off's lock check wants locked
   limits in the configuration, and it has not been run on revision B.
 

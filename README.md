@@ -188,10 +188,9 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
 and the four-state simulation with their bad inputs. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit de525f7, with an empty HOME, passed in 14 min 33 s under
-`nice`; later commits change the ECO, the post-route repair, the clock
-rebalance step and the port report, which CI does not run, and the
-documents and records.
+clone of commit 0b657b0, with an empty HOME, passed in 9 min 31 s under
+`nice`; later commits change the ECO and the documents and records, which
+CI does not run.
 
 | target | what it does |
 |---|---|
