@@ -12,17 +12,19 @@ source $::env(VXU_FLOW_DIR)/eco_route.tcl
 source [file join [file dirname [info script]] frozen.tcl]
 source [file join [file dirname [info script]] antennas.tcl]
 
+puts "VXU ECO repair before: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+vxu_lock_routed_cells
+
 # OpenROAD's repair_timing crashed on its first move (signal 11 in grt::GlobalRouter::addDirtyNet,
 # under rsz::SizeUpMove) in every session of this pass in which no inserted buffer stood before it,
 # also on revision A's closure database, and inserting one and taking it out again did not help; the
 # post-route repair, which always inserts buffers first, never did. So the session starts with a
-# buffer at st_valid's output buffer, which the repair may size or take out like any other.
+# buffer at st_valid's output buffer, which the repair may size or take out like any other. It is
+# inserted after the routed cells are locked, so that the legalizer places it.
 set output [lindex [lmap iterm [[[$block findBTerm st_valid] getNet] getITerms] {
   expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
 insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$output getName]/A] -buffer_name session_buffer
 
-puts "VXU ECO repair before: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
-vxu_lock_routed_cells
 set diode_nets [vxu_keep_diode_nets]
 
 # FROZEN CELLS
