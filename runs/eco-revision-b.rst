@@ -380,4 +380,26 @@ on trial2's first pass (eco-trial5) without it, and the plain sessions do
 not reach it. New in this first pass are the removed hold delays, the
 store registers' buffers and one diode destroyed on a clock net, and which
 of them leaves the global router's callback without the net is not known.
-Revision B of this release has no database and no sign-off verdict.
+A session in which one inserted buffer stood before the repair did not
+crash, on the closure database (the post-route repair always inserts
+buffers first) and on this first pass's database (probe p13), where the
+setup repair went from -0.511 to -0.023 ns on the pass's view. The second
+pass now starts with a ``buf_1`` in front of ``st_valid``'s output buffer
+(ce9ce60, f0c02b9). Run again by hand on release attempt 13's first pass,
+it repaired (10 buffers inserted, 65 cells resized, 24 pin swaps; 75 cells
+new, resized or moved, 239 nets to route), routed in 4.3 min to no
+violation, and crashed in its first antenna round:
+
+::
+
+    [INFO GRT-0012] Found 4 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox()
+     3# grt::RepairAntennas::setDiodeLoc(odb::dbInst*, odb::dbITerm*, int, bool, ...)
+     4# grt::RepairAntennas::insertDiode(odb::dbNet*, odb::dbMTerm*, odb::dbITerm*, int, ...)
+
+Revision B of this release has no database and no sign-off verdict. Both
+crashes are in OpenROAD's global router, reached from the second pass's
+session on this first pass's database; whether the diode that the first
+pass destroyed on ``clk_trunk_78_net`` (``odb::dbInst_destroy``) leaves a
+stale reference behind is not known.
