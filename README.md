@@ -31,7 +31,7 @@ threads, then revision A's sign-off and the project's checks.
 | level | verdict | run |
 |---|---|---|
 | `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no `../shared` in the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`) | release attempt 13, 3d008e6 |
-| `vxu_eco` (revision B) | not signed off: release attempt 13's ECO stopped in its second pass (OpenROAD crash, see Open); the best sign-off of revision B remains eco-trial5's on an earlier revision A (27 checks pass; setup -0.139 ns, electrical and record fail) | release attempt 13; eco-trial5 (`runs/eco-revision-b.rst`) |
+| `vxu_eco` (revision B) | not signed off: release attempt 13's ECO stopped in its second pass (OpenROAD crashes, see Open); the best sign-off of revision B remains eco-trial5's on an earlier revision A (27 checks pass; setup -0.139 ns, electrical and record fail) | release attempt 13; eco-trial5 (`runs/eco-revision-b.rst`) |
 
 The project's own checks of revision A passed in release attempt 13:
 clock insertion and skew, scan structure, shift and flush, and the
@@ -135,9 +135,12 @@ Open:
   inputs, 129 store registers buffered, a diode kept off a clock trunk
   net, no antenna violation left), but its second pass crashed in
   OpenROAD on its first setup move (signal 11 in
-  `grt::GlobalRouter::addDirtyNet` under `rsz::SizeUpMove`); probes
-  without the electrical repair, without the second SDC reading and at one
-  thread crash the same way, and the cause is not known. The first pass's
+  `grt::GlobalRouter::addDirtyNet` under `rsz::SizeUpMove`). A buffer
+  inserted at the start of the session avoids that crash (f0c02b9); run
+  again so, the pass repaired to -0.023 ns on its view and routed to no
+  violation, then crashed in its first antenna round (signal 11 in
+  `odb::dbInst::getBBox` under `grt::RepairAntennas::setDiodeLoc`). The
+  cause of both crashes is not known. The first pass's
   extraction read setup -0.511 ns, so the moved nets' placement estimates
   are about 0.5 ns short. The best revision B sign-off remains eco-trial5's
   on an earlier revision A: setup -0.139 ns on 12 load paths, where the
