@@ -856,3 +856,11 @@ Revision A of 3d008e6 is so made of two runs: attempt 11's synthesis to
 closure (3 h 2 min at 12 threads) and attempt 13's post-route repair and
 finishing. No single ``make signoff`` from a clean clone has built it from
 synthesis.
+
+``signoff run signoff/vxu.toml --release -j 3`` in the same clone on the
+same database (15:34 to 15:59) ended ``SIGNOFF PASS vxu: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults``, its record check
+comparing the run's figures with ``runs/signoff.csv``. Revision B's branch
+ran the ECO of 3d008e6, whose second pass crashed in OpenROAD
+(``eco-revision-b.rst``), so ``make signoff`` ended with that branch's
+error.
