@@ -398,6 +398,16 @@ violation, and crashed in its first antenna round:
      3# grt::RepairAntennas::setDiodeLoc(odb::dbInst*, odb::dbITerm*, int, bool, ...)
      4# grt::RepairAntennas::insertDiode(odb::dbNet*, odb::dbMTerm*, odb::dbITerm*, int, ...)
 
+A probe that stopped the same pass before its antenna round (p14) listed
+the four nets that the round was to repair: ``net8534``, ``net8581``,
+``net8602`` and ``u_lsu/head_in[65]``, load input nets of the load/store
+unit whose sinks include cells that the two passes added or changed
+(``hold15878``, ``rebuffer15881``, ``u_lsu/rebuffer15824``); no clock net
+is among them. The next step is to run the antenna rounds and the fill in
+a session of their own on the pass's routed database, as the extraction
+already runs in one, so that the global router is built from that
+database alone.
+
 Revision B of this release has no database and no sign-off verdict. Both
 crashes are in OpenROAD's global router, reached from the second pass's
 session on this first pass's database; whether the diode that the first
