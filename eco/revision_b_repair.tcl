@@ -86,11 +86,18 @@ vxu_take_wires_off $rerouted
 puts "VXU ECO repair: [dict size $rerouted] nets to route"
 
 # GLOBAL AND DETAILED ROUTE
-# The global router passes over nets that keep their wires; antennas are repaired after the detailed
-# route, as in the post-route repair.
+# The global router passes over nets that keep their wires.
 vxu_route_changed $block $route_args
-vxu::antenna_rounds $route_args $::env(REPORTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_antennas.log
 
-# REVISION B
-vxu_finish_routed
+# The antenna repair crashed in this session (signal 11 in odb::dbInst::getBBox under
+# grt::RepairAntennas::setDiodeLoc, release attempt 13), so the antenna rounds and the fill run in a
+# session of their own (eco/revision_b_antennas.tcl) on the routed database written here.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::start_cells $name]} {
+    $inst setPlacementStatus [lindex [dict get $::start_cells $name] 2]
+  }
+}
+write_db $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_routed.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_OUTPUT).sdc
+vxu_elapsed "routed database written"
