@@ -408,8 +408,12 @@ a session of their own on the pass's routed database, as the extraction
 already runs in one, so that the global router is built from that
 database alone.
 
-Revision B of this release has no database and no sign-off verdict. Both
-crashes are in OpenROAD's global router, reached from the second pass's
-session on this first pass's database; whether the diode that the first
-pass destroyed on ``clk_trunk_78_net`` (``odb::dbInst_destroy``) leaves a
-stale reference behind is not known.
+The antenna rounds then ran in a session of their own (8e25358) and
+crashed the same way, so the cause was in the database. The antenna
+repair names a new diode ``ANTENNA_`` and the count of diodes plus one.
+The first pass had destroyed ``ANTENNA_711`` on ``clk_trunk_78_net``, which
+left 712 diodes named up to ``ANTENNA_713``: the next name was taken, the
+diode was not created, and the repair used the missing instance. Since
+bfb5640 the highest-numbered diode takes the freed name. The first crash
+(``addDirtyNet``) is not explained by it, since it also came on revision
+A's closure database, whose diode names have no gap.
