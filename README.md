@@ -139,8 +139,10 @@ Open:
   inserted at the start of the session avoids that crash (f0c02b9); run
   again so, the pass repaired to -0.023 ns on its view and routed to no
   violation, then crashed in its first antenna round (signal 11 in
-  `odb::dbInst::getBBox` under `grt::RepairAntennas::setDiodeLoc`). The
-  cause of both crashes is not known. The first pass's
+  `odb::dbInst::getBBox` under `grt::RepairAntennas::setDiodeLoc`): the
+  first pass had destroyed a diode on a clock net, and the repair's next
+  diode name was taken (mended in bfb5640). The cause of the first crash
+  is not known. The first pass's
   extraction read setup -0.511 ns, so the moved nets' placement estimates
   are about 0.5 ns short. The best revision B sign-off remains eco-trial5's
   on an earlier revision A: setup -0.139 ns on 12 load paths, where the
