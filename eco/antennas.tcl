@@ -14,26 +14,6 @@ proc vxu::antenna_cells {block} {
   return $cells
 }
 
-# The antenna repair names a new diode ANTENNA_ and the count of diodes plus one, and a name that
-# is taken makes it crash (signal 11 in odb::dbInst::getBBox under grt::RepairAntennas::setDiodeLoc,
-# release attempt 13's revision B). So the highest-numbered diode takes the name of the one taken
-# out, and the names stay a gapless count.
-proc vxu::diode_out {block inst} {
-  set name [$inst getName]
-  odb::dbInst_destroy $inst
-  set last ""
-  set highest 0
-  foreach other [$block getInsts] {
-    if {[regexp {^ANTENNA_([0-9]+)$} [$other getName] -> index] && $index > $highest} {
-      set highest $index
-      set last $other
-    }
-  }
-  if {$last ne "" && [regexp {^ANTENNA_([0-9]+)$} $name -> index] && $highest > $index} {
-    $last rename $name
-  }
-}
-
 proc vxu::clock_diodes_out {block before {reroute 1}} {
   set nets {}
   foreach inst [$block getInsts] {
@@ -45,7 +25,7 @@ proc vxu::clock_diodes_out {block before {reroute 1}} {
       if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
         dict set nets [$net getName] $net
         puts "VXU ECO: diode [$inst getName] taken off clock net [$net getName]"
-        vxu::diode_out $block $inst
+        odb::dbInst_destroy $inst
         break
       }
     }
