@@ -413,7 +413,19 @@ crashed the same way, so the cause was in the database. The antenna
 repair names a new diode ``ANTENNA_`` and the count of diodes plus one.
 The first pass had destroyed ``ANTENNA_711`` on ``clk_trunk_78_net``, which
 left 712 diodes named up to ``ANTENNA_713``: the next name was taken, the
-diode was not created, and the repair used the missing instance. Since
-bfb5640 the highest-numbered diode takes the freed name. The first crash
-(``addDirtyNet``) is not explained by it, since it also came on revision
-A's closure database, whose diode names have no gap.
+diode was not created, and the repair used the missing instance. The
+first crash (``addDirtyNet``) is not explained by it, since it also came
+on revision A's closure database, whose diode names have no gap.
+
+bfb5640 gave the highest-numbered diode the freed name as soon as a diode
+came off a clock net. ``make eco`` of that commit on release attempt 13's
+revision A (17:04 to 17:17) stopped in the first pass's next detailed
+route, since the router keeps its own copy of the design by name::
+
+    VXU ECO: diode ANTENNA_711 taken off clock net clk_trunk_78_net
+    [ERROR DRT-0297] inst ANTENNA_713 not found in db
+
+158720f took the rename out again. Closing the gap at the start of a
+session of its own, before any detailed route (the antenna session of
+8e25358 is one), is the next step; it has not been run. Revision B of
+this release has no database and no sign-off verdict.

@@ -141,8 +141,10 @@ Open:
   violation, then crashed in its first antenna round (signal 11 in
   `odb::dbInst::getBBox` under `grt::RepairAntennas::setDiodeLoc`): the
   first pass had destroyed a diode on a clock net, and the repair's next
-  diode name was taken (mended in bfb5640). The cause of the first crash
-  is not known. The first pass's
+  diode name was taken. Renaming a diode into the gap in the same session
+  stopped the detailed route (DRT-0297) and was taken out; closing the
+  gap in a session of its own has not been run. The cause of the first
+  crash is not known. The first pass's
   extraction read setup -0.511 ns, so the moved nets' placement estimates
   are about 0.5 ns short. The best revision B sign-off remains eco-trial5's
   on an earlier revision A: setup -0.139 ns on 12 load paths, where the
