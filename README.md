@@ -30,7 +30,7 @@ threads, then revision A's sign-off and the project's checks.
 
 | level | verdict | run |
 |---|---|---|
-| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no `../shared` in the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`) | release attempt 13, 3d008e6 |
+| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no lock folder beside the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`) | release attempt 13, 3d008e6 |
 | `vxu_eco` (revision B) | not signed off: release attempt 13's ECO stopped in its second pass (OpenROAD crashes, see Open); the best sign-off of revision B remains eco-trial5's on an earlier revision A (27 checks pass; setup -0.139 ns, electrical and record fail) | release attempt 13; eco-trial5 (`runs/eco-revision-b.rst`) |
 
 The project's own checks of revision A passed in release attempt 13:
