@@ -66,6 +66,8 @@ module vxu #(
   logic [31:0]         inj_data;
   logic [6:0]          inj_check;
   logic                inj_fired;
+  logic                inj_spent;
+  logic                inj_rearm;
   logic                ev_mismatch;
   logic                ev_retry;
   logic                ev_failure;
@@ -250,7 +252,9 @@ module vxu #(
     .inj_slot           (inj_slot),
     .inj_data           (inj_data),
     .inj_check          (inj_check),
+    .inj_rearm          (inj_rearm),
     .inj_fired          (inj_fired),
+    .inj_spent          (inj_spent),
     .ev_mismatch        (ev_mismatch),
     .ev_retry           (ev_retry),
     .ev_failure         (ev_failure),
@@ -279,6 +283,7 @@ module vxu #(
     .cfg_enable                    (cfg_enable),
     .cfg_retry_limit               (cfg_retry_limit),
     .inj_armed                     (inj_armed),
+    .inj_rearm                     (inj_rearm),
     .inj_repeat                    (inj_repeat),
     .inj_target                    (inj_target),
     .inj_pass                      (inj_pass),
@@ -286,6 +291,7 @@ module vxu #(
     .inj_slot                      (inj_slot),
     .inj_check                     (inj_check),
     .inj_fired                     (inj_fired),
+    .inj_spent                     (inj_spent),
     .ev_mismatch                   (ev_mismatch),
     .ev_retry                      (ev_retry),
     .ev_failure                    (ev_failure),
@@ -374,6 +380,7 @@ module vxu #(
     .beat_valid_next          (beat_valid_next),
     .beat_take                (beat_take),
     .encoder_inject           (encoder_inject),
+    .inj_rearm                (inj_rearm),
     .inj_repeat               (inj_repeat),
     .inj_lane                 (inj_lane),
     .inj_slot                 (inj_slot),

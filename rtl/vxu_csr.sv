@@ -32,7 +32,9 @@ module vxu_csr #(
   output logic [2:0]  inj_slot,
   output logic [31:0] inj_data,
   output logic [6:0]  inj_check,
+  output logic        inj_rearm,         // ARM request arriving in the core
   input  logic        inj_fired,
+  input  logic        inj_spent,
   input  logic        ev_mismatch,
   input  logic        ev_retry,
   input  logic        ev_failure,
@@ -188,8 +190,11 @@ module vxu_csr #(
     end
   end
 
-  // Only a write with ARM set arms the injector, and a transfer with ARM clear disarms it.
-  assign armed_kept = inj_armed & !(inj_fired & !inj_repeat);
+  // Only a write with ARM set arms the injector, and a transfer with ARM clear disarms it. A one-shot
+  // arming ends on inj_spent, which the injector raises only for its own events, never for a flip of
+  // an earlier arming that is counted after a new ARM request.
+  assign armed_kept = inj_armed & !(inj_spent & !inj_repeat);
+  assign inj_rearm = config_arrived & held_arm & held_arm_request;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -22,6 +22,7 @@ module vxu_lsu #(
 
   // INJECTION
   input  logic                encoder_inject,
+  input  logic                inj_rearm,
   input  logic                inj_repeat,
   input  logic [1:0]          inj_lane,
   input  logic [2:0]          inj_slot,
@@ -65,6 +66,7 @@ module vxu_lsu #(
   logic [LANES*7-1:0]  check_flip;
   logic                encode_open;
   logic                encoder_armed;
+  logic                encoder_earlier;  // encoder_armed taken before a new ARM request
   logic [1:0]          armed_lane;       // copies of the injection fields, beside the encoders
   logic [2:0]          armed_slot;
   logic [6:0]          armed_check;
@@ -179,7 +181,7 @@ module vxu_lsu #(
 
   // The encoder injection enable and fields are registered here, off the agreement path, since the
   // configuration registers sit across the die. A one-shot injection is held off in the cycle
-  // after it fired, until the sequencer has disarmed.
+  // after it fired, until the sequencer has disarmed, unless it fired for an earlier arming.
   always_ff @(posedge clk) begin
     armed_lane <= inj_lane;
     armed_slot <= inj_slot;
@@ -189,10 +191,12 @@ module vxu_lsu #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       encoder_armed <= 1'b0;
+      encoder_earlier <= 1'b0;
       encode_slot <= 3'd0;
       beat_valid <= 1'b0;
     end else begin
-      encoder_armed <= encoder_inject & ~(encoder_fired & ~inj_repeat);
+      encoder_armed <= encoder_inject & ~(encoder_fired & ~encoder_earlier & ~inj_repeat);
+      encoder_earlier <= inj_rearm;
       encode_slot <= encode_slot + 3'(load_move);
       beat_valid <= beat_valid_next;
     end

@@ -7,6 +7,7 @@ module vxu_seq_injector #(
 
   // CONFIGURATION
   input  logic                inj_armed,
+  input  logic                inj_rearm,
   input  logic                inj_repeat,
   input  logic [2:0]          inj_target,
   input  logic                inj_pass,
@@ -14,6 +15,7 @@ module vxu_seq_injector #(
   input  logic [2:0]          inj_slot,
   input  logic [6:0]          inj_check,
   output logic                inj_fired,
+  output logic                inj_spent,
 
   // SLOTS IN FLIGHT, ONE STAGE BEFORE THE FLIP
   input  logic                squash,
@@ -57,7 +59,6 @@ module vxu_seq_injector #(
   localparam logic [2:0] TARGET_LOAD_ENCODER = 3'd4;
 
   logic             enable;
-  logic             pending;
   logic             early_enable;
   logic             rb_enable;
   logic [LANES-1:0] lane_select;
@@ -77,16 +78,26 @@ module vxu_seq_injector #(
   logic             result_cm;     // flipped result slot in CM
   logic             rb_cm;         // slot of a flipped result buffer write in CM
   logic             fire;
+  logic             fire_own;      // an event of the current arming
+  logic             rearmed;       // the last edge took a new ARM request
+  logic             result_wb_earlier;
+  logic             result_cm_earlier;
+  logic             rb_cm_earlier;
+  logic             pending_own;
 
-  // A one-shot injection stays blocked until the configuration unit has seen inj_fired and disarmed.
+  // A one-shot injection stays blocked until the configuration unit has seen inj_spent and disarmed.
   // Matches are registered one cycle ahead of their flip, and a result or result buffer flip counts
   // only when its slot reaches CM unsquashed, so a match on its way there blocks the next one too.
-  assign enable = inj_armed & ~(inj_fired & ~inj_repeat);
-  assign pending = (|result_apply) | (|rf_apply) | (|rb_apply) | (|read_apply) | result_wb | result_cm | rb_cm;
-  assign early_enable = enable & ~(pending & ~inj_repeat);
+  // Events already under way when a new ARM request arrives are marked earlier: they still flip and
+  // count, but they neither block nor end the new arming.
+  assign enable = inj_armed & ~(inj_spent & ~inj_repeat);
+  assign pending_own = (((|result_apply) | (|rf_apply) | (|rb_apply) | (|read_apply)) & ~rearmed)
+                       | (result_wb & ~result_wb_earlier) | (result_cm & ~result_cm_earlier)
+                       | (rb_cm & ~rb_cm_earlier);
+  assign early_enable = enable & ~(pending_own & ~inj_repeat);
 
   // A load beat is flipped in its write cycle, so it blocks only its own target's next match.
-  assign rb_enable = early_enable & ~(beat_apply & ~inj_repeat);
+  assign rb_enable = early_enable & ~(beat_apply & ~rearmed & ~inj_repeat);
 
   // In the second pass lane L computes the element of lane L-1.
   always_comb begin
@@ -170,12 +181,33 @@ module vxu_seq_injector #(
 
   assign fire = (result_cm & ~squash) | (|(rf_apply & commit)) | (rb_cm & ~squash)
                 | beat_apply | (|read_apply) | encoder_fired;
+  assign fire_own = (((|(rf_apply & commit)) | beat_apply | (|read_apply) | encoder_fired) & ~rearmed)
+                    | (result_cm & ~result_cm_earlier & ~squash) | (rb_cm & ~rb_cm_earlier & ~squash);
+
+  // EARLIER ARMING
+  // Everything registered at the edge that takes a new ARM request was matched under the old one,
+  // the encoder's enable in the load/store unit included.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rearmed <= 1'b0;
+      result_wb_earlier <= 1'b0;
+      result_cm_earlier <= 1'b0;
+      rb_cm_earlier <= 1'b0;
+    end else begin
+      rearmed <= inj_rearm;
+      result_wb_earlier <= inj_rearm | rearmed;
+      result_cm_earlier <= inj_rearm | result_wb_earlier;
+      rb_cm_earlier <= inj_rearm | rearmed;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inj_fired <= 1'b0;
+      inj_spent <= 1'b0;
     end else begin
       inj_fired <= fire;
+      inj_spent <= fire_own & ~inj_rearm;
     end
   end
 
