@@ -134,7 +134,14 @@ inject_squash   one-shot injections next to A = ``vadd v31, v5, v5``, which
                 target 0 in pass 0 of slots 0 and 1, with A failing in slot
                 5 or 7, are armed 0 to 32 cycles after A is accepted, so
                 that the arm meets B's squashed first slots and later its
-                restarted ones
+                restarted ones. A last sweep arms target 0 in pass 1 of
+                slot 0 with the unit idle, so that ``vadd v20, v0, v1``
+                reissues once, and writes INJ_CTRL again for target 2 in
+                lane 2 of slot 3 from 0 to 31 cycles after that operation
+                is accepted. Two more operations follow once the second
+                arm has arrived, so it must act once wherever it lands,
+                also while the first arm's flip is on its way to being
+                counted
 store_fail      a store failing after five beats while ``cpl_ready`` is low,  14, 15
                 two and three failing stores in a row, failures in slot 0
                 with tags reused at once, an early end while ``st_ready``
@@ -163,6 +170,24 @@ write ahead of the load (RB_CORRECTED read 2, expected 1), and an injection
 armed after the beat was encoded missed it. Load beats are now matched in
 their write cycle, and the run passes.
 
+The rearm sweep of ``inject_squash`` fails on the RTL of b3c8452, at four
+and at three lanes with the run's seed 12. With INJ_CTRL written 3 cycles
+after ``vadd v20, v0, v1`` is accepted, that operation completes OK after
+one reissue, so the first arm has acted. The second arm is then lost,
+although CFG_BUSY read 0 before the last two operations were sent. No
+operation takes its flip, and RB_CORRECTED and INJECTIONS both stay one
+below the model::
+
+    vxu_tb: inject_squash, target 2 lane 2 slot 3 rearmed behind target 0 pass 1 lane 1 slot 0, INJ_CTRL written 3 cycles after A was accepted: failed at cycle 51577, 376463.137 ns
+    BENCH FAIL: RB_CORRECTED reads 3, expected 4, with completions id 148 code 0 element 0 retries 1 beats 0 (0x00010094), id 149 code 0 element 0 retries 0 beats 0 (0x00000095), id 150 code 0 element 0 retries 0 beats 0 (0x00000096), id 151 code 0 element 0 retries 0 beats 0 (0x00000097), id 152 code 0 element 0 retries 0 beats 0 (0x00000098) and id 153 code 0 element 0 retries 0 beats 0 (0x00000099) that fit the injection arriving between A and B
+
+A copy of the bench that goes on after a failure, built outside the
+repository, lost the second arm at 3, 4 and 5 cycles at both lane counts.
+It matched the model at the other 29 delays. At 0 to 2 cycles the second
+arm replaced the first before it acted, and from 6 cycles on both acted.
+Without the rearm sweep, a copy of the run passes at both lane counts in
+50,751 cycles, as the run did at four lanes before the sweep was added.
+
 The exact MISMATCHES check was seen to fail on two altered copies of the
 model, built outside the repository at four lanes. A copy that also counted
 a compare failing only on an uncorrectable operand failed ``ecc``
@@ -185,8 +210,14 @@ Where the documents leave a choice, the bench takes the reading below.
 - An injection armed while operations run reaches the core at a moment that
   the documents do not fix. The bench predicts one outcome for each point
   between the operations at which the arm may arrive, and takes the one that
-  fits the completions and counters. In ``inject_squash`` every sweep must
-  act on B at least once.
+  fits the completions and counters. In ``inject_squash`` every sweep next
+  to a failing A must act on B at least once, and in at least one trial of
+  the rearm sweep the second arm must arrive after the first has acted.
+- An arm may also reach the core inside an operation, after its matching
+  slot has passed or between its mismatch and its reissue. It then acts on
+  the next operation or on the reissue. A single result buffer error counts
+  the same there as in the operation itself or in the next one, so the
+  points between the operations predict these arrivals too.
 - A register file word is read, and counted, in both passes of every
   operation that uses it. A single error in a store source or a load beat
   counts twice in RB_CORRECTED or RF_CORRECTED (compare and drain, operand
@@ -219,10 +250,10 @@ bench never sets it. We build it from the sign-off's bench command, after
     build/lanes3/bench +test=inject_squash +seed=12 +period_ns=7.299
 
 We ran all 12 runs at three lanes with their seeds from ``design.json`` on
-the RTL of b3c8452, the latest change to the RTL. Eleven pass:
+the RTL of b3c8452, the latest change to the RTL. Ten pass:
 
 - ``workload`` (16.000 cycles per operation), ``backpressure``, ``ahb``,
-  ``ecc_sweep``, ``inject_order`` and ``inject_squash``
+  ``ecc_sweep`` and ``inject_order``
 - ``mismatch``, ``ecc``, ``reset_core``, ``reset_fabric`` and
   ``reset_both``, whose injections in lane 3 match no event at three lanes.
   The model leaves them armed and counting nothing, so these steps check
@@ -237,6 +268,10 @@ while ``st_ready`` is low. At three lanes the injection matches no event,
 the store sends all eight beats and completes OK as the model predicts, and
 the run's own check of two beats holds only at four lanes. The check is
 kept as it is, so ``store_fail`` stays a listed miss at three lanes.
+
+``inject_squash`` fails in its rearm sweep with the same two lines as at
+four lanes, given under Runs. It passed at three lanes on this RTL before
+the sweep was added.
 
 Checks of our own
 -----------------

@@ -1323,8 +1323,9 @@ package vxu_bench_pkg;
     endfunction
 
     // One prediction for each point among the operations at which the arm may
-    // arrive. Every one starts from the model as it stands now.
-    function void predict_arming(logic [63:0] words[$], int target, int pass, int lane, int slot, logic [31:0] data);
+    // arrive, up to last_point. Every one starts from the model as it stands now.
+    function void predict_arming(logic [63:0] words[$], int target, int pass, int lane, int slot, logic [31:0] data,
+                                 int last_point);
       arm_alternative alternative;
       vxu_outcome outcome;
       logic [127:0] beats[SLOTS];
@@ -1332,7 +1333,7 @@ package vxu_bench_pkg;
       alternatives.delete();
       alternatives_seen.delete();
       alternatives_first = next_sequence;
-      for (int point = 0; point <= words.size(); point++) begin
+      for (int point = 0; point <= last_point; point++) begin
         alternative = new();
         alternative.point = point;
         alternative.model = model.copy();
@@ -1351,18 +1352,37 @@ package vxu_bench_pkg;
       end
     endfunction
 
+    function string operation_name(int index);
+      return $sformatf("%c", 8'd65 + 8'(index));
+    endfunction
+
     function string arrival_name(int point);
+      int count;
+      count = alternatives.size() > 0 ? alternatives[0].status.size() : 0;
       if (point == 0) return "before A";
-      if (point == 1) return "between A and B";
-      return "after B";
+      if (point >= count) return {"after ", operation_name(count - 1)};
+      return {"between ", operation_name(point - 1), " and ", operation_name(point)};
+    endfunction
+
+    function string seen_completions();
+      string text;
+      text = "";
+      foreach (alternatives_seen[i]) begin
+        if (i > 0) text = {text, i == alternatives_seen.size() - 1 ? " and " : ", "};
+        text = {text, describe_status(alternatives_seen[i])};
+      end
+      return text;
     endfunction
 
     // Takes as the model the prediction that fits the completions and counters.
+    // When none fits the counters, the earliest arrival that fits the completions
+    // is named.
     task choose_alternative(output int point);
       logic [31:0] values[COUNTERS];
       logic [31:0] last_error;
       arm_alternative fitting;
       string difference;
+      string candidate;
       string refused;
       bit same;
       read_counters(values, last_error);
@@ -1377,16 +1397,18 @@ package vxu_bench_pkg;
         if (alternatives[i].ambiguous) begin
           refused = {refused, "; ", arrival_name(alternatives[i].point), ": ", alternatives[i].note};
         end else if (same && (fitting == null || difference != "")) begin
-          fitting = alternatives[i];
-          difference = counter_difference(fitting.model, values, last_error);
+          candidate = counter_difference(alternatives[i].model, values, last_error);
+          if (fitting == null || candidate == "") begin
+            fitting = alternatives[i];
+            difference = candidate;
+          end
         end
       end
       if (fitting == null)
-        fail($sformatf("completions %s and %s fit no arrival of the injection that the model predicts%s",
-                       describe_status(alternatives_seen[0]), describe_status(alternatives_seen[1]), refused));
+        fail($sformatf("completions %s fit no arrival of the injection that the model predicts%s", seen_completions(),
+                       refused));
       if (difference != "")
-        fail($sformatf("%s, with completions %s and %s that fit the injection arriving %s", difference,
-                       describe_status(alternatives_seen[0]), describe_status(alternatives_seen[1]),
+        fail($sformatf("%s, with completions %s that fit the injection arriving %s", difference, seen_completions(),
                        arrival_name(fitting.point)));
       model = fitting.model;
       point = fitting.point;
@@ -1410,7 +1432,7 @@ package vxu_bench_pkg;
       for (int delay = 0; delay <= last_delay; delay++) begin
         step = $sformatf("target %0d pass %0d lane %0d slot %0d, A failing in slot %0d, INJ_CTRL written %0d cycles after A was accepted",
                          target, pass, lane, slot, failing_slot, delay);
-        predict_arming(words, target, pass, lane, slot, data);
+        predict_arming(words, target, pass, lane, slot, data, words.size());
         foreach (words[i]) push_op(words[i]);
         while (accepted_count <= alternatives_first) @(negedge bus.clk);
         wait_cycles(delay);
@@ -1428,6 +1450,61 @@ package vxu_bench_pkg;
       step = "";
       push(OP_VMOV, 5, 6, 0);
       wait_quiet();
+    endtask
+
+    // REARMING BEHIND A ONE-SHOT INJECTION
+    // A = vadd v20, v0, v1 mismatches once on a one-shot target 0 armed idle, and
+    // INJ_CTRL is written again for target 2 while A runs. E and F are sent only
+    // once that arm is in the core, so it always finds a matching event.
+    task sweep_rearm(int last_delay);
+      logic [63:0] words[$];
+      logic [31:0] control;
+      int point;
+      int rearmed;
+      words = '{encode(OP_VADD, 0, 20, 0, 1, 16'h0, 8'h0), encode(OP_VSUB, 0, 21, 2, 3, 16'h0, 8'h0),
+                encode(OP_VXOR, 0, 22, 4, 6, 16'h0, 8'h0), encode(OP_VAND, 0, 23, 7, 8, 16'h0, 8'h0),
+                encode(OP_VOR, 0, 24, 9, 10, 16'h0, 8'h0), encode(OP_VADD, 0, 25, 11, 12, 16'h0, 8'h0)};
+      control = 32'h1 | (32'(TARGET_RB_WRITE) << 2) | (32'd2 << 6) | (32'd3 << 8);
+      rearmed = 0;
+      for (int delay = 0; delay <= last_delay; delay++) begin
+        step = $sformatf("target 2 lane 2 slot 3 rearmed behind target 0 pass 1 lane 1 slot 0, INJ_CTRL written %0d cycles after A was accepted",
+                         delay);
+
+        // first arm, unit idle
+        // INJ_DATA reaches the core only with the next INJ_CTRL write, so the
+        // first arm keeps 0x1.
+        arm_injection(0, TARGET_RESULT, 1, 1, 0, 32'h1, '0);
+        ahb_write(REG_INJ_DATA, 32'h10);
+        shadow_inj_data = 32'h10;
+
+        // second arm while A runs
+        // The arm may also land inside A. Between A's slot 3 write and its mismatch
+        // it acts on B instead of A, and between the mismatch and the reissue it
+        // acts on the reissue instead of B. A single result buffer error counts
+        // alike in either place, so the points between the operations predict both.
+        predict_arming(words, TARGET_RB_WRITE, 0, 2, 3, 32'h10, 4);
+        for (int i = 0; i < 4; i++) push_op(words[i]);
+        while (accepted_count <= alternatives_first) @(negedge bus.clk);
+        wait_cycles(delay);
+        ahb_write(REG_INJ_CTRL, control);
+        shadow_inj_ctrl = control;
+        wait_config();
+        push_op(words[4]);
+        push_op(words[5]);
+        wait_quiet();
+
+        // disarm and compare
+        ahb_write(REG_INJ_CTRL, '0);
+        shadow_inj_ctrl = '0;
+        wait_config();
+        choose_alternative(point);
+        model.disarm();
+        if (verbose) $display("vxu_tb: %s: injection arrived %s", step, arrival_name(point));
+        if (point > 0) rearmed++;
+      end
+      alternatives.delete();
+      if (rearmed == 0) fail("no moment of the sweep armed the injection again after A's mismatch");
+      step = "";
     endtask
 
     task run_inject_squash();
@@ -1479,6 +1556,9 @@ package vxu_bench_pkg;
       sweep_arm(7, TARGET_RB_WRITE, 0, 2, 1, 32'h3, 32);
       sweep_arm(7, TARGET_RESULT, 0, 1, 0, 32'h1, 32);
       sweep_arm(7, TARGET_RESULT, 0, 2, 1, 32'h1, 32);
+
+      // armed again behind a one-shot
+      sweep_rearm(31);
 
       dump_registers();
       check_quiet_end("inject_squash");
