@@ -170,23 +170,9 @@ write ahead of the load (RB_CORRECTED read 2, expected 1), and an injection
 armed after the beat was encoded missed it. Load beats are now matched in
 their write cycle, and the run passes.
 
-The rearm sweep of ``inject_squash`` fails on the RTL of b3c8452, at four
-and at three lanes with the run's seed 12. With INJ_CTRL written 3 cycles
-after ``vadd v20, v0, v1`` is accepted, that operation completes OK after
-one reissue, so the first arm has acted. The second arm is then lost,
-although CFG_BUSY read 0 before the last two operations were sent. No
-operation takes its flip, and RB_CORRECTED and INJECTIONS both stay one
-below the model::
-
-    vxu_tb: inject_squash, target 2 lane 2 slot 3 rearmed behind target 0 pass 1 lane 1 slot 0, INJ_CTRL written 3 cycles after A was accepted: failed at cycle 51577, 376463.137 ns
-    BENCH FAIL: RB_CORRECTED reads 3, expected 4, with completions id 148 code 0 element 0 retries 1 beats 0 (0x00010094), id 149 code 0 element 0 retries 0 beats 0 (0x00000095), id 150 code 0 element 0 retries 0 beats 0 (0x00000096), id 151 code 0 element 0 retries 0 beats 0 (0x00000097), id 152 code 0 element 0 retries 0 beats 0 (0x00000098) and id 153 code 0 element 0 retries 0 beats 0 (0x00000099) that fit the injection arriving between A and B
-
-A copy of the bench that goes on after a failure, built outside the
-repository, lost the second arm at 3, 4 and 5 cycles at both lane counts.
-It matched the model at the other 29 delays. At 0 to 2 cycles the second
-arm replaced the first before it acted, and from 6 cycles on both acted.
-Without the rearm sweep, a copy of the run passes at both lane counts in
-50,751 cycles, as the run did at four lanes before the sweep was added.
+The rearm sweep of ``inject_squash`` failed on the RTL of b3c8452, where
+the count of the first arming's flip cleared the second arming
+(``runs/injection-rearm.rst``), and passes since ccfebe0.
 
 The exact MISMATCHES check was seen to fail on two altered copies of the
 model, built outside the repository at four lanes. A copy that also counted
@@ -250,10 +236,10 @@ bench never sets it. We build it from the sign-off's bench command, after
     build/lanes3/bench +test=inject_squash +seed=12 +period_ns=7.299
 
 We ran all 12 runs at three lanes with their seeds from ``design.json`` on
-the RTL of b3c8452, the latest change to the RTL. Ten pass:
+the RTL of ccfebe0, the latest change to the RTL. Eleven pass:
 
 - ``workload`` (16.000 cycles per operation), ``backpressure``, ``ahb``,
-  ``ecc_sweep`` and ``inject_order``
+  ``ecc_sweep``, ``inject_order`` and ``inject_squash``
 - ``mismatch``, ``ecc``, ``reset_core``, ``reset_fabric`` and
   ``reset_both``, whose injections in lane 3 match no event at three lanes.
   The model leaves them armed and counting nothing, so these steps check
@@ -268,10 +254,6 @@ while ``st_ready`` is low. At three lanes the injection matches no event,
 the store sends all eight beats and completes OK as the model predicts, and
 the run's own check of two beats holds only at four lanes. The check is
 kept as it is, so ``store_fail`` stays a listed miss at three lanes.
-
-``inject_squash`` fails in its rearm sweep with the same two lines as at
-four lanes, given under Runs. It passed at three lanes on this RTL before
-the sweep was added.
 
 Checks of our own
 -----------------

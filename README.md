@@ -130,10 +130,6 @@ Closed:
 
 Open:
 
-- the sign-off bench fails on the RTL of b3c8452 in the rearm sweep of
-  `inject_squash`, at four and at three lanes. A one-shot arm written while
-  the flip of the arm before it is on its way to being counted is lost
-  (verification note, section Runs)
 - revision B is not signed off. On release attempt 13's revision A the
   ECO of 3d008e6 ran its first pass (hold delays taken off the load
   inputs, 129 store registers buffered, a diode kept off a clock trunk
