@@ -429,3 +429,18 @@ route, since the router keeps its own copy of the design by name::
 session of its own, before any detailed route (the antenna session of
 8e25358 is one), is the next step; it has not been run. Revision B of
 this release has no database and no sign-off verdict.
+
+ffeb932 closes the gap in both places where it can arise.
+``vxu::close_diode_names`` gives the highest-numbered diodes the free
+names below the count: by rename at the start of the antenna session,
+before anything in that session has read the design, and by making the
+diode again under the free name (destroy, create, connect its pin) after a
+diode comes off a clock net in a session that made it. A probe on release
+attempt 13's revision A took out ten diodes and their nets' wires, routed
+globally, let ``repair_antennas`` add ``ANTENNA_567`` and ``ANTENNA_568``,
+destroyed 567 and made 568 again as 567: the detailed route then read the
+design without DRT-0297 and routed. It stopped at its end with DRT-0206 on
+the trunk net ``clk_trunk_gate_3_net``, whose double-width wires the probe
+had not taken off (the ECO routes the trunk again in its guides,
+``flow/eco_route.tcl``), so the probe's second repair in the same session
+did not run.
