@@ -3,9 +3,8 @@ VXU_ROOT_DIR := $(abspath $(VXU_ECO_DIR)/..)
 
 # REVISION B
 # The ECO starts from revision A's final database. Its first pass moves the ports, repairs and routes
-# (eco/revision_b.tcl); the second repairs what that route left on its extraction and routes again
-# (eco/revision_b_repair.tcl), and a session of its own repairs antennas and fills
-# (eco/revision_b_antennas.tcl). A start database given on the command line
+# (eco/revision_b.tcl); the second repairs what that route left on its extraction, routes again,
+# repairs antennas and fills (eco/revision_b_repair.tcl). A start database given on the command line
 # (VXU_ECO_START=...) is taken as it is, without building revision A.
 ECO_BUILD = $(abspath $(BUILD))/eco
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/vxu/eco
@@ -28,8 +27,6 @@ eco: eco-sdc $(if $(filter $(abspath $(FINAL)),$(VXU_ECO_START)),$(FLOW_BUILT))
 	VXU_CLOSURE_INPUT=6_0_eco VXU_CLOSURE_OUTPUT=6_1_fill \
 	  $(VXU_ECO_ORFS) VXU_FLOW_SDC=$(ECO_SDC)/vxu_flow.sdc RUN_SCRIPT=$(VXU_ECO_DIR)/revision_b_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_repair run; \
-	VXU_CLOSURE_OUTPUT=6_1_fill \
-	  $(VXU_ECO_ORFS) RUN_SCRIPT=$(VXU_ECO_DIR)/revision_b_antennas.tcl RUN_LOG_NAME_STEM=6_0_eco_antennas run; \
 	$(VXU_ECO_ORFS) do-6_report; \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
 	$(VXU_ECO_ORFS) do-gds; \

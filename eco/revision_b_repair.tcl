@@ -12,6 +12,9 @@ source $::env(VXU_FLOW_DIR)/eco_route.tcl
 source [file join [file dirname [info script]] frozen.tcl]
 source [file join [file dirname [info script]] antennas.tcl]
 
+# A diode taken out in an earlier session may have left a gap in the diode names.
+vxu::close_diode_names [ord::get_db_block] rename
+
 puts "VXU ECO repair before: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 vxu_lock_routed_cells
 
@@ -89,15 +92,12 @@ puts "VXU ECO repair: [dict size $rerouted] nets to route"
 # The global router passes over nets that keep their wires.
 vxu_route_changed $block $route_args
 
-# The antenna repair crashed in this session (signal 11 in odb::dbInst::getBBox under
-# grt::RepairAntennas::setDiodeLoc, release attempt 13), so the antenna rounds and the fill run in a
-# session of their own (eco/revision_b_antennas.tcl) on the routed database written here.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $::start_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $::start_cells $name] 2]
-  }
-}
-write_db $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_routed.odb
+# Antennas are repaired after the detailed route, in this session as in the post-route repair: a
+# detailed route in a session of its own read the clock trunk's double-width wires as breaking their
+# rule (1,160 violations in its first iteration, release attempt 13's revision B) and rerouted the
+# trunk nets, whose new wires then took diodes.
+vxu::antenna_rounds $route_args $::env(REPORTS_DIR)/$::env(VXU_CLOSURE_OUTPUT)_antennas.log
+
+# REVISION B
+vxu_finish_routed
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(VXU_CLOSURE_OUTPUT).sdc
-vxu_elapsed "routed database written"
