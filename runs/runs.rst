@@ -80,7 +80,9 @@ stopped (TNS of the ten failing endpoints, hold the repair's with its
 0.1 ns margin, overflow the first global route's). release-attempt-12 and
 13 are revision A's sign-off runs of those releases, on attempt 11's
 stages through the closure, read as release-attempt-10's; attempt 12
-failed electrical on one net (``release-run.rst``).
+failed electrical on one net (``release-run.rst``). release-attempt-14
+is revision A's sign-off run of a single ``make signoff`` from synthesis,
+read the same way.
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -168,6 +170,7 @@ eco-trial5                   724c207+  sign-off   -0.139    -0.585    met     - 
 release-attempt-11           b3c8452   closure    -0.282    -1.2      +0.100  0         0     -       -
 release-attempt-12           5407a31   sign-off   +0.073    0.00      +0.045  0         0     45,110  825,345
 release-attempt-13           3d008e6   sign-off   +0.087    0.00      +0.043  0         0     45,111  825,423
+release-attempt-14           ccfebe0   sign-off   +0.087    0.00      +0.062  0         0     46,041  833,920
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records
