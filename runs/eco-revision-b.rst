@@ -444,3 +444,43 @@ the trunk net ``clk_trunk_gate_3_net``, whose double-width wires the probe
 had not taken off (the ECO routes the trunk again in its guides,
 ``flow/eco_route.tcl``), so the probe's second repair in the same session
 did not run.
+
+Revision B of release attempt 14
+--------------------------------
+
+``make eco VXU_FLOW_DONE=1 NUM_CORES=14`` of ac1bff7 ran on release attempt
+14's revision A (ccfebe0) from 20:03 to 20:36: the first pass, its
+extraction, the second pass with its antenna rounds in its own session,
+the final report and the GDS, with no crash. The first pass took 44 hold
+delays off the load inputs and buffered 130 store registers; its diode
+names had no gap to close. Its setup repair started at -1.368 ns on its
+view and stopped at -0.414 ns (``u_lsu/check_two[5]``) after 522 resized
+cells and 206 buffers, where on attempt 13's revision A it had reached
++0.038 ns. The extraction read -0.586 ns, and the second pass repaired to
+-0.454 ns (``u_lsu/check_two[2]``, 54 endpoints), routed, and ended two
+antenna rounds with no violation. ``signoff run signoff/vxu_eco.toml -j 3``
+on the result::
+
+    FAIL  slack        41 of 42 items passed, 996 s
+            fail setup/func/slow_1p08V_125C: -0.57472 ns (at least 0), ld_data[20] to u_lsu/check_two[2]$_DFF_P_/D; 43 of 11378 endpoints miss, by 9.551 ns in all
+    SIGNOFF FAIL vxu_eco (not signed off): 28 passed; failed: slack, record; not applicable: lock, rebuilt, levels, faults
+
+The record check fails since the run was made without ``--record``.
+``make eco-count`` counted 1,383 changed cells (640 added, 44 removed,
+284 resized, 415 moved) against a bound of 1,381, and ``make pin-order``
+passed.
+
+The failing paths are the check bits of the load encoders. On the pass's
+extraction, ``ld_data[0]`` enters at (27, 0) um, its input buffer drives
+the head multiplexer ``u_lsu/_3182_`` at (163, 68), whose 0.126 pF net
+reaches the encoders at (292 to 428, 231 to 246) and ``load_head[0]`` at
+(526, 246); four XOR levels and five levels of the select logic
+(``_2680_`` to ``_2691_`` at about (470, 260)) end at
+``u_lsu/check_two[2]`` at (498, 287), whose clock arrives 0.247 ns before
+the port budgets' reference. The path runs straight from the pin to the
+register, so moving its cells does not shorten it, and the register may
+not move. Revision A of attempt 14 kept only +0.170 ns on these inputs at
+its 3.3 ns budget (``eco/report_ports.tcl`` at slow: ``ld_data[87]`` to
+``u_lsu/check_two[16]``), attempt 13's +0.286 ns, while revision B takes
+0.7 ns away. f1a9e46 therefore closes the load/store ports at 4.0 ns in
+the flow's own constraints as well (release attempt 15).
