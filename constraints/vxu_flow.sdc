@@ -68,3 +68,10 @@ set_max_delay 7.299 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Same in the other direction.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# LOAD AND STORE MARGIN
+# The flow closes the load/store ports at revision B's 4.0 ns as well, over the 3.3 ns above. The ECO
+# that moves them to the south edge may not move a flop, and at 3.3 ns release attempt 14 left 0.17 ns
+# on the load inputs, where revision B takes 0.7 ns away; its ECO then stopped at -0.45 ns.
+set_input_delay {*}$core -max 4.0 [get_ports {ld_valid ld_data[*] st_ready}]
+set_output_delay {*}$core -max 4.0 [get_ports {ld_ready st_valid st_data[*]}]
