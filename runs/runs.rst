@@ -82,7 +82,9 @@ stopped (TNS of the ten failing endpoints, hold the repair's with its
 stages through the closure, read as release-attempt-10's; attempt 12
 failed electrical on one net (``release-run.rst``). release-attempt-14
 is revision A's sign-off run of a single ``make signoff`` from synthesis,
-read the same way.
+read the same way, and so is release-attempt-15. eco-attempt-14 is the
+sign-off run of revision B made by ``make eco`` of ac1bff7 on release
+attempt 14's revision A, read as the eco-trial rows, with sign-off's cell area.
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -171,6 +173,8 @@ release-attempt-11           b3c8452   closure    -0.282    -1.2      +0.100  0 
 release-attempt-12           5407a31   sign-off   +0.073    0.00      +0.045  0         0     45,110  825,345
 release-attempt-13           3d008e6   sign-off   +0.087    0.00      +0.043  0         0     45,111  825,423
 release-attempt-14           ccfebe0   sign-off   +0.087    0.00      +0.062  0         0     46,041  833,920
+eco-attempt-14               ac1bff7   sign-off   -0.575    -9.551    +0.023  -         0     -       843,394
+release-attempt-15           f1a9e46   sign-off   +0.071    0.00      +0.090  0         0     46,396  841,450
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records
