@@ -484,3 +484,55 @@ its 3.3 ns budget (``eco/report_ports.tcl`` at slow: ``ld_data[87]`` to
 ``u_lsu/check_two[16]``), attempt 13's +0.286 ns, while revision B takes
 0.7 ns away. f1a9e46 therefore closes the load/store ports at 4.0 ns in
 the flow's own constraints as well (release attempt 15).
+
+Revision B of release attempt 15
+--------------------------------
+
+Release attempt 15's ``make signoff`` (f1a9e46) ran the ECO on its own
+revision A at six threads from 21:38 to 22:27, then revision B's sign-off
+and checks. Revision A now kept +0.621 ns on the load inputs at 3.3 ns, and
+the first pass found no hold delay to take off them. Its setup repair went
+from -1.017 to -0.266 ns on its view (``u_lsu/check_two[26]``), the
+extraction read -0.326 ns, and the second pass repaired to -0.316 ns and
+routed with no violation. One antenna round then took diode ``ANTENNA_605``
+off the clock trunk net ``clk_trunk_gate_10_net`` and routed that net again
+without its rule; the router reported no violation. The sign-off run with
+``--record``::
+
+    FAIL  slack        41 of 42 items passed, 127 s
+            fail setup/func/slow_1p08V_125C: -0.40016 ns (at least 0), ld_data[101] to u_lsu/check_two[25]$_DFF_P_/D; 33 of 11378 endpoints miss, by 3.336 ns in all
+    FAIL  routing      5 of 6 items passed, 532 s
+            fail rules/Metal_Spacing/Metal2: 4 in .../routing/violations.txt: clk_trunk_gate_10_net at 143.590 573.560 um, clk_trunk_gate_10_net at 143.640 512.820 um, clk_trunk_gate_10_net at 143.640 573.300 um and 1 more
+    FAIL  drc          3 of 4 items passed, 665 s
+            fail rule/M2.b: 7 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (143.64, 513.07) in vxu, (143.88, 510.89) in vxu, (143.64, 512.57) in vxu and 4 more
+    SIGNOFF FAIL vxu_eco (not signed off): 26 passed; failed: routing, drc, slack; not applicable: lock, rebuilt, levels, faults, record
+
+The project's checks of revision B passed: ``ECO COUNT PASS: 902 of 46411
+cells changed (1.94%, bound 3.0%), no frozen cell touched``, ``PIN ORDER
+PASS``, ``SDC PATCH PASS`` and the checks' bad inputs. ``make
+eco-timing`` on the flow's extraction read -0.280 ns at slow on the load
+inputs (``ld_data[101]`` to ``u_lsu/check_two[25]``, 17 of 360 paths) and
+met every other port path.
+
+==============================  ==============  ==============  ==============
+figure                          eco-trial5      attempt 14      attempt 15
+==============================  ==============  ==============  ==============
+revision A's load inputs, 3.3   -               +0.170 ns       +0.621 ns
+setup, slow                     -0.139 ns       -0.575 ns       -0.400 ns
+failing endpoints               12              43              33
+changed cells (bound 3%)        936             1,383 (fails)   902
+routing, DRC                    clean           clean           4 and 7 on
+                                                                one trunk net
+==============================  ==============  ==============  ==============
+
+The flow's 4.0 ns budgets gained 0.45 ns on revision A's load inputs and
+0.175 ns on revision B, and the repairs of both passes again stopped on the
+same check-bit paths: the pin, the head multiplexer, four XOR levels and
+five levels of select logic to a register 750 um away, whose clock comes
+0.25 ns before the budgets' reference. What is left needs the check-bit
+registers closer to the south-west corner in revision A's placement, or
+fewer logic levels on that path, neither of which the ECO may do. The
+spacing faults come from the one trunk net that the antenna round routed
+again without its rule: the detailed router's own check passed it, and
+sign-off's routing check and the kit's deck did not. Neither has been
+mended.

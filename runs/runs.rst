@@ -85,6 +85,8 @@ is revision A's sign-off run of a single ``make signoff`` from synthesis,
 read the same way, and so is release-attempt-15. eco-attempt-14 is the
 sign-off run of revision B made by ``make eco`` of ac1bff7 on release
 attempt 14's revision A, read as the eco-trial rows, with sign-off's cell area.
+eco-attempt-15 is revision B's sign-off run within release attempt 15's
+``make signoff``, read the same way, with sign-off's placed cells.
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -175,6 +177,7 @@ release-attempt-13           3d008e6   sign-off   +0.087    0.00      +0.043  0 
 release-attempt-14           ccfebe0   sign-off   +0.087    0.00      +0.062  0         0     46,041  833,920
 eco-attempt-14               ac1bff7   sign-off   -0.575    -9.551    +0.023  -         0     -       843,394
 release-attempt-15           f1a9e46   sign-off   +0.071    0.00      +0.090  0         0     46,396  841,450
+eco-attempt-15               f1a9e46   sign-off   -0.400    -3.336    +0.091  -         4     46,817  847,024
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records

@@ -14,3 +14,18 @@ vxu,setup_slack_ns,0.07074
 vxu,synth_cells,29741
 vxu,timed_endpoints,23456
 vxu,wire_length_um,3.70324e+06
+vxu_eco,bench_cycles,11932
+vxu_eco,bench_cycles_per_op,16
+vxu_eco,cell_area_um2,847024
+vxu_eco,core_area_um2,5.39875e+06
+vxu_eco,die_area_um2,5.57578e+06
+vxu_eco,excepted_endpoints,2150
+vxu_eco,exceptions,14
+vxu_eco,hold_slack_ns,0.090546
+vxu_eco,max_delays_ns,7.299
+vxu_eco,period_ns,7.299
+vxu_eco,power_mw,131.766
+vxu_eco,setup_slack_ns,-0.400161
+vxu_eco,synth_cells,29741
+vxu_eco,timed_endpoints,23456
+vxu_eco,wire_length_um,3.91546e+06
