@@ -8,37 +8,36 @@ agree. Register file and result buffer words are SEC-DED coded in fifteen
 two-port 256x32 SRAMs. The block has an L-shaped outline whose north-east
 quarter belongs to the scalar core.
 
-![revision A, release attempt 13](doc/layout_rev_a.png)
+![revision A, release attempt 15](doc/layout_rev_a.png)
 
 The picture is revision A's routed and filled layout from release attempt
-13 (commit 3d008e6): macros in red, standard cells and fill in blue, the
+15 (commit f1a9e46): macros in red, standard cells and fill in blue, the
 north-east quarter kept out. It is drawn from the final DEF by
-`scripts/layout_picture.py`. Revision B's picture follows once its ECO has
-been signed off.
+`scripts/layout_picture.py`. Revision B's picture from the same run is in
+`doc/layout_rev_b.png`; at this scale it differs only in the pins, which
+the picture leaves out.
 
 ## Sign-off status
 
 `signoff` (version 1.6d) is the project's sign-off, and only its SIGNOFF
-PASS signs a revision off. Revision A's database comes from two `make
-signoff` runs (`runs/release-run.rst`). Release attempt 11, from a clean
-clone of b3c8452, built synthesis to the closure in 3 h 2 min at 12
-threads and was stopped in its post-route repair. Release attempt 13, from
-a clean clone of 3d008e6 whose build folder took attempt 11's results, ran
-the post-route repair and finishing again, the only stages whose inputs
-had changed (`VXU stages: rebuilding from postroute`), in 24.5 min at 14
-threads, then revision A's sign-off and the project's checks.
+PASS signs a revision off. Revision A's database comes from one `make
+signoff` run, release attempt 15 (`runs/release-run.rst`): a clean clone of
+f1a9e46 built it from synthesis to GDS in 1 h 18 min at 12 threads, then
+ran revision A's sign-off and the project's checks, and revision B's ECO,
+sign-off and checks.
 
 | level | verdict | run |
 |---|---|---|
-| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no lock folder beside the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`) | release attempt 13, 3d008e6 |
-| `vxu_eco` (revision B) | not signed off: release attempt 13's ECO stopped in its second pass (OpenROAD crashes, see Open); the best sign-off of revision B remains eco-trial5's on an earlier revision A (27 checks pass; setup -0.139 ns, electrical and record fail) | release attempt 13; eco-trial5 (`runs/eco-revision-b.rst`) |
+| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no lock folder beside the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`) | release attempt 15, f1a9e46 |
+| `vxu_eco` (revision B) | not signed off: SIGNOFF FAIL, 26 checks pass; setup -0.400 ns at slow on 33 load check-bit endpoints, and four Metal2 spacing faults (routing) and seven M2.b markers (DRC) on one clock trunk net; the three misses stand in `signoff/pending` | release attempt 15, f1a9e46 (`runs/eco-revision-b.rst`) |
 
-The project's own checks of revision A passed in release attempt 13:
+The project's own checks of revision A passed in release attempt 15:
 clock insertion and skew, scan structure, shift and flush, and the
 four-state reset simulation on both netlists with its bad input.
-`signoff run signoff/vxu.toml --release -j 3` in the same clone on the
-same database (15:34 to 15:59) ended `SIGNOFF PASS vxu: 29 passed`, its
-record check comparing the run's figures with `runs/signoff.csv`.
+`signoff run signoff/vxu.toml --release -j 3` in a clone of 2759c68 (the
+run's commit with its recorded figures) on the same database (21:50 to
+22:08) ended `SIGNOFF PASS vxu: 29 passed`, its record check comparing
+the run's figures with `runs/signoff.csv`.
 
 The DRC check runs the kit's main rule groups. The kit's extra groups are
 left out (`[decks] extra_rules = false`), as a release leaves them out
@@ -51,45 +50,44 @@ The tag `v1.0` has not been set: revision B has not passed sign-off.
 
 ## Targets and results
 
-Revision A's figures are from release attempt 13's sign-off run of
-3d008e6 (`runs/release-run.rst`, figures in `runs/signoff.csv`), unless
+Revision A's figures are from release attempt 15's sign-off run of
+f1a9e46 (`runs/release-run.rst`, figures in `runs/signoff.csv`), unless
 the row names another run. Run names refer to `runs/runs.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.087 ns at slow (lane 2's `cm_code[21]` to lane 0's `rb_a_write`) | release attempt 13 |
-| hold | met at slow and fast | met; worst +0.043 ns at fast (lane 0's `inj_word[16]` to its result buffer), +0.092 ns in mode `shift` | release attempt 13 |
-| recovery, removal | met | met (slack check, every corner and mode) | release attempt 13 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.300 ns and 0.562 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 2.028 ns, skew 0.417 ns, port skew 0.118 ns | release attempt 13 |
-| clock pin slew | 150 ps | 71.6 ps | release attempt 13 |
-| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 13 |
-| routing, LVS, parasitics | connected and clean | pass (0 router violations, 306,926 vias) | release attempt 13 |
-| antennas | none | pass | release attempt 13 |
-| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 13; closure-trunk-30 |
-| static IR drop | 3% per rail | 0.18% (2.10 mV), fed only at the TopMetal2 crossings | release attempt 13 |
-| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 13 |
-| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 13 |
-| testbench | every run passes | 16 of 16 bench items (12 runs); gate level 24 of 24 | release attempt 13 |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 13 |
-| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 13 |
-| size | about 31,000 cells, `LANES` 4 or 3 | 28,756 cells at synthesis with the 15 macros, 45,111 placed; `LANES` = 4 | release attempt 13 |
-| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 13 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.071 ns at slow (`u_seq/squash` to lane 0's `rb_a_enable`) | release attempt 15 |
+| hold | met at slow and fast | met; worst +0.090 ns at fast (`u_lsu/beat_data[22]` to lane 0's result buffer), +0.095 ns in mode `shift` | release attempt 15 |
+| recovery, removal | met | met (slack check, every corner and mode) | release attempt 15 |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.118 ns and 0.414 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 1.935 ns, skew 0.255 ns, port skew 0.110 ns | release attempt 15 |
+| clock pin slew | 150 ps | 76.3 ps | release attempt 15 |
+| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 15 |
+| routing, LVS, parasitics | connected and clean | pass (0 router violations, 315,806 vias) | release attempt 15 |
+| antennas | none | pass | release attempt 15 |
+| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 15; closure-trunk-30 |
+| static IR drop | 3% per rail | 0.30% (3.56 mV), fed only at the TopMetal2 crossings | release attempt 15 |
+| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 15 |
+| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 15 |
+| testbench | every run passes | 16 of 16 bench items (12 runs); gate level 24 of 24 | release attempt 15 |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 15 |
+| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 15 |
+| size | about 31,000 cells, `LANES` 4 or 3 | 29,741 cells at synthesis with the 15 macros, 46,396 placed; `LANES` = 4 | release attempt 15 |
+| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 15 |
 | starting utilization | 52% | 52.0% over the 4,005,179 um2 core L | `scripts/check_floorplan.tcl`, CI |
-| scan | chains by location in each clock domain | 8 chains, 5,231 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 13 |
-| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 13 |
-| global routing | no overflow | 0 tiles; setup -0.014 ns at the repair on one endpoint, clock tree within the limits | release attempt 11 |
-| revision B load/store budget | 4.0 ns in mode `func` | missed: setup -0.139 ns at slow, 12 endpoints; the five paths in the report all start at load inputs (`ld_data[80]` to `u_lsu/check_two[16]` worst, `ld_valid` to the load clock gates) | eco-trial5, on release attempt 10's revision A |
-| revision B ECO size | at most 3% of revision A's instances | 936 of 44,785 cells (2.09%, bound 1,343): 391 added, 292 resized, 253 moved; the count fails on one antenna diode added to the clock net `clk_trunk_gate_6_net` | eco-trial5 on release attempt 10's revision A (`make eco-count`) |
-| run time | one `make signoff` within about five hours | not measured in one run: synthesis to the closure 3 h 2 min at 12 threads (synthesis to the tree 21 min, global routing 18, detailed routing 60, closure 83; release attempt 11), post-route repair and finishing 24.5 min at 14 threads (release attempt 13); revision A's sign-off 11 min at 7 threads without the extra DRC groups, its checks 2 min | `build/signoff_times.log` and the flow's logs of release attempts 11 and 13 |
+| scan | chains by location in each clock domain | 8 chains, 5,236 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 15 |
+| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 15 |
+| global routing | no overflow | 0 tiles; the repair at global routing ended at setup -0.196 ns on its own parasitics with the flow's 4.0 ns load/store budgets (`u_lsu/check_two[2]`), 0.5 ns inside the 3.3 ns that sign-off times | release attempt 15 |
+| revision B load/store budget | 4.0 ns in mode `func` | missed: setup -0.400 ns at slow, 33 endpoints, all at the load check-bit registers `u_lsu/check_one` (18) and `check_two` (15) (`ld_data[101]` to `u_lsu/check_two[25]` worst); the store outputs meet with 1.47 ns to spare on the flow's extraction | release attempt 15 (`make eco-timing`, sign-off) |
+| revision B ECO size | at most 3% of revision A's instances | 902 of 46,411 cells (1.94%, bound 1,392): 421 added, 121 resized, 360 moved, no frozen cell touched, no clock net's connections changed | release attempt 15 (`make eco-count`) |
+| run time | one `make signoff` within about five hours | revision A: 1 h 18 min from synthesis to GDS at 12 threads, its sign-off 10 min at 6 threads without the extra DRC groups, its checks 1 min (release attempt 15) | `build/signoff_times.log` of release attempt 15 |
 
 ## Status
 
 The RTL is frozen at tag `rtl-freeze` (commit 4ee4981). Later RTL
 changes need a reason from a report, a review or a failing test, and each is
-listed in `runs/`; the last one (b3c8452) makes the injector count a
-result or result buffer injection only once its slot reaches CM
-unsquashed (`runs/injection-squash.rst`). No commit carries tag `v1.0`
-yet.
+listed in `runs/`. The last one (ccfebe0) keeps a new ARM request from
+being cleared by the count of a flip that an earlier arming matched
+(`runs/injection-rearm.rst`). No commit carries tag `v1.0` yet.
 
 Closed:
 
@@ -99,8 +97,10 @@ Closed:
   remove one rule (`make model-cases`, all fail as required)
 - the full RTL at four lanes, the testbench with its reference model, the
   bench runs, coverage, mutants and equivalence; the run `inject_squash`
-  holds injections next to slots that a failure squashes, and failed on
-  the injector before b3c8452
+  holds injections next to slots that a failure squashes and arms a
+  one-shot injection again while the first one's flip is on its way to
+  being counted (it failed on the injector before b3c8452 and before
+  ccfebe0)
 - the flow on the L floorplan with scan, clock gates, the power grid and
   pins by edge, the floorplan and scan check, the scan flush and the
   four-state simulation
@@ -110,7 +110,7 @@ Closed:
   reset released through one register per region
 - the clock trunk through the channels, routed with a double-width rule;
   the post-route repair routes it again in the guides of its first route,
-  which keeps the skew within 0.6 ns (0.562 ns in release attempt 13)
+  which keeps the skew within 0.6 ns (0.414 ns in release attempt 15)
 - the post-route repair (`flow/post_route.tcl`, `flow/eco_route.tcl`):
   setup and hold on the extraction, macro read-data buffers, a buffer
   beside each weak driver of a failing path and beside each driver that
@@ -119,8 +119,16 @@ Closed:
 - the routed repairs and the ECO read the constraints again over their
   parasitics, so that their port budgets count from sign-off's reference
   register
-- revision A: SIGNOFF PASS in release attempt 13 (3d008e6), on attempt
-  11's stages through the closure, with the project's own checks passing
+- revision A: SIGNOFF PASS in release attempt 15 (f1a9e46), one `make
+  signoff` from synthesis in a clean clone, with the project's own checks
+  passing and `--release` passing on the same database
+- the flow closes the load/store ports at revision B's 4.0 ns as well as
+  at the specification's 3.3 ns (f1a9e46), which took revision A's slack
+  on the load inputs from +0.170 ns (release attempt 14) to +0.621 ns
+- the ECO runs from revision A to a routed and filled revision B without a
+  crash: the diode names stay a gapless count (ffeb932) and the antenna
+  rounds run in the second pass, where the router keeps the clock trunk's
+  wires (ac1bff7)
 - revision B's ECO scripts, cell count, pin order and SDC checks, and the
   hand-off scripts of both revisions (`make eco`, `make handoff`)
 - the cause of the ECO's DRT-1231: the antenna repair at global routing
@@ -130,33 +138,26 @@ Closed:
 
 Open:
 
-- revision B is not signed off. On release attempt 13's revision A the
-  ECO of 3d008e6 ran its first pass (hold delays taken off the load
-  inputs, 129 store registers buffered, a diode kept off a clock trunk
-  net, no antenna violation left), but its second pass crashed in
-  OpenROAD on its first setup move (signal 11 in
-  `grt::GlobalRouter::addDirtyNet` under `rsz::SizeUpMove`). A buffer
-  inserted at the start of the session avoids that crash (f0c02b9); run
-  again so, the pass repaired to -0.023 ns on its view and routed to no
-  violation, then crashed in its first antenna round (signal 11 in
-  `odb::dbInst::getBBox` under `grt::RepairAntennas::setDiodeLoc`): the
-  first pass had destroyed a diode on a clock net, and the repair's next
-  diode name was taken. Renaming a diode into the gap in the same session
-  stopped the detailed route (DRT-0297) and was taken out; closing the
-  gap in a session of its own has not been run. The cause of the first
-  crash is not known. The first pass's
-  extraction read setup -0.511 ns, so the moved nets' placement estimates
-  are about 0.5 ns short. The best revision B sign-off remains eco-trial5's
-  on an earlier revision A: setup -0.139 ns on 12 load paths, where the
-  check-bit encoders (four `xnor2_1` levels, no larger size in the kit) get
-  too little of the 4.0 ns budget, plus one capacitance and two slew pins
-  (`runs/eco-revision-b.rst`)
-- no tag `v1.0`, and no single `make signoff` from a clean clone has
-  built revision A of 3d008e6 from synthesis; revision B's hand-off views
-  are not written
+- revision B is not signed off (release attempt 15, `runs/eco-revision-b.rst`).
+  Its setup misses by 0.400 ns at slow on 33 load check-bit endpoints:
+  the path from a south-edge pin through the head multiplexer, four XOR
+  levels and five select levels ends at a register up to 750 um away,
+  which the ECO may not move, and whose clock comes 0.25 ns before the
+  budgets' reference. Three ECO runs on three revisions A missed there
+  (eco-trial5 -0.139 ns, eco-attempt-14 -0.575 ns, eco-attempt-15). The
+  flow's 4.0 ns load/store budgets (f1a9e46) gained 0.175 ns; what is left
+  needs the check-bit registers nearer the south-west corner in revision
+  A's placement or fewer logic levels on the path. The ECO's antenna round
+  also took a diode off the trunk net `clk_trunk_gate_10_net` and routed it
+  again without its rule, which left four Metal2 spacing faults that the
+  router's own check passed and sign-off's routing and DRC checks did not.
+  The three misses stand in `signoff/pending`. Revision B's cell count,
+  pin order, SDC patch and hand-off views pass or are written
+  (`make handoff-rev-b` on release attempt 15's revision B, 1 min 30 s)
+- no tag `v1.0`, since revision B is not signed off
 - the extra DRC rule groups were not run on the release database
-- revision A's worst setup slack at slow is 87 ps and its worst hold slack
-  at fast 43 ps, so little margin is left for the chip's own variation
+- revision A's worst setup slack at slow is 71 ps and its worst hold slack
+  at fast 90 ps, so little margin is left for the chip's own variation
 - the closure's repair stops on paths that the post-route repair's weak
   driver rule mends (release attempt 11: -0.322 ns), since only the
   post-route repair has that rule
@@ -195,9 +196,8 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
 and the four-state simulation with their bad inputs. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit 0b657b0, with an empty HOME, passed in 9 min 31 s under
-`nice`; later commits change the ECO and the documents and records, which
-CI does not run.
+clone of commit fba6065, with an empty HOME, passed in 9 min 46 s under
+`nice`; later commits change only documents and records.
 
 | target | what it does |
 |---|---|
@@ -227,7 +227,8 @@ and the IHP SG13G2 PDK with its SRAM views. `make model` also needs Debian's
 the load/store ECO's. Each revision's database, GDS and SDC folder are Make
 variables: `REV_A_ODB`, `REV_A_GDS`, `REV_A_SDC` (the flow's `6_final.odb`,
 `6_final.gds` and `constraints/`) and `REV_B_ODB`, `REV_B_GDS`, `REV_B_SDC`
-(`build/eco/vxu_eco.odb`, `build/eco/vxu_eco.gds` and `build/eco/constraints/`).
+(the ECO's `6_final.odb` and `6_final.gds` under `build/eco/results`, and
+`build/eco/constraints/`).
 The flow or `make eco` runs first only when the default database is used.
 Nothing here is committed. The chip team's notes are in `doc/integration.rst`.
 
@@ -247,9 +248,10 @@ not match them at nominal). The slow and fast SPEF are therefore the nominal
 extraction scaled as sign-off scales it, not a max-RC or min-RC extraction.
 The SDCs source `/opt/signoff/sdc.tcl` for their port budgets.
 `make handoff-cases` runs the script's bad inputs. `make handoff-rev-a`
-in the clone of release attempt 13 (3d008e6) wrote revision A's views from
-that run's signed-off database in 1 min 56 s with two threads. Revision
-B's views follow its routed database.
+and `make handoff-rev-b` wrote the views of release attempt 15's two
+revisions, with its databases given by path, in 1 min 35 s and 1 min 30 s
+at two threads. Revision B's views are of a revision that has not passed
+sign-off.
 
 ## Layout of the repository
 
