@@ -536,3 +536,9 @@ spacing faults come from the one trunk net that the antenna round routed
 again without its rule: the detailed router's own check passed it, and
 sign-off's routing check and the kit's deck did not. Neither has been
 mended.
+
+With the three misses in ``signoff/pending`` and the figures recorded,
+``signoff run signoff/vxu_eco.toml -j 6`` in a clone of d4b1e1e on the same
+revision B (22:45 to 22:57) ended ``SIGNOFF OPEN vxu_eco (not signed off):
+27 passed; open: routing, drc, slack``, its record check comparing the
+figures with ``runs/signoff.csv``.

@@ -29,7 +29,7 @@ sign-off and checks.
 | level | verdict | run |
 |---|---|---|
 | `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no lock folder beside the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`) | release attempt 15, f1a9e46 |
-| `vxu_eco` (revision B) | not signed off: SIGNOFF FAIL, 26 checks pass; setup -0.400 ns at slow on 33 load check-bit endpoints, and four Metal2 spacing faults (routing) and seven M2.b markers (DRC) on one clock trunk net; the three misses stand in `signoff/pending` | release attempt 15, f1a9e46 (`runs/eco-revision-b.rst`) |
+| `vxu_eco` (revision B) | not signed off: SIGNOFF FAIL in the run, 26 checks pass; setup -0.400 ns at slow on 33 load check-bit endpoints, and four Metal2 spacing faults (routing) and seven M2.b markers (DRC) on one clock trunk net. With these three misses in `signoff/pending` and the run's figures recorded, `signoff run signoff/vxu_eco.toml -j 6` on the same database (d4b1e1e, 22:45 to 22:57) ends `SIGNOFF OPEN vxu_eco: 27 passed; open: routing, drc, slack` | release attempt 15, f1a9e46 (`runs/eco-revision-b.rst`) |
 
 The project's own checks of revision A passed in release attempt 15:
 clock insertion and skew, scan structure, shift and flush, and the
@@ -196,7 +196,7 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
 and the four-state simulation with their bad inputs. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit fba6065, with an empty HOME, passed in 9 min 46 s under
+clone of commit 8ca7913, with an empty HOME, passed in 8 min 54 s under
 `nice`; later commits change only documents and records.
 
 | target | what it does |
