@@ -78,11 +78,14 @@ In detail:
   route in a session of its own, repairs slew, capacitance and setup on
   that extraction (any combinational cell or buffer may change; flops,
   clock gates, macros, the clock network and the cells on the ports' own
-  nets stay), routes what it changed and fills the rows
+  nets stay), routes what it changed, repairs antennas in rounds of
+  detailed routing and fills the rows
 - the antenna repair may add diodes to any signal net, as the flow does
   after detailed routing. A diode that it puts on a clock net is taken out
   again, and that net is routed again without its double-width rule, which
-  doubles the metal area that the antenna ratio counts
+  doubles the metal area that the antenna ratio counts. The repair names a
+  new diode by the count of diodes, so the highest-numbered diode takes the
+  name of the one taken out
 - fill is removed before and placed again after routing
 
 Sign-off of revision B holds the netlist's logic, the clock tree, the port
@@ -167,8 +170,18 @@ Limits
   global router's callback). The second pass therefore starts by putting a
   ``buf_1`` in front of ``st_valid``'s output buffer, which the repair may
   size or take out like any other buffer.
-- Revision B's limits are not locked. Sign-off's lock check wants locked
-  limits in the configuration, and it has not been run on revision B.
+- Revision B's limits are not locked. Sign-off's lock check passes on its
+  configuration with the note that it includes no locked limits, so its
+  limits are its own.
+- A clock trunk net routed again without its rule after its diode came off
+  can break the Metal2 spacing rule where the router's own check sees no
+  fault: in release attempt 15, ``clk_trunk_gate_10_net`` left four spacing
+  faults for sign-off's routing check and seven M2.b markers for the kit's
+  deck.
+- The load check-bit registers (``u_lsu/check_one``, ``check_two``) stay
+  where revision A placed them, up to 750 um from the south-west pins, so
+  their paths from the load inputs miss the 4.0 ns budget (-0.400 ns in
+  release attempt 15).
 
 Database and views
 ------------------
