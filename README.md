@@ -99,8 +99,8 @@ Closed:
   bench runs, coverage, mutants and equivalence; the run `inject_squash`
   holds injections next to slots that a failure squashes and arms a
   one-shot injection again while the first one's flip is on its way to
-  being counted (it failed on the injector before b3c8452 and before
-  ccfebe0)
+  being counted (its squash cases failed on the injector before b3c8452,
+  its rearm sweep before ccfebe0)
 - the flow on the L floorplan with scan, clock gates, the power grid and
   pins by edge, the floorplan and scan check, the scan flush and the
   four-state simulation
