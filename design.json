@@ -15,6 +15,7 @@
     "rtl/vxu_csr_handshake.sv",
     "rtl/vxu_csr_ahb.sv",
     "rtl/vxu_csr.sv",
+    "rtl/vxu_check_select.sv",
     "rtl/vxu_lsu.sv",
     "rtl/vxu_seq_injector.sv",
     "rtl/vxu_seq_completion.sv",

@@ -63,6 +63,8 @@ module vxu_lsu #(
   logic [LANES*7-1:0]  held_two;
   logic [LANES*7-1:0]  check_one;
   logic [LANES*7-1:0]  check_two;
+  logic [LANES*7-1:0]  check_one_next;
+  logic [LANES*7-1:0]  check_two_next;
   logic [LANES*7-1:0]  check_flip;
   logic                encode_open;
   logic                encoder_armed;
@@ -170,10 +172,32 @@ module vxu_lsu #(
     assign check_flip[7*lane +: 7] = armed_check & {7{encode_hit & (armed_lane == 2'(lane))}};
   end
 
-  // The select comes after the encoders, to keep beat_take off the encoder path.
+  // The select comes after the encoders, to keep beat_take off the encoder path. Each select keeps its
+  // own hierarchy: flattened, synthesis took the entry encodings for early signals and folded the
+  // enable's terms in behind them, five gates after the last XOR level of the load input paths.
+  (* keep_hierarchy *)
+  vxu_check_select #(
+    .WIDTH (LANES*7)
+  ) u_select_one (
+    .load  (load_head_enable),
+    .entry (entry_one),
+    .held  (held_one),
+    .check (check_one_next)
+  );
+
+  (* keep_hierarchy *)
+  vxu_check_select #(
+    .WIDTH (LANES*7)
+  ) u_select_two (
+    .load  (load_head_enable),
+    .entry (entry_two),
+    .held  (held_two),
+    .check (check_two_next)
+  );
+
   always_ff @(posedge clk) begin
-    check_one <= load_head_enable ? entry_one : held_one;
-    check_two <= load_head_enable ? entry_two : held_two;
+    check_one <= check_one_next;
+    check_two <= check_two_next;
   end
 
   assign agree = check_one == (check_two ^ check_flip);
