@@ -154,9 +154,10 @@ ports at revision B's 4.0 ns in place of 3.3 ns, so that the flow's repairs
 already work on those paths. Sign-off timed revision A at 3.3 ns, and the
 SDCs in revision A's hand-off give 3.3 ns, as in the table.
 
-Revision B's constraints are the ECO's patched copy of revision A's, which
-the hand-off will copy as they are. The column above gives the budget that
-the ECO is for; that copy is not yet written, so it is not checked here.
+Revision B's constraints are the ECO's patched copy of revision A's, and
+revision B's hand-off copies them as they are. In release attempt 15 the
+project's SDC patch check found the budgets of the column above in that
+copy, and every other line as in revision A's.
 
 Resets
 ------
@@ -329,5 +330,7 @@ Every measured figure in this note is from revision A, apart from
 revision B's pin positions from eco-trial5. Revision A's hand-off views
 were written from release attempt 15's database by ``make handoff-rev-a``,
 which took 1 min 35 s at two threads.
-Revision B's clock, budget, drop and power figures are not yet measured,
-and its hand-off views are not yet written.
+Revision B's hand-off views were written by ``make handoff-rev-b`` from
+release attempt 15's revision B, which has not passed sign-off. This note
+gives none of revision B's clock, budget, drop or power figures. The README
+holds its sign-off result.
