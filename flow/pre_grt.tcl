@@ -39,3 +39,32 @@ foreach net [[ord::get_db_block] getNets] {
     assign_ndr -ndr clock_double -net [$net getName]
   }
 }
+
+# TRUNK DIODES
+# Every load of a trunk net gets a diode beside its pin here. Revision B's ECO routes the trunk again,
+# and may not add a diode to a clock net: in release attempt 15 its antenna round put one on
+# clk_trunk_gate_10_net, and the net, taken off it and routed again without its rule to halve the
+# ratio, came out with four Metal2 spacing faults that the router's own check did not report.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master trunk_diode_$diodes]
+    $diode setLocation [$pin xMin] [$pin yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+detailed_placement
+check_placement
+global_connect
+puts "VXU trunk: $diodes diodes beside the trunk's loads"
