@@ -66,4 +66,16 @@ postroute: closure
 	cp $(VXU_RESULTS)/5_5_post_route.odb $(VXU_RESULTS)/5_route.odb
 	$(VXU_STAGES) record $(VXU_RESULTS) postroute
 
-$(eval $(call vxu_stage,finish,postroute))
+# SECOND POST-ROUTE PASS
+# The post-route repair judges the nets that it changes on placement estimates, and its own route can
+# take back part of what it gained: in release attempt 16 it repaired to +0.103 ns on its view, and its
+# routed result read -0.061 ns at sign-off (lane 2's cm_code[16] to lane 3's rb_a_enable). The same
+# repair runs again on the first pass's extraction, and its result stands in for the route's.
+.PHONY: postroute2
+postroute2: postroute
+	$(VXU_STAGES) prepare $(VXU_RESULTS) postroute2
+	if [ ! -f $(VXU_RESULTS)/5_6_post_route.odb ]; then $(call vxu_routed_pass,5_5_post_route,5_6_post_route,post_route.tcl); fi
+	cp $(VXU_RESULTS)/5_6_post_route.odb $(VXU_RESULTS)/5_route.odb
+	$(VXU_STAGES) record $(VXU_RESULTS) postroute2
+
+$(eval $(call vxu_stage,finish,postroute2))

@@ -46,6 +46,10 @@ set stages {
     results {5_5_*}
     inputs {flow/post_route.tcl flow/eco_route.tcl}
   }
+  postroute2 {
+    results {5_6_*}
+    inputs {flow/post_route.tcl flow/eco_route.tcl flow/flow.mk}
+  }
   finish {
     results {6_*}
     inputs {flow/config.mk#FINISHING flow/pre_final.tcl flow/net_names.tcl}
