@@ -3,8 +3,11 @@ VXU_ROOT_DIR := $(abspath $(VXU_ECO_DIR)/..)
 
 # REVISION B
 # The ECO starts from revision A's final database. Its first pass moves the ports, repairs and routes
-# (eco/revision_b.tcl); the second repairs what that route left on its extraction, routes again,
-# repairs antennas and fills (eco/revision_b_repair.tcl). A start database given on the command line
+# (eco/revision_b.tcl); the second and the third each repair what the route before them left on its
+# extraction, route again, repair antennas and fill (eco/revision_b_repair.tcl). The third pass is
+# there because the second judges the nets that it changes on placement estimates: in release attempt
+# 16 it repaired to +0.087 ns on its view, and sign-off read -0.012 ns on a path that its route had
+# changed (lane 0's cm_rb_code[6] to lane 3's rb_a_enable). A start database given on the command line
 # (VXU_ECO_START=...) is taken as it is, without building revision A.
 ECO_BUILD = $(abspath $(BUILD))/eco
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/vxu/eco
@@ -22,11 +25,13 @@ eco: eco-sdc $(if $(filter $(abspath $(FINAL)),$(VXU_ECO_START)),$(FLOW_BUILT))
 	rm -rf $(ECO_RESULTS); mkdir -p $(ECO_RESULTS); \
 	VXU_ECO_START=$(VXU_ECO_START) VXU_ECO_SDC=$(ECO_SDC)/vxu_flow.sdc VXU_ECO_OUT=$(ECO_RESULTS) \
 	  $(VXU_ECO_ORFS) RUN_SCRIPT=$(VXU_ECO_DIR)/revision_b.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
-	VXU_CLOSURE_INPUT=6_0_eco VXU_CLOSURE_OUTPUT=6_1_fill \
-	  $(VXU_ECO_ORFS) RUN_SCRIPT=$(VXU_ROOT_DIR)/flow/closure_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run; \
-	VXU_CLOSURE_INPUT=6_0_eco VXU_CLOSURE_OUTPUT=6_1_fill \
-	  $(VXU_ECO_ORFS) VXU_FLOW_SDC=$(ECO_SDC)/vxu_flow.sdc RUN_SCRIPT=$(VXU_ECO_DIR)/revision_b_repair.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_repair run; \
+	for pass in 6_0_eco:6_0_repair 6_0_repair:6_1_fill; do \
+	  VXU_CLOSURE_INPUT=$${pass%:*} VXU_CLOSURE_OUTPUT=$${pass#*:} \
+	    $(VXU_ECO_ORFS) RUN_SCRIPT=$(VXU_ROOT_DIR)/flow/closure_extract.tcl RUN_LOG_NAME_STEM=$${pass#*:}_extract run; \
+	  VXU_CLOSURE_INPUT=$${pass%:*} VXU_CLOSURE_OUTPUT=$${pass#*:} \
+	    $(VXU_ECO_ORFS) VXU_FLOW_SDC=$(ECO_SDC)/vxu_flow.sdc RUN_SCRIPT=$(VXU_ECO_DIR)/revision_b_repair.tcl \
+	    RUN_LOG_NAME_STEM=$${pass#*:} run; \
+	done; \
 	$(VXU_ECO_ORFS) do-6_report; \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
 	$(VXU_ECO_ORFS) do-gds; \

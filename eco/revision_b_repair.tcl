@@ -1,12 +1,13 @@
-# Revision B's second pass: what the ECO's own route left, repaired on its extraction, then fill.
+# Revision B's second and third passes: what the route before each left, repaired on its extraction,
+# then fill.
 # The first pass (eco/revision_b.tcl) judges the moved ports' nets on placement estimates, and routed
 # they read longer: on release attempt 9's revision A its sign-off read setup -0.240 ns at slow
 # (ld_data[122] through the hold buffer moved beside the pin, which drove 0.17 pF) and 398 fF on
 # u_lsu/store_output[86]/Q (trial2). Only cells that the ECO may change are repaired here, only their
 # nets lose their wires, and the detailed route redraws those, the clock trunk in its own guides.
-# Run through the flow's make (target run) with VXU_CLOSURE_INPUT=6_0_eco, VXU_CLOSURE_OUTPUT=6_1_fill
-# and VXU_FLOW_SDC naming revision B's flow constraints, after flow/closure_extract.tcl has extracted
-# the input.
+# Run through the flow's make (target run) with VXU_CLOSURE_INPUT and VXU_CLOSURE_OUTPUT (6_0_eco to
+# 6_0_repair, then 6_0_repair to 6_1_fill) and VXU_FLOW_SDC naming revision B's flow constraints, after
+# flow/closure_extract.tcl has extracted the input.
 source $::env(VXU_FLOW_DIR)/routed_session.tcl
 source $::env(VXU_FLOW_DIR)/eco_route.tcl
 source [file join [file dirname [info script]] frozen.tcl]
@@ -26,7 +27,7 @@ vxu_lock_routed_cells
 # inserted after the routed cells are locked, so that the legalizer places it.
 set output [lindex [lmap iterm [[[$block findBTerm st_valid] getNet] getITerms] {
   expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$output getName]/A] -buffer_name session_buffer
+insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$output getName]/A] -buffer_name $::env(VXU_CLOSURE_OUTPUT)_session_buffer
 
 set diode_nets [vxu_keep_diode_nets]
 
