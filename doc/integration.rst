@@ -9,11 +9,12 @@ west half of the south edge, in the same order, and gives those ports a
 4.0 ns budget in place of 3.3 ns. Everything else is the same in both.
 
 Every figure below names the run and commit that produced it. Measured
-figures are from revision A's release database (release attempt 15 in the
-run records, commit f1a9e46), which sign-off passed, unless a row names an
-earlier run. That run built revision A from synthesis to GDS in one
-``make signoff``. Revision B's figures below are not measured unless a row
-says so.
+figures are from revision A's release database (release attempt 16 in the
+run records, commit 3b776a6), which sign-off passed, unless a row names an
+earlier run. That run's ``make signoff`` built revision A from the second
+post-route pass to GDS, on the earlier stages of the ``make signoff`` of
+d13e68e, whose stage keys it found unchanged. Revision B's figures below
+are not measured unless a row says so.
 
 Outline
 -------
@@ -34,7 +35,7 @@ west                      y 0 to 1928 at x 0
 ========================  ====================================================
 
 The core keeps a margin of at least 17.5 um to every edge, the notch edges
-included. A region query of release attempt 15's GDS found no shape inside
+included. A region query of release attempt 16's GDS found no shape inside
 the quarter other than the boundary layer (189/4), which covers the whole
 2892 x 1928 um rectangle. The LEF abstract gives the L itself as an OVERLAP
 polygon.
@@ -47,7 +48,7 @@ pitch. Pins on the west and notch west edges are Metal3 and pins on the
 south and notch south edges Metal2. Every pin is 0.2 um wide and reaches
 0.8 um into the die. Bus bits run from bit 0 upwards. The positions below
 are pin centres, from revision A's pin order written by
-``scripts/pin_order.tcl`` from release attempt 15's routed database. They
+``scripts/pin_order.tcl`` from release attempt 16's routed database. They
 are the positions of run route-floorplan-h (0f70beb), whose second
 floorplan moved the fabric group under the gap between columns 2 and 3 and
 widened the completion pitch. The other groups stand where they stood on
@@ -100,15 +101,15 @@ arrivals.
 ====================================  ==============  ==============  ======================================================
 Figure                                ``clk``         ``hclk``        Run and commit
 ====================================  ==============  ==============  ======================================================
-insertion, slow, nominal extraction   2.118 ns        0.607 ns        ``scripts/clock_report.tcl`` on release attempt 15's
-                                                                      routed database (f1a9e46), flow's SPEF
-skew, slow, nominal extraction        0.414 ns        0.114 ns        as above
-mean register arrival, slow           1.935 ns        0.552 ns        release attempt 15, sign-off
-mean register arrival, typical        1.232 ns        0.346 ns        release attempt 15, sign-off
-mean register arrival, fast           0.841 ns        0.229 ns        release attempt 15, sign-off
-sign-off skew                         0.255 ns        -               release attempt 15, sign-off
-clock pin slew, typical               76.3 ps         -               release attempt 15, sign-off (limit 150 ps)
-register skew on port paths           0.110 ns        -               release attempt 15, sign-off (limit 0.5 ns)
+insertion, slow, nominal extraction   2.154 ns        0.599 ns        ``scripts/clock_report.tcl`` on release attempt 16's
+                                                                      routed database (3b776a6), flow's SPEF
+skew, slow, nominal extraction        0.450 ns        0.099 ns        as above
+mean register arrival, slow           1.967 ns        0.558 ns        release attempt 16, sign-off
+mean register arrival, typical        1.255 ns        0.350 ns        release attempt 16, sign-off
+mean register arrival, fast           0.857 ns        0.231 ns        release attempt 16, sign-off
+sign-off skew                         0.290 ns        -               release attempt 16, sign-off
+clock pin slew, typical               69.3 ps         -               release attempt 16, sign-off (limit 150 ps)
+register skew on port paths           0.120 ns        -               release attempt 16, sign-off (limit 0.5 ns)
 ====================================  ==============  ==============  ======================================================
 
 The specification's limits for the ``clk`` tree are 3.0 ns of insertion
@@ -149,7 +150,7 @@ latency ignored, and no hold check, because its release is resynchronized.
 The crossings between ``clk`` and ``hclk`` lie inside the block, each
 bounded by one core period with no hold check.
 
-In release attempt 15 the flow's own constraints closed the load and store
+In release attempt 16 the flow's own constraints closed the load and store
 ports at revision B's 4.0 ns in place of 3.3 ns, so that the flow's repairs
 already work on those paths. Sign-off timed revision A at 3.3 ns, and the
 SDCs in revision A's hand-off give 3.3 ns, as in the table.
@@ -195,17 +196,17 @@ Chain    Clock     Ports                       Flops
                    ``scan_out[7]``
 =======  ========  ==========================  ======================================
 
-The chain lengths are from the scan flush of release attempt 15, which
+The chain lengths are from the scan flush of release attempt 16, which
 traced the chains on revision A's routed database (5236 scan flops) and
 shifted a pattern through each of them. The chains are stitched after
 global placement, so their order is that of each revision's delivered
 netlist. Revision B's chains have not been traced. No chain ends on the
-first stage of a synchronizer. In release attempt 15 every ``scan_in[i]``
+first stage of a synchronizer. In release attempt 16 every ``scan_in[i]``
 passes its own ``sg13g2_buf_2`` before the scan input of its chain's first
-flop, and ``scan_in[4]`` and ``scan_in[5]`` pass a hold delay cell
-(``sg13g2_dlygate4sd3_1``) before that buffer. On ``scan_in[1]``,
-``scan_in[3]`` and ``scan_in[7]`` a repeater (``sg13g2_buf_8``) stands
-between that buffer and the flop.
+flop, and ``scan_in[0]``, ``scan_in[4]`` and ``scan_in[5]`` pass a hold
+delay cell (``sg13g2_dlygate4sd3_1``) before that buffer. On
+``scan_in[1]``, ``scan_in[3]`` and ``scan_in[7]`` a repeater
+(``sg13g2_buf_8``) stands between that buffer and the flop.
 
 Supply
 ------
@@ -234,7 +235,7 @@ VSS      38          247         200, 400, ... 1800 (east of x = 1446 um: 200 to
 =======  ==========  ==========  ==================================================
 
 The straps' positions, widths and lengths above were read from revision A's
-final database of release attempt 15. ``scripts/power_sources.tcl`` gives
+final database of release attempt 16. ``scripts/power_sources.tcl`` gives
 the same crossings on that run's floorplan and final databases, and they
 match the sign-off configuration's source list point for point.
 
@@ -252,15 +253,15 @@ adds to it, so they share the 3%.
 ===================================  ==================  ==================  ======================
 Figure                               VDD                 VSS                 Source
 ===================================  ==================  ==================  ======================
-unit's static drop                   0.30% (3.56 mV)     0.25% (2.97 mV)     release attempt 15
+unit's static drop                   0.29% (3.44 mV)     0.17% (2.07 mV)     release attempt 16
 limit per rail                       3%                  3%                  the specification
-left for the levels above            2.70% (32.4 mV)     2.75% (33.0 mV)     the two rows above,
+left for the levels above            2.71% (32.6 mV)     2.83% (33.9 mV)     the two rows above,
                                                                              at 1.20 V
 ===================================  ==================  ==================  ======================
 
 The drop was computed at the power of the bench's workload at the typical
-corner (1.20 V, 25 C): 131.5 mW, of which 50.0 mW in the SRAMs
-(release attempt 15). Revision B's drop is not measured.
+corner (1.20 V, 25 C): 130.5 mW, of which 50.0 mW in the SRAMs
+(release attempt 16). Revision B's drop is not measured.
 
 Hand-off views
 --------------
@@ -282,8 +283,8 @@ would hide hold misses at the chip.
   at every corner and scale the capacitance by 1.12 at slow and 0.88 at
   fast, with resistance nominal, as sign-off times those corners. The slow
   and fast SPEF are therefore scaled nominal extractions, not max-RC and
-  min-RC extractions. Sign-off's wire capacitance reads 710.8, 634.7 and
-  558.5 pF at slow, typical and fast (release attempt 15).
+  min-RC extractions. Sign-off's wire capacitance reads 710.8, 634.6 and
+  558.5 pF at slow, typical and fast (release attempt 16).
 - Timing views. Each Liberty file is written from that corner's SPEF in mode
   ``func``, from a copy of ``vxu_func.sdc`` made at run time without its
   ``set_driving_cell`` line, because write_timing_model counts the port's
@@ -294,11 +295,11 @@ would hide hold misses at the chip.
 - Abstract. Each signal pin carries the antenna gate and diffusion areas
   of the cell pins on its net inside the block, the largest value of each
   cell pin over all layers, since OpenROAD's abstract writes none. In
-  release attempt 15 every port reaches one cell pin besides antenna
+  release attempt 16 every port reaches one cell pin besides antenna
   diodes, and the 30 unread AHB inputs reach none.
 - Netlist. It is written from the routed database without fill cells and
   holds the tie cells, antenna diodes and the fifteen SRAM instances. In
-  release attempt 15 these are 8,452 tie cells and 421 diodes.
+  release attempt 16 these are 8,452 tie cells and 724 diodes.
 
 Estimates
 ---------
@@ -316,10 +317,10 @@ the SRAM's abstract or on typical-only analysis, and are estimates:
   estimates.
 - Power and IR drop are computed at the typical corner only. Neither is
   measured at slow or fast.
-- Clock pin slew is judged at the typical corner only (76.3 ps,
-  release attempt 15). The SRAM's clock pin allows 595 ps at slow, 476 ps at
-  typical and 380 ps at fast. On release attempt 15's database the SRAM
-  clock pins see at most 41.7, 26.5 and 17.7 ps at those corners. They
+- Clock pin slew is judged at the typical corner only (69.3 ps,
+  release attempt 16). The SRAM's clock pin allows 595 ps at slow, 476 ps at
+  typical and 380 ps at fast. On release attempt 16's database the SRAM
+  clock pins see at most 41.7, 26.5 and 17.6 ps at those corners. They
   were read with OpenROAD, one session a corner, from that corner's hand-off
   SPEF with ``vxu_func.sdc`` and propagated clocks.
 - The kit's fast SRAM view is at -55 C, while the standard cells' fast view
@@ -328,8 +329,8 @@ the SRAM's abstract or on typical-only analysis, and are estimates:
 
 Every measured figure in this note is from revision A, apart from
 revision B's pin positions from eco-trial5. Revision A's hand-off views
-were written from release attempt 15's database by ``make handoff-rev-a``,
-which took 1 min 35 s at two threads.
+were written from release attempt 16's database by ``make handoff-rev-a``,
+which took 1 min 30 s at two threads.
 Revision B's hand-off views were written by ``make handoff-rev-b`` from
 release attempt 15's revision B, which has not passed sign-off. This note
 gives none of revision B's clock, budget, drop or power figures. The README
