@@ -27,7 +27,7 @@ vxu_lock_routed_cells
 # inserted after the routed cells are locked, so that the legalizer places it.
 set output [lindex [lmap iterm [[[$block findBTerm st_valid] getNet] getITerms] {
   expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$output getName]/A] -buffer_name $::env(VXU_CLOSURE_OUTPUT)_session_buffer
+insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$output getName]/A] -buffer_name session_buffer_$::env(VXU_CLOSURE_OUTPUT)
 
 set diode_nets [vxu_keep_diode_nets]
 
