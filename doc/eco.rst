@@ -80,9 +80,14 @@ In detail:
   clock gates, macros, the clock network and the cells on the ports' own
   nets stay), routes what it changed, repairs antennas in rounds of
   detailed routing and fills the rows
-- the antenna repair may add diodes to any signal net, as the flow does
-  after detailed routing. A diode that it puts on a clock net is taken out
-  again, and that net is routed again without its double-width rule, which
+- a third pass runs the same script on the second pass's extraction, for
+  what the second pass's own route took back
+- every load of the clock trunk has carried a diode since revision A's
+  global routing (``flow/pre_grt.tcl``), so the trunk, which each pass
+  routes again in its own guides, keeps its protection. The antenna repair
+  may add diodes to any signal net, as the flow does after detailed
+  routing. A diode that it still puts on a clock net is taken out again,
+  and that net is routed again without its double-width rule, which
   doubles the metal area that the antenna ratio counts. The repair names a
   new diode by the count of diodes, so the highest-numbered diode takes the
   name of the one taken out
@@ -159,17 +164,20 @@ Limits
 - The first pass reads revision A's extraction (the flow's ``6_final.spef``,
   scaled to each corner's RC as at sign-off) for every net the ECO leaves
   alone, and placement estimates for the moved ports' nets and the nets it
-  changes; the second pass reads the extraction of the first pass's route,
-  with estimates for what it changes. The wires of its own route, and the
-  neighbours' new wires, are first seen by sign-off's extraction.
+  changes; the second and third passes read the extraction of the route
+  before them, with estimates for what they change. The wires of the last
+  route, and the neighbours' new wires, are first seen by sign-off's
+  extraction. A pass can therefore end worse than it started: on the
+  revision A of release attempt 16's first run, a third pass took the
+  flow's extraction of revision B from -0.058 to -0.080 ns.
 - The constraints pick the register nearest the mean clock arrival as the
   port budgets' reference when they are read, so both passes read them
   again over their parasitics.
 - OpenROAD's ``repair_timing`` crashes on its first move in a second-pass
   session where no inserted buffer stands before it (signal 11 in the
-  global router's callback). The second pass therefore starts by putting a
-  ``buf_1`` in front of ``st_valid``'s output buffer, which the repair may
-  size or take out like any other buffer.
+  global router's callback). The second and third passes therefore start
+  by putting a ``buf_1`` in front of ``st_valid``'s output buffer, which
+  the repair may size or take out like any other buffer.
 - Revision B's limits are not locked. Sign-off's lock check passes on its
   configuration with the note that it includes no locked limits, so its
   limits are its own.
@@ -177,11 +185,14 @@ Limits
   can break the Metal2 spacing rule where the router's own check sees no
   fault: in release attempt 15, ``clk_trunk_gate_10_net`` left four spacing
   faults for sign-off's routing check and seven M2.b markers for the kit's
-  deck.
+  deck. With the trunk's own diodes no antenna round of release attempt 16
+  put a diode on a clock net, but the fallback is still there.
 - The load check-bit registers (``u_lsu/check_one``, ``check_two``) stay
-  where revision A placed them, up to 750 um from the south-west pins, so
-  their paths from the load inputs miss the 4.0 ns budget (-0.400 ns in
-  release attempt 15).
+  where revision A placed them, up to 750 um from the south-west pins. With
+  one select level behind the encoders (``runs/check-select.rst``) their
+  paths from the load inputs meet the 4.0 ns budget (+0.060 ns at
+  sign-off and +0.201 ns on the flow's extraction in release attempt 16),
+  where they missed by 0.400 ns in release attempt 15.
 
 Database and views
 ------------------

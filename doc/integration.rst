@@ -10,11 +10,12 @@ west half of the south edge, in the same order, and gives those ports a
 
 Every figure below names the run and commit that produced it. Measured
 figures are from revision A's release database (release attempt 16 in the
-run records, commit 3b776a6), which sign-off passed, unless a row names an
-earlier run. That run's ``make signoff`` built revision A from the second
-post-route pass to GDS, on the earlier stages of the ``make signoff`` of
-d13e68e, whose stage keys it found unchanged. Revision B's figures below
-are not measured unless a row says so.
+run records, the database of its run 16b, commit 3b776a6), which sign-off
+passed, unless a row names an earlier run. Run 16b's ``make signoff``
+built revision A from the second post-route pass to GDS, on the stages
+that run 16a (d13e68e) had built from synthesis and whose content keys it
+found unchanged. Revision B's figures below are not measured unless a row
+says so.
 
 Outline
 -------
@@ -79,9 +80,9 @@ notch.
 In revision B the 260 load and store pins leave the west edge and stand on
 the west half of the south edge (x below 1446 um), in the same order from
 the south-west corner eastwards. Their layer, pitch and positions are the
-ECO's: revision B's pin order (``make pin-order`` on the ECO trial
-eco-trial5, which has not passed sign-off) puts them on Metal2 at
-x = 20.00 to 890.24 um in revision A's order. The other groups do not move.
+ECO's: revision B's pin order (``make pin-order`` on release attempt 16's
+revision B, run 16d) puts them on Metal2 at x = 20.00 to 890.24 um in
+revision A's order. The other groups do not move.
 
 Clocks
 ------
@@ -156,9 +157,9 @@ already work on those paths. Sign-off timed revision A at 3.3 ns, and the
 SDCs in revision A's hand-off give 3.3 ns, as in the table.
 
 Revision B's constraints are the ECO's patched copy of revision A's, and
-revision B's hand-off copies them as they are. In release attempt 15 the
-project's SDC patch check found the budgets of the column above in that
-copy, and every other line as in revision A's.
+revision B's hand-off copies them as they are. In release attempt 16
+(run 16d) the project's SDC patch check found the budgets of the column
+above in that copy, and every other line as in revision A's.
 
 Resets
 ------
@@ -328,10 +329,10 @@ the SRAM's abstract or on typical-only analysis, and are estimates:
   two temperatures.
 
 Every measured figure in this note is from revision A, apart from
-revision B's pin positions from eco-trial5. Revision A's hand-off views
+revision B's pin positions. Revision A's hand-off views
 were written from release attempt 16's database by ``make handoff-rev-a``,
 which took 1 min 30 s at two threads.
 Revision B's hand-off views were written by ``make handoff-rev-b`` from
-release attempt 15's revision B, which has not passed sign-off. This note
-gives none of revision B's clock, budget, drop or power figures. The README
-holds its sign-off result.
+release attempt 16's revision B (run 16d), which passed sign-off. This
+note gives none of revision B's clock, budget, drop or power figures. The
+README holds its sign-off result and figures.

@@ -542,3 +542,133 @@ With the three misses in ``signoff/pending`` and the figures recorded,
 revision B (22:45 to 22:57) ended ``SIGNOFF OPEN vxu_eco (not signed off):
 27 passed; open: routing, drc, slack``, its record check comparing the
 figures with ``runs/signoff.csv``.
+
+Revision B of release attempt 16
+--------------------------------
+
+Release attempt 16 (``release-run.rst``) ran the ECO four times, once in
+each of its ``make signoff`` runs, at six or seven threads. Its revision A
+has the select of the load check registers in a module of its own
+(``check-select.rst``) and a diode beside every load of the clock trunk
+(d13e68e).
+
+Run 16a ran the two passes of ac1bff7 on run 16a's revision A, which
+itself missed setup by 0.061 ns. The first pass took no hold delays off
+the load inputs, buffered 129 store registers and stopped its repair at
+-0.061 ns on revision A's own miss. Its extraction read -0.298 ns
+(``u_lsu/check_two[23]``), and the second pass repaired to +0.057 ns. No
+antenna round put a diode on a clock net, and routing and DRC passed.
+Sign-off::
+
+    fail setup/func/slow_1p08V_125C: -0.057433 ns (at least 0), ld_data[97] to u_lsu/check_two[23]$_DFF_P_/D; 3 of 11378 endpoints miss, by 0.07915 ns in all
+
+Of the path's 2.66 ns, the input buffer (``buf_2``) took 0.445 ns into
+160 fF, the head multiplexer 0.536 ns, four ``xnor2`` levels 1.31 ns and
+the select's ``mux2`` 0.36 ns: the five select gates of attempt 15 are
+gone.
+
+Run 16b ran the same two passes on the revision A that passed sign-off.
+The first pass changed 544 cells and routed 881 nets, the second started
+at -0.253 ns on the first's extraction (38 endpoints under its margin,
+nearly all load check bits), changed 85 cells and ended at +0.087 ns.
+Sign-off::
+
+    fail setup/func/slow_1p08V_125C: -0.012315 ns (at least 0), g_lane[0].u_lane/cm_rb_code[6]$_DFF_P_/Q to g_lane[3].u_lane/rb_a_enable$_DFF_PN0_/D; 1 of 11378 endpoints miss, by 0.01231 ns in all
+    FAIL  routing      6 of 7 items passed, 236 s
+            fail pending/*: nothing fails under the pending row vxu_eco:routing: remove the row
+
+The load check bits met. The one miss is a path of revision A's own that
+revision A met: ``cm_rb_code[6]`` drives ``drain_data[6]`` to the store
+slots 560 um away (191.5 fF), and the second pass put a ``buf_1`` on that
+net, whose route then cost more than the repair had counted. Routing and
+DRC found nothing, so the pending rows for the trunk net's faults were
+removed (c861708). The project's checks passed: ``ECO COUNT PASS: 688 of
+45250 cells changed (1.52%, bound 3.0%)``, ``PIN ORDER PASS``, ``SDC
+PATCH PASS``; ``make eco-timing`` on the flow's extraction:
+
+==========================  ==============  ==============
+worst slack (ns)            revision A      revision B
+==========================  ==============  ==============
+inputs, setup at slow       +0.944          +0.161
+outputs, setup at slow      +2.657          +1.528
+inputs, hold at fast        +0.104          +0.115
+outputs, hold at fast       +0.153          +0.314
+==========================  ==============  ==============
+
+c861708 runs the second pass's script a second time, on its own route's
+extraction. In run 16c this third pass started at -0.012 ns, changed 18
+cells (12 resized, 5 buffers), routed 60 nets and ended at +0.073 ns on
+its view, and sign-off's slack check passed at +0.060 ns (hold +0.084 ns).
+Eight groups (equiv, rtl, structure, crossings, frozen, gatesim, power,
+ir) stopped at the netlist instead::
+
+    ERROR equiv        0 of 1 items passed, 9 s
+            error run: yosys exited with 1: .../layout/final.v:45145: ERROR: syntax error, unexpected TOK_CONSTVAL, expecting TOK_ID or '#'
+
+since the third pass had named its session buffer
+``6_1_fill_session_buffer15585`` and the netlist writer left that name
+unescaped. 93f77df names it ``session_buffer_6_1_fill``, and run 16d ran
+the ECO again.
+
+Two trials were run outside the runs, from the working tree, and not
+landed:
+
+- the third pass on run 16a's revision B repaired from -0.058 to +0.066 ns
+  on its view (37 buffers, 10 resized) and read -0.080 ns on its own
+  extraction: a buffer that it moved on ``drain_data[21]`` left that net at
+  236 fF, and lane 0's ``cm_rb_code[21]`` to lane 3's ``rb_a_enable`` failed
+- a third pass that only sizes cells, to a margin of 0.05 ns, on run 16c's
+  second-pass database reached +0.022 ns on its view and +0.044 ns on its
+  extraction, against +0.060 ns for the landed third pass
+
+The extractions of these trials are the flow's, with capacitance scaled by
+1.12 at slow as sign-off scales it; on run 16a's revision A that reading
+equalled sign-off's to the picosecond.
+
+Run 16d ran the ECO of 93f77df from 03:45 to 04:20 at seven threads. Its
+three passes repeated run 16c's figures: the first pass ended at +0.033
+ns on its view, the second repaired -0.253 to +0.087 ns (85 cells, 235
+nets), the third -0.012 to +0.073 ns (18 cells, 60 nets), and no antenna
+round put a diode on a clock net. Sign-off (04:20 to 04:31)::
+
+    PASS  slack        42 of 42 items passed
+    SIGNOFF PASS vxu_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Setup is +0.060 ns at slow (``ld_data[116]`` to ``u_lsu/check_two[23]``)
+and hold +0.084 ns at fast. The project's checks passed::
+
+    added       308
+    removed       0
+    resized     133
+    moved       256
+    total       697 of 45250 (1.54%), bound 1357 (3.0%)
+    clock nets: 2306 of revision A compared, 0 changed in their connections, 126 rerouted
+    ECO COUNT PASS: 697 of 45250 cells changed (1.54%, bound 3.0%), no frozen cell touched
+    PIN ORDER PASS: 260 load/store pins on the south edge of revision B, up to x = 890.24 um, in revision A's west-edge order; 312 other pins unchanged
+    SDC PATCH PASS: vxu_flow.sdc, vxu_func.sdc, vxu_shift.sdc differ from revision A only in the load/store budgets (3.3 to 4.0 ns)
+
+with each bad input failing as its case expects. ``make eco-timing`` on
+the flow's extraction:
+
+==========================  ==============  ==============
+worst slack (ns)            revision A      revision B
+==========================  ==============  ==============
+inputs, setup at slow       +0.944          +0.201
+outputs, setup at slow      +2.657          +1.528
+inputs, hold at fast        +0.104          +0.106
+outputs, hold at fast       +0.153          +0.316
+==========================  ==============  ==============
+
+==============================  ==============  ==============  ==============
+figure                          eco-attempt-15  eco-attempt-16b eco-attempt-16d
+==============================  ==============  ==============  ==============
+revision A's load inputs, 3.3   +0.621 ns       +0.944 ns       +0.944 ns
+setup, slow                     -0.400 ns       -0.012 ns       +0.060 ns
+failing endpoints               33              1               0
+changed cells (bound 3%)        902             688             697
+routing, DRC                    4 and 7 on      clean           clean
+                                one trunk net
+==============================  ==============  ==============  ==============
+
+Revision B's scan chains were not traced, and the kit's extra DRC groups
+were not run on it.

@@ -87,6 +87,13 @@ sign-off run of revision B made by ``make eco`` of ac1bff7 on release
 attempt 14's revision A, read as the eco-trial rows, with sign-off's cell area.
 eco-attempt-15 is revision B's sign-off run within release attempt 15's
 ``make signoff``, read the same way, with sign-off's placed cells.
+Release attempt 16 is four ``make signoff`` runs (16a to 16d), the later
+ones on the earlier ones' stages (``release-run.rst``). Its rows are read
+as release attempt 15's: release-attempt-16a and 16b are revision A's
+sign-off runs of 16a and 16b (runs 16c and 16d timed 16b's database again,
+with the same figures), and the eco-attempt-16 rows revision B's sign-off
+runs of each; eco-attempt-16c's netlist groups stopped on an instance name
+that no Verilog reader takes.
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -178,6 +185,12 @@ release-attempt-14           ccfebe0   sign-off   +0.087    0.00      +0.062  0 
 eco-attempt-14               ac1bff7   sign-off   -0.575    -9.551    +0.023  -         0     -       843,394
 release-attempt-15           f1a9e46   sign-off   +0.071    0.00      +0.090  0         0     46,396  841,450
 eco-attempt-15               f1a9e46   sign-off   -0.400    -3.336    +0.091  -         4     46,817  847,024
+release-attempt-16a          d13e68e   sign-off   -0.061    -0.061    +0.080  0         0     45,220  825,349
+eco-attempt-16a              d13e68e   sign-off   -0.057    -0.079    +0.080  -         0     45,686  830,251
+release-attempt-16b          3b776a6   sign-off   +0.069    0.00      +0.082  0         0     45,235  825,594
+eco-attempt-16b              3b776a6   sign-off   -0.012    -0.012    +0.079  -         0     45,537  829,602
+eco-attempt-16c              e3aeae7   sign-off   +0.060    0.00      +0.084  -         0     45,543  829,723
+eco-attempt-16d              93f77df   sign-off   +0.060    0.00      +0.084  -         0     45,543  829,723
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records
@@ -236,6 +249,9 @@ Records
 - ``lsu-check-register.rst``: the load check bits registered, which takes
   the encoders off the path from the load head to every lane's port A
   enable, checked against the unit before it and placed by ``make ci``.
+- ``check-select.rst``: the select of the load check registers in a
+  module of its own, after synthesis had put five gates behind the
+  encoders on revision B's failing load paths.
 - ``closure-margins.rst``: the closure's electrical repair at half the
   limits, its antenna repair at global routing, and copies of tree buffers
   over the fanout limit, judged on the check bits' routed database.

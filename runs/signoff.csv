@@ -1,31 +1,31 @@
 name,figure,value
 vxu,bench_cycles,11932
 vxu,bench_cycles_per_op,16
-vxu,cell_area_um2,841450
+vxu,cell_area_um2,825594
 vxu,core_area_um2,5.39875e+06
 vxu,die_area_um2,5.57578e+06
-vxu,excepted_endpoints,2150
+vxu,excepted_endpoints,2152
 vxu,exceptions,14
-vxu,hold_slack_ns,0.089965
+vxu,hold_slack_ns,0.081535
 vxu,max_delays_ns,7.299
 vxu,period_ns,7.299
-vxu,power_mw,131.485
-vxu,setup_slack_ns,0.07074
-vxu,synth_cells,29741
-vxu,timed_endpoints,23456
-vxu,wire_length_um,3.70324e+06
+vxu,power_mw,130.509
+vxu,setup_slack_ns,0.069059
+vxu,synth_cells,28959
+vxu,timed_endpoints,23457
+vxu,wire_length_um,3.71083e+06
 vxu_eco,bench_cycles,11932
 vxu_eco,bench_cycles_per_op,16
-vxu_eco,cell_area_um2,847024
+vxu_eco,cell_area_um2,829723
 vxu_eco,core_area_um2,5.39875e+06
 vxu_eco,die_area_um2,5.57578e+06
-vxu_eco,excepted_endpoints,2150
+vxu_eco,excepted_endpoints,2152
 vxu_eco,exceptions,14
-vxu_eco,hold_slack_ns,0.090546
+vxu_eco,hold_slack_ns,0.083794
 vxu_eco,max_delays_ns,7.299
 vxu_eco,period_ns,7.299
-vxu_eco,power_mw,131.766
-vxu_eco,setup_slack_ns,-0.400161
-vxu_eco,synth_cells,29741
-vxu_eco,timed_endpoints,23456
-vxu_eco,wire_length_um,3.91546e+06
+vxu_eco,power_mw,130.788
+vxu_eco,setup_slack_ns,0.060306
+vxu_eco,synth_cells,28959
+vxu_eco,timed_endpoints,23457
+vxu_eco,wire_length_um,3.92941e+06

@@ -8,36 +8,35 @@ agree. Register file and result buffer words are SEC-DED coded in fifteen
 two-port 256x32 SRAMs. The block has an L-shaped outline whose north-east
 quarter belongs to the scalar core.
 
-![revision A, release attempt 15](doc/layout_rev_a.png)
+![revision A, release attempt 16](doc/layout_rev_a.png)
 
 The picture is revision A's routed and filled layout from release attempt
-15 (commit f1a9e46): macros in red, standard cells and fill in blue, the
-north-east quarter kept out. It is drawn from the final DEF by
-`scripts/layout_picture.py`. Revision B's picture from the same run is in
-`doc/layout_rev_b.png`; at this scale it differs only in the pins, which
+16 (database of commit 3b776a6): macros in red, standard cells and fill in
+blue, the north-east quarter kept out. It is drawn from the final DEF by
+`scripts/layout_picture.py`. Revision B's picture from the same release is
+in `doc/layout_rev_b.png`; at this scale it differs only in the pins, which
 the picture leaves out.
 
 ## Sign-off status
 
 `signoff` (version 1.6d) is the project's sign-off, and only its SIGNOFF
-PASS signs a revision off. Revision A's database comes from one `make
-signoff` run, release attempt 15 (`runs/release-run.rst`): a clean clone of
-f1a9e46 built it from synthesis to GDS in 1 h 18 min at 12 threads, then
-ran revision A's sign-off and the project's checks, and revision B's ECO,
-sign-off and checks.
+PASS signs a revision off. Both revisions come from release attempt 16
+(`runs/release-run.rst`), four `make signoff` runs in clean clones, each
+later one on a copy of the stages that the one before had built and that
+their content keys found unchanged. Run 16a built everything from
+synthesis; run 16d, a clone of 93f77df, ran both sign-offs, the project's
+checks and revision B's ECO, and its verdicts are these:
 
 | level | verdict | run |
 |---|---|---|
-| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no lock folder beside the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`) | release attempt 15, f1a9e46 |
-| `vxu_eco` (revision B) | not signed off: SIGNOFF FAIL in the run, 26 checks pass; setup -0.400 ns at slow on 33 load check-bit endpoints, and four Metal2 spacing faults (routing) and seven M2.b markers (DRC) on one clock trunk net. With these three misses in `signoff/pending` and the run's figures recorded, `signoff run signoff/vxu_eco.toml -j 6` on the same database (d4b1e1e, 22:45 to 22:57) ends `SIGNOFF OPEN vxu_eco: 27 passed; open: routing, drc, slack` | release attempt 15, f1a9e46 (`runs/eco-revision-b.rst`) |
+| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no lock folder beside the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`) | release attempt 16, run 16d (93f77df); database of run 16b (3b776a6) |
+| `vxu_eco` (revision B) | SIGNOFF PASS (29 checks pass; lock, rebuilt, levels, faults and record not applicable, as for revision A); setup +0.060 ns at slow (`ld_data[116]` to `u_lsu/check_two[23]`), hold +0.084 ns at fast | release attempt 16, run 16d (93f77df, `runs/eco-revision-b.rst`) |
 
-The project's own checks of revision A passed in release attempt 15:
-clock insertion and skew, scan structure, shift and flush, and the
-four-state reset simulation on both netlists with its bad input.
-`signoff run signoff/vxu.toml --release -j 3` in a clone of 2759c68 (the
-run's commit with its recorded figures) on the same database (21:50 to
-22:08) ended `SIGNOFF PASS vxu: 29 passed`, its record check comparing
-the run's figures with `runs/signoff.csv`.
+The project's own checks passed in run 16d: for revision A, clock
+insertion and skew, scan structure, shift and flush, and the four-state
+reset simulation on both netlists with its bad input; for revision B, the
+cell count, the pin order, the SDC patch and the port paths, with their
+bad inputs.
 
 The DRC check runs the kit's main rule groups. The kit's extra groups are
 left out (`[decks] extra_rules = false`), as a release leaves them out
@@ -46,48 +45,49 @@ thread on this die. They ran in full on closure-trunk-30's GDS (an earlier
 closed database of the same floorplan and trunk) with no marker, but not
 on the release database.
 
-The tag `v1.0` has not been set: revision B has not passed sign-off.
+The tag `v1.0` has not been set yet: the release runs (`signoff run --release`) of both levels on the recorded figures come first.
 
 ## Targets and results
 
-Revision A's figures are from release attempt 15's sign-off run of
-f1a9e46 (`runs/release-run.rst`, figures in `runs/signoff.csv`), unless
+Revision A's figures are from release attempt 16's sign-off of 3b776a6's
+database (`runs/release-run.rst`, figures in `runs/signoff.csv`), unless
 the row names another run. Run names refer to `runs/runs.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.071 ns at slow (`u_seq/squash` to lane 0's `rb_a_enable`) | release attempt 15 |
-| hold | met at slow and fast | met; worst +0.090 ns at fast (`u_lsu/beat_data[22]` to lane 0's result buffer), +0.095 ns in mode `shift` | release attempt 15 |
-| recovery, removal | met | met (slack check, every corner and mode) | release attempt 15 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.118 ns and 0.414 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 1.935 ns, skew 0.255 ns, port skew 0.110 ns | release attempt 15 |
-| clock pin slew | 150 ps | 76.3 ps | release attempt 15 |
-| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 15 |
-| routing, LVS, parasitics | connected and clean | pass (0 router violations, 315,806 vias) | release attempt 15 |
-| antennas | none | pass | release attempt 15 |
-| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 15; closure-trunk-30 |
-| static IR drop | 3% per rail | 0.30% (3.56 mV), fed only at the TopMetal2 crossings | release attempt 15 |
-| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 15 |
-| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 15 |
-| testbench | every run passes | 16 of 16 bench items (12 runs); gate level 24 of 24 | release attempt 15 |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 15 |
-| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 15 |
-| size | about 31,000 cells, `LANES` 4 or 3 | 29,741 cells at synthesis with the 15 macros, 46,396 placed; `LANES` = 4 | release attempt 15 |
-| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 15 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.069 ns at slow (lane 2's `cm_rb_code[10]` to lane 3's `rb_a_enable`) | release attempt 16 |
+| hold | met at slow and fast | met; worst +0.082 ns at fast (`u_lsu/beat_data[32]` to lane 1's result buffer), +0.095 ns in mode `shift` | release attempt 16 |
+| recovery, removal | met | met (slack check, every corner and mode) | release attempt 16 |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.154 ns and 0.450 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 1.967 ns, skew 0.290 ns, port skew 0.120 ns | release attempt 16 |
+| clock pin slew | 150 ps | 69.3 ps | release attempt 16 |
+| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 16 |
+| routing, LVS, parasitics | connected and clean | pass (0 router violations, 308,217 vias) | release attempt 16 |
+| antennas | none | pass | release attempt 16 |
+| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 16; closure-trunk-30 |
+| static IR drop | 3% per rail | 0.29% (3.44 mV), fed only at the TopMetal2 crossings | release attempt 16 |
+| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 16 |
+| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 16 |
+| testbench | every run passes | 16 of 16 bench items (12 runs); gate level 24 of 24 | release attempt 16 |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 16 |
+| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 16 |
+| size | about 31,000 cells, `LANES` 4 or 3 | 28,959 cells at synthesis with the 15 macros, 45,235 placed; `LANES` = 4 | release attempt 16 |
+| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 16 |
 | starting utilization | 52% | 52.0% over the 4,005,179 um2 core L | `scripts/check_floorplan.tcl`, CI |
-| scan | chains by location in each clock domain | 8 chains, 5,236 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 15 |
-| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 15 |
-| global routing | no overflow | 0 tiles; the repair at global routing ended at setup -0.196 ns on its own parasitics with the flow's 4.0 ns load/store budgets (`u_lsu/check_two[2]`), 0.5 ns inside the 3.3 ns that sign-off times | release attempt 15 |
-| revision B load/store budget | 4.0 ns in mode `func` | missed: setup -0.400 ns at slow, 33 endpoints, all at the load check-bit registers `u_lsu/check_one` (18) and `check_two` (15) (`ld_data[101]` to `u_lsu/check_two[25]` worst); the store outputs meet with 1.47 ns to spare on the flow's extraction | release attempt 15 (`make eco-timing`, sign-off) |
-| revision B ECO size | at most 3% of revision A's instances | 902 of 46,411 cells (1.94%, bound 1,392): 421 added, 121 resized, 360 moved, no frozen cell touched, no clock net's connections changed | release attempt 15 (`make eco-count`) |
-| run time | one `make signoff` within about five hours | revision A: 1 h 18 min from synthesis to GDS at 12 threads, its sign-off 10 min at 6 threads without the extra DRC groups, its checks 1 min (release attempt 15) | `build/signoff_times.log` of release attempt 15 |
+| scan | chains by location in each clock domain | 8 chains, 5,236 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 16 |
+| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 16 |
+| global routing | no overflow | 0 tiles; the repair at global routing ended at setup -0.313 ns on its own parasitics on one endpoint (lane 0's `rb_a_enable`) | release attempt 16, run 16a |
+| revision B load/store budget | 4.0 ns in mode `func` | met: setup +0.060 ns at slow at sign-off (`ld_data[116]` to `u_lsu/check_two[23]`); on the flow's extraction the load inputs keep +0.201 ns and the store outputs +1.528 ns, hold +0.106 ns on the inputs at fast | release attempt 16, run 16d (`make eco-timing`, sign-off) |
+| revision B ECO size | at most 3% of revision A's instances | 697 of 45,250 cells (1.54%, bound 1,357): 308 added, 133 resized, 256 moved, no frozen cell touched, no clock net's connections changed | release attempt 16, run 16d (`make eco-count`) |
+| run time | one `make signoff` within about five hours | revision A: 1 h 53 min from synthesis to GDS at 12 threads (run 16a), its second post-route pass, finish and GDS 15 min at 8 threads (run 16b), its sign-off 11 min at 7 threads; revision B: ECO 35 min (three passes) at 7 threads, its sign-off 11 min, its checks 2 min | `build/signoff_times.log` of runs 16a, 16b and 16d |
 
 ## Status
 
 The RTL is frozen at tag `rtl-freeze` (commit 4ee4981). Later RTL
 changes need a reason from a report, a review or a failing test, and each is
-listed in `runs/`. The last one (ccfebe0) keeps a new ARM request from
-being cleared by the count of a flip that an earlier arming matched
-(`runs/injection-rearm.rst`). No commit carries tag `v1.0` yet.
+listed in `runs/`. The last one (bf11922) puts the select of the load
+check registers in a module of its own, so that synthesis keeps one
+multiplexer level behind the encoders (`runs/check-select.rst`).
+No commit carries tag `v1.0` yet.
 
 Closed:
 
@@ -108,59 +108,51 @@ Closed:
 - the second floorplan, designed from the data flow and reviewed
   (`doc/design_review.rst`); antennas repaired at global routing; the core
   reset released through one register per region
-- the clock trunk through the channels, routed with a double-width rule;
-  the post-route repair routes it again in the guides of its first route,
-  which keeps the skew within 0.6 ns (0.414 ns in release attempt 15)
-- the post-route repair (`flow/post_route.tcl`, `flow/eco_route.tcl`):
-  setup and hold on the extraction, macro read-data buffers, a buffer
-  beside each weak driver of a failing path and beside each driver that
-  the electrical repair leaves over a limit, detoured nets and antenna nets
-  routed again
+- the clock trunk through the channels, routed with a double-width rule
+  and a diode beside every load; the post-route repair routes it again in
+  the guides of its first route, which keeps the skew within 0.6 ns
+  (0.450 ns in release attempt 16)
+- the post-route repair (`flow/post_route.tcl`, `flow/eco_route.tcl`) in
+  two passes, the second on the first's extraction: setup and hold on the
+  extraction, macro read-data buffers, a buffer beside each weak driver of
+  a failing path and beside each driver that the electrical repair leaves
+  over a limit, detoured nets and antenna nets routed again
 - the routed repairs and the ECO read the constraints again over their
   parasitics, so that their port budgets count from sign-off's reference
   register
-- revision A: SIGNOFF PASS in release attempt 15 (f1a9e46), one `make
-  signoff` from synthesis in a clean clone, with the project's own checks
-  passing and `--release` passing on the same database
+- revision A: SIGNOFF PASS in release attempt 16, with the project's own
+  checks passing
 - the flow closes the load/store ports at revision B's 4.0 ns as well as
-  at the specification's 3.3 ns (f1a9e46), which took revision A's slack
-  on the load inputs from +0.170 ns (release attempt 14) to +0.621 ns
-- the ECO runs from revision A to a routed and filled revision B without a
-  crash: the diode names stay a gapless count (ffeb932) and the antenna
-  rounds run in the second pass, where the router keeps the clock trunk's
-  wires (ac1bff7)
+  at the specification's 3.3 ns (f1a9e46)
+- the load check bits: one select level behind the encoders (bf11922),
+  which took revision A's load inputs from +0.621 to +0.944 ns at 3.3 ns
+  and revision B's from -0.280 to +0.201 ns at 4.0 ns
+- the ECO runs from revision A to a routed and filled revision B in three
+  passes without a crash; the diode names stay a gapless count (ffeb932),
+  the antenna rounds run where the router keeps the clock trunk's wires
+  (ac1bff7), and no round of release attempt 16 put a diode on a clock net
 - revision B's ECO scripts, cell count, pin order and SDC checks, and the
   hand-off scripts of both revisions (`make eco`, `make handoff`)
 - the cause of the ECO's DRT-1231: the antenna repair at global routing
   wrote the global routes of the nets to route into the routed database as
   wires, which the detailed router read as drawn; the ECO takes them off
   (34b22d4), and its detailed route now ends with no violation
+- revision B: SIGNOFF PASS in release attempt 16 (run 16d), the load and
+  store pins on the west half of the south edge in revision A's order, 697
+  cells changed, with the project's checks passing; the ECO's third pass
+  (c861708) repairs what the second pass's route took back
 
 Open:
 
-- revision B is not signed off (release attempt 15, `runs/eco-revision-b.rst`).
-  Its setup misses by 0.400 ns at slow on 33 load check-bit endpoints:
-  the path from a south-edge pin through the head multiplexer, four XOR
-  levels and five select levels ends at a register up to 750 um away,
-  which the ECO may not move, and whose clock comes 0.25 ns before the
-  budgets' reference. Three ECO runs on three revisions A missed there
-  (eco-trial5 -0.139 ns, eco-attempt-14 -0.575 ns, eco-attempt-15). The
-  flow's 4.0 ns load/store budgets (f1a9e46) gained 0.175 ns; what is left
-  needs the check-bit registers nearer the south-west corner in revision
-  A's placement or fewer logic levels on the path. The ECO's antenna round
-  also took a diode off the trunk net `clk_trunk_gate_10_net` and routed it
-  again without its rule, which left four Metal2 spacing faults that the
-  router's own check passed and sign-off's routing and DRC checks did not.
-  The three misses stand in `signoff/pending`. Revision B's cell count,
-  pin order, SDC patch and hand-off views pass or are written
-  (`make handoff-rev-b` on release attempt 15's revision B, 1 min 30 s)
-- no tag `v1.0`, since revision B is not signed off
 - the extra DRC rule groups were not run on the release database
-- revision A's worst setup slack at slow is 71 ps and its worst hold slack
-  at fast 90 ps, so little margin is left for the chip's own variation
-- the closure's repair stops on paths that the post-route repair's weak
-  driver rule mends (release attempt 11: -0.322 ns), since only the
-  post-route repair has that rule
+- revision A's worst setup slack at slow is 69 ps and its worst hold slack
+  at fast 82 ps, so little margin is left for the chip's own variation
+- a routed repair pass judges the nets it changes on placement estimates,
+  and its route can take back what it gained: the first post-route pass
+  of release attempt 16 ended at +0.103 ns on its view and -0.061 ns at
+  sign-off, and a third ECO pass on that run's revision B took the flow's
+  extraction from -0.058 to -0.080 ns; each later pass has so far ended
+  above zero, but nothing bounds that
 - the closure's full route can undo its own repair (setup +0.107 ns on
   estimates and -0.737 ns extracted in release attempts 8 and 9); the
   post-route repair recovers it
@@ -196,8 +188,8 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
 and the four-state simulation with their bad inputs. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit 8ca7913, with an empty HOME, passed in 8 min 54 s under
-`nice`; later commits change only documents and records.
+clone of commit 93f77df, with an empty HOME, passed in 10 min 33 s under
+`nice` beside a layout run; later commits change only documents and records.
 
 | target | what it does |
 |---|---|
@@ -248,10 +240,9 @@ not match them at nominal). The slow and fast SPEF are therefore the nominal
 extraction scaled as sign-off scales it, not a max-RC or min-RC extraction.
 The SDCs source `/opt/signoff/sdc.tcl` for their port budgets.
 `make handoff-cases` runs the script's bad inputs. `make handoff-rev-a`
-and `make handoff-rev-b` wrote the views of release attempt 15's two
-revisions, with its databases given by path, in 1 min 35 s and 1 min 30 s
-at two threads. Revision B's views are of a revision that has not passed
-sign-off.
+and `make handoff-rev-b` wrote the views of release attempt 16's two
+revisions, with its databases given by path, at two threads (revision A's
+in 1 min 30 s).
 
 ## Layout of the repository
 
