@@ -36,7 +36,10 @@ The project's own checks passed in run 16d: for revision A, clock
 insertion and skew, scan structure, shift and flush, and the four-state
 reset simulation on both netlists with its bad input; for revision B, the
 cell count, the pin order, the SDC patch and the port paths, with their
-bad inputs.
+bad inputs. With run 16d's figures recorded (db61693), `signoff run
+--release -j 5` on the same databases ended `SIGNOFF PASS vxu: 29 passed`
+and `SIGNOFF PASS vxu_eco: 30 passed` (04:36 to 04:50), their record
+checks comparing the figures with `runs/signoff.csv`.
 
 The DRC check runs the kit's main rule groups. The kit's extra groups are
 left out (`[decks] extra_rules = false`), as a release leaves them out
@@ -45,7 +48,7 @@ thread on this die. They ran in full on closure-trunk-30's GDS (an earlier
 closed database of the same floorplan and trunk) with no marker, but not
 on the release database.
 
-The tag `v1.0` has not been set yet: the release runs (`signoff run --release`) of both levels on the recorded figures come first.
+The tag `v1.0` marks db61693, the commit on which both release runs passed.
 
 ## Targets and results
 
@@ -87,7 +90,7 @@ changes need a reason from a report, a review or a failing test, and each is
 listed in `runs/`. The last one (bf11922) puts the select of the load
 check registers in a module of its own, so that synthesis keeps one
 multiplexer level behind the encoders (`runs/check-select.rst`).
-No commit carries tag `v1.0` yet.
+Tag `v1.0` marks db61693, with both revisions signed off.
 
 Closed:
 
@@ -188,8 +191,8 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
 and the four-state simulation with their bad inputs. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit 93f77df, with an empty HOME, passed in 10 min 33 s under
-`nice` beside a layout run; later commits change only documents and records.
+clone of commit db61693, with an empty HOME, passed in 11 min 7 s under
+`nice` beside the release runs; later commits change only documents.
 
 | target | what it does |
 |---|---|
@@ -241,8 +244,8 @@ extraction scaled as sign-off scales it, not a max-RC or min-RC extraction.
 The SDCs source `/opt/signoff/sdc.tcl` for their port budgets.
 `make handoff-cases` runs the script's bad inputs. `make handoff-rev-a`
 and `make handoff-rev-b` wrote the views of release attempt 16's two
-revisions, with its databases given by path, at two threads (revision A's
-in 1 min 30 s).
+revisions, with its databases given by path, at two threads, in 1 min 30 s
+and 1 min 41 s.
 
 ## Layout of the repository
 
