@@ -363,6 +363,10 @@ report_worst_slack -max
 report_worst_slack -min
 vxu::elapsed "repair"
 
+# An SRAM input that the patch or the repair gave a new net gets its diode (flow/macro_diodes.tcl).
+source $::env(VXU_FLOW_DIR)/macro_diodes.tcl
+vxu::macro_diodes::add $block
+
 # Cells the resizer gave a larger master may overlap a locked neighbour, so they are free to move.
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -372,6 +376,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement
+vxu::macro_diodes::check $block "revision B's placement"
 
 # The router reroutes neighbours of the new wires too, so the antenna repair may need any net.
 foreach inst [$block getInsts] {

@@ -85,7 +85,12 @@ foreach net [concat $diode_nets $port_nets] {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# An SRAM input that the repair gave a new net gets its diode here (flow/macro_diodes.tcl), legalized
+# and routed with the repair's cells.
+source $::env(VXU_FLOW_DIR)/macro_diodes.tcl
+vxu::macro_diodes::add $block
 set rerouted [vxu_legalize_changed]
+vxu::macro_diodes::check $block "the repaired placement"
 vxu_take_wires_off $rerouted
 puts "VXU ECO repair: [dict size $rerouted] nets to route"
 

@@ -12,7 +12,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 # than Tcl on 170 MB).
 set inputs {eco/revision_b.tcl eco/revision_b_repair.tcl eco/frozen.tcl eco/antennas.tcl eco/revision_b.patch eco/stage.tcl
   eco/eco.mk flow/config.mk flow/outline.tcl flow/fastroute.tcl flow/layer_rc.tcl flow/pre_final.tcl
-  flow/net_names.tcl flow/eco_route.tcl flow/routed_session.tcl flow/closure_extract.tcl}
+  flow/net_names.tcl flow/eco_route.tcl flow/routed_session.tcl flow/closure_extract.tcl flow/macro_diodes.tcl}
 set results {6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds}
 
 lassign $argv action results_dir start sdc_dir

@@ -55,7 +55,12 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Every net on a new, resized or moved cell loses its wires, and so does every net whose pins changed.
+# An SRAM input that the repair gave a new net gets its diode here (flow/macro_diodes.tcl), legalized
+# and routed with the repair's cells.
+source $::env(VXU_FLOW_DIR)/macro_diodes.tcl
+vxu::macro_diodes::add $block
 set rerouted [vxu_legalize_changed]
+vxu::macro_diodes::check $block "the repaired placement"
 vxu_take_wires_off $rerouted
 
 # GLOBAL AND DETAILED ROUTE

@@ -1,3 +1,17 @@
+# MACRO INPUT DIODES
+# The repairs at global routing may have put a buffer before an SRAM input, whose new net then lacks
+# the diode that flow/pre_grt.tcl gave the pin (flow/macro_diodes.tcl).
+source $::env(VXU_FLOW_DIR)/macro_diodes.tcl
+set block [ord::get_db_block]
+global_route -start_incremental
+if {[vxu::macro_diodes::add $block]} {
+  detailed_placement
+  check_placement
+  global_connect
+}
+global_route -end_incremental
+vxu::macro_diodes::check $block "the global routing stage's repaired placement"
+
 # ANTENNAS
 # Diodes go in at global routing, so that the one detailed route draws them. The 30% margin covers
 # the detailed router's longer wires; the check after detailed routing repairs only what is left.

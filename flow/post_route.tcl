@@ -213,7 +213,12 @@ foreach inst $clock_drivers {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# An SRAM input that the repair gave a new net gets its diode here (flow/macro_diodes.tcl), legalized
+# and routed with the repair's cells.
+source $::env(VXU_FLOW_DIR)/macro_diodes.tcl
+vxu::macro_diodes::add $block
 set rerouted [vxu_legalize_changed]
+vxu::macro_diodes::check $block "the repaired placement"
 foreach name [concat $antenna_nets $detoured_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {

@@ -13,5 +13,10 @@ if {[info commands ::vxu_obstruction_destroy] eq ""} {
 }
 
 
+# MACRO INPUT DIODES
+# Every SRAM input of the routed database has its diode (flow/macro_diodes.tcl).
+source $::env(VXU_FLOW_DIR)/macro_diodes.tcl
+vxu::macro_diodes::check [ord::get_db_block] "the routed database"
+
 # NET NAMES
 source $::env(VXU_FLOW_DIR)/net_names.tcl

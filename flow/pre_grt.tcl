@@ -64,7 +64,14 @@ foreach net [$block getNets] {
     incr diodes
   }
 }
+puts "VXU trunk: $diodes diodes beside the trunk's loads"
+
+# MACRO INPUT DIODES
+# A diode beside every SRAM input (flow/macro_diodes.tcl), legalized with the trunk's, and checked
+# once legal, since the legalizer may carry one beyond the reach that the check allows.
+source $::env(VXU_FLOW_DIR)/macro_diodes.tcl
+vxu::macro_diodes::add $block
 detailed_placement
 check_placement
 global_connect
-puts "VXU trunk: $diodes diodes beside the trunk's loads"
+vxu::macro_diodes::check $block "the global routing stage's placement"

@@ -32,7 +32,7 @@ set stages {
   }
   grt {
     results {5_1_* route.guide}
-    inputs {{flow/config.mk#GLOBAL ROUTE} flow/fastroute.tcl flow/pre_grt.tcl flow/post_grt.tcl flow/layer_rc.tcl flow/clock_figures.tcl}
+    inputs {{flow/config.mk#GLOBAL ROUTE} flow/fastroute.tcl flow/pre_grt.tcl flow/post_grt.tcl flow/macro_diodes.tcl flow/layer_rc.tcl flow/clock_figures.tcl}
   }
   route {
     results {5_2_* 5_3_* 5_route.*}

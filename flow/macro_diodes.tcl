@@ -1,0 +1,173 @@
+# MACRO INPUT DIODES
+# The SRAM's LEF gives each input pin the macro's own metal (ANTENNAPARTIALMETALAREA, up to 16.4 um2 on
+# Metal2 over a gate area of 0.20 um2, a ratio of 82 against the limit of 200), which check_antennas
+# does not add to the wires outside the macro. So a net into an SRAM input can break the rule in the
+# GDS while the router's check passes: a stricter run of the kit's antenna deck on release attempt 16's
+# GDS found lane 0's rf_b B_ADDR[7] at 222 on Metal2. Every SRAM input therefore gets an antenna diode
+# beside its pin, on its own net, just outside the pin edge's halo.
+#
+# Inputs driven by a tie cell get none: the tie cell stands beside the pin (the flow's repair of tie
+# fanout places one at each tied pin), and its own diffusion joins the net on Metal1.
+#
+# Used before global routing (flow/pre_grt.tcl), after every repair that may give an SRAM input a new
+# net (flow/post_grt.tcl, flow/closure.tcl, flow/post_route.tcl, revision B's ECO), and as a check on
+# the routed database (flow/pre_final.tcl, revision B's last pass). Diodes are named macro_diode_N.
+namespace eval vxu::macro_diodes {
+  # A pin's diode lies within this Manhattan distance of the pin's centre (um): the 10 um halo, the
+  # cell row beyond it, and room for the legalizer along a crowded pin edge.
+  variable reach 40.0
+  variable tie_masters {sg13g2_tiehi sg13g2_tielo}
+}
+
+proc vxu::macro_diodes::centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc vxu::macro_diodes::is_diode {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+proc vxu::macro_diodes::tie_driven {net} {
+  variable tie_masters
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $tie_masters} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Input pins of every macro whose net needs a diode: a list of iterms
+proc vxu::macro_diodes::pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [vxu::macro_diodes::tie_driven $net]} {
+        continue
+      }
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Pins with no diode of their own within reach: each diode on a net serves the one nearest pin of
+# that net, so that two pins of one net side by side need two diodes.
+proc vxu::macro_diodes::missing {block} {
+  variable reach
+  set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set by_net {}
+  foreach iterm [vxu::macro_diodes::pins $block] {
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  set missing {}
+  dict for {name iterms} $by_net {
+    set net [[lindex $iterms 0] getNet]
+    set diodes {}
+    foreach other [$net getITerms] {
+      if {[vxu::macro_diodes::is_diode [$other getInst]]} {
+        lappend diodes [vxu::macro_diodes::centre [[$other getInst] getBBox]]
+      }
+    }
+    foreach iterm $iterms {
+      lassign [vxu::macro_diodes::centre [$iterm getBBox]] x y
+      set best -1
+      set best_distance $limit
+      set index 0
+      foreach diode $diodes {
+        lassign $diode dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance <= $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      if {$best < 0} {
+        lappend missing $iterm
+      } else {
+        set diodes [lreplace $diodes $best $best]
+      }
+    }
+  }
+  return $missing
+}
+
+proc vxu::macro_diodes::pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Adds a diode for every pin without one, placed (PLACED, not legal yet) just outside the pin edge's
+# halo; the caller legalizes. Returns the number of diodes added.
+proc vxu::macro_diodes::add {block} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set height [$master getHeight]
+  set width [$master getWidth]
+  set next 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^macro_diode_([0-9]+)$} [$inst getName] -> index] && $index >= $next} {
+      set next [expr {$index + 1}]
+    }
+  }
+  # The halo of each macro is the blockage that it owns.
+  set halos {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL"} {
+      dict set halos [[$blockage getInstance] getName] [$blockage getBBox]
+    }
+  }
+  set added 0
+  foreach iterm [vxu::macro_diodes::missing $block] {
+    set macro [$iterm getInst]
+    set macro_box [$macro getBBox]
+    lassign [vxu::macro_diodes::centre [$iterm getBBox]] x y
+    set halo $macro_box
+    if {[dict exists $halos [$macro getName]]} {
+      set halo [dict get $halos [$macro getName]]
+    }
+    if {abs($y - [$macro_box yMin]) < abs($y - [$macro_box yMax])} {
+      set y [expr {min([$halo yMin], [$macro_box yMin]) - $height}]
+    } else {
+      set y [expr {max([$halo yMax], [$macro_box yMax])}]
+    }
+    set diode [odb::dbInst_create $block $master macro_diode_$next]
+    $diode setLocation [expr {$x - $width / 2}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr next
+    incr added
+  }
+  puts "VXU macro diodes: $added added, [llength [vxu::macro_diodes::pins $block]] macro inputs need one"
+  return $added
+}
+
+# Faults for the check: each pin without a diode within reach, by name
+proc vxu::macro_diodes::faults {block} {
+  variable reach
+  set faults {}
+  foreach iterm [vxu::macro_diodes::missing $block] {
+    lappend faults "[vxu::macro_diodes::pin_name $iterm] (net [[$iterm getNet] getName]) has no diode within $reach um"
+  }
+  return $faults
+}
+
+# Stops the session if a pin lacks its diode; what names the checked database
+proc vxu::macro_diodes::check {block what} {
+  set faults [vxu::macro_diodes::faults $block]
+  set pins [llength [vxu::macro_diodes::pins $block]]
+  if {[llength $faults]} {
+    puts "VXU macro diodes: FAIL on $what, [llength $faults] of $pins macro inputs without a diode"
+    foreach fault [lrange $faults 0 19] {
+      puts "  $fault"
+    }
+    error "macro inputs without a diode on $what"
+  }
+  puts "VXU macro diodes: PASS on $what, each of $pins macro inputs has a diode within $vxu::macro_diodes::reach um"
+}
