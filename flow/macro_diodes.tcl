@@ -13,9 +13,10 @@
 # net (flow/post_grt.tcl, flow/closure.tcl, flow/post_route.tcl, revision B's ECO), and as a check on
 # the routed database (flow/pre_final.tcl, revision B's last pass). Diodes are named macro_diode_N.
 namespace eval vxu::macro_diodes {
-  # A pin's diode lies within this Manhattan distance of the pin's centre (um): the 10 um halo, the
-  # cell row beyond it, and room for the legalizer along a crowded pin edge.
-  variable reach 40.0
+  # A pin's diode lies within this Manhattan distance of the pin's centre (um): the 10 um halo, half
+  # a cell row, and the slots along the edge where pins crowd. On release attempt 16's tree database
+  # every one of the 887 diodes came within 25 um, and 457 lay beyond 15 um.
+  variable reach 25.0
   variable tie_masters {sg13g2_tiehi sg13g2_tielo}
 }
 
@@ -104,9 +105,54 @@ proc vxu::macro_diodes::pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Adds a diode for every pin without one, placed (PLACED, not legal yet) just outside the pin edge's
-# halo; the caller legalizes. Returns the number of diodes added.
+# SLOTS
+# Each new diode goes to a free slot of sites in the first rows beyond the pin edge's halo, the one
+# nearest the pin. A slot is free where no fixed, firm or locked cell stands and no new diode has been
+# put: the legalizer then moves the placed cells that the diode covers, and never the diode. Left to
+# the legalizer from the halo's edge, 31 of 887 diodes at lane 1's result buffer landed beyond 40 um
+# (up to 51.5 um), where the address and control pins crowd the middle of the edge.
+namespace eval vxu::macro_diodes {
+  # Rows searched beyond the halo, and sites searched to each side of the pin
+  variable slot_rows 6
+  variable slot_reach 60
+}
+
+# Occupied sites: a dict by row index (into the list of rows given) of site indices
+proc vxu::macro_diodes::occupied {block rows} {
+  set taken {}
+  set index 0
+  set by_y {}
+  foreach row $rows {
+    dict lappend by_y [[$row getBBox] yMin] $index
+    incr index
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $by_y [$box yMin]]} {
+      continue
+    }
+    foreach index [dict get $by_y [$box yMin]] {
+      set row [lindex $rows $index]
+      set origin [lindex [$row getOrigin] 0]
+      set pitch [$row getSpacing]
+      set first [expr {([$box xMin] - $origin) / $pitch}]
+      set last [expr {([$box xMax] - $origin + $pitch - 1) / $pitch - 1}]
+      for {set site $first} {$site <= $last} {incr site} {
+        dict set taken $index $site 1
+      }
+    }
+  }
+  return $taken
+}
+
+# Adds a diode for every pin without one, FIRM in its slot (or PLACED at the halo's edge where no
+# slot is free); the caller legalizes and then calls release. Returns the number of diodes added.
 proc vxu::macro_diodes::add {block} {
+  variable slot_rows
+  variable slot_reach
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set height [$master getHeight]
   set width [$master getWidth]
@@ -123,8 +169,12 @@ proc vxu::macro_diodes::add {block} {
       dict set halos [[$blockage getInstance] getName] [$blockage getBBox]
     }
   }
+  set missing [vxu::macro_diodes::missing $block]
+  set rows [$block getRows]
+  set taken [vxu::macro_diodes::occupied $block [expr {[llength $missing] ? $rows : {}}]]
   set added 0
-  foreach iterm [vxu::macro_diodes::missing $block] {
+  set unslotted 0
+  foreach iterm $missing {
     set macro [$iterm getInst]
     set macro_box [$macro getBBox]
     lassign [vxu::macro_diodes::centre [$iterm getBBox]] x y
@@ -132,20 +182,93 @@ proc vxu::macro_diodes::add {block} {
     if {[dict exists $halos [$macro getName]]} {
       set halo [dict get $halos [$macro getName]]
     }
-    if {abs($y - [$macro_box yMin]) < abs($y - [$macro_box yMax])} {
-      set y [expr {min([$halo yMin], [$macro_box yMin]) - $height}]
+    set below [expr {abs($y - [$macro_box yMin]) < abs($y - [$macro_box yMax])}]
+    if {$below} {
+      set edge [expr {min([$halo yMin], [$macro_box yMin])}]
     } else {
-      set y [expr {max([$halo yMax], [$macro_box yMax])}]
+      set edge [expr {max([$halo yMax], [$macro_box yMax])}]
+    }
+    # Candidate rows: the nearest beyond the halo that span the pin's column
+    set candidates {}
+    set index 0
+    foreach row $rows {
+      set box [$row getBBox]
+      if {($below && [$box yMax] <= $edge) || (!$below && [$box yMin] >= $edge)} {
+        if {[$box xMin] <= $x && [$box xMax] >= $x} {
+          lappend candidates [list [expr {$below ? $edge - [$box yMax] : [$box yMin] - $edge}] $index]
+        }
+      }
+      incr index
+    }
+    set candidates [lrange [lsort -integer -index 0 $candidates] 0 [expr {$slot_rows - 1}]]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate gap index
+      set row [lindex $rows $index]
+      set origin [lindex [$row getOrigin] 0]
+      set pitch [$row getSpacing]
+      set span [expr {($width + $pitch - 1) / $pitch}]
+      set count [$row getSiteCount]
+      set centre [expr {round(($x - $width / 2.0 - $origin) / double($pitch))}]
+      for {set step 0} {$step <= $slot_reach} {incr step} {
+        set found ""
+        foreach site [list [expr {$centre - $step}] [expr {$centre + $step}]] {
+          if {$site < 0 || $site + $span > $count} {
+            continue
+          }
+          set free 1
+          for {set s $site} {$s < $site + $span} {incr s} {
+            if {[dict exists $taken $index $s]} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            set found $site
+            break
+          }
+        }
+        if {$found ne ""} {
+          set box [$row getBBox]
+          set distance [expr {abs($origin + $found * $pitch + $width / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $index $found $span]
+          }
+          break
+        }
+      }
     }
     set diode [odb::dbInst_create $block $master macro_diode_$next]
-    $diode setLocation [expr {$x - $width / 2}] $y
-    $diode setPlacementStatus PLACED
+    if {$best ne ""} {
+      lassign $best distance index site span
+      set row [lindex $rows $index]
+      for {set s $site} {$s < $site + $span} {incr s} {
+        dict set taken $index $s 1
+      }
+      $diode setOrient [$row getOrient]
+      $diode setLocation [expr {[lindex [$row getOrigin] 0] + $site * [$row getSpacing]}] [[$row getBBox] yMin]
+      $diode setPlacementStatus FIRM
+    } else {
+      $diode setLocation [expr {$x - $width / 2}] [expr {$below ? $edge - $height : $edge}]
+      $diode setPlacementStatus PLACED
+      incr unslotted
+    }
     [$diode findITerm A] connect [$iterm getNet]
     incr next
     incr added
   }
-  puts "VXU macro diodes: $added added, [llength [vxu::macro_diodes::pins $block]] macro inputs need one"
+  puts "VXU macro diodes: $added added ($unslotted without a free slot, left to the legalizer),\
+    [llength [vxu::macro_diodes::pins $block]] macro inputs need one"
   return $added
+}
+
+# Once legal, the diodes in slots are placed cells like any other.
+proc vxu::macro_diodes::release {block} {
+  foreach inst [$block getInsts] {
+    if {[string match macro_diode_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 
 # Faults for the check: each pin without a diode within reach, by name
