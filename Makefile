@@ -5,7 +5,7 @@ FLOORPLAN = $(RESULTS)/2_floorplan.odb
 PLACED = $(RESULTS)/3_6_place_repair_timing.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: all bench mutants model model-cases place-repair report-placement early check-floorplan ci clock-report handoff handoff-rev-a handoff-rev-b handoff-cases signoff clean
+.PHONY: all bench mutants model model-cases macro-diodes-cases place-repair report-placement early check-floorplan ci clock-report handoff handoff-rev-a handoff-rev-b handoff-cases signoff clean
 
 all: ci
 
@@ -47,6 +47,12 @@ early: place-repair
 
 check-floorplan: place-repair
 	VXU_PLACED_DB=$(PLACED) VXU_START_DB=$(FLOORPLAN) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# MACRO DIODES
+# The check that every SRAM input has its diode (flow/macro_diodes.tcl) must fail on the placed
+# database, which has none, pass once they are added, and fail at a pin whose diode is removed.
+macro-diodes-cases: place-repair
+	VXU_ODB=$(PLACED) VXU_FLOW_DIR=$(abspath flow) openroad -no_init -exit scripts/macro_diodes_case.tcl
 
 # CLOCK TREE
 # Insertion and skew over every register and macro clock pin of the routed design.
@@ -118,7 +124,8 @@ signoff-rev-a: $(FLOW_BUILT)
 	@$(call signoff_time,revision A sign-off start)
 	signoff run signoff/vxu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff_rev_a.status
 	@$(call signoff_time,revision A sign-off end)
-	$(MAKE) -k clock-report scan-flush four-state four-state-routed four-state-routed-cases VXU_SCAN_DB=$(FINAL) NUM_CORES=$(SIGNOFF_CORES); \
+	$(MAKE) -k clock-report scan-flush four-state four-state-routed four-state-routed-cases antenna-strict VXU_SCAN_DB=$(FINAL) \
+	  NUM_CORES=$(SIGNOFF_CORES); \
 	  echo $$? > $(BUILD)/checks_rev_a.status
 	@$(call signoff_time,revision A checks end)
 	test "$$(cat $(BUILD)/signoff_rev_a.status)$$(cat $(BUILD)/checks_rev_a.status)" = 00
@@ -129,7 +136,8 @@ signoff-rev-b: $(FLOW_BUILT)
 	@$(call signoff_time,revision B ECO end)
 	signoff run signoff/vxu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff_rev_b.status
 	@$(call signoff_time,revision B sign-off end)
-	$(MAKE) -k eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases eco-timing NUM_CORES=$(SIGNOFF_CORES); \
+	$(MAKE) -k eco-count eco-count-cases pin-order pin-order-cases eco-sdc-cases eco-timing antenna-strict-rev-b \
+	  NUM_CORES=$(SIGNOFF_CORES); \
 	  echo $$? > $(BUILD)/checks_rev_b.status
 	@$(call signoff_time,revision B checks end)
 	test "$$(cat $(BUILD)/signoff_rev_b.status)$$(cat $(BUILD)/checks_rev_b.status)" = 00
@@ -140,7 +148,8 @@ four-state four-state-cases: synth
 four-state-routed four-state-routed-cases: $(FLOW_BUILT)
 
 # CONTINUOUS INTEGRATION
-ci: mutants report-placement early check-floorplan scan-flush scan-flush-cases four-state four-state-cases
+ci: mutants report-placement early check-floorplan scan-flush scan-flush-cases four-state four-state-cases \
+  macro-diodes-cases antenna-strict-cases
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/murphi $(BUILD)/checks $(BUILD)/handoff $(BUILD)/eco

@@ -72,3 +72,36 @@ pin-order-cases:
 
 eco-sdc-cases:
 	$(call vxu_cases,tclsh $(VXU_CHECKS_MK_DIR)/check_sdc_patch.tcl $(abspath $(VXU_CHECKS_MK_DIR)/../constraints),$(ECO_SDC),$(wildcard $(VXU_CASES_DIR)/sdc_patch_*.tcl))
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck with a diode or driver counted only from the layer that joins it
+# (scripts/antenna_strict.sh), on each revision's GDS, and its two cases: a gate with a 500 um Metal2
+# wire must fail, the same wire with a diode joined on Metal2 must pass.
+.PHONY: antenna-strict antenna-strict-rev-b antenna-strict-cases
+VXU_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+antenna-strict:
+	$(VXU_CHECKS_MK_DIR)/antenna_strict.sh $(VXU_RESULTS)/6_final.gds vxu $(VXU_CHECKS)/antenna_strict $(NUM_CORES) $(VXU_ROUTED_DB)
+
+antenna-strict-rev-b:
+	$(VXU_CHECKS_MK_DIR)/antenna_strict.sh $(ECO_RESULTS)/6_final.gds vxu $(VXU_CHECKS)/antenna_strict_rev_b $(NUM_CORES) $(ECO_FINAL)
+
+antenna-strict-cases:
+	@mkdir -p $(VXU_CHECKS)/antenna_cases; \
+	failed=0; \
+	for case in long_wire:FAIL diode:PASS; do \
+	  name=$${case%%:*}; expected=$${case#*:}; dir=$(VXU_CHECKS)/antenna_cases/$$name; \
+	  mkdir -p $$dir; \
+	  if ! $(VXU_PYTHON) $(VXU_CASES_DIR)/antenna_strict_layout.py $$name $$dir/case.gds > $$dir.log 2>&1; then \
+	    echo "CASE FAIL: $$name: no layout (see $$dir.log)"; failed=1; continue; \
+	  fi; \
+	  $(VXU_CHECKS_MK_DIR)/antenna_strict.sh $$dir/case.gds case $$dir 2 >> $$dir.log 2>&1; status=$$?; \
+	  if [ "$$expected" = PASS ] && [ $$status -eq 0 ] && grep -q '^ANTENNA STRICT PASS' $$dir.log; then \
+	    echo "CASE PASS: $$name passed the check"; \
+	  elif [ "$$expected" = FAIL ] && [ $$status -ne 0 ] && grep -q '^  FAIL gate .* from Metal2' $$dir.log; then \
+	    echo "CASE PASS: $$name failed on Metal2"; \
+	  else \
+	    echo "CASE FAIL: $$name did not end ANTENNA STRICT $$expected as expected (see $$dir.log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
