@@ -2,9 +2,9 @@
 # The SRAM's LEF gives each input pin the macro's own metal (ANTENNAPARTIALMETALAREA, up to 16.4 um2 on
 # Metal2 over a gate area of 0.20 um2, a ratio of 82 against the limit of 200), which check_antennas
 # does not add to the wires outside the macro. So a net into an SRAM input can break the rule in the
-# GDS while the router's check passes: a stricter run of the kit's antenna deck on release attempt 16's
-# GDS found lane 0's rf_b B_ADDR[7] at 222 on Metal2. Every SRAM input therefore gets an antenna diode
-# beside its pin, on its own net, just outside the pin edge's halo.
+# GDS while the router's check passes. Every SRAM input therefore gets an antenna diode beside its pin,
+# on its own net, just outside the pin edge's halo, where the net's Metal2 drop to the pin joins it.
+# The strict antenna check (scripts/antenna_strict.sh) judges the result in the GDS.
 #
 # Inputs driven by a tie cell get none: the tie cell stands beside the pin (the flow's repair of tie
 # fanout places one at each tied pin), and its own diffusion joins the net on Metal1.
@@ -14,8 +14,7 @@
 # the routed database (flow/pre_final.tcl, revision B's last pass). Diodes are named macro_diode_N.
 namespace eval vxu::macro_diodes {
   # A pin's diode lies within this Manhattan distance of the pin's centre (um): the 10 um halo, half
-  # a cell row, and the slots along the edge where pins crowd. On release attempt 16's tree database
-  # every one of the 887 diodes came within 25 um, and 457 lay beyond 15 um.
+  # a cell row, and the slots along the edge where pins crowd.
   variable reach 25.0
   variable tie_masters {sg13g2_tiehi sg13g2_tielo}
 }
@@ -108,9 +107,8 @@ proc vxu::macro_diodes::pin_name {iterm} {
 # SLOTS
 # Each new diode goes to a free slot of sites in the first rows beyond the pin edge's halo, the one
 # nearest the pin. A slot is free where no fixed, firm or locked cell stands and no new diode has been
-# put: the legalizer then moves the placed cells that the diode covers, and never the diode. Left to
-# the legalizer from the halo's edge, 31 of 887 diodes at lane 1's result buffer landed beyond 40 um
-# (up to 51.5 um), where the address and control pins crowd the middle of the edge.
+# put: the legalizer then moves the placed cells that the diode covers, and never the diode. The
+# legalizer alone would carry diodes far along a pin edge where the address and control pins crowd.
 namespace eval vxu::macro_diodes {
   # Rows searched beyond the halo, and sites searched to each side of the pin
   variable slot_rows 6

@@ -5,9 +5,9 @@
 
 A gate is marked once for each layer up to which its cumulative ratio stays over the limit, and is
 reported once, with the highest ratio and the layer at which the ratio first went over. Metal ratios
-(rule Ant.b, limit 200) up to 220 are listed and let stand, the allowance given with the antenna finding
-on release attempt 16's GDS; a metal ratio over 220, a via ratio over its limit (Ant.d, 20) or a marker
-of any other rule fails. A marker that this script cannot read fails.
+(rule Ant.b, limit 200) up to 220 are listed and let stand, the allowance that goes with this strict
+reading of the deck; a metal ratio over 220, a via ratio over its limit (Ant.d, 20) or a marker of any
+other rule fails. A marker that this script cannot read fails.
 """
 import re
 import sys
