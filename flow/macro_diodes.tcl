@@ -106,8 +106,8 @@ proc vxu::macro_diodes::pin_name {iterm} {
 
 # SLOTS
 # Each new diode goes to a free slot of sites in the first rows beyond the pin edge's halo, the one
-# nearest the pin. A slot is free where no fixed, firm or locked cell stands and no new diode has been
-# put: the legalizer then moves the placed cells that the diode covers, and never the diode. The
+# nearest the pin. A slot is free where no fixed, firm or locked cell and no macro diode stands: the
+# legalizer then moves the placed cells that the diode covers, and never the diode, nor another pin's. The
 # legalizer alone would carry diodes far along a pin edge where the address and control pins crowd.
 namespace eval vxu::macro_diodes {
   # Rows searched beyond the halo, and sites searched to each side of the pin
@@ -125,7 +125,8 @@ proc vxu::macro_diodes::occupied {block rows} {
     incr index
   }
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || ([$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}
+        && ![string match macro_diode_* [$inst getName]])} {
       continue
     }
     set box [$inst getBBox]
