@@ -91,6 +91,12 @@ In detail:
   doubles the metal area that the antenna ratio counts. The repair names a
   new diode by the count of diodes, so the highest-numbered diode takes the
   name of the one taken out
+- every SRAM input that no tie cell drives has carried a diode beside its
+  pin since revision A's global routing (``flow/macro_diodes.tcl``), since
+  the router's antenna check leaves out the macro's own pin metal. The
+  first pass and each repair pass give a new diode to any such pin that
+  their edits put on a new net, in a free slot next to the pin, and the
+  final report stops if a pin has no diode within 25 um
 - fill is removed before and placed again after routing
 
 Sign-off of revision B holds the netlist's logic, the clock tree, the port

@@ -376,7 +376,6 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement
-vxu::macro_diodes::release $block
 vxu::macro_diodes::check $block "revision B's placement"
 
 # The router reroutes neighbours of the new wires too, so the antenna repair may need any net.

@@ -60,7 +60,6 @@ report_tns -digits 3
 source $::env(VXU_FLOW_DIR)/macro_diodes.tcl
 vxu::macro_diodes::add $block
 set rerouted [vxu_legalize_changed]
-vxu::macro_diodes::release $block
 vxu::macro_diodes::check $block "the repaired placement"
 vxu_take_wires_off $rerouted
 

@@ -59,9 +59,11 @@ proc vxu::macro_diodes::pins {block} {
 }
 
 # Pins with no diode of their own within reach: each diode on a net serves the one nearest pin of
-# that net, so that two pins of one net side by side need two diodes.
+# that net, so that two pins of one net side by side need two diodes. The diodes that serve a pin are
+# left by name in the variable served.
 proc vxu::macro_diodes::missing {block} {
   variable reach
+  variable served {}
   set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
   set by_net {}
   foreach iterm [vxu::macro_diodes::pins $block] {
@@ -73,7 +75,7 @@ proc vxu::macro_diodes::missing {block} {
     set diodes {}
     foreach other [$net getITerms] {
       if {[vxu::macro_diodes::is_diode [$other getInst]]} {
-        lappend diodes [vxu::macro_diodes::centre [[$other getInst] getBBox]]
+        lappend diodes [concat [vxu::macro_diodes::centre [[$other getInst] getBBox]] [[$other getInst] getName]]
       }
     }
     foreach iterm $iterms {
@@ -93,6 +95,7 @@ proc vxu::macro_diodes::missing {block} {
       if {$best < 0} {
         lappend missing $iterm
       } else {
+        dict set served [lindex $diodes $best 2] 1
         set diodes [lreplace $diodes $best $best]
       }
     }
@@ -106,9 +109,10 @@ proc vxu::macro_diodes::pin_name {iterm} {
 
 # SLOTS
 # Each new diode goes to a free slot of sites in the first rows beyond the pin edge's halo, the one
-# nearest the pin. A slot is free where no fixed, firm or locked cell and no macro diode stands: the
-# legalizer then moves the placed cells that the diode covers, and never the diode, nor another pin's. The
-# legalizer alone would carry diodes far along a pin edge where the address and control pins crowd.
+# nearest the pin, and stays there FIRM, which the legalizer does not move: it moves the placed cells
+# that the diode covers instead, and the repair buffers that later land on it. A slot is free where
+# no fixed, firm or locked cell and no macro diode stands. The legalizer alone would carry diodes far
+# along a pin edge where the address and control pins crowd.
 namespace eval vxu::macro_diodes {
   # Rows searched beyond the halo, and sites searched to each side of the pin
   variable slot_rows 6
@@ -147,8 +151,9 @@ proc vxu::macro_diodes::occupied {block rows} {
   return $taken
 }
 
-# Adds a diode for every pin without one, FIRM in its slot (or PLACED at the halo's edge where no
-# slot is free); the caller legalizes and then calls release. Returns the number of diodes added.
+# Gives a diode to every pin without one: a diode within reach that serves no pin moves to the pin's
+# net, or a new one stands FIRM in its slot (or PLACED at the halo's edge where no slot is free, for
+# the legalizer). The caller legalizes. Returns the number of diodes added or moved.
 proc vxu::macro_diodes::add {block} {
   variable slot_rows
   variable slot_reach
@@ -169,6 +174,47 @@ proc vxu::macro_diodes::add {block} {
     }
   }
   set missing [vxu::macro_diodes::missing $block]
+
+  # A repair that puts a buffer in front of an SRAM input leaves the pin's diode on the buffer's input
+  # net, beside the pin but serving none. Such a diode within reach of a pin without one moves to
+  # that pin's net.
+  variable served
+  variable reach
+  set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set orphans {}
+  foreach inst [$block getInsts] {
+    if {[string match macro_diode_* [$inst getName]] && ![dict exists $served [$inst getName]]} {
+      lappend orphans $inst
+    }
+  }
+  set moved 0
+  set unserved {}
+  foreach iterm $missing {
+    lassign [vxu::macro_diodes::centre [$iterm getBBox]] x y
+    set best -1
+    set best_distance $limit
+    set index 0
+    foreach orphan $orphans {
+      lassign [vxu::macro_diodes::centre [$orphan getBBox]] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance <= $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best < 0} {
+      lappend unserved $iterm
+      continue
+    }
+    set pin [[lindex $orphans $best] findITerm A]
+    $pin disconnect
+    $pin connect [$iterm getNet]
+    set orphans [lreplace $orphans $best $best]
+    incr moved
+  }
+  set missing $unserved
+
   set rows [$block getRows]
   set taken [vxu::macro_diodes::occupied $block [expr {[llength $missing] ? $rows : {}}]]
   set added 0
@@ -256,18 +302,9 @@ proc vxu::macro_diodes::add {block} {
     incr next
     incr added
   }
-  puts "VXU macro diodes: $added added ($unslotted without a free slot, left to the legalizer),\
-    [llength [vxu::macro_diodes::pins $block]] macro inputs need one"
-  return $added
-}
-
-# Once legal, the diodes in slots are placed cells like any other.
-proc vxu::macro_diodes::release {block} {
-  foreach inst [$block getInsts] {
-    if {[string match macro_diode_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  puts "VXU macro diodes: $added added ($unslotted without a free slot, left to the legalizer), $moved moved\
+    to their pin's new net, [llength [vxu::macro_diodes::pins $block]] macro inputs need one"
+  return [expr {$added + $moved}]
 }
 
 # Faults for the check: each pin without a diode within reach, by name

@@ -7,7 +7,6 @@ global_route -start_incremental
 if {[vxu::macro_diodes::add $block]} {
   detailed_placement
   check_placement
-  vxu::macro_diodes::release $block
   global_connect
 }
 global_route -end_incremental

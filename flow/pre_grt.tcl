@@ -73,6 +73,5 @@ source $::env(VXU_FLOW_DIR)/macro_diodes.tcl
 vxu::macro_diodes::add $block
 detailed_placement
 check_placement
-vxu::macro_diodes::release $block
 global_connect
 vxu::macro_diodes::check $block "the global routing stage's placement"

@@ -27,7 +27,6 @@ if {$status && [string match "*FAIL on the placed database*" $output]} {
 vxu::macro_diodes::add $block
 detailed_placement
 check_placement
-vxu::macro_diodes::release $block
 lassign [run_check $block "the database with diodes"] status output
 if {!$status && [string match "*PASS on the database with diodes*" $output]} {
   puts "CASE PASS: added passed the check"
