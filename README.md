@@ -188,7 +188,9 @@ the flow through detailed placement and its timing repair, the placement
 report (`scripts/report_placement.tcl`, written to
 `build/flow/placement.rpt`), `signoff run --early` on the placed database,
 the floorplan and scan check (`scripts/check_floorplan.tcl`), the scan flush
-and the four-state simulation with their bad inputs. The flow stops on a
+and the four-state simulation with their bad inputs, the cases of the macro
+diode check on the placed database (`scripts/macro_diodes_case.tcl`) and
+the two layouts of the strict antenna check (`make antenna-strict-cases`). The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
 clone of commit db61693, with an empty HOME, passed in 11 min 7 s under
@@ -200,6 +202,7 @@ clone of commit db61693, with an empty HOME, passed in 11 min 7 s under
 | `make model`, `make model-cases` | the Murphi models of the replay rules, and the cases that remove one rule each (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow by stage, under `build/flow` |
 | `make clock-report` | clock insertion and skew over every register and macro clock pin of the routed design |
+| `make antenna-strict`, `antenna-strict-rev-b` | the strict antenna check (`scripts/antenna_strict.sh`) on revision A's or revision B's GDS, under `build/checks` |
 | `make eco` | revision B under `build/eco`: the ECO on revision A's database, its final report and GDS (`doc/eco.rst`) |
 | `make handoff` | GDS, netlist, LEF, pin order, SPEF, Liberty by corner and the SDC by mode, under `build/handoff` |
 | `make signoff` | everything from this checkout to GDS, the full `signoff run`, and the project's own checks |
@@ -211,7 +214,9 @@ edit reruns the stages from the first one that reads the edited file.
 Required tools, as installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with the ihp-sg13g2
 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
-and the IHP SG13G2 PDK with its SRAM views. `make model` also needs Debian's
+with its Python module (for `tests/cases/antenna_strict_layout.py`, run by
+`$PYTHON_EXE` or `python3`) and the IHP SG13G2 PDK with its SRAM views and
+KLayout rule decks. `make model` also needs Debian's
 `rumur` and a C compiler, and the stage keys need tcllib.
 
 ## Hand-off views
