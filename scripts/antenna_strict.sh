@@ -26,6 +26,8 @@ decks=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 test -f "$gds" || { echo "ANTENNA STRICT FAIL: no GDS $gds"; exit 1; }
 test -f "$decks/antenna.drc" || { echo "ANTENNA STRICT FAIL: no antenna deck in $decks"; exit 1; }
 mkdir -p "$out"
+# KLayout takes a relative report path from elsewhere than this folder.
+out=$(realpath "$out")
 rm -f "$out/antenna.lyrdb" "$out/antenna_strict.rpt" "$out/markers.txt" "$out/cells.txt"
 
 # THE STRICT COPY
