@@ -255,6 +255,9 @@ Records
 - ``closure-margins.rst``: the closure's electrical repair at half the
   limits, its antenna repair at global routing, and copies of tree buffers
   over the fanout limit, judged on the check bits' routed database.
+- ``macro-diodes.rst``: the antenna fault at an SRAM input that the
+  router's check does not see, a diode beside every SRAM input, the
+  check that each pin keeps one, and the strict antenna check on the GDS.
 - ``post-route-repair.rst``: sign-off on the channel trunk's closed
   database, the causes of its three misses (scan inputs, macro read-data
   capacitance, one antenna net), and the post-route repair stage with its

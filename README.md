@@ -50,6 +50,22 @@ on the release database.
 
 The tag `v1.0` marks db61693, the commit on which both release runs passed.
 
+Both of release attempt 16's GDS break the antenna rule on one net, which
+sign-off's antenna check (OpenROAD's `check_antennas`) does not see: a
+stricter copy of the kit's antenna deck, which counts a diode or driver
+only from the layer that joins it, marks lane 0's `rf_b` input `B_ADDR[7]`
+at a cumulative ratio of 222 on Metal2 against the limit of 200. The
+router's check leaves out the SRAM's own pin metal (up to 16.4 um2, a
+ratio of 82), so since 3dcfa47 every SRAM input that no tie cell drives
+gets a diode beside its pin (`flow/macro_diodes.tcl`, `runs/macro-diodes.rst`),
+and `make signoff` runs the strict check (`scripts/antenna_strict.sh`) on
+both revisions. The strict check stands in where sign-off's antenna check
+cannot see; it was not run here on release attempt 16's databases.
+Release attempt 17, a `make signoff` run of these changes on a fresh build
+of the stages through the clock tree (the same inputs as release attempt
+16's), has not ended yet, so no database with the diodes is signed off:
+the figures below are release attempt 16's.
+
 ## Targets and results
 
 Revision A's figures are from release attempt 16's sign-off of 3b776a6's
@@ -147,6 +163,12 @@ Closed:
 
 Open:
 
+- no database with the macro input diodes is signed off yet, and the
+  strict antenna check has not yet run on one (release attempt 17 under
+  way); the databases of tag `v1.0` break the antenna rule at one SRAM
+  input
+- SRAM inputs driven by a tie cell, and the gates that the SRAMs' outputs
+  drive, get no diode of their own; only the strict check judges them
 - the extra DRC rule groups were not run on the release database
 - revision A's worst setup slack at slow is 69 ps and its worst hold slack
   at fast 82 ps, so little margin is left for the chip's own variation
