@@ -69,12 +69,29 @@ postroute: closure
 # SECOND POST-ROUTE PASS
 # The post-route repair judges the nets that it changes on placement estimates, and its own route can
 # take back part of what it gained: in release attempt 16 it repaired to +0.103 ns on its view, and its
-# routed result read -0.061 ns at sign-off (lane 2's cm_code[16] to lane 3's rb_a_enable). The same
-# repair runs again on the first pass's extraction, and its result stands in for the route's.
+# routed result read -0.061 ns at sign-off (lane 2's cm_code[16] to lane 3's rb_a_enable). The first
+# pass's result is extracted, and where it misses setup or hold there (flow/post_route_gate.tcl) the
+# same repair runs again on that extraction; where it meets both, the first pass's result stands.
+# Either way the result stands in for the route's.
+VXU_GATE_FILE = $(VXU_RESULTS)/5_6_post_route_gate.txt
 .PHONY: postroute2
 postroute2: postroute
 	$(VXU_STAGES) prepare $(VXU_RESULTS) postroute2
-	if [ ! -f $(VXU_RESULTS)/5_6_post_route.odb ]; then $(call vxu_routed_pass,5_5_post_route,5_6_post_route,post_route.tcl); fi
+	if [ ! -f $(VXU_RESULTS)/5_6_post_route.odb ]; then \
+	  rm -f $(VXU_GATE_FILE) && \
+	  VXU_CLOSURE_INPUT=5_5_post_route VXU_CLOSURE_OUTPUT=5_6_post_route $(VXU_ORFS) \
+	    RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/closure_extract.tcl RUN_LOG_NAME_STEM=5_6_post_route_extract run && \
+	  VXU_CLOSURE_INPUT=5_5_post_route VXU_CLOSURE_OUTPUT=5_6_post_route VXU_GATE_FILE=$(VXU_GATE_FILE) $(VXU_ORFS) \
+	    RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/post_route_gate.tcl RUN_LOG_NAME_STEM=5_6_post_route_gate run && \
+	  if grep -q '^met ' $(VXU_GATE_FILE); then \
+	    cp $(VXU_RESULTS)/5_5_post_route.odb $(VXU_RESULTS)/5_6_post_route.odb; \
+	  elif grep -q '^missed ' $(VXU_GATE_FILE); then \
+	    VXU_CLOSURE_INPUT=5_5_post_route VXU_CLOSURE_OUTPUT=5_6_post_route $(VXU_ORFS) \
+	      RUN_SCRIPT=$(VXU_FLOW_MK_DIR)/post_route.tcl RUN_LOG_NAME_STEM=5_6_post_route run; \
+	  else \
+	    echo "the post-route gate wrote no verdict"; exit 1; \
+	  fi; \
+	fi
 	cp $(VXU_RESULTS)/5_6_post_route.odb $(VXU_RESULTS)/5_route.odb
 	$(VXU_STAGES) record $(VXU_RESULTS) postroute2
 

@@ -48,7 +48,7 @@ set stages {
   }
   postroute2 {
     results {5_6_*}
-    inputs {flow/post_route.tcl flow/eco_route.tcl flow/flow.mk}
+    inputs {flow/post_route.tcl flow/post_route_gate.tcl flow/eco_route.tcl flow/flow.mk}
   }
   finish {
     results {6_*}
