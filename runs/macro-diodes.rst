@@ -79,8 +79,42 @@ Cases (``make ci``):
 Results
 -------
 
-Release attempt 17 (``release-run.rst``) runs ``make signoff`` on these
-changes; it has not ended, and this record gives no figure of it yet
-beyond the global routing stage: 887 diodes placed, every one within
-25 um of its pin, and after the repairs at global routing 23 diodes
-moved from buffer inputs to their pins' new nets.
+Release attempt 17 (``release-run.rst``), one ``make signoff`` run of
+6166ac2, placed 887 diodes before global routing, every one within 25 um
+of its pin; the repairs at global routing left 23 of them on buffer inputs,
+and all 23 moved to their pins' new nets; the first post-route pass moved
+one more. The final report's check passed on the routed database.
+
+Revision A's sign-off ended ``SIGNOFF PASS vxu: 28 passed`` (antenna: ``0
+nets break an antenna rule``), and the strict check on its GDS, run by
+hand beside the sign-off with 3 threads (18:51 to 19:08), read::
+
+    Strict antenna check of /var/cache/vxu/strict_a/rev_a.gds
+      stands gate at (886.86, 679.39) um in u_seq/u_injector/_223_: ratio 202.0 from Metal4 (4 layers marked), limit 200
+      stands gate at (886.86, 677.74) um in u_seq/u_injector/_223_: ratio 202.0 from Metal4 (4 layers marked), limit 200
+    2 gates marked: 0 over the allowance or of another rule, 2 metal ratios from 200 to 220 let stand
+    ANTENNA STRICT PASS
+
+No SRAM input is marked. The two gates are the two transistors of one
+input of a standard cell in the sequencer's injector, at 1% over the
+limit on Metal4 and within the allowance.
+
+==================================  ==================  ==================
+revision A                          attempt 16          attempt 17
+==================================  ==================  ==================
+macro input diodes                  none                887
+placed cells                        45,235              46,246
+cell area (sign-off)                825,594 um2         831,752 um2
+setup, slow                         +0.069 ns           +0.060 ns
+hold, fast                          +0.082 ns           +0.053 ns
+clock latency, skew (sign-off)      1.967, 0.290 ns     1.992, 0.356 ns
+strict antenna check                lane 0 ``rf_b``     pass (two gates
+                                    ``B_ADDR[7]`` at    at 202.0 stand)
+                                    222 (the finding)
+==================================  ==================  ==================
+
+The attempt 16 strict figure is the finding's; the project did not run its
+check on that GDS. Revision A's setup and hold margins are 9 ps and 29 ps
+smaller than attempt 16's; this record does not separate the diodes' share
+from that of the changed placement and routes, and the second post-route
+pass did not run in attempt 17 (``release-run.rst``).

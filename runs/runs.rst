@@ -93,7 +93,10 @@ as release attempt 15's: release-attempt-16a and 16b are revision A's
 sign-off runs of 16a and 16b (runs 16c and 16d timed 16b's database again,
 with the same figures), and the eco-attempt-16 rows revision B's sign-off
 runs of each; eco-attempt-16c's netlist groups stopped on an instance name
-that no Verilog reader takes.
+that no Verilog reader takes. release-attempt-17 is revision A's sign-off
+run of release attempt 17 (one ``make signoff`` run, ``release-run.rst``),
+read the same way; its database has the macro input diodes
+(``macro-diodes.rst``).
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -191,6 +194,7 @@ release-attempt-16b          3b776a6   sign-off   +0.069    0.00      +0.082  0 
 eco-attempt-16b              3b776a6   sign-off   -0.012    -0.012    +0.079  -         0     45,537  829,602
 eco-attempt-16c              e3aeae7   sign-off   +0.060    0.00      +0.084  -         0     45,543  829,723
 eco-attempt-16d              93f77df   sign-off   +0.060    0.00      +0.084  -         0     45,543  829,723
+release-attempt-17           6166ac2   sign-off   +0.060    0.00      +0.053  0         0     46,246  831,752
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records

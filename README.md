@@ -8,38 +8,43 @@ agree. Register file and result buffer words are SEC-DED coded in fifteen
 two-port 256x32 SRAMs. The block has an L-shaped outline whose north-east
 quarter belongs to the scalar core.
 
-![revision A, release attempt 16](doc/layout_rev_a.png)
+![revision A, release attempt 17](doc/layout_rev_a.png)
 
 The picture is revision A's routed and filled layout from release attempt
-16 (database of commit 3b776a6): macros in red, standard cells and fill in
+17 (database of commit 6166ac2): macros in red, standard cells and fill in
 blue, the north-east quarter kept out. It is drawn from the final DEF by
-`scripts/layout_picture.py`. Revision B's picture from the same release is
-in `doc/layout_rev_b.png`; at this scale it differs only in the pins, which
+`scripts/layout_picture.py`. Revision B's picture, in `doc/layout_rev_b.png`,
+is release attempt 16's; at this scale it differs only in the pins, which
 the picture leaves out.
 
 ## Sign-off status
 
 `signoff` (version 1.6d) is the project's sign-off, and only its SIGNOFF
-PASS signs a revision off. Both revisions come from release attempt 16
-(`runs/release-run.rst`), four `make signoff` runs in clean clones, each
-later one on a copy of the stages that the one before had built and that
-their content keys found unchanged. Run 16a built everything from
-synthesis; run 16d, a clone of 93f77df, ran both sign-offs, the project's
-checks and revision B's ECO, and its verdicts are these:
+PASS signs a revision off. Every SRAM input that no tie cell drives now
+has an antenna diode beside its pin (`flow/macro_diodes.tcl`,
+`runs/macro-diodes.rst`), since sign-off's antenna check (OpenROAD's
+`check_antennas`) leaves out the SRAM's own pin metal and passed release
+attempt 16's databases (tag `v1.0`), whose GDS break the rule at lane 0's
+`rf_b` input `B_ADDR[7]` (a cumulative ratio of 222 on Metal2 against 200,
+read by a stricter copy of the kit's antenna deck). That stricter copy is
+the project's own check, `scripts/antenna_strict.sh`, which stands in where
+sign-off's check cannot see; `make signoff` runs it on both revisions. It
+was not run here on release attempt 16's databases.
+
+Release attempt 17 (`runs/release-run.rst`) is one `make signoff` run of
+6166ac2 in a clean clone, on a fresh build of the stages through the clock
+tree (the same inputs as release attempt 16's):
 
 | level | verdict | run |
 |---|---|---|
-| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no lock folder beside the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`) | release attempt 16, run 16d (93f77df); database of run 16b (3b776a6) |
-| `vxu_eco` (revision B) | SIGNOFF PASS (29 checks pass; lock, rebuilt, levels, faults and record not applicable, as for revision A); setup +0.060 ns at slow (`ld_data[116]` to `u_lsu/check_two[23]`), hold +0.084 ns at fast | release attempt 16, run 16d (93f77df, `runs/eco-revision-b.rst`) |
+| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no lock folder beside the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`); strict antenna check ANTENNA STRICT PASS (two gates of one cell at 202.0 from Metal4 stand, within the allowance of 220; no SRAM input marked) | release attempt 17 (6166ac2) |
+| `vxu_eco` (revision B) | not signed off in release attempt 17 yet (its ECO under way). Release attempt 16's revision B passed sign-off (SIGNOFF PASS vxu_eco: 29 passed; setup +0.060 ns, hold +0.084 ns), but its GDS breaks the antenna rule at the same SRAM input as revision A's | release attempt 17 under way; release attempt 16, run 16d (93f77df) |
 
-The project's own checks passed in run 16d: for revision A, clock
-insertion and skew, scan structure, shift and flush, and the four-state
-reset simulation on both netlists with its bad input; for revision B, the
-cell count, the pin order, the SDC patch and the port paths, with their
-bad inputs. With run 16d's figures recorded (db61693), `signoff run
---release -j 5` on the same databases ended `SIGNOFF PASS vxu: 29 passed`
-and `SIGNOFF PASS vxu_eco: 30 passed` (04:36 to 04:50), their record
-checks comparing the figures with `runs/signoff.csv`.
+Revision A's own checks passed in release attempt 17: clock insertion and
+skew, scan structure, shift and flush, the four-state reset simulation on
+both netlists with its bad input, and the strict antenna check. Neither
+revision of release attempt 17 has had a `--release` run, and no tag marks
+it.
 
 The DRC check runs the kit's main rule groups. The kit's extra groups are
 left out (`[decks] extra_rules = false`), as a release leaves them out
@@ -48,52 +53,38 @@ thread on this die. They ran in full on closure-trunk-30's GDS (an earlier
 closed database of the same floorplan and trunk) with no marker, but not
 on the release database.
 
-The tag `v1.0` marks db61693, the commit on which both release runs passed.
+The tag `v1.0` marks db61693, the commit on which both of release attempt
+16's release runs passed; its GDS break the antenna rule as above.
 
-Both of release attempt 16's GDS break the antenna rule on one net, which
-sign-off's antenna check (OpenROAD's `check_antennas`) does not see: a
-stricter copy of the kit's antenna deck, which counts a diode or driver
-only from the layer that joins it, marks lane 0's `rf_b` input `B_ADDR[7]`
-at a cumulative ratio of 222 on Metal2 against the limit of 200. The
-router's check leaves out the SRAM's own pin metal (up to 16.4 um2, a
-ratio of 82), so since 3dcfa47 every SRAM input that no tie cell drives
-gets a diode beside its pin (`flow/macro_diodes.tcl`, `runs/macro-diodes.rst`),
-and `make signoff` runs the strict check (`scripts/antenna_strict.sh`) on
-both revisions. The strict check stands in where sign-off's antenna check
-cannot see; it was not run here on release attempt 16's databases.
-Release attempt 17, a `make signoff` run of these changes on a fresh build
-of the stages through the clock tree (the same inputs as release attempt
-16's), has not ended yet, so no database with the diodes is signed off:
-the figures below are release attempt 16's.
 
 ## Targets and results
 
-Revision A's figures are from release attempt 16's sign-off of 3b776a6's
+Revision A's figures are from release attempt 17's sign-off of 6166ac2's
 database (`runs/release-run.rst`, figures in `runs/signoff.csv`), unless
-the row names another run. Run names refer to `runs/runs.rst`.
+the row names another run; revision B's rows are release attempt 16's. Run names refer to `runs/runs.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.069 ns at slow (lane 2's `cm_rb_code[10]` to lane 3's `rb_a_enable`) | release attempt 16 |
-| hold | met at slow and fast | met; worst +0.082 ns at fast (`u_lsu/beat_data[32]` to lane 1's result buffer), +0.095 ns in mode `shift` | release attempt 16 |
-| recovery, removal | met | met (slack check, every corner and mode) | release attempt 16 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.154 ns and 0.450 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 1.967 ns, skew 0.290 ns, port skew 0.120 ns | release attempt 16 |
-| clock pin slew | 150 ps | 69.3 ps | release attempt 16 |
-| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 16 |
-| routing, LVS, parasitics | connected and clean | pass (0 router violations, 308,217 vias) | release attempt 16 |
-| antennas | none | pass | release attempt 16 |
-| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 16; closure-trunk-30 |
-| static IR drop | 3% per rail | 0.29% (3.44 mV), fed only at the TopMetal2 crossings | release attempt 16 |
-| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 16 |
-| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 16 |
-| testbench | every run passes | 16 of 16 bench items (12 runs); gate level 24 of 24 | release attempt 16 |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 16 |
-| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 16 |
-| size | about 31,000 cells, `LANES` 4 or 3 | 28,959 cells at synthesis with the 15 macros, 45,235 placed; `LANES` = 4 | release attempt 16 |
-| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 16 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.060 ns at slow (lane 0's `ec_rf_b_word[7]` to `ec_b_corrected`) | release attempt 17 |
+| hold | met at slow and fast | met; worst +0.053 ns at fast (`u_seq/rfc_write_address[6]` to `u_rfc_b`'s `B_ADDR[6]`), +0.082 ns in mode `shift` | release attempt 17 |
+| recovery, removal | met | met (slack check, every corner and mode) | release attempt 17 |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.217 ns and 0.509 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 1.992 ns, skew 0.356 ns, port skew 0.133 ns | release attempt 17 |
+| clock pin slew | 150 ps | 59.3 ps | release attempt 17 |
+| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 17 |
+| routing, LVS, parasitics | connected and clean | pass (0 router violations, 310,904 vias) | release attempt 17 |
+| antennas | none | sign-off's check (`check_antennas`): pass; strict check on the GDS (`scripts/antenna_strict.sh`): pass, two gates of `u_seq/u_injector/_223_` at 202.0 from Metal4 within the allowance of 220, no SRAM input marked; release attempt 16's GDS (tag `v1.0`): `B_ADDR[7]` of lane 0's `rf_b` at 222 on Metal2 | release attempt 17 |
+| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 17; closure-trunk-30 |
+| static IR drop | 3% per rail | 0.29% (3.48 mV), fed only at the TopMetal2 crossings | release attempt 17 |
+| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 17 |
+| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 17 |
+| testbench | every run passes | 16 of 16 bench items (12 runs); gate level 24 of 24 | release attempt 17 |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 17 |
+| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 17 |
+| size | about 31,000 cells, `LANES` 4 or 3 | 28,959 cells at synthesis with the 15 macros, 46,246 placed (887 of them macro input diodes); `LANES` = 4 | release attempt 17 |
+| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 17 |
 | starting utilization | 52% | 52.0% over the 4,005,179 um2 core L | `scripts/check_floorplan.tcl`, CI |
-| scan | chains by location in each clock domain | 8 chains, 5,236 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 16 |
-| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 16 |
+| scan | chains by location in each clock domain | 8 chains, 5,236 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 17 |
+| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 17 |
 | global routing | no overflow | 0 tiles; the repair at global routing ended at setup -0.313 ns on its own parasitics on one endpoint (lane 0's `rb_a_enable`) | release attempt 16, run 16a |
 | revision B load/store budget | 4.0 ns in mode `func` | met: setup +0.060 ns at slow at sign-off (`ld_data[116]` to `u_lsu/check_two[23]`); on the flow's extraction the load inputs keep +0.201 ns and the store outputs +1.528 ns, hold +0.106 ns on the inputs at fast | release attempt 16, run 16d (`make eco-timing`, sign-off) |
 | revision B ECO size | at most 3% of revision A's instances | 697 of 45,250 cells (1.54%, bound 1,357): 308 added, 133 resized, 256 moved, no frozen cell touched, no clock net's connections changed | release attempt 16, run 16d (`make eco-count`) |
@@ -139,8 +130,13 @@ Closed:
 - the routed repairs and the ECO read the constraints again over their
   parasitics, so that their port budgets count from sign-off's reference
   register
-- revision A: SIGNOFF PASS in release attempt 16, with the project's own
-  checks passing
+- revision A: SIGNOFF PASS in release attempt 17, with the project's own
+  checks passing, the strict antenna check among them
+- a diode beside every SRAM input that no tie cell drives, kept beside its
+  pin through every repair and checked in the final report of both
+  revisions (`flow/macro_diodes.tcl`), and the strict antenna check on
+  both revisions' GDS (`scripts/antenna_strict.sh`), with cases for both
+  checks in `make ci`
 - the flow closes the load/store ports at revision B's 4.0 ns as well as
   at the specification's 3.3 ns (f1a9e46)
 - the load check bits: one select level behind the encoders (bf11922),
@@ -163,15 +159,20 @@ Closed:
 
 Open:
 
-- no database with the macro input diodes is signed off yet, and the
-  strict antenna check has not yet run on one (release attempt 17 under
-  way); the databases of tag `v1.0` break the antenna rule at one SRAM
-  input
+- revision B with the macro input diodes is not signed off yet (release
+  attempt 17's ECO under way); the databases of tag `v1.0` break the
+  antenna rule at one SRAM input
 - SRAM inputs driven by a tie cell, and the gates that the SRAMs' outputs
   drive, get no diode of their own; only the strict check judges them
 - the extra DRC rule groups were not run on the release database
-- revision A's worst setup slack at slow is 69 ps and its worst hold slack
-  at fast 82 ps, so little margin is left for the chip's own variation
+- revision A's worst setup slack at slow is 60 ps and its worst hold slack
+  at fast 53 ps (release attempt 17), so little margin is left for the
+  chip's own variation
+- the second post-route pass crashed OpenROAD in release attempt 17
+  (signal 11 in `grt::GlobalRouter::addDirtyNet` under the resizer's first
+  setup move); it now runs only where the first pass's extraction misses
+  setup or hold, which it did not there, so where it must run the crash
+  may come again
 - a routed repair pass judges the nets it changes on placement estimates,
   and its route can take back what it gained: the first post-route pass
   of release attempt 16 ended at +0.103 ns on its view and -0.061 ns at
