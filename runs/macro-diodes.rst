@@ -95,7 +95,9 @@ hand beside the sign-off with 3 threads (18:51 to 19:08), read::
     2 gates marked: 0 over the allowance or of another rule, 2 metal ratios from 200 to 220 let stand
     ANTENNA STRICT PASS
 
-No SRAM input is marked. The two gates are the two transistors of one
+``make signoff``'s own ``make antenna-strict`` on the same GDS wrote the
+same two lines and verdict (814 s on 7 threads, 19:06 to 19:20). No SRAM
+input is marked. The two gates are the two transistors of one
 input of a standard cell in the sequencer's injector, at 1% over the
 limit on Metal4 and within the allowance.
 
