@@ -38,7 +38,7 @@ tree (the same inputs as release attempt 16's):
 | level | verdict | run |
 |---|---|---|
 | `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no lock folder beside the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`); strict antenna check ANTENNA STRICT PASS (two gates of one cell at 202.0 from Metal4 stand, within the allowance of 220; no SRAM input marked) | release attempt 17 (6166ac2) |
-| `vxu_eco` (revision B) | SIGNOFF PASS (29 checks pass; lock, rebuilt, levels, faults and record not applicable, as for revision A); setup +0.039 ns at slow (`ld_data[122]` to `u_lsu/check_two[23]`), hold +0.053 ns at fast; the strict antenna check on its GDS had not ended when this was written | release attempt 17 (6166ac2) |
+| `vxu_eco` (revision B) | SIGNOFF PASS (29 checks pass; lock, rebuilt, levels, faults and record not applicable, as for revision A); setup +0.039 ns at slow (`ld_data[122]` to `u_lsu/check_two[23]`), hold +0.053 ns at fast; strict antenna check ANTENNA STRICT PASS (the same two gates at 202.0 stand, no SRAM input marked; run by hand on its GDS, 19:55 to 20:12) | release attempt 17 (6166ac2) |
 
 Revision A's own checks passed in release attempt 17: clock insertion and
 skew, scan structure, shift and flush, the four-state reset simulation on
@@ -159,10 +159,10 @@ Closed:
 
 Open:
 
-- the strict antenna check on revision B of release attempt 17 had not
-  ended when this was written, and revision B's own checks of that run
-  (cell count, pin order, SDC patch, port paths) are not recorded here;
-  the databases of tag `v1.0` break the antenna rule at one SRAM input
+- revision B's own checks of release attempt 17 (cell count, pin order,
+  SDC patch, port paths, and `make signoff`'s own strict antenna run) had
+  not ended when this was written and are not recorded here; the
+  databases of tag `v1.0` break the antenna rule at one SRAM input
 - revision B's setup margin is 39 ps at slow (release attempt 17)
 - SRAM inputs driven by a tie cell, and the gates that the SRAMs' outputs
   drive, get no diode of their own; only the strict check judges them
