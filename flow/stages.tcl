@@ -9,7 +9,10 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 
 # STAGES, THEIR RESULTS AND WHAT THEY READ
 # Each key also covers the key of the stage before it. FILE#SECTION is the part of the flow
-# configuration under that heading, and FILE# the part before the first heading.
+# configuration under that heading, and FILE# the part before the first heading. The flow's make
+# also takes a stage's target from its logs folder where 'logs' names it (the final report's log,
+# which the final DEF, netlist and GDS follow); 'order' then gives the order of the flow's steps
+# among that stage's results and logs, where their names do not.
 set stages {
   synth {
     results {clock_period.txt 1_*}
@@ -52,6 +55,8 @@ set stages {
   }
   finish {
     results {6_*}
+    logs {6_report.log}
+    order {6_1_fill.* 6_final.sdc 6_report.log 6_final.def 6_final.odb 6_final.spef 6_final.v 6_1_merged.gds 6_final.gds}
     inputs {flow/config.mk#FINISHING flow/pre_final.tcl flow/net_names.tcl}
   }
 }
@@ -150,19 +155,37 @@ foreach stage [dict keys $stages] {
 # stage in the order of the flow's steps, which their names follow; the clock period that synthesis
 # reads comes first, and the placement repair, read after the copy of the placed database, last. Dates of their own are not kept, because files
 # written in a row can share one.
+set log_dir [regsub {/results/} $results_dir {/logs/}]
 set start [clock milliseconds]
 set step 0
 foreach stage [dict keys $stages] {
   if {$stage eq $changed} {
     break
   }
-  set kept {}
+  set files {}
   foreach pattern [dict get $stages $stage results] {
-    foreach file [glob -nocomplain -directory $results_dir $pattern] {
-      set name [file tail $file]
-      set rank [expr {$name eq "clock_period.txt" ? 0 : [string match *repair_timing* $name] ? 2 : 1}]
-      lappend kept [list $rank $name $file]
+    lappend files {*}[glob -nocomplain -directory $results_dir $pattern]
+  }
+  if {[dict exists $stages $stage logs]} {
+    if {$log_dir eq $results_dir} {
+      error "no logs folder beside $results_dir"
     }
+    foreach pattern [dict get $stages $stage logs] {
+      lappend files {*}[glob -nocomplain -directory $log_dir $pattern]
+    }
+  }
+  set kept {}
+  foreach file $files {
+    set name [file tail $file]
+    if {[dict exists $stages $stage order]} {
+      set rank [lsearch [lmap pattern [dict get $stages $stage order] {string match $pattern $name}] 1]
+      if {$rank < 0} {
+        error "$name of stage $stage matches no pattern of its order"
+      }
+    } else {
+      set rank [expr {$name eq "clock_period.txt" ? 0 : [string match *repair_timing* $name] ? 2 : 1}]
+    }
+    lappend kept [list $rank $name $file]
   }
   foreach entry [lsort -integer -index 0 [lsort -index 1 $kept]] {
     set when [expr {$start + $step}]
