@@ -118,7 +118,7 @@ and 0.6 ns of skew, which revision A meets. The insertion rows are the
 block's own measure over every sink, macro clock pins included, with the
 flow's nominal extraction; the arrival rows are sign-off's mean register
 arrival at each corner, with its scaled capacitance. The chip's tree should
-allow for the latency that the timing views give. None of these figures is measured for revision B.
+allow for the latency that the timing views give. These are revision A's figures.
 
 Port budgets
 ------------
@@ -262,7 +262,7 @@ left for the levels above            2.71% (32.6 mV)     2.83% (33.9 mV)     the
 
 The drop was computed at the power of the bench's workload at the typical
 corner (1.20 V, 25 C): 130.5 mW, of which 50.0 mW in the SRAMs
-(release attempt 16). Revision B's drop is not measured.
+(release attempt 16). This note gives revision A's drop.
 
 Hand-off views
 --------------

@@ -123,7 +123,8 @@ Closed:
   the guides of its first route, which keeps the skew within 0.6 ns
   (0.450 ns in release attempt 16)
 - the post-route repair (`flow/post_route.tcl`, `flow/eco_route.tcl`) in
-  two passes, the second on the first's extraction: setup and hold on the
+  two passes, the second on the first's extraction and only where that
+  extraction misses setup or hold (`flow/post_route_gate.tcl`): setup and hold on the
   extraction, macro read-data buffers, a buffer beside each weak driver of
   a failing path and beside each driver that the electrical repair leaves
   over a limit, detoured nets and antenna nets routed again
@@ -172,9 +173,7 @@ Open:
   chip's own variation
 - the second post-route pass crashed OpenROAD in release attempt 17
   (signal 11 in `grt::GlobalRouter::addDirtyNet` under the resizer's first
-  setup move); it now runs only where the first pass's extraction misses
-  setup or hold, which it did not there, so where it must run the crash
-  may come again
+  setup move), and may crash again where it runs
 - a routed repair pass judges the nets it changes on placement estimates,
   and its route can take back what it gained: the first post-route pass
   of release attempt 16 ended at +0.103 ns on its view and -0.061 ns at
