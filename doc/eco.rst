@@ -196,8 +196,8 @@ Limits
 - The load check-bit registers (``u_lsu/check_one``, ``check_two``) stay
   where revision A placed them, up to 750 um from the south-west pins. With
   one select level behind the encoders (``runs/check-select.rst``) their
-  paths from the load inputs meet the 4.0 ns budget (+0.060 ns at
-  sign-off and +0.201 ns on the flow's extraction in release attempt 16),
+  paths from the load inputs meet the 4.0 ns budget (+0.039 ns at
+  sign-off and +0.171 ns on the flow's extraction in release attempt 18),
   where they missed by 0.400 ns in release attempt 15.
 
 Database and views

@@ -9,13 +9,13 @@ west half of the south edge, in the same order, and gives those ports a
 4.0 ns budget in place of 3.3 ns. Everything else is the same in both.
 
 Every figure below names the run and commit that produced it. Measured
-figures are from revision A's release database (release attempt 16 in the
-run records, the database of its run 16b, commit 3b776a6), which sign-off
-passed, unless a row names an earlier run. Run 16b's ``make signoff``
-built revision A from the second post-route pass to GDS, on the stages
-that run 16a (d13e68e) had built from synthesis and whose content keys it
-found unchanged. Revision B's figures below are not measured unless a row
-says so.
+figures are from revision A's release database, which sign-off passed,
+unless a row names an earlier run. That database was built by release
+attempt 17's flow (commit 6166ac2, with the antenna diodes beside the
+SRAM inputs) and signed off again, with the same figures, by release
+attempt 18's ``make signoff`` (commit c79eec6), whose stages of the flow
+were all current and whose views are the ones handed over. Revision B's
+figures below are not measured unless a row says so.
 
 Outline
 -------
@@ -36,8 +36,8 @@ west                      y 0 to 1928 at x 0
 ========================  ====================================================
 
 The core keeps a margin of at least 17.5 um to every edge, the notch edges
-included. A region query of release attempt 16's GDS found no shape inside
-the quarter other than the boundary layer (189/4), which covers the whole
+included. A region query of both revisions' GDS of release attempt 18 found no
+shape inside the quarter other than the boundary layer (189/4), which covers the whole
 2892 x 1928 um rectangle. The LEF abstract gives the L itself as an OVERLAP
 polygon.
 
@@ -49,7 +49,7 @@ pitch. Pins on the west and notch west edges are Metal3 and pins on the
 south and notch south edges Metal2. Every pin is 0.2 um wide and reaches
 0.8 um into the die. Bus bits run from bit 0 upwards. The positions below
 are pin centres, from revision A's pin order written by
-``scripts/pin_order.tcl`` from release attempt 16's routed database. They
+``scripts/pin_order.tcl`` from release attempt 18's routed database. They
 are the positions of run route-floorplan-h (0f70beb), whose second
 floorplan moved the fabric group under the gap between columns 2 and 3 and
 widened the completion pitch. The other groups stand where they stood on
@@ -80,8 +80,8 @@ notch.
 In revision B the 260 load and store pins leave the west edge and stand on
 the west half of the south edge (x below 1446 um), in the same order from
 the south-west corner eastwards. Their layer, pitch and positions are the
-ECO's: revision B's pin order (``make pin-order`` on release attempt 16's
-revision B, run 16d) puts them on Metal2 at x = 20.00 to 890.24 um in
+ECO's: revision B's pin order (``make pin-order`` on release attempt 18's
+revision B) puts them on Metal2 at x = 20.00 to 890.24 um in
 revision A's order. The other groups do not move.
 
 Clocks
@@ -102,15 +102,15 @@ arrivals.
 ====================================  ==============  ==============  ======================================================
 Figure                                ``clk``         ``hclk``        Run and commit
 ====================================  ==============  ==============  ======================================================
-insertion, slow, nominal extraction   2.154 ns        0.599 ns        ``scripts/clock_report.tcl`` on release attempt 16's
-                                                                      routed database (3b776a6), flow's SPEF
-skew, slow, nominal extraction        0.450 ns        0.099 ns        as above
-mean register arrival, slow           1.967 ns        0.558 ns        release attempt 16, sign-off
-mean register arrival, typical        1.255 ns        0.350 ns        release attempt 16, sign-off
-mean register arrival, fast           0.857 ns        0.231 ns        release attempt 16, sign-off
-sign-off skew                         0.290 ns        -               release attempt 16, sign-off
-clock pin slew, typical               69.3 ps         -               release attempt 16, sign-off (limit 150 ps)
-register skew on port paths           0.120 ns        -               release attempt 16, sign-off (limit 0.5 ns)
+insertion, slow, nominal extraction   2.217 ns        0.599 ns        ``scripts/clock_report.tcl`` in release attempt 18
+                                                                      (c79eec6), flow's SPEF
+skew, slow, nominal extraction        0.509 ns        0.098 ns        as above
+mean register arrival, slow           1.992 ns        0.559 ns        release attempt 18, sign-off
+mean register arrival, typical        1.279 ns        0.351 ns        release attempt 18, sign-off
+mean register arrival, fast           0.881 ns        0.232 ns        release attempt 18, sign-off
+sign-off skew                         0.356 ns        -               release attempt 18, sign-off
+clock pin slew, typical               59.3 ps         -               release attempt 18, sign-off (limit 150 ps)
+register skew on port paths           0.133 ns        -               release attempt 18, sign-off (limit 0.5 ns)
 ====================================  ==============  ==============  ======================================================
 
 The specification's limits for the ``clk`` tree are 3.0 ns of insertion
@@ -151,14 +151,14 @@ latency ignored, and no hold check, because its release is resynchronized.
 The crossings between ``clk`` and ``hclk`` lie inside the block, each
 bounded by one core period with no hold check.
 
-In release attempt 16 the flow's own constraints closed the load and store
-ports at revision B's 4.0 ns in place of 3.3 ns, so that the flow's repairs
-already work on those paths. Sign-off timed revision A at 3.3 ns, and the
-SDCs in revision A's hand-off give 3.3 ns, as in the table.
+The flow's own constraints close the load and store ports at revision B's
+4.0 ns in place of 3.3 ns, so that the flow's repairs already work on those
+paths. Sign-off times revision A at 3.3 ns, and the SDCs in revision A's
+hand-off give 3.3 ns, as in the table.
 
 Revision B's constraints are the ECO's patched copy of revision A's, and
-revision B's hand-off copies them as they are. In release attempt 16
-(run 16d) the project's SDC patch check found the budgets of the column
+revision B's hand-off copies them as they are. In release attempt 18 the
+project's SDC patch check found the budgets of the column
 above in that copy, and every other line as in revision A's.
 
 Resets
@@ -197,12 +197,12 @@ Chain    Clock     Ports                       Flops
                    ``scan_out[7]``
 =======  ========  ==========================  ======================================
 
-The chain lengths are from the scan flush of release attempt 16, which
+The chain lengths are from the scan flush of release attempt 18, which
 traced the chains on revision A's routed database (5236 scan flops) and
 shifted a pattern through each of them. The chains are stitched after
 global placement, so their order is that of each revision's delivered
 netlist. Revision B's chains have not been traced. No chain ends on the
-first stage of a synchronizer. In release attempt 16 every ``scan_in[i]``
+first stage of a synchronizer. In release attempt 18's revision A every ``scan_in[i]``
 passes its own ``sg13g2_buf_2`` before the scan input of its chain's first
 flop, and ``scan_in[0]``, ``scan_in[4]`` and ``scan_in[5]`` pass a hold
 delay cell (``sg13g2_dlygate4sd3_1``) before that buffer. On
@@ -236,7 +236,7 @@ VSS      38          247         200, 400, ... 1800 (east of x = 1446 um: 200 to
 =======  ==========  ==========  ==================================================
 
 The straps' positions, widths and lengths above were read from revision A's
-final database of release attempt 16. ``scripts/power_sources.tcl`` gives
+final database of release attempt 18. ``scripts/power_sources.tcl`` gives
 the same crossings on that run's floorplan and final databases, and they
 match the sign-off configuration's source list point for point.
 
@@ -254,15 +254,15 @@ adds to it, so they share the 3%.
 ===================================  ==================  ==================  ======================
 Figure                               VDD                 VSS                 Source
 ===================================  ==================  ==================  ======================
-unit's static drop                   0.29% (3.44 mV)     0.17% (2.07 mV)     release attempt 16
+unit's static drop                   0.29% (3.48 mV)     0.23% (2.79 mV)     release attempt 18
 limit per rail                       3%                  3%                  the specification
-left for the levels above            2.71% (32.6 mV)     2.83% (33.9 mV)     the two rows above,
+left for the levels above            2.71% (32.5 mV)     2.77% (33.2 mV)     the two rows above,
                                                                              at 1.20 V
 ===================================  ==================  ==================  ======================
 
 The drop was computed at the power of the bench's workload at the typical
-corner (1.20 V, 25 C): 130.5 mW, of which 50.0 mW in the SRAMs
-(release attempt 16). This note gives revision A's drop.
+corner (1.20 V, 25 C): 130.6 mW, of which 50.0 mW in the SRAMs
+(release attempt 18). This note gives revision A's drop.
 
 Hand-off views
 --------------
@@ -284,8 +284,8 @@ would hide hold misses at the chip.
   at every corner and scale the capacitance by 1.12 at slow and 0.88 at
   fast, with resistance nominal, as sign-off times those corners. The slow
   and fast SPEF are therefore scaled nominal extractions, not max-RC and
-  min-RC extractions. Sign-off's wire capacitance reads 710.8, 634.6 and
-  558.5 pF at slow, typical and fast (release attempt 16).
+  min-RC extractions. Sign-off's wire capacitance reads 714.1, 637.6 and
+  561.1 pF at slow, typical and fast (release attempt 18).
 - Timing views. Each Liberty file is written from that corner's SPEF in mode
   ``func``, from a copy of ``vxu_func.sdc`` made at run time without its
   ``set_driving_cell`` line, because write_timing_model counts the port's
@@ -296,11 +296,12 @@ would hide hold misses at the chip.
 - Abstract. Each signal pin carries the antenna gate and diffusion areas
   of the cell pins on its net inside the block, the largest value of each
   cell pin over all layers, since OpenROAD's abstract writes none. In
-  release attempt 16 every port reaches one cell pin besides antenna
+  release attempt 18's revision A every port reaches one cell pin besides antenna
   diodes, and the 30 unread AHB inputs reach none.
 - Netlist. It is written from the routed database without fill cells and
   holds the tie cells, antenna diodes and the fifteen SRAM instances. In
-  release attempt 16 these are 8,452 tie cells and 724 diodes.
+  release attempt 18's revision A these are 8,452 tie cells and 1,681
+  diodes.
 
 Estimates
 ---------
@@ -318,10 +319,10 @@ the SRAM's abstract or on typical-only analysis, and are estimates:
   estimates.
 - Power and IR drop are computed at the typical corner only. Neither is
   measured at slow or fast.
-- Clock pin slew is judged at the typical corner only (69.3 ps,
-  release attempt 16). The SRAM's clock pin allows 595 ps at slow, 476 ps at
-  typical and 380 ps at fast. On release attempt 16's database the SRAM
-  clock pins see at most 41.7, 26.5 and 17.6 ps at those corners. They
+- Clock pin slew is judged at the typical corner only (59.3 ps,
+  release attempt 18). The SRAM's clock pin allows 595 ps at slow, 476 ps at
+  typical and 380 ps at fast. On release attempt 18's revision A the SRAM
+  clock pins see at most 45.4, 28.6 and 19.0 ps at those corners. They
   were read with OpenROAD, one session a corner, from that corner's hand-off
   SPEF with ``vxu_func.sdc`` and propagated clocks.
 - The kit's fast SRAM view is at -55 C, while the standard cells' fast view
@@ -329,10 +330,10 @@ the SRAM's abstract or on typical-only analysis, and are estimates:
   two temperatures.
 
 Every measured figure in this note is from revision A, apart from
-revision B's pin positions. Revision A's hand-off views
-were written from release attempt 16's database by ``make handoff-rev-a``,
-which took 1 min 30 s at two threads.
-Revision B's hand-off views were written by ``make handoff-rev-b`` from
-release attempt 16's revision B (run 16d), which passed sign-off. This
+revision B's pin positions. Revision A's hand-off views were written from
+release attempt 18's database by ``make handoff-rev-a``, which took
+1 min 59 s at two threads. Revision B's hand-off views were written by
+``make handoff-rev-b`` from release attempt 18's revision B, which passed
+sign-off. This
 note gives none of revision B's clock, budget, drop or power figures. The
 README holds its sign-off result and figures.

@@ -120,3 +120,11 @@ check on that GDS. Revision A's setup and hold margins are 9 ps and 29 ps
 smaller than attempt 16's; this record does not separate the diodes' share
 from that of the changed placement and routes, and the second post-route
 pass did not run in attempt 17 (``release-run.rst``).
+
+Release attempt 18 (``release-run.rst``) signed off the same revision A
+again and made revision B again by the ECO: its three passes placed no new
+diode and moved none, and the check passed after each and in the final
+report. Both sign-offs passed with the same figures as attempt 17's
+(revision B: setup +0.039 ns at slow, hold +0.053 ns), and ``make
+signoff``'s strict check on each revision's GDS ended ``ANTENNA STRICT
+PASS`` with the same two gates at 202.0 standing and no SRAM input marked.

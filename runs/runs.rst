@@ -96,7 +96,11 @@ runs of each; eco-attempt-16c's netlist groups stopped on an instance name
 that no Verilog reader takes. release-attempt-17 is revision A's sign-off
 run of release attempt 17 (one ``make signoff`` run, ``release-run.rst``),
 read the same way; its database has the macro input diodes
-(``macro-diodes.rst``).
+(``macro-diodes.rst``), and eco-attempt-17 is that run's revision B, which
+was removed later (``release-run.rst``). release-attempt-18 and
+eco-attempt-18 are the sign-off runs of release attempt 18's ``make
+signoff``, on release attempt 17's flow and an ECO run again within it,
+read the same way.
 
 The check-bit rows (``checkbit-placement.rst``) ran placement, the tree
 and global routing at four threads from release attempt 4's floorplan;
@@ -195,6 +199,9 @@ eco-attempt-16b              3b776a6   sign-off   -0.012    -0.012    +0.079  - 
 eco-attempt-16c              e3aeae7   sign-off   +0.060    0.00      +0.084  -         0     45,543  829,723
 eco-attempt-16d              93f77df   sign-off   +0.060    0.00      +0.084  -         0     45,543  829,723
 release-attempt-17           6166ac2   sign-off   +0.060    0.00      +0.053  0         0     46,246  831,752
+eco-attempt-17               6166ac2   sign-off   +0.039    0.00      +0.053  -         0     46,588  836,076
+release-attempt-18           c79eec6   sign-off   +0.060    0.00      +0.053  0         0     46,246  831,752
+eco-attempt-18               c79eec6   sign-off   +0.039    0.00      +0.053  -         0     46,588  836,076
 ===========================  ========  =========  ========  ========  ======  ========  ====  ======  ===============
 
 Records

@@ -8,14 +8,14 @@ agree. Register file and result buffer words are SEC-DED coded in fifteen
 two-port 256x32 SRAMs. The block has an L-shaped outline whose north-east
 quarter belongs to the scalar core.
 
-![revision A, release attempt 17](doc/layout_rev_a.png)
+![revision A, release attempt 18](doc/layout_rev_a.png)
 
-The picture is revision A's routed and filled layout from release attempt
-17 (database of commit 6166ac2): macros in red, standard cells and fill in
-blue, the north-east quarter kept out. It is drawn from the final DEF by
-`scripts/layout_picture.py`. Revision B's picture, in `doc/layout_rev_b.png`,
-is release attempt 16's; at this scale it differs only in the pins, which
-the picture leaves out.
+The picture is revision A's routed and filled layout as release attempt 18
+signed it off (built by release attempt 17's flow, commit 6166ac2): macros
+in red, standard cells and fill in blue, the north-east quarter kept out.
+It is drawn from the final DEF by `scripts/layout_picture.py`. Revision B's
+picture, in `doc/layout_rev_b.png`, is release attempt 18's; at this scale
+it differs only in the pins, which the picture leaves out.
 
 ## Sign-off status
 
@@ -31,20 +31,27 @@ the project's own check, `scripts/antenna_strict.sh`, which stands in where
 sign-off's check cannot see; `make signoff` runs it on both revisions. It
 was not run here on release attempt 16's databases.
 
-Release attempt 17 (`runs/release-run.rst`) is one `make signoff` run of
-6166ac2 in a clean clone, on a fresh build of the stages through the clock
-tree (the same inputs as release attempt 16's):
+Release attempt 18 (`runs/release-run.rst`) is one `make signoff` run of
+c79eec6 (21:12 to 22:50) in the clone and build of release attempt 17,
+whose flow built revision A on 6166ac2 from a fresh build of the stages
+through the clock tree. Every stage of the flow was current, and revision
+B's ECO ran in full within the run:
 
 | level | verdict | run |
 |---|---|---|
-| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no lock folder beside the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`); strict antenna check ANTENNA STRICT PASS (two gates of one cell at 202.0 from Metal4 stand, within the allowance of 220; no SRAM input marked) | release attempt 17 (6166ac2) |
-| `vxu_eco` (revision B) | SIGNOFF PASS (29 checks pass; lock, rebuilt, levels, faults and record not applicable, as for revision A); setup +0.039 ns at slow (`ld_data[122]` to `u_lsu/check_two[23]`), hold +0.053 ns at fast; strict antenna check ANTENNA STRICT PASS (the same two gates at 202.0 stand, no SRAM input marked; run by hand on its GDS, 19:55 to 20:12) | release attempt 17 (6166ac2) |
+| `vxu` (revision A) | SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable: no lock folder beside the clone, no frozen table, rebuilt view, hardened macro or fault, figures written with `--record`); strict antenna check ANTENNA STRICT PASS (two gates of one cell at 202.0 from Metal4 stand, within the allowance of 220; no SRAM input marked); `signoff run --release`: SIGNOFF PASS vxu: 29 passed | release attempt 18 (c79eec6) |
+| `vxu_eco` (revision B) | SIGNOFF PASS (29 checks pass; lock, rebuilt, levels, faults and record not applicable, as for revision A); setup +0.039 ns at slow (`ld_data[122]` to `u_lsu/check_two[23]`), hold +0.053 ns at fast; strict antenna check ANTENNA STRICT PASS (the same two gates at 202.0 stand, no SRAM input marked); `signoff run --release`: SIGNOFF PASS vxu_eco: 30 passed | release attempt 18 (c79eec6) |
 
-Revision A's own checks passed in release attempt 17: clock insertion and
-skew, scan structure, shift and flush, the four-state reset simulation on
-both netlists with its bad input, and the strict antenna check. Neither
-revision of release attempt 17 has had a `--release` run, and no tag marks
-it.
+Both revisions' own checks passed in release attempt 18 (`make signoff`
+ended with exit 0). Revision A's: clock insertion and skew, scan
+structure, shift and flush, the four-state reset simulation on both
+netlists with its bad input, and the strict antenna check. Revision B's:
+the ECO cell count (746 of 46,261 cells, 1.61%, no frozen cell touched),
+the pin order, the SDC patch, each with its bad inputs, the port paths
+(`make eco-timing`) and the strict antenna check. Sign-off's figures of
+both revisions equal release attempt 17's (`--record` left
+`runs/signoff.csv` unchanged). The tag `v1.1` marks c79eec6, on which
+both `--release` runs passed (23:27 to 23:46, side by side at 4 threads each).
 
 The DRC check runs the kit's main rule groups. The kit's extra groups are
 left out (`[decks] extra_rules = false`), as a release leaves them out
@@ -54,41 +61,43 @@ closed database of the same floorplan and trunk) with no marker, but not
 on the release database.
 
 The tag `v1.0` marks db61693, the commit on which both of release attempt
-16's release runs passed; its GDS break the antenna rule as above.
+16's release runs passed; its GDS break the antenna rule as above, and
+`v1.1` replaces it.
 
 
 ## Targets and results
 
-Revision A's figures are from release attempt 17's sign-off of 6166ac2's
-database (`runs/release-run.rst`, figures in `runs/signoff.csv`), unless
-the row names another run; revision B's rows are release attempt 16's. Run names refer to `runs/runs.rst`.
+Figures are from release attempt 18's sign-off of c79eec6 (`runs/release-run.rst`,
+figures in `runs/signoff.csv`), unless the row names another run; revision
+A's database is the one that release attempt 17's flow built on 6166ac2,
+with the same sign-off figures in both runs. Run names refer to `runs/runs.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.060 ns at slow (lane 0's `ec_rf_b_word[7]` to `ec_b_corrected`) | release attempt 17 |
-| hold | met at slow and fast | met; worst +0.053 ns at fast (`u_seq/rfc_write_address[6]` to `u_rfc_b`'s `B_ADDR[6]`), +0.082 ns in mode `shift` | release attempt 17 |
-| recovery, removal | met | met (slack check, every corner and mode) | release attempt 17 |
-| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.217 ns and 0.509 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 1.992 ns, skew 0.356 ns, port skew 0.133 ns | release attempt 17 |
-| clock pin slew | 150 ps | 59.3 ps | release attempt 17 |
-| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 17 |
-| routing, LVS, parasitics | connected and clean | pass (0 router violations, 310,904 vias) | release attempt 17 |
-| antennas | none | sign-off's check (`check_antennas`): pass; strict check on the GDS (`scripts/antenna_strict.sh`): pass, two gates of `u_seq/u_injector/_223_` at 202.0 from Metal4 within the allowance of 220, no SRAM input marked; release attempt 16's GDS (tag `v1.0`): `B_ADDR[7]` of lane 0's `rf_b` at 222 on Metal2 | release attempt 17 |
-| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 17; closure-trunk-30 |
-| static IR drop | 3% per rail | 0.29% (3.48 mV), fed only at the TopMetal2 crossings | release attempt 17 |
-| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 17 |
-| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 17 |
-| testbench | every run passes | 16 of 16 bench items (12 runs); gate level 24 of 24 | release attempt 17 |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 17 |
-| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 17 |
-| size | about 31,000 cells, `LANES` 4 or 3 | 28,959 cells at synthesis with the 15 macros, 46,246 placed (887 of them macro input diodes); `LANES` = 4 | release attempt 17 |
-| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 17 |
+| core clock | 137 MHz (7.299 ns) at slow, 1.08 V, 125 C, with OCV | met in both modes at every corner; worst setup +0.060 ns at slow (lane 0's `ec_rf_b_word[7]` to `ec_b_corrected`) | release attempt 18 |
+| hold | met at slow and fast | met; worst +0.053 ns at fast (`u_seq/rfc_write_address[6]` to `u_rfc_b`'s `B_ADDR[6]`), +0.082 ns in mode `shift` | release attempt 18 |
+| recovery, removal | met | met (slack check, every corner and mode) | release attempt 18 |
+| clock insertion and skew | 3.0 ns and 0.6 ns over registers and macros | 2.217 ns and 0.509 ns with the flow's extraction (`scripts/clock_report.tcl`); sign-off's own: latency 1.992 ns, skew 0.356 ns, port skew 0.133 ns | release attempt 18 |
+| clock pin slew | 150 ps | 59.3 ps | release attempt 18 |
+| slew, capacitance, fanout | Liberty's limits | no pin over any limit at any corner (sign-off counts antenna diodes as capacitance, not as fanout) | release attempt 18 |
+| routing, LVS, parasitics | connected and clean | pass (0 router violations, 310,904 vias) | release attempt 18 |
+| antennas | none | sign-off's check (`check_antennas`): pass; strict check on the GDS (`scripts/antenna_strict.sh`): pass, two gates of `u_seq/u_injector/_223_` at 202.0 from Metal4 within the allowance of 220, no SRAM input marked; release attempt 16's GDS (tag `v1.0`): `B_ADDR[7]` of lane 0's `rf_b` at 222 on Metal2 | release attempt 18 |
+| DRC | clean, no waiver | main rule groups: no marker (extra groups left out, see above); every group incl. the extra ones clean on closure-trunk-30's GDS (5 h 43 min) | release attempt 18; closure-trunk-30 |
+| static IR drop | 3% per rail | 0.29% (3.48 mV), fed only at the TopMetal2 crossings | release attempt 18 |
+| fabric clock, port-register skew | 50 MHz; 0.5 ns | met | release attempt 18 |
+| throughput | one operation per 16 cycles | 16 cycles per operation (`bench_cycles_per_op`) | release attempt 18 |
+| testbench | every run passes | 16 of 16 bench items (12 runs); gate level 24 of 24 | release attempt 18 |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% lines, 99.6% branches; every mutant of the draw caught | release attempt 18 |
+| equivalence | routed netlist equal to the RTL | pass (with `scan_en` = 0) | release attempt 18 |
+| size | about 31,000 cells, `LANES` 4 or 3 | 28,959 cells at synthesis with the 15 macros, 46,246 placed (887 of them macro input diodes); `LANES` = 4 | release attempt 18 |
+| die area | 2892 x 1928 um, fixed at RTL freeze | 5,575,776 um2 (`die_area_um2`) | release attempt 18 |
 | starting utilization | 52% | 52.0% over the 4,005,179 um2 core L | `scripts/check_floorplan.tcl`, CI |
-| scan | chains by location in each clock domain | 8 chains, 5,236 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 17 |
-| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 17 |
-| global routing | no overflow | 0 tiles; the repair at global routing ended at setup -0.313 ns on its own parasitics on one endpoint (lane 0's `rb_a_enable`) | release attempt 16, run 16a |
-| revision B load/store budget | 4.0 ns in mode `func` | met: setup +0.060 ns at slow at sign-off (`ld_data[116]` to `u_lsu/check_two[23]`); on the flow's extraction the load inputs keep +0.201 ns and the store outputs +1.528 ns, hold +0.106 ns on the inputs at fast | release attempt 16, run 16d (`make eco-timing`, sign-off) |
-| revision B ECO size | at most 3% of revision A's instances | 697 of 45,250 cells (1.54%, bound 1,357): 308 added, 133 resized, 256 moved, no frozen cell touched, no clock net's connections changed | release attempt 16, run 16d (`make eco-count`) |
-| run time | one `make signoff` within about five hours | revision A: 1 h 53 min from synthesis to GDS at 12 threads (run 16a), its second post-route pass, finish and GDS 15 min at 8 threads (run 16b), its sign-off 11 min at 7 threads; revision B: ECO 35 min (three passes) at 7 threads, its sign-off 11 min, its checks 2 min | `build/signoff_times.log` of runs 16a, 16b and 16d |
+| scan | chains by location in each clock domain | 8 chains, 5,236 scan flops, traced and flushed in mode `shift` | `scripts/scan_flush.sh`, release attempt 18 |
+| reset | no control output unknown after reset | none X or Z after reset, on the synthesized and on the routed netlist | `scripts/four_state.sh`, release attempt 18 |
+| global routing | no overflow | 0 tiles on the first route and on the reroute after the repairs; the repair at global routing ended at worst setup +0.03 ns on its own parasitics (`5_global_route.rpt`) | release attempt 17 (the flow's stages of release attempt 18) |
+| revision B load/store budget | 4.0 ns in mode `func` | met: setup +0.039 ns at slow at sign-off (`ld_data[122]` to `u_lsu/check_two[23]`); on the flow's extraction the load inputs keep +0.171 ns and the store outputs +1.502 ns, hold +0.138 ns on the inputs at fast | release attempt 18 (`make eco-timing`, sign-off) |
+| revision B ECO size | at most 3% of revision A's instances | 746 of 46,261 cells (1.61%, bound 1,387): 342 added, 145 resized, 259 moved, no frozen cell touched, no clock net's connections changed | release attempt 18 (`make eco-count`) |
+| run time | one `make signoff` within about five hours | revision A from synthesis to GDS: 3 h 1 min of stage time in release attempt 17 (11 min through the clock tree at 14 threads, 2 h 50 min from global routing at 8 threads, leaving out a crashed second post-route pass and the restart after it); in release attempt 18 (stages current): revision A's sign-off 18 min and its checks 21 min at 7 threads, revision B's ECO 1 h 10 min (three passes), its sign-off 12 min and its checks 15 min at 7 threads; about 4 h 40 min in all | `build/signoff_times.log` and the flow's logs of release attempts 17 and 18 |
 
 ## Status
 
@@ -97,7 +106,9 @@ changes need a reason from a report, a review or a failing test, and each is
 listed in `runs/`. The last one (bf11922) puts the select of the load
 check registers in a module of its own, so that synthesis keeps one
 multiplexer level behind the encoders (`runs/check-select.rst`).
-Tag `v1.0` marks db61693, with both revisions signed off.
+Tag `v1.1` marks c79eec6, on which both revisions signed off in release
+attempt 18; tag `v1.0` (db61693) marks release attempt 16, whose GDS break
+the antenna rule at one SRAM input.
 
 Closed:
 
@@ -121,7 +132,7 @@ Closed:
 - the clock trunk through the channels, routed with a double-width rule
   and a diode beside every load; the post-route repair routes it again in
   the guides of its first route, which keeps the skew within 0.6 ns
-  (0.450 ns in release attempt 16)
+  (0.509 ns in release attempt 18)
 - the post-route repair (`flow/post_route.tcl`, `flow/eco_route.tcl`) in
   two passes, the second on the first's extraction and only where that
   extraction misses setup or hold (`flow/post_route_gate.tcl`): setup and hold on the
@@ -131,8 +142,12 @@ Closed:
 - the routed repairs and the ECO read the constraints again over their
   parasitics, so that their port budgets count from sign-off's reference
   register
-- revision A: SIGNOFF PASS in release attempt 17, with the project's own
-  checks passing, the strict antenna check among them
+- both revisions: SIGNOFF PASS in release attempt 18 (c79eec6), in one
+  `make signoff` run with the project's own checks of both passing, the
+  strict antenna check among them, and both `signoff run --release` runs
+  passing (tag `v1.1`)
+- a finished build stays finished: a later make of a target that follows
+  the flow runs neither the final report nor the ECO again (e1fe7d9)
 - a diode beside every SRAM input that no tie cell drives, kept beside its
   pin through every repair and checked in the final report of both
   revisions (`flow/macro_diodes.tcl`), and the strict antenna check on
@@ -153,23 +168,23 @@ Closed:
   wrote the global routes of the nets to route into the routed database as
   wires, which the detailed router read as drawn; the ECO takes them off
   (34b22d4), and its detailed route now ends with no violation
-- revision B: SIGNOFF PASS in release attempt 16 (run 16d), the load and
-  store pins on the west half of the south edge in revision A's order, 697
-  cells changed, with the project's checks passing; the ECO's third pass
-  (c861708) repairs what the second pass's route took back
+- revision B: the load and store pins on the west half of the south edge
+  in revision A's order, 746 cells changed (release attempt 18); the ECO's
+  third pass (c861708) repairs what the second pass's route took back
 
 Open:
 
-- revision B's own checks of release attempt 17 (cell count, pin order,
-  SDC patch, port paths, and `make signoff`'s own strict antenna run) had
-  not ended when this was written and are not recorded here; the
-  databases of tag `v1.0` break the antenna rule at one SRAM input
-- revision B's setup margin is 39 ps at slow (release attempt 17)
+- the databases of tag `v1.0` break the antenna rule at one SRAM input
+- the flow's GDS merge runs again on every make that makes the flow, since
+  its target has a phony prerequisite in OpenROAD-flow-scripts; the layout
+  stays the same (a KLayout layout comparison found the GDS equal), but
+  the file's bytes change
+- revision B's setup margin is 39 ps at slow (release attempt 18)
 - SRAM inputs driven by a tie cell, and the gates that the SRAMs' outputs
   drive, get no diode of their own; only the strict check judges them
 - the extra DRC rule groups were not run on the release database
 - revision A's worst setup slack at slow is 60 ps and its worst hold slack
-  at fast 53 ps (release attempt 17), so little margin is left for the
+  at fast 53 ps (release attempt 18), so little margin is left for the
   chip's own variation
 - the second post-route pass crashed OpenROAD in release attempt 17
   (signal 11 in `grt::GlobalRouter::addDirtyNet` under the resizer's first
@@ -217,8 +232,9 @@ diode check on the placed database (`scripts/macro_diodes_case.tcl`) and
 the two layouts of the strict antenna check (`make antenna-strict-cases`). The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro
 placement or an unconnected supply. A run of `.ci/run`'s command from a clean
-clone of commit db61693, with an empty HOME, passed in 11 min 7 s under
-`nice` beside the release runs; later commits change only documents.
+clone of commit c79eec6, with an empty HOME, passed in 13 min 16 s under
+`nice` beside the release runs; later commits change only documents and
+records.
 
 | target | what it does |
 |---|---|
@@ -272,9 +288,12 @@ not match them at nominal). The slow and fast SPEF are therefore the nominal
 extraction scaled as sign-off scales it, not a max-RC or min-RC extraction.
 The SDCs source `/opt/signoff/sdc.tcl` for their port budgets.
 `make handoff-cases` runs the script's bad inputs. `make handoff-rev-a`
-and `make handoff-rev-b` wrote the views of release attempt 16's two
-revisions, with its databases given by path, at two threads, in 1 min 30 s
-and 1 min 41 s.
+and `make handoff-rev-b` of c79eec6 wrote the views of release attempt
+18's two revisions, the databases, GDS and revision B's SDC folder given
+by path, at two threads, in 1 min 59 s and 2 min 3 s (23:27 to 23:31);
+each corner's Liberty view has that corner's delays (for `st_valid` the
+first clock-to-output entry reads 2.579, 1.660 and 1.150 ns at slow,
+typical and fast in revision A's views).
 
 ## Layout of the repository
 
